@@ -1,0 +1,204 @@
+Ballarat-DPD interface
+======================
+
+This document gives what you see at the ports of Ballarat-DPD: the pins, the
+register ring protocol, the register map, and the outcome whenever two
+requests meet on one register or resource. The formats and the cycle timing
+of the signal path are in the specification.
+
+Ports
+-----
+
+=====================  ====  ========  ===========  ==================================
+Port                   Dir   Width     Clock        Use
+=====================  ====  ========  ===========  ==================================
+``clk``                in    1                      DSP clock, 1.125 GHz
+``rst_n``              in    1         async        DSP reset, active low
+``x_in_data``          in    32        ``clk``      live input, I [31:16], Q [15:0]
+``x_in_valid``         in    1         ``clk``      live input valid
+``y_out_data``         out   32        ``clk``      corrected output
+``y_out_valid``        out   1         ``clk``      corrected output valid
+``obs_in_data``        in    32        ``clk``      gain-normalized observation
+``obs_in_valid``       in    1         ``clk``      observation valid
+``ring_clk``           in    1                      ring clock, 250 MHz
+``ring_rst_n``         in    1         async        ring reset, active low
+``ring_in_data``       in    32        ``ring_clk`` ring word in
+``ring_in_frame``      in    1         ``ring_clk`` high on a header word
+``ring_out_data``      out   32        ``ring_clk`` ring word out
+``ring_out_frame``     out   1         ``ring_clk`` high on a header word
+``scan_en``            in    1                      scan shift enable
+``scan_in``            in    8                      scan chain inputs
+``scan_out``           out   8                      scan chain outputs, low unless
+                                                    ``scan_en`` is high
+=====================  ====  ========  ===========  ==================================
+
+Every input is registered at its own edge of the block, and every output comes
+straight from a register. A transfer on ``x_in`` or ``obs_in`` is a cycle with
+its valid high. There is no back-pressure. Both resets must stay low for at
+least 12 ns.
+
+Register ring
+-------------
+
+The four blocks of a chip sit in one ring, each node's ``ring_out`` driving
+the next node's ``ring_in``. The ring carries frames of two words, a header
+and a data word. ``ring_*_frame`` is high on the header only, and the data
+word always follows it in the next cycle. A word with the frame bit low that
+does not follow a header is idle. A node forwards every word one
+``ring_clk`` cycle later: a word taken from ``ring_in`` at edge t is driven
+on ``ring_out`` after edge t + 1.
+
+Header
+~~~~~~
+
+=========  ===========  ===============================================
+Bits       Field        Meaning
+=========  ===========  ===============================================
+31         write        1 for a write, 0 for a read
+30:28      reserved     forwarded unchanged
+27:24      hop          the node that sees 0 here serves the frame
+23:8       reserved     forwarded unchanged
+7:0        address      register address
+=========  ===========  ===============================================
+
+Every node forwards the header with the hop count decremented by one, modulo
+16, so identical blocks need no address strap: the controller sends hop
+count i to reach the i-th block after it. A node serves only a frame whose
+hop count is 0 on arrival. For a write it writes the data word into the
+addressed register at edge t + 1, where t is the edge that took the data word,
+and forwards the data word unchanged. For a read it forwards, in place of the
+data word, the addressed register as it was after edge t. Every register that
+the ring reads lives in the ring domain, so a frame never waits.
+
+After a ring reset, a node takes a word as a header only when its frame bit is
+high, so a data word that arrives first, with its header lost, is idle and is
+forwarded unchanged.
+
+Register map
+------------
+
+Addresses are word addresses. A read of an address that is not listed returns
+zero, and a write to it is ignored.
+
+=========  ================  ======  ====================================================
+Address    Name              Access  Fields
+=========  ================  ======  ====================================================
+0x00       ``ID``            R       [31:16] 0xBA11, [15:8] version 1, [7:0] K
+0x01       ``STATUS``        R/W1C   [0] busy, [1] refused, [2] dsp_reset,
+                                     [3] dsp_in_reset
+0x02       ``COMMAND``       W       [2:0] command code, reads zero
+0x03       ``RESULT_AT``     R       DSP counter at the last completed command
+0x04       ``DELAY``         RW      [8:0] D, 16 to 511
+0x05       ``STEP``          RW      [5:0] step s
+0x06       ``WINDOW``        RW      [15:0] N - 1, 255 to 65,535
+0x07       ``LAGS``          RW      [4k+1:4k] a_k, [4k+3:4k+2] b_k, for k < K
+0x08       ``FREEZE``        RW      [0] freeze
+0x09       ``TAPS_LOW``      RW      [31:24] hI_0, [23:16] hQ_0, [15:8] hI_1, [7:0] hQ_1
+0x0A       ``TAPS_HIGH``     RW      [31:24] hI_2, [23:16] hQ_2, [15:8] hI_3, [7:0] hQ_3
+0x0B       ``CAPTURE_ADDR``  RW      [8] memory (0 aligned x, 1 observation), [7:0] word
+0x0C       ``CAPTURE_LOW``   R       low half of the word last read
+0x0D       ``CAPTURE_HIGH``  R       high half of the word last read
+0x10 + k   ``COEF_k``        RW      [29:16] cI_k, [13:0] cQ_k, for k < K
+0x18 + k   ``READBACK_k``    R       [29:16] cI_k, [13:0] cQ_k, for k < K
+=========  ================  ======  ====================================================
+
+Unused bits read zero. A write of ``DELAY`` below 16 stores 16, and a write
+of ``WINDOW`` below 255 stores 255. ``DELAY`` to ``CAPTURE_ADDR`` and the
+``COEF_k`` registers are the ring-side values that commands carry into the
+DSP domain. After a ring reset every register reads zero except ``ID``,
+``DELAY`` (16), ``WINDOW`` (255) and ``FREEZE`` (1).
+
+Commands
+~~~~~~~~
+
+======  ================  ======================================================
+Code    Command           Carries
+======  ================  ======================================================
+1       commit            ``DELAY``, ``STEP``, ``WINDOW``, ``LAGS``, ``FREEZE``,
+                          ``TAPS_LOW``, ``TAPS_HIGH``
+2       coefficient load  ``COEF_k``
+3       capture           nothing
+4       readback          fills ``READBACK_k``
+5       capture read      ``CAPTURE_ADDR``, fills ``CAPTURE_LOW`` and
+                          ``CAPTURE_HIGH``
+======  ================  ======================================================
+
+A write to ``COMMAND`` starts a command and sets ``busy``. When the DSP
+domain has taken it, ``busy`` clears and, if it took effect, ``RESULT_AT``
+and the registers that the command fills are updated in the same
+``ring_clk`` cycle. ``RESULT_AT`` is the DSP counter at the edge at which the
+command took effect, as the specification defines it, which is how you place
+a commit, load, readback or capture to the exact sample.
+
+``refused`` is set, and nothing else changes, when:
+
+- ``COMMAND`` is written while ``busy`` is set, while ``dsp_in_reset`` is
+  set, or with a code other than 1 to 5;
+- a register that a command carries is written while ``busy`` is set (the
+  write is dropped, so that the crossing sees stable values);
+- the DSP domain takes a command while it is in reset, or while it sees the
+  ring domain in reset, without carrying it out;
+- a capture is asked for while a capture is running.
+
+``dsp_in_reset`` shows the DSP reset as the ring domain sees it through its
+synchronizer, and ``dsp_reset`` is a sticky copy of it. A write of 1 to
+``refused`` or ``dsp_reset`` clears it, unless its cause is still present.
+
+Where requests meet
+-------------------
+
+=============================================  ================================================
+Requests                                       Outcome
+=============================================  ================================================
+A ring write and a coefficient update          They never share a register: the ring writes
+                                               only the ring-side values. Order free.
+A coefficient load and an update in flight     The load wins. An update whose window ended at
+                                               T, with the load at C and T < C ≤ T + 4, is
+                                               dropped, and at C = T no window ends.
+A commit and an update in flight               The same as a load: the update is dropped.
+                                               The commit never changes a coefficient.
+A commit and a DSP reset                       The commit is refused, or taken without effect,
+                                               and ``refused`` and ``dsp_reset`` are set.
+                                               After the reset the DSP domain uses its reset
+                                               values until you commit again. No setting is
+                                               ever applied in part.
+A commit and a ring reset                      The ring reset drops the command. The DSP
+                                               domain takes no command while it sees the ring
+                                               in reset, and resumes cleanly after it.
+A capture read and a running capture           The read waits until the capture has stored
+                                               its last word, then returns the new data.
+A capture and a running capture                The new capture is refused.
+A readback and an update                       The readback returns the coefficients as they
+                                               were before its apply edge. An update that takes
+                                               effect at that edge is seen by the next readback.
+A readback or capture read and a DSP reset     The command is refused or taken without effect.
+                                               A readback completed just before the reset
+                                               returns the values from before it.
+A ring write and a read of the same register   Frames are served in order, so a read frame that
+                                               follows a write frame returns the new value.
+=============================================  ================================================
+
+Handshake across the clock domains
+----------------------------------
+
+Commands cross from ``ring_clk`` to ``clk`` as a toggle, synchronized by two
+flip-flops, with the carried values held stable from the toggle until the
+DSP domain answers. The answer crosses back as a toggle with the result
+registers held stable by the DSP domain. Each crossing path is bounded to one
+DSP period. While the DSP domain sees the ring domain in reset, it follows
+the request toggle without acting, so both toggles agree when the ring reset
+ends. The DSP domain's handshake registers are not cleared by a DSP reset, so
+a DSP reset never makes a false answer. A command taken while the DSP domain
+is in reset is answered as not carried out.
+
+Integration notes
+-----------------
+
+- Hold each reset low for at least 12 ns (three ``ring_clk`` periods).
+  A shorter DSP reset can be missed by the ring domain, which then does not
+  flag it.
+- Drive every input from a cell no stronger than ``BUFx2_ASAP7_75t_L`` at the
+  budgets of the specification, and load each output with about 5 fF.
+- The block's latency from ``x_in`` to ``y_out`` is 8 ``clk`` cycles, fixed.
+- ``scan_out`` is low unless ``scan_en`` is high. Tie ``scan_en`` low in
+  mission mode.

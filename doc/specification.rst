@@ -1,0 +1,402 @@
+Ballarat-DPD specification
+==========================
+
+Ballarat-DPD cancels the distortion of one DAC port of a cable headend
+transmitter. It adds a correction built from K third-order basis terms to the
+live input, one complex sample per cycle of the DSP clock, and adapts the K
+complex coefficients from the observed DAC output. The block is a flat ASAP7
+macro clocked at 1.125 GHz, and the chip places four copies of it, one per
+port. This document fixes every format, rounding point, latency and timing
+rule that the reference model, the RTL and the testbench share. The ports, the
+register ring and the register map are in the interface specification.
+
+Clocks, resets and sample numbering
+-----------------------------------
+
+The block has two clock domains.
+
+=============  ==========  ==================================================
+Clock          Period      Logic
+=============  ==========  ==================================================
+``clk``        0.889 ns    forward path, alignment, error, correlators,
+                           update, capture, DSP half of the crossings
+``ring_clk``   4.0 ns      ring node, register file, ring half of the
+                           crossings; asynchronous to ``clk``
+=============  ==========  ==================================================
+
+Each domain has an active-low reset input (``rst_n`` for ``clk``,
+``ring_rst_n`` for ``ring_clk``). Each enters a two-flop synchronizer of its
+own domain, and every other register of the domain is reset synchronously by
+the synchronizer's output. A reset must stay low for at least 12 ns, which is
+three ``ring_clk`` periods, so that the other domain always sees it.
+
+Let edge E be the first rising edge of ``clk`` at which ``rst_n`` is sampled
+high. The synchronized reset ends after edge E + 1, and edge E + 2 is the
+first edge at which the west and south input registers take a transfer. This
+document numbers the edges of ``clk`` from there: edge 1 is E + 2, edge 2 is
+E + 3, and so on. The DSP counter is zero while the domain is in reset and
+holds k after edge k. It is 32 bits wide and wraps.
+
+Sample n is the transfer that the west input register takes at edge n + 1, so
+sample 0 is the first transfer after the reset ends. A cycle in which
+``x_in_valid`` is low enters as sample value zero with its valid flag v(n)
+low. Observation j is the transfer that the south input register takes at
+edge j + 1, and a cycle in which ``obs_in_valid`` is low enters as zero with
+its flag low. Samples and observations with a negative index are zero, with
+their flags low.
+
+The ring domain follows the same rule: with E the first rising edge of
+``ring_clk`` at which ``ring_rst_n`` is sampled high, the ring input register
+takes its first word at edge E + 2.
+
+Number formats
+--------------
+
+Every value is a two's complement integer. A complex value has an I and a Q
+part of the same width.
+
+==============================  =======  ===========================================
+Signal                          Bits     Meaning
+==============================  =======  ===========================================
+x(n), live input                16       I in ``x_in_data[31:16]``, Q in ``[15:0]``
+p(n) = I\ :sup:`2` + Q\ :sup:`2`  32     unsigned, exact, at most 2\ :sup:`31`
+b_k(n), basis term              12       x(n - a_k) p(n - b_k) / 2\ :sup:`36`, rounded
+c_k, coefficient                14       correction c_k b_k / 2\ :sup:`7` in input LSBs
+y(n), corrected output          16       ``y_out_data``, same packing as x
+o(j), observation               16       ``obs_in_data``, same packing as x
+e(n), error                     17       observation minus aligned x
+h_j, path tap (j = 0 to 3)      8        taps of the observation path estimate
+f(n), filtered error            10       sum of conj(h_j) e(n + j) / 2\ :sup:`10`, rounded
+G_k(n), correlator product      23       f(n) conj(b_k(n)), exact
+A_k, accumulator                40       saturating sum of G_k
+==============================  =======  ===========================================
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+rhe(v, s) divides the integer v by 2\ :sup:`s` and rounds half to even. With
+q = floor(v / 2\ :sup:`s`) and r = v - q 2\ :sup:`s`, the result is q + 1
+when r > 2\ :sup:`s-1`, q + (q mod 2) when r = 2\ :sup:`s-1`, and q otherwise.
+rhe(v, 0) is v. satW(v) clamps v to the range of a W-bit signed integer,
+-2\ :sup:`W-1` to 2\ :sup:`W-1` - 1. Each rounding below rounds the exact
+value once, and complex values are rounded and saturated part by part.
+
+Forward path
+------------
+
+Terms and correction
+~~~~~~~~~~~~~~~~~~~~
+
+For each term k (0 to K - 1) the lags a_k and b_k (0 to 3) pick a delayed
+sample and a delayed power::
+
+   p(n)     = xI(n)^2 + xQ(n)^2
+   bI_k(n)  = rhe(xI(n - a_k) * p(n - b_k), 36)
+   bQ_k(n)  = rhe(xQ(n - a_k) * p(n - b_k), 36)
+
+The product lies between -2\ :sup:`46` and 2\ :sup:`46`, so each term lies
+between -1024 and 1024 and needs no saturation. Note that p is kept exact at
+32 bits, because a power rounded first would change about 4 in 1,000 term
+components.
+
+The correction adds every term's product with its coefficient to the input,
+scaled by 2\ :sup:`7`, and rounds once::
+
+   SI(n) = 128 xI(n) + sum over k of (cI_k bI_k(n) - cQ_k bQ_k(n))
+   SQ(n) = 128 xQ(n) + sum over k of (cI_k bQ_k(n) + cQ_k bI_k(n))
+   yI(n) = sat16(rhe(SI(n), 7)),  yQ(n) = sat16(rhe(SQ(n), 7))
+
+``y_out_valid`` carries v(n), and ``y_out_data`` is zero whenever
+``y_out_valid`` is low, whatever the terms of an invalid sample hold.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The latency is the number of ``clk`` registers in series from ``x_in`` to
+``y_out``, both port registers included. It is 8 for every sample, every K
+and every setting, against the specification's bound of 10. A sample taken
+from ``x_in`` at edge t can be taken from ``y_out`` at edge t + 8. Register k
+holds sample n after edge n + 1 + k.
+
+========  ==================================================================
+Register  Work in front of it
+========  ==================================================================
+0         none (west input register, zero and flag low for an invalid cycle)
+1         I\ :sup:`2` and Q\ :sup:`2` as partial products
+2         p(n) exact, into the power delay line (lags 0 to 3)
+3         lag select, x(n - a) p(n - b) as partial products for every term
+4         sum and rounding to 12 bits: the term, registered once for the
+          filter and once for the alignment buffer, and x(n) beside it
+5         c_k b_k(n) as partial products for every term
+6         carry-save sum over the K terms, 128 x(n) and the rounding constant
+7         final addition, half-to-even correction, saturation, zero when
+          invalid (east output register)
+========  ==================================================================
+
+A setting that the logic in front of register k reads applies to sample n
+when it is in force after edge n + k, the edge before the sample enters
+register k. So lags written at edge C apply from sample C - 3 on, and
+coefficients written at edge C apply from sample C - 5 on.
+
+Alignment
+---------
+
+The programmed delay D (16 to 511) counts ``clk`` edges from a sample's
+capture in the west register to the capture of its observation in the south
+register, so the observation of sample n is o(n + D). The alignment buffers
+deliver x and the terms of each sample to the error unit and the correlators
+in the cycles in which its observation reaches them.
+
+Buffer structure
+~~~~~~~~~~~~~~~~
+
+Each of the K + 1 buffers is one 256 by 64 single-port SRAM that holds 512
+elements, two to a word. The x buffer stores x(n) (32 bits). A term buffer
+stores b_k(n) (24 bits) and v(n) in the spare bits of its word. All buffers
+share one write and read schedule, set by the parity of the DSP counter.
+
+Let element m be what the buffer's input register holds after edge m. Sample
+n is element n + 5, since the buffers take x and the terms from register 4.
+
+1. The input register is copied into a holding register at every edge.
+2. At each even edge 2p + 2, the write data register takes
+   {element 2p + 1, element 2p} (high half, low half), the address register
+   takes p mod 256 and the write enable is set. The SRAM stores the word at
+   edge 2p + 3.
+3. At each odd edge 2q + 1, the address register takes (q - O) mod 256 with
+   the write enable clear. The SRAM reads at edge 2q + 2 and the read data
+   register takes the word r = q - O at edge 2q + 3.
+4. At each odd edge, a high register takes the high half of the read data
+   register, so that it holds the high element of the previous word.
+5. The output register takes, at an even edge, the low half of the read data
+   register (even delay) or the high register (odd delay); at an odd edge, the
+   high half of the read data register (even delay) or its low half (odd
+   delay).
+
+An element entered at edge m leaves the output register after edge m + Δ,
+with the word offset O = floor((Δ - 4) / 2). An odd Δ takes one element from
+each of two words. Step 3 must read a word at least one write after it was
+stored and before it is written again, so O lies between 1 and 256 and Δ
+between 6 and 517.
+
+Offsets
+~~~~~~~
+
+=================  ============  ====================  =================
+Buffer             Δ             O                     At D = 16 / 511
+=================  ============  ====================  =================
+x                  D - 4         floor((D - 8) / 2)    O = 4 / 251
+term k             D + 2         floor((D - 2) / 2)    O = 7 / 254
+=================  ============  ====================  =================
+
+The x buffer's output register is the aligned x register of the error unit,
+so it holds x(n) after edge n + 1 + D, the edge at which the south register
+takes o(n + D). The term buffers' output registers hold b_k(n) after edge
+n + 7 + D. One register carries them towards the correlators and the
+correlator's own basis register holds b_k(n) after edge n + 9 + D. The largest offset, 254 at D = 511, stays inside the 256 words,
+so no delay is made up in registers beyond that one.
+
+Fill rule
+~~~~~~~~~
+
+The SRAMs have no reset, so every element that left a buffer is forced to
+zero, with its valid flag low, unless it entered the buffer after the last
+restart. A restart is the end of a DSP reset (restart edge R = 0) or a
+configuration commit (R is the edge at which the commit takes effect). An
+element that leaves at edge t is forced to zero when t - Δ ≤ R. In sample
+terms, the aligned x of sample n and its terms are zero, with the flag low,
+when n + 5 ≤ R. The delay Δ in this rule is the one in force at edge t, which
+changes at a commit together with R, and every element that leaves within Δ
+edges of a commit is forced to zero.
+
+Error and path filter
+---------------------
+
+The error unit forms the error from the aligned x (xa) and the observation,
+then filters it with the conjugated, time-reversed path estimate::
+
+   e(n)  = o(n + D) - xa(n)              (17 bits, exact)
+   F(n)  = sum over j = 0..3 of conj(h_j) e(n + j)
+   FI(n) = sum of (hI_j eI(n + j) + hQ_j eQ(n + j))
+   FQ(n) = sum of (hI_j eQ(n + j) - hQ_j eI(n + j))
+   f(n)  = sat10(rhe(F(n), 10))
+
+Register timing, counted from sample n:
+
+=============  =====================================================
+After edge     Holds
+=============  =====================================================
+n + 1 + D      o(n + D) in the south register, xa(n) beside it
+n + 2 + D      e(n)
+n + 5 + D      e(n + 3) to e(n) in the error delay line
+n + 6 + D      the tap products for F(n), as partial products
+n + 7 + D      F(n)
+n + 8 + D      f(n)
+n + 9 + D      f(n) in each correlator's own register
+=============  =====================================================
+
+The taps used for F(n) are the ones in force after edge n + 5 + D.
+
+Adaptation
+----------
+
+Correlators
+~~~~~~~~~~~
+
+Correlator k multiplies the filtered error by the conjugate of its aligned
+term::
+
+   GI_k(n) = fI(n) bI_k(n) + fQ(n) bQ_k(n)
+   GQ_k(n) = fQ(n) bI_k(n) - fI(n) bQ_k(n)
+
+Sample n counts when its aligned valid flag (after the fill rule) and the
+valid flag of o(n + D) are both set and the freeze setting is clear. The
+product of a counted sample is added at edge n + D + 12::
+
+   A_k = sat40(A_k + G_k(n))
+
+The accumulator adds, saturates and clears in one cycle. With N at most
+65,536 and each part of G at most 2\ :sup:`20` in size, an accumulator never
+exceeds 2\ :sup:`36`, so the saturation cannot act from the ports. It stays in
+the design as the specification asks.
+
+Windows and coefficient updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window ends at the add edge T of its N-th counted sample. At edge T each
+hold register takes sat40(A_k + G_k(n)), the accumulator clears to zero and
+the sample count restarts. The update unit then steps every coefficient over
+a four-cycle pipeline::
+
+   c_k = sat14(c_k - rhe(H_k, s))
+
+The K new coefficients take effect together at edge T + 4. The subtraction is
+exact before the saturation, so s = 0 subtracts the whole hold value. The
+coefficient is stepped against its accumulator, because the gradient of the
+error power with respect to c_k is the correlation of e with conj(b_k).
+
+A window starts again after each window end, DSP reset, commit and
+coefficient load. With freeze set, no sample counts, so the accumulators,
+the sample count and the coefficients hold, and the correlators' clock gates
+stay closed.
+
+Commands from the ring
+~~~~~~~~~~~~~~~~~~~~~~
+
+Commands reach the DSP domain through a synchronized handshake, so the edge
+at which one takes effect depends on the phase of the clocks. The DSP side
+records the counter at that edge (the apply edge C) and returns it in
+``RESULT_AT``, so that a testbench or firmware can place the command exactly.
+
+==================  ==================================================================
+Command             Effect at apply edge C
+==================  ==================================================================
+commit              D, step, N, lags, taps and freeze take their ring-side values.
+                    Alignment restarts (R = C), the accumulators and sample count
+                    clear. The coefficients are not touched.
+coefficient load    The coefficients take their ring-side values. The accumulators
+                    and sample count clear.
+readback            The readback registers take the coefficients as they were
+                    before edge C, so a load or update that takes effect at C is
+                    not seen.
+capture             The capture memories store the aligned x register and the
+                    south register as they are after edges C to C + 511.
+capture read        One word of a capture memory is read. It waits while a capture
+                    is running, and ``RESULT_AT`` gives the edge of the read.
+==================  ==================================================================
+
+A commit or a coefficient load at edge C clears the accumulators at C, and a
+product that would be added at C is dropped, so no window ends at C. It also
+cancels an update whose window ended at an edge T with T < C ≤ T + 4, so the
+loaded coefficients win.
+
+Capture
+-------
+
+A capture stores 512 consecutive aligned x values and observations, taken in
+the same cycles, in two SRAMs. Both memories then hold the same 512 input
+samples at the programmed delay, whatever D is. Word w of the aligned x
+memory holds the aligned x register after edge C + 2w in its low half and
+after edge C + 2w + 1 in its high half, and the observation memory holds the
+south register the same way. Each half is packed as I in bits [31:16] and Q
+in bits [15:0]. Each memory is written every other cycle. A capture clock
+gate is open only while a capture or a capture read is active. A capture
+that is asked for while one is running is refused.
+
+Resets of one domain
+--------------------
+
+While a domain is in reset, its ports accept nothing, ``y_out_valid`` is low
+(DSP reset) and ``ring_out_frame`` is low with ``ring_out_data`` zero (ring
+reset).
+
+A DSP reset alone returns every register of the DSP domain to its reset
+value: the active settings to D = 16, s = 0, N = 256, all lags 0, taps zero
+and freeze set, the coefficients to zero, and the accumulators, counters,
+capture and pipelines to zero or idle. The SRAMs keep their words, which the
+fill rule masks. The ring domain keeps its register file, sets the sticky
+flag ``dsp_reset`` in ``STATUS`` and refuses commands until the DSP domain
+is out of reset. You must then commit and load again.
+
+A ring reset alone returns the register file to its reset values and drops
+any frame in flight. The DSP domain keeps running with its active settings
+and coefficients, and adaptation goes on. The interface specification states
+how each handshake restarts.
+
+Derived sizes and margins
+-------------------------
+
+Outline
+~~~~~~~
+
+Utilization counts standard cells, taps and SRAMs over the core area,
+measured after the scan cells replace the registers at global placement. The
+core area is therefore derived from the first synthesis as the SRAM area plus
+the synthesized logic, with every register counted at the area of the scan
+cell, plus the taps, over 0.54. The core is a rectangle near 1.6:1. The
+figures of the current synthesis and the outline they give are in
+``runs/``, section Outline.
+
+SRAMs and channels
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM is 16.72 um wide and 42.0 um high (702 um\ :sup:`2`; six take
+4,213 um\ :sup:`2`), with all its pins on the left edge on M4. The four
+alignment SRAMs stand along the south edge in two facing pairs, one mirrored
+(MY) and one not (R0), with the pins of each pair in a shared channel of at
+least 14 um. Rows in a channel that narrow still get taps. The two capture
+SRAMs form a facing pair on the north edge.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers, and every
+port is registered at its own edge with no logic between the pin and the
+register.
+
+=====================  =========  ========================================
+Ports                  Outside    Left inside the block at 0.889 ns
+=====================  =========  ========================================
+``x_in_*`` (west)      400 ps     489 ps less 27 ps of uncertainty
+``obs_in_*`` (south)   445 ps     444 ps less 27 ps of uncertainty
+``y_out_*`` (east)     578 ps     311 ps less 27 ps of uncertainty, for
+                                  clock to output, the wire and the pin
+``ring_*``             1.6 ns     2.4 ns of the 4.0 ns ring period
+=====================  =========  ========================================
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The accumulator loop is one register: 40-bit addition, saturation and the
+clear multiplexer. At SS with 5% derates, the 889 ps period less 27 ps of
+uncertainty, the register's clock to output and its setup time leaves about
+750 ps for the loop, so the adder is a parallel-prefix adder and the
+saturation decision comes from its carries. SLVT cells may be used there.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins are clocked at least 45 ps ahead of the registers that
+drive their inputs at FF (about 75 ps at SS), so that the SRAM's 50 ps hold
+time needs no delay cells. Every SRAM input comes from a register, with over
+600 ps of setup margin left.
