@@ -3,7 +3,7 @@
 package dpd_pkg;
 
   // number of basis terms
-  localparam int K = 3;
+  localparam int K = 4;
 
   // sample and term widths
   localparam int SAMPLE_W = 16;
