@@ -26,11 +26,24 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "ballarat_dpd_tb",
-    "files": [],
+    "files": ["model/dpd_model.sv", "tb/ballarat_dpd_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=lags",
+      "+test=align",
+      "+test=capture",
+      "+test=window",
+      "+test=commands +seed=1",
+      "+test=commands +seed=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +ram_fill=ones",
+      "+test=resets +seed=3 +ram_fill=pattern",
+      "+test=ring"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpd_model.sv",

@@ -1,0 +1,1949 @@
+// Ballarat-DPD top-level testbench
+
+module ballarat_dpd_tb;
+  import dpd_pkg::*;
+  import dpd_model_pkg::*;
+
+  // Design ports
+  logic        clk;
+  logic        rst_n;
+  logic [31:0] x_in_data;
+  logic        x_in_valid;
+  logic [31:0] y_out_data;
+  logic        y_out_valid;
+  logic [31:0] obs_in_data;
+  logic        obs_in_valid;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic [31:0] ring_in_data;
+  logic        ring_in_frame;
+  logic [31:0] ring_out_data;
+  logic        ring_out_frame;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  ballarat_dpd dut (.*);
+
+  // Run options
+  string test_name;
+  int seed;
+  real period_ns;
+  real ring_period_ns;
+  real ring_offset_ns;
+  int clock_low_ps;
+  int clock_high_ps;
+  int errors;
+  int shown_errors;
+  longint unsigned stimulus_state;
+  longint unsigned ring_state;
+
+  // Report a mismatch
+  function automatic void fail(string message);
+    errors++;
+    if (shown_errors < 40) begin
+      shown_errors++;
+      $display("MISMATCH at %0t ps: %s", $time, message);
+    end
+  endfunction
+
+  // Pseudo-random numbers, one stream for samples and one for the ring
+  function automatic int unsigned next_random(ref longint unsigned state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[63:32];
+  endfunction
+
+  function automatic int unsigned stimulus_random();
+    return next_random(stimulus_state);
+  endfunction
+
+  function automatic int unsigned ring_random();
+    return next_random(ring_state);
+  endfunction
+
+  // Options and seeds
+  initial begin
+    errors = 0;
+    shown_errors = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.889;
+    end
+    ring_period_ns = 4.0;
+    stimulus_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20);
+    for (int i = 0; i < test_name.len(); i++) begin
+      stimulus_state = stimulus_state * 31 + longint'(test_name[i]);
+    end
+    ring_state = stimulus_state ^ 64'h5851_F42D_4C95_7F2D;
+    void'(stimulus_random());
+    void'(ring_random());
+
+    // The ring clock starts at a phase of its own in each run
+    ring_offset_ns = real'(ring_random() % 4000) / 1000.0;
+    clock_high_ps = int'(period_ns * 1000.0 + 0.5) / 2;
+    clock_low_ps = int'(period_ns * 1000.0 + 0.5) - clock_high_ps;
+    $display("test %s seed %0d clk %0.3f ns ring_clk %0.3f ns offset %0.3f ns", test_name, seed,
+             period_ns, ring_period_ns, ring_offset_ns);
+  end
+
+  // DSP clock, rising edges at clock_low_ps + k periods
+  initial begin
+    clk = 0;
+    #0.001;
+    #(real'(clock_low_ps - 1) / 1000.0);
+    forever begin
+      clk = 1;
+      #(real'(clock_high_ps) / 1000.0);
+      clk = 0;
+      #(real'(clock_low_ps) / 1000.0);
+    end
+  end
+
+  // Ring clock
+  initial begin
+    ring_clk = 0;
+    #0.001;
+    #(ring_offset_ns + ring_period_ns / 2.0);
+    forever begin
+      ring_clk = 1;
+      #(ring_period_ns / 2.0);
+      ring_clk = 0;
+      #(ring_period_ns / 2.0);
+    end
+  end
+
+  // Scan stays off
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  // DSP side: stimulus, records and the model
+
+  localparam int RECORD_DEPTH = 8192;
+  localparam int RECORD_MASK = RECORD_DEPTH - 1;
+
+  // Sample sources
+  localparam int SOURCE_RANDOM = 0;
+  localparam int SOURCE_CONSTANT = 1;
+  localparam int SOURCE_TONE = 2;
+  localparam int SOURCE_FEEDBACK = 3;
+
+  int dsp_edge;
+  bit record_reset [RECORD_DEPTH];
+  logic [31:0] record_x_data [RECORD_DEPTH];
+  bit record_x_valid [RECORD_DEPTH];
+  logic [31:0] record_obs_data [RECORD_DEPTH];
+  bit record_obs_valid [RECORD_DEPTH];
+  logic [31:0] record_y_data [RECORD_DEPTH];
+  bit record_y_valid [RECORD_DEPTH];
+
+  int x_source;
+  int x_shift;
+  int x_valid_percent;
+  logic [31:0] x_constant;
+  logic [31:0] x_queue [$];
+  int obs_source;
+  int obs_valid_percent;
+  int obs_delay;
+  int obs_skip;
+  logic [31:0] obs_constant;
+
+  // Transfers offered at the first edge after the last DSP reset
+  bit first_x_valid;
+  bit first_obs_valid;
+
+  // Reset epochs: counter value k after a reset is global edge base + k
+  int epoch_base [$];
+  int epoch_end [$];
+
+  // Latency and throughput from the ports
+  int quiet_edges;
+  int latency_start;
+  int latency_min;
+  int latency_max;
+  int latency_count;
+  bit measuring;
+  int measured_cycles;
+  int measured_valid;
+
+  // Model and the commands it has taken
+  dpd_model #(K) model;
+  int model_edge;
+  int model_command;
+  int compared_edges;
+  int compared_valid;
+  int readbacks_checked;
+  int capture_words_checked;
+
+  localparam int STATE_PENDING = 0;
+  localparam int STATE_APPLIED = 1;
+  localparam int STATE_REFUSED = 2;
+  localparam int STATE_DROPPED = 3;
+
+  typedef struct {
+    int code;
+    int state;
+    int issue_edge;
+    int apply_edge;
+    int result_at;
+    int data_edge;
+    realtime data_time;
+    int writes_before;
+    command_t carried;
+    int readback [8];
+    int capture_low;
+    int capture_high;
+  } command_record_t;
+
+  command_record_t commands [$];
+
+  // Offsets of commands from the last window end, and clock phases of commands
+  bit hit_commit [8];
+  bit hit_load [8];
+  bit hit_readback [8];
+  int phase_bins [8];
+
+  initial begin
+    model = new();
+    dsp_edge = -1;
+    model_edge = 0;
+    model_command = 0;
+    compared_edges = 0;
+    compared_valid = 0;
+    readbacks_checked = 0;
+    capture_words_checked = 0;
+    x_source = SOURCE_RANDOM;
+    x_shift = -1;
+    x_valid_percent = 0;
+    x_constant = '0;
+    obs_source = SOURCE_RANDOM;
+    obs_valid_percent = 0;
+    obs_delay = 16;
+    obs_skip = 0;
+    obs_constant = '0;
+    quiet_edges = 0;
+    latency_start = -1;
+    latency_min = 1000;
+    latency_max = -1;
+    latency_count = 0;
+    measuring = 0;
+    measured_cycles = 0;
+    measured_valid = 0;
+    foreach (hit_commit[i]) begin
+      hit_commit[i] = 0;
+      hit_load[i] = 0;
+      hit_readback[i] = 0;
+      phase_bins[i] = 0;
+    end
+    rst_n = 0;
+    x_in_data = '0;
+    x_in_valid = 0;
+    obs_in_data = '0;
+    obs_in_valid = 0;
+  end
+
+  // Register x and the observation as the design samples them
+  always @(posedge clk) begin
+    int slot;
+    dsp_edge++;
+    slot = dsp_edge & RECORD_MASK;
+    record_reset[slot] = rst_n;
+    record_x_data[slot] = x_in_data;
+    record_x_valid[slot] = x_in_valid;
+    record_obs_data[slot] = obs_in_data;
+    record_obs_valid[slot] = obs_in_valid;
+    if (dsp_edge > 0) begin
+      if (dsp_edge > 2 && !dsp_reset_at(dsp_edge) && dsp_reset_at(dsp_edge - 1)) begin
+        first_x_valid = x_in_valid;
+        first_obs_valid = obs_in_valid;
+      end
+      if (rst_n && !record_reset[(dsp_edge - 1) & RECORD_MASK]) begin
+        epoch_base.push_back(dsp_edge + 1);
+        epoch_end.push_back(32'h7FFF_FFFF);
+      end
+      if (!rst_n && record_reset[(dsp_edge - 1) & RECORD_MASK] && epoch_end.size() > 0) begin
+        epoch_end[epoch_end.size() - 1] = dsp_edge + 1;
+      end
+    end
+  end
+
+  // Registers of the DSP domain are in reset at edge g when rst_n was low at edge g - 2
+  function automatic bit dsp_reset_at(int g);
+    if (g < 2) begin
+      return 1;
+    end
+    return !record_reset[(g - 2) & RECORD_MASK];
+  endfunction
+
+  // Sign-extend a half of a sample
+  function automatic int half(logic [31:0] sample, int high);
+    logic signed [15:0] part;
+    part = high ? sample[31:16] : sample[15:0];
+    return int'(part);
+  endfunction
+
+  // Clamp to a 16-bit part
+  function automatic logic [15:0] clamp16(longint value);
+    if (value > 32767) begin
+      return 16'sd32767;
+    end
+    if (value < -32768) begin
+      return 16'h8000;
+    end
+    return 16'(value);
+  endfunction
+
+  // Draw a live sample
+  function automatic logic [31:0] draw_sample(int n);
+    int unsigned r;
+    int choice;
+    logic [15:0] parts [2];
+    real angle;
+    case (x_source)
+      SOURCE_CONSTANT: begin
+        return x_constant;
+      end
+      SOURCE_TONE: begin
+        angle = 6.283185307 * 0.01310 * real'(n);
+        parts[0] = clamp16(longint'(11000.0 * $cos(angle) + 7000.0 * $cos(5.77 * angle + 1.0))
+                           + longint'(int'(stimulus_random() % 65) - 32));
+        parts[1] = clamp16(longint'(11000.0 * $sin(angle) + 7000.0 * $sin(5.77 * angle + 1.0))
+                           + longint'(int'(stimulus_random() % 65) - 32));
+        return {parts[0], parts[1]};
+      end
+      default: begin
+        for (int p = 0; p < 2; p++) begin
+          r = stimulus_random();
+          if (x_shift >= 0) begin
+            parts[p] = 16'($signed(r[31:16]) >>> x_shift);
+          end else begin
+            choice = int'(r % 16);
+            case (choice)
+              0: parts[p] = 16'h8000;
+              1: parts[p] = 16'h7FFF;
+              2: parts[p] = 16'h8001;
+              3, 4, 5: parts[p] = r[31:16];
+              default: parts[p] = 16'($signed(r[31:16]) >>> (choice - 5));
+            endcase
+          end
+        end
+        return {parts[0], parts[1]};
+      end
+    endcase
+  endfunction
+
+  // Compress an output as a power amplifier would, with a little noise
+  function automatic logic [31:0] distort(logic [31:0] sample);
+    longint in_phase;
+    longint quadrature;
+    longint power;
+    in_phase = half(sample, 1);
+    quadrature = half(sample, 0);
+    power = in_phase * in_phase + quadrature * quadrature;
+    in_phase = in_phase - ((in_phase * power) >>> 32) + longint'(int'(stimulus_random() % 9) - 4);
+    quadrature = quadrature - ((quadrature * power) >>> 32) + longint'(int'(stimulus_random() % 9) - 4);
+    return {clamp16(in_phase), clamp16(quadrature)};
+  endfunction
+
+  // Drive the next transfer on x_in and obs_in
+  task automatic drive_inputs();
+    int next_edge;
+    int source;
+    logic [31:0] sample;
+    bit valid;
+    next_edge = dsp_edge + 1;
+
+    // Live input
+    if (x_queue.size() > 0) begin
+      sample = x_queue.pop_front();
+      valid = 1;
+    end else begin
+      sample = draw_sample(next_edge);
+      valid = (int'(stimulus_random() % 100) < x_valid_percent);
+    end
+    x_in_valid <= valid;
+    x_in_data <= valid ? sample : 32'(stimulus_random());
+
+    // Observation
+    valid = (int'(stimulus_random() % 100) < obs_valid_percent);
+    case (obs_source)
+      SOURCE_CONSTANT: begin
+        sample = obs_constant;
+      end
+      SOURCE_FEEDBACK: begin
+        source = next_edge - obs_delay + 7;
+        if (source <= dsp_edge && source >= 0) begin
+          sample = distort(record_y_data[source & RECORD_MASK]);
+          valid = valid && record_y_valid[source & RECORD_MASK];
+        end else begin
+          sample = '0;
+          valid = 0;
+        end
+      end
+      default: begin
+        sample = draw_sample(next_edge + 12345);
+      end
+    endcase
+    if (obs_skip > 0) begin
+      obs_skip--;
+      valid = 0;
+    end
+    obs_in_valid <= valid;
+    obs_in_data <= valid ? sample : 32'(stimulus_random());
+  endtask
+
+  // Latency from a valid sample after a quiet stretch to its output
+  task automatic observe_latency(int g);
+    int latency;
+    if (latency_start >= 0 && record_y_valid[g & RECORD_MASK] && g >= latency_start) begin
+      latency = g + 1 - latency_start;
+      if (latency < latency_min) begin
+        latency_min = latency;
+      end
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      latency_count++;
+      latency_start = -1;
+    end
+    if (dsp_reset_at(g)) begin
+      quiet_edges = 100;
+      latency_start = -1;
+    end else if (record_x_valid[g & RECORD_MASK]) begin
+      if (quiet_edges >= 12 && latency_start < 0) begin
+        latency_start = g;
+      end
+      quiet_edges = 0;
+    end else begin
+      quiet_edges++;
+    end
+    if (measuring) begin
+      measured_cycles++;
+      if (record_y_valid[g & RECORD_MASK]) begin
+        measured_valid++;
+      end
+    end
+  endtask
+
+  // Window offsets that the model saw at a command
+  function automatic void note_offset(int code, int offset);
+    if (offset < 0 || offset > 7) begin
+      return;
+    end
+    if (code == CMD_COMMIT) begin
+      hit_commit[offset] = 1;
+    end else if (code == CMD_LOAD) begin
+      hit_load[offset] = 1;
+    end else if (code == CMD_READBACK) begin
+      hit_readback[offset] = 1;
+    end
+  endfunction
+
+  // Take every edge whose commands are all placed
+  task automatic advance_model();
+    command_t now;
+    int applied;
+    int slot;
+    int offset;
+    while (model_edge <= dsp_edge) begin
+      now = '{default: 0};
+      applied = -1;
+      while (model_command < commands.size() &&
+             (commands[model_command].state == STATE_REFUSED ||
+              commands[model_command].state == STATE_DROPPED)) begin
+        model_command++;
+      end
+      if (model_command < commands.size()) begin
+        if (commands[model_command].state == STATE_PENDING) begin
+          if (model_edge > commands[model_command].issue_edge) begin
+            break;
+          end
+        end else if (commands[model_command].apply_edge == model_edge) begin
+          applied = model_command;
+          now = commands[model_command].carried;
+          case (commands[model_command].code)
+            CMD_COMMIT: now.commit = 1;
+            CMD_LOAD: now.load = 1;
+            CMD_CAPTURE: now.capture = 1;
+            CMD_READBACK: now.readback = 1;
+            CMD_CAPTURE_READ: now.capture_read = 1;
+            default: ;
+          endcase
+          model_command++;
+        end else if (commands[model_command].apply_edge < model_edge) begin
+          fail($sformatf("command %0d placed at edge %0d, behind the model", model_command,
+                         commands[model_command].apply_edge));
+          model_command++;
+        end
+      end
+
+      slot = model_edge & RECORD_MASK;
+      model.step_edge(model_edge, dsp_reset_at(model_edge), record_x_data[slot], record_x_valid[slot],
+                      record_obs_data[slot], record_obs_valid[slot], now);
+
+      // Output every cycle, once the reset has reached the registers at edge 2
+      if (model_edge >= 2) begin
+        compared_edges++;
+      end
+      if (model.y_valid) begin
+        compared_valid++;
+      end
+      if (model_edge >= 2 && (model.y_valid != record_y_valid[slot] || model.y_data != record_y_data[slot])) begin
+        fail($sformatf("y_out after edge %0d (counter %0d): got valid %0b data %08h, expected valid %0b data %08h",
+                       model_edge, model.counter, record_y_valid[slot], record_y_data[slot],
+                       model.y_valid, model.y_data));
+      end
+
+      // Results of the command at this edge
+      if (applied >= 0) begin
+        offset = model.cancel_offset;
+        if (offset == -1000) begin
+          offset = model_edge - model.window_end;
+        end
+        note_offset(commands[applied].code, offset);
+        if (commands[applied].code == CMD_READBACK) begin
+          readbacks_checked++;
+          for (int k = 0; k < K; k++) begin
+            if (commands[applied].readback[k] != model.readback[k]) begin
+              fail($sformatf("READBACK_%0d at edge %0d: got %08h, expected %08h", k, model_edge,
+                             commands[applied].readback[k], model.readback[k]));
+            end
+          end
+        end
+        if (commands[applied].code == CMD_CAPTURE && model.capture_refusable) begin
+          fail($sformatf("capture taken at edge %0d while a capture was running", model_edge));
+        end
+        if (commands[applied].code == CMD_CAPTURE_READ) begin
+          capture_words_checked++;
+          if (model.capture_read_early) begin
+            fail($sformatf("capture read placed at edge %0d, before the capture had finished", model_edge));
+          end else begin
+            check_capture_word(applied);
+          end
+        end
+      end
+      model_edge++;
+    end
+    if (dsp_edge - model_edge > RECORD_DEPTH - 64) begin
+      fail("the model fell too far behind the design");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // Compare the two halves of a capture read with the model's memories
+  function automatic void check_capture_word(int applied);
+    logic [31:0] expected;
+    expected = model.capture_low;
+    if (commands[applied].capture_low != expected) begin
+      fail($sformatf("CAPTURE_LOW of address %03h: got %08h, expected %08h",
+                     commands[applied].carried.capture_address, commands[applied].capture_low,
+                     expected));
+    end
+    expected = model.capture_high;
+    if (commands[applied].capture_high != expected) begin
+      fail($sformatf("CAPTURE_HIGH of address %03h: got %08h, expected %08h",
+                     commands[applied].carried.capture_address, commands[applied].capture_high,
+                     expected));
+    end
+  endfunction
+
+  // Outputs after each edge, then the next inputs
+  always @(negedge clk) begin
+    if (dsp_edge >= 0) begin
+      record_y_data[dsp_edge & RECORD_MASK] = y_out_data;
+      record_y_valid[dsp_edge & RECORD_MASK] = y_out_valid;
+      observe_latency(dsp_edge);
+      advance_model();
+    end
+    drive_inputs();
+  end
+
+  // Ring side: driver, forwarding check and register file
+
+  localparam int RING_DEPTH = 1024;
+  localparam int RING_MASK = RING_DEPTH - 1;
+
+  typedef struct {
+    bit frame;
+    logic [31:0] data;
+    int tag;
+    bit drop;
+  } ring_word_t;
+
+  typedef struct {
+    bit frame;
+    logic [31:0] data;
+    bit is_read;
+    bit is_static;
+    int tag;
+  } ring_expect_t;
+
+  typedef struct {
+    int tag;
+    int data;
+  } ring_result_t;
+
+  ring_word_t transmit_queue [$];
+  ring_word_t driven_word;
+  int ring_edge;
+  bit ring_reset_sample [RING_DEPTH];
+  ring_word_t ring_taken [RING_DEPTH];
+  int ring_dsp_edge [RING_DEPTH];
+  realtime ring_time [RING_DEPTH];
+  ring_expect_t forward [RING_DEPTH];
+  ring_result_t ring_results [$];
+  dpd_registers #(K) shadow;
+  bit expecting_data;
+  ring_word_t held_header;
+  bit write_pending;
+  int write_edge;
+  int write_address;
+  int write_data;
+  int last_tag;
+  bit ring_in_reset;
+  ring_word_t first_word;
+  int frames_served;
+  int words_forwarded;
+
+  // Every COMMAND write that the node took, with what it carries
+  command_t carried_log [$];
+  int carried_edge_log [$];
+  realtime carried_time_log [$];
+
+  initial begin
+    shadow = new();
+    ring_edge = -1;
+    expecting_data = 0;
+    write_pending = 0;
+    last_tag = 0;
+    frames_served = 0;
+    words_forwarded = 0;
+    ring_rst_n = 0;
+    ring_in_frame = 0;
+    ring_in_data = '0;
+    driven_word = '{default: 0};
+  end
+
+  // Take the word on ring_in as the node samples it
+  always @(posedge ring_clk) begin
+    int slot;
+    ring_edge++;
+    slot = ring_edge & RING_MASK;
+    ring_reset_sample[slot] = ring_rst_n;
+    ring_taken[slot] = driven_word;
+    ring_dsp_edge[slot] = dsp_edge;
+    ring_time[slot] = $realtime;
+  end
+
+  // Ring registers are in reset at edge r when ring_rst_n was low at edge r - 2
+  function automatic bit ring_reset_at(int r);
+    if (r < 2) begin
+      return 1;
+    end
+    return !ring_reset_sample[(r - 2) & RING_MASK];
+  endfunction
+
+  // Check ring_out after edge r and take the word of edge r
+  task automatic check_ring(int r);
+    ring_expect_t expected;
+    ring_word_t word;
+    int address;
+    int hop;
+    logic [31:0] value;
+    bit observed_frame;
+    logic [31:0] observed_data;
+    observed_frame = ring_out_frame;
+    observed_data = ring_out_data;
+
+    // Output after edge r, once the reset has reached the registers at edge 2
+    if (r >= 2) begin
+      if (ring_reset_at(r)) begin
+        if (observed_frame !== 1'b0 || observed_data !== 32'h0) begin
+          fail($sformatf("ring_out during ring reset at ring edge %0d: frame %0b data %08h", r,
+                         observed_frame, observed_data));
+        end
+      end else begin
+        expected = forward[(r - 1) & RING_MASK];
+        if (expected.is_read && !expected.is_static) begin
+          if (observed_frame !== 1'b0) begin
+            fail($sformatf("read data word with the frame bit set at ring edge %0d", r));
+          end
+          ring_results.push_back('{tag: expected.tag, data: observed_data});
+        end else begin
+          if (observed_frame !== expected.frame || observed_data !== expected.data) begin
+            fail($sformatf("ring_out at ring edge %0d: got frame %0b data %08h, expected frame %0b data %08h",
+                           r, observed_frame, observed_data, expected.frame, expected.data));
+          end
+          if (expected.is_read) begin
+            ring_results.push_back('{tag: expected.tag, data: observed_data});
+          end
+        end
+        words_forwarded++;
+      end
+    end
+
+    // Word taken at edge r
+    forward[r & RING_MASK] = '{default: 0};
+    if (ring_reset_at(r)) begin
+      shadow.reset();
+      expecting_data = 0;
+      write_pending = 0;
+      ring_in_reset = 1;
+      return;
+    end
+    if (ring_in_reset) begin
+      first_word = ring_taken[r & RING_MASK];
+      ring_in_reset = 0;
+    end
+    if (write_pending && write_edge == r) begin
+      shadow.write(write_address, write_data);
+      write_pending = 0;
+    end
+    word = ring_taken[r & RING_MASK];
+    if (expecting_data) begin
+      expecting_data = 0;
+      address = held_header.data[7:0];
+      hop = held_header.data[27:24];
+      forward[r & RING_MASK].frame = 0;
+      forward[r & RING_MASK].data = word.data;
+      if (hop == 0) begin
+        frames_served++;
+        if (held_header.data[31]) begin
+          if (address == ADDR_COMMAND && !word.drop) begin
+            command_t carried;
+            carried = '{default: 0};
+            shadow.carry(carried);
+            carried_log.push_back(carried);
+            carried_edge_log.push_back(ring_dsp_edge[r & RING_MASK]);
+            carried_time_log.push_back(ring_time[r & RING_MASK]);
+          end else if (!word.drop && shadow.is_static(address) && address != ADDR_COMMAND) begin
+            write_pending = 1;
+            write_edge = r + 1;
+            write_address = address;
+            write_data = word.data;
+          end
+        end else begin
+          forward[r & RING_MASK].is_read = 1;
+          forward[r & RING_MASK].tag = word.tag;
+          forward[r & RING_MASK].is_static = shadow.is_static(address);
+          value = shadow.value[address];
+          if (address == ADDR_COMMAND) begin
+            value = '0;
+          end
+          forward[r & RING_MASK].data = value;
+        end
+      end
+    end else if (word.frame) begin
+      expecting_data = 1;
+      held_header = word;
+      forward[r & RING_MASK].frame = 1;
+      forward[r & RING_MASK].data = word.data;
+      forward[r & RING_MASK].data[27:24] = word.data[27:24] - 4'd1;
+    end else begin
+      forward[r & RING_MASK].frame = 0;
+      forward[r & RING_MASK].data = word.data;
+    end
+  endtask
+
+  // Check the output, then drive the next word
+  always @(negedge ring_clk) begin
+    if (ring_edge >= 0) begin
+      check_ring(ring_edge);
+    end
+    if (transmit_queue.size() > 0) begin
+      driven_word = transmit_queue.pop_front();
+    end else begin
+      driven_word = '{frame: 0, data: 32'(ring_random()), tag: 0, drop: 0};
+    end
+    ring_in_frame = driven_word.frame;
+    ring_in_data = driven_word.data;
+  end
+
+  // Steps and tests, kept as class methods so that each is compiled once
+  class test_steps;
+
+    // Header with random reserved bits
+    static function logic [31:0] header(bit write, int hop, int address);
+      logic [31:0] word;
+      word = 32'(ring_random());
+      word[31] = write;
+      word[27:24] = 4'(hop);
+      word[7:0] = 8'(address);
+      return word;
+    endfunction
+
+    // Queue a write frame
+    static task ring_write(int address, int data, int hop = 0, bit drop = 0);
+      transmit_queue.push_back('{frame: 1, data: header(1, hop, address), tag: 0, drop: 0});
+      transmit_queue.push_back('{frame: 0, data: 32'(data), tag: 0, drop: drop});
+    endtask
+
+    // Queue a read frame and return its tag
+    static task ring_send_read(int address, output int tag, input int hop = 0);
+      last_tag++;
+      tag = last_tag;
+      transmit_queue.push_back('{frame: 1, data: header(0, hop, address), tag: 0, drop: 0});
+      transmit_queue.push_back('{frame: 0, data: 32'(ring_random()), tag: tag, drop: 0});
+    endtask
+
+    // Wait for the data of a read
+    static task ring_result(int tag, output int data);
+      int waited;
+      waited = 0;
+      forever begin
+        for (int i = 0; i < ring_results.size(); i++) begin
+          if (ring_results[i].tag == tag) begin
+            data = ring_results[i].data;
+            ring_results.delete(i);
+            return;
+          end
+        end
+        if (waited > 200) begin
+          fail($sformatf("no data came back for ring read %0d", tag));
+          data = 0;
+          return;
+        end
+        waited++;
+        @(negedge ring_clk);
+      end
+    endtask
+
+    // Read one register
+    static task ring_read(int address, output int data);
+      int tag;
+      ring_send_read(address, tag);
+      ring_result(tag, data);
+    endtask
+
+    // Wait until every queued word has been taken and checked
+    static task ring_drain();
+      while (transmit_queue.size() > 0) begin
+        @(negedge ring_clk);
+      end
+      repeat (3) @(negedge ring_clk);
+    endtask
+
+    // Wait for DSP cycles
+    static task wait_cycles(int cycles);
+      repeat (cycles) @(posedge clk);
+    endtask
+
+    // Commands
+
+    // Map RESULT_AT to a global edge
+    static function int place_command(int result_at, int issue_edge);
+      int found;
+      int candidate;
+      found = -1;
+      for (int e = 0; e < epoch_base.size(); e++) begin
+        candidate = epoch_base[e] + result_at;
+        if (candidate > issue_edge && candidate <= epoch_end[e] && candidate <= dsp_edge) begin
+          if (found >= 0) begin
+            fail($sformatf("RESULT_AT %0d fits two reset epochs", result_at));
+          end
+          found = candidate;
+        end
+      end
+      return found;
+    endfunction
+
+    // Clock phase of a command as it reaches the DSP domain
+    static function void note_phase(realtime data_time);
+      real phase;
+      int bin;
+      phase = data_time * 1000.0 - real'(clock_low_ps);
+      phase = phase - $floor(phase / real'(clock_low_ps + clock_high_ps)) * real'(clock_low_ps + clock_high_ps);
+      bin = int'($floor(phase * 8.0 / real'(clock_low_ps + clock_high_ps)));
+      if (bin >= 0 && bin < 8) begin
+        phase_bins[bin]++;
+      end
+    endfunction
+
+    // Write COMMAND; the model waits at the edge of the write until the command is placed
+    static task issue_command(int code, output int index);
+      command_record_t record;
+      record = '{default: 0};
+      record.code = code;
+      record.state = STATE_PENDING;
+      record.issue_edge = dsp_edge;
+      record.writes_before = carried_log.size();
+      commands.push_back(record);
+      index = commands.size() - 1;
+      ring_write(ADDR_COMMAND, code);
+    endtask
+
+    // Poll STATUS until busy clears, with two reads in flight
+    static task wait_not_busy(output int status);
+      int first;
+      int second;
+      int polls;
+      ring_send_read(ADDR_STATUS, first);
+      ring_send_read(ADDR_STATUS, second);
+      polls = 0;
+      forever begin
+        ring_result(first, status);
+        if (!status[0]) begin
+          ring_result(second, first);
+          return;
+        end
+        polls++;
+        if (polls > 400) begin
+          fail("busy never cleared");
+          ring_result(second, first);
+          return;
+        end
+        first = second;
+        ring_send_read(ADDR_STATUS, second);
+      end
+    endtask
+
+    // Finish a command: wait, then read what it filled
+    static task finish_command(int index);
+      int status;
+      int tags [8];
+      int value;
+      int count;
+      wait_not_busy(status);
+      if (carried_log.size() <= commands[index].writes_before) begin
+        fail("the COMMAND write was not taken");
+        commands[index].state = STATE_DROPPED;
+        return;
+      end
+      commands[index].carried = carried_log[commands[index].writes_before];
+      commands[index].data_edge = carried_edge_log[commands[index].writes_before];
+      commands[index].data_time = carried_time_log[commands[index].writes_before];
+      if (status[1]) begin
+        commands[index].state = STATE_REFUSED;
+        ring_write(ADDR_STATUS, 2);
+        return;
+      end
+
+      // RESULT_AT and the filled registers, back to back
+      ring_send_read(ADDR_RESULT_AT, tags[0]);
+      count = 1;
+      if (commands[index].code == CMD_READBACK) begin
+        for (int k = 0; k < K; k++) begin
+          ring_send_read(ADDR_READBACK + k, tags[count]);
+          count++;
+        end
+      end
+      if (commands[index].code == CMD_CAPTURE_READ) begin
+        ring_send_read(ADDR_CAPTURE_LOW, tags[count]);
+        ring_send_read(ADDR_CAPTURE_HIGH, tags[count + 1]);
+        count += 2;
+      end
+      ring_result(tags[0], value);
+      commands[index].result_at = value;
+      for (int i = 1; i < count; i++) begin
+        ring_result(tags[i], value);
+        if (commands[index].code == CMD_READBACK) begin
+          commands[index].readback[i - 1] = value;
+        end else if (i == 1) begin
+          commands[index].capture_low = value;
+        end else begin
+          commands[index].capture_high = value;
+        end
+      end
+      commands[index].apply_edge = place_command(commands[index].result_at, commands[index].issue_edge);
+      if (commands[index].apply_edge < 0) begin
+        fail($sformatf("RESULT_AT %0d of command %0d lies outside the time it was in flight",
+                       commands[index].result_at, commands[index].code));
+        commands[index].state = STATE_DROPPED;
+        return;
+      end
+      commands[index].state = STATE_APPLIED;
+      note_phase(commands[index].data_time);
+    endtask
+
+    // Issue a command and wait for it
+    static task run_command(int code, output int index);
+      issue_command(code, index);
+      finish_command(index);
+    endtask
+
+    // Commands whose outcome is the point of the step
+    static task expect_applied(int code);
+      int index;
+      run_command(code, index);
+      if (commands[index].state != STATE_APPLIED) begin
+        fail($sformatf("command %0d was refused", code));
+      end
+    endtask
+
+    // Short names for the common commands
+    static task commit();
+      expect_applied(CMD_COMMIT);
+    endtask
+
+    static task load();
+      expect_applied(CMD_LOAD);
+    endtask
+
+    static task readback();
+      expect_applied(CMD_READBACK);
+    endtask
+
+    static task capture();
+      expect_applied(CMD_CAPTURE);
+    endtask
+
+    static task capture_read(int memory, int word);
+      ring_write(ADDR_CAPTURE_ADDR, (memory << 8) | word);
+      expect_applied(CMD_CAPTURE_READ);
+    endtask
+
+    // Learned delay from the COMMAND data word to the apply edge
+    static function int command_latency();
+      int total;
+      int count;
+      total = 0;
+      count = 0;
+      for (int i = commands.size() - 1; i >= 0 && count < 16; i--) begin
+        if (commands[i].state == STATE_APPLIED) begin
+          total += commands[i].apply_edge - commands[i].data_edge;
+          count++;
+        end
+      end
+      if (count == 0) begin
+        return 4;
+      end
+      return (total + count / 2) / count;
+    endfunction
+
+    // Settings
+
+    static function int lags_word(int a0, int b0, int a1, int b1, int a2, int b2, int a3 = 0, int b3 = 0);
+      int word;
+      int a [4];
+      int b [4];
+      a = '{a0, a1, a2, a3};
+      b = '{b0, b1, b2, b3};
+      word = 0;
+      for (int k = 0; k < K && k < 4; k++) begin
+        word |= ((b[k] << 2) | a[k]) << (4 * k);
+      end
+      return word;
+    endfunction
+
+    static function int taps_word(int i0, int q0, int i1, int q1);
+      return ((i0 & 255) << 24) | ((q0 & 255) << 16) | ((i1 & 255) << 8) | (q1 & 255);
+    endfunction
+
+    static function int coef_word(int in_phase, int quadrature);
+      return ((in_phase & 'h3FFF) << 16) | (quadrature & 'h3FFF);
+    endfunction
+
+    // Write the settings that a commit carries
+    static task configure(int delay, int step, int window, int lags, int freeze, int taps_low,
+                             int taps_high);
+      ring_write(ADDR_DELAY, delay);
+      ring_write(ADDR_STEP, step);
+      ring_write(ADDR_WINDOW, window - 1);
+      ring_write(ADDR_LAGS, lags);
+      ring_write(ADDR_FREEZE, freeze);
+      ring_write(ADDR_TAPS_LOW, taps_low);
+      ring_write(ADDR_TAPS_HIGH, taps_high);
+    endtask
+
+    static task set_coefficients(int c0, int c1, int c2, int c3 = 0);
+      int words [4];
+      words = '{c0, c1, c2, c3};
+      for (int k = 0; k < K && k < 4; k++) begin
+        ring_write(ADDR_COEF + k, words[k]);
+      end
+    endtask
+
+    // Random coefficients within a range
+    static task random_coefficients(int range);
+      for (int k = 0; k < K; k++) begin
+        ring_write(ADDR_COEF + k, coef_word(int'(ring_random() % (2 * range + 1)) - range,
+                                            int'(ring_random() % (2 * range + 1)) - range));
+      end
+    endtask
+
+    // Random path taps
+    static function int random_taps();
+      return int'(ring_random());
+    endfunction
+
+    // Resets
+
+    // Wait until the ring sees the DSP domain out of reset, then clear the sticky flags
+    static task wait_dsp_ready();
+      int status;
+      int tries;
+      tries = 0;
+      forever begin
+        ring_read(ADDR_STATUS, status);
+        if (!status[3]) begin
+          break;
+        end
+        tries++;
+        if (tries > 100) begin
+          fail("dsp_in_reset stayed set");
+          break;
+        end
+      end
+      ring_write(ADDR_STATUS, 6);
+      ring_read(ADDR_STATUS, status);
+      if (status[3:1] != 0) begin
+        fail($sformatf("STATUS %0h after clearing refused and dsp_reset", status));
+      end
+    endtask
+
+    // Pulse the DSP reset, measured from a falling clk edge
+    static task dsp_reset(real width_ns);
+      @(negedge clk);
+      rst_n = 0;
+      #(width_ns);
+      rst_n = 1;
+    endtask
+
+    // Both inputs carried a transfer at the first edge after the DSP reset
+    static task check_first_transfer();
+      wait_cycles(4);
+      if (!first_x_valid || !first_obs_valid) begin
+        fail("no transfer was offered in the first cycle after the DSP reset");
+      end
+    endtask
+
+    // Progress
+    static function void progress(string message);
+      $display("%0.1f ns, edge %0d: %s", $realtime, dsp_edge, message);
+    endfunction
+
+    // Pulse the ring reset, measured from a falling ring_clk edge
+    static task ring_reset(real width_ns);
+      @(negedge ring_clk);
+      ring_rst_n = 0;
+      #(width_ns);
+      ring_rst_n = 1;
+    endtask
+
+    // Both resets from power-up, then a quiet stretch for the latency figure
+    static task start_run();
+      #25.0;
+      @(negedge ring_clk);
+      ring_rst_n = 1;
+      @(negedge clk);
+      rst_n = 1;
+      wait_cycles(30);
+      wait_dsp_ready();
+    endtask
+
+    // Full traffic on both inputs
+    static task full_traffic(int source = SOURCE_RANDOM);
+      x_source = source;
+      x_valid_percent = 100;
+      obs_valid_percent = 100;
+    endtask
+
+    // Read every register and check the ones that follow from the writes
+    static task check_register_map(bit after_reset);
+      int value;
+      int tags [256];
+      for (int address = 0; address < 256; address++) begin
+        ring_send_read(address, tags[address]);
+      end
+      for (int address = 0; address < 256; address++) begin
+        ring_result(tags[address], value);
+        if (after_reset && !shadow.is_static(address) && value != 0) begin
+          fail($sformatf("register %02h reads %08h after a ring reset", address, value));
+        end
+      end
+    endtask
+
+    // Tests
+
+    // Sustained traffic with adaptation running, the activity for power
+    static task test_workload();
+      full_traffic(SOURCE_TONE);
+      obs_source = SOURCE_FEEDBACK;
+      obs_delay = 120;
+      configure(120, 14, 256, lags_word(0, 0, 1, 0, 0, 1), 0, taps_word(64, 0, 12, -6),
+                taps_word(-3, 2, 1, 0));
+      set_coefficients(coef_word(-300, 40), coef_word(60, -25), coef_word(12, 7));
+      commit();
+      load();
+      wait_cycles(200);
+      progress("sustained traffic with adaptation");
+      measuring = 1;
+      for (int i = 0; i < 12; i++) begin
+        wait_cycles(2500);
+        readback();
+      end
+      measuring = 0;
+    endtask
+
+    // Every lag pair on every term, rounding ties and gaps in both valids
+    static task test_lags();
+      int config_index;
+      logic [31:0] power_max;
+      logic [31:0] power_half;
+      int values [8];
+
+      // Directed basis ties after a full-scale sample, lags a = 0 and b = 1
+      progress("rounding ties of the terms and of the output");
+      x_valid_percent = 0;
+      obs_valid_percent = 100;
+      configure(20, 12, 256, lags_word(0, 1, 0, 1, 0, 1), 1, taps_word(40, -20, 0, 0), 0);
+      set_coefficients(coef_word(-4000, 3000), coef_word(3, -2), coef_word(-1, 5));
+      commit();
+      load();
+      power_max = {16'h8000, 16'h8000};
+      power_half = {16'h8000, 16'h0000};
+      values = '{16, 48, -16, -48, 17, -17, 15, -15};
+      for (int i = 0; i < 8; i++) begin
+        x_queue.push_back(power_max);
+        x_queue.push_back({16'(values[i]), 16'(values[7 - i])});
+        x_queue.push_back(power_half);
+        x_queue.push_back({16'(2 * values[i]), 16'(-2 * values[i])});
+      end
+
+      // The case of a power rounded first: 32767 after 1025 gives a term of 1
+      x_queue.push_back({16'd1025, 16'd0});
+      x_queue.push_back({16'd32767, 16'd0});
+      x_queue.push_back({16'd0, 16'd1025});
+      x_queue.push_back({16'd32767, 16'd32767});
+      x_queue.push_back({16'd1025, 16'd0});
+      x_queue.push_back({-16'sd32767, 16'd0});
+
+      // Output ties, from x = 16384 and a coefficient of 1 or 3 on one term
+      for (int c = 1; c <= 3; c += 2) begin
+        wait_cycles(60);
+        configure(20, 12, 256, lags_word(0, 0, 0, 0, 0, 0), 1, taps_word(40, -20, 0, 0), 0);
+        set_coefficients(coef_word(c, 0), 0, 0);
+        commit();
+        load();
+        for (int i = 0; i < 4; i++) begin
+          x_queue.push_back({16'd16384, 16'd0});
+          x_queue.push_back({16'd0, 16'd16384});
+          x_queue.push_back({-16'sd16384, 16'd0});
+          x_queue.push_back({16'd0, -16'sd16384});
+        end
+      end
+      wait_cycles(60);
+
+      // Sixteen lag settings, so each term meets every pair
+      progress("every lag pair on every term, with gaps in both valids");
+      x_valid_percent = 85;
+      obs_valid_percent = 85;
+      for (config_index = 0; config_index < 16; config_index++) begin
+        int a [3];
+        int b [3];
+        for (int k = 0; k < 3; k++) begin
+          a[k] = (config_index + k) % 4;
+          b[k] = (config_index / 4 + 2 * k) % 4;
+        end
+        configure(20 + config_index, 10, 256, lags_word(a[0], b[0], a[1], b[1], a[2], b[2]), 0,
+                  random_taps(), random_taps());
+        random_coefficients(6000);
+        commit();
+        load();
+        wait_cycles(500);
+        readback();
+      end
+    endtask
+
+    // Delays at the ends of the range and odd ones, with adaptation and short captures
+    static task test_align();
+      int delays [8];
+      full_traffic();
+      x_valid_percent = 95;
+      obs_valid_percent = 95;
+      obs_source = SOURCE_FEEDBACK;
+      delays = '{16, 17, 101, 256, 257, 301, 510, 511};
+      random_coefficients(600);
+      load();
+      for (int i = 0; i < 8; i++) begin
+        progress($sformatf("delay %0d", delays[i]));
+        obs_delay = delays[i];
+        configure(delays[i], 12 + i % 3, 256, lags_word(i % 4, (i + 1) % 4, 0, 0, 3, 2), 0,
+                  taps_word(70, -10, 20, 5), taps_word(-8, 3, 2, -1));
+        commit();
+        wait_cycles(delays[i] + 300);
+        readback();
+        capture();
+        wait_cycles(520);
+        for (int w = 0; w < 256; w += 37) begin
+          capture_read(0, w);
+          capture_read(1, w);
+        end
+        wait_cycles(300);
+        readback();
+      end
+    endtask
+
+    // Capture at both ends of the delay range, every pair checked
+    static task test_capture();
+      int delays [2];
+      int first;
+      int index;
+      full_traffic();
+      obs_source = SOURCE_FEEDBACK;
+      delays = '{16, 511};
+      random_coefficients(400);
+      load();
+      for (int i = 0; i < 2; i++) begin
+        progress($sformatf("capture at delay %0d, every word of both memories", delays[i]));
+        obs_delay = delays[i];
+        configure(delays[i], 13, 256, lags_word(1, 0, 0, 2, 3, 3), 0, taps_word(50, 8, -12, 3),
+                  taps_word(4, -2, 0, 1));
+        commit();
+        wait_cycles(delays[i] + 400);
+        readback();
+
+        // A capture read issued during the capture waits for its end
+        capture();
+        first = commands.size() - 1;
+        ring_write(ADDR_CAPTURE_ADDR, 255);
+        run_command(CMD_CAPTURE_READ, index);
+        if (commands[index].state == STATE_APPLIED &&
+            commands[index].apply_edge <= commands[first].apply_edge + 511) begin
+          fail($sformatf("capture read with RESULT_AT %0d, inside the capture with RESULT_AT %0d (last word after %0d)",
+                         commands[index].result_at, commands[first].result_at, commands[first].result_at + 511));
+        end
+        for (int w = 0; w < 256; w++) begin
+          capture_read(0, w);
+          capture_read(1, w);
+        end
+
+        // The read that waited gives the data that a later read gives
+        capture_read(0, 255);
+        if (commands[commands.size() - 1].capture_low != commands[index].capture_low ||
+            commands[commands.size() - 1].capture_high != commands[index].capture_high) begin
+          fail("the capture read that waited returned other data than a later read");
+        end
+        readback();
+      end
+    endtask
+
+    // Windows of 256 and of 65,536 samples, with saturation
+    static task test_window();
+      // Full-scale samples and large coefficients saturate the output both ways
+      progress("windows of 256 samples with saturating outputs");
+      full_traffic();
+      x_shift = -1;
+      configure(24, 0, 256, lags_word(0, 0, 1, 1, 2, 3), 0, taps_word(127, -128, 0, 0), 0);
+      set_coefficients(coef_word(8191, -8192), coef_word(-8192, 8191), coef_word(5000, 5000));
+      commit();
+      load();
+      wait_cycles(1500);
+      readback();
+
+      // The accumulator reaches 2^36: b = -1024 and f = (-512, -512) on every sample for N = 65,536
+      progress("a window of 65,536 samples with the largest products");
+      x_source = SOURCE_CONSTANT;
+      x_constant = {16'h8000, 16'h8000};
+      obs_source = SOURCE_CONSTANT;
+      obs_constant = {16'h7FFF, 16'h7FFF};
+      configure(40, 0, 65536, 0, 0, taps_word(-128, 0, 0, 0), 0);
+      set_coefficients(coef_word(100, -100), coef_word(0, 0), coef_word(-1, 1));
+      commit();
+      load();
+      wait_cycles(30000);
+      readback();
+      wait_cycles(35700);
+      readback();
+      $display("largest accumulator part %0d", model.peak_accumulator);
+      if (model.peak_accumulator != 64'd68719476736) begin
+        fail($sformatf("the accumulator run reached %0d, not 2^36", model.peak_accumulator));
+      end
+
+      // Positive output saturation once the coefficient has stepped to its limit
+      x_source = SOURCE_RANDOM;
+      wait_cycles(400);
+      readback();
+      $display("output parts saturated: I high %0d, I low %0d, Q high %0d, Q low %0d; coefficient parts %0d",
+               model.part_saturations[0], model.part_saturations[1], model.part_saturations[2],
+               model.part_saturations[3], model.coefficient_saturations);
+      if (model.part_saturations[0] == 0 || model.part_saturations[1] == 0 || model.part_saturations[2] == 0 ||
+          model.part_saturations[3] == 0 || model.coefficient_saturations == 0) begin
+        fail("the run did not saturate both output parts both ways and a coefficient");
+      end
+    endtask
+
+    // DSP edge at the ring edge that takes a data word queued lead ring edges from now
+    static function int dsp_edge_at(real now_ns, int lead);
+      real when_ps;
+      when_ps = (now_ns + real'(lead + 2) * ring_period_ns) * 1000.0 - real'(clock_low_ps);
+      return int'($floor(when_ps / real'(clock_low_ps + clock_high_ps)));
+    endfunction
+
+    // Commit, load and readback meeting an update in flight, at many clock phases
+    static task hit_update(int code, int target);
+      int end_edge;
+      int latency;
+      int lead;
+      int estimate;
+      int shift;
+      real now_ns;
+      int index;
+
+      // Wait for the model to catch up, then predict the next window end
+      ring_drain();
+      while (model_edge <= dsp_edge - 1) begin
+        @(posedge clk);
+      end
+      @(posedge ring_clk);
+      end_edge = model_edge - 1 + model.edges_to_window_end();
+      if (model.update_edge >= 0) begin
+        end_edge = model.update_edge - 4 + model.window;
+      end
+      latency = command_latency();
+      now_ns = $realtime;
+
+      // Pick the ring edge that takes the data word, then trim the window with missing observations
+      lead = 6;
+      while (dsp_edge_at(now_ns, lead) + latency > end_edge + target + 4) begin
+        end_edge += model.window;
+      end
+      forever begin
+        estimate = dsp_edge_at(now_ns, lead);
+        if (estimate + latency >= end_edge + target) begin
+          break;
+        end
+        lead++;
+      end
+      shift = estimate + latency - end_edge - target;
+      obs_skip = shift;
+      repeat (lead) @(posedge ring_clk);
+      issue_command(code, index);
+      finish_command(index);
+      wait_cycles(20);
+    endtask
+
+    static task test_commands();
+      int held_coefficient;
+      int attempts;
+      int covered_phases;
+      bit covered;
+      full_traffic();
+      obs_source = SOURCE_FEEDBACK;
+      obs_delay = 40;
+      configure(40, 11, 256, lags_word(0, 0, 2, 1, 1, 3), 0, taps_word(60, 10, -15, 4),
+                taps_word(3, -2, 1, 1));
+      random_coefficients(300);
+      commit();
+      load();
+      wait_cycles(1200);
+      for (int i = 0; i < 6; i++) begin
+        readback();
+      end
+
+      // A commit never moves the coefficients: new taps and freeze after adaptation
+      progress("commit of new taps and freeze after adaptation");
+      ring_write(ADDR_TAPS_LOW, taps_word(-40, 22, 9, -9));
+      ring_write(ADDR_FREEZE, 1);
+      commit();
+      readback();
+      held_coefficient = commands[commands.size() - 1].readback[0];
+      wait_cycles(900);
+      readback();
+      if (commands[commands.size() - 1].readback[0] != held_coefficient) begin
+        fail("a coefficient moved while frozen");
+      end
+      ring_write(ADDR_FREEZE, 0);
+      commit();
+      wait_cycles(700);
+      readback();
+
+      // Loads, commits and readbacks around the end of a window
+      progress("loads, commits and readbacks around window ends");
+      attempts = 0;
+      covered = 0;
+      while (!covered && attempts < 90) begin
+        int target;
+        int code;
+        target = attempts % 7 - 1;
+        code = (attempts / 7) % 3;
+        if (code == 0) begin
+          random_coefficients(300);
+          hit_update(CMD_LOAD, target);
+        end else if (code == 1) begin
+          ring_write(ADDR_TAPS_HIGH, random_taps());
+          ring_write(ADDR_LAGS, int'(ring_random()));
+          hit_update(CMD_COMMIT, target);
+          wait_cycles(60);
+        end else begin
+          hit_update(CMD_READBACK, target + 1);
+        end
+        attempts++;
+        covered = 1;
+        for (int offset = 0; offset <= 5; offset++) begin
+          if (!hit_commit[offset] || !hit_load[offset]) begin
+            covered = 0;
+          end
+        end
+        for (int offset = 3; offset <= 5; offset++) begin
+          if (!hit_readback[offset]) begin
+            covered = 0;
+          end
+        end
+      end
+      $display("window offsets hit: commit %0b%0b%0b%0b%0b%0b load %0b%0b%0b%0b%0b%0b readback %0b%0b%0b after %0d tries",
+               hit_commit[0], hit_commit[1], hit_commit[2], hit_commit[3], hit_commit[4], hit_commit[5],
+               hit_load[0], hit_load[1], hit_load[2], hit_load[3], hit_load[4], hit_load[5],
+               hit_readback[3], hit_readback[4], hit_readback[5], attempts);
+      if (!covered) begin
+        fail("commands did not meet every offset from a window end");
+      end
+
+      // Commands crossed at most phases of the clk period
+      covered_phases = 0;
+      foreach (phase_bins[i]) begin
+        if (phase_bins[i] > 0) begin
+          covered_phases++;
+        end
+      end
+      if (covered_phases < 6) begin
+        fail($sformatf("commands crossed at only %0d of 8 phases of the clk period", covered_phases));
+      end
+    endtask
+
+    // Each reset alone, in mid-traffic, at the minimum width
+    static task test_resets();
+      int status;
+      int index;
+      int value;
+      full_traffic();
+      obs_source = SOURCE_FEEDBACK;
+
+      // DSP reset alone at D = 100, with transfers in the first cycle after it
+      obs_delay = 100;
+      configure(100, 12, 256, lags_word(1, 0, 0, 2, 2, 1), 0, taps_word(55, -7, 10, 2), taps_word(-2, 1, 0, 0));
+      random_coefficients(500);
+      commit();
+      load();
+      wait_cycles(900);
+      progress("DSP reset of 12 ns at D = 100");
+      dsp_reset(12.0);
+      check_first_transfer();
+      wait_cycles(16);
+      ring_read(ADDR_STATUS, status);
+      if (!status[2]) begin
+        fail("STATUS.dsp_reset was not set by a 12 ns DSP reset");
+      end
+      wait_dsp_ready();
+      commit();
+      load();
+      wait_cycles(900);
+      readback();
+
+      // DSP reset alone at D = 511 over stale buffer words
+      obs_delay = 511;
+      ring_write(ADDR_DELAY, 511);
+      commit();
+      wait_cycles(1200);
+      progress("DSP reset of 12 ns at D = 511");
+      dsp_reset(12.0);
+      check_first_transfer();
+      wait_cycles(16);
+      wait_dsp_ready();
+      commit();
+      load();
+      capture();
+      wait_cycles(530);
+      for (int w = 0; w < 256; w += 5) begin
+        capture_read(0, w);
+      end
+      wait_cycles(500);
+      readback();
+
+      // Ring reset alone, with a frame header in the first cycle the ring takes
+      progress("ring reset of 12 ns");
+      @(negedge ring_clk);
+      ring_rst_n = 0;
+      #12.0;
+      ring_rst_n = 1;
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      ring_write(ADDR_LAGS, lags_word(3, 3, 2, 2, 1, 1));
+      ring_read(ADDR_LAGS, value);
+      if (!first_word.frame || first_word.data[31] != 1'b1 || first_word.data[7:0] != ADDR_LAGS) begin
+        fail("the first word after the ring reset was not the LAGS header");
+      end
+      check_register_map(1);
+      wait_cycles(700);
+      configure(100, 12, 256, lags_word(2, 1, 1, 0, 3, 2), 0, taps_word(55, -7, 10, 2), 0);
+      random_coefficients(500);
+      commit();
+      load();
+      wait_cycles(600);
+      readback();
+
+      // Ring reset ended at every word position of back-to-back frames
+      progress("ring resets inside a stream of frames");
+      for (int position = 0; position < 8; position++) begin
+        ring_reset_in_stream(position);
+      end
+
+      // A commit in flight meets a ring reset; identical settings with freeze keep it invisible
+      progress("ring resets meeting a commit in flight");
+      ring_write(ADDR_FREEZE, 1);
+      commit();
+      for (int delay_ring = 0; delay_ring < 4; delay_ring++) begin
+        configure(100, 12, 256, lags_word(2, 1, 1, 0, 3, 2), 1, taps_word(55, -7, 10, 2), 0);
+        commit();
+        ring_write(ADDR_COMMAND, CMD_COMMIT);
+        while (transmit_queue.size() > 0) begin
+          @(negedge ring_clk);
+        end
+        repeat (delay_ring) @(negedge ring_clk);
+        ring_reset(12.0);
+        repeat (3) @(posedge ring_clk);
+        ring_drain();
+        check_register_map(1);
+        readback();
+      end
+
+      // Commands in flight meet a DSP reset: either outcome, placed by RESULT_AT
+      progress("DSP resets meeting commands in flight");
+      configure(60, 12, 256, lags_word(1, 1, 2, 0, 0, 3), 0, taps_word(40, 4, -9, 2), 0);
+      commit();
+      for (int delay_dsp = 0; delay_dsp < 8; delay_dsp++) begin
+        ring_write(ADDR_LAGS, lags_word(delay_dsp % 4, 1, 3, 0, 0, 2));
+        wait_cycles(200);
+        issue_command((delay_dsp % 2) ? CMD_READBACK : CMD_COMMIT, index);
+        while (transmit_queue.size() > 0) begin
+          @(negedge ring_clk);
+        end
+        #(real'(delay_dsp) * 1.6);
+        dsp_reset(12.0);
+        finish_command(index);
+        $display("  command %0d with a DSP reset %0.1f ns after its write: state %0d (1 applied, 2 refused)",
+                 commands[index].code, real'(delay_dsp) * 1.6, commands[index].state);
+        wait_cycles(30);
+        wait_dsp_ready();
+        ring_write(ADDR_FREEZE, 0);
+        commit();
+        load();
+      end
+
+      // A long DSP reset: refusals and the sticky flag
+      progress("DSP reset of 150 ns");
+      wait_cycles(300);
+      @(negedge clk);
+      rst_n = 0;
+      #40.0;
+      ring_read(ADDR_STATUS, status);
+      if (status[3:2] != 2'b11) begin
+        fail($sformatf("STATUS %0h during a DSP reset", status));
+      end
+      run_command(CMD_READBACK, index);
+      if (commands[index].state != STATE_REFUSED) begin
+        fail("a command was taken while the DSP domain was in reset");
+      end
+      ring_write(ADDR_STATUS, 4);
+      ring_read(ADDR_STATUS, status);
+      if (!status[2]) begin
+        fail("dsp_reset cleared while its cause was present");
+      end
+      ring_write(ADDR_DELAY, 333);
+      ring_read(ADDR_DELAY, value);
+      #100.0;
+      @(negedge clk);
+      rst_n = 1;
+      wait_cycles(20);
+      wait_dsp_ready();
+      commit();
+      load();
+      wait_cycles(800);
+      readback();
+    endtask
+
+    // End a ring reset so that the first word it takes is one position of the stream
+    static task ring_reset_in_stream(int position);
+      int value;
+      int stream_start;
+      int release_edge;
+
+      // Four frames: a write for another node whose data word looks like a COMMAND header,
+      // a read of STATUS (whose address would make a commit code), a write of LAGS, a read for another node
+      @(posedge ring_clk);
+      stream_start = ring_edge + 1;
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        transmit_queue.push_back('{frame: 1, data: header(1, 2, ADDR_DELAY), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 0, data: 32'h8000_0002, tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 1, data: header(0, 0, ADDR_STATUS), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 0, data: 32'h8000_0001, tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 1, data: header(1, 0, ADDR_LAGS), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 0, data: int'(ring_random()), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 1, data: header(0, 3, ADDR_ID), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 0, data: 32'h8000_0004, tag: 0, drop: 0});
+      end
+
+      // Word w of the stream is taken at edge stream_start + w; the first edge after the reset is E + 2
+      release_edge = stream_start + 8 + position - 2;
+      while (ring_edge < release_edge - 4) begin
+        @(posedge ring_clk);
+      end
+      @(negedge ring_clk);
+      ring_rst_n = 0;
+      #12.0;
+      ring_rst_n = 1;
+      ring_drain();
+
+      if (first_word.frame) begin
+        $display("  ring reset ended at stream word %0d, a header", 8 + position);
+      end else begin
+        $display("  ring reset ended at stream word %0d, a data word", 8 + position);
+      end
+
+      // Nothing changed but what the served frames wrote, and later frames are served
+      ring_results.delete();
+      check_register_map(0);
+      ring_read(ADDR_RESULT_AT, value);
+      if (value != 0) begin
+        fail($sformatf("RESULT_AT %0d after a ring reset with no command", value));
+      end
+      ring_read(ADDR_STATUS, value);
+      if (value != 0) begin
+        fail($sformatf("STATUS %0h after a ring reset in a stream (position %0d)", value, position));
+      end
+      readback();
+    endtask
+
+    // Register map, hop counts and refusals
+    static task test_ring();
+      int value;
+      int status;
+      int index;
+      int first;
+      int codes [3];
+      full_traffic();
+      obs_source = SOURCE_RANDOM;
+
+      // Reset values of every address, then writes of every address
+      progress("register map");
+      check_register_map(1);
+      for (int address = 0; address < 256; address++) begin
+        if (address != ADDR_COMMAND && address != ADDR_STATUS) begin
+          ring_write(address, int'(ring_random()));
+          ring_read(address, value);
+        end
+      end
+      check_register_map(0);
+
+      // Clamps of DELAY and WINDOW
+      for (int v = 0; v < 20; v++) begin
+        ring_write(ADDR_DELAY, v);
+        ring_read(ADDR_DELAY, value);
+      end
+      ring_write(ADDR_DELAY, 32'hFFFF_FFFF);
+      ring_read(ADDR_DELAY, value);
+      ring_write(ADDR_DELAY, 32'h0000_0200);
+      ring_read(ADDR_DELAY, value);
+      foreach (codes[i]) begin
+        codes[i] = (i == 0) ? 0 : ((i == 1) ? 254 : 32'h0001_0000);
+        ring_write(ADDR_WINDOW, codes[i]);
+        ring_read(ADDR_WINDOW, value);
+      end
+      ring_write(ADDR_WINDOW, 255);
+      ring_read(ADDR_WINDOW, value);
+
+      // Frames for every hop count, writes and reads, with random reserved bits
+      progress("frames for every hop count");
+      for (int hop = 0; hop < 16; hop++) begin
+        ring_write(ADDR_DELAY, 100 + hop, hop);
+        ring_write(ADDR_LAGS, int'(ring_random()), hop);
+        ring_send_read(ADDR_DELAY, first, hop);
+        if (hop == 0) begin
+          ring_result(first, value);
+        end
+        ring_read(ADDR_DELAY, value);
+      end
+      ring_drain();
+      ring_results.delete();
+
+      // A read right behind a write of the same register returns the new value
+      for (int i = 0; i < 8; i++) begin
+        ring_write(ADDR_TAPS_LOW, int'(ring_random()));
+        ring_read(ADDR_TAPS_LOW, value);
+      end
+
+      // Settings for traffic
+      configure(30, 12, 256, lags_word(1, 2, 3, 0, 2, 2), 0, taps_word(45, 9, -6, 1), 0);
+      random_coefficients(700);
+      commit();
+      load();
+      wait_cycles(800);
+      readback();
+
+      // Codes outside 1 to 5 are refused
+      progress("refusals and STATUS");
+      foreach (codes[i]) begin
+        codes[i] = (i == 0) ? 0 : (i + 5);
+        ring_write(ADDR_COMMAND, codes[i]);
+        ring_drain();
+        ring_read(ADDR_STATUS, status);
+        if (status[1:0] != 2'b10) begin
+          fail($sformatf("STATUS %0h after command code %0d", status, codes[i]));
+        end
+        ring_write(ADDR_STATUS, 0);
+        ring_read(ADDR_STATUS, status);
+        if (!status[1]) begin
+          fail("a write of 0 cleared refused");
+        end
+        ring_write(ADDR_STATUS, 32'hFFFF_FFF9 & ~2);
+        ring_write(ADDR_STATUS, 2);
+        ring_read(ADDR_STATUS, status);
+        if (status != 0) begin
+          fail($sformatf("STATUS %0h after clearing refused", status));
+        end
+      end
+
+      // Writes of read-only registers are ignored
+      ring_write(ADDR_RESULT_AT, 32'h1234_5678);
+      ring_write(ADDR_ID, 0);
+      ring_read(ADDR_ID, value);
+
+      // A capture while one runs is refused, and a capture read waits for it
+      capture();
+      first = commands.size() - 1;
+      run_command(CMD_CAPTURE, index);
+      if (commands[index].state != STATE_REFUSED) begin
+        fail("a capture was taken while a capture was running");
+      end
+      ring_write(ADDR_CAPTURE_ADDR, 'h17F);
+      issue_command(CMD_CAPTURE_READ, index);
+
+      // While the read waits: COMMAND and the carried CAPTURE_ADDR are refused
+      ring_read(ADDR_STATUS, status);
+      if (!status[0]) begin
+        fail("busy was not set by a waiting capture read");
+      end
+      ring_write(ADDR_COMMAND, CMD_READBACK);
+      ring_write(ADDR_CAPTURE_ADDR, 'h0AA, 0, 1);
+      ring_read(ADDR_CAPTURE_ADDR, value);
+      ring_read(ADDR_STATUS, status);
+      if (status[1:0] != 2'b11) begin
+        fail($sformatf("STATUS %0h after writes while busy", status));
+      end
+      ring_write(ADDR_STATUS, 2);
+      finish_command(index);
+      if (commands[index].state != STATE_APPLIED) begin
+        fail("the waiting capture read was refused");
+      end else if (commands[index].apply_edge <= commands[first].apply_edge + 511) begin
+        fail($sformatf("capture read with RESULT_AT %0d, inside the capture with RESULT_AT %0d (last word after %0d)",
+                       commands[index].result_at, commands[first].result_at, commands[first].result_at + 511));
+      end
+
+      // The same word read again after the capture gives the same data
+      capture_read(1, 'h7F);
+      if (commands[commands.size() - 1].capture_low != commands[index].capture_low ||
+          commands[commands.size() - 1].capture_high != commands[index].capture_high) begin
+        fail($sformatf("the capture read that waited returned %08h %08h, later reads give %08h %08h",
+                       commands[index].capture_low, commands[index].capture_high,
+                       commands[commands.size() - 1].capture_low, commands[commands.size() - 1].capture_high));
+      end
+      for (int w = 0; w < 256; w += 51) begin
+        capture_read(0, w);
+        capture_read(1, w);
+      end
+
+      // A second capture after the first has finished is taken
+      capture();
+      wait_cycles(600);
+      capture_read(1, 3);
+
+      // A ring write of a coefficient never reaches the active one before a load
+      random_coefficients(2000);
+      wait_cycles(600);
+      readback();
+      load();
+      wait_cycles(300);
+      readback();
+    endtask
+
+  endclass
+
+  // Run
+
+  // Watchdog
+  initial begin
+    #3000000.0;
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int arithmetic_cases;
+    int timing_cases;
+    int failures;
+
+    // Model self-checks
+    failures = self_check(arithmetic_cases);
+    failures += self_check_timing(timing_cases);
+    $display("model self-check: %0d arithmetic and %0d timing cases, %0d failures", arithmetic_cases,
+             timing_cases, failures);
+    if (failures != 0) begin
+      fail("model self-check");
+    end
+
+    #0.01;
+    test_steps::start_run();
+
+    // Quiet input for the latency figure, then the test
+    test_steps::wait_cycles(20);
+    x_valid_percent = 100;
+    obs_valid_percent = 100;
+    case (test_name)
+      "workload": test_steps::test_workload();
+      "lags": test_steps::test_lags();
+      "align": test_steps::test_align();
+      "capture": test_steps::test_capture();
+      "window": test_steps::test_window();
+      "commands": test_steps::test_commands();
+      "resets": test_steps::test_resets();
+      "ring": test_steps::test_ring();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    // Let every command settle and the model catch up
+    test_steps::ring_drain();
+    test_steps::wait_cycles(40);
+    for (int i = 0; i < commands.size(); i++) begin
+      if (commands[i].state == STATE_PENDING) begin
+        fail($sformatf("command %0d never finished", i));
+        commands[i].state = STATE_DROPPED;
+      end
+    end
+    test_steps::wait_cycles(4);
+
+    // Figures and verdict
+    $display("compared %0d edges of y_out (%0d valid), %0d readbacks, %0d capture words, %0d ring frames served, %0d ring words",
+             compared_edges, compared_valid, readbacks_checked, capture_words_checked, frames_served,
+             words_forwarded);
+    $display("model: %0d coefficient updates, %0d cancelled by a command", model.updates,
+             model.cancelled_updates);
+    $display("command phases across the clk period, in eighths: %0d %0d %0d %0d %0d %0d %0d %0d",
+             phase_bins[0], phase_bins[1], phase_bins[2], phase_bins[3], phase_bins[4], phase_bins[5],
+             phase_bins[6], phase_bins[7]);
+    if (latency_count == 0) begin
+      fail("no latency measurement");
+    end else if (latency_min != latency_max) begin
+      fail($sformatf("latency varied from %0d to %0d", latency_min, latency_max));
+    end
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (test_name == "workload") begin
+      $display("FIGURE samples_per_cycle %0.4f", real'(measured_valid) / real'(measured_cycles));
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
