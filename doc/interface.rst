@@ -70,9 +70,10 @@ and forwards the data word unchanged. For a read it forwards, in place of the
 data word, the addressed register as it was after edge t. Every register that
 the ring reads lives in the ring domain, so a frame never waits.
 
-After a ring reset, a node takes a word as a header only when its frame bit is
-high, so a data word that arrives first, with its header lost, is idle and is
-forwarded unchanged.
+A word with its frame bit high is always taken as a header, even where a data
+word was due. After a ring reset, a node takes a word as a header only when
+its frame bit is high, so a data word that arrives first, with its header
+lost, is idle and is forwarded unchanged.
 
 Register map
 ------------
@@ -134,8 +135,9 @@ a commit, load, readback or capture to the exact sample.
 
 - ``COMMAND`` is written while ``busy`` is set, while ``dsp_in_reset`` is
   set, or with a code other than 1 to 5;
-- a register that a command carries is written while ``busy`` is set (the
-  write is dropped, so that the crossing sees stable values);
+- any register that a command carries (``DELAY`` to ``CAPTURE_ADDR`` and the
+  ``COEF_k``) is written while ``busy`` is set, whatever the pending command
+  (the write is dropped, so that the crossing sees stable values);
 - the DSP domain takes a command while it is in reset, or while it sees the
   ring domain in reset, without carrying it out;
 - a capture is asked for while a capture is running.
@@ -162,9 +164,11 @@ A commit and a DSP reset                       The commit is refused, or taken w
                                                After the reset the DSP domain uses its reset
                                                values until you commit again. No setting is
                                                ever applied in part.
-A commit and a ring reset                      The ring reset drops the command. The DSP
-                                               domain takes no command while it sees the ring
-                                               in reset, and resumes cleanly after it.
+A commit and a ring reset                      The ring reset drops the answer. A command that
+                                               the DSP domain took before it saw the ring reset
+                                               still takes effect, and ``RESULT_AT`` is not
+                                               updated. The DSP domain takes no command while
+                                               it sees the ring in reset.
 A capture read and a running capture           The read waits until the capture has stored
                                                its last word, then returns the new data.
 A capture and a running capture                The new capture is refused.

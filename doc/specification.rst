@@ -121,7 +121,8 @@ holds sample n after edge n + 1 + k.
 ========  ==================================================================
 Register  Work in front of it
 ========  ==================================================================
-0         none (west input register, zero and flag low for an invalid cycle)
+0         none (west input register; the sample counts as zero from here
+          on when its valid flag is low)
 1         I\ :sup:`2` and Q\ :sup:`2` as partial products
 2         p(n) exact, into the power delay line (lags 0 to 3)
 3         lag select, x(n - a) p(n - b) as partial products for every term
@@ -250,8 +251,9 @@ term::
    GQ_k(n) = fQ(n) bI_k(n) - fI(n) bQ_k(n)
 
 Sample n counts when its aligned valid flag (after the fill rule) and the
-valid flag of o(n + D) are both set and the freeze setting is clear. The
-product of a counted sample is added at edge n + D + 12::
+valid flag of o(n + D) are both set, and the freeze setting in force after
+edge n + D + 11 is clear. The product of a counted sample is added at edge
+n + D + 12::
 
    A_k = sat40(A_k + G_k(n))
 
@@ -302,11 +304,17 @@ readback            The readback registers take the coefficients as they were
 capture             The capture memories store the aligned x register and the
                     south register as they are after edges C to C + 511.
 capture read        One word of a capture memory is read. It waits while a capture
-                    is running, and ``RESULT_AT`` gives the edge of the read.
+                    is running. ``RESULT_AT`` gives the edge at which the request
+                    reached the capture unit, not that of the read.
 ==================  ==================================================================
 
 A commit or a coefficient load at edge C clears the accumulators at C, and a
-product that would be added at C is dropped, so no window ends at C. It also
+product that would be added at C is dropped, so no window ends at C. The
+valid flags of a sample are fixed when its terms leave the buffers, five
+edges before its add edge. So a sample added at C + 1 to C + 4 left the
+buffers before the commit and counts, with the settings it was computed
+with, towards the window that starts at C. Note that freeze is read at the
+add edge, so a commit that sets freeze stops every add after C. It also
 cancels an update whose window ended at an edge T with T < C ≤ T + 4, so the
 loaded coefficients win.
 
