@@ -206,9 +206,9 @@ restart. A restart is the end of a DSP reset (restart edge R = 0) or a
 configuration commit (R is the edge at which the commit takes effect). An
 element that leaves at edge t is forced to zero when t - Δ ≤ R. In sample
 terms, the aligned x of sample n and its terms are zero, with the flag low,
-when n + 5 ≤ R. The delay Δ in this rule is the one in force at edge t, which
-changes at a commit together with R, and every element that leaves within Δ
-edges of a commit is forced to zero.
+when n + 5 ≤ R. R and Δ take their new values at the commit edge itself, so the
+element that leaves at edge C is already judged by them, and every element
+that leaves within Δ edges after a commit is forced to zero.
 
 Error and path filter
 ---------------------
