@@ -17,6 +17,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan inputs in the functional mode: the scan cells' SI setup is timed whatever scan_en holds, so give the
+# pins half a period outside the block
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+
 # The kit's SRAM, simulated by the project's own model since the kit's ORs each write
 [[macro]]
 name = "fakeram_256x64"
@@ -35,3 +42,9 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous inputs, each synchronized in its own domain"
+
+# The accumulator saturation cannot act from the ports
+[[coverage.exclude]]
+module = "dpd_correlator"
+text = ["if (overflow_up) begin", "end else if (overflow_down) begin"]
+reason = "the specification, section Correlators, derives that an accumulator never exceeds 2^36 with N at most 65,536 and each product part at most 2^20, so the 40-bit saturation is never reached; the window run drives the largest products over 65,536 samples and reaches exactly 2^36"

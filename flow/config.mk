@@ -1,0 +1,61 @@
+# Layout settings of Ballarat-DPD
+
+# Design
+export DESIGN_NAME = ballarat_dpd
+export DESIGN_NICKNAME = ballarat_dpd
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(DPD_NETLIST)
+export SDC_FILE = $(DPD_HOME)/constraints/flow.sdc
+export DPD_FLOW_SDC = $(SDC_FILE)
+export DPD_CONSTRAINTS = $(DPD_HOME)/constraints
+export NUM_CORES = 8
+
+# Libraries: LVT first for registers and clock buffers, SLVT for late paths, RVT for the ring domain, the SRAM's typical view at both corners
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis result: check its constraints and endpoints
+export POST_SYNTH_TCL = $(DPD_HOME)/flow/synth_checks.tcl
+
+# Floorplan: core from flow/core_size.tcl, pins, scan swap, macros, taps and grid
+export PRE_FLOORPLAN_TCL = $(DPD_HOME)/flow/dont_use.tcl
+include $(DPD_CORE_SIZE)
+export FOOTPRINT_TCL = $(DPD_HOME)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(DPD_HOME)/flow/floorplan.tcl
+export TAPCELL_TCL = $(DPD_HOME)/flow/tapcell.tcl
+export PDN_TCL = $(DPD_HOME)/flow/pdn.tcl
+export POST_PDN_TCL = $(DPD_HOME)/flow/check_supply.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Placement: scan stitched after the first global placement, timing repaired and reported after detailed placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DPD_HOME)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DPD_HOME)/flow/place_repair.tcl
+
+# Clock tree: repair follows the constraints read again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DPD_HOME)/flow/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing on M2 to M7, clocks from M4
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Stage inputs beyond the flow's own
+DPD_RESULTS = $(WORK_HOME)/results/asap7/ballarat_dpd/base
+$(DPD_RESULTS)/1_synth.odb: $(DPD_HOME)/flow/synth_checks.tcl $(DPD_HOME)/flow/checks.tcl
+$(DPD_RESULTS)/2_1_floorplan.odb: $(DPD_HOME)/flow/dont_use.tcl $(DPD_HOME)/flow/floorplan.tcl $(DPD_HOME)/flow/plan.tcl $(DPD_HOME)/flow/pins.tcl $(DPD_HOME)/flow/netlist.tcl $(DPD_CORE_SIZE)
+$(DPD_RESULTS)/2_4_floorplan_pdn.odb: $(DPD_HOME)/flow/check_supply.tcl
+$(DPD_RESULTS)/3_3_place_gp.odb: $(DPD_HOME)/flow/scan_stitch.tcl $(DPD_HOME)/flow/netlist.tcl
+$(DPD_RESULTS)/3_5_place_dp.odb: $(DPD_HOME)/flow/place_repair.tcl $(DPD_HOME)/flow/timing_reports.tcl
+$(DPD_RESULTS)/4_1_cts.odb: $(DPD_HOME)/flow/cts_repair.tcl

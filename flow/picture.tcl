@@ -1,0 +1,8 @@
+# Layout picture from a DEF
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] { read_lef $lef }
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(DPD_DEF)
+save_image -resolution 0.1 $::env(DPD_PICTURE)
