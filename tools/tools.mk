@@ -1,0 +1,36 @@
+# Synthesis and layout tool commands
+
+SYNTHESIS = gatesyn
+LAYOUT = $(shell command -v laypnr)
+LAYOUT_THREADS = 8
+SYNTH_DIR = build/synth
+
+# RTL sources from the design description
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# Synthesized netlist, its inner stages for equivalence, and the counts
+$(SYNTH_DIR)/ballarat_dpd.v: design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl design.json $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep '^Synthesis:' $(SYNTH_DIR)/synth.log
+
+# Trial syntheses at other term counts
+build/synth-k%/ballarat_dpd.v: design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(dir $@)
+	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl design.json $(dir $@) $* > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
+	grep '^Synthesis:' $(dir $@)synth.log
+
+# The layout flow, with the layout tool in place of openroad
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+  OPENROAD_EXE=$(LAYOUT) \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  DPD_HOME=$(CURDIR) \
+  DPD_NETLIST=$(CURDIR)/$(NETLIST) \
+  DPD_CORE_SIZE=$(CURDIR)/$(FLOW_DIR)/core_size.mk \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+# Layout database to DEF
+LAYOUT_TCL = $(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS)
