@@ -280,6 +280,9 @@ package dpd_model_pkg;
     int capture_low;
     int capture_high;
     bit capture_read_early;
+    bit capture_read_waiting;
+    int capture_read_address;
+    bit capture_read_completed;
     bit capture_refusable;
     int cancel_offset;
     longint peak_accumulator;
@@ -300,6 +303,8 @@ package dpd_model_pkg;
       end
       capture_done = 0;
       capture_start = -1;
+      capture_read_waiting = 0;
+      capture_read_completed = 0;
       peak_accumulator = 0;
       output_saturations_high = 0;
       output_saturations_low = 0;
@@ -455,6 +460,7 @@ package dpd_model_pkg;
 
       h = g & MASK;
       capture_read_early = 0;
+      capture_read_completed = 0;
       capture_refusable = 0;
       cancel_offset = -1000;
 
@@ -466,6 +472,7 @@ package dpd_model_pkg;
         if (capture_start >= 0 && !capture_done) begin
           capture_start = -1;
         end
+        capture_read_waiting = 0;
         y_data = '0;
         y_valid = 0;
         return;
@@ -683,19 +690,25 @@ package dpd_model_pkg;
         end
       end
 
-      // Capture read
+      // A capture read that reaches a running capture waits for its last word
       if (command.capture_read) begin
-        index = 2 * ufield(command.capture_address, 0, 8);
-        if (!capture_done) begin
+        capture_read_address = command.capture_address;
+        capture_read_waiting = 1;
+        if (capture_start >= 0 && !capture_done) begin
           capture_read_early = 1;
         end
-        if (ufield(command.capture_address, 8, 1) == 1) begin
+      end
+      if (capture_read_waiting && (capture_start < 0 || capture_done)) begin
+        index = 2 * ufield(capture_read_address, 0, 8);
+        if (ufield(capture_read_address, 8, 1) == 1) begin
           capture_low = capture_obs[index];
           capture_high = capture_obs[index + 1];
         end else begin
           capture_low = capture_x[index];
           capture_high = capture_x[index + 1];
         end
+        capture_read_waiting = 0;
+        capture_read_completed = 1;
       end
 
       keep_settings(g & SETTING_MASK);
@@ -790,7 +803,7 @@ package dpd_model_pkg;
     for (int g = 4; g < 700; g++) begin
       command_t now;
       now = idle;
-      if (g == 5) begin
+      if (g == 5 || g == 300) begin
         now = commit;
       end
       if (g == 6) begin
@@ -818,9 +831,19 @@ package dpd_model_pkg;
       end
 
       // Aligned x of the sample taken at edge t leaves at edge t + 16
-      if (g >= 116 && g < 628) begin
+      if (g >= 116 && g < 628 && (g < 300 || g > 312)) begin
         cases++;
         if (model.aligned_i[g & model.MASK] != g - 16) failures++;
+      end
+
+      // A commit at edge 300 zeroes what leaves the buffers within its delay, the commit edge included
+      if (g >= 300 && g <= 312) begin
+        cases++;
+        if (model.aligned_i[g & model.MASK] != 0) failures++;
+      end
+      if (g >= 299 && g <= 319) begin
+        cases++;
+        if (model.aligned_valid[g & model.MASK] != (g == 299 || g == 319)) failures++;
       end
     end
     return failures;

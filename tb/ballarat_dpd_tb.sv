@@ -180,6 +180,8 @@ module ballarat_dpd_tb;
   int compared_valid;
   int readbacks_checked;
   int capture_words_checked;
+  int waiting_read;
+  int waited_reads;
 
   localparam int STATE_PENDING = 0;
   localparam int STATE_APPLIED = 1;
@@ -193,6 +195,7 @@ module ballarat_dpd_tb;
     int apply_edge;
     int result_at;
     int data_edge;
+    int done_edge;
     realtime data_time;
     int writes_before;
     command_t carried;
@@ -218,6 +221,8 @@ module ballarat_dpd_tb;
     compared_valid = 0;
     readbacks_checked = 0;
     capture_words_checked = 0;
+    waiting_read = -1;
+    waited_reads = 0;
     x_source = SOURCE_RANDOM;
     x_shift = -1;
     x_valid_percent = 0;
@@ -520,12 +525,22 @@ module ballarat_dpd_tb;
           fail($sformatf("capture taken at edge %0d while a capture was running", model_edge));
         end
         if (commands[applied].code == CMD_CAPTURE_READ) begin
-          capture_words_checked++;
+          waiting_read = applied;
           if (model.capture_read_early) begin
-            fail($sformatf("capture read placed at edge %0d, before the capture had finished", model_edge));
-          end else begin
-            check_capture_word(applied);
+            waited_reads++;
+            check_waiting_read(applied);
           end
+        end
+      end
+
+      // A capture read returns the word once the capture has stored its last one
+      if (model.capture_read_completed) begin
+        if (waiting_read < 0) begin
+          fail($sformatf("the model finished a capture read at edge %0d that no command placed", model_edge));
+        end else begin
+          capture_words_checked++;
+          check_capture_word(waiting_read);
+          waiting_read = -1;
         end
       end
       model_edge++;
@@ -536,6 +551,16 @@ module ballarat_dpd_tb;
       $finish;
     end
   endtask
+
+  // A read that reached a running capture is answered only after the capture's last word
+  function automatic void check_waiting_read(int applied);
+    int last_edge;
+    last_edge = model.capture_start + 511;
+    if (commands[applied].done_edge <= last_edge) begin
+      fail($sformatf("capture read answered by DSP edge %0d, before the capture stored its last word after edge %0d",
+                     commands[applied].done_edge, last_edge));
+    end
+  endfunction
 
   // Compare the two halves of a capture read with the model's memories
   function automatic void check_capture_word(int applied);
@@ -588,6 +613,7 @@ module ballarat_dpd_tb;
   typedef struct {
     int tag;
     int data;
+    int dsp_edge;
   } ring_result_t;
 
   ring_word_t transmit_queue [$];
@@ -611,6 +637,8 @@ module ballarat_dpd_tb;
   ring_word_t first_word;
   int frames_served;
   int words_forwarded;
+  int headers_cut;
+  int result_edge;
 
   // Every COMMAND write that the node took, with what it carries
   command_t carried_log [$];
@@ -625,6 +653,7 @@ module ballarat_dpd_tb;
     last_tag = 0;
     frames_served = 0;
     words_forwarded = 0;
+    headers_cut = 0;
     ring_rst_n = 0;
     ring_in_frame = 0;
     ring_in_data = '0;
@@ -675,14 +704,16 @@ module ballarat_dpd_tb;
           if (observed_frame !== 1'b0) begin
             fail($sformatf("read data word with the frame bit set at ring edge %0d", r));
           end
-          ring_results.push_back('{tag: expected.tag, data: observed_data});
+          ring_results.push_back('{tag: expected.tag, data: observed_data,
+                                   dsp_edge: ring_dsp_edge[(r - 1) & RING_MASK]});
         end else begin
           if (observed_frame !== expected.frame || observed_data !== expected.data) begin
             fail($sformatf("ring_out at ring edge %0d: got frame %0b data %08h, expected frame %0b data %08h",
                            r, observed_frame, observed_data, expected.frame, expected.data));
           end
           if (expected.is_read) begin
-            ring_results.push_back('{tag: expected.tag, data: observed_data});
+            ring_results.push_back('{tag: expected.tag, data: observed_data,
+                                     dsp_edge: ring_dsp_edge[(r - 1) & RING_MASK]});
           end
         end
         words_forwarded++;
@@ -707,7 +738,9 @@ module ballarat_dpd_tb;
       write_pending = 0;
     end
     word = ring_taken[r & RING_MASK];
-    if (expecting_data) begin
+
+    // A word with the frame bit high is a header even where a data word was due
+    if (expecting_data && !word.frame) begin
       expecting_data = 0;
       address = held_header.data[7:0];
       hop = held_header.data[27:24];
@@ -741,6 +774,9 @@ module ballarat_dpd_tb;
         end
       end
     end else if (word.frame) begin
+      if (expecting_data) begin
+        headers_cut++;
+      end
       expecting_data = 1;
       held_header = word;
       forward[r & RING_MASK].frame = 1;
@@ -801,6 +837,7 @@ module ballarat_dpd_tb;
         for (int i = 0; i < ring_results.size(); i++) begin
           if (ring_results[i].tag == tag) begin
             data = ring_results[i].data;
+            result_edge = ring_results[i].dsp_edge;
             ring_results.delete(i);
             return;
           end
@@ -879,8 +916,8 @@ module ballarat_dpd_tb;
       ring_write(ADDR_COMMAND, code);
     endtask
 
-    // Poll STATUS until busy clears, with two reads in flight
-    static task wait_not_busy(output int status);
+    // Poll STATUS until busy clears, and note the DSP edge of the read that saw it clear
+    static task wait_not_busy(output int status, output int done_edge);
       int first;
       int second;
       int polls;
@@ -889,6 +926,7 @@ module ballarat_dpd_tb;
       polls = 0;
       forever begin
         ring_result(first, status);
+        done_edge = result_edge;
         if (!status[0]) begin
           ring_result(second, first);
           return;
@@ -904,13 +942,15 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Finish a command: wait, then read what it filled
-    static task finish_command(int index);
+    // Finish a command, then read what it filled. With refused_write, a carried write dropped behind it has set refused.
+    static task finish_command(int index, bit refused_write = 0);
       int status;
       int tags [8];
       int value;
       int count;
-      wait_not_busy(status);
+      int done_edge;
+      wait_not_busy(status, done_edge);
+      commands[index].done_edge = done_edge;
       if (carried_log.size() <= commands[index].writes_before) begin
         fail("the COMMAND write was not taken");
         commands[index].state = STATE_DROPPED;
@@ -919,7 +959,13 @@ module ballarat_dpd_tb;
       commands[index].carried = carried_log[commands[index].writes_before];
       commands[index].data_edge = carried_edge_log[commands[index].writes_before];
       commands[index].data_time = carried_time_log[commands[index].writes_before];
-      if (status[1]) begin
+      if (refused_write) begin
+        if (!status[1]) begin
+          fail($sformatf("a carried register written while command %0d was busy did not set refused",
+                         commands[index].code));
+        end
+        ring_write(ADDR_STATUS, 2);
+      end else if (status[1]) begin
         commands[index].state = STATE_REFUSED;
         ring_write(ADDR_STATUS, 2);
         return;
@@ -998,6 +1044,28 @@ module ballarat_dpd_tb;
       ring_write(ADDR_CAPTURE_ADDR, (memory << 8) | word);
       expect_applied(CMD_CAPTURE_READ);
     endtask
+
+    // Check a capture read sent while a capture runs. Its RESULT_AT lies inside the capture, and its answer comes after it.
+    static function void check_read_in_capture(int index, int capture_index);
+      int last_edge;
+      if (commands[index].state != STATE_APPLIED || commands[capture_index].state != STATE_APPLIED) begin
+        fail("a capture or the capture read sent while it ran was refused");
+        return;
+      end
+      last_edge = commands[capture_index].apply_edge + 511;
+      if (commands[index].data_edge > last_edge - 32) begin
+        fail($sformatf("the capture read was sent at DSP edge %0d, too late in the capture ending at %0d",
+                       commands[index].data_edge, last_edge));
+      end
+      if (commands[index].apply_edge > last_edge) begin
+        fail($sformatf("capture read with RESULT_AT %0d after the end of the capture (last word after %0d)",
+                       commands[index].result_at, commands[capture_index].result_at + 511));
+      end
+      if (commands[index].done_edge <= last_edge) begin
+        fail($sformatf("the capture read was answered by DSP edge %0d, before the capture's last word after %0d",
+                       commands[index].done_edge, last_edge));
+      end
+    endfunction
 
     // Learned delay from the COMMAND data word to the apply edge
     static function int command_latency();
@@ -1167,9 +1235,9 @@ module ballarat_dpd_tb;
       full_traffic(SOURCE_TONE);
       obs_source = SOURCE_FEEDBACK;
       obs_delay = 120;
-      configure(120, 14, 256, lags_word(0, 0, 1, 0, 0, 1), 0, taps_word(64, 0, 12, -6),
+      configure(120, 14, 256, lags_word(0, 0, 1, 0, 0, 1, 2, 2), 0, taps_word(64, 0, 12, -6),
                 taps_word(-3, 2, 1, 0));
-      set_coefficients(coef_word(-300, 40), coef_word(60, -25), coef_word(12, 7));
+      set_coefficients(coef_word(-300, 40), coef_word(60, -25), coef_word(12, 7), coef_word(-20, 9));
       commit();
       load();
       wait_cycles(200);
@@ -1236,13 +1304,13 @@ module ballarat_dpd_tb;
       x_valid_percent = 85;
       obs_valid_percent = 85;
       for (config_index = 0; config_index < 16; config_index++) begin
-        int a [3];
-        int b [3];
-        for (int k = 0; k < 3; k++) begin
+        int a [4];
+        int b [4];
+        for (int k = 0; k < 4; k++) begin
           a[k] = (config_index + k) % 4;
           b[k] = (config_index / 4 + 2 * k) % 4;
         end
-        configure(20 + config_index, 10, 256, lags_word(a[0], b[0], a[1], b[1], a[2], b[2]), 0,
+        configure(20 + config_index, 10, 256, lags_word(a[0], b[0], a[1], b[1], a[2], b[2], a[3], b[3]), 0,
                   random_taps(), random_taps());
         random_coefficients(6000);
         commit();
@@ -1305,11 +1373,7 @@ module ballarat_dpd_tb;
         first = commands.size() - 1;
         ring_write(ADDR_CAPTURE_ADDR, 255);
         run_command(CMD_CAPTURE_READ, index);
-        if (commands[index].state == STATE_APPLIED &&
-            commands[index].apply_edge <= commands[first].apply_edge + 511) begin
-          fail($sformatf("capture read with RESULT_AT %0d, inside the capture with RESULT_AT %0d (last word after %0d)",
-                         commands[index].result_at, commands[first].result_at, commands[first].result_at + 511));
-        end
+        check_read_in_capture(index, first);
         for (int w = 0; w < 256; w++) begin
           capture_read(0, w);
           capture_read(1, w);
@@ -1331,8 +1395,9 @@ module ballarat_dpd_tb;
       progress("windows of 256 samples with saturating outputs");
       full_traffic();
       x_shift = -1;
-      configure(24, 0, 256, lags_word(0, 0, 1, 1, 2, 3), 0, taps_word(127, -128, 0, 0), 0);
-      set_coefficients(coef_word(8191, -8192), coef_word(-8192, 8191), coef_word(5000, 5000));
+      configure(24, 0, 256, lags_word(0, 0, 1, 1, 2, 3, 3, 2), 0, taps_word(127, -128, 0, 0), 0);
+      set_coefficients(coef_word(8191, -8192), coef_word(-8192, 8191), coef_word(5000, 5000),
+                       coef_word(-5000, 3000));
       commit();
       load();
       wait_cycles(1500);
@@ -1585,24 +1650,17 @@ module ballarat_dpd_tb;
         ring_reset_in_stream(position);
       end
 
-      // A commit in flight meets a ring reset; identical settings with freeze keep it invisible
-      progress("ring resets meeting a commit in flight");
+      // Send commands that meet a ring reset, which loses their answers but not their effects
+      progress("ring resets meeting a command in flight");
       ring_write(ADDR_FREEZE, 1);
       commit();
-      for (int delay_ring = 0; delay_ring < 4; delay_ring++) begin
-        configure(100, 12, 256, lags_word(2, 1, 1, 0, 3, 2), 1, taps_word(55, -7, 10, 2), 0);
-        commit();
-        ring_write(ADDR_COMMAND, CMD_COMMIT);
-        while (transmit_queue.size() > 0) begin
-          @(negedge ring_clk);
-        end
-        repeat (delay_ring) @(negedge ring_clk);
-        ring_reset(12.0);
-        repeat (3) @(posedge ring_clk);
-        ring_drain();
-        check_register_map(1);
-        readback();
+      for (int attempt = 0; attempt < 7; attempt++) begin
+        ring_reset_meets_command((attempt < 4) ? CMD_LOAD : CMD_COMMIT, (attempt < 4) ? attempt : attempt - 2);
       end
+      configure(100, 12, 256, lags_word(2, 1, 1, 0, 3, 2, 0, 3), 0, taps_word(55, -7, 10, 2), 0);
+      random_coefficients(500);
+      commit();
+      load();
 
       // Commands in flight meet a DSP reset: either outcome, placed by RESULT_AT
       progress("DSP resets meeting commands in flight");
@@ -1659,6 +1717,91 @@ module ballarat_dpd_tb;
       readback();
     endtask
 
+    // Send a load or commit, then a ring reset delay_ring ring cycles after the node took it
+    static task ring_reset_meets_command(int code, int delay_ring);
+      int index;
+      int check;
+      int value;
+      int status;
+      int taken;
+
+      // Write new values that show in y_out and READBACK_k, with freeze still set
+      if (code == CMD_LOAD) begin
+        random_coefficients(3000);
+      end else begin
+        ring_write(ADDR_LAGS, int'(ring_random()));
+        ring_write(ADDR_TAPS_LOW, random_taps());
+      end
+      ring_drain();
+
+      // Hold x_in invalid around the apply edge, since RESULT_AT will not give it
+      x_valid_percent = 0;
+      wait_cycles(24);
+      issue_command(code, index);
+      while (transmit_queue.size() > 0) begin
+        @(negedge ring_clk);
+      end
+      repeat (delay_ring) @(negedge ring_clk);
+      ring_reset(12.0);
+      repeat (3) @(posedge ring_clk);
+      wait_cycles(30);
+      x_valid_percent = 100;
+      ring_drain();
+
+      // Check that the answer was dropped, so RESULT_AT and STATUS keep their reset values
+      ring_read(ADDR_RESULT_AT, value);
+      ring_read(ADDR_STATUS, status);
+      if (value != 0 || status != 0) begin
+        fail($sformatf("RESULT_AT %0d and STATUS %0h after a ring reset met command %0d", value, status, code));
+      end
+      check_register_map(1);
+      if (carried_log.size() <= commands[index].writes_before) begin
+        fail("the COMMAND write before the ring reset was not taken");
+        commands[index].state = STATE_DROPPED;
+        return;
+      end
+      commands[index].carried = carried_log[commands[index].writes_before];
+      commands[index].data_edge = carried_edge_log[commands[index].writes_before];
+
+      // Learn from READBACK_k whether the DSP domain took the load before it saw the reset
+      taken = 1;
+      if (code == CMD_LOAD) begin
+        issue_command(CMD_READBACK, check);
+        finish_command(check);
+        for (int k = 0; k < K; k++) begin
+          if (commands[check].readback[k] != commands[index].carried.coef[k]) begin
+            taken = 0;
+          end
+        end
+        if (!taken) begin
+          for (int k = 0; k < K; k++) begin
+            if (commands[check].readback[k] != ((ufield(model.coef_i[k], 0, 14) << 16) |
+                                                ufield(model.coef_q[k], 0, 14))) begin
+              fail($sformatf("READBACK_%0d %08h after a load met a ring reset: neither the old nor the new value",
+                             k, commands[check].readback[k]));
+            end
+          end
+        end
+      end
+
+      // Two ring cycles after its write the DSP domain has surely taken the command
+      if (!taken && delay_ring >= 2) begin
+        fail($sformatf("command %0d lost its effect to a ring reset %0d ring cycles after its write", code,
+                       delay_ring));
+      end
+      if (taken) begin
+        $display("  command %0d met a ring reset %0d ring cycles after its write: taken", code, delay_ring);
+      end else begin
+        $display("  command %0d met a ring reset %0d ring cycles after its write: not taken", code, delay_ring);
+      end
+      if (taken) begin
+        commands[index].apply_edge = commands[index].data_edge + command_latency();
+        commands[index].state = STATE_APPLIED;
+      end else begin
+        commands[index].state = STATE_DROPPED;
+      end
+    endtask
+
     // End a ring reset so that the first word it takes is one position of the stream
     static task ring_reset_in_stream(int position);
       int value;
@@ -1709,6 +1852,34 @@ module ballarat_dpd_tb;
         fail($sformatf("STATUS %0h after a ring reset in a stream (position %0d)", value, position));
       end
       readback();
+    endtask
+
+    // Write every carried register in the frame right behind each command code
+    static task busy_refusals();
+      int addresses [$];
+      int address;
+      int index;
+      int value;
+      for (int a = ADDR_DELAY; a <= ADDR_CAPTURE_ADDR; a++) begin
+        addresses.push_back(a);
+      end
+      for (int k = 0; k < K; k++) begin
+        addresses.push_back(ADDR_COEF + k);
+      end
+
+      // The answer crosses two ring flip-flops, so busy is still set when that frame's write lands
+      for (int i = 0; i < addresses.size(); i++) begin
+        for (int code = CMD_COMMIT; code <= CMD_CAPTURE_READ; code++) begin
+          address = addresses[(i + code) % addresses.size()];
+          issue_command(code, index);
+          ring_write(address, int'(ring_random()), 0, 1);
+          finish_command(index, 1);
+          if (commands[index].state != STATE_APPLIED) begin
+            fail($sformatf("command %0d with a carried write behind it was not applied", code));
+          end
+          ring_read(address, value);
+        end
+      end
     endtask
 
     // Register map, hop counts and refusals
@@ -1763,6 +1934,33 @@ module ballarat_dpd_tb;
       ring_drain();
       ring_results.delete();
 
+      // A header where a data word was due cuts the frame before it short
+      progress("headers where data words were due");
+      for (int i = 0; i < 5; i++) begin
+        logic [31:0] cut;
+        case (i)
+          0: cut = header(1, 0, ADDR_DELAY);
+          1: cut = header(1, 0, ADDR_COMMAND);
+          2: cut = header(0, 0, ADDR_LAGS);
+          3: cut = header(1, 5, ADDR_COMMAND);
+          default: cut = header(1, 0, ADDR_FREEZE);
+        endcase
+        transmit_queue.push_back('{frame: 1, data: cut, tag: 0, drop: 0});
+        if (i == 4) begin
+          transmit_queue.push_back('{frame: 1, data: header(1, 0, ADDR_COMMAND), tag: 0, drop: 0});
+        end
+        ring_write(ADDR_DELAY, 200 + i);
+        ring_read(ADDR_DELAY, value);
+        ring_read(ADDR_FREEZE, value);
+        ring_read(ADDR_STATUS, status);
+        if (status != 0) begin
+          fail($sformatf("STATUS %0h after a frame cut short by a header", status));
+        end
+      end
+      if (headers_cut != 6) begin
+        fail($sformatf("%0d headers cut a frame short, not 6", headers_cut));
+      end
+
       // A read right behind a write of the same register returns the new value
       for (int i = 0; i < 8; i++) begin
         ring_write(ADDR_TAPS_LOW, int'(ring_random()));
@@ -1800,6 +1998,10 @@ module ballarat_dpd_tb;
         end
       end
 
+      // A carried register written right behind each command is refused while the command is busy
+      progress("carried writes behind each command");
+      busy_refusals();
+
       // Writes of read-only registers are ignored
       ring_write(ADDR_RESULT_AT, 32'h1234_5678);
       ring_write(ADDR_ID, 0);
@@ -1820,7 +2022,7 @@ module ballarat_dpd_tb;
       if (!status[0]) begin
         fail("busy was not set by a waiting capture read");
       end
-      ring_write(ADDR_COMMAND, CMD_READBACK);
+      ring_write(ADDR_COMMAND, CMD_READBACK, 0, 1);
       ring_write(ADDR_CAPTURE_ADDR, 'h0AA, 0, 1);
       ring_read(ADDR_CAPTURE_ADDR, value);
       ring_read(ADDR_STATUS, status);
@@ -1829,12 +2031,7 @@ module ballarat_dpd_tb;
       end
       ring_write(ADDR_STATUS, 2);
       finish_command(index);
-      if (commands[index].state != STATE_APPLIED) begin
-        fail("the waiting capture read was refused");
-      end else if (commands[index].apply_edge <= commands[first].apply_edge + 511) begin
-        fail($sformatf("capture read with RESULT_AT %0d, inside the capture with RESULT_AT %0d (last word after %0d)",
-                       commands[index].result_at, commands[first].result_at, commands[first].result_at + 511));
-      end
+      check_read_in_capture(index, first);
 
       // The same word read again after the capture gives the same data
       capture_read(1, 'h7F);
@@ -1925,6 +2122,8 @@ module ballarat_dpd_tb;
              words_forwarded);
     $display("model: %0d coefficient updates, %0d cancelled by a command", model.updates,
              model.cancelled_updates);
+    $display("%0d capture reads waited for a running capture, %0d ring headers cut a frame short", waited_reads,
+             headers_cut);
     $display("command phases across the clk period, in eighths: %0d %0d %0d %0d %0d %0d %0d %0d",
              phase_bins[0], phase_bins[1], phase_bins[2], phase_bins[3], phase_bins[4], phase_bins[5],
              phase_bins[6], phase_bins[7]);
