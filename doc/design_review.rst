@@ -53,7 +53,7 @@ testbench run (its plusargs) or the flow check that covers the finding.
        coefficient step differed from the model.
      - The fill rule forces aligned data and flags to zero until the buffer
        has been written since the restart (specification, section Fill rule).
-     - ``+test=resets`` with seeds 1 to 3, the SRAMs filled with ones or a pattern: DSP resets in mid-traffic at D = 100 and 511, with ``y_out``, readbacks and captures bit-exact; gate-level runs of the sign-off; gate-level runs from random and all-ones memories
+     - ``+test=resets`` with seeds 1 to 3, the SRAMs filled with ones or a pattern: DSP resets in mid-traffic at D = 100 and 511, with ``y_out``, readbacks and captures bit-exact; the sign-off's gate-level runs from random and all-ones starts
    * - R6
      - serious
      - A node leaving reset between the header and the data word took the
