@@ -361,19 +361,36 @@ Utilization counts standard cells, taps and SRAMs over the core area,
 measured after the scan cells replace the registers at global placement. The
 core area is therefore derived from the first synthesis as the SRAM area plus
 the synthesized logic, with every register counted at the area of the scan
-cell, plus the taps, over 0.54. The core is a rectangle near 1.6:1. The
-figures of the current synthesis and the outline they give are in
-``runs/``, section Outline.
+cell, plus the taps, over 0.54. The core is a rectangle near 1.6:1, with
+its height a whole number of 0.27 um rows.
+
+At K = 4 the synthesis of the frozen RTL gives these figures, which
+``flow/core_size.tcl`` recomputes from the netlist at every build:
+
+=========================================  ==================
+SRAMs (7 of 16.72 by 42.0 um)              4,915.7 um\ :sup:`2`
+Logic, registers at the scan cell's area   7,634.3 um\ :sup:`2`
+Taps (4,877)                               142.2 um\ :sup:`2`
+Sum over 0.54                              23,504 um\ :sup:`2`
+Core                                       193.48 by 121.50 um
+Die, with a 1.08 um margin                 195.64 by 123.66 um
+=========================================  ==================
+
+The core is fixed at these sizes from RTL freeze on. Repair, the clock tree
+and hold buffers come on top of the 54%, so the routed design lies a few
+points above it.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
 
-Each SRAM is 16.72 um wide and 42.0 um high (702 um\ :sup:`2`; six take
-4,213 um\ :sup:`2`), with all its pins on the left edge on M4. The four
-alignment SRAMs stand along the south edge in two facing pairs, one mirrored
-(MY) and one not (R0), with the pins of each pair in a shared channel of at
-least 14 um. Rows in a channel that narrow still get taps. The two capture
-SRAMs form a facing pair on the north edge.
+Each SRAM is 16.72 um wide and 42.0 um high (702 um\ :sup:`2`; the seven
+of K = 4 take 4,916 um\ :sup:`2`), with all its pins on the left edge on M4.
+The five alignment SRAMs stand along the south edge. Four form two facing
+pairs, one mirrored (MY) and one not (R0), with the pins of each pair in a
+shared channel of 18 um, and the x buffer is the eastmost. The fifth faces
+west into the logic. A channel of at least 14 um keeps taps in its rows. The
+two capture SRAMs form a facing pair on the north edge, east of the ring
+node.
 
 Port budgets
 ~~~~~~~~~~~~
