@@ -351,6 +351,54 @@ any frame in flight. The DSP domain keeps running with its active settings
 and coefficients, and adaptation goes on. The interface specification states
 how each handshake restarts.
 
+Floorplan
+---------
+
+The forward path runs through the middle of the core from the west input
+register to the east output column. The alignment SRAMs stand in a row along
+the south edge with the x buffer eastmost, next to the error unit in the
+south-east corner by the observation pins. The correlators sit above that
+row, and the update unit and coefficient registers between them and the
+correction filter. The capture SRAMs form a facing pair on the north edge,
+east of the ring node, which sits between ``ring_in`` and ``ring_out``.
+Macros are placed by script from their instance names, on the manufacturing
+grid, on the core edge (moved by less than one M4 track so that their pins lie
+on the routing tracks).
+
+=======  ==========================================================
+Edge     Pins
+=======  ==========================================================
+west     ``x_in_*`` centred, ``clk`` and ``rst_n`` beside them
+east     ``y_out_*`` centred
+south    ``obs_in_*`` in the eastern third
+north    ``ring_in_*``, ``ring_clk``, ``ring_rst_n`` and ``scan_in`` in
+         the western half; ``ring_out_*``, ``scan_en`` and ``scan_out``
+         in the eastern half
+=======  ==========================================================
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
+M5 straps over each SRAM joined to its M4 supply pins, and M7 straps that are
+the block's supply pins. M8 and M9 belong to the chip.
+
+Clocking and scan
+-----------------
+
+The ``clk`` tree serves about 7,300 registers and the seven SRAM clock pins,
+and the ``ring_clk`` tree about 540 registers from the north edge. Clock gates
+(ASAP7 ICG cells, test enable on ``scan_en``) sit on each correlator's
+accumulators and on the capture unit. The SRAM clock pins are taken off the
+register tree and driven ahead of it, as section SRAM clocks derives. The skew
+at the port registers must stay within 30 ps at every corner.
+
+Every register is a mux-D scan cell after the floorplan, and eight chains are
+stitched by location after the first global placement, with lengths within
+one register of each other. A chain that passes from one clock domain to the
+other does so once, through a lockup latch, and no chain ends on a
+synchronizer's first stage. ``scan_out`` is gated by ``scan_en``, and
+``scan_en`` is buffered as a tree. The ASAP7 scan cell has an inverting output
+only, so each chain inverts once per cell. Shift runs both clocks at 10 ns.
+
+
 Derived sizes and margins
 -------------------------
 
