@@ -20,6 +20,10 @@ build/synth-k%/ballarat_dpd.v: design.json $(DESIGN_FILES) constraints/func.sdc 
 	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl design.json $(dir $@) $* > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
 	grep '^Synthesis:' $(dir $@)synth.log
 
+# Clock tree cells and bounds: the tree builder spends skew on timing unless -max_skew bounds it
+CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -tree_buf BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 20 -max_slew 60
+
 # The layout flow, with the layout tool in place of openroad
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -30,7 +34,12 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DPD_NETLIST=$(CURDIR)/$(NETLIST) \
   DPD_CORE_SIZE=$(CURDIR)/$(FLOW_DIR)/core_size.mk \
   DONT_USE_CELLS='$(DONT_USE)' \
+  CTS_ARGS='$(CTS_ARGS)' \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 # Layout database to DEF
 LAYOUT_TCL = $(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS)
+
+# Equivalence and simulation checks
+include tools/eqcheck.mk
+include tools/sim.mk
