@@ -10,7 +10,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx*_* DL
 
 include tools/tools.mk
 
-.PHONY: synth counts floorplan place cts route final check_floorplan clean_flow
+.PHONY: synth counts floorplan place cts globalroute route eco final signoff check_floorplan clean_flow
 
 # Synthesis
 synth: $(SYNTH_DIR)/ballarat_dpd.v
@@ -57,15 +57,40 @@ cts: place
 	$(FLOW) cts
 	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def
 
-route: cts
+globalroute: cts
+	$(FLOW) grt
+	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.def
+
+route: globalroute
 	$(FLOW) route
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.def
 
-final: route
-	$(FLOW) finish
+# Timing repair on the routed and extracted database; it runs, and reports, even with nothing to repair
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/extract.tcl flow/timing_reports.tcl flow/sram_clocks.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract DPD_EXTRACT=5_route
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.def
+
+# Final database, DEF and merged GDS from the repaired database
+final: eco
+	$(MAKE) --no-print-directory $(FLOW_DIR)/results/final/ballarat_dpd.gds
+
+$(FLOW_DIR)/results/final/ballarat_dpd.gds: $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+	$(FLOW) do-6_report do-gds
 	mkdir -p $(FLOW_DIR)/results/final
 	cp $(RESULTS)/6_final.def $(FLOW_DIR)/results/final/ballarat_dpd.def
-	cp $(RESULTS)/6_final.gds $(FLOW_DIR)/results/final/ballarat_dpd.gds
+	cp $(RESULTS)/6_final.gds $@
+
+# Full sign-off of the final layout; it needs about 40 GB, so run nothing heavy beside it
+signoff: final
+	signoff run signoff/ballarat_dpd.toml --out build/signoff/full
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 	DPD_ODB=$< DPD_DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl
@@ -77,6 +102,9 @@ check_floorplan: place
 clean_flow:
 	rm -rf $(FLOW_DIR)
 
-# Picture of the placed layout
-$(FLOW_DIR)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl
+# Picture of a stage's layout, such as build/flow/5_route.png
+$(FLOW_DIR)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DPD_DEF=$< DPD_PICTURE=$@ openroad -exit -no_init -threads 2 flow/picture.tcl
+
+include ci.mk
+include reports.mk

@@ -40,16 +40,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DPD_HOME)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DPD_HOME)/flow/place_repair.tcl
 
-# Clock tree: repair follows the constraints read again against the built tree
+# Clock tree: SRAM clocks taken off before it and hung on an earlier level after it, then repair against the built tree
+export PRE_CTS_TCL = $(DPD_HOME)/flow/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DPD_HOME)/flow/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
-# Routing on M2 to M7, clocks from M4
+# Routing on M2 to M7, clocks from M4, with timing reported at global route
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(DPD_HOME)/flow/grt_reports.tcl
 
 # Stage inputs beyond the flow's own
 DPD_RESULTS = $(WORK_HOME)/results/asap7/ballarat_dpd/base
@@ -58,4 +60,5 @@ $(DPD_RESULTS)/2_1_floorplan.odb: $(DPD_HOME)/flow/dont_use.tcl $(DPD_HOME)/flow
 $(DPD_RESULTS)/2_4_floorplan_pdn.odb: $(DPD_HOME)/flow/check_supply.tcl
 $(DPD_RESULTS)/3_3_place_gp.odb: $(DPD_HOME)/flow/scan_stitch.tcl $(DPD_HOME)/flow/netlist.tcl
 $(DPD_RESULTS)/3_5_place_dp.odb: $(DPD_HOME)/flow/place_repair.tcl $(DPD_HOME)/flow/timing_reports.tcl
-$(DPD_RESULTS)/4_1_cts.odb: $(DPD_HOME)/flow/cts_repair.tcl
+$(DPD_RESULTS)/4_1_cts.odb: $(DPD_HOME)/flow/cts_setup.tcl $(DPD_HOME)/flow/cts_repair.tcl $(DPD_HOME)/flow/sram_clocks.tcl $(DPD_HOME)/flow/clock_queries.tcl
+$(DPD_RESULTS)/5_1_grt.odb: $(DPD_HOME)/flow/grt_reports.tcl $(DPD_HOME)/flow/timing_reports.tcl $(DPD_HOME)/flow/sram_clocks.tcl

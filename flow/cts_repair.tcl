@@ -1,15 +1,37 @@
 # Timing repair after the clock tree
 
+source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] timing_reports.tcl]
+
 # Repair within the same cells as the flow's own steps
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Even out the gated branches, then hang the SRAM clock pins back on the tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_gated_branches
+hang_sram_clocks $::sram_clock_sources
+detailed_placement
+estimate_parasitics -placement
+sram_clock_report 4_cts_built
 
 # Read the constraints again, so that the port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 source $::env(DPD_FLOW_SDC)
 estimate_parasitics -placement
+clock_tree_report 4_cts_built
+
+# Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
-source [file join [file dirname [info script]] timing_reports.tcl]
+
+# Reports
 timing_reports 4_cts
 vt_report 4_cts
+clock_tree_report 4_cts
+sram_clock_report 4_cts
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area

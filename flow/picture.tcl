@@ -5,4 +5,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] { read_lef $lef }
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(DPD_DEF)
-save_image -resolution 0.1 $::env(DPD_PICTURE)
+
+# Scale the die to about 1,000 pixels across
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+save_image -resolution [expr {$width / 1000.0}] $::env(DPD_PICTURE)

@@ -8,6 +8,9 @@ set ::plan(north_gap) 5.4
 set ::plan(pin_pitch) 0.576
 set ::plan(site_width) 0.054
 
+# SRAMs back to back stand apart by more than the M4 spacing, since their supply pins run to both edges.
+set ::plan(back_gap) 0.1
+
 # Core box in microns
 proc plan_core {} {
   set block [ord::get_db_block]
@@ -66,6 +69,25 @@ proc plan_pin_groups {} {
     north_east [list {*}[lreverse [plan_ports ring_out_data*]] ring_out_frame scan_en {*}[lreverse [plan_ports scan_out*]]]
 }
 
+# Nearest y, up or down, that puts the SRAM's pins on the tracks of their layer
+# The router finds no access point on a pin between two tracks, and the core edge is off the M4 track grid.
+proc plan_track_y {master y direction} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set mpin [lindex [$mterm getMPins] 0]
+    set shape [lindex [$mpin getGeometry] 0]
+    set layer [$shape getTechLayer]
+    set center [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    break
+  }
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set offset [expr {round($y * $dbu) + $center - $origin}]
+  set steps [expr {$direction eq "up" ? int(ceil($offset / double($step))) : int(floor($offset / double($step)))}]
+  expr {($origin + $steps * $step - $center) / $dbu}
+}
+
 # Macro places {instance x y orientation}, lower left corners in microns
 proc plan_macro_places {} {
   lassign [plan_core] left bottom right top
@@ -81,13 +103,16 @@ proc plan_macro_places {} {
   foreach term [lsort -integer -decreasing [dict keys [dict get $srams term]]] {
     lappend row [dict get $srams term $term]
   }
+  set south_y [plan_track_y $master $bottom up]
   set x [expr {$right - $::plan(corner_gap)}]
   for {set index 0} {$index < [llength $row]} {incr index} {
     set x [plan_snap [expr {$x - $width}] $left]
     set orient [expr {$index % 2 == 0 ? "R0" : "MY"}]
-    lappend places [list [lindex $row $index] $x $bottom $orient]
+    lappend places [list [lindex $row $index] $x $south_y $orient]
     if {$index % 2 == 0 && $index + 1 < [llength $row]} {
       set x [expr {$x - $::plan(channel)}]
+    } elseif {$index % 2 == 1} {
+      set x [expr {$x - $::plan(back_gap)}]
     }
   }
   if {$x < $left} { error "the south SRAM row is [expr {$left - $x}] um wider than the core" }
@@ -98,7 +123,7 @@ proc plan_macro_places {} {
   set x [plan_snap [expr {$pins_end + $::plan(north_gap)}] $left ceil]
   set x [expr {min($x, [plan_snap [expr {$right - 2 * $width - $::plan(channel)}] $left])}]
   if {$x < $pins_end} { error "the north SRAM pair overlaps the north pins by [expr {$pins_end - $x}] um" }
-  set y [expr {$top - $height}]
+  set y [plan_track_y $master [expr {$top - $height}] down]
   lappend places [list [dict get $srams xmem] $x $y MY]
   set x [plan_snap [expr {$x + $width + $::plan(channel)}] $left ceil]
   lappend places [list [dict get $srams obsmem] $x $y R0]

@@ -9,6 +9,7 @@ set chain_count 8
 set band_height 5.4
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 
 # Net on a pin, made if the pin has none
 proc scan_pin_net {inst pin} {
@@ -164,8 +165,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $scan_enable
   [$gate findITerm B] connect $source
-  [$gate findITerm Y] connect [scan_output_net [$block findBTerm "scan_out\[$chain\]"]]
+  set output [scan_output_net [$block findBTerm "scan_out\[$chain\]"]]
   scan_place $gate $previous
+
+  # Drive the port through a buffer where no port buffer is left, since the gate is logic
+  if {[llength [$output getBTerms]]} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set inner [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $output
+    $buffer setDoNotTouch 1
+    scan_place $buffer $previous
+  } else {
+    [$gate findITerm Y] connect $output
+  }
   set first [lindex $chains $chain 0]
   lappend report [format "chain %d length %d lockups %d from %s (%s) to %s (%s)" $chain [llength [lindex $chains $chain]] $lockups \
     [$first getName] [dict get $registers $first] [$previous getName] [dict get $registers $previous]]

@@ -158,11 +158,13 @@ for name, macro in sorted(macros.items()):
     intruders = [other for other, c in components.items() if c["box"] and c["master"] != "fakeram_256x64" and overlaps(c["box"], (wanted[0] + 0.01, wanted[1] + 0.01, wanted[2] - 0.01, wanted[3] - 0.01))]
     check(f"keep-out of {name}", kept and not intruders, f"hard blockage {HALO_UM} um round it {'present' if kept else 'missing'}, {len(intruders)} cells inside")
 
+# An SRAM sits on the core edge, moved by less than one M4 track so that its pins lie on the tracks
+EDGE_UM = 0.048
 south = sorted((name for name in macros if roles[name] in ("xbuffer", "term")), key=lambda name: macros[name]["box"][0])
 north = sorted((name for name in macros if roles[name] in ("xmem", "obsmem")), key=lambda name: macros[name]["box"][0])
-check("south row on the south edge", all(abs(macros[name]["box"][1] - core[1]) < 1e-3 for name in south), ", ".join(f"{macros[name]['box'][1]:.3f}" for name in south))
+check("south row on the south edge", all(0 <= macros[name]["box"][1] - core[1] < EDGE_UM for name in south), ", ".join(f"{macros[name]['box'][1]:.3f}" for name in south))
 check("x buffer eastmost in the south row", south and roles[south[-1]] == "xbuffer", south[-1] if south else "no row")
-check("capture pair on the north edge", all(abs(macros[name]["box"][3] - core[3]) < 1e-3 for name in north), ", ".join(f"{macros[name]['box'][3]:.3f}" for name in north))
+check("capture pair on the north edge", all(0 <= core[3] - macros[name]["box"][3] < EDGE_UM for name in north), ", ".join(f"{macros[name]['box'][3]:.3f}" for name in north))
 check("capture pair east of the middle", north and macros[north[0]]["box"][0] > (core[0] + core[2]) / 2, f"west edge {macros[north[0]]['box'][0]:.3f} um" if north else "no pair")
 check("capture pair order", [roles[name] for name in north] == ["xmem", "obsmem"], " then ".join(north))
 

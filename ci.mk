@@ -1,0 +1,29 @@
+# Continuous integration
+
+CI_DIR ?= build/ci
+CI_CORES ?= 8
+SIGNOFF_CONFIG = signoff/ballarat_dpd.toml
+SIGNOFF_BENCH = lock,design,bench,coverage
+
+# Run one step, record its time, and stop at its failure
+# Arguments: step name, command
+ci_step = echo "== $(1)"; start=$$(date +%s); $(2); status=$$?; seconds=$$(( $$(date +%s) - start )); \
+  printf '%-16s %5d s  exit %d\n' $(1) $$seconds $$status >> $(CI_DIR)/times.txt; \
+  echo "== $(1): exit $$status after $$seconds s"; test $$status -eq 0
+
+.PHONY: ci
+ci:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	@$(call ci_step,bench,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(SIGNOFF_BENCH) --out $(CI_DIR)/bench)
+	@$(call ci_step,mutants,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only mutants --out $(CI_DIR)/mutants)
+	@$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
+	@$(call ci_step,placement,$(MAKE) --no-print-directory place)
+	@$(call ci_step,check_floorplan,$(MAKE) --no-print-directory check_floorplan)
+	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early)
+	@$(call ci_step,four_state,$(MAKE) --no-print-directory four_state)
+	@$(call ci_step,scan_shift,$(MAKE) --no-print-directory scan_shift)
+	@echo "== step times"
+	@cat $(CI_DIR)/times.txt
+	@echo "ci: $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"

@@ -1,0 +1,76 @@
+# Timing repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] timing_reports.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Pins and places on each signal net, so that the nets that a repair touches can be found
+proc net_signatures {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [[$iterm getMTerm] getName]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# Read the extracted wires and the constraints again against the routed tree
+read_spef [file join $::env(RESULTS_DIR) 5_route.spef]
+set ::clock_tree_built 1
+source $::env(DPD_FLOW_SDC)
+timing_reports 5_4_eco_in
+
+# Repair hold, setup and limits on the extracted wires
+set before [net_signatures]
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+detailed_placement
+set after [net_signatures]
+
+# Take the wires off every net whose pins changed or moved, and route those again
+set touched {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
+}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: [llength $touched] nets touched"
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+if {[llength $touched]} {
+  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -droute_end_iter 64 -verbose 1
+}
+
+# Fill the rows again and join the supplies of new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
+write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_4_eco.sdc]
+
+# Final timing on the repaired wires, after the database is written, since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
+read_spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
+source $::env(DPD_FLOW_SDC)
+timing_reports 5_4_eco
+clock_tree_report 5_4_eco
+sram_clock_report 5_4_eco
+vt_report 5_4_eco
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area

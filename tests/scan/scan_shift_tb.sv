@@ -1,0 +1,154 @@
+// Scan shift test
+
+module scan_shift_tb;
+
+  // Design ports
+  logic        clk;
+  logic        rst_n;
+  logic [31:0] x_in_data;
+  logic        x_in_valid;
+  logic [31:0] y_out_data;
+  logic        y_out_valid;
+  logic [31:0] obs_in_data;
+  logic        obs_in_valid;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic [31:0] ring_in_data;
+  logic        ring_in_frame;
+  logic [31:0] ring_out_data;
+  logic        ring_out_frame;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  ballarat_dpd dut (.*);
+
+  localparam int CHAINS = 8;
+  localparam int EXTRA_BITS = 300;
+  localparam int MAX_CYCLES = 4096;
+
+  int seed;
+  int lengths [CHAINS];
+  int shortest;
+  int longest;
+  int cycles;
+  logic driven [CHAINS][MAX_CYCLES];
+  logic seen [CHAINS][MAX_CYCLES];
+  int failures;
+
+  // Both clocks at the 10 ns shift period, in phase
+  initial begin
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    forever begin
+      #5.0;
+      clk = 1'b1;
+      ring_clk = 1'b1;
+      #5.0;
+      clk = 1'b0;
+      ring_clk = 1'b0;
+    end
+  end
+
+  // Expected output of a chain: the bit shifted in length cycles earlier, inverted once by each scan cell
+  function automatic logic expected_bit(int chain, int cycle, int lag);
+    return lag % 2 ? !driven[chain][cycle - lag] : driven[chain][cycle - lag];
+  endfunction
+
+  // Cycles from lag on at which the chain's output misses the input at that lag
+  function automatic int mismatches(int chain, int lag);
+    int count = 0;
+    for (int cycle = lag; cycle < cycles; cycle++) begin
+      if (seen[chain][cycle] !== expected_bit(chain, cycle, lag)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  initial begin
+    failures = 0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    // Chain lengths as the stitching reported them
+    shortest = MAX_CYCLES;
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), lengths[chain]) || lengths[chain] < 1) begin
+        $fatal(1, "scan shift: no length given for chain %0d", chain);
+      end
+      shortest = lengths[chain] < shortest ? lengths[chain] : shortest;
+      longest = lengths[chain] > longest ? lengths[chain] : longest;
+    end
+    cycles = longest + EXTRA_BITS;
+    if (cycles > MAX_CYCLES) begin
+      $fatal(1, "scan shift: chains of %0d registers exceed the test's %0d cycles", longest, MAX_CYCLES);
+    end
+
+    // Shift mode from the start, resets released, functional inputs quiet
+    scan_en = 1'b1;
+    scan_in = '0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    x_in_data = '0;
+    x_in_valid = 1'b0;
+    obs_in_data = '0;
+    obs_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_in_frame = 1'b0;
+    $display("scan shift: seed %0d, %0d cycles of 10 ns, chains of %0d to %0d registers", seed, cycles,
+             shortest, longest);
+
+    // Drive a random bit into every chain before each rising edge, and sample every output just before it
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        driven[chain][cycle] = $urandom_range(1);
+        scan_in[chain] = driven[chain][cycle];
+      end
+      #4.0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        seen[chain][cycle] = scan_out[chain];
+      end
+      @(posedge clk);
+      #1.0;
+    end
+
+    // Compare each chain at its own length, and find the lag it shows where that misses
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int missed;
+      int found;
+      missed = mismatches(chain, lengths[chain]);
+      if (missed == 0) begin
+        $display("chain %0d: %0d registers, %0d bits out as shifted in", chain, lengths[chain],
+                 cycles - lengths[chain]);
+        continue;
+      end
+      found = -1;
+      for (int lag = 1; lag < cycles - 64 && found < 0; lag++) begin
+        if (mismatches(chain, lag) == 0) begin
+          found = lag;
+        end
+      end
+      failures++;
+      if (found < 0) begin
+        $error("chain %0d: %0d of %0d bits differ at length %0d, and no other length fits", chain, missed,
+               cycles - lengths[chain], lengths[chain]);
+      end else begin
+        $error("chain %0d: %0d of %0d bits differ at length %0d; the output fits length %0d", chain, missed,
+               cycles - lengths[chain], lengths[chain], found);
+      end
+    end
+
+    // Verdict
+    if (failures == 0) begin
+      $display("SCAN SHIFT PASS: %0d chains", CHAINS);
+    end else begin
+      $display("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
+    end
+    $finish;
+  end
+
+endmodule
