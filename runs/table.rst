@@ -35,3 +35,75 @@ Area is the standard-cell area without SRAMs.
      - not routed
      - see record
      - `first placement <2026-12-19-place-k4.rst>`_
+   * - 2026-12-19 first clock tree
+     - clock tree
+     - -58.1
+     - -27,899
+     - +5.2
+     - not routed
+     - not routed
+     - 8,024 (before repair)
+     - `clock trees <2026-12-19-cts.rst>`_
+   * - 2026-12-19 clock tree, branches and SRAM clocks evened out
+     - clock tree
+     - +11.1
+     - 0
+     - +5.6
+     - not routed
+     - not routed
+     - 8,022
+     - `clock trees <2026-12-19-cts.rst>`_
+   * - 2026-12-19 first global route
+     - global route, stopped at pin access
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - see record
+     - `routing <2026-12-19-route.rst>`_
+   * - 2026-12-19 first detailed route
+     - detailed route
+     - +11.8 (global route)
+     - 0
+     - +5.8 (global route)
+     - 0
+     - 2, and 440 among cells
+     - 8,104
+     - `routing <2026-12-19-route.rst>`_
+   * - 2026-12-19 routed, ECO and GDS
+     - final GDS
+     - +19.8 (extracted)
+     - 0
+     - +7.4 (extracted)
+     - 0
+     - 0
+     - 8,082
+     - `routing <2026-12-19-route.rst>`_
+   * - 2026-12-19 sign-off timing of that layout
+     - sign-off (slack, electrical, clocks)
+     - +19.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 8,082
+     - `sign-off <2026-12-19-signoff.rst>`_
+   * - 2026-12-19 scan output buffers, routed, ECO and GDS
+     - final GDS
+     - +17.6 (extracted)
+     - 0
+     - +7.3 (extracted)
+     - 0
+     - 0
+     - 8,120
+     - `routing <2026-12-19-route.rst>`_
+   * - 2026-12-19 full sign-off of that layout
+     - sign-off, every check: FAIL on structure, crossings and record
+     - +15.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 8,017
+     - `sign-off <2026-12-19-signoff.rst>`_
