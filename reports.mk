@@ -1,0 +1,57 @@
+# Reports on the layout and the bench against the specification's targets
+
+REPORTS_DIR = build/reports
+REPORT_TCL = openroad -exit -no_init -no_splash -threads 2
+
+# Final layout, and the sign-off run's parasitics and bench logs where that run exists
+REPORT_DEF ?= $(FLOW_DIR)/results/final/ballarat_dpd.def
+SIGNOFF_OUT ?= build/signoff/full
+REPORT_SPEF_DIR ?= $(wildcard $(SIGNOFF_OUT)/parasitics)
+BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
+REPORT_ENV = REPORT_DEF=$(REPORT_DEF) REPORT_SDC=constraints/func.sdc REPORT_SPEF_DIR=$(REPORT_SPEF_DIR)
+
+.PHONY: reports report_vt report_port_clocks report_accumulators report_figures report_outline
+
+reports: report_vt report_port_clocks report_accumulators report_figures report_outline
+
+# Share of SLVT cells
+report_vt:
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/vt.txt
+	$(REPORT_ENV) REPORT_OUT=$(REPORTS_DIR)/vt.txt $(REPORT_TCL) scripts/report_vt.tcl
+
+# Clock arrival at the port registers and the SRAMs, one session a corner
+report_port_clocks:
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/port_clocks*
+	status=0; \
+	for corner in SS TT FF; do \
+	  $(REPORT_ENV) REPORT_CORNER=$$corner REPORT_OUT=$(REPORTS_DIR)/port_clocks_$$corner.txt \
+	    $(REPORT_TCL) scripts/report_port_clocks.tcl || status=1; \
+	done; \
+	cat $(REPORTS_DIR)/port_clocks_SS.txt $(REPORTS_DIR)/port_clocks_TT.txt $(REPORTS_DIR)/port_clocks_FF.txt > $(REPORTS_DIR)/port_clocks.txt || status=1; \
+	exit $$status
+
+# Accumulator loops, setup at SS and hold at FF
+# The session at FF takes the setup slack of the session at SS and writes the whole table.
+report_accumulators:
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/accumulators*
+	status=0; \
+	$(REPORT_ENV) REPORT_CORNER=SS REPORT_OUT=$(REPORTS_DIR)/accumulators_SS.txt \
+	  $(REPORT_TCL) scripts/report_accumulators.tcl || status=1; \
+	$(REPORT_ENV) REPORT_CORNER=FF REPORT_OUT=$(REPORTS_DIR)/accumulators.txt REPORT_SETUP_SLACK=$(REPORTS_DIR)/accumulators_SS.tsv \
+	  $(REPORT_TCL) scripts/report_accumulators.tcl || status=1; \
+	exit $$status
+
+# Latency and throughput printed by the bench
+report_figures:
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/figures.txt
+	python3 scripts/report_figures.py --logs $(BENCH_LOGS) --out $(REPORTS_DIR)/figures.txt
+
+# Utilization and aspect ratio
+report_outline:
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/outline.txt
+	$(REPORT_ENV) REPORT_OUT=$(REPORTS_DIR)/outline.txt $(REPORT_TCL) scripts/report_outline.tcl

@@ -1,0 +1,152 @@
+# Report session steps
+
+set ::report_failures 0
+
+# Print a failed check and count it
+proc report_fail {message} {
+  puts "FAIL: $message"
+  incr ::report_failures
+}
+
+# Stop at once on an input that the report cannot do without, and leave the reason in the report
+proc report_stop {message} {
+  puts "FAIL: $message"
+  if {[info exists ::env(REPORT_OUT)] && $::env(REPORT_OUT) ne ""} {
+    file mkdir [file dirname $::env(REPORT_OUT)]
+    set handle [open $::env(REPORT_OUT) w]
+    puts $handle "FAIL: $message"
+    close $handle
+  }
+  exit 1
+}
+
+# Read an environment setting that the make target must give
+proc report_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    report_stop "setting $name is missing"
+  }
+  return $::env($name)
+}
+
+# Write the report text to its file and end with the verdict
+proc report_finish {title lines} {
+  set path [report_setting REPORT_OUT]
+  file mkdir [file dirname $path]
+  set verdict [expr {$::report_failures ? "FAIL" : "PASS"}]
+  set handle [open $path w]
+  puts $handle $title
+  puts $handle [join $lines \n]
+  puts $handle "$verdict: $::report_failures failed"
+  close $handle
+  puts "Report written to $path"
+  puts "$verdict: $title, $::report_failures failed"
+  exit [expr {$::report_failures ? 1 : 0}]
+}
+
+# Read the kit's technology, cells and SRAM, then the layout
+proc report_read_layout {def} {
+  if {![file readable $def]} {
+    report_stop "layout $def is missing"
+  }
+  set lef [file join [report_setting FLOW_HOME] platforms asap7 lef]
+  read_lef [file join $lef asap7_tech_1x_201209.lef]
+  foreach flavour {L SL R} {
+    read_lef [file join $lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+  }
+  read_lef [file join $lef fakeram_256x64.lef]
+  puts "Reading $def"
+  read_def $def
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+    report_stop "layout $def holds no instances"
+  }
+  return $block
+}
+
+# Read every flavour's Liberty view at each corner, the layout, the parasitics and the functional constraints
+proc report_read_timing {corners def} {
+  set library [file join [report_setting FLOW_HOME] platforms asap7 lib NLDM]
+  define_corners {*}$corners
+  foreach corner $corners {
+    set files {}
+    foreach flavour {LVT SLVT RVT} {
+      lappend files asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+      lappend files asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+      lappend files asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+      lappend files asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+      lappend files asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    }
+
+    # The SRAM has a typical view only, which serves every corner.
+    lappend files fakeram_256x64.lib
+
+    puts "Reading the $corner views"
+    foreach name $files {
+      set path [file join $library $name]
+      if {![file readable $path]} {
+        report_stop "Liberty view $path is missing"
+      }
+      read_liberty -corner $corner $path
+    }
+  }
+  report_read_layout $def
+  report_parasitics $corners
+
+  # Read the constraints against the built tree, then the parasitics again, since the constraints set the port loads
+  set sdc [report_setting REPORT_SDC]
+  if {![file readable $sdc]} {
+    report_stop "constraints $sdc are missing"
+  }
+  set ::clock_tree_built 1
+  puts "Reading $sdc"
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  report_parasitics $corners
+}
+
+# Read the extracted parasitics of each corner, or estimate them from placement
+proc report_parasitics {corners} {
+  set folder ""
+  if {[info exists ::env(REPORT_SPEF_DIR)]} {
+    set folder $::env(REPORT_SPEF_DIR)
+  }
+  if {$folder ne ""} {
+    foreach corner $corners {
+      set path [file join $folder $corner.spef]
+      if {![file readable $path]} {
+        report_stop "parasitics $path are missing"
+      }
+      if {[file mtime $path] < [file mtime $::env(REPORT_DEF)]} {
+        report_stop "parasitics $path are older than the layout $::env(REPORT_DEF), so they may not match it (an empty REPORT_SPEF_DIR estimates them instead)"
+      }
+      puts "Reading $path"
+      read_spef -corner $corner $path
+    }
+    set ::report_parasitics "extracted, from $folder"
+    return
+  }
+
+  # Estimate clock wires on M5, where the tree's trunks run, and others from the kit's layer values
+  source [file join [report_setting FLOW_HOME] platforms asap7 setRC.tcl]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set ::report_parasitics "estimated from placement"
+}
+
+# Flavour of a cell master from its name
+proc report_flavour {master} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+    return [dict get {SL SLVT L LVT R RVT} $flavour]
+  }
+  return ""
+}
+
+# Clock arrival at a pin, midway between its early and its late arrival
+proc report_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+    return ""
+  }
+  return [expr {($late + $early) / 2.0}]
+}

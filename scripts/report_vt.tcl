@@ -1,0 +1,61 @@
+# Vt share report
+
+source [file join [file dirname [info script]] report_common.tcl]
+
+set def [report_setting REPORT_DEF]
+set block [report_read_layout $def]
+
+# Sort instances by LEF class and flavour
+# Fill and decap cells (class CORE SPACER), taps (CORE WELLTAP) and SRAMs (BLOCK) are left out of the share.
+set counts [dict create SLVT 0 LVT 0 RVT 0]
+set left_out [dict create fill_and_decap 0 taps 0 macros 0]
+set unknown {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  switch -- [$master getType] {
+    CORE_SPACER { dict incr left_out fill_and_decap }
+    CORE_WELLTAP { dict incr left_out taps }
+    BLOCK { dict incr left_out macros }
+    default {
+      set flavour [report_flavour [$master getName]]
+      if {$flavour eq ""} {
+        lappend unknown "[$inst getName] ([$master getName])"
+      } else {
+        dict incr counts $flavour
+      }
+    }
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+puts "Counted $total standard cells; left out [dict get $left_out fill_and_decap] fill and decap cells, [dict get $left_out taps] taps, [dict get $left_out macros] SRAMs"
+
+# Shares of each flavour
+set lines [list "Layout: $def" \
+  "Counted: every standard cell instance (logic, registers, clock and repair buffers, ties)" \
+  "Left out: [dict get $left_out fill_and_decap] fill and decap cells, [dict get $left_out taps] taps, [dict get $left_out macros] SRAMs" \
+  "" [format "%-6s %8s %8s" flavour cells share]]
+if {[llength $unknown]} {
+  report_fail "[llength $unknown] cells of no known flavour, such as [lindex $unknown 0]"
+}
+if {$total == 0} {
+  report_stop "no standard cells counted in $def"
+}
+foreach flavour {SLVT LVT RVT} {
+  set share [expr {100.0 * [dict get $counts $flavour] / $total}]
+  dict set shares $flavour $share
+  set line [format "%-6s %8d %7.2f%%" $flavour [dict get $counts $flavour] $share]
+  lappend lines $line
+  puts $line
+}
+lappend lines [format "%-6s %8d" total $total]
+
+# The specification's limit on SLVT cells
+set limit 35.0
+set slvt [dict get $shares SLVT]
+if {$slvt > $limit} {
+  report_fail [format "SLVT share %.2f%% is above %.0f%%" $slvt $limit]
+} else {
+  puts [format "PASS: SLVT share %.2f%% is within %.0f%%" $slvt $limit]
+}
+lappend lines "" [format "SLVT share %.2f%%, limit %.0f%%" $slvt $limit]
+report_finish "Vt share" $lines
