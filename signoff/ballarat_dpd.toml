@@ -48,3 +48,30 @@ reason = "both resets are asynchronous inputs, each synchronized in its own doma
 module = "dpd_correlator"
 text = ["if (overflow_up) begin", "end else if (overflow_down) begin"]
 reason = "the specification, section Correlators, derives that an accumulator never exceeds 2^36 with N at most 65,536 and each product part at most 2^20, so the 40-bit saturation is never reached; the window run drives the largest products over 65,536 samples and reaches exactly 2^36"
+
+# Command handshake between the clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_toggle", "u_cdc.answer_toggle"]
+reason = "the command's request and answer toggles, each taken by a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dsp_reset.stage2", "u_ring_reset.stage2"]
+reason = "each domain's synchronized reset, seen by the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.delay", "u_ring.step", "u_ring.window", "u_ring.lags", "u_ring.freeze", "u_ring.taps", "u_ring.capture_address", "u_ring.coefficients", "u_cdc.request_code"]
+reason = "the values a command carries, held stable by the ring domain from its request toggle to the answer, and taken by the DSP domain only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.applied", "u_cdc.result_at_hold", "u_cdc.readback_hold", "u_cdc.capture_hold"]
+reason = "the answer and its results, held stable by the DSP domain from its answer toggle to the next request, and taken by the ring domain only when the synchronized toggle changes"
+
+# Scan stitching
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from ring_clk to clk, added by the stitch after global placement"
