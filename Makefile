@@ -88,9 +88,15 @@ $(FLOW_DIR)/results/final/ballarat_dpd.gds: $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/6_final.def $(FLOW_DIR)/results/final/ballarat_dpd.def
 	cp $(RESULTS)/6_final.gds $@
 
-# Full sign-off of the final layout; it needs about 40 GB, so run nothing heavy beside it
+# Full sign-off of the final layout and the project's own scripts; it needs about 40 GB, so run nothing heavy
+# beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: final
-	signoff run signoff/ballarat_dpd.toml --out build/signoff/full
+	status=0; \
+	signoff run signoff/ballarat_dpd.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k reports || status=1; \
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory four_state || status=1; \
+	exit $$status
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 	DPD_ODB=$< DPD_DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl
@@ -108,3 +114,4 @@ $(FLOW_DIR)/%.png: $(RESULTS)/%.def flow/picture.tcl
 
 include ci.mk
 include reports.mk
+include handoff.mk

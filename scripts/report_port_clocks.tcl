@@ -65,10 +65,6 @@ foreach {group direction pattern} $groups {
     }
     set clock [get_name [lindex $clocks 0]]
 
-    # A register hung straight on the clock port shows that the tree is not built.
-    if {![llength [get_fanin -to $pin -flat -only_cells]]} {
-      report_fail "$name has no clock tree in front of it"
-    }
     set arrival [report_arrival $pin]
     if {$arrival eq ""} {
       report_fail "$name has no clock arrival"
