@@ -1,0 +1,90 @@
+# Netlist, parasitics and constraints read back
+
+source [file join [file dirname [info script]] handoff_check.tcl]
+set corner [handoff_setting HANDOFF_CORNER]
+set work [handoff_setting HANDOFF_WORK]
+
+# Kit views of the corner and the netlist
+source [file join [file dirname [info script]] handoff_libraries.tcl]
+set netlist [handoff_input HANDOFF_NETLIST]
+puts "Handoff check: reading $netlist"
+read_verilog $netlist
+if {[catch {link_design ballarat_dpd} message] || ![llength [get_ports -quiet *]]} {
+  handoff_stop "the netlist does not link: $message"
+}
+puts "Handoff check: [llength [get_cells *]] instances, [llength [get_nets *]] nets"
+
+# Every instance has a Liberty view
+# Taps, fill and decaps have none, and the timer links them as black boxes, so this finds any left in the netlist.
+set masters [dict create]
+foreach inst [get_cells *] {
+  dict incr masters [get_property $inst ref_name]
+}
+set missing 0
+dict for {master count} $masters {
+  if {![llength [get_lib_cells -quiet */$master]]} {
+    handoff_fail "$count instances of $master, which has no Liberty view"
+    incr missing
+  }
+}
+puts "Handoff check: [dict size $masters] cell types, $missing of them without a Liberty view"
+
+# Ports bit by bit
+set ports [dict create]
+foreach port [get_ports *] {
+  dict set ports [get_name $port] [get_property $port direction]
+}
+handoff_write_pairs [file join $work ports_netlist_$corner.txt] $ports
+puts "Handoff check: [dict size $ports] ports"
+
+# Constraints, then the parasitics, since the constraints set the output loads
+set constraints [handoff_input HANDOFF_SDC]
+puts "Handoff check: reading $constraints"
+set text [handoff_capture {read_sdc $constraints}]
+foreach line [split $text \n] {
+  if {[string match -nocase *warning* $line]} {
+    handoff_fail "constraints: $line"
+  }
+}
+set parasitics [handoff_input HANDOFF_SPEF]
+puts "Handoff check: reading $parasitics"
+read_spef $parasitics
+
+# Every driver with a load has extracted wires
+# The unannotated ones must be outputs that drive nothing, such as unused SRAM read bits and carry outputs.
+set text [handoff_capture {report_parasitic_annotation -report_unannotated}]
+set unannotated 0
+set loaded 0
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    handoff_fail "unannotated driver $name is not in the netlist"
+    continue
+  }
+  incr unannotated
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net]]} {
+    handoff_fail "driver $name has loads but no extracted wires"
+    incr loaded
+  }
+}
+puts "Handoff check: $unannotated drivers without wires, $loaded of them with a load"
+
+# Constraint checks that sign-off also holds clean
+set text [handoff_capture {check_setup -verbose}]
+if {[string trim $text] ne ""} {
+  puts $text
+  handoff_fail "check_setup reports constraint faults"
+}
+
+# Slack of the hand-off set against sign-off's figures
+report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -fields {slew cap} -digits 1
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "Handoff check: at %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $corner $setup $hold]
+
+handoff_finish "netlist, parasitics and constraints at $corner"
