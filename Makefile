@@ -112,6 +112,10 @@ clean_flow:
 $(FLOW_DIR)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DPD_DEF=$< DPD_PICTURE=$@ openroad -exit -no_init -threads 2 flow/picture.tcl
 
+# Small picture of the final layout for the README
+runs/ballarat_dpd.png: $(FLOW_DIR)/results/final/ballarat_dpd.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DPD_DEF=$< DPD_PICTURE=$@ DPD_PIXELS=480 openroad -exit -no_init -threads 2 flow/picture.tcl
+
 include ci.mk
 include reports.mk
 include handoff.mk

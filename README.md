@@ -7,31 +7,42 @@ a 1.125 GHz clock, and adapts the coefficients from the observed DAC output. It
 is hardened as one flat ASAP7 macro with seven 256x64 SRAMs, and the chip places
 four copies, one per DAC port.
 
-![Placed layout](runs/2026-12-19-place-k4.png)
+![Routed layout, 195.6 by 123.7 um](runs/ballarat_dpd.png)
 
 ## Targets and results
 
-Figures come from commit 8a3d236 unless a row says otherwise; each names its run.
+The figures come from the full sign-off of commit 0c8c7f0
+([record](runs/2026-12-20-signoff.rst)), whose layout the flow rebuilt from a
+clean checkout. The block is one flat level, so its sign-off timing is its flat
+timing.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| DSP clock | 0.889 ns at SS, 5% OCV | +27.4 ps setup at placement (estimated wires) | [first placement](runs/2026-12-19-place-k4.rst) |
-| Latency, x_in to y_out | at most 10 cycles, fixed | 8 cycles in every bench run | `make ci`, bench |
-| Throughput | 1 sample per cycle | 1.0000 | bench, test=workload |
-| Cells | about 53,000 | 50,584 at synthesis | [trial synthesis](runs/2026-12-19-trial-synthesis.rst) |
-| Outline | near 1.6:1, 54% | 193.5 x 121.5 um (1.59:1), 54.9% after placement | first placement |
-| SLVT share | at most 35% of cells | 13.4% after placement | first placement |
-| Accumulator loops | closed without exceptions | +124.3 ps setup at placement | first placement |
-| Hold, IR drop, DRC, LVS, routing | sign-off | not yet run | |
+| Target | Specification | Measured |
+|---|---|---|
+| DSP clock, setup | 0.889 ns at SS, 5% OCV, 27 ps uncertainty | +15.0 ps worst slack at SS |
+| Hold | met at FF, 8 ps uncertainty | +7.3 ps at FF, +13.3 ps at TT |
+| Ring clock | 4.0 ns, asynchronous | met in the same runs |
+| Port budgets | west 400 ps, south 445 ps, east 578 ps, ring 1.6 ns | met; +97.8 ps at the east outputs |
+| Skew at the port registers | within 30 ps | 4.8 ps (clk), 1.2 ps (ring_clk) at SS |
+| Latency, x_in to y_out | at most 10 cycles, fixed | 8 cycles in every bench run |
+| Throughput | 1 sample per cycle | 1.0 (test=workload) |
+| Cells | about 53,000 | 50,577 at synthesis, 54,645 after layout |
+| Outline | near 1.6:1, 54% | 193.5 by 121.5 um core (1.59:1), 55.5% routed |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing above M7 |
+| Static IR drop | within 2.5% per rail, 4 mW per SRAM | 0.56% (VDD), 0.53% (VSS), at 73.8 mW |
+| SLVT share | at most 35% of cells | 11.8% |
+| Accumulator loops | closed, no exception | +140.3 ps setup at SS, +41.7 ps hold at FF |
+| DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts |
 
-The block is not signed off. What is open is listed in `signoff/pending` with its
-figure.
+Power, drop and SRAM timing are estimates, since the SRAM has a typical view only
+and its power is taken as 4 mW. The sign-off verdict and every open item are in
+`signoff/pending` and the record.
 
 ## Using it
 
 The interface is in `doc/interface.rst`, the specification with its floorplan and
-clocking in `doc/specification.rst`, and the review of the plan in
-`doc/design_review.rst`.
+clocking in `doc/specification.rst`, the hand-off views in `doc/integration.rst`,
+and the review of the plan in `doc/design_review.rst`. The RTL is frozen, with the
+outline fixed at the sizes the specification derives.
 
 ## Building and testing
 
@@ -40,10 +51,13 @@ tools named in `tools/README.rst`, where every tool-specific file lives.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, flow through placement, floorplan check, equivalence, early sign-off |
+| `make ci` | the test command: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state and scan shift simulations |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | the layout flow through placement into `build/flow` |
-| `make final` | the flow to the routed, filled GDS |
-| `make signoff` | rebuilds everything and runs the full sign-off |
+| `make final` | the flow to the routed, filled and merged GDS |
+| `make signoff` | rebuilds what is missing, runs the full sign-off and the project's own scripts |
+| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views in `build/handoff` |
 
-`build/` may be a link to a larger disk. Runs and their records are in `runs/`.
+A full rebuild takes about 5 minutes to the GDS and 20 for the sign-off, which
+needs about 15 GB. `build/` may be a link to a larger disk. Runs and their records
+are in `runs/`.
