@@ -107,3 +107,12 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 8,017
      - `sign-off <2026-12-19-signoff.rst>`_
+   * - 2026-12-20 clean rebuild and full sign-off, with the crossings and the lockup latch listed
+     - sign-off, every check: PASS
+     - +15.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 8,017
+     - `clean sign-off <2026-12-20-signoff.rst>`_

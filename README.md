@@ -30,12 +30,15 @@ timing.
 | Signal layers | M1 to M7 | M2 to M7 used, nothing above M7 |
 | Static IR drop | within 2.5% per rail, 4 mW per SRAM | 0.56% (VDD), 0.53% (VSS), at 73.8 mW |
 | SLVT share | at most 35% of cells | 11.8% |
-| Accumulator loops | closed, no exception | +140.3 ps setup at SS, +41.7 ps hold at FF |
+| Accumulator loops | closed, no exception | +140.3 ps setup at SS, +41.7 ps hold at FF, about 9% SLVT |
 | DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts |
 
-Power, drop and SRAM timing are estimates, since the SRAM has a typical view only
-and its power is taken as 4 mW. The sign-off verdict and every open item are in
-`signoff/pending` and the record.
+The sign-off command gave SIGNOFF PASS on that layout, and the project's own
+scripts (scan shift through every chain, four-state reset test, Vt share, port
+clocks, accumulator loops, latency and throughput, outline) passed. Nothing is
+open in `signoff/pending`. Power, drop and SRAM timing are estimates, since the
+SRAM has a typical view only and its power is taken as 4 mW. Hold at FF has
+7.3 ps of margin, which is thin for flat timing at the chip.
 
 ## Using it
 
@@ -58,6 +61,6 @@ tools named in `tools/README.rst`, where every tool-specific file lives.
 | `make signoff` | rebuilds what is missing, runs the full sign-off and the project's own scripts |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views in `build/handoff` |
 
-A full rebuild takes about 5 minutes to the GDS and 20 for the sign-off, which
-needs about 15 GB. `build/` may be a link to a larger disk. Runs and their records
+A rebuild from a clean checkout takes about 36 minutes with `make signoff`, 19 of
+them in the sign-off command, in at most about 15 GB; `make ci` takes about 10. `build/` may be a link to a larger disk. Runs and their records
 are in `runs/`.
