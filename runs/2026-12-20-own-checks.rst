@@ -1,0 +1,82 @@
+The project's own checks, each seen to fail
+===========================================
+
+Every check that the project writes was run once on a deliberately bad input,
+in a scratch copy in the build folder, and failed. The bad inputs were
+deleted afterwards and none is committed. Each line gives the check, the bad
+input and what it printed.
+
+Floorplan and scan (``make check_floorplan``, in CI)
+----------------------------------------------------
+
+Both bad DEFs were made from the placement of the K = 3 trial, so they also
+fail on its smaller core.
+
+- A DEF with the x buffer mirrored (MY in place of R0): exit 1,
+  ``FAIL: facing pairs, south row: u_align.u_xbuffer.u_ram is MY, not R0``.
+- A DEF with the x buffer moved 19 um off the south edge: exit 1,
+  ``FAIL: south row on the south edge: 1.080, 1.080, 1.080, 20.000``.
+
+Flow stops (``make place``, in CI)
+----------------------------------
+
+- A constraint naming a port that does not exist: the flow stopped with its
+  check of unmatched constraints.
+- The ``y_out`` output delays removed: the flow stopped on 33 unconstrained
+  endpoints.
+- One SRAM placed over another: the flow stopped on the macro overlap.
+- One cell's VDD pin disconnected: the flow stopped on the unconnected supply.
+
+Equivalence (``make equivalence``, in CI)
+-----------------------------------------
+
+- The placed netlist with the OA21 gate that drives ``y_out_data[5]``'s
+  register changed to AO21: ``Verdict: NOT-EQUIVALENT (exit 1)`` after 143 s,
+  with the difference found at ``y_out_data[5]``.
+- One XOR changed to XNOR in the alignment logic: ``INCONCLUSIVE (exit 2)``
+  after 873 s, which the target counts as a failure.
+
+Simulations (``make four_state`` and ``make scan_shift``, in CI)
+----------------------------------------------------------------
+
+- The RTL with the reset of ``y_out_valid`` removed:
+  ``UNKNOWN at 2.667 ns: y_out_valid = 0000000X``, exit 1.
+- A netlist with the scan inputs of one register in chain 1 and one in chain
+  2 swapped: both chains failed, ``300 of 300 bits differ at length 911, and
+  no other length fits``.
+- A netlist with one scan input tied low: chain 3 failed, ``142 of 301 bits
+  differ``.
+
+Reports (``make reports``, in ``make signoff``)
+-----------------------------------------------
+
+- Vt share on a DEF with LVT logic swapped to SLVT:
+  ``FAIL: SLVT share 81.32% is above 35%``.
+- Port clocks on the placed DEF, before the clock tree: clk skew 7,192.7 ps,
+  ring_clk skew 200.8 ps and every SRAM lead negative, 9 failures. On an
+  early clock tree database: ``FAIL: u_capture.u_obsmem.u_ram is clocked
+  13.2 ps ahead``, under the 45 ps that the plan asks for at FF.
+- Accumulator loops with a multicycle path put on one accumulator bit:
+  ``FAIL: an exception may cover the loop of g_corr[1]``; with a 700 ps
+  clock, setup of -72.7, -65.5, -62.1 and -65.9 ps.
+- Bench figures from doctored logs: a missing log, an unreadable ``FIGURE``
+  line, a latency of 11, latencies that differ between runs and a missing
+  throughput figure each failed.
+- Outline on a DEF with the top rows removed: utilization 67.28% and aspect
+  1.953, both failed.
+
+Hand-off views (``make handoff``)
+---------------------------------
+
+- A LEF with a pin missing, its VDD moved to M6 and the M3 obstruction
+  removed; a timing model missing an arc; a SPEF missing a net; a netlist
+  with a filler cell; an SDC naming a missing pin; an FF model written with
+  both corners loaded: each failed its read-back check.
+
+Testbench
+---------
+
+- Copies of the model with round half up in place of half to even failed 6 of
+  31 arithmetic cases of its self-check. Of 19 copies of the model or bench
+  with one plausible misreading each, the bench caught 16; the three it missed
+  change only elements that the fill rule forces to zero.
