@@ -42,7 +42,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2 +ram_fill=ones",
       "+test=resets +seed=3 +ram_fill=pattern",
-      "+test=ring"
+      "+test=ring",
+      "+test=gaps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -89,3 +89,95 @@ testbench run (its plusargs) or the flow check that covers the finding.
      - The DSP domain records the counter at each command's apply edge in
        ``RESULT_AT``, and the testbench aligns the model to it.
      - every run places each command by ``RESULT_AT``; ``+test=commands`` requires commands to cross in at least 6 of 8 clock-phase bins, with ``y_out`` bit-exact across each
+
+Second review
+-------------
+
+A second review of the plan against the requirements, after the RTL freeze,
+gave four more cases. Each case held for the plan. Each has a directed test,
+which was run on the design as it stood and again after the change, and the
+last column gives its result on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R11
+     - serious
+     - With the coefficients converged and x near 8,000, one cycle without a
+       valid observation entered the error as 0 - x(n). The path filter
+       spread it into the filtered errors of the three samples before, which
+       counted, so repeated gaps pushed the coefficients away instead of
+       averaging out. A model written from the plan did the same.
+     - Fixed. The error is zero when the observation is invalid, and nothing
+       is added for a sample that does not count (specification, sections
+       Error and path filter and Correlators). The model and the error unit
+       follow the rule.
+     - ``+test=gaps``: a plant that returns x exactly, x from 8,000 to full
+       scale, observation gaps of 1 to 6 cycles with zero and with random
+       data, x gaps and a commit, so every error is zero and every readback
+       must equal the loaded coefficients. As the design stood, the first
+       readback after 5 windows differed, and no readback matched. After the
+       fix, 21 readbacks over 110 windows equal the loaded values and
+       ``y_out`` equals the model
+   * - R12
+     - serious
+     - After an odd number of commands the request toggle stood at 1. A DSP
+       reset that cleared the DSP side's copy of it made the DSP side see a
+       new request and apply half-written settings, a commit or a load that
+       was never asked for.
+     - Already handled. The DSP side's handshake registers are left out of
+       the DSP reset, and follow the request toggle while the ring domain is
+       in reset (interface specification, section Handshake across the clock
+       domains). The wording now says that a DSP reset alone takes no
+       request.
+     - ``+test=resets`` with seeds 1 to 3: a 12 ns DSP reset after an odd
+       number of commands, the last a load and then a commit with freeze
+       clear, after an even number, and a ring reset alone after an odd
+       number. ``busy`` stays clear, ``RESULT_AT`` keeps its value and every
+       readback and ``y_out`` equal the model. It passed as the design stood.
+       With the handshake registers put on the DSP reset, the load case read
+       back a false load
+   * - R13
+     - serious
+     - Freeze after 200 of 256 counted samples closed the correlators' clock
+       gates, but the plan left open whether the sample count stopped. If it
+       ran on, the window ended on frozen accumulators, and the next window
+       added 256 products to the 200 old ones.
+     - Already handled. Freeze changes only at a commit, which clears the
+       accumulators and the sample count, and the count holds while freeze
+       is set. The specification, section Windows and coefficient updates,
+       now states that no window spans a freeze and when an update in flight
+       is applied.
+     - ``+test=window``: freeze committed at 201 counted samples, held for
+       1,200 cycles, and released. A readback one edge before the update of
+       the first full window after the release equals the frozen values, the
+       next one differs, and both equal the model. Freeze commits one and
+       seven edges after a window end drop and apply the update. It passed as
+       the design stood. With the count not cleared at a commit, the
+       readback before the update differed. A count that ran on while frozen
+       could not be seen at the ports, since every change of freeze clears it
+   * - R14
+     - serious
+     - A ring reset that reached a node after it had sent a header, and
+       before the data word, cleared its output register. The next node took
+       the zero as the data word and wrote it into its register, to be
+       applied at the next commit. The plan covered a node that leaves reset
+       in mid-frame, not one that enters it.
+     - Fixed. The forwarding registers take the reset only at an edge before
+       which ``ring_out_frame`` is low, so a header that has left is followed
+       by its true data word, and one that has not is dropped with it
+       (interface specification, section Register ring).
+     - ``make ring_pair`` (in CI): two blocks in series, the first one's
+       ring reset started at 36 positions around a write to the second
+       one's ``TAPS_LOW`` in back-to-back traffic. As the design stood, RTL
+       and netlist alike, a reset that took effect one edge after the header
+       left wrote 00000000 at 3 positions. After the fix, 23 positions
+       deliver the whole frame and 13 none. ``+test=resets`` also starts a
+       ring reset at each of 8 word positions of a frame stream and checks
+       that every header on ``ring_out`` is followed by its true data word

@@ -75,6 +75,20 @@ word was due. After a ring reset, a node takes a word as a header only when
 its frame bit is high, so a data word that arrives first, with its header
 lost, is idle and is forwarded unchanged.
 
+When a ring reset takes effect, a node finishes the frame whose header it has
+already sent. Let r be the first edge at which the node's registers are in
+reset, which is the second edge after ``ring_rst_n`` is sampled low. The
+register file is reset at r. The forwarding registers (the input register,
+the output register and the frame flag) are reset only at an edge before
+which ``ring_out_frame`` is low, and at an edge before which it is high they
+forward as usual. So the data word that follows a header out of the node
+leaves at r, unchanged, or for a read that the node serves, as the addressed
+register was after edge r - 1. A header that has not yet left the node is
+dropped with its data word, so the next node sees a whole frame or none and
+never writes a word that was not sent to it. A header that arrives where the
+data word was due is forwarded as a header, so a run of such headers keeps
+the node forwarding until a word with the frame bit low has left it.
+
 Register map
 ------------
 
@@ -192,8 +206,9 @@ registers held stable by the DSP domain. Each crossing path is bounded to one
 DSP period. While the DSP domain sees the ring domain in reset, it follows
 the request toggle without acting, so both toggles agree when the ring reset
 ends. The DSP domain's handshake registers are not cleared by a DSP reset, so
-a DSP reset never makes a false answer. A command taken while the DSP domain
-is in reset is answered as not carried out.
+a DSP reset alone never takes a request nor makes an answer, whatever the
+number of commands before it, and the ring domain keeps its toggle. A command
+taken while the DSP domain is in reset is answered as not carried out.
 
 Integration notes
 -----------------

@@ -216,11 +216,18 @@ Error and path filter
 The error unit forms the error from the aligned x (xa) and the observation,
 then filters it with the conjugated, time-reversed path estimate::
 
-   e(n)  = o(n + D) - xa(n)              (17 bits, exact)
+   e(n)  = o(n + D) - xa(n)              (17 bits, exact), or 0 when o(n + D) is invalid
    F(n)  = sum over j = 0..3 of conj(h_j) e(n + j)
    FI(n) = sum of (hI_j eI(n + j) + hQ_j eQ(n + j))
    FQ(n) = sum of (hI_j eQ(n + j) - hQ_j eI(n + j))
    f(n)  = sat10(rhe(F(n), 10))
+
+A missing observation adds no error. When the observation of sample n is
+invalid, e(n) is zero, so the filtered errors of samples n - 3 to n - 1 take
+zero in its place, and sample n itself does not count (section Correlators).
+Only the observation's valid flag masks the error. An invalid input sample
+enters as zero and its output is zero, so its observation shows what the DAC
+sends for zero, and its error is a true one.
 
 Register timing, counted from sample n:
 
@@ -253,7 +260,7 @@ term::
 Sample n counts when its aligned valid flag (after the fill rule) and the
 valid flag of o(n + D) are both set, and the freeze setting in force after
 edge n + D + 11 is clear. The product of a counted sample is added at edge
-n + D + 12::
+n + D + 12, and nothing is added for a sample that does not count::
 
    A_k = sat40(A_k + G_k(n))
 
@@ -281,6 +288,13 @@ A window starts again after each window end, DSP reset, commit and
 coefficient load. With freeze set, no sample counts, so the accumulators,
 the sample count and the coefficients hold, and the correlators' clock gates
 stay closed.
+
+Freeze changes only at a commit, and a commit clears the accumulators and
+the sample count (section Commands from the ring). So no window spans a
+freeze: the products of a window that freeze interrupts are dropped, and the
+first window after the commit that clears freeze counts N new samples. An
+update whose window ended at T is dropped when the commit that sets freeze
+takes effect at C with T < C ≤ T + 4, and applied when C > T + 4.
 
 Commands from the ring
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +350,7 @@ Resets of one domain
 
 While a domain is in reset, its ports accept nothing, ``y_out_valid`` is low
 (DSP reset) and ``ring_out_frame`` is low with ``ring_out_data`` zero (ring
-reset).
+reset, once a frame that the node had begun to send has left).
 
 A DSP reset alone returns every register of the DSP domain to its reset
 value: the active settings to D = 16, s = 0, N = 256, all lags 0, taps zero
@@ -346,10 +360,13 @@ fill rule masks. The ring domain keeps its register file, sets the sticky
 flag ``dsp_reset`` in ``STATUS`` and refuses commands until the DSP domain
 is out of reset. You must then commit and load again.
 
-A ring reset alone returns the register file to its reset values and drops
-any frame in flight. The DSP domain keeps running with its active settings
-and coefficients, and adaptation goes on. The interface specification states
-how each handshake restarts.
+A ring reset alone returns the register file to its reset values. A frame
+whose header the node has already sent is finished, and any other frame in
+flight is dropped, so the next node sees a whole frame or none. The
+interface specification, section Register ring, gives the rule. The DSP
+domain keeps running with its active settings and coefficients, and
+adaptation goes on. The interface specification states how each handshake
+restarts.
 
 Floorplan
 ---------
@@ -412,8 +429,7 @@ the synthesized logic, with every register counted at the area of the scan
 cell, plus the taps, over 0.54. The core is a rectangle near 1.6:1, with
 its height a whole number of 0.27 um rows.
 
-At K = 4 the synthesis of the frozen RTL gives these figures, which
-``flow/core_size.tcl`` recomputes from the netlist at every build:
+At K = 4 the synthesis of the RTL at its freeze gave these figures:
 
 =========================================  ==================
 SRAMs (7 of 16.72 by 42.0 um)              4,915.7 um\ :sup:`2`
@@ -424,9 +440,13 @@ Core                                       193.48 by 121.50 um
 Die, with a 1.08 um margin                 195.64 by 123.66 um
 =========================================  ==================
 
-The core is fixed at these sizes from RTL freeze on. Repair, the clock tree
-and hold buffers come on top of the 54%, so the routed design lies a few
-points above it.
+The core is fixed at these sizes from RTL freeze on, so that the outline
+that the chip places does not move. ``flow/core_size.tcl`` keeps this core,
+recomputes the figures from the current netlist and gives the utilization
+that they plan. The fixes of the second review (the design review, cases
+R11 and R14) changed the logic after the freeze, and their netlist plans
+53.8% of the same core. Repair, the clock tree and hold buffers come on top,
+so the routed design lies a few points above it.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~

@@ -292,6 +292,8 @@ package dpd_model_pkg;
     int coefficient_saturations;
     int updates;
     int cancelled_updates;
+    int windows_ended;
+    int count_at_restart;
 
     function new();
       for (int h = 0; h < DEPTH; h++) begin
@@ -312,6 +314,8 @@ package dpd_model_pkg;
       coefficient_saturations = 0;
       updates = 0;
       cancelled_updates = 0;
+      windows_ended = 0;
+      count_at_restart = 0;
     endfunction
 
     // Count outputs that saturate, I high, I low, Q high, Q low
@@ -521,12 +525,17 @@ package dpd_model_pkg;
       end
       y_data = y_valid ? pack(int'(sat(rhe(total_i, 7), 16)), int'(sat(rhe(total_q, 7), 16))) : '0;
 
-      // South register and error
+      // South register and error, zero for a missing observation
       south_valid[h] = obs_valid;
       south_i[h] = obs_valid ? field(obs_data, 16, 16) : 0;
       south_q[h] = obs_valid ? field(obs_data, 0, 16) : 0;
-      error_i[h] = south_i[(g - 1) & MASK] - aligned_i[(g - 1) & MASK];
-      error_q[h] = south_q[(g - 1) & MASK] - aligned_q[(g - 1) & MASK];
+      if (south_valid[(g - 1) & MASK]) begin
+        error_i[h] = south_i[(g - 1) & MASK] - aligned_i[(g - 1) & MASK];
+        error_q[h] = south_q[(g - 1) & MASK] - aligned_q[(g - 1) & MASK];
+      end else begin
+        error_i[h] = 0;
+        error_q[h] = 0;
+      end
 
       // Path filter over the errors after edges g - 5 to g - 2, taps after edge g - 2
       taps_slot = (g - 2) & SETTING_MASK;
@@ -588,6 +597,7 @@ package dpd_model_pkg;
           accumulator_i[k] = 0;
           accumulator_q[k] = 0;
         end
+        count_at_restart = count;
         count = 0;
       end else if (counted) begin
         for (int k = 0; k < K; k++) begin
@@ -621,6 +631,7 @@ package dpd_model_pkg;
           count = 0;
           window_end = g;
           update_edge = g + 4;
+          windows_ended++;
         end else begin
           count++;
         end
@@ -817,7 +828,7 @@ package dpd_model_pkg;
       if (g >= 100 && g < 612) begin
         sample = {16'(g), 16'(-g)};
       end
-      model.step_edge(g, 0, sample, 1, '0, 1, now);
+      model.step_edge(g, 0, sample, 1, '0, g != 400, now);
 
       // y of the sample taken at edge 20 leaves at edge 27, rounded up from 20479.5
       if (g == 27) begin
@@ -844,6 +855,12 @@ package dpd_model_pkg;
       if (g >= 299 && g <= 319) begin
         cases++;
         if (model.aligned_valid[g & model.MASK] != (g == 299 || g == 319)) failures++;
+      end
+
+      // The observation taken at edge 400 is missing, so the error after edge 401 is zero, not -384
+      if (g == 400 || g == 401) begin
+        cases++;
+        if (model.error_i[g & model.MASK] != ((g == 400) ? -383 : 0)) failures++;
       end
     end
     return failures;

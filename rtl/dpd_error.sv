@@ -40,14 +40,20 @@ module dpd_error
   // Zero an invalid observation behind the port register, so that the pin drives the register directly
   assign observation = observation_valid ? observation_data : '0;
 
-  // error e(n) = o(n + D) - xa(n)
+  // error e(n) = o(n + D) - xa(n), zero when the observation is invalid
+  logic signed [ERROR_W-1:0] difference_i;
+  logic signed [ERROR_W-1:0] difference_q;
   logic signed [ERROR_W-1:0] error_next_i;
   logic signed [ERROR_W-1:0] error_next_q;
 
-  assign error_next_i = ERROR_W'($signed(observation[2*SAMPLE_W-1:SAMPLE_W]))
+  assign difference_i = ERROR_W'($signed(observation_data[2*SAMPLE_W-1:SAMPLE_W]))
                       - ERROR_W'($signed(aligned_sample[2*SAMPLE_W-1:SAMPLE_W]));
-  assign error_next_q = ERROR_W'($signed(observation[SAMPLE_W-1:0]))
+  assign difference_q = ERROR_W'($signed(observation_data[SAMPLE_W-1:0]))
                       - ERROR_W'($signed(aligned_sample[SAMPLE_W-1:0]));
+
+  // Mask a missing observation, so that it adds no error to the filtered errors of the samples before it
+  assign error_next_i = observation_valid ? difference_i : '0;
+  assign error_next_q = observation_valid ? difference_q : '0;
 
   // error delay line, index 0 holding the newest error e(n + 3)
   logic signed [ERROR_W-1:0] error_i [TAPS];

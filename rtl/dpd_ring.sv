@@ -56,12 +56,19 @@ module dpd_ring
   localparam logic [2:0] COMMAND_FIRST = 3'd1;
   localparam logic [2:0] COMMAND_LAST = 3'd5;
 
+  // Finish a frame whose header has left before the forwarding registers take the reset, so that
+  // the next node never takes a cleared word as the data of that header.
+  logic data_slot;
+  logic forward_reset;
+
+  assign forward_reset = !rst_n && !data_slot;
+
   // input register
   logic [31:0] in_data;
   logic        in_frame;
 
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
+    if (forward_reset) begin
       in_data <= '0;
       in_frame <= 1'b0;
     end else begin
@@ -72,13 +79,12 @@ module dpd_ring
 
   // Track the header of the frame in flight. The reset clears data_slot, so a data word whose
   // header came before the reset ended is idle and passes unchanged.
-  logic       data_slot;
   logic       serve;
   logic       write_request;
   logic [7:0] address;
 
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
+    if (forward_reset) begin
       data_slot <= 1'b0;
       serve <= 1'b0;
     end else begin
@@ -159,7 +165,7 @@ module dpd_ring
 
   // output register
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
+    if (forward_reset) begin
       ring_out_data <= '0;
     end else if (in_frame) begin
       ring_out_data <= {in_data[31:28], in_data[27:24] - 4'd1, in_data[23:0]};

@@ -35,6 +35,7 @@ module ballarat_dpd_tb;
   int clock_high_ps;
   int errors;
   int shown_errors;
+  int shown_outputs;
   longint unsigned stimulus_state;
   longint unsigned ring_state;
 
@@ -43,6 +44,15 @@ module ballarat_dpd_tb;
     errors++;
     if (shown_errors < 40) begin
       shown_errors++;
+      $display("MISMATCH at %0t ps: %s", $time, message);
+    end
+  endfunction
+
+  // Report an output mismatch. These come in runs, so they have a smaller quota of their own.
+  function automatic void fail_output(string message);
+    errors++;
+    if (shown_outputs < 20) begin
+      shown_outputs++;
       $display("MISMATCH at %0t ps: %s", $time, message);
     end
   endfunction
@@ -67,6 +77,7 @@ module ballarat_dpd_tb;
   initial begin
     errors = 0;
     shown_errors = 0;
+    shown_outputs = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -133,6 +144,8 @@ module ballarat_dpd_tb;
   localparam int SOURCE_CONSTANT = 1;
   localparam int SOURCE_TONE = 2;
   localparam int SOURCE_FEEDBACK = 3;
+  localparam int SOURCE_LARGE = 4;
+  localparam int SOURCE_PLANT = 5;
 
   int dsp_edge;
   bit record_reset [RECORD_DEPTH];
@@ -153,6 +166,15 @@ module ballarat_dpd_tb;
   int obs_delay;
   int obs_skip;
   logic [31:0] obs_constant;
+  int x_skip;
+
+  // Gaps in the observation: the chance in percent that one starts, its longest length, its data
+  int gap_percent;
+  int gap_length_max;
+  bit gap_zero;
+  int gap_left;
+  int gap_bursts;
+  int gap_cycles;
 
   // Transfers offered at the first edge after the last DSP reset
   bit first_x_valid;
@@ -202,6 +224,8 @@ module ballarat_dpd_tb;
     int readback [8];
     int capture_low;
     int capture_high;
+    int window_count;
+    int window_offset;
   } command_record_t;
 
   command_record_t commands [$];
@@ -232,6 +256,13 @@ module ballarat_dpd_tb;
     obs_delay = 16;
     obs_skip = 0;
     obs_constant = '0;
+    x_skip = 0;
+    gap_percent = 0;
+    gap_length_max = 1;
+    gap_zero = 0;
+    gap_left = 0;
+    gap_bursts = 0;
+    gap_cycles = 0;
     quiet_edges = 0;
     latency_start = -1;
     latency_min = 1000;
@@ -314,6 +345,16 @@ module ballarat_dpd_tb;
       SOURCE_CONSTANT: begin
         return x_constant;
       end
+      SOURCE_LARGE: begin
+        for (int p = 0; p < 2; p++) begin
+          r = stimulus_random();
+          parts[p] = 16'(8000 + int'(r % 24768));
+          if (r[31]) begin
+            parts[p] = -parts[p];
+          end
+        end
+        return {parts[0], parts[1]};
+      end
       SOURCE_TONE: begin
         angle = 6.283185307 * 0.01310 * real'(n);
         parts[0] = clamp16(longint'(11000.0 * $cos(angle) + 7000.0 * $cos(5.77 * angle + 1.0))
@@ -372,6 +413,10 @@ module ballarat_dpd_tb;
       sample = draw_sample(next_edge);
       valid = (int'(stimulus_random() % 100) < x_valid_percent);
     end
+    if (x_skip > 0) begin
+      x_skip--;
+      valid = 0;
+    end
     x_in_valid <= valid;
     x_in_data <= valid ? sample : 32'(stimulus_random());
 
@@ -391,6 +436,13 @@ module ballarat_dpd_tb;
           valid = 0;
         end
       end
+      SOURCE_PLANT: begin
+        source = next_edge - obs_delay;
+        sample = '0;
+        if (source >= 0 && record_x_valid[source & RECORD_MASK]) begin
+          sample = record_x_data[source & RECORD_MASK];
+        end
+      end
       default: begin
         sample = draw_sample(next_edge + 12345);
       end
@@ -399,8 +451,25 @@ module ballarat_dpd_tb;
       obs_skip--;
       valid = 0;
     end
+
+    // Single cycles and short bursts without an observation
+    if (gap_percent > 0 && gap_left == 0 && int'(stimulus_random() % 100) < gap_percent) begin
+      gap_left = (int'(stimulus_random() % 2) == 0) ? 1 : 1 + int'(stimulus_random() % gap_length_max);
+      gap_bursts++;
+    end
+    if (gap_left > 0) begin
+      gap_left--;
+      gap_cycles++;
+      valid = 0;
+    end
     obs_in_valid <= valid;
-    obs_in_data <= valid ? sample : 32'(stimulus_random());
+    if (valid) begin
+      obs_in_data <= sample;
+    end else if (gap_zero) begin
+      obs_in_data <= '0;
+    end else begin
+      obs_in_data <= 32'(stimulus_random());
+    end
   endtask
 
   // Latency from a valid sample after a quiet stretch to its output
@@ -500,9 +569,9 @@ module ballarat_dpd_tb;
         compared_valid++;
       end
       if (model_edge >= 2 && (model.y_valid != record_y_valid[slot] || model.y_data != record_y_data[slot])) begin
-        fail($sformatf("y_out after edge %0d (counter %0d): got valid %0b data %08h, expected valid %0b data %08h",
-                       model_edge, model.counter, record_y_valid[slot], record_y_data[slot],
-                       model.y_valid, model.y_data));
+        fail_output($sformatf("y_out after edge %0d (counter %0d): got valid %0b data %08h, expected valid %0b data %08h",
+                              model_edge, model.counter, record_y_valid[slot], record_y_data[slot],
+                              model.y_valid, model.y_data));
       end
 
       // Results of the command at this edge
@@ -512,6 +581,8 @@ module ballarat_dpd_tb;
           offset = model_edge - model.window_end;
         end
         note_offset(commands[applied].code, offset);
+        commands[applied].window_offset = offset;
+        commands[applied].window_count = model.count_at_restart;
         if (commands[applied].code == CMD_READBACK) begin
           readbacks_checked++;
           for (int k = 0; k < K; k++) begin
@@ -624,6 +695,7 @@ module ballarat_dpd_tb;
   int ring_dsp_edge [RING_DEPTH];
   realtime ring_time [RING_DEPTH];
   ring_expect_t forward [RING_DEPTH];
+  bit out_frame [RING_DEPTH];
   ring_result_t ring_results [$];
   dpd_registers #(K) shadow;
   bit expecting_data;
@@ -638,7 +710,9 @@ module ballarat_dpd_tb;
   int frames_served;
   int words_forwarded;
   int headers_cut;
+  int reset_words_forwarded;
   int result_edge;
+  int commands_since_ring_reset;
 
   // Every COMMAND write that the node took, with what it carries
   command_t carried_log [$];
@@ -654,6 +728,11 @@ module ballarat_dpd_tb;
     frames_served = 0;
     words_forwarded = 0;
     headers_cut = 0;
+    reset_words_forwarded = 0;
+    commands_since_ring_reset = 0;
+    foreach (out_frame[i]) begin
+      out_frame[i] = 0;
+    end
     ring_rst_n = 0;
     ring_in_frame = 0;
     ring_in_data = '0;
@@ -688,18 +767,28 @@ module ballarat_dpd_tb;
     logic [31:0] value;
     bit observed_frame;
     logic [31:0] observed_data;
+    bit forwarding;
+    bit file_written;
     observed_frame = ring_out_frame;
     observed_data = ring_out_data;
 
+    // The forwarding registers take a ring reset only at an edge before which ring_out_frame is low
+    forwarding = !ring_reset_at(r) || out_frame[(r - 1) & RING_MASK];
+
     // Output after edge r, once the reset has reached the registers at edge 2
+    out_frame[r & RING_MASK] = 0;
     if (r >= 2) begin
-      if (ring_reset_at(r)) begin
+      if (!forwarding) begin
         if (observed_frame !== 1'b0 || observed_data !== 32'h0) begin
           fail($sformatf("ring_out during ring reset at ring edge %0d: frame %0b data %08h", r,
                          observed_frame, observed_data));
         end
       end else begin
         expected = forward[(r - 1) & RING_MASK];
+        out_frame[r & RING_MASK] = expected.frame;
+        if (ring_reset_at(r)) begin
+          reset_words_forwarded++;
+        end
         if (expected.is_read && !expected.is_static) begin
           if (observed_frame !== 1'b0) begin
             fail($sformatf("read data word with the frame bit set at ring edge %0d", r));
@@ -707,7 +796,10 @@ module ballarat_dpd_tb;
           ring_results.push_back('{tag: expected.tag, data: observed_data,
                                    dsp_edge: ring_dsp_edge[(r - 1) & RING_MASK]});
         end else begin
-          if (observed_frame !== expected.frame || observed_data !== expected.data) begin
+          if (ring_reset_at(r) && (observed_frame !== expected.frame || observed_data !== expected.data)) begin
+            fail($sformatf("header on ring_out before ring reset edge %0d followed by frame %0b data %08h, not its word: frame %0b data %08h",
+                           r, observed_frame, observed_data, expected.frame, expected.data));
+          end else if (observed_frame !== expected.frame || observed_data !== expected.data) begin
             fail($sformatf("ring_out at ring edge %0d: got frame %0b data %08h, expected frame %0b data %08h",
                            r, observed_frame, observed_data, expected.frame, expected.data));
           end
@@ -720,16 +812,18 @@ module ballarat_dpd_tb;
       end
     end
 
-    // Word taken at edge r
+    // Word taken at edge r, dropped when the forwarding registers are reset
     forward[r & RING_MASK] = '{default: 0};
     if (ring_reset_at(r)) begin
       shadow.reset();
-      expecting_data = 0;
       write_pending = 0;
       ring_in_reset = 1;
-      return;
-    end
-    if (ring_in_reset) begin
+      commands_since_ring_reset = 0;
+      if (!forwarding) begin
+        expecting_data = 0;
+        return;
+      end
+    end else if (ring_in_reset) begin
       first_word = ring_taken[r & RING_MASK];
       ring_in_reset = 0;
     end
@@ -738,6 +832,9 @@ module ballarat_dpd_tb;
       write_pending = 0;
     end
     word = ring_taken[r & RING_MASK];
+
+    // A write lands at the next edge, and is lost when the register file is in reset there
+    file_written = !ring_reset_at(r + 1);
 
     // A word with the frame bit high is a header even where a data word was due
     if (expecting_data && !word.frame) begin
@@ -749,14 +846,14 @@ module ballarat_dpd_tb;
       if (hop == 0) begin
         frames_served++;
         if (held_header.data[31]) begin
-          if (address == ADDR_COMMAND && !word.drop) begin
+          if (file_written && address == ADDR_COMMAND && !word.drop) begin
             command_t carried;
             carried = '{default: 0};
             shadow.carry(carried);
             carried_log.push_back(carried);
             carried_edge_log.push_back(ring_dsp_edge[r & RING_MASK]);
             carried_time_log.push_back(ring_time[r & RING_MASK]);
-          end else if (!word.drop && shadow.is_static(address) && address != ADDR_COMMAND) begin
+          end else if (file_written && !word.drop && shadow.is_static(address) && address != ADDR_COMMAND) begin
             write_pending = 1;
             write_edge = r + 1;
             write_address = address;
@@ -912,6 +1009,7 @@ module ballarat_dpd_tb;
       record.issue_edge = dsp_edge;
       record.writes_before = carried_log.size();
       commands.push_back(record);
+      commands_since_ring_reset++;
       index = commands.size() - 1;
       ring_write(ADDR_COMMAND, code);
     endtask
@@ -1184,7 +1282,7 @@ module ballarat_dpd_tb;
 
     // Progress
     static function void progress(string message);
-      $display("%0.1f ns, edge %0d: %s", $realtime, dsp_edge, message);
+      $display("%0.1f ns, edge %0d, %0d mismatches: %s", $realtime, dsp_edge, errors, message);
     endfunction
 
     // Pulse the ring reset, measured from a falling ring_clk edge
@@ -1433,6 +1531,7 @@ module ballarat_dpd_tb;
           model.part_saturations[3] == 0 || model.coefficient_saturations == 0) begin
         fail("the run did not saturate both output parts both ways and a coefficient");
       end
+      freeze_in_window();
     endtask
 
     // DSP edge at the ring edge that takes a data word queued lead ring edges from now
@@ -1443,7 +1542,7 @@ module ballarat_dpd_tb;
     endfunction
 
     // Commit, load and readback meeting an update in flight, at many clock phases
-    static task hit_update(int code, int target);
+    static task hit_update(int code, int target, bit trim_x = 0);
       int end_edge;
       int latency;
       int lead;
@@ -1465,8 +1564,9 @@ module ballarat_dpd_tb;
       latency = command_latency();
       now_ns = $realtime;
 
-      // Pick the ring edge that takes the data word, then trim the window with missing observations
-      lead = 6;
+      // Pick the ring edge that takes the data word, then trim the window with missing observations,
+      // or with invalid inputs, which reach the adds D + 11 edges later and need a longer lead
+      lead = trim_x ? 8 : 6;
       while (dsp_edge_at(now_ns, lead) + latency > end_edge + target + 4) begin
         end_edge += model.window;
       end
@@ -1478,7 +1578,11 @@ module ballarat_dpd_tb;
         lead++;
       end
       shift = estimate + latency - end_edge - target;
-      obs_skip = shift;
+      if (trim_x) begin
+        x_skip = shift;
+      end else begin
+        obs_skip = shift;
+      end
       repeat (lead) @(posedge ring_clk);
       issue_command(code, index);
       finish_command(index);
@@ -1650,6 +1754,12 @@ module ballarat_dpd_tb;
         ring_reset_in_stream(position);
       end
 
+      // A ring reset that starts at every word position of back-to-back frames
+      progress("ring resets starting inside a stream of frames");
+      for (int position = 0; position < 8; position++) begin
+        ring_reset_start_in_stream(position);
+      end
+
       // Send commands that meet a ring reset, which loses their answers but not their effects
       progress("ring resets meeting a command in flight");
       ring_write(ADDR_FREEZE, 1);
@@ -1715,6 +1825,9 @@ module ballarat_dpd_tb;
       load();
       wait_cycles(800);
       readback();
+
+      // Handshakes across one domain's reset after odd and even numbers of commands
+      reset_after_commands();
     endtask
 
     // Send a load or commit, then a ring reset delay_ring ring cycles after the node took it
@@ -1880,6 +1993,462 @@ module ballarat_dpd_tb;
           ring_read(address, value);
         end
       end
+    endtask
+
+    // Issue a command at the ring edge that makes it apply at about target_edge
+    static task issue_at(int code, int target_edge, output int index);
+      int latency;
+      ring_drain();
+      latency = command_latency();
+      @(posedge ring_clk);
+      while (dsp_edge_at($realtime, 0) + latency < target_edge) begin
+        @(posedge ring_clk);
+      end
+      issue_command(code, index);
+      finish_command(index);
+    endtask
+
+    // Commit when the model's window holds about count samples, with every sample counted
+    static task commit_in_window(int count, output int index);
+      int target;
+      ring_drain();
+      while (model_edge <= dsp_edge - 1) begin
+        @(posedge clk);
+      end
+      target = model_edge + count - model.count;
+      if (target < dsp_edge + 60) begin
+        target += model.window;
+      end
+      issue_at(CMD_COMMIT, target, index);
+
+      // The model takes the command's edge once RESULT_AT has placed it
+      while (model_edge <= commands[index].apply_edge) begin
+        @(posedge clk);
+      end
+    endtask
+
+    // Find the edge of the N-th counted sample after a commit at edge C from the port records. The
+    // terms of a sample added at C + 5 to C + D + 7 leave the buffers zeroed by the commit's fill rule.
+    static function int window_end_after(int commit_edge, int delay, int window);
+      int counted;
+      counted = 0;
+      for (int add_edge = commit_edge + 1; add_edge <= dsp_edge; add_edge++) begin
+        if (add_edge >= commit_edge + 5 && add_edge <= commit_edge + delay + 7) begin
+          continue;
+        end
+        if (record_x_valid[(add_edge - delay - 11) & RECORD_MASK] && record_obs_valid[(add_edge - 11) & RECORD_MASK]) begin
+          counted++;
+          if (counted == window) begin
+            return add_edge;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    // Compare a readback with coefficient words, and return how many agree
+    static function int check_readback(int index, int words [8], string what);
+      int agree;
+      agree = 0;
+      for (int k = 0; k < K; k++) begin
+        if (commands[index].readback[k] != words[k]) begin
+          fail($sformatf("READBACK_%0d %s: got %08h, expected %08h", k, what, commands[index].readback[k],
+                         words[k]));
+        end else begin
+          agree++;
+        end
+      end
+      return agree;
+    endfunction
+
+    // Read back and compare with the loaded coefficients
+    static task readback_loaded(int loaded [8]);
+      int agree;
+      readback();
+      agree = check_readback(commands.size() - 1, loaded, $sformatf("after %0d windows", model.windows_ended));
+      $display("  readback after %0d windows and %0d observation gaps: %0d of %0d coefficients as loaded",
+               model.windows_ended, gap_bursts, agree, K);
+    endtask
+
+    // Check the parity of the commands sent since the last ring reset, which is the request toggle
+    static function void expect_parity(bit odd);
+      if (commands_since_ring_reset % 2 != int'(odd)) begin
+        fail($sformatf("the step needs an %s number of commands, but %0d were sent", odd ? "odd" : "even",
+                       commands_since_ring_reset));
+      end
+    endfunction
+
+    // Ideal plant with missing observations: every error is zero, so the coefficients hold
+    static task test_gaps();
+      int loaded [8];
+      int windows;
+      x_source = SOURCE_LARGE;
+      x_valid_percent = 100;
+      obs_source = SOURCE_PLANT;
+      obs_valid_percent = 100;
+      obs_delay = 40;
+
+      // Settle the alignment with freeze set, so that the release meets aligned samples only
+      progress("ideal plant at D = 40, nonzero coefficients and taps, step 0");
+      configure(40, 0, 256, lags_word(1, 0, 0, 2, 2, 1, 3, 3), 1, taps_word(64, 0, 24, -12),
+                taps_word(-9, 7, 5, 3));
+      random_coefficients(3000);
+      load();
+      loaded = '{default: 0};
+      for (int k = 0; k < K; k++) begin
+        loaded[k] = commands[commands.size() - 1].carried.coef[k];
+      end
+      commit();
+      wait_cycles(100);
+      ring_write(ADDR_FREEZE, 0);
+      commit();
+
+      // Missing observations with zero data, then with garbage data
+      progress("single and burst observation gaps with zero data");
+      gap_percent = 4;
+      gap_length_max = 6;
+      gap_zero = 1;
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(1500);
+        readback_loaded(loaded);
+      end
+
+      // Garbage data in the gaps, from the loaded values again
+      progress("observation gaps with garbage data");
+      gap_zero = 0;
+      load();
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(1500);
+        readback_loaded(loaded);
+      end
+
+      // Invalid inputs, then a commit of new taps, lags and step, whose fill rule zeroes aligned x for a while
+      progress("gaps in x_in too, then a commit of new taps, lags and step 3");
+      x_valid_percent = 85;
+      load();
+      for (int i = 0; i < 3; i++) begin
+        wait_cycles(1500);
+        readback_loaded(loaded);
+      end
+      ring_write(ADDR_TAPS_LOW, taps_word(-50, 30, 17, -21));
+      ring_write(ADDR_LAGS, lags_word(3, 2, 1, 1, 0, 3, 2, 0));
+      ring_write(ADDR_STEP, 3);
+      commit();
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(1500);
+        readback_loaded(loaded);
+      end
+      gap_percent = 0;
+      windows = model.windows_ended;
+      $display("%0d windows ended, %0d observation gaps of %0d cycles in all", windows, gap_bursts, gap_cycles);
+      if (windows < 60 || gap_bursts < 1000) begin
+        fail($sformatf("only %0d windows and %0d gaps", windows, gap_bursts));
+      end
+    endtask
+
+    // Freeze set in mid-window and held, then released by a commit that starts a full window
+    static task freeze_in_window();
+      int index;
+      int frozen [8];
+      int release_edge;
+      int predicted;
+      int window_end;
+      int first_readback;
+      int second_readback;
+      int offset;
+      bit moved;
+      bit dropped;
+      bit applied;
+
+      progress("freeze set in mid-window at D = 16, N = 256");
+      full_traffic();
+      x_shift = 2;
+      obs_source = SOURCE_FEEDBACK;
+      obs_delay = 16;
+      configure(16, 12, 256, lags_word(0, 0, 1, 0, 0, 1, 2, 2), 0, taps_word(64, 0, 12, -6),
+                taps_word(-3, 2, 1, 0));
+      random_coefficients(400);
+      load();
+      commit();
+      wait_cycles(800);
+
+      // Commit freeze when the window holds about 200 counted samples
+      ring_write(ADDR_FREEZE, 1);
+      commit_in_window(200, index);
+      $display("  freeze commit applied at edge %0d with %0d counted samples in the model's window",
+               commands[index].apply_edge, commands[index].window_count);
+      if (commands[index].window_count < 150 || commands[index].window_count > 250) begin
+        fail($sformatf("the freeze commit met a window of %0d samples, not about 200", commands[index].window_count));
+      end
+
+      // Hold frozen for over 1,000 cycles
+      readback();
+      frozen = commands[commands.size() - 1].readback;
+      for (int i = 0; i < 3; i++) begin
+        wait_cycles(400);
+        readback();
+        void'(check_readback(commands.size() - 1, frozen, "while frozen"));
+      end
+
+      // Release, then read back just before the first window's update and after it
+      progress("freeze released by a commit");
+      ring_write(ADDR_FREEZE, 0);
+      commit();
+      release_edge = commands[commands.size() - 1].apply_edge;
+      predicted = release_edge + 16 + 259;
+      issue_at(CMD_READBACK, predicted - 3, first_readback);
+      readback();
+      second_readback = commands.size() - 1;
+      wait_cycles(4);
+      window_end = window_end_after(release_edge, 16, 256);
+      $display("  release at edge %0d, 256th counted sample at edge %0d, readbacks at edges %0d and %0d",
+               release_edge, window_end, commands[first_readback].apply_edge, commands[second_readback].apply_edge);
+      if (window_end < 0 || window_end != model.window_end) begin
+        fail($sformatf("first window after the release ends at edge %0d by the port records, %0d in the model",
+                       window_end, model.window_end));
+      end
+      if (commands[first_readback].apply_edge > window_end + 4 || commands[first_readback].apply_edge < window_end - 40) begin
+        fail($sformatf("the readback at edge %0d missed the update at edge %0d", commands[first_readback].apply_edge,
+                       window_end + 4));
+      end
+      void'(check_readback(first_readback, frozen, "just before the first full window after the release ended"));
+      if (commands[second_readback].apply_edge <= window_end + 4) begin
+        fail($sformatf("the second readback at edge %0d came before the update at edge %0d",
+                       commands[second_readback].apply_edge, window_end + 4));
+      end
+      moved = 0;
+      for (int k = 0; k < K; k++) begin
+        if (commands[second_readback].readback[k] != frozen[k]) begin
+          moved = 1;
+        end
+      end
+      if (!moved) begin
+        fail("no coefficient moved after the first full window after the release");
+      end
+
+      // A freeze commit shortly after a window end drops its update, and a later one does not
+      progress("freeze commits just after a window end");
+      dropped = 0;
+      applied = 0;
+      for (int attempt = 0; attempt < 24 && !(dropped && applied); attempt++) begin
+        ring_write(ADDR_FREEZE, 1);
+        hit_update(CMD_COMMIT, dropped ? 6 + attempt % 3 : 1 + attempt % 4, 1);
+        index = commands.size() - 1;
+        offset = commands[index].window_offset;
+        if (offset >= 1 && offset <= 4) begin
+          $display("  freeze commit at window end + %0d: update dropped", offset);
+          dropped = 1;
+        end else if (offset > 4) begin
+          $display("  freeze commit at window end + %0d: update applied", offset);
+          applied = 1;
+        end
+        readback();
+        wait_cycles(300);
+        readback();
+        ring_write(ADDR_FREEZE, 0);
+        commit();
+        wait_cycles(400);
+      end
+      if (!dropped || !applied) begin
+        fail("freeze commits did not meet both a dropped and an applied update");
+      end
+    endtask
+
+    // DSP reset alone with STATUS read back to back around it, where busy must stay clear
+    static task dsp_reset_watching_busy(int result_at);
+      int tags [32];
+      int status;
+      int value;
+      bit seen;
+      ring_drain();
+      for (int i = 0; i < 32; i++) begin
+        ring_send_read(ADDR_STATUS, tags[i]);
+      end
+      repeat (8) @(posedge ring_clk);
+      dsp_reset(12.0);
+      seen = 0;
+      for (int i = 0; i < 32; i++) begin
+        ring_result(tags[i], status);
+        if (status[0]) begin
+          fail($sformatf("busy set around a DSP reset alone, %0d commands after the ring reset",
+                         commands_since_ring_reset));
+        end
+        if (status[3]) begin
+          seen = 1;
+        end
+      end
+      if (!seen) begin
+        fail("STATUS never showed the DSP domain in reset");
+      end
+      ring_read(ADDR_RESULT_AT, value);
+      if (value != result_at) begin
+        fail($sformatf("RESULT_AT went from %0d to %0d over a DSP reset alone", result_at, value));
+      end
+      wait_dsp_ready();
+    endtask
+
+    // Readbacks over several windows, all zero
+    static task expect_zero_coefficients(int reads);
+      int zero [8];
+      zero = '{default: 0};
+      for (int i = 0; i < reads; i++) begin
+        readback();
+        void'(check_readback(commands.size() - 1, zero, "after a DSP reset"));
+        wait_cycles(500);
+      end
+    endtask
+
+    // A DSP reset alone after odd and even numbers of commands, then a ring reset alone
+    static task reset_after_commands();
+      int result_at;
+      int value;
+      full_traffic();
+      obs_source = SOURCE_FEEDBACK;
+      obs_delay = 60;
+
+      // Count the commands from a ring reset, which clears the request toggle
+      progress("DSP reset alone after an odd number of commands, the last a load");
+      ring_reset(12.0);
+      repeat (4) @(posedge ring_clk);
+      ring_drain();
+      configure(60, 12, 256, lags_word(1, 0, 2, 1, 0, 3, 3, 2), 1, taps_word(50, -6, 11, 3),
+                taps_word(-4, 2, 1, -1));
+      commit();
+      readback();
+      random_coefficients(2500);
+      load();
+      expect_parity(1);
+      wait_cycles(300);
+      ring_read(ADDR_RESULT_AT, result_at);
+      random_coefficients(3500);
+      dsp_reset_watching_busy(result_at);
+      expect_zero_coefficients(2);
+
+      // The last command releases freeze with a plant that gives a real error
+      progress("DSP reset alone after an odd number of commands, the last a commit without freeze");
+      configure(60, 11, 256, lags_word(2, 1, 1, 0, 3, 2, 0, 1), 0, taps_word(64, 0, 12, -6),
+                taps_word(-3, 2, 1, 0));
+      random_coefficients(300);
+      load();
+      commit();
+      expect_parity(1);
+      wait_cycles(1000);
+      ring_read(ADDR_RESULT_AT, result_at);
+      ring_write(ADDR_DELAY, 200);
+      ring_write(ADDR_TAPS_LOW, taps_word(-70, 20, 5, 5));
+      dsp_reset_watching_busy(result_at);
+      expect_zero_coefficients(3);
+
+      // The same after an even number
+      progress("DSP reset alone after an even number of commands, the last a commit without freeze");
+      configure(60, 11, 256, lags_word(3, 3, 0, 1, 1, 2, 2, 0), 0, taps_word(60, 8, -10, 4),
+                taps_word(2, -2, 0, 1));
+      random_coefficients(300);
+      load();
+      commit();
+      expect_parity(0);
+      wait_cycles(1000);
+      ring_read(ADDR_RESULT_AT, result_at);
+      ring_write(ADDR_DELAY, 300);
+      ring_write(ADDR_STEP, 5);
+      dsp_reset_watching_busy(result_at);
+      expect_zero_coefficients(3);
+
+      // A ring reset alone after an odd number, with adaptation running
+      progress("ring reset alone after an odd number of commands, adaptation running");
+      configure(60, 12, 256, lags_word(1, 1, 2, 2, 3, 0, 0, 3), 0, taps_word(64, -4, 10, 2),
+                taps_word(-2, 1, 1, 0));
+      random_coefficients(300);
+      load();
+      commit();
+      expect_parity(1);
+      wait_cycles(800);
+      ring_reset(12.0);
+      repeat (4) @(posedge ring_clk);
+      ring_drain();
+      ring_read(ADDR_RESULT_AT, value);
+      if (value != 0) begin
+        fail($sformatf("RESULT_AT %0d after a ring reset alone", value));
+      end
+      ring_read(ADDR_STATUS, value);
+      if (value != 0) begin
+        fail($sformatf("STATUS %0h after a ring reset alone", value));
+      end
+      wait_cycles(600);
+
+      // The next command is taken once and placed by RESULT_AT
+      configure(60, 12, 256, lags_word(1, 1, 2, 2, 3, 0, 0, 3), 0, taps_word(64, -4, 10, 2),
+                taps_word(-2, 1, 1, 0));
+      commit();
+      readback();
+      wait_cycles(800);
+      readback();
+    endtask
+
+    // Start a ring reset with stream word 8 + position on ring_out, so a header there is followed by its word
+    static task ring_reset_start_in_stream(int position);
+      int stream_start;
+      int sample_edge;
+      int forwarded;
+      int word;
+      int value;
+
+      ring_write(ADDR_LAGS, int'(ring_random()) | 1);
+      ring_drain();
+
+      // Four frames: a write for another node, a read of LAGS, a write of TAPS_LOW, a read for another node
+      @(posedge ring_clk);
+      #0.1;
+      stream_start = ring_edge + 1;
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        transmit_queue.push_back('{frame: 1, data: header(1, 2, ADDR_DELAY), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 0, data: 32'h8000_0002, tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 1, data: header(0, 0, ADDR_LAGS), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 0, data: int'(ring_random()), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 1, data: header(1, 0, ADDR_TAPS_LOW), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 0, data: int'(ring_random()), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 1, data: header(0, 3, ADDR_ID), tag: 0, drop: 0});
+        transmit_queue.push_back('{frame: 0, data: 32'h8000_0004, tag: 0, drop: 0});
+      end
+
+      // Word w leaves after edge stream_start + w + 1, so sample the reset low first at stream_start + w
+      word = 8 + position;
+      sample_edge = stream_start + word;
+      while (ring_edge < sample_edge - 1) begin
+        @(posedge ring_clk);
+        #0.1;
+      end
+      forwarded = reset_words_forwarded;
+      @(negedge ring_clk);
+      ring_rst_n = 0;
+      #12.0;
+      ring_rst_n = 1;
+      ring_drain();
+
+      // Check the placement, and that a header on ring_out was finished
+      if (ring_reset_at(sample_edge + 1) || !ring_reset_at(sample_edge + 2)) begin
+        fail($sformatf("the ring reset did not take effect at ring edge %0d", sample_edge + 2));
+      end
+      if (reset_words_forwarded - forwarded != ((position % 2 == 0) ? 1 : 0)) begin
+        fail($sformatf("%0d words forwarded in the ring reset with stream word %0d on ring_out",
+                       reset_words_forwarded - forwarded, word));
+      end
+      if (position % 2 == 0) begin
+        $display("  ring reset with stream word %0d, a header, on ring_out: %0d word forwarded in reset", word,
+                 reset_words_forwarded - forwarded);
+      end else begin
+        $display("  ring reset with stream word %0d, a data word, on ring_out: %0d words forwarded in reset", word,
+                 reset_words_forwarded - forwarded);
+      end
+
+      // Only the frames after the reset wrote, and a command still works
+      ring_results.delete();
+      check_register_map(1);
+      ring_read(ADDR_STATUS, value);
+      if (value != 0) begin
+        fail($sformatf("STATUS %0h after a ring reset in a stream (position %0d)", value, position));
+      end
+      readback();
     endtask
 
     // Register map, hop counts and refusals
@@ -2102,6 +2671,7 @@ module ballarat_dpd_tb;
       "commands": test_steps::test_commands();
       "resets": test_steps::test_resets();
       "ring": test_steps::test_ring();
+      "gaps": test_steps::test_gaps();
       default: fail({"unknown test ", test_name});
     endcase
 
