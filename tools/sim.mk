@@ -66,3 +66,24 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_BENCH) tb/fakeram_256x64.sv $(
 	@echo "scan shift: $(SCAN_NETLIST), chain lengths from $(SCAN_REPORT)"
 	@$(call sim_run,$(SCAN_DIR)/scan.log,SCAN SHIFT PASS,--top scan_shift_tb -nospecify \
 	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(SCAN_NETLIST) $(SCAN_BENCH) -f $(SCAN_DIR)/lengths.f)
+
+# Ring reset between two nodes in series, on the RTL and on the synthesized netlist
+RING_PAIR_DIR ?= $(CHECKS_DIR)/ring_pair
+RING_PAIR_RTL ?= $(DESIGN_FILES)
+RING_PAIR_NETLIST ?= $(SYNTH_DIR)/ballarat_dpd.v
+RING_PAIR_BENCH = tests/ring_pair/ring_pair_tb.sv
+
+.PHONY: ring_pair ring_pair_rtl ring_pair_netlist
+ring_pair: ring_pair_rtl ring_pair_netlist
+
+ring_pair_rtl: $(RING_PAIR_RTL) $(RING_PAIR_BENCH) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv
+	mkdir -p $(RING_PAIR_DIR)
+	@echo "ring pair: RTL from $(dir $(firstword $(RING_PAIR_RTL)))"
+	@$(call sim_run,$(RING_PAIR_DIR)/rtl.log,RING PAIR PASS,--top ring_pair_tb $(RING_PAIR_RTL) \
+	  tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(RING_PAIR_BENCH))
+
+ring_pair_netlist: $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH) tb/fakeram_256x64.sv $(SIM_CELL_DIR)/cells.f
+	mkdir -p $(RING_PAIR_DIR)
+	@echo "ring pair: $(RING_PAIR_NETLIST)"
+	@$(call sim_run,$(RING_PAIR_DIR)/netlist.log,RING PAIR PASS,--top ring_pair_tb -nospecify \
+	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH))
