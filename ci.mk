@@ -24,6 +24,7 @@ ci:
 	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early)
 	@$(call ci_step,four_state,$(MAKE) --no-print-directory four_state)
 	@$(call ci_step,scan_shift,$(MAKE) --no-print-directory scan_shift)
+	@$(call ci_step,ring_pair,$(MAKE) --no-print-directory ring_pair)
 	@echo "== step times"
 	@cat $(CI_DIR)/times.txt
 	@echo "ci: $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"
