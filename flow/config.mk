@@ -45,6 +45,7 @@ export PRE_CTS_TCL = $(DPD_HOME)/flow/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DPD_HOME)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
+export DPD_ECO_HOLD_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # Routing on M2 to M7, clocks from M4, with timing reported at global route
