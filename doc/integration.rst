@@ -104,26 +104,28 @@ Ports                          Clock         Delay outside, max  Delay, min
 Because the model's arcs start at the block's clock pins, your top's clock
 tree must allow for the block's insertion delay, which the clock tree path
 arcs give. The figures below come from the models that ``make handoff`` wrote
-from the last routed layout of the runs table (scan output buffers, routed,
-ECO and GDS). Insertion delays are for a rising edge at zero input slew.
-Clock to output is taken at 5 fF with propagated clocks.
+from the layout of the last full sign-off in the runs table (clean rebuild,
+ECO hold margin 12 ps with the scan inputs at 5 ps). Insertion delays are for
+a rising edge at zero input slew. Clock to output is taken at 5 fF with
+propagated clocks.
 
 ============================================  ================  ================
 Figure                                        SS                FF
 ============================================  ================  ================
-``clk`` insertion, earliest to latest         135 to 291 ps     86 to 186 ps
-``ring_clk`` insertion, earliest to latest    93 to 108 ps      57 to 66 ps
-Clock to output, ``y_out_*``                  400 to 460 ps     249 to 283 ps
-Clock to output, ``ring_out_*``               230 to 276 ps     126 to 144 ps
-Minimum period of ``clk``                     871.4 ps          506.7 ps
-Minimum period of ``ring_clk``                1,237.3 ps        650.6 ps
+``clk`` insertion, earliest to latest         153 to 320 ps     100 to 209 ps
+``ring_clk`` insertion, earliest to latest    92 to 106 ps      57 to 64 ps
+Clock to output, ``y_out_*``                  442 to 520 ps     279 to 311 ps
+Clock to output, ``ring_out_*``               225 to 281 ps     122 to 146 ps
+Minimum period of ``clk``                     874.5 ps          512.1 ps
+Minimum period of ``ring_clk``                979.8 ps          501.6 ps
 ============================================  ================  ================
 
 The earliest ``clk`` sinks are the SRAM clock pins, which are clocked ahead of
 the registers (the specification, section SRAM clocks). Read back with the
 netlist, the SPEF and the constraints file, the same run gave a worst setup
-slack of +17.7 ps at SS and a worst hold slack of +7.3 ps at FF. The sign-off
-figures of the layout are in its run record.
+slack of +14.5 ps at SS and a worst hold slack of +5.0 ps at FF. The
+sign-off of the layout read hold at FF as +5.6 ps at ``scan_in[0]`` and
++13.3 ps inside the block, and its other figures are in its run record.
 
 Resets and scan
 ---------------

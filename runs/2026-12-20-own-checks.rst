@@ -47,6 +47,17 @@ Simulations (``make four_state`` and ``make scan_shift``, in CI)
 - A netlist with one scan input tied low: chain 3 failed, ``142 of 301 bits
   differ``.
 
+The two-block ring test (``make ring_pair``, in CI and in ``make signoff``)
+was first run on the RTL and the synthesized netlist of commit 7abf9d5, from
+before the ring node finished a frame at a ring reset. Both failed with 30
+failed checks, for example ``RING PAIR FAIL 7467.300 ns, position 18:
+TAPS_LOW of node B is 00000000, expected a5123212 (whole frame) or 3c12e479
+(none)``, and ended with exit 2. Seven more changes to a scratch copy of the
+ring node and four to a scratch copy of the test each made it fail. A few
+repeated branches of its monitors (an unknown word on the link between the
+blocks, a header where a data word was due at node A, a frame that never
+left node A, and node A's ``ID``) were not seen failing on their own.
+
 Reports (``make reports``, in ``make signoff``)
 -----------------------------------------------
 

@@ -116,3 +116,30 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 8,017
      - `clean sign-off <2026-12-20-signoff.rst>`_
+   * - 2026-12-20 review fixes in the RTL, ECO hold margin 5 ps
+     - sign-off timing (slack, electrical, clocks)
+     - +19.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - not recorded
+     - `review fixes <2026-12-20-review.rst>`_
+   * - 2026-12-20 ECO hold margin 12 ps on every path
+     - sign-off timing: FAIL on setup at ``scan_in[0]``
+     - -2.8
+     - -2.8
+     - +13.3
+     - 0
+     - 0
+     - not recorded
+     - `review fixes <2026-12-20-review.rst>`_
+   * - 2026-12-20 clean rebuild and full sign-off, ECO hold margin 12 ps with the scan inputs at 5 ps
+     - sign-off, every check: PASS
+     - +19.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 8,054
+     - `review fixes <2026-12-20-review.rst>`_
