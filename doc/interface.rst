@@ -206,7 +206,7 @@ registers held stable by the DSP domain. Each crossing path is bounded to one
 DSP period. While the DSP domain sees the ring domain in reset, it follows
 the request toggle without acting, so both toggles agree when the ring reset
 ends. The DSP domain's handshake registers are not cleared by a DSP reset, so
-a DSP reset alone never takes a request nor makes an answer, whatever the
+a DSP reset alone neither takes a request nor makes an answer, whatever the
 number of commands before it, and the ring domain keeps its toggle. A command
 taken while the DSP domain is in reset is answered as not carried out.
 
