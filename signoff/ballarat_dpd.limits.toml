@@ -4,7 +4,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 53,000 cells at K = 3; this is a ceiling of twice that.
+# Planned size is about 53,000 cells; this is a ceiling of twice that.
 cells = 106000
 
 [limits]
@@ -93,3 +93,9 @@ max = 10
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, fixed at RTL freeze: die of 195.642 by 123.660 um (core 193.482 by 121.500 um, near 1.6:1 at 54%)
+[[goal]]
+figure = "die_area_um2"
+min = 24192.0
+max = 24194.0
