@@ -404,8 +404,22 @@ The ``clk`` tree serves about 7,300 registers and the seven SRAM clock pins,
 and the ``ring_clk`` tree about 540 registers from the north edge. Clock gates
 (ASAP7 ICG cells, test enable on ``scan_en``) sit on each correlator's
 accumulators and on the capture unit. The SRAM clock pins are taken off the
-register tree and driven ahead of it, as section SRAM clocks derives. The skew
-at the port registers must stay within 30 ps at every corner.
+register tree and driven ahead of it, as section SRAM clocks derives. Both
+trees are built from LVT buffers, BUFx4 to BUFx12, with BUFx12 at the root, to
+these targets.
+
+====================================  ==============================================
+Target                                Value
+====================================  ==============================================
+Skew among the registers of one tree  20 ps at SS, as the tree is built
+Skew at the port registers            30 ps at every corner, from the mean arrival
+Slew at every clock pin               60 ps at the typical corner
+SRAM clock lead                       at least 45 ps at FF (section SRAM clocks)
+Insertion to the registers at SS      350 ps for ``clk``, 150 ps for ``ring_clk``
+====================================  ==============================================
+
+The insertion targets bound the latency that your chip's tree must allow for
+at each copy's clock pins (integration notes, section Clocks and port budgets).
 
 Every register is a mux-D scan cell after the floorplan, and eight chains are
 stitched by location after the first global placement, with lengths within

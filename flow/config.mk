@@ -42,6 +42,8 @@ export POST_DETAIL_PLACE_TCL = $(DPD_HOME)/flow/place_repair.tcl
 
 # Clock tree: SRAM clocks taken off before it and hung on an earlier level after it, then repair against the built tree
 export PRE_CTS_TCL = $(DPD_HOME)/flow/cts_setup.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -tree_buf BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L $(DPD_CTS_BOUNDS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DPD_HOME)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
