@@ -20,9 +20,8 @@ build/synth-k%/ballarat_dpd.v: design.json $(DESIGN_FILES) constraints/func.sdc 
 	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl design.json $(dir $@) $* > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
 	grep '^Synthesis:' $(dir $@)synth.log
 
-# Clock tree cells and bounds: the tree builder spends skew on timing unless -max_skew bounds it
-CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -tree_buf BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 20 -max_slew 60
+# Clock tree bounds: the tree builder spends skew on timing unless -max_skew bounds it
+CTS_BOUNDS = -max_skew 20 -max_slew 60
 
 # The layout flow, with the layout tool in place of openroad
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -34,7 +33,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DPD_NETLIST=$(CURDIR)/$(NETLIST) \
   DPD_CORE_SIZE=$(CURDIR)/$(FLOW_DIR)/core_size.mk \
   DONT_USE_CELLS='$(DONT_USE)' \
-  CTS_ARGS='$(CTS_ARGS)' \
+  DPD_CTS_BOUNDS='$(CTS_BOUNDS)' \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 # Layout database to DEF
