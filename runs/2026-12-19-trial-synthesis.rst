@@ -3,8 +3,10 @@ Trial synthesis at K = 2, 3 and 4
 
 ``make counts`` synthesized the first complete RTL at each term count with the
 project's synthesis script (SS libraries, LVT and SLVT, registers kept as
-written), from commit 06d1790. The counts are in ``cell_counts.csv``, written
-by that target.
+written), from commit 06d1790. The table below holds that run's counts.
+``cell_counts.csv``, which the same target writes, has since been renewed from
+the released RTL (commit acbdb25), whose K = 4 netlist has 50,232 cells (the
+sign-off counts 50,225, leaving out the seven SRAMs).
 
 =====  ======  =========  ==============  ====
 K      Cells   Registers  Area (um2)      SLVT
