@@ -4,7 +4,7 @@ CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 EQCHECK = eqcheck
 
-# Placed netlist, with the scan swap, the chains and the placement repair in it
+# Write the placed netlist
 PLACED_NETLIST = $(CHECKS_DIR)/netlist/ballarat_dpd_placed.v
 
 $(PLACED_NETLIST): $(RESULTS)/3_place.odb tools/write_netlist.tcl
@@ -12,13 +12,13 @@ $(PLACED_NETLIST): $(RESULTS)/3_place.odb tools/write_netlist.tcl
 	DPD_ODB=$< DPD_NETLIST_OUT=$@ $(LAYOUT) -exit -no_init -threads $(CHECK_THREADS) tools/write_netlist.tcl \
 	  > $(dir $@)write_netlist.log 2>&1 || (cat $(dir $@)write_netlist.log; rm -f $@; exit 1)
 
-# Job settings; another netlist can be checked with EQCHECK_NETLIST and its own EQCHECK_DIR
+# Set EQCHECK_NETLIST and its own EQCHECK_DIR to check another netlist
 EQCHECK_NETLIST ?= $(PLACED_NETLIST)
 EQCHECK_DIR ?= $(CHECKS_DIR)/eqcheck
 EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
 EQCHECK_WALL_S ?= 900
 
-# Libraries of every Vt that the layout uses, at one corner, and the SRAM
+# Libraries of every Vt
 EQCHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBS = $(foreach vt,LVT SLVT RVT, \
   $(EQCHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -31,7 +31,7 @@ eqcheck_empty :=
 eqcheck_comma := ,
 EQCHECK_LIB_LIST = $(subst $(eqcheck_empty) ,$(eqcheck_comma) ,$(strip $(EQCHECK_LIBS)))
 
-# Reference from the RTL, without the scan outputs that only layout drives
+# Build the reference without scan_out, which only layout drives
 $(EQCHECK_DIR)/in/ref.v: design.json $(DESIGN_FILES) tools/eqcheck.mk
 	mkdir -p $(dir $@)
 	$(SYNTHESIS) ref --top ballarat_dpd $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
@@ -39,7 +39,7 @@ $(EQCHECK_DIR)/in/ref.v: design.json $(DESIGN_FILES) tools/eqcheck.mk
 	  || (cat $(dir $@)ref.log; rm -f $@; exit 1)
 
 # Run in the real folder, because the checker refuses a path through a link, with the inputs one folder below.
-# Only exit 0 passes: 1 is a difference, 2 no answer within the budget, 3 to 5 a refused input or a crash.
+# Only exit 0 passes, since 1 is a difference, 2 no answer within the budget and 3 to 5 a refused input or a crash.
 .PHONY: equivalence
 equivalence: $(EQCHECK_DIR)/in/ref.v $(EQCHECK_NETLIST) tools/eqcheck_job.yaml tools/eqcheck_candidate.tcl
 	rm -rf $(EQCHECK_DIR)/in/stages $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/eqcheck.log

@@ -1,12 +1,12 @@
 # Ballarat-DPD synthesis
 
-# Arguments
+# Read the arguments
 lassign $argv design_file out_dir terms
 set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 file mkdir $out_dir
 set_thread_count $threads
 
-# Source list from the design description
+# Read the source list
 set handle [open $design_file r]
 set text [read $handle]
 close $handle
@@ -31,7 +31,7 @@ if {$terms ne ""} {
   puts "Synthesis: K = $terms from $copy"
 }
 
-# Libraries: LVT first for registers and clock buffers, SLVT for late paths, the SRAM last
+# Read LVT first for registers and clock buffers, then SLVT for late paths
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {L SL} {
   foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
@@ -41,7 +41,7 @@ foreach vt {L SL} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 
-# Wire estimate from the technology
+# Read the technology LEFs
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
@@ -55,24 +55,24 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx*_*
 # Price leakage above the default, so that SLVT goes only where a path needs it and layout keeps room under the 35% ceiling.
 set_layout_estimate -figures {leak_price 0.1}
 
-# Registers as written, never stored inverted, for the equivalence and register checks
+# Keep registers as written, never inverted, for the equivalence and register checks
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n ring_rst_n}
 
-# Sources and constraints
+# Read sources and constraints
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-# Build
+# Synthesize and report
 synthesize -stages [file join $out_dir stages]
 write_netlist [file join $out_dir $top.v]
 report_results > [file join $out_dir results.txt]
 report_cell_usage -flat > [file join $out_dir cells.txt]
 report_checks -path_count 20 > [file join $out_dir paths.txt]
 
-# Count cells, registers, area and the SLVT share from the netlist
+# Count cells and SLVT share
 set handle [open [file join $out_dir $top.v] r]
 set netlist [read $handle]
 close $handle

@@ -5,25 +5,25 @@ LAYOUT = $(shell command -v laypnr)
 LAYOUT_THREADS = 8
 SYNTH_DIR = build/synth
 
-# RTL sources from the design description
+# RTL sources
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-# Synthesized netlist, its inner stages for equivalence, and the counts
+# Synthesize the RTL
 $(SYNTH_DIR)/ballarat_dpd.v: design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl design.json $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep '^Synthesis:' $(SYNTH_DIR)/synth.log
 
-# Trial syntheses at other term counts
+# Trial syntheses at other K
 build/synth-k%/ballarat_dpd.v: design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(dir $@)
 	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl design.json $(dir $@) $* > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
 	grep '^Synthesis:' $(dir $@)synth.log
 
-# Clock tree bounds: the tree builder spends skew on timing unless -max_skew bounds it
+# Bound the tree's skew and slew, because the tree builder otherwise spends skew on timing
 CTS_BOUNDS = -max_skew 20 -max_slew 60
 
-# The layout flow, with the layout tool in place of openroad
+# Layout flow with laypnr
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
