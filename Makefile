@@ -97,6 +97,7 @@ signoff: final
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory four_state || status=1; \
 	$(MAKE) --no-print-directory ring_pair || status=1; \
+	$(MAKE) --no-print-directory correlator || status=1; \
 	exit $$status
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
