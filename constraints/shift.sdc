@@ -21,14 +21,14 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Scan enable is held high while the chains shift.
+# Hold scan enable high while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Tester budget of half the shift period on every data port
+# Tester budget of half a period
 set dsp [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 set dsp_inputs [get_ports {x_in_data[*] x_in_valid obs_in_data[*] obs_in_valid}]
@@ -50,7 +50,7 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# Scan ports, against both clocks because chains pass from one domain to the other
+# Scan ports against both clocks
 set_input_delay {*}$dsp -max 5000 $scan_inputs
 set_input_delay {*}$dsp -min 0 $scan_inputs
 set_input_delay {*}$ring -max 5000 -add_delay $scan_inputs
@@ -60,25 +60,26 @@ set_output_delay {*}$dsp -min 0 $scan_outputs
 set_output_delay {*}$ring -max 5000 -add_delay $scan_outputs
 set_output_delay {*}$ring -min 0 -add_delay $scan_outputs
 
-# Resets: each is asynchronous and enters only a two-flop synchronizer. It gets a clock at no delay so that its path has a start,
-# and its wire is bounded by one shift period with no hold relation.
+# Clock the resets at no delay so that their paths have a start. Each is asynchronous and enters only a
+# two-flop synchronizer, so its wire is bounded by one shift period with no hold relation.
 set_input_delay {*}$dsp 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
-# Resets: asynchronous, bounded by one shift period as above.
+# Bound the asynchronous resets by one shift period, as above.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
-# Resets: no hold relation to either clock, as above.
+# The asynchronous resets have no hold relation to either clock, as above.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# Crossings: functional transfers between the clocks are qualified by synchronizers, and a chain that changes clock passes a lockup latch that launches half a period late, so the crossing is bounded by one period.
+# Functional transfers between the clocks are qualified by synchronizers, and a chain that changes clock
+# passes a lockup latch that launches half a period late, so bound the crossing by one period.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Crossings: no hold relation from the DSP clock to the ring clock, as above.
+# No hold relation from the DSP clock to the ring clock, as above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Crossings: the same bound from the ring clock to the DSP clock.
+# Bound the crossing from the ring clock to the DSP clock the same way.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Crossings: no hold relation from the ring clock to the DSP clock, as above.
+# No hold relation from the ring clock to the DSP clock, as above.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

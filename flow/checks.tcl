@@ -1,6 +1,6 @@
 # Flow checks
 
-# Stop on constraints that name nothing, found by reading the constraints again
+# Stop on unmatched constraints
 proc check_constraints_match {sdc} {
   utl::teeStringBegin
   read_sdc $sdc
@@ -13,7 +13,7 @@ proc check_constraints_match {sdc} {
   puts "Check: every object that $sdc names exists"
 }
 
-# Stop on endpoints without a timing constraint
+# Stop on unconstrained endpoints
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -unconstrained_endpoints -verbose
@@ -24,7 +24,7 @@ proc check_constrained {} {
   puts "Check: every endpoint is constrained"
 }
 
-# Stop on macros outside the core, off the grid or overlapping
+# Stop on misplaced macros
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -55,7 +55,7 @@ proc check_macros {} {
   puts "Check: [expr {[llength $boxes] / 2}] macros fixed inside the core, on the grid and apart"
 }
 
-# Stop on a supply pin without its net, or a grid that does not reach every shape
+# Stop on open supplies
 proc check_supplies {args} {
   set block [ord::get_db_block]
   set open 0
@@ -77,7 +77,7 @@ proc check_supplies {args} {
   puts "Check: every supply pin is on its net and the grid is whole"
 }
 
-# Stop unless scan_en reaches its loads through a buffer tree
+# Stop on an unbuffered scan_en
 proc check_scan_enable_tree {} {
   set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
   set buffers 0

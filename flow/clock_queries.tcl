@@ -1,6 +1,6 @@
 # Clock arrival queries
 
-# Latency of a rising clock edge at a pin, in ps, midway between early and late
+# Clock arrival at a pin
 proc clock_arrival {pin corner {clock clk}} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -9,11 +9,12 @@ proc clock_arrival {pin corner {clock clk}} {
   expr {($early + $late) / 2.0}
 }
 
+# Corner names
 proc corner_names {} {
   lmap scene [sta::scenes] { $scene name }
 }
 
-# Registers with their clock pins and the clock port that reaches each
+# Registers and their clock ports
 proc register_clock_pins {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -23,7 +24,7 @@ proc register_clock_pins {} {
   return $found
 }
 
-# Registers at the ports: the first behind each input, the last in front of each output
+# Find the port registers
 proc port_registers {} {
   set block [ord::get_db_block]
   set found [dict create]

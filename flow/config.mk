@@ -1,6 +1,6 @@
 # Layout settings of Ballarat-DPD
 
-# Design
+# Design and constraints
 export DESIGN_NAME = ballarat_dpd
 export DESIGN_NICKNAME = ballarat_dpd
 export PLATFORM = asap7
@@ -10,7 +10,7 @@ export DPD_FLOW_SDC = $(SDC_FILE)
 export DPD_CONSTRAINTS = $(DPD_HOME)/constraints
 export NUM_CORES = 8
 
-# Libraries: LVT first for registers and clock buffers, SLVT for late paths, RVT for the ring domain, the SRAM's typical view at both corners
+# Libraries, LVT first because the first Vt named gives the registers and clock buffers
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -19,10 +19,10 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.li
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Synthesis result: check its constraints and endpoints
+# Synthesis checks
 export POST_SYNTH_TCL = $(DPD_HOME)/flow/synth_checks.tcl
 
-# Floorplan: core from flow/core_size.tcl, pins, scan swap, macros, taps and grid
+# Floorplan and power grid
 export PRE_FLOORPLAN_TCL = $(DPD_HOME)/flow/dont_use.tcl
 include $(DPD_CORE_SIZE)
 export FOOTPRINT_TCL = $(DPD_HOME)/flow/pins.tcl
@@ -33,14 +33,14 @@ export POST_PDN_TCL = $(DPD_HOME)/flow/check_supply.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-# Placement: scan stitched after the first global placement, timing repaired and reported after detailed placement
+# Placement and scan stitch
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DPD_HOME)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DPD_HOME)/flow/place_repair.tcl
 
-# Clock tree: SRAM clocks taken off before it and hung on an earlier level after it, then repair against the built tree
+# Clock tree and repair
 export PRE_CTS_TCL = $(DPD_HOME)/flow/cts_setup.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -tree_buf BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L $(DPD_CTS_BOUNDS)
@@ -50,13 +50,13 @@ export HOLD_SLACK_MARGIN = 5
 export DPD_ECO_HOLD_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
-# Routing on M2 to M7, clocks from M4, with timing reported at global route
+# Routing layers and reports
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(DPD_HOME)/flow/grt_reports.tcl
 
-# Stage inputs beyond the flow's own
+# Extra stage dependencies
 DPD_RESULTS = $(WORK_HOME)/results/asap7/ballarat_dpd/base
 $(DPD_RESULTS)/1_synth.odb: $(DPD_HOME)/flow/synth_checks.tcl $(DPD_HOME)/flow/checks.tcl
 $(DPD_RESULTS)/2_1_floorplan.odb: $(DPD_HOME)/flow/dont_use.tcl $(DPD_HOME)/flow/floorplan.tcl $(DPD_HOME)/flow/plan.tcl $(DPD_HOME)/flow/pins.tcl $(DPD_HOME)/flow/netlist.tcl $(DPD_CORE_SIZE)

@@ -1,6 +1,6 @@
 # Core size from the synthesized netlist
 
-# Arguments
+# Arguments and sizing targets
 lassign $argv netlist output
 set platform $::env(FLOW_HOME)/platforms/asap7
 set utilization 0.54
@@ -11,7 +11,7 @@ set margin 1.08
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
 
-# Cell sizes from the LEF views
+# Read cell sizes from LEF
 set sizes [dict create]
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef $platform/lef/fakeram_256x64.lef] {
   set handle [open $lef r]
@@ -25,12 +25,13 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef $platform/lef/fa
     }
   }
 }
+
 proc area_of {name} {
   lassign [dict get $::sizes $name] width height
   expr {$width * $height}
 }
 
-# Instance masters from the netlist
+# Sum the netlist areas
 set handle [open $netlist r]
 set text [read $handle]
 close $handle
@@ -74,8 +75,8 @@ for {set step 0} {$step < 10} {incr step} {
 set derived_width $width
 set derived_height $height
 
-# Keep the core that the netlist of the RTL freeze gave, so that the outline the chip places stays fixed.
-# The figures above are recomputed from this netlist for the record only.
+# Keep the core of the RTL freeze, so that the outline that the chip places stays fixed. The
+# derived figures are for the record only.
 set width 193.482
 set height 121.500
 set rows [expr {int(round($height / $row_height))}]

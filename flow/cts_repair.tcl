@@ -3,10 +3,10 @@
 source [file join [file dirname [info script]] sram_clocks.tcl]
 source [file join [file dirname [info script]] timing_reports.tcl]
 
-# Repair within the same cells as the flow's own steps
+# Bar the flow's dont-use cells
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Even out the gated branches, then hang the SRAM clock pins back on the tree
+# Balance branches, hang SRAM clocks
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_gated_branches
@@ -21,12 +21,12 @@ source $::env(DPD_FLOW_SDC)
 estimate_parasitics -placement
 clock_tree_report 4_cts_built
 
-# Repair setup and hold at both corners
+# Repair setup and hold
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
-# Reports
+# Write the reports
 timing_reports 4_cts
 vt_report 4_cts
 clock_tree_report 4_cts

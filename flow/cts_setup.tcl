@@ -5,9 +5,8 @@ source [file join [file dirname [info script]] netlist.tcl]
 # Estimate clock wires on M5, where the trunks run, not at the platform's mean
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off their nets
-# The tree builder would balance them with the registers. They go back on an earlier level of the tree after it is built,
-# so that each SRAM is clocked ahead of the registers that drive it and its hold needs no delay cells.
+# Take the SRAM clock pins off their nets, so that the tree builder does not balance them with the
+# registers. They go back on an earlier level after the tree is built, so that their hold needs no delay cells.
 set ::sram_clock_sources {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue

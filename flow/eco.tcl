@@ -1,5 +1,6 @@
 # Timing repair on the routed database
 
+# Load the routed design
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] sram_clocks.tcl]
@@ -7,7 +8,7 @@ source [file join [file dirname [info script]] timing_reports.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Pins and places on each signal net, so that the nets that a repair touches can be found
+# Net pins and places
 proc net_signatures {} {
   set found [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -22,13 +23,13 @@ proc net_signatures {} {
   return $found
 }
 
-# Read the extracted wires and the constraints again against the routed tree
+# Time the routed wires
 read_spef [file join $::env(RESULTS_DIR) 5_route.spef]
 set ::clock_tree_built 1
 source $::env(DPD_FLOW_SDC)
 timing_reports 5_4_eco_in
 
-# Repair hold, setup and limits on the extracted wires
+# Repair on extracted wires
 set before [net_signatures]
 remove_fillers
 global_route -start_incremental
@@ -36,15 +37,15 @@ repair_design_helper
 repair_timing_helper
 
 # Repair hold to a wider margin, because flat timing at the chip reads hold inside a block a few ps worse
-# than the block alone. The scan inputs keep the first margin: in the functional mode their setup window has
-# no room for more delay, and at the chip they come from the chip's own scan logic.
+# than the block alone. The scan inputs keep the first margin, since in the functional mode their setup window
+# has no room for more delay, and at the chip they come from the chip's own scan logic.
 set_false_path -hold -from [get_ports scan_in*]
 repair_timing -hold -hold_margin $::env(DPD_ECO_HOLD_MARGIN) -verbose
 unset_path_exceptions -hold -from [get_ports scan_in*]
 detailed_placement
 set after [net_signatures]
 
-# Take the wires off every net whose pins changed or moved, and route those again
+# Reroute the touched nets
 set touched {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
@@ -59,15 +60,16 @@ if {[llength $touched]} {
   detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -droute_end_iter 64 -verbose 1
 }
 
-# Fill the rows again and join the supplies of new cells
+# Refill and connect supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the repaired database
 write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
 write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_4_eco.sdc]
 
-# Final timing on the repaired wires, after the database is written, since extraction drops the router's patches
+# Extract and time only after the database is written, since extraction drops the router's patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]

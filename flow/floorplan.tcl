@@ -1,4 +1,4 @@
-# Floorplan: scan swap, ring domain Vt, macros and keep-outs
+# Floorplan
 
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] checks.tcl]
@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] netlist.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Swap each register for its scan twin
-# Both have only an inverted output, so D, CLK and QN keep their nets and the function is unchanged while scan_en is low.
+# Swap each register for its scan twin. Both have only an inverted output, so D, CLK and QN keep
+# their nets and the function is unchanged while scan_en is low.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 }
 puts "Scan swap: $swapped registers"
 
-# Move the ring domain to RVT: its registers and the logic that only they and the ring outputs read
-# The ring clock has 4 ns, so the slower cells cost no timing and save leakage.
+# Move the ring domain's own logic to RVT, because its 4 ns clock leaves room and the slower cells
+# save leakage.
 set ring_pins {}
 set dsp_pins {}
 set ring_registers {}
@@ -85,7 +85,7 @@ foreach place [plan_macro_places] {
 }
 check_macros
 
-# Keep cells off the macro edges
+# Block the macro halos
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 lassign [plan_core] left bottom right top
 foreach place [plan_macro_places] {

@@ -1,6 +1,6 @@
 # Netlist queries for the hooks
 
-# Driver and loads of a net
+# Net driver and loads
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -16,7 +16,7 @@ proc net_loads {net} {
   return $loads
 }
 
-# Clock port behind a clock pin, through buffers, inverters and clock gates
+# Clock port of a pin
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -32,7 +32,7 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Logic in the fan-in of the given input pins, up to registers, clock gates, macros and ports
+# Combinational fan-in of pins
 proc fanin_logic {iterms} {
   set cells [dict create]
   set seen [dict create]

@@ -6,7 +6,7 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cell grid: M1 and M2 rails, M5 and M6 straps, M7 straps that are the block's supply pins
+# Standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,7 +20,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The default V6 array stands 34 nm apart, below the 45 nm that the rule deck asks.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# SRAM grid: M5 straps across the M4 supply pins of each SRAM, joined to the M6 straps above
+# SRAM grid
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1 1 1 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 
+# Die edges and pin groups
 lassign [plan_core] left bottom right top
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -13,7 +14,7 @@ set die_top [expr {[$die yMax] / $dbu}]
 set groups [plan_pin_groups]
 set pitch $::plan(pin_pitch)
 
-# West: live input centred, clock above and reset below
+# Place the west pins
 set names [dict get $groups west]
 set y [expr {($bottom + $top) / 2 + ([llength $names] - 1) * $pitch / 2}]
 foreach name $names {
@@ -21,7 +22,7 @@ foreach name $names {
   set y [expr {$y - $pitch}]
 }
 
-# East: corrected output centred
+# Place the east pins
 set names [dict get $groups east]
 set y [expr {($bottom + $top) / 2 + ([llength $names] - 1) * $pitch / 2}]
 foreach name $names {
@@ -29,7 +30,7 @@ foreach name $names {
   set y [expr {$y - $pitch}]
 }
 
-# South: observation in the south-east corner, east of the SRAM row
+# Place the south pins
 set names [dict get $groups south]
 set x [expr {$right - $::plan(corner_gap) / 2 - ([llength $names] - 1) * $pitch / 2}]
 foreach name $names {
@@ -37,21 +38,21 @@ foreach name $names {
   set x [expr {$x + $pitch}]
 }
 
-# North: ring input, ring clock and reset, scan input west of the middle
+# Place the north-west pins
 set x [expr {($left + $right) / 2 - $pitch}]
 foreach name [dict get $groups north_west] {
   place_pin -pin_name $name -layer M5 -location [list $x $die_top] -force_to_die_boundary
   set x [expr {$x - $pitch}]
 }
 
-# North: ring output, scan enable and scan output east of the middle
+# Place the north-east pins
 set x [expr {($left + $right) / 2 + $pitch}]
 foreach name [dict get $groups north_east] {
   place_pin -pin_name $name -layer M5 -location [list $x $die_top] -force_to_die_boundary
   set x [expr {$x + $pitch}]
 }
 
-# Fail on any port that the plan leaves out
+# Fail on an unplaced port
 set placed [concat {*}[dict values $groups]]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -19,14 +19,14 @@ proc plan_core {} {
   list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
 }
 
-# Snap to the site grid counted from the core edge
+# Snap to the site grid
 proc plan_snap {x origin {direction floor}} {
   set sites [expr {($x - $origin) / $::plan(site_width)}]
   set sites [expr {$direction eq "floor" ? floor($sites + 1e-6) : ceil($sites - 1e-6)}]
   expr {round(($origin + $sites * $::plan(site_width)) * 1000) / 1000.0}
 }
 
-# Find the SRAMs by master and name
+# Find the SRAMs by name
 proc plan_srams {} {
   set found [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -50,7 +50,7 @@ proc plan_srams {} {
   return $found
 }
 
-# Ports of each edge in pin order, found by name
+# Ports by name pattern
 proc plan_ports {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -60,6 +60,7 @@ proc plan_ports {pattern} {
   lsort -dictionary -decreasing $names
 }
 
+# Pin order of each edge
 proc plan_pin_groups {} {
   dict create \
     west [list clk {*}[plan_ports x_in_data*] x_in_valid rst_n] \
@@ -69,8 +70,8 @@ proc plan_pin_groups {} {
     north_east [list {*}[lreverse [plan_ports ring_out_data*]] ring_out_frame scan_en {*}[lreverse [plan_ports scan_out*]]]
 }
 
-# Nearest y, up or down, that puts the SRAM's pins on the tracks of their layer
-# The router finds no access point on a pin between two tracks, and the core edge is off the M4 track grid.
+# Move y to the nearest spot that puts the SRAM's pins on their tracks. The router finds no access
+# point on a pin between two tracks, and the core edge is off the M4 track grid.
 proc plan_track_y {master y direction} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -88,7 +89,7 @@ proc plan_track_y {master y direction} {
   expr {($origin + $steps * $step - $center) / $dbu}
 }
 
-# Macro places {instance x y orientation}, lower left corners in microns
+# Macro places {instance x y orientation}
 proc plan_macro_places {} {
   lassign [plan_core] left bottom right top
   set srams [plan_srams]
@@ -98,7 +99,7 @@ proc plan_macro_places {} {
   set height [expr {[$master getHeight] / $dbu}]
   set places {}
 
-  # South row from the east: the x buffer, then the terms downwards, in pairs whose pins face across a channel
+  # Line up the south row
   set row [list [dict get $srams xbuffer]]
   foreach term [lsort -integer -decreasing [dict keys [dict get $srams term]]] {
     lappend row [dict get $srams term $term]
@@ -117,7 +118,7 @@ proc plan_macro_places {} {
   }
   if {$x < $left} { error "the south SRAM row is [expr {$left - $x}] um wider than the core" }
 
-  # North pair east of the ring node and its pins, pulled back to the east edge where the core is narrow
+  # Place the north pair
   set east_pins [llength [dict get [plan_pin_groups] north_east]]
   set pins_end [expr {($left + $right) / 2 + ($east_pins + 1) * $::plan(pin_pitch)}]
   set x [plan_snap [expr {$pins_end + $::plan(north_gap)}] $left ceil]
@@ -130,7 +131,7 @@ proc plan_macro_places {} {
   return $places
 }
 
-# Channels between facing SRAMs {x1 y1 x2 y2}
+# Channels between facing SRAMs
 proc plan_channels {} {
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set boxes {}

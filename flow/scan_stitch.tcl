@@ -11,7 +11,7 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 
-# Net on a pin, made if the pin has none
+# Pin net, made if missing
 proc scan_pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {[$iterm getNet] eq "NULL"} {
@@ -20,7 +20,7 @@ proc scan_pin_net {inst pin} {
   $iterm getNet
 }
 
-# Net behind a scan input port, past a port buffer that drives nothing else
+# Net behind a scan input
 proc scan_input_net {bterm} {
   set net [$bterm getNet]
   set loads [net_loads $net]
@@ -31,7 +31,7 @@ proc scan_input_net {bterm} {
   return $net
 }
 
-# Net that the scan output gate drives, past port buffers, with the constant that synthesis left there taken off
+# Free the scan output net
 proc scan_output_net {bterm} {
   set net [$bterm getNet]
   while {1} {
@@ -59,7 +59,7 @@ proc scan_output_net {bterm} {
   }
 }
 
-# Place a new cell on a register's spot; legalization moves it
+# Place beside a register
 proc scan_place {inst near} {
   lassign [$near getLocation] x y
   $inst setLocation $x $y
@@ -75,7 +75,8 @@ foreach inst [$block getInsts] {
   dict set registers $inst $domain
 }
 
-# Pair each synchronizer's first stage with its second, so that in the chain it feeds nothing else and never ends one
+# Pair each synchronizer's first stage with its second, so that in the chain it feeds nothing else
+# and never ends one.
 set second_stage {}
 dict for {inst domain} $registers {
   if {![regexp {(^|[./])stage1(\\?\[[0-9]+\\?\])?\$} [$inst getName]]} continue
@@ -96,7 +97,7 @@ dict for {inst domain} $registers {
 }
 set second_stages [dict values $second_stage]
 
-# Order each domain in bands from north to south, turning at each band end, the ring domain first
+# Order the registers in bands
 set units {}
 foreach domain {ring_clk clk} {
   set keyed {}
@@ -113,8 +114,8 @@ foreach domain {ring_clk clk} {
   }
 }
 
-# Cut the order into chains whose lengths differ by one at most
-# A synchronizer pair that would straddle a cut trades places with the next single register.
+# Cut the order into chains. A synchronizer pair that would straddle a cut trades places with the
+# next single register.
 set total [dict size $registers]
 set base [expr {$total / $chain_count}]
 set longer [expr {$total % $chain_count}]
@@ -138,7 +139,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $members
 }
 
-# Stitch: scan_in to the first register, each QN to the next SI, and a lockup latch where the clock changes
+# Stitch the chains
 set scan_enable [[[lindex $chains 0 0] findITerm SE] getNet]
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -148,7 +149,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach inst [lindex $chains $chain] {
     if {$previous ne "" && [dict get $registers $previous] ne [dict get $registers $inst]} {
 
-      # The latch is open while the launching clock is low, so the next domain sees the bit half a period late.
+      # Add a lockup latch. It is open while the launching clock is low, so the next domain sees the bit
+      # half a period late.
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm D] connect $source
@@ -161,14 +163,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $inst
   }
 
-  # Hold the scan output low while scan_en is low
+  # Gate the scan output
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $scan_enable
   [$gate findITerm B] connect $source
   set output [scan_output_net [$block findBTerm "scan_out\[$chain\]"]]
   scan_place $gate $previous
 
-  # Drive the port through a buffer where no port buffer is left, since the gate is logic
+  # Buffer the scan output port
   if {[llength [$output getBTerms]]} {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     set inner [odb::dbNet_create $block "scan_out_gated_$chain"]
@@ -186,7 +188,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 global_connect
 
-# Chain report, with each register in shift order
+# Write the chain report
 set handle [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
 foreach line $report { puts $handle $line }
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -3,15 +3,15 @@
 source [file join [file dirname [info script]] netlist.tcl]
 source [file join [file dirname [info script]] clock_queries.tcl]
 
-# SRAM clocks ahead of their registers at the slow corner, in ps: least, most, aim
+# Lead of the SRAM clocks over their registers at the slow corner in ps (least, most, aim)
 set ::sram_clock_offset {90 170 120}
 set ::sram_clock_buffer BUFx4_ASAP7_75t_L
 set ::sram_clock_gate ICGx2_ASAP7_75t_L
 
-# Gated branches may differ from the rest of the tree by this much, in ps
+# Gated branch tolerance (ps)
 set ::branch_tolerance 8
 
-# Nets of a clock tree below a net, through buffers only, with their drivers
+# Tree nets below a net
 proc tree_nets {net} {
   set found {}
   set nets [list $net]
@@ -28,7 +28,7 @@ proc tree_nets {net} {
   return $found
 }
 
-# Registers whose outputs reach an instance's data inputs, through logic
+# Registers driving an instance
 proc driving_registers {inst} {
   set found [dict create]
   set nets {}
@@ -56,7 +56,7 @@ proc driving_registers {inst} {
   dict keys $found
 }
 
-# Registers clocked through a clock gate, past buffers
+# Registers behind a clock gate
 proc gated_registers {gate} {
   set found {}
   foreach {net driver} [tree_nets [[$gate findITerm GCLK] getNet]] {
@@ -67,14 +67,15 @@ proc gated_registers {gate} {
   return $found
 }
 
+# Mean clock arrival
 proc mean_arrival {insts corner {pin CLK}} {
   set total 0.0
   foreach inst $insts { set total [expr {$total + [clock_arrival [get_pins "[$inst getName]/$pin"] $corner]}] }
   expr {$total / [llength $insts]}
 }
 
-# Connect a clock input to the net of the tree below root that brings the observed arrival nearest the target
-# The delay from the chosen net to what is observed is first guessed, then measured, and the net chosen again with it.
+# Hang a clock input on the tree net that brings the observed arrival nearest the target. The delay from
+# that net to the observed pin is first guessed, then measured, and the net chosen again with it.
 proc hang_on_tree {input root target low high observe {delay ""}} {
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set inst [$input getInst]
@@ -108,7 +109,7 @@ proc hang_on_tree {input root target low high observe {delay ""}} {
     set delay [expr {$observed - $arrival}]
   }
 
-  # Go back to the best net tried
+  # Restore the best net
   if {[lindex $kept 0] ne $chosen} {
     $input disconnect
     $input connect [lindex $kept 0]
@@ -117,7 +118,7 @@ proc hang_on_tree {input root target low high observe {delay ""}} {
   return $kept
 }
 
-# Move each gated branch whose registers miss the rest of the tree onto another level
+# Balance the gated branches
 proc balance_gated_branches {} {
   set block [ord::get_db_block]
   set gates {}
@@ -151,7 +152,7 @@ proc balance_gated_branches {} {
   }
 }
 
-# Hang each SRAM clock pin on the tree through its own cell: a buffer, or a copy of its clock gate
+# Hang the SRAM clock pins
 proc hang_sram_clocks {sources} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -163,7 +164,7 @@ proc hang_sram_clocks {sources} {
     if {![llength $registers]} { utl::error FLW 9031 "no register drives SRAM $name" }
     set target [expr {[mean_arrival $registers slow] - $aim}]
 
-    # Place the cell outside the SRAM's pin edge, level with the clock pin
+    # Place beside the clock pin
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] ok pin_x pin_y
     set box [$inst getBBox]
@@ -194,7 +195,7 @@ proc hang_sram_clocks {sources} {
   }
 }
 
-# Offset of each SRAM clock ahead of the registers that drive it, at each corner
+# Report the SRAM clock leads
 proc sram_clock_report {stage} {
   set lines {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -219,7 +220,7 @@ proc sram_clock_report {stage} {
   puts [join $lines \n]
 }
 
-# Latency and spread of each clock's registers, and of its port registers, at each corner
+# Report clock latency and skew
 proc clock_tree_report {stage} {
   set ports [dict create]
   foreach name [port_registers] { dict set ports $name 1 }

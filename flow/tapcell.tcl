@@ -1,6 +1,7 @@
 # Taps and end caps
 
-# Rows stop two microns short of the macros; 25 um between taps keeps every cell within the kit's 30 um of a tap.
+# Stop the rows 2 um short of the macros, and set taps 25 um apart to keep every cell within the kit's 30 um
+# of a tap.
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \

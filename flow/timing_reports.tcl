@@ -2,7 +2,7 @@
 
 set ::dpd_flow_dir [file dirname [file normalize [info script]]]
 
-# Worst paths of each class at the slow corner (setup) and the fast corner (hold)
+# Report worst paths by class
 proc timing_reports {stage} {
   set srams [get_cells -filter "ref_name == fakeram_256x64" *]
   set registers [get_cells -filter "ref_name != fakeram_256x64" [all_registers]]
@@ -48,8 +48,7 @@ proc timing_reports {stage} {
   }
 }
 
-# Cells by threshold voltage, over the whole block and in the accumulator loops
-# A loop is an accumulator register and the logic in front of its data pin, up to other registers.
+# Report the Vt mix
 proc vt_report {stage} {
   source [file join $::dpd_flow_dir netlist.tcl]
   set accumulators {}

@@ -3,21 +3,21 @@
 module ballarat_dpd
   import dpd_pkg::*;
 (
-  // west: DSP clock, reset and live input
+  // west edge
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] x_in_data,
   input  logic        x_in_valid,
 
-  // east: corrected output
+  // east edge
   output logic [31:0] y_out_data,
   output logic        y_out_valid,
 
-  // south: observation
+  // south edge
   input  logic [31:0] obs_in_data,
   input  logic        obs_in_valid,
 
-  // north: register ring
+  // north edge, ring
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic [31:0] ring_in_data,
@@ -25,16 +25,16 @@ module ballarat_dpd
   output logic [31:0] ring_out_data,
   output logic        ring_out_frame,
 
-  // north: scan
+  // north edge, scan
   input  logic        scan_en,
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out
 );
 
-  // chains are stitched in layout
+  // Leave the chains to layout
   assign scan_out = '0;
 
-  // reset synchronizers
+  // Synchronize the resets
   logic dsp_rst_n;
   logic ring_reset_n;
 
@@ -50,7 +50,7 @@ module ballarat_dpd
     .rst_n       (ring_reset_n)
   );
 
-  // ring-side values and command handshake
+  // register ring node
   logic [DELAY_W-1:0]   ring_delay;
   logic [STEP_W-1:0]    ring_step;
   logic [WINDOW_W-1:0]  ring_window;
@@ -95,7 +95,7 @@ module ballarat_dpd
     .dsp_in_reset    (dsp_in_reset)
   );
 
-  // DSP-side settings and command pulses
+  // command crossing
   logic [COUNT_W-1:0]   count;
   logic                 commit;
   logic                 load;
@@ -188,7 +188,7 @@ module ballarat_dpd
     .y_out_valid  (y_out_valid)
   );
 
-  // alignment
+  // alignment buffers
   logic [2*SAMPLE_W-1:0]  aligned_sample;
   logic [K*2*TERM_W-1:0]  aligned_terms;
   logic [K-1:0]           aligned_valid;
@@ -224,7 +224,7 @@ module ballarat_dpd
     .filtered_valid (filtered_valid)
   );
 
-  // correlators
+  // gradient correlators
   logic                   accumulate;
   logic                   clear;
   logic [K*2*ACC_W-1:0]   totals;
@@ -260,7 +260,7 @@ module ballarat_dpd
     .coefficients      (coefficients)
   );
 
-  // capture
+  // capture memories
   dpd_capture u_capture (
     .clk                  (clk),
     .rst_n                (dsp_rst_n),

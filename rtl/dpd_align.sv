@@ -27,7 +27,7 @@ module dpd_align
   assign write_phase = count[0];
   assign word = count[8:1];
 
-  // word offsets and delay parity
+  // Derive offsets and parity
   logic [7:0] sample_offset;
   logic [7:0] term_offset;
   logic       odd_delay;
@@ -36,7 +36,7 @@ module dpd_align
   assign term_offset = delay[8:1] - 8'd1;
   assign odd_delay = delay[0];
 
-  // Count the edges since the last restart, up to a bound above the largest delay
+  // Count edges since the restart
   logic [FILL_W-1:0] fill;
 
   always_ff @(posedge clk) begin
@@ -47,7 +47,7 @@ module dpd_align
     end
   end
 
-  // Let an element through only if it entered after the restart
+  // Apply the fill rule
   logic [FILL_W:0] fill_wide;
   logic [FILL_W:0] sample_delay;
   logic [FILL_W:0] term_delay;
@@ -60,14 +60,14 @@ module dpd_align
   assign sample_pass = rst_n && !commit && fill_wide >= sample_delay;
   assign term_pass = rst_n && !commit && fill_wide >= term_delay;
 
-  // x buffer holding register
+  // Hold the x element
   logic [SAMPLE_ELEMENT_W-1:0] sample_holding;
 
   always_ff @(posedge clk) begin
     sample_holding <= sample;
   end
 
-  // x buffer access registers
+  // Drive the x buffer
   logic                          sample_enable;
   logic                          sample_write;
   logic [7:0]                    sample_address;
@@ -104,7 +104,7 @@ module dpd_align
     .read_data  (sample_read_word)
   );
 
-  // x buffer read data and high registers
+  // Register the x read data
   logic [2*SAMPLE_ELEMENT_W-1:0] sample_read_data;
   logic [SAMPLE_ELEMENT_W-1:0]   sample_high;
 
@@ -115,9 +115,7 @@ module dpd_align
     end
   end
 
-  // Load the aligned x register. An even delay takes the low half at an even edge and the high
-  // half at an odd edge. An odd delay takes the high element of the previous word at an even edge
-  // and the low half at the odd edge after it.
+  // Load the aligned x register
   always_ff @(posedge clk) begin
     if (!sample_pass) begin
       aligned_sample <= '0;
@@ -133,19 +131,19 @@ module dpd_align
   // term buffers
   for (genvar k = 0; k < K; k++) begin : g_term
 
-    // input element, term with its valid flag
+    // Join term and valid flag
     logic [TERM_ELEMENT_W-1:0] element;
 
     assign element = {valid, terms[k*2*TERM_W +: 2*TERM_W]};
 
-    // holding register
+    // Hold the element
     logic [TERM_ELEMENT_W-1:0] holding;
 
     always_ff @(posedge clk) begin
       holding <= element;
     end
 
-    // access registers
+    // Drive the buffer
     logic                        enable;
     logic                        write;
     logic [7:0]                  address;
@@ -170,7 +168,7 @@ module dpd_align
       end
     end
 
-    // Place each element in a 32-bit half and leave the spare bits zero
+    // Pad elements to 32 bits
     logic [63:0] memory_write_data;
     logic [63:0] read_word;
 
@@ -188,7 +186,7 @@ module dpd_align
       .read_data  (read_word)
     );
 
-    // read data and high registers
+    // Register the read data
     logic [2*TERM_ELEMENT_W-1:0] read_data;
     logic [TERM_ELEMENT_W-1:0]   high;
 
@@ -199,7 +197,7 @@ module dpd_align
       end
     end
 
-    // output register
+    // Load the output register
     logic [TERM_ELEMENT_W-1:0] aligned;
 
     always_ff @(posedge clk) begin
@@ -214,7 +212,7 @@ module dpd_align
       end
     end
 
-    // register towards the correlators
+    // Register towards the correlators
     always_ff @(posedge clk) begin
       aligned_terms[k*2*TERM_W +: 2*TERM_W] <= aligned[2*TERM_W-1:0];
       aligned_valid[k] <= aligned[2*TERM_W];

@@ -25,7 +25,7 @@ module dpd_basis
   localparam int TERM_SHIFT = PRODUCT_FULL_W - TERM_W;
   localparam int LAGS = 4;
 
-  // west input register
+  // Register the west input
   logic [2*SAMPLE_W-1:0] input_sample;
   logic                  input_valid;
 
@@ -48,7 +48,7 @@ module dpd_basis
   assign masked_i = input_valid ? input_sample[2*SAMPLE_W-1:SAMPLE_W] : '0;
   assign masked_q = input_valid ? input_sample[SAMPLE_W-1:0] : '0;
 
-  // squares as partial products, split on the high and low bytes
+  // Square as partial products
   logic signed [SQUARE_PART_W-1:0] square_i_high;
   logic signed [SQUARE_PART_W-1:0] square_i_low;
   logic signed [SQUARE_PART_W-1:0] square_q_high;
@@ -72,13 +72,13 @@ module dpd_basis
     end
   end
 
-  // Sum the exact power. It is at most 2^31, so 32 bits hold it without a sign.
+  // Sum the exact power
   logic [POWER_W-1:0] power_next;
 
   assign power_next = (POWER_W'(square_i_high) << SQUARE_SLICE) + POWER_W'(square_i_low)
                     + (POWER_W'(square_q_high) << SQUARE_SLICE) + POWER_W'(square_q_low);
 
-  // power and sample delay lines, index l holding lag l
+  // Shift the delay lines
   logic [POWER_W-1:0]    power_line [LAGS];
   logic [2*SAMPLE_W-1:0] sample_line [LAGS];
   logic                  line_valid;
@@ -100,7 +100,7 @@ module dpd_basis
     end
   end
 
-  // current sample and flag beside the products
+  // Carry x beside the products
   logic [2*SAMPLE_W-1:0] product_sample;
   logic                  product_valid;
 
@@ -116,10 +116,10 @@ module dpd_basis
     end
   end
 
-  // terms
+  // basis terms
   for (genvar k = 0; k < K; k++) begin : g_term
 
-    // lag select
+    // Select the lags
     logic [LAG_W-1:0]           sample_lag;
     logic [LAG_W-1:0]           power_lag;
     logic [2*SAMPLE_W-1:0]      chosen_sample;
@@ -134,7 +134,7 @@ module dpd_basis
     assign chosen_q = chosen_sample[SAMPLE_W-1:0];
     assign chosen_power = power_line[power_lag];
 
-    // x(n - a) p(n - b) as partial products, one for each half of the power
+    // Multiply by each power half
     logic signed [POWER_PART_W-1:0] part_i [POWER_PARTS];
     logic signed [POWER_PART_W-1:0] part_q [POWER_PARTS];
 
@@ -162,7 +162,7 @@ module dpd_basis
       term_q = {sum_q[PRODUCT_FULL_W-1:TERM_SHIFT+1], sum_q[TERM_SHIFT] && sum_q[TERM_SHIFT-1:0] != '0};
     end
 
-    // term register, once for the filter and once for the alignment buffer
+    // Register each term twice
     always_ff @(posedge clk) begin
       filter_terms[k*2*TERM_W +: 2*TERM_W] <= {term_i, term_q};
       buffer_terms[k*2*TERM_W +: 2*TERM_W] <= {term_i, term_q};
@@ -170,7 +170,7 @@ module dpd_basis
 
   end
 
-  // x(n) and its flag beside the terms
+  // Carry x beside the terms
   always_ff @(posedge clk) begin
     filter_sample <= product_sample;
     buffer_sample <= product_sample;

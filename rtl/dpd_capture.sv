@@ -19,8 +19,7 @@ module dpd_capture
   localparam int POSITION_W = 10;
   localparam logic [POSITION_W-1:0] LAST_POSITION = 10'd512;
 
-  // Count the cycles of a capture. Position t - C follows edge t, and word w is written at
-  // the edge after position 2w + 1.
+  // Count the capture positions
   logic [POSITION_W-1:0] position;
 
   always_ff @(posedge clk) begin
@@ -36,7 +35,7 @@ module dpd_capture
     end
   end
 
-  // Hold a read back while a capture runs
+  // Delay reads behind a capture
   logic read_request;
   logic read_issue;
   logic read_waiting;
@@ -60,7 +59,7 @@ module dpd_capture
     end
   end
 
-  // Open the clock gate only for the edges at which the memory side changes
+  // Gate the memory side clock
   logic enable;
   logic gated_clk;
 
@@ -106,7 +105,7 @@ module dpd_capture
     end
   end
 
-  // holding and write data registers
+  // Build the write words
   logic [2*SAMPLE_W-1:0] sample_holding;
   logic [2*SAMPLE_W-1:0] observation_holding;
   logic [63:0]           sample_write_data;
@@ -146,7 +145,7 @@ module dpd_capture
     .read_data  (observation_read_word)
   );
 
-  // read data register
+  // Register the read data
   always_ff @(posedge gated_clk) begin
     if (read_fetch) begin
       capture_read_data <= read_memory ? observation_read_word : sample_read_word;

@@ -64,7 +64,7 @@ module dpd_cdc
 
   // ring-domain half
 
-  // answer and DSP reset views
+  // Synchronize answer and reset
   logic answer_sync;
   logic dsp_running;
 
@@ -82,13 +82,12 @@ module dpd_cdc
 
   assign dsp_in_reset = !dsp_running;
 
-  // An answer is in when the returned toggle equals the request toggle again. Count it only while
-  // busy, because the toggles also agree while idle and can differ for a few cycles after a ring
-  // reset, until the DSP side has followed the cleared request toggle.
+  // Count a returned toggle only while busy, because the toggles also agree while idle and can
+  // differ for a few cycles after a ring reset.
   assign command_done = command_busy && answer_sync == request_toggle;
   assign command_applied = applied;
 
-  // request toggle and busy
+  // Toggle the request
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       request_toggle <= 1'b0;
@@ -103,7 +102,7 @@ module dpd_cdc
     end
   end
 
-  // Copy the held results only on an applied answer
+  // Copy the results when applied
   logic result_update;
 
   assign result_update = command_done && applied;
@@ -126,7 +125,7 @@ module dpd_cdc
 
   // DSP-domain half
 
-  // request and ring reset views
+  // Synchronize request and reset
   logic request_sync;
   logic ring_running;
 
@@ -142,7 +141,7 @@ module dpd_cdc
     .sync_out (ring_running)
   );
 
-  // DSP counter
+  // Count DSP edges
   logic [COUNT_W-1:0] count_next;
 
   assign count_next = count + 1'b1;
@@ -155,7 +154,7 @@ module dpd_cdc
     end
   end
 
-  // command decode
+  // Decode the command
   logic request_seen;
   logic reading;
   logic readback_now;
@@ -169,10 +168,9 @@ module dpd_cdc
   logic start_read;
   logic absorb;
 
-  // Take a request only while the ring domain is seen out of reset. Its carried values then stay
-  // stable up to the apply edge even if the ring reset arrives now, because the ring registers
-  // change one ring_clk period after the ring's reset register falls, and this side sees that
-  // register within two clk periods.
+  // Take a request only while the ring is seen out of reset. The carried values then hold to the
+  // apply edge, because a ring reset changes them one ring_clk period after its register falls,
+  // and this side sees that register within two clk periods.
   assign idle = !commit && !load && !capture_start && !capture_read && !readback_now && !reading;
   assign take = request_sync != request_seen && idle && ring_running;
   assign act = take && rst_n;
@@ -183,7 +181,7 @@ module dpd_cdc
   assign start_read = act && request_code == COMMAND_CAPTURE_READ;
   assign absorb = take && !start_commit && !start_load && !start_capture && !start_readback && !start_read;
 
-  // command pulses, one cycle before the apply edge
+  // Register the command pulses
   always_ff @(posedge clk) begin
     commit <= start_commit;
     load <= start_load;
@@ -192,7 +190,7 @@ module dpd_cdc
     capture_read <= start_read;
   end
 
-  // capture read
+  // Track the capture read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
@@ -211,8 +209,7 @@ module dpd_cdc
     end
   end
 
-  // Finish a command at its apply edge, or a capture read when its data arrive. A DSP reset in
-  // the cycle before that edge makes the command take no effect, so it is answered as not applied.
+  // Finish a command or read
   logic finish_pulse;
   logic finish_read;
   logic answer_owed;
@@ -221,12 +218,9 @@ module dpd_cdc
   assign finish_read = reading && (capture_read_done || !rst_n);
   assign answer_owed = answer_toggle != request_seen;
 
-  // Leave the handshake registers out of the DSP reset, so that a DSP reset never makes a false
-  // answer. While the ring domain is seen in reset they follow the request toggle instead. The
-  // ring's reset register has already fallen when this side sees it, so the ring side is reset at
-  // its next edge, before a change here can pass its synchronizer. Following goes on until the
-  // view ends, well after the ring reset has cleared the request toggle, so both toggles agree
-  // when the ring leaves reset.
+  // Leave the handshake out of the DSP reset, so that this reset never makes a false answer. While
+  // the ring is seen in reset, follow its request toggle, which the ring reset clears before a
+  // change here can pass the synchronizer, so both toggles agree when the ring leaves reset.
   always_ff @(posedge clk) begin
     if (!ring_running) begin
       request_seen <= request_sync;
@@ -244,8 +238,7 @@ module dpd_cdc
     end
   end
 
-  // Hold the results until the next command is taken. A capture read records the edge at which
-  // its request reaches the capture unit, not the later edge of the memory read.
+  // Hold the results
   always_ff @(posedge clk) begin
     if (rst_n && (finish_pulse || capture_read)) begin
       result_at_hold <= count_next;
@@ -258,7 +251,7 @@ module dpd_cdc
     end
   end
 
-  // active settings
+  // Commit the settings
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay <= DELAY_RESET;
@@ -277,7 +270,7 @@ module dpd_cdc
     end
   end
 
-  // The update unit loads these at the load pulse; they are stable from the request toggle on.
+  // Pass the coefficients unsynchronized, because they hold still from the request toggle on.
   assign load_coefficients = ring_coefficients;
 
 endmodule

@@ -21,9 +21,8 @@ module dpd_correlator
   localparam logic [ACC_W-1:0] ACC_MAXIMUM = {1'b0, {(ACC_W-1){1'b1}}};
   localparam logic [ACC_W-1:0] ACC_MINIMUM = {1'b1, {(ACC_W-1){1'b0}}};
 
-  // Add a product to an accumulator and saturate to 40 bits. Only the low bits take a real
-  // addition. The high bits step by one at most, so they are chosen from precomputed values by
-  // the low carry and the product's sign, and so is the saturation.
+  // Add and saturate to 40 bits. Only the low bits take a real addition, and the high bits and the
+  // saturation are chosen from precomputed values by its carry and the product's sign.
   function automatic logic [ACC_W-1:0] saturating_add(
     input logic [ACC_W-1:0]     accumulator,
     input logic [PRODUCT_W-1:0] product
@@ -59,7 +58,7 @@ module dpd_correlator
     end
   endfunction
 
-  // own input registers
+  // Register the inputs
   logic signed [FERR_W-1:0] error_i;
   logic signed [FERR_W-1:0] error_q;
   logic signed [TERM_W-1:0] term_i;
@@ -72,7 +71,7 @@ module dpd_correlator
     term_q <= term[TERM_W-1:0];
   end
 
-  // Split each term on its halves
+  // Split the terms
   logic signed [HALF_W-1:0] term_i_high;
   logic signed [HALF_W:0]   term_i_low;
   logic signed [HALF_W-1:0] term_q_high;
@@ -83,7 +82,7 @@ module dpd_correlator
   assign term_q_high = term_q[TERM_W-1:HALF_W];
   assign term_q_low = {1'b0, term_q[HALF_W-1:0]};
 
-  // partial products
+  // Multiply as partial products
   logic signed [PARTIAL_W-1:0] ii_high;
   logic signed [PARTIAL_W-1:0] ii_low;
   logic signed [PARTIAL_W-1:0] qq_high;
@@ -104,7 +103,7 @@ module dpd_correlator
     iq_low <= error_i * term_q_low;
   end
 
-  // product f conj(b)
+  // Sum the product f conj(b)
   logic signed [PRODUCT_W-1:0] product_i_next;
   logic signed [PRODUCT_W-1:0] product_q_next;
   logic signed [PRODUCT_W-1:0] product_i;
@@ -122,7 +121,7 @@ module dpd_correlator
     product_q <= product_q_next;
   end
 
-  // Open the accumulator clock gate for an add, a clear and the reset
+  // Gate the accumulator clock
   logic enable;
   logic gated_clk;
 
@@ -135,7 +134,7 @@ module dpd_correlator
     .gated_clk   (gated_clk)
   );
 
-  // accumulators
+  // Accumulate or clear
   logic [ACC_W-1:0] accumulator_i;
   logic [ACC_W-1:0] accumulator_q;
   logic [ACC_W-1:0] total_i;

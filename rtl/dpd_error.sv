@@ -21,7 +21,7 @@ module dpd_error
   localparam int ROUND_SHIFT = 10;
   localparam int QUOTIENT_W = FILTER_W - ROUND_SHIFT;
 
-  // south input register
+  // Register the south input
   logic [2*SAMPLE_W-1:0] observation_data;
   logic                  observation_valid;
 
@@ -40,7 +40,7 @@ module dpd_error
   // Zero an invalid observation behind the port register, so that the pin drives the register directly
   assign observation = observation_valid ? observation_data : '0;
 
-  // error e(n) = o(n + D) - xa(n), zero when the observation is invalid
+  // Subtract the aligned x
   logic signed [ERROR_W-1:0] difference_i;
   logic signed [ERROR_W-1:0] difference_q;
   logic signed [ERROR_W-1:0] error_next_i;
@@ -51,11 +51,11 @@ module dpd_error
   assign difference_q = ERROR_W'($signed(observation_data[SAMPLE_W-1:0]))
                       - ERROR_W'($signed(aligned_sample[SAMPLE_W-1:0]));
 
-  // Mask a missing observation, so that it adds no error to the filtered errors of the samples before it
+  // Mask a missing observation
   assign error_next_i = observation_valid ? difference_i : '0;
   assign error_next_q = observation_valid ? difference_q : '0;
 
-  // error delay line, index 0 holding the newest error e(n + 3)
+  // Shift the error line
   logic signed [ERROR_W-1:0] error_i [TAPS];
   logic signed [ERROR_W-1:0] error_q [TAPS];
   logic [TAPS-1:0]           error_valid;
@@ -77,7 +77,7 @@ module dpd_error
     end
   end
 
-  // tap products as partial products, split on the tap halves
+  // Multiply by the taps
   logic signed [PARTIAL_W-1:0] ii_high [TAPS];
   logic signed [PARTIAL_W-1:0] ii_low [TAPS];
   logic signed [PARTIAL_W-1:0] qq_high [TAPS];
@@ -126,7 +126,7 @@ module dpd_error
     end
   end
 
-  // filter sum F(n)
+  // Sum the filter F(n)
   logic signed [FILTER_W-1:0] filter_next_i;
   logic signed [FILTER_W-1:0] filter_next_q;
   logic signed [FILTER_W-1:0] filter_i;
@@ -159,7 +159,7 @@ module dpd_error
     end
   end
 
-  // rounding to 10 bits and saturation
+  // Round to 10 bits
   logic [FERR_W-1:0] rounded [2];
 
   for (genvar part = 0; part < 2; part++) begin : g_round
@@ -188,7 +188,7 @@ module dpd_error
     end
   end
 
-  // filtered error register
+  // Register the filtered error
   always_ff @(posedge clk) begin
     filtered_error <= {rounded[1], rounded[0]};
   end

@@ -20,7 +20,7 @@ module dpd_filter
   localparam int OPERANDS = 4 * K + 2;
   localparam int QUOTIENT_W = SUM_W - ROUND_SHIFT;
 
-  // Rows left after a number of carry-save levels, each turning three rows into two
+  // Rows left after some levels
   function automatic int rows_after(input int levels);
     int rows;
     rows = OPERANDS;
@@ -41,7 +41,7 @@ module dpd_filter
 
   localparam int LEVELS = level_count();
 
-  // coefficient products as partial products, split on the term halves
+  // Multiply by the coefficients
   logic signed [PARTIAL_W-1:0] ii_high [K];
   logic signed [PARTIAL_W-1:0] ii_low [K];
   logic signed [PARTIAL_W-1:0] qq_high [K];
@@ -78,7 +78,7 @@ module dpd_filter
     end
   end
 
-  // x(n) and its flag beside the products
+  // Carry x beside the products
   logic signed [SAMPLE_W-1:0] product_sample_i;
   logic signed [SAMPLE_W-1:0] product_sample_q;
   logic                       product_valid;
@@ -96,8 +96,8 @@ module dpd_filter
     end
   end
 
-  // Collect the rows of each sum. A subtracted row enters inverted, and its +1 joins the
-  // constant row together with the rounding half LSB.
+  // Collect the rows. A subtracted row enters inverted, and its +1 joins the rounding half LSB in
+  // the constant row.
   logic [SUM_W-1:0] rows [2][OPERANDS];
 
   always_comb begin
@@ -117,7 +117,7 @@ module dpd_filter
     rows[0][4*K+1] = SUM_W'(1) << (ROUND_SHIFT - 1);
   end
 
-  // carry-save trees, part 1 for I and part 0 for Q
+  // Reduce with carry-save trees
   logic [SUM_W-1:0] partial_sum [2];
   logic [SUM_W-1:0] partial_carry [2];
   logic             sum_valid;
@@ -135,7 +135,7 @@ module dpd_filter
         localparam int INPUTS = rows_after(level - 1);
         localparam int GROUPS = INPUTS / 3;
 
-        // full adders on each group of three rows
+        // Add each group of three
         for (genvar g = 0; g < GROUPS; g++) begin : g_group
           logic [SUM_W-1:0] a;
           logic [SUM_W-1:0] b;
@@ -151,7 +151,7 @@ module dpd_filter
           assign row[2*g+1] = {majority, 1'b0};
         end
 
-        // rows left over pass to the next level
+        // Pass the leftover rows
         for (genvar r = 3 * GROUPS; r < INPUTS; r++) begin : g_pass
           assign row[r-GROUPS] = g_level[level-1].row[r];
         end
@@ -172,7 +172,7 @@ module dpd_filter
     end
   end
 
-  // final addition, half-even correction and saturation
+  // Add, round and saturate
   logic [SAMPLE_W-1:0] output_part [2];
 
   for (genvar part = 0; part < 2; part++) begin : g_output
@@ -199,7 +199,7 @@ module dpd_filter
     end
   end
 
-  // east output register
+  // Register the east output
   always_ff @(posedge clk) begin
     if (!rst_n || !sum_valid) begin
       y_out_data <= '0;

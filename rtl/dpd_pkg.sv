@@ -16,7 +16,7 @@ package dpd_pkg;
   localparam int PRODUCT_W = 23;
   localparam int ACC_W = 40;
 
-  // settings
+  // setting widths
   localparam int DELAY_W = 9;
   localparam int STEP_W = 6;
   localparam int WINDOW_W = 16;

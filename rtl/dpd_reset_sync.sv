@@ -9,8 +9,7 @@ module dpd_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Both edges of the reset pass through two flip-flops, since no register of the block has an
-  // asynchronous reset.
+  // Synchronize both reset edges, since no register of the block has an asynchronous reset.
   always_ff @(posedge clk) begin
     stage1 <= async_rst_n;
     stage2 <= stage1;

@@ -56,14 +56,13 @@ module dpd_ring
   localparam logic [2:0] COMMAND_FIRST = 3'd1;
   localparam logic [2:0] COMMAND_LAST = 3'd5;
 
-  // Finish a frame whose header has left before the forwarding registers take the reset, so that
-  // the next node never takes a cleared word as the data of that header.
+  // Hold off the forwarding reset
   logic data_slot;
   logic forward_reset;
 
   assign forward_reset = !rst_n && !data_slot;
 
-  // input register
+  // Register the ring input
   logic [31:0] in_data;
   logic        in_frame;
 
@@ -77,8 +76,7 @@ module dpd_ring
     end
   end
 
-  // Track the header of the frame in flight. The reset clears data_slot, so a data word whose
-  // header came before the reset ended is idle and passes unchanged.
+  // Track the frame in flight
   logic       serve;
   logic       write_request;
   logic [7:0] address;
@@ -93,15 +91,16 @@ module dpd_ring
     end
   end
 
-  // The forwarded frame bit is the same register, since only a header leaves with it set.
+  // Reuse data_slot as the forwarded frame bit, since only a header leaves with it set.
   assign ring_out_frame = data_slot;
 
+  // Keep the header fields
   always_ff @(posedge ring_clk) begin
     write_request <= in_data[31];
     address <= in_data[7:0];
   end
 
-  // A word with the frame bit high is always a header, even where a data word was due.
+  // Decode the ring access
   logic data_word;
   logic ring_write;
   logic ring_read;
@@ -110,7 +109,7 @@ module dpd_ring
   assign ring_write = data_word && serve && write_request;
   assign ring_read = data_word && serve && !write_request;
 
-  // address decode
+  // Decode the address
   logic       coefficient_address;
   logic       readback_address;
   logic [2:0] term;
@@ -126,10 +125,10 @@ module dpd_ring
   logic refused;
   logic dsp_reset;
 
-  // The command_valid cycle closes the gap before the crossing raises command_busy.
+  // Count command_valid as busy, to close the gap before the crossing raises command_busy.
   assign busy = command_busy || command_valid;
 
-  // read multiplexer
+  // Select the read data
   logic [31:0] read_data;
 
   always_comb begin
@@ -163,7 +162,7 @@ module dpd_ring
     endcase
   end
 
-  // output register
+  // Register the ring output
   always_ff @(posedge ring_clk) begin
     if (forward_reset) begin
       ring_out_data <= '0;
@@ -176,7 +175,7 @@ module dpd_ring
     end
   end
 
-  // write strobes
+  // Decode the writes
   logic carried_write;
   logic carried_accept;
   logic status_write;
@@ -192,14 +191,14 @@ module dpd_ring
   assign command_known = in_data[2:0] >= COMMAND_FIRST && in_data[2:0] <= COMMAND_LAST;
   assign command_accept = command_write && !busy && !dsp_in_reset && command_known;
 
-  // clamp DELAY and WINDOW
+  // Clamp DELAY and WINDOW
   logic [DELAY_W-1:0]  delay_written;
   logic [WINDOW_W-1:0] window_written;
 
   assign delay_written = in_data[DELAY_W-1:0] < DELAY_MINIMUM ? DELAY_MINIMUM : in_data[DELAY_W-1:0];
   assign window_written = in_data[WINDOW_W-1:0] < WINDOW_MINIMUM ? WINDOW_MINIMUM : in_data[WINDOW_W-1:0];
 
-  // ring-side settings
+  // Write the ring-side settings
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       delay <= DELAY_RESET;
@@ -224,7 +223,7 @@ module dpd_ring
     end
   end
 
-  // ring-side coefficients
+  // Write the ring-side coefficients
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       coefficients <= '0;
@@ -238,7 +237,7 @@ module dpd_ring
     end
   end
 
-  // command start
+  // Start a command
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
@@ -251,8 +250,7 @@ module dpd_ring
     end
   end
 
-  // Set refused for a dropped command or write and for a command that the DSP domain did not
-  // carry out. A write of 1 clears it only when no such cause arrives in the same cycle.
+  // Update the sticky flags
   logic refusal;
 
   assign refusal = (command_write && !command_accept)

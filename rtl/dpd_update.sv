@@ -24,7 +24,7 @@ module dpd_update
   localparam int EXTENDED_W = 64;
   localparam int STAGES = 4;
 
-  // Carry each sample's flags to its add edge
+  // Delay the sample flags
   logic [2:0] counted;
 
   always_ff @(posedge clk) begin
@@ -35,8 +35,7 @@ module dpd_update
     end
   end
 
-  // Decide the add, window end and clear for the coming edge. Freeze is read in the cycle of the
-  // add, so a commit that sets it stops every add after its apply edge.
+  // Decide the add and clear
   logic restart;
   logic last;
   logic window_end;
@@ -46,7 +45,7 @@ module dpd_update
   assign window_end = accumulate && last;
   assign clear = restart || window_end;
 
-  // sample count of the window
+  // Count the window's samples
   logic [WINDOW_W-1:0] sample_count;
   logic [WINDOW_W-1:0] sample_count_next;
 
@@ -60,7 +59,7 @@ module dpd_update
     end
   end
 
-  // The flag last marks a count of N - 1, so the next counted sample ends the window
+  // Flag the coming window end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_count <= '0;
@@ -71,7 +70,7 @@ module dpd_update
     end
   end
 
-  // hold registers
+  // Hold the window totals
   logic [K*2*ACC_W-1:0] hold;
 
   always_ff @(posedge clk) begin
@@ -80,7 +79,7 @@ module dpd_update
     end
   end
 
-  // Mark the update stages. A commit or load drops an update in flight.
+  // Track the update stages
   logic [STAGES-1:0] stage_valid;
   logic              apply;
 
@@ -94,7 +93,7 @@ module dpd_update
 
   assign apply = stage_valid[STAGES-1] && !restart;
 
-  // step masks, shared by every component
+  // Build the step masks
   logic [EXTENDED_W-1:0] round_select;
   logic [EXTENDED_W-1:0] sticky_mask;
 
@@ -105,13 +104,13 @@ module dpd_update
     end
   end
 
-  // one pipeline for each coefficient part, part 1 for I and part 0 for Q
+  // Step each coefficient part
   for (genvar k = 0; k < K; k++) begin : g_coefficient
     for (genvar part = 0; part < 2; part++) begin : g_part
       localparam int HOLD_BASE = k * 2 * ACC_W + part * ACC_W;
       localparam int COEF_BASE = k * 2 * COEF_W + part * COEF_W;
 
-      // Shift by the step, keeping the round bit and a sticky bit of the rest
+      // Shift by the step
       logic signed [ACC_W-1:0]      value;
       logic signed [EXTENDED_W-1:0] extended;
       logic signed [ACC_W-1:0]      quotient;
@@ -139,8 +138,8 @@ module dpd_update
         end
       end
 
-      // Clamping to 17 bits here and to 16 bits next changes no result, because the
-      // coefficient saturates at 14 bits once the rounded value leaves 16 bits.
+      // Register the clamped shift. Clamping to 17 bits here and to 16 bits next changes no
+      // result, because the coefficient saturates at 14 bits once the rounded value leaves 16 bits.
       logic signed [SHIFTED_W-1:0] first_shifted;
       logic                        first_round;
       logic                        first_sticky;
@@ -151,7 +150,7 @@ module dpd_update
         first_sticky <= sticky_bit;
       end
 
-      // round half to even
+      // Round half to even
       logic signed [SHIFTED_W:0]   incremented;
       logic signed [ROUNDED_W-1:0] rounded;
       logic signed [ROUNDED_W-1:0] second_rounded;
@@ -172,7 +171,7 @@ module dpd_update
         second_rounded <= rounded;
       end
 
-      // step the coefficient and saturate to 14 bits
+      // Step and saturate the coefficient
       logic signed [COEF_W-1:0]    coefficient;
       logic signed [ROUNDED_W:0]   difference;
       logic signed [COEF_W-1:0]    stepped;
@@ -195,7 +194,7 @@ module dpd_update
         third_stepped <= stepped;
       end
 
-      // coefficient register, where a load wins over an update
+      // Load or update the coefficient
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           coefficients[COEF_BASE +: COEF_W] <= '0;

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan plan.")
+parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan targets.")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--core-size", required=True)
 parser.add_argument("--config", required=True)
@@ -36,7 +36,7 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-# Cell sizes and pin directions from the kit's LEF views
+# Read the kit's LEF views
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 sizes = {}
 outputs = {}
@@ -56,7 +56,7 @@ for lef in glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) 
         elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
             outputs[macro].add(pin)
 
-# Flow settings
+# Read the flow settings
 settings = {}
 for path in (args.core_size, args.config):
     for line in open(path):
@@ -65,7 +65,7 @@ for path in (args.core_size, args.config):
             settings[match.group(1)] = match.group(2).strip()
 core = [float(value) for value in settings["CORE_AREA"].split()]
 
-# DEF sections
+# Read the DEF
 text = open(args.def_file).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -118,7 +118,7 @@ for statement in section("NETS"):
 special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", "\n".join(section("SPECIALNETS"))))
 signal_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", "\n".join(section("NETS"))))
 
-# Utilization: standard cells, taps and SRAMs over the core
+# Check utilization and aspect
 core_width, core_height = core[2] - core[0], core[3] - core[1]
 used = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in components.values() if c["box"])
 utilization = used / (core_width * core_height)
@@ -128,7 +128,7 @@ check("aspect ratio", abs(core_width / core_height - ASPECT) <= ASPECT_TOLERANCE
 unplaced = [name for name, c in components.items() if not c["box"]]
 check("placed", not unplaced, f"{len(unplaced)} unplaced instances" + (f", such as {unplaced[0]}" if unplaced else ""))
 
-# Macros: roles by name, keep-outs, facing pairs
+# Check the macros
 macros = {name: c for name, c in components.items() if c["master"] == "fakeram_256x64"}
 
 
@@ -158,7 +158,7 @@ for name, macro in sorted(macros.items()):
     intruders = [other for other, c in components.items() if c["box"] and c["master"] != "fakeram_256x64" and overlaps(c["box"], (wanted[0] + 0.01, wanted[1] + 0.01, wanted[2] - 0.01, wanted[3] - 0.01))]
     check(f"keep-out of {name}", kept and not intruders, f"hard blockage {HALO_UM} um round it {'present' if kept else 'missing'}, {len(intruders)} cells inside")
 
-# An SRAM sits on the core edge, moved by less than one M4 track so that its pins lie on the tracks
+# Allow an SRAM less than one M4 track off the core edge, so that its pins lie on the tracks
 EDGE_UM = 0.048
 south = sorted((name for name in macros if roles[name] in ("xbuffer", "term")), key=lambda name: macros[name]["box"][0])
 north = sorted((name for name in macros if roles[name] in ("xmem", "obsmem")), key=lambda name: macros[name]["box"][0])
@@ -170,7 +170,7 @@ check("capture pair order", [roles[name] for name in north] == ["xmem", "obsmem"
 
 
 def facing(row, label):
-    # From the east: R0 with its pins to the west, then an MY partner across a channel, back to back with the next pair
+    # Expect R0 then MY from the east, each pair facing across a channel
     problems = []
     channels = []
     ordered = list(reversed(row))
@@ -193,7 +193,7 @@ def facing(row, label):
 facing(south, "south row")
 facing(north, "north pair")
 
-# Pins by edge
+# Check the pin edges
 tolerance = 0.01
 
 
@@ -245,7 +245,7 @@ east_half = group(r"ring_out_.*|scan_en|scan_out.*")
 check("north west half", all(pins[name]["place"][0] < middle_x for name in west_half), f"{len(west_half)} pins west of {middle_x:.2f} um")
 check("north east half", all(pins[name]["place"][0] > middle_x for name in east_half), f"{len(east_half)} pins east of {middle_x:.2f} um")
 
-# Scan chains, traced back from each scan input pin through buffers and lockup latches
+# Trace the scan chains
 drivers = {}
 for net, connections in nets.items():
     for inst, pin in connections:
@@ -257,7 +257,7 @@ for net, connections in nets.items():
 
 
 def trace(inst, pin):
-    # Source register, port or latch count behind an input pin
+    # Walk back to the source
     latches = 0
     net = pin_net.get((inst, pin))
     for _ in range(200):
@@ -332,7 +332,7 @@ check("scan chains", not problems and stitched == len(registers) and max(lengths
       f"{CHAINS} chains of {min(lengths)} to {max(lengths)} registers, {stitched} of {len(registers)} stitched"
       + ("; " + "; ".join(problems[:5]) if problems else ""))
 
-# Signal routing layers
+# Check the routing layers
 low, high = settings.get("MIN_ROUTING_LAYER", "M1"), settings.get("MAX_ROUTING_LAYER", "M7")
 check("signal routing layers", low in LAYERS and high in LAYERS, f"{low} to {high} in the flow settings")
 used_layers = signal_layers | {pin["layer"] for pin in pins.values() if pin["layer"]}

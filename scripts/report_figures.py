@@ -13,7 +13,7 @@ parser.add_argument("--design", default="design.json")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-# The specification's latency bound and throughput
+# The specification's bounds
 LATENCY_MAX = 10
 SAMPLES_PER_CYCLE_MIN = 1.0
 
@@ -37,7 +37,7 @@ def finish():
     sys.exit(1 if failures else 0)
 
 
-# Run names from the bench's plusargs
+# Name the runs
 with open(args.design) as handle:
     plusargs = json.load(handle)["bench"]["plusargs"]
 runs = [",".join(word.lstrip("+") for word in entry.split()) for entry in plusargs]
@@ -46,7 +46,7 @@ if len(workloads) != 1:
     fail(f"{len(workloads)} runs are named as the workload, not one")
 print(f"{len(runs)} runs expected in {args.logs}", flush=True)
 
-# Figures of each run
+# Read each run's figures
 figures = {}
 for run in runs:
     path = os.path.join(args.logs, f"run.{run}.log")
@@ -72,7 +72,7 @@ extra = sorted(name for name in os.listdir(args.logs) if name.startswith("run.")
 if extra:
     lines.append("Not read, since the design description names no such run: " + ", ".join(extra))
 
-# Latency of every run
+# Check the latency
 lines.append(f"{'run':44} {'latency_cycles':>15} {'samples_per_cycle':>18}")
 latencies = set()
 for run in runs:
@@ -91,10 +91,10 @@ for run in runs:
     lines.append(f"{run:44} {'none' if latency is None else f'{latency:g}':>15} {'' if throughput is None else f'{throughput:.4f}':>18}")
 if len(latencies) > 1:
     fail(f"latency_cycles differs between runs: {', '.join(f'{value:g}' for value in sorted(latencies))}")
-elif latencies:
+elif latencies and max(latencies) <= LATENCY_MAX:
     print(f"PASS: latency_cycles {max(latencies):g} in every run, bound {LATENCY_MAX}")
 
-# Throughput of the workload
+# Check the throughput
 for run in workloads:
     if run not in figures:
         continue

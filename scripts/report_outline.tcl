@@ -2,8 +2,7 @@
 
 source [file join [file dirname [info script]] report_common.tcl]
 
-# Targets and tolerances of the floorplan check
-# They are read from that script, so that both hold the layout to the same numbers.
+# Read the targets from the floorplan check, so that both hold the layout to the same numbers.
 set check [file join [file dirname [info script]] check_floorplan.py]
 if {![file readable $check]} {
   report_stop "floorplan check $check is missing"
@@ -18,6 +17,7 @@ foreach name {UTILIZATION UTILIZATION_TOLERANCE ASPECT ASPECT_TOLERANCE} {
   set targets($name) $value
 }
 
+# Read the layout
 set def [report_setting REPORT_DEF]
 set block [report_read_layout $def]
 
@@ -32,8 +32,7 @@ if {$core_width <= 0 || $core_height <= 0} {
 }
 set core_area [expr {$core_width * $core_height}]
 
-# Cell area by kind
-# Fill and decap cells (class CORE SPACER) only fill the rows, so they are left out.
+# Sum the area by kind. Fill and decap cells (class CORE SPACER) only fill the rows, so they are left out.
 set areas [dict create standard 0.0 taps 0.0 srams 0.0 fill_and_decap 0.0]
 set counts [dict create standard 0 taps 0 srams 0 fill_and_decap 0]
 foreach inst [$block getInsts] {
@@ -55,7 +54,7 @@ set used [expr {[dict get $areas standard] + [dict get $areas taps] + [dict get 
 set utilization [expr {$used / $core_area}]
 set aspect [expr {$core_width / $core_height}]
 
-# Figures against the targets
+# Compare with the targets
 set lines [list "Layout: $def" \
   [format "Die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2)" [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}] $core_width $core_height $core_area] \
   "" [format "%-16s %8s %12s" kind cells "area um2"]]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] report_common.tcl]
 
+# Read the layout and timing
 set corner [report_setting REPORT_CORNER]
 set def [report_setting REPORT_DEF]
 report_read_timing [list $corner] $def
@@ -16,7 +17,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "[dict size $registers] registers"
 
-# Registers behind each port group
+# Find the port registers
 set groups {
   x_in input {x_in_*}
   obs_in input {obs_in_*}
@@ -49,7 +50,7 @@ foreach {group direction pattern} $groups {
   puts "$group: [llength $ports] ports, [llength $found] registers"
 }
 
-# Arrival at each port register, grouped by its clock
+# Collect the port arrivals
 set arrivals [dict create]
 set lines [list "Layout: $def" "Corner: $corner" "Parasitics: $::report_parasitics" \
   "Arrival: clock arrival at the register's clock pin, midway between early and late, in ps" "" \
@@ -80,7 +81,7 @@ foreach {group direction pattern} $groups {
   }
 }
 
-# Insertion delay and skew of each clock over its port registers, against the specification's bound
+# Check the port register skew
 set skew_limit 30.0
 lappend lines "" [format "%-9s %9s %9s %9s %9s %9s %12s" clock registers earliest mean latest skew "off mean"]
 foreach clock {clk ring_clk} {
@@ -104,7 +105,7 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# SRAM clock lead over the registers that drive the SRAM inputs, against the specification's lead at FF
+# Check the SRAM clock lead
 set lead_limit 45.0
 lappend lines "" "SRAM lead: earliest driving register less the SRAM clock pin, in ps" \
   [format "%-36s %9s %9s %9s %9s" SRAM clock drivers earliest lead]

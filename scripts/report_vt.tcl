@@ -2,11 +2,11 @@
 
 source [file join [file dirname [info script]] report_common.tcl]
 
+# Read the layout
 set def [report_setting REPORT_DEF]
 set block [report_read_layout $def]
 
-# Sort instances by LEF class and flavour
-# Fill and decap cells (class CORE SPACER), taps (CORE WELLTAP) and SRAMs (BLOCK) are left out of the share.
+# Count cells by flavour
 set counts [dict create SLVT 0 LVT 0 RVT 0]
 set left_out [dict create fill_and_decap 0 taps 0 macros 0]
 set unknown {}
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 set total [tcl::mathop::+ {*}[dict values $counts]]
 puts "Counted $total standard cells; left out [dict get $left_out fill_and_decap] fill and decap cells, [dict get $left_out taps] taps, [dict get $left_out macros] SRAMs"
 
-# Shares of each flavour
+# Compute the shares
 set lines [list "Layout: $def" \
   "Counted: every standard cell instance (logic, registers, clock and repair buffers, ties)" \
   "Left out: [dict get $left_out fill_and_decap] fill and decap cells, [dict get $left_out taps] taps, [dict get $left_out macros] SRAMs" \
@@ -49,7 +49,7 @@ foreach flavour {SLVT LVT RVT} {
 }
 lappend lines [format "%-6s %8d" total $total]
 
-# The specification's limit on SLVT cells
+# Check the SLVT limit
 set limit 35.0
 set slvt [dict get $shares SLVT]
 if {$slvt > $limit} {

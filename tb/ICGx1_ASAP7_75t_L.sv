@@ -9,7 +9,7 @@ module ICGx1_ASAP7_75t_L (
 
   logic enable_latched;
 
-  // Latch the enable while the clock is low
+  // Latch the enable
   always_latch begin
     if (!CLK) begin
       enable_latched = ENA | SE;

@@ -11,7 +11,7 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // Fill the array when a run asks for a known start
+  // Fill the array on request
   initial begin
     string fill;
     if ($value$plusargs("ram_fill=%s", fill)) begin

@@ -41,7 +41,7 @@ module four_state_tb;
   localparam int READBACK = 4;
   localparam int CAPTURE_READ = 5;
 
-  // Edges from the synchronizer's first stage to the output registers
+  // Edges until a reset acts
   localparam int RESET_EDGES = 3;
 
   int seed;
@@ -57,7 +57,7 @@ module four_state_tb;
   int frames_out;
   int read_words;
 
-  // Clocks: DSP at 0.889 ns, ring at 4 ns with its own phase
+  // Generate the DSP clock
   initial begin
     clk = 1'b0;
     forever begin
@@ -66,6 +66,7 @@ module four_state_tb;
     end
   end
 
+  // Generate the ring clock, offset
   initial begin
     ring_clk = 1'b0;
     #1.3;
@@ -76,7 +77,7 @@ module four_state_tb;
     end
   end
 
-  // Arm each domain's checks once its first reset has acted
+  // Arm the checks after reset
   always @(posedge clk) begin
     if (rst_n === 1'b0 && dsp_reset_edges < RESET_EDGES) begin
       dsp_reset_edges++;
@@ -97,7 +98,7 @@ module four_state_tb;
     end
   end
 
-  // Unknown outputs
+  // Count unknown outputs
   function automatic void check_port(string name, logic [31:0] value);
     checks++;
     if ($isunknown(value)) begin
@@ -108,7 +109,7 @@ module four_state_tb;
     end
   endfunction
 
-  // Sample the outputs in the middle of each cycle, and count what they carry
+  // Check the DSP outputs
   always @(negedge clk) begin
     if (dsp_armed) begin
       check_port("y_out_valid", 32'(y_out_valid));
@@ -123,6 +124,7 @@ module four_state_tb;
     end
   end
 
+  // Check the ring outputs
   always @(negedge ring_clk) begin
     if (ring_armed) begin
       check_port("ring_out_frame", 32'(ring_out_frame));
@@ -137,7 +139,7 @@ module four_state_tb;
     end
   end
 
-  // Samples and observations, mostly valid, with known data in every cycle
+  // Drive random traffic
   always @(negedge clk) begin
     if (traffic) begin
       x_in_valid <= $urandom_range(7) != 0;
@@ -150,7 +152,7 @@ module four_state_tb;
     end
   end
 
-  // Ring words
+  // Send ring words and frames
   task automatic ring_word(logic frame, logic [31:0] data);
     @(negedge ring_clk);
     ring_in_frame = frame;
@@ -172,7 +174,7 @@ module four_state_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // Stimulus
+  // Run the sequence
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -201,7 +203,7 @@ module four_state_tb;
     scan_in = '0;
     $display("four-state test, seed %0d: both resets low", seed);
 
-    // Release both resets after 24 ns
+    // Release both resets
     #24;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
@@ -211,7 +213,7 @@ module four_state_tb;
     repeat (3) ring_word(1'b0, 32'h0000_0000);
     $display("%0.3f ns: resets released, traffic running", $realtime);
 
-    // Identify, load a coefficient and start adaptation
+    // Load and commit
     ring_frame(1'b0, ADDRESS_ID, '0);
     ring_frame(1'b1, ADDRESS_COEF_0, 32'h0123_3F21);
     ring_command(LOAD);
@@ -223,7 +225,7 @@ module four_state_tb;
     ring_frame(1'b0, ADDRESS_RESULT_AT, '0);
     $display("%0.3f ns: coefficient loaded and adaptation committed", $realtime);
 
-    // Let windows end, then read back, pass a frame on and capture
+    // Read back and capture
     dsp_cycles(1200);
     ring_command(READBACK);
     ring_frame(1'b0, ADDRESS_READBACK_0, '0);
@@ -235,7 +237,7 @@ module four_state_tb;
     ring_frame(1'b0, ADDRESS_CAPTURE_LOW, '0);
     $display("%0.3f ns: readback, capture and capture read done", $realtime);
 
-    // DSP reset alone in mid-traffic, then a command in the first ring cycle after it
+    // Reset the DSP domain alone
     @(negedge clk);
     rst_n = 1'b0;
     #16;
@@ -246,7 +248,7 @@ module four_state_tb;
     dsp_cycles(300);
     $display("%0.3f ns: DSP reset alone done", $realtime);
 
-    // Ring reset alone between a header and its data word
+    // Reset the ring mid-frame
     ring_word(1'b1, {1'b0, 3'b000, 4'd0, 16'h0000, 8'(ADDRESS_ID)});
     ring_rst_n = 1'b0;
     repeat (4) ring_word(1'b0, 32'h0000_0000);
@@ -257,12 +259,12 @@ module four_state_tb;
     dsp_cycles(200);
     $display("%0.3f ns: ring reset alone done", $realtime);
 
-    // Verdict
+    // Report the verdict
     $display("four-state: %0d output checks, %0d unknown", checks, unknowns);
     $display("four-state: %0d valid samples (%0d nonzero), %0d frames out, %0d ID reads", valid_samples,
              nonzero_samples, frames_out, read_words);
 
-    // A run that never checked, or saw no traffic, tells nothing
+    // Fail an empty run
     if (!dsp_armed || !ring_armed || checks == 0) begin
       $error("four-state: the checks never started");
     end else if (nonzero_samples == 0 || frames_out == 0 || read_words == 0) begin

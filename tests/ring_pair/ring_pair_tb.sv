@@ -13,7 +13,7 @@ module ring_pair_tb;
   logic        scan_en;
   logic [7:0]  scan_in;
 
-  // Node A, driven by the bench
+  // Node A, bench side
   logic        ring_rst_n_a;
   logic [31:0] ring_in_data;
   logic        ring_in_frame;
@@ -21,11 +21,11 @@ module ring_pair_tb;
   logic        y_out_valid_a;
   logic [7:0]  scan_out_a;
 
-  // Link from node A to node B
+  // Link from A to B
   logic [31:0] link_data;
   logic        link_frame;
 
-  // Node B, read by the bench
+  // Node B, read side
   logic        ring_rst_n_b;
   logic [31:0] ring_out_data;
   logic        ring_out_frame;
@@ -83,21 +83,21 @@ module ring_pair_tb;
   localparam int ADDRESS_TAPS_LOW = 'h09;
   localparam int ADDRESS_TAPS_HIGH = 'h0A;
 
-  // Values held in node B, with the canaries that no frame of the sweep may touch
+  // Node B values and canaries
   localparam logic [31:0] TAPS_LOW_START = 32'h1357_9BDF;
   localparam logic [31:0] TAPS_HIGH_CANARY = 32'h2468_ACE0;
   localparam logic [31:0] STEP_CANARY = 32'd37;
 
-  // Sweep of the reset start, in ring cycles from the edge at which node A takes the header
+  // Reset start, in ring cycles from node A's header edge
   localparam int FIRST_OFFSET = -6;
   localparam int LAST_OFFSET = 5;
   localparam real FRACTIONS [3] = '{0.7, 1.6, 2.9};
 
-  // Ring period in ns, and the word of the stream that carries the swept write's header
+  // Ring period and header word
   localparam real RING_PERIOD = 4.0;
   localparam int HEADER_WORD = 16;
 
-  // Frames sent, indexed by the tag carried in the header's reserved bits
+  // Frames sent, indexed by the tag in the header's reserved bits
   typedef struct {
     logic [31:0] header;
     logic [31:0] data;
@@ -124,7 +124,7 @@ module ring_pair_tb;
   int reset_edges;
   logic [31:0] identity;
 
-  // Model of node B, fed by the words that node B takes from the link
+  // Node B model state
   logic [31:0] model_taps_low;
   logic [31:0] model_taps_high;
   logic [5:0]  model_step;
@@ -155,7 +155,7 @@ module ring_pair_tb;
     end
   endfunction
 
-  // Clocks: DSP at 0.889 ns, ring at 4 ns with its own phase
+  // Generate the DSP clock
   initial begin
     clk = 1'b0;
     forever begin
@@ -164,6 +164,7 @@ module ring_pair_tb;
     end
   end
 
+  // Generate the ring clock, offset
   initial begin
     ring_clk = 1'b0;
     #1.3;
@@ -174,7 +175,7 @@ module ring_pair_tb;
     end
   end
 
-  // Count ring edges and the edges at which node A samples its reset low
+  // Count ring and reset edges
   always @(posedge ring_clk) begin
     edge_count++;
     if (ring_rst_n_a === 1'b0) begin
@@ -185,7 +186,7 @@ module ring_pair_tb;
     end
   end
 
-  // Node B model
+  // Model node B
   function automatic void model_write(int address, logic [31:0] value);
     case (address)
       ADDRESS_STEP: model_step = value[5:0];
@@ -208,7 +209,7 @@ module ring_pair_tb;
     endcase
   endfunction
 
-  // Header of a frame after it has passed the given number of nodes
+  // Expected header after some nodes
   function automatic logic [31:0] passed_header(int tag, int nodes);
     logic [31:0] header;
     header = frames[tag].header;
@@ -216,7 +217,7 @@ module ring_pair_tb;
     return header;
   endfunction
 
-  // Take a header from a node's output and find the frame that it belongs to
+  // Find a header's frame
   function automatic int header_tag(string node, logic [31:0] word, int nodes, int last_tag);
     int tag;
     tag = int'(word[23:8]);
@@ -237,7 +238,7 @@ module ring_pair_tb;
     return tag;
   endfunction
 
-  // Check that every header from node A is followed by the word of its own frame
+  // Watch the link
   task automatic watch_link();
     int tag;
     frame_t frame;
@@ -245,7 +246,7 @@ module ring_pair_tb;
       fail($sformatf("unknown word on the link: frame %b data %h", link_frame, link_data));
     end
 
-    // Data word of the header seen one cycle earlier
+    // Check the data word
     if (link_tag >= 0) begin
       frame = frames[link_tag];
       if (link_frame === 1'b1) begin
@@ -257,7 +258,7 @@ module ring_pair_tb;
                          link_data, link_tag, frame.hop, frame.address, frame.link_word));
         end
 
-        // Serve the frame in the model as node B takes it
+        // Update the node B model
         if (frame.hop == 1 && frame.write) begin
           model_write(frame.address, link_data);
         end else if (frame.hop == 1) begin
@@ -267,7 +268,7 @@ module ring_pair_tb;
       end
     end
 
-    // Header
+    // Take the header
     link_tag = -1;
     if (link_frame === 1'b1) begin
       tag = header_tag("A", link_data, 1, last_link_tag);
@@ -282,7 +283,7 @@ module ring_pair_tb;
     end
   endtask
 
-  // Check that every header from node B is followed by its true data word or register value
+  // Watch node B's output
   task automatic watch_output();
     int tag;
     frame_t frame;
@@ -290,13 +291,13 @@ module ring_pair_tb;
       fail($sformatf("unknown word on ring_out: frame %b data %h", ring_out_frame, ring_out_data));
     end
 
-    // Check the frame bit against the word that node A sent two cycles earlier
+    // Check the frame bit
     frame_bit_checks++;
     if (ring_out_frame === 1'b1 && link_frame_history[1] !== 1'b1) begin
       fail($sformatf("node B sent a header %08h for a word that node A sent with its frame bit low", ring_out_data));
     end
 
-    // Data word of the header seen one cycle earlier
+    // Check the data word
     if (output_tag >= 0) begin
       frame = frames[output_tag];
       if (ring_out_frame === 1'b1) begin
@@ -312,7 +313,7 @@ module ring_pair_tb;
       end
     end
 
-    // Header
+    // Take the header
     output_tag = -1;
     if (ring_out_frame === 1'b1) begin
       tag = header_tag("B", ring_out_data, 2, last_output_tag);
@@ -328,7 +329,7 @@ module ring_pair_tb;
     end
   endtask
 
-  // Sample both outputs in the middle of the ring cycle
+  // Watch both outputs mid-cycle
   always @(negedge ring_clk) begin
     if (monitoring) begin
       watch_link();
@@ -337,15 +338,15 @@ module ring_pair_tb;
     link_frame_history = {link_frame_history[0], link_frame};
   end
 
-  // Ring words
+  // Send a ring word
   task automatic send_word(logic frame, logic [31:0] data);
     @(negedge ring_clk);
     ring_in_frame = frame;
     ring_in_data = data;
   endtask
 
-  // Send a frame with a fresh tag. A read carries a marker as its data word, and known is set where the
-  // bench knows what node A returns for a read that it serves.
+  // Send a frame with a fresh tag. Set known where the bench knows what node A returns for a read that
+  // it serves.
   task automatic send_frame(bit write, int hop, int address, logic [31:0] data, bit known, logic [31:0] value,
                             output int tag);
     frame_t frame;
@@ -357,7 +358,7 @@ module ring_pair_tb;
     frame.write = write;
     frame.address = address;
 
-    // Words expected after each header
+    // Expect the following words
     frame.link_known = 1'b1;
     frame.link_word = frame.data;
     if (hop == 0 && !write) begin
@@ -371,13 +372,13 @@ module ring_pair_tb;
     end
     frames.push_back(frame);
 
-    // Note the edge at which node A takes the header
+    // Note node A's header edge
     send_word(1'b1, frame.header);
     frames[tag].taken_edge = edge_count + 1;
     send_word(1'b0, frame.data);
   endtask
 
-  // Read a register and wait for the reply on node B's output
+  // Read and await the reply
   task automatic read_register(int hop, int address, bit known, logic [31:0] value, output logic [31:0] reply);
     int tag;
     send_frame(1'b0, hop, address, '0, known, value, tag);
@@ -394,8 +395,8 @@ module ring_pair_tb;
     end
   endtask
 
-  // Run one sweep position. Back-to-back frames surround the write to node B, and node A's ring reset
-  // falls fraction ns after edge offset - 1, counted from the edge at which node A takes the write's header.
+  // Run one sweep position. Node A's ring reset falls fraction ns after edge offset - 1, counted from
+  // the edge at which node A takes the header of the write to node B.
   task automatic sweep_position(int position, int offset, real fraction, real hold);
     logic [31:0] previous;
     logic [31:0] value;
@@ -415,7 +416,7 @@ module ring_pair_tb;
     previous = {8'h3C, 8'(position), 16'(position * 25033 + 1111)};
     value = {8'hA5, 8'(position), 16'(position * 40503 + 4660)};
 
-    // Start from a value of this position's own, so that a wrong word is never taken for the old value
+    // Write a fresh start value, so that a wrong word is never taken for the old one
     send_frame(1'b1, 1, ADDRESS_TAPS_LOW, previous, 1'b0, '0, tag);
     read_register(1, ADDRESS_TAPS_LOW, 1'b0, '0, taps_low);
     if (taps_low !== previous) begin
@@ -424,7 +425,7 @@ module ring_pair_tb;
     reset_first_edge = -1;
     reset_edges = 0;
 
-    // Stream and reset side by side, both timed from this negedge
+    // Stream frames and reset together
     @(negedge ring_clk);
     fork
       begin
@@ -453,13 +454,13 @@ module ring_pair_tb;
       end
     join
 
-    // Let node A leave its reset, then read back
+    // Read back after the reset
     repeat (6) send_word(1'b0, 32'h0);
     read_register(1, ADDRESS_TAPS_LOW, 1'b0, '0, taps_low);
     read_register(1, ADDRESS_TAPS_HIGH, 1'b0, '0, taps_high);
     read_register(1, ADDRESS_STEP, 1'b0, '0, step);
 
-    // Sampling edge of the reset against the header edge
+    // Check the reset edge
     header_edge = frames[write_tag].taken_edge;
     measured = reset_first_edge - header_edge;
     if (measured != offset) begin
@@ -482,12 +483,12 @@ module ring_pair_tb;
       fail($sformatf("canaries of node B changed, TAPS_HIGH %08h, STEP %08h", taps_high, step));
     end
 
-    // The read that followed the write returns the old or the new value, if it got through
+    // Check the following read
     if (frames[read_tag].replied && frames[read_tag].reply !== previous && frames[read_tag].reply !== value) begin
       fail($sformatf("the read after the write returned %08h", frames[read_tag].reply));
     end
 
-    // Reset values of node A
+    // Check node A's reset values
     read_register(0, ADDRESS_ID, 1'b0, '0, reply);
     if (reply !== identity) begin
       fail($sformatf("node A reads ID %08h", reply));
@@ -514,14 +515,14 @@ module ring_pair_tb;
     positions++;
   endtask
 
-  // Watchdog
+  // Stop a hung run
   initial begin
     #100_000;
     fail("watchdog: the test did not finish in 100 us");
     $fatal(1, "RING PAIR FAIL watchdog");
   end
 
-  // Stimulus
+  // Run the sequence
   initial begin
     logic [31:0] reply;
     int tag;
@@ -560,7 +561,7 @@ module ring_pair_tb;
     scan_in = '0;
     $display("ring pair test: two nodes in series, all resets low");
 
-    // Release all resets after 24 ns
+    // Release all resets
     #24;
     @(negedge ring_clk);
     ring_rst_n_a = 1'b1;
@@ -578,7 +579,7 @@ module ring_pair_tb;
     end
     read_register(1, ADDRESS_ID, 1'b1, identity, reply);
 
-    // Set node B's register and canaries, and read them back through node B's output
+    // Set node B's registers
     send_frame(1'b1, 1, ADDRESS_TAPS_LOW, TAPS_LOW_START, 1'b0, '0, tag);
     send_frame(1'b1, 1, ADDRESS_TAPS_HIGH, TAPS_HIGH_CANARY, 1'b0, '0, tag);
     send_frame(1'b1, 1, ADDRESS_STEP, STEP_CANARY, 1'b0, '0, tag);
@@ -596,7 +597,7 @@ module ring_pair_tb;
     end
     $display("%0.3f ns: node B holds TAPS_LOW %08h, canaries set, ID %08h", $realtime, model_taps_low, identity);
 
-    // Sweep node A's reset across the write to node B
+    // Sweep node A's reset
     for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
       foreach (FRACTIONS[index]) begin
         sweep_position(positions, offset, FRACTIONS[index], positions % 2 ? 13.3 : 12.0);
@@ -604,14 +605,14 @@ module ring_pair_tb;
     end
     repeat (4) send_word(1'b0, 32'h0);
 
-    // Every frame that left node A must have come out of node B, which was never reset
+    // Check every frame came out
     foreach (frames[tag]) begin
       if (frames[tag].on_link && !frames[tag].replied) begin
         fail($sformatf("frame %0d left node A but never came whole out of node B", tag));
       end
     end
 
-    // Verdict
+    // Report the verdict
     $display("ring pair: %0d positions, %0d whole frames, %0d dropped frames", positions, whole_frames,
              dropped_frames);
     $display("ring pair: %0d frames sent, %0d headers from node A, %0d from node B", frames.size(), link_headers,
@@ -619,7 +620,7 @@ module ring_pair_tb;
     $display("ring pair: %0d zero words on the link, %0d frame bit checks on node B", cleared_words,
              frame_bit_checks);
 
-    // A sweep that saw only one outcome never crossed the frame
+    // Require both outcomes
     if (whole_frames == 0 || dropped_frames == 0) begin
       fail("the sweep did not give both outcomes, so it never crossed the frame");
     end

@@ -36,7 +36,7 @@ module scan_shift_tb;
   logic seen [CHAINS][MAX_CYCLES];
   int failures;
 
-  // Both clocks at the 10 ns shift period, in phase
+  // Clock at the shift period
   initial begin
     clk = 1'b0;
     ring_clk = 1'b0;
@@ -50,12 +50,12 @@ module scan_shift_tb;
     end
   end
 
-  // Expected output of a chain: the bit shifted in length cycles earlier, inverted once by each scan cell
+  // Expect the bit shifted in lag cycles earlier, inverted once by each scan cell
   function automatic logic expected_bit(int chain, int cycle, int lag);
     return lag % 2 ? !driven[chain][cycle - lag] : driven[chain][cycle - lag];
   endfunction
 
-  // Cycles from lag on at which the chain's output misses the input at that lag
+  // Count mismatches at a lag
   function automatic int mismatches(int chain, int lag);
     int count = 0;
     for (int cycle = lag; cycle < cycles; cycle++) begin
@@ -73,7 +73,7 @@ module scan_shift_tb;
     end
     void'($urandom(seed));
 
-    // Chain lengths as the stitching reported them
+    // Read the chain lengths
     shortest = MAX_CYCLES;
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -88,7 +88,7 @@ module scan_shift_tb;
       $fatal(1, "scan shift: chains of %0d registers exceed the test's %0d cycles", longest, MAX_CYCLES);
     end
 
-    // Shift mode from the start, resets released, functional inputs quiet
+    // Enter shift mode
     scan_en = 1'b1;
     scan_in = '0;
     rst_n = 1'b1;
@@ -102,7 +102,7 @@ module scan_shift_tb;
     $display("scan shift: seed %0d, %0d cycles of 10 ns, chains of %0d to %0d registers", seed, cycles,
              shortest, longest);
 
-    // Drive a random bit into every chain before each rising edge, and sample every output just before it
+    // Shift random bits through
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         driven[chain][cycle] = $urandom_range(1);
@@ -116,7 +116,7 @@ module scan_shift_tb;
       #1.0;
     end
 
-    // Compare each chain at its own length, and find the lag it shows where that misses
+    // Compare each chain
     for (int chain = 0; chain < CHAINS; chain++) begin
       int missed;
       int found;
@@ -142,7 +142,7 @@ module scan_shift_tb;
       end
     end
 
-    // Verdict
+    // Report the verdict
     if (failures == 0) begin
       $display("SCAN SHIFT PASS: %0d chains", CHAINS);
     end else begin
