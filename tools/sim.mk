@@ -88,6 +88,24 @@ ring_pair_netlist: $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH) tb/fakeram_256x64.sv 
 	@$(call sim_run,$(RING_PAIR_DIR)/netlist.log,RING PAIR PASS,--top ring_pair_tb -nospecify \
 	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH))
 
+# West and south valid registers against their pins through every DSP reset of the testbench's reset runs.
+# The probe reaches the registers by their RTL names, so it runs on the RTL alone.
+PORT_RESET_DIR ?= $(CHECKS_DIR)/port_reset
+PORT_RESET_SOURCES = $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv model/dpd_model.sv \
+  tb/ballarat_dpd_tb.sv tests/port_reset/port_reset_probe.sv
+PORT_RESET_RUNS = seed=1 seed=2,ram_fill=ones seed=3,ram_fill=pattern
+
+.PHONY: port_reset
+port_reset: $(PORT_RESET_SOURCES)
+	mkdir -p $(PORT_RESET_DIR)
+	@for run in $(PORT_RESET_RUNS); do \
+	  log=$(PORT_RESET_DIR)/resets_$$run.log; \
+	  echo "port reset probe: RTL, test=resets,$$run"; \
+	  $(call sim_run,$$log,PORT RESET PASS,--top ballarat_dpd_tb $(PORT_RESET_SOURCES) +test=resets \
+	    $$(echo $$run | sed 's/^/+/; s/,/ +/g')) || exit 1; \
+	  grep -q '^BENCH PASS$$' $$log || { echo "port reset probe: the testbench failed, see $$log"; exit 1; }; \
+	done
+
 # Correlator accumulators driven to their 40-bit limits, on the RTL
 CORRELATOR_DIR ?= $(CHECKS_DIR)/correlator
 CORRELATOR_RTL ?= rtl/dpd_pkg.sv rtl/dpd_clock_gate.sv rtl/dpd_correlator.sv
