@@ -25,6 +25,7 @@ ci:
 	@$(call ci_step,four_state,$(MAKE) --no-print-directory four_state)
 	@$(call ci_step,scan_shift,$(MAKE) --no-print-directory scan_shift)
 	@$(call ci_step,ring_pair,$(MAKE) --no-print-directory ring_pair)
+	@$(call ci_step,port_reset,$(MAKE) --no-print-directory port_reset)
 	@$(call ci_step,correlator,$(MAKE) --no-print-directory correlator)
 	@$(call ci_step,bench_k,$(MAKE) --no-print-directory bench_k_all)
 	@echo "== step times"

@@ -27,7 +27,7 @@ package dpd_model_pkg;
   localparam int CMD_READBACK = 4;
   localparam int CMD_CAPTURE_READ = 5;
 
-  // What a command carries into the DSP domain at its apply edge
+  // Values a command carries
   typedef struct {
     bit commit;
     bit load;
@@ -45,7 +45,7 @@ package dpd_model_pkg;
     int coef [8];
   } command_t;
 
-  // Divide by 2^s and round half to even
+  // Round half to even
   function automatic longint rhe(longint value, int shift);
     longint quotient;
     longint remainder;
@@ -85,7 +85,7 @@ package dpd_model_pkg;
     return value;
   endfunction
 
-  // Sign-extend the low bits of a field
+  // Sign-extend a field
   function automatic int field(logic [31:0] value, int low_bit, int width);
     longint bits;
     bits = (longint'(value) >>> low_bit) & ((longint'(1) <<< width) - 1);
@@ -95,12 +95,12 @@ package dpd_model_pkg;
     return int'(bits);
   endfunction
 
-  // Unsigned field
+  // Extract an unsigned field
   function automatic int ufield(logic [31:0] value, int low_bit, int width);
     return int'((longint'(value) >>> low_bit) & ((longint'(1) <<< width) - 1));
   endfunction
 
-  // Pack a complex sample, I high and Q low
+  // Pack a complex sample
   function automatic logic [31:0] pack(int in_phase, int quadrature);
     logic [15:0] high;
     logic [15:0] low;
@@ -109,7 +109,7 @@ package dpd_model_pkg;
     return {high, low};
   endfunction
 
-  // Ring-side register file as the ring reads and writes it
+  // Ring-side register file
   class dpd_registers #(int K = 3);
     int value [256];
 
@@ -127,7 +127,7 @@ package dpd_model_pkg;
       value[ADDR_FREEZE] = 1;
     endfunction
 
-    // Registers whose reads follow from the writes alone
+    // Find registers set by writes
     function bit is_static(int address);
       if (address == ADDR_STATUS || address == ADDR_RESULT_AT) begin
         return 0;
@@ -141,7 +141,7 @@ package dpd_model_pkg;
       return 1;
     endfunction
 
-    // Registers that a command carries
+    // Find carried registers
     function bit is_carried(int address);
       if (address >= ADDR_DELAY && address <= ADDR_CAPTURE_ADDR) begin
         return 1;
@@ -149,7 +149,7 @@ package dpd_model_pkg;
       return address >= ADDR_COEF && address < ADDR_COEF + K;
     endfunction
 
-    // Store a write as the register map defines it
+    // Store a ring write
     function void write(int address, int data);
       int bits;
       case (address)
@@ -184,7 +184,7 @@ package dpd_model_pkg;
       endcase
     endfunction
 
-    // Fill a command with the values it carries
+    // Fill a command's values
     function void carry(ref command_t command);
       command.delay = value[ADDR_DELAY];
       command.step = value[ADDR_STEP];
@@ -200,12 +200,13 @@ package dpd_model_pkg;
     endfunction
   endclass
 
-  // DSP domain, one clk edge at a time
+  // DSP domain by edges
   class dpd_model #(int K = 3);
     localparam int DEPTH = 1024;
     localparam int MASK = DEPTH - 1;
     localparam int SETTING_DEPTH = 8;
     localparam int SETTING_MASK = SETTING_DEPTH - 1;
+    localparam int RESET_DELAY_EDGES = 2;
 
     // active settings
     int delay;
@@ -221,7 +222,7 @@ package dpd_model_pkg;
     int restart;
     int counter;
 
-    // settings in force after each of the last edges
+    // settings after recent edges
     int lag_a_after [SETTING_DEPTH][K];
     int lag_b_after [SETTING_DEPTH][K];
     int coef_i_after [SETTING_DEPTH][K];
@@ -229,7 +230,7 @@ package dpd_model_pkg;
     int tap_i_after [SETTING_DEPTH][4];
     int tap_q_after [SETTING_DEPTH][4];
 
-    // registers after each of the last edges
+    // registers after recent edges
     int west_i [DEPTH];
     int west_q [DEPTH];
     bit west_valid [DEPTH];
@@ -272,6 +273,8 @@ package dpd_model_pkg;
     bit capture_done;
     int capture_x [512];
     int capture_obs [512];
+    int capture_x_before [512];
+    int capture_obs_before [512];
 
     // results of the last edge
     logic [31:0] y_data;
@@ -318,7 +321,7 @@ package dpd_model_pkg;
       count_at_restart = 0;
     endfunction
 
-    // Count outputs that saturate, I high, I low, Q high, Q low
+    // Count saturated outputs
     function void note_saturation(longint value, int part);
       if (value > 32767) begin
         output_saturations_high++;
@@ -330,7 +333,7 @@ package dpd_model_pkg;
       end
     endfunction
 
-    // Step one coefficient part against its hold register
+    // Step one coefficient part
     function int stepped(int coefficient, longint hold);
       longint next;
       next = longint'(coefficient) - rhe(hold, step);
@@ -340,7 +343,7 @@ package dpd_model_pkg;
       return int'(sat(next, 14));
     endfunction
 
-    // Zero every register slot of one edge
+    // Clear one edge's registers
     function void clear_registers(int h);
       west_i[h] = 0;
       west_q[h] = 0;
@@ -373,7 +376,7 @@ package dpd_model_pkg;
       end
     endfunction
 
-    // Reset values of the DSP domain
+    // Load the reset values
     function void reset_state(int edge_index);
       delay = 16;
       step = 0;
@@ -400,7 +403,7 @@ package dpd_model_pkg;
       window_end = -1000000;
     endfunction
 
-    // Note the settings in force after this edge
+    // Note the settings in force
     function void keep_settings(int s);
       for (int k = 0; k < K; k++) begin
         lag_a_after[s][k] = lag_a[k];
@@ -414,7 +417,7 @@ package dpd_model_pkg;
       end
     endfunction
 
-    // Take the values that a commit carries
+    // Take a commit's values
     function void take_settings(const ref command_t command);
       delay = command.delay;
       step = command.step;
@@ -434,7 +437,7 @@ package dpd_model_pkg;
       tap_q[3] = field(command.taps_high, 0, 8);
     endfunction
 
-    // Power of the sample in the west register after an edge
+    // Power of a west sample
     function longint power(int e);
       longint in_phase;
       longint quadrature;
@@ -443,7 +446,7 @@ package dpd_model_pkg;
       return in_phase * in_phase + quadrature * quadrature;
     endfunction
 
-    // Advance the DSP domain by edge g
+    // Advance by one edge
     function void step_edge(int g, bit in_reset, logic [31:0] x_data, bit x_valid,
                             logic [31:0] obs_data, bit obs_valid, const ref command_t command);
       int h;
@@ -468,13 +471,13 @@ package dpd_model_pkg;
       capture_refusable = 0;
       cancel_offset = -1000;
 
-      // Reset holds every register
+      // Apply a DSP reset
       if (in_reset) begin
         clear_registers(h);
         reset_state(g);
         keep_settings(g & SETTING_MASK);
-        if (capture_start >= 0 && !capture_done) begin
-          capture_start = -1;
+        if (capture_start >= 0) begin
+          cut_capture(g);
         end
         capture_read_waiting = 0;
         y_data = '0;
@@ -483,7 +486,7 @@ package dpd_model_pkg;
       end
       counter++;
 
-      // Read back the coefficients from before this edge
+      // Read back the old coefficients
       for (int k = 0; k < K; k++) begin
         readback[k] = (ufield(coef_i[k], 0, 14) << 16) | ufield(coef_q[k], 0, 14);
       end
@@ -493,7 +496,7 @@ package dpd_model_pkg;
       west_i[h] = x_valid ? field(x_data, 16, 16) : 0;
       west_q[h] = x_valid ? field(x_data, 0, 16) : 0;
 
-      // Terms of sample g - 5 with the lags after edge g - 2
+      // Form the terms of sample g - 5 with the lags in force after edge g - 2.
       lags_slot = (g - 2) & SETTING_MASK;
       for (int k = 0; k < K; k++) begin
         int sample_edge;
@@ -507,7 +510,7 @@ package dpd_model_pkg;
       fourth_q[h] = west_q[(g - 4) & MASK];
       fourth_valid[h] = west_valid[(g - 4) & MASK];
 
-      // East register: sample g - 8 with the coefficients after edge g - 3
+      // Form the output of sample g - 8 with the coefficients in force after edge g - 3.
       coef_slot = (g - 3) & SETTING_MASK;
       index = (g - 3) & MASK;
       total_i = 128 * longint'(fourth_i[index]);
@@ -525,7 +528,7 @@ package dpd_model_pkg;
       end
       y_data = y_valid ? pack(int'(sat(rhe(total_i, 7), 16)), int'(sat(rhe(total_q, 7), 16))) : '0;
 
-      // South register and error, zero for a missing observation
+      // South register and error
       south_valid[h] = obs_valid;
       south_i[h] = obs_valid ? field(obs_data, 16, 16) : 0;
       south_q[h] = obs_valid ? field(obs_data, 0, 16) : 0;
@@ -537,7 +540,7 @@ package dpd_model_pkg;
         error_q[h] = 0;
       end
 
-      // Path filter over the errors after edges g - 5 to g - 2, taps after edge g - 2
+      // Filter the errors after edges g - 5 to g - 2 with the taps in force after edge g - 2.
       taps_slot = (g - 2) & SETTING_MASK;
       sum_i[h] = 0;
       sum_q[h] = 0;
@@ -584,7 +587,7 @@ package dpd_model_pkg;
       counted = correlator_valid[index] && south_valid[(g - 11) & MASK] && (freeze_before == 0);
       ends_window = counted && (count + 1 == window_before);
 
-      // Commands that restart the window drop this edge's product
+      // A command that restarts the window drops this edge's product.
       if (command.commit || command.load) begin
         if (update_edge >= g) begin
           cancel_offset = g - (update_edge - 4);
@@ -652,13 +655,13 @@ package dpd_model_pkg;
         updates++;
       end
 
-      // Commit
+      // Commit the settings
       if (command.commit) begin
         take_settings(command);
         restart = g;
       end
 
-      // Alignment buffers with the fill rule in force after this edge
+      // Alignment buffers and fill rule
       offset = delay - 4;
       element = g - offset;
       if (element <= restart) begin
@@ -684,7 +687,7 @@ package dpd_model_pkg;
         end
       end
 
-      // Capture after edges C to C + 511
+      // Capture positions 0 to 511
       if (command.capture) begin
         if (capture_start >= 0 && !capture_done) begin
           capture_refusable = 1;
@@ -694,6 +697,8 @@ package dpd_model_pkg;
       end
       if (capture_start >= 0 && !capture_done) begin
         index = g - capture_start;
+        capture_x_before[index] = capture_x[index];
+        capture_obs_before[index] = capture_obs[index];
         capture_x[index] = int'(pack(aligned_i[h], aligned_q[h]));
         capture_obs[index] = int'(pack(south_i[h], south_q[h]));
         if (index == 511) begin
@@ -701,7 +706,7 @@ package dpd_model_pkg;
         end
       end
 
-      // A capture read that reaches a running capture waits for its last word
+      // A capture read that reaches a running capture waits for its last word.
       if (command.capture_read) begin
         capture_read_address = command.capture_address;
         capture_read_waiting = 1;
@@ -725,13 +730,32 @@ package dpd_model_pkg;
       keep_settings(g & SETTING_MASK);
     endfunction
 
-    // Edges until the window ends if every product from now on counts
+    // A reset first sampled at edge g - 2 keeps word w of the capture when C + 2w + 1 <= g - 2. Every
+    // later position goes back to what it held before the capture, because the memory never lost it.
+    function void cut_capture(int g);
+      int stored;
+      int sampled_edge;
+      stored = g - capture_start;
+      if (stored > 512) begin
+        stored = 512;
+      end
+      sampled_edge = g - RESET_DELAY_EDGES;
+      for (int index = 0; index < stored; index++) begin
+        if (capture_start + 2 * (index / 2) + 1 > sampled_edge) begin
+          capture_x[index] = capture_x_before[index];
+          capture_obs[index] = capture_obs_before[index];
+        end
+      end
+      capture_start = -1;
+    endfunction
+
+    // Edges left in the window
     function int edges_to_window_end();
       return window - count;
     endfunction
   endclass
 
-  // Directed checks of the model's arithmetic
+  // Check the arithmetic
   function automatic int self_check(output int cases);
     int failures;
     longint term;
@@ -751,7 +775,7 @@ package dpd_model_pkg;
     if (rhe(-123, 0) != -123) failures++;
     if (rhe(6, 2) != 2) failures++;
 
-    // Ties and extremes of the basis
+    // Basis ties and extremes
     cases += 8;
     if (rhe(longint'(16) * (longint'(1) << 31), 36) != 0) failures++;
     if (rhe(longint'(48) * (longint'(1) << 31), 36) != 2) failures++;
@@ -762,7 +786,7 @@ package dpd_model_pkg;
     if (rhe(longint'(17) * (longint'(1) << 31), 36) != 1) failures++;
     if (rhe(longint'(-17) * (longint'(1) << 31), 36) != -1) failures++;
 
-    // A power rounded first would give 0 here, the exact one gives 1
+    // A power rounded first would give 0 here, and the exact one gives 1.
     cases += 2;
     term = rhe(longint'(32767) * longint'(1025 * 1025), 36);
     if (term != 1) failures++;
@@ -787,7 +811,7 @@ package dpd_model_pkg;
     return failures;
   endfunction
 
-  // Directed checks of the model's timing and alignment
+  // Check timing and alignment
   function automatic int self_check_timing(output int cases);
     dpd_model #(3) model;
     command_t idle;
@@ -801,12 +825,12 @@ package dpd_model_pkg;
     commit = '{default: 0};
     model = new();
 
-    // Reset edges, then edge 1 takes sample 0
+    // Hold reset for four edges
     for (int g = 0; g < 4; g++) begin
       model.step_edge(g, 1, '0, 0, '0, 0, idle);
     end
 
-    // One large sample, coefficient 8191 on term 0, lags 0 and delay 16
+    // Drive one large sample
     commit.commit = 1;
     commit.delay = 16;
     commit.window = 255;
@@ -830,7 +854,7 @@ package dpd_model_pkg;
       end
       model.step_edge(g, 0, sample, 1, '0, g != 400, now);
 
-      // y of the sample taken at edge 20 leaves at edge 27, rounded up from 20479.5
+      // The sample taken at edge 20 leaves at edge 27, rounded up from 20479.5.
       if (g == 27) begin
         cases++;
         expected_y = {16'd20480, 16'd0};
@@ -841,13 +865,13 @@ package dpd_model_pkg;
         if (model.y_data != '0 || !model.y_valid) failures++;
       end
 
-      // Aligned x of the sample taken at edge t leaves at edge t + 16
+      // Aligned x of the sample taken at edge t leaves at edge t + 16.
       if (g >= 116 && g < 628 && (g < 300 || g > 312)) begin
         cases++;
         if (model.aligned_i[g & model.MASK] != g - 16) failures++;
       end
 
-      // A commit at edge 300 zeroes what leaves the buffers within its delay, the commit edge included
+      // A commit at edge 300 zeroes what leaves the buffers within its delay, the commit edge included.
       if (g >= 300 && g <= 312) begin
         cases++;
         if (model.aligned_i[g & model.MASK] != 0) failures++;
@@ -857,7 +881,7 @@ package dpd_model_pkg;
         if (model.aligned_valid[g & model.MASK] != (g == 299 || g == 319)) failures++;
       end
 
-      // The observation taken at edge 400 is missing, so the error after edge 401 is zero, not -384
+      // The observation taken at edge 400 is missing, so the error after edge 401 is zero, not -384.
       if (g == 400 || g == 401) begin
         cases++;
         if (model.error_i[g & model.MASK] != ((g == 400) ? -383 : 0)) failures++;

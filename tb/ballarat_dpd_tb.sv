@@ -48,7 +48,7 @@ module ballarat_dpd_tb;
     end
   endfunction
 
-  // Report an output mismatch. These come in runs, so they have a smaller quota of their own.
+  // Report an output mismatch
   function automatic void fail_output(string message);
     errors++;
     if (shown_outputs < 20) begin
@@ -57,7 +57,7 @@ module ballarat_dpd_tb;
     end
   endfunction
 
-  // Pseudo-random numbers, one stream for samples and one for the ring
+  // Draw pseudo-random numbers
   function automatic int unsigned next_random(ref longint unsigned state);
     state ^= state << 13;
     state ^= state >> 7;
@@ -73,7 +73,7 @@ module ballarat_dpd_tb;
     return next_random(ring_state);
   endfunction
 
-  // Options and seeds
+  // Read options and seeds
   initial begin
     errors = 0;
     shown_errors = 0;
@@ -96,15 +96,16 @@ module ballarat_dpd_tb;
     void'(stimulus_random());
     void'(ring_random());
 
-    // The ring clock starts at a phase of its own in each run
+    // Pick the ring clock phase
     ring_offset_ns = real'(ring_random() % 4000) / 1000.0;
-    clock_high_ps = int'(period_ns * 1000.0 + 0.5) / 2;
-    clock_low_ps = int'(period_ns * 1000.0 + 0.5) - clock_high_ps;
+    // A cast from real already rounds, so add no half before it.
+    clock_high_ps = int'(period_ns * 1000.0) / 2;
+    clock_low_ps = int'(period_ns * 1000.0) - clock_high_ps;
     $display("test %s seed %0d clk %0.3f ns ring_clk %0.3f ns offset %0.3f ns", test_name, seed,
              period_ns, ring_period_ns, ring_offset_ns);
   end
 
-  // DSP clock, rising edges at clock_low_ps + k periods
+  // DSP clock
   initial begin
     clk = 0;
     #0.001;
@@ -130,14 +131,17 @@ module ballarat_dpd_tb;
     end
   end
 
-  // Scan stays off
+  // Hold scan off
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
-  // DSP side: stimulus, records and the model
+  // DSP stimulus, records and model
 
   localparam int RECORD_DEPTH = 8192;
   localparam int RECORD_MASK = RECORD_DEPTH - 1;
+
+  // A domain's registers take its reset from the second edge that samples the reset pin low.
+  localparam int RESET_DELAY_EDGES = 2;
 
   // Sample sources
   localparam int SOURCE_RANDOM = 0;
@@ -168,7 +172,7 @@ module ballarat_dpd_tb;
   logic [31:0] obs_constant;
   int x_skip;
 
-  // Gaps in the observation: the chance in percent that one starts, its longest length, its data
+  // Observation gaps
   int gap_percent;
   int gap_length_max;
   bit gap_zero;
@@ -176,15 +180,25 @@ module ballarat_dpd_tb;
   int gap_bursts;
   int gap_cycles;
 
-  // Transfers offered at the first edge after the last DSP reset
+  // Transfers at a reset's end
+  bit last_reset_x_valid;
+  bit last_reset_obs_valid;
   bit first_x_valid;
   bit first_obs_valid;
 
-  // Reset epochs: counter value k after a reset is global edge base + k
+  // Reset ends with transfers
+  int first_transfers_offered;
+
+  // Apply bound figures
+  int bound_checked;
+  longint bound_min_ps;
+  longint bound_max_ps;
+
+  // Counter value k in a reset epoch is global edge base + k.
   int epoch_base [$];
   int epoch_end [$];
 
-  // Latency and throughput from the ports
+  // Port latency and throughput
   int quiet_edges;
   int latency_start;
   int latency_min;
@@ -194,7 +208,7 @@ module ballarat_dpd_tb;
   int measured_cycles;
   int measured_valid;
 
-  // Model and the commands it has taken
+  // Model and its commands
   dpd_model #(K) model;
   int model_edge;
   int model_command;
@@ -230,7 +244,7 @@ module ballarat_dpd_tb;
 
   command_record_t commands [$];
 
-  // Offsets of commands from the last window end, and clock phases of commands
+  // Window offsets and clock phases
   bit hit_commit [8];
   bit hit_load [8];
   bit hit_readback [8];
@@ -247,6 +261,10 @@ module ballarat_dpd_tb;
     capture_words_checked = 0;
     waiting_read = -1;
     waited_reads = 0;
+    first_transfers_offered = 0;
+    bound_checked = 0;
+    bound_min_ps = 64'h7FFF_FFFF_FFFF;
+    bound_max_ps = 0;
     x_source = SOURCE_RANDOM;
     x_shift = -1;
     x_valid_percent = 0;
@@ -284,7 +302,7 @@ module ballarat_dpd_tb;
     obs_in_valid = 0;
   end
 
-  // Register x and the observation as the design samples them
+  // Record the sampled inputs
   always @(posedge clk) begin
     int slot;
     dsp_edge++;
@@ -295,7 +313,9 @@ module ballarat_dpd_tb;
     record_obs_data[slot] = obs_in_data;
     record_obs_valid[slot] = obs_in_valid;
     if (dsp_edge > 0) begin
-      if (dsp_edge > 2 && !dsp_reset_at(dsp_edge) && dsp_reset_at(dsp_edge - 1)) begin
+      if (dsp_edge > RESET_DELAY_EDGES && !dsp_reset_at(dsp_edge) && dsp_reset_at(dsp_edge - 1)) begin
+        last_reset_x_valid = record_x_valid[(dsp_edge - 1) & RECORD_MASK];
+        last_reset_obs_valid = record_obs_valid[(dsp_edge - 1) & RECORD_MASK];
         first_x_valid = x_in_valid;
         first_obs_valid = obs_in_valid;
       end
@@ -309,15 +329,15 @@ module ballarat_dpd_tb;
     end
   end
 
-  // Registers of the DSP domain are in reset at edge g when rst_n was low at edge g - 2
+  // Find DSP reset edges
   function automatic bit dsp_reset_at(int g);
-    if (g < 2) begin
+    if (g < RESET_DELAY_EDGES) begin
       return 1;
     end
-    return !record_reset[(g - 2) & RECORD_MASK];
+    return !record_reset[(g - RESET_DELAY_EDGES) & RECORD_MASK];
   endfunction
 
-  // Sign-extend a half of a sample
+  // Sign-extend a sample half
   function automatic int half(logic [31:0] sample, int high);
     logic signed [15:0] part;
     part = high ? sample[31:16] : sample[15:0];
@@ -384,7 +404,7 @@ module ballarat_dpd_tb;
     endcase
   endfunction
 
-  // Compress an output as a power amplifier would, with a little noise
+  // Compress like an amplifier
   function automatic logic [31:0] distort(logic [31:0] sample);
     longint in_phase;
     longint quadrature;
@@ -397,7 +417,7 @@ module ballarat_dpd_tb;
     return {clamp16(in_phase), clamp16(quadrature)};
   endfunction
 
-  // Drive the next transfer on x_in and obs_in
+  // Drive the next transfers
   task automatic drive_inputs();
     int next_edge;
     int source;
@@ -420,7 +440,7 @@ module ballarat_dpd_tb;
     x_in_valid <= valid;
     x_in_data <= valid ? sample : 32'(stimulus_random());
 
-    // Observation
+    // Observation input
     valid = (int'(stimulus_random() % 100) < obs_valid_percent);
     case (obs_source)
       SOURCE_CONSTANT: begin
@@ -452,7 +472,7 @@ module ballarat_dpd_tb;
       valid = 0;
     end
 
-    // Single cycles and short bursts without an observation
+    // Add observation gaps
     if (gap_percent > 0 && gap_left == 0 && int'(stimulus_random() % 100) < gap_percent) begin
       gap_left = (int'(stimulus_random() % 2) == 0) ? 1 : 1 + int'(stimulus_random() % gap_length_max);
       gap_bursts++;
@@ -472,7 +492,7 @@ module ballarat_dpd_tb;
     end
   endtask
 
-  // Latency from a valid sample after a quiet stretch to its output
+  // Measure latency and throughput
   task automatic observe_latency(int g);
     int latency;
     if (latency_start >= 0 && record_y_valid[g & RECORD_MASK] && g >= latency_start) begin
@@ -505,7 +525,7 @@ module ballarat_dpd_tb;
     end
   endtask
 
-  // Window offsets that the model saw at a command
+  // Note window offsets
   function automatic void note_offset(int code, int offset);
     if (offset < 0 || offset > 7) begin
       return;
@@ -519,7 +539,7 @@ module ballarat_dpd_tb;
     end
   endfunction
 
-  // Take every edge whose commands are all placed
+  // Advance the model
   task automatic advance_model();
     command_t now;
     int applied;
@@ -561,7 +581,7 @@ module ballarat_dpd_tb;
       model.step_edge(model_edge, dsp_reset_at(model_edge), record_x_data[slot], record_x_valid[slot],
                       record_obs_data[slot], record_obs_valid[slot], now);
 
-      // Output every cycle, once the reset has reached the registers at edge 2
+      // Compare y_out from edge 2
       if (model_edge >= 2) begin
         compared_edges++;
       end
@@ -574,7 +594,7 @@ module ballarat_dpd_tb;
                               model.y_valid, model.y_data));
       end
 
-      // Results of the command at this edge
+      // Check this edge's command
       if (applied >= 0) begin
         offset = model.cancel_offset;
         if (offset == -1000) begin
@@ -604,7 +624,7 @@ module ballarat_dpd_tb;
         end
       end
 
-      // A capture read returns the word once the capture has stored its last one
+      // Check a finished capture read
       if (model.capture_read_completed) begin
         if (waiting_read < 0) begin
           fail($sformatf("the model finished a capture read at edge %0d that no command placed", model_edge));
@@ -623,7 +643,7 @@ module ballarat_dpd_tb;
     end
   endtask
 
-  // A read that reached a running capture is answered only after the capture's last word
+  // Check a waiting capture read
   function automatic void check_waiting_read(int applied);
     int last_edge;
     last_edge = model.capture_start + 511;
@@ -633,7 +653,7 @@ module ballarat_dpd_tb;
     end
   endfunction
 
-  // Compare the two halves of a capture read with the model's memories
+  // Compare a capture word
   function automatic void check_capture_word(int applied);
     logic [31:0] expected;
     expected = model.capture_low;
@@ -650,7 +670,7 @@ module ballarat_dpd_tb;
     end
   endfunction
 
-  // Outputs after each edge, then the next inputs
+  // Record outputs, drive inputs
   always @(negedge clk) begin
     if (dsp_edge >= 0) begin
       record_y_data[dsp_edge & RECORD_MASK] = y_out_data;
@@ -661,7 +681,7 @@ module ballarat_dpd_tb;
     drive_inputs();
   end
 
-  // Ring side: driver, forwarding check and register file
+  // Ring driver and checks
 
   localparam int RING_DEPTH = 1024;
   localparam int RING_MASK = RING_DEPTH - 1;
@@ -714,7 +734,7 @@ module ballarat_dpd_tb;
   int result_edge;
   int commands_since_ring_reset;
 
-  // Every COMMAND write that the node took, with what it carries
+  // COMMAND writes the node took
   command_t carried_log [$];
   int carried_edge_log [$];
   realtime carried_time_log [$];
@@ -739,7 +759,7 @@ module ballarat_dpd_tb;
     driven_word = '{default: 0};
   end
 
-  // Take the word on ring_in as the node samples it
+  // Record the sampled ring word
   always @(posedge ring_clk) begin
     int slot;
     ring_edge++;
@@ -750,15 +770,15 @@ module ballarat_dpd_tb;
     ring_time[slot] = $realtime;
   end
 
-  // Ring registers are in reset at edge r when ring_rst_n was low at edge r - 2
+  // Find ring reset edges
   function automatic bit ring_reset_at(int r);
-    if (r < 2) begin
+    if (r < RESET_DELAY_EDGES) begin
       return 1;
     end
-    return !ring_reset_sample[(r - 2) & RING_MASK];
+    return !ring_reset_sample[(r - RESET_DELAY_EDGES) & RING_MASK];
   endfunction
 
-  // Check ring_out after edge r and take the word of edge r
+  // Check ring_out, take a word
   task automatic check_ring(int r);
     ring_expect_t expected;
     ring_word_t word;
@@ -772,10 +792,10 @@ module ballarat_dpd_tb;
     observed_frame = ring_out_frame;
     observed_data = ring_out_data;
 
-    // The forwarding registers take a ring reset only at an edge before which ring_out_frame is low
+    // The forwarding registers take a ring reset only at an edge before which ring_out_frame is low.
     forwarding = !ring_reset_at(r) || out_frame[(r - 1) & RING_MASK];
 
-    // Output after edge r, once the reset has reached the registers at edge 2
+    // Compare ring_out from edge 2
     out_frame[r & RING_MASK] = 0;
     if (r >= 2) begin
       if (!forwarding) begin
@@ -812,7 +832,7 @@ module ballarat_dpd_tb;
       end
     end
 
-    // Word taken at edge r, dropped when the forwarding registers are reset
+    // Take this edge's word
     forward[r & RING_MASK] = '{default: 0};
     if (ring_reset_at(r)) begin
       shadow.reset();
@@ -833,10 +853,10 @@ module ballarat_dpd_tb;
     end
     word = ring_taken[r & RING_MASK];
 
-    // A write lands at the next edge, and is lost when the register file is in reset there
+    // A write lands at the next edge, and is lost when the register file is in reset there.
     file_written = !ring_reset_at(r + 1);
 
-    // A word with the frame bit high is a header even where a data word was due
+    // A word with the frame bit high is a header even where a data word was due.
     if (expecting_data && !word.frame) begin
       expecting_data = 0;
       address = held_header.data[7:0];
@@ -885,7 +905,7 @@ module ballarat_dpd_tb;
     end
   endtask
 
-  // Check the output, then drive the next word
+  // Check output, drive next word
   always @(negedge ring_clk) begin
     if (ring_edge >= 0) begin
       check_ring(ring_edge);
@@ -899,10 +919,10 @@ module ballarat_dpd_tb;
     ring_in_data = driven_word.data;
   end
 
-  // Steps and tests, kept as class methods so that each is compiled once
+  // Steps and tests are class methods, so that each is compiled once.
   class test_steps;
 
-    // Header with random reserved bits
+    // Build a header
     static function logic [31:0] header(bit write, int hop, int address);
       logic [31:0] word;
       word = 32'(ring_random());
@@ -918,7 +938,7 @@ module ballarat_dpd_tb;
       transmit_queue.push_back('{frame: 0, data: 32'(data), tag: 0, drop: drop});
     endtask
 
-    // Queue a read frame and return its tag
+    // Queue a read frame
     static task ring_send_read(int address, output int tag, input int hop = 0);
       last_tag++;
       tag = last_tag;
@@ -926,7 +946,7 @@ module ballarat_dpd_tb;
       transmit_queue.push_back('{frame: 0, data: 32'(ring_random()), tag: tag, drop: 0});
     endtask
 
-    // Wait for the data of a read
+    // Wait for read data
     static task ring_result(int tag, output int data);
       int waited;
       waited = 0;
@@ -956,7 +976,7 @@ module ballarat_dpd_tb;
       ring_result(tag, data);
     endtask
 
-    // Wait until every queued word has been taken and checked
+    // Drain the transmit queue
     static task ring_drain();
       while (transmit_queue.size() > 0) begin
         @(negedge ring_clk);
@@ -969,9 +989,9 @@ module ballarat_dpd_tb;
       repeat (cycles) @(posedge clk);
     endtask
 
-    // Commands
+    // Command helpers
 
-    // Map RESULT_AT to a global edge
+    // Map RESULT_AT to an edge
     static function int place_command(int result_at, int issue_edge);
       int found;
       int candidate;
@@ -988,7 +1008,47 @@ module ballarat_dpd_tb;
       return found;
     endfunction
 
-    // Clock phase of a command as it reaches the DSP domain
+    // Time of a clk edge
+    static function longint edge_time_ps(int g);
+      return longint'(clock_low_ps) + longint'(g) * longint'(clock_low_ps + clock_high_ps);
+    endfunction
+
+    // The apply edge lies more than 2 ring periods and 3 clk periods after the ring edge that took the
+    // COMMAND data word, and at most one clk period later, so exactly one clk edge fits.
+    static function int bound_apply_edge(realtime data_time);
+      longint earliest_ps;
+      longint period_ps;
+      period_ps = longint'(clock_low_ps + clock_high_ps);
+      earliest_ps = longint'(data_time * 1000.0) + 2 * longint'(ring_period_ns * 1000.0) + 3 * period_ps;
+      return int'((earliest_ps - longint'(clock_low_ps)) / period_ps) + 1;
+    endfunction
+
+    // Check the apply bound
+    static function void check_apply_bound(int index);
+      longint data_ps;
+      longint delay_ps;
+      longint period_ps;
+      longint ring_ps;
+      period_ps = longint'(clock_low_ps + clock_high_ps);
+      ring_ps = longint'(ring_period_ns * 1000.0);
+      data_ps = longint'(commands[index].data_time * 1000.0);
+      delay_ps = edge_time_ps(commands[index].apply_edge) - data_ps;
+      bound_checked++;
+      if (delay_ps < bound_min_ps) begin
+        bound_min_ps = delay_ps;
+      end
+      if (delay_ps > bound_max_ps) begin
+        bound_max_ps = delay_ps;
+      end
+      if (commands[index].apply_edge != bound_apply_edge(commands[index].data_time)) begin
+        fail($sformatf("command code %0d applied at DSP edge %0d (RESULT_AT %0d), %0.3f ns after the ring edge that took its COMMAND data word; the bound is more than %0.3f ns and at most %0.3f ns",
+                       commands[index].code, commands[index].apply_edge, commands[index].result_at,
+                       real'(delay_ps) / 1000.0, real'(2 * ring_ps + 3 * period_ps) / 1000.0,
+                       real'(2 * ring_ps + 4 * period_ps) / 1000.0));
+      end
+    endfunction
+
+    // Note a command's clock phase
     static function void note_phase(realtime data_time);
       real phase;
       int bin;
@@ -1000,7 +1060,7 @@ module ballarat_dpd_tb;
       end
     endfunction
 
-    // Write COMMAND; the model waits at the edge of the write until the command is placed
+    // Write COMMAND. The model waits at the write's edge until the command is placed.
     static task issue_command(int code, output int index);
       command_record_t record;
       record = '{default: 0};
@@ -1014,7 +1074,7 @@ module ballarat_dpd_tb;
       ring_write(ADDR_COMMAND, code);
     endtask
 
-    // Poll STATUS until busy clears, and note the DSP edge of the read that saw it clear
+    // Poll STATUS until not busy
     static task wait_not_busy(output int status, output int done_edge);
       int first;
       int second;
@@ -1040,7 +1100,8 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Finish a command, then read what it filled. With refused_write, a carried write dropped behind it has set refused.
+    // Finish a command and read what it filled. With refused_write, a carried write dropped behind the
+    // command must have set refused.
     static task finish_command(int index, bit refused_write = 0);
       int status;
       int tags [8];
@@ -1069,7 +1130,7 @@ module ballarat_dpd_tb;
         return;
       end
 
-      // RESULT_AT and the filled registers, back to back
+      // Read RESULT_AT and results
       ring_send_read(ADDR_RESULT_AT, tags[0]);
       count = 1;
       if (commands[index].code == CMD_READBACK) begin
@@ -1104,15 +1165,16 @@ module ballarat_dpd_tb;
       end
       commands[index].state = STATE_APPLIED;
       note_phase(commands[index].data_time);
+      check_apply_bound(index);
     endtask
 
-    // Issue a command and wait for it
+    // Issue and finish a command
     static task run_command(int code, output int index);
       issue_command(code, index);
       finish_command(index);
     endtask
 
-    // Commands whose outcome is the point of the step
+    // Expect a command applied
     static task expect_applied(int code);
       int index;
       run_command(code, index);
@@ -1121,7 +1183,7 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Short names for the common commands
+    // Common command shorthands
     static task commit();
       expect_applied(CMD_COMMIT);
     endtask
@@ -1143,7 +1205,7 @@ module ballarat_dpd_tb;
       expect_applied(CMD_CAPTURE_READ);
     endtask
 
-    // Check a capture read sent while a capture runs. Its RESULT_AT lies inside the capture, and its answer comes after it.
+    // Check a capture read sent during a capture. Its RESULT_AT lies inside the capture and its answer after it.
     static function void check_read_in_capture(int index, int capture_index);
       int last_edge;
       if (commands[index].state != STATE_APPLIED || commands[capture_index].state != STATE_APPLIED) begin
@@ -1165,7 +1227,7 @@ module ballarat_dpd_tb;
       end
     endfunction
 
-    // Learned delay from the COMMAND data word to the apply edge
+    // Average apply delay, for aiming
     static function int command_latency();
       int total;
       int count;
@@ -1183,7 +1245,7 @@ module ballarat_dpd_tb;
       return (total + count / 2) / count;
     endfunction
 
-    // Settings
+    // Setting helpers
 
     static function int lags_word(int a0, int b0, int a1, int b1, int a2, int b2, int a3 = 0, int b3 = 0);
       int word;
@@ -1206,7 +1268,7 @@ module ballarat_dpd_tb;
       return ((in_phase & 'h3FFF) << 16) | (quadrature & 'h3FFF);
     endfunction
 
-    // Write the settings that a commit carries
+    // Write the carried settings
     static task configure(int delay, int step, int window, int lags, int freeze, int taps_low,
                              int taps_high);
       ring_write(ADDR_DELAY, delay);
@@ -1226,7 +1288,7 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Random coefficients within a range
+    // Write random coefficients
     static task random_coefficients(int range);
       for (int k = 0; k < K; k++) begin
         ring_write(ADDR_COEF + k, coef_word(int'(ring_random() % (2 * range + 1)) - range,
@@ -1234,14 +1296,14 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Random path taps
+    // Draw random path taps
     static function int random_taps();
       return int'(ring_random());
     endfunction
 
-    // Resets
+    // Reset helpers
 
-    // Wait until the ring sees the DSP domain out of reset, then clear the sticky flags
+    // Wait for the DSP domain
     static task wait_dsp_ready();
       int status;
       int tries;
@@ -1264,7 +1326,7 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Pulse the DSP reset, measured from a falling clk edge
+    // Pulse the DSP reset
     static task dsp_reset(real width_ns);
       @(negedge clk);
       rst_n = 0;
@@ -1272,20 +1334,24 @@ module ballarat_dpd_tb;
       rst_n = 1;
     endtask
 
-    // Both inputs carried a transfer at the first edge after the DSP reset
+    // Offer transfers on both inputs at the last reset edge and at the first edge after it. y_out shows a
+    // west register that takes its first transfer an edge early or late. The south register's first
+    // transfer reaches no port, because freeze is set and no capture runs.
     static task check_first_transfer();
       wait_cycles(4);
-      if (!first_x_valid || !first_obs_valid) begin
-        fail("no transfer was offered in the first cycle after the DSP reset");
+      if (!last_reset_x_valid || !last_reset_obs_valid || !first_x_valid || !first_obs_valid) begin
+        fail("no transfer was offered at the last DSP reset edge or at the first edge after it");
+      end else begin
+        first_transfers_offered++;
       end
     endtask
 
-    // Progress
+    // Report progress
     static function void progress(string message);
       $display("%0.1f ns, edge %0d, %0d mismatches: %s", $realtime, dsp_edge, errors, message);
     endfunction
 
-    // Pulse the ring reset, measured from a falling ring_clk edge
+    // Pulse the ring reset
     static task ring_reset(real width_ns);
       @(negedge ring_clk);
       ring_rst_n = 0;
@@ -1293,7 +1359,7 @@ module ballarat_dpd_tb;
       ring_rst_n = 1;
     endtask
 
-    // Both resets from power-up, then a quiet stretch for the latency figure
+    // Start from power-up
     static task start_run();
       #25.0;
       @(negedge ring_clk);
@@ -1304,14 +1370,14 @@ module ballarat_dpd_tb;
       wait_dsp_ready();
     endtask
 
-    // Full traffic on both inputs
+    // Set full traffic
     static task full_traffic(int source = SOURCE_RANDOM);
       x_source = source;
       x_valid_percent = 100;
       obs_valid_percent = 100;
     endtask
 
-    // Read every register and check the ones that follow from the writes
+    // Check the register map
     static task check_register_map(bit after_reset);
       int value;
       int tags [256];
@@ -1326,9 +1392,9 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Tests
+    // Test steps
 
-    // Sustained traffic with adaptation running, the activity for power
+    // Run the sustained workload
     static task test_workload();
       full_traffic(SOURCE_TONE);
       obs_source = SOURCE_FEEDBACK;
@@ -1348,14 +1414,14 @@ module ballarat_dpd_tb;
       measuring = 0;
     endtask
 
-    // Every lag pair on every term, rounding ties and gaps in both valids
+    // Test lags and rounding
     static task test_lags();
       int config_index;
       logic [31:0] power_max;
       logic [31:0] power_half;
       int values [8];
 
-      // Directed basis ties after a full-scale sample, lags a = 0 and b = 1
+      // Drive basis ties
       progress("rounding ties of the terms and of the output");
       x_valid_percent = 0;
       obs_valid_percent = 100;
@@ -1373,7 +1439,7 @@ module ballarat_dpd_tb;
         x_queue.push_back({16'(2 * values[i]), 16'(-2 * values[i])});
       end
 
-      // The case of a power rounded first: 32767 after 1025 gives a term of 1
+      // A power rounded first would make 32767 after 1025 a term of 0, not 1.
       x_queue.push_back({16'd1025, 16'd0});
       x_queue.push_back({16'd32767, 16'd0});
       x_queue.push_back({16'd0, 16'd1025});
@@ -1381,7 +1447,7 @@ module ballarat_dpd_tb;
       x_queue.push_back({16'd1025, 16'd0});
       x_queue.push_back({-16'sd32767, 16'd0});
 
-      // Output ties, from x = 16384 and a coefficient of 1 or 3 on one term
+      // Drive output ties
       for (int c = 1; c <= 3; c += 2) begin
         wait_cycles(60);
         configure(20, 12, 256, lags_word(0, 0, 0, 0, 0, 0), 1, taps_word(40, -20, 0, 0), 0);
@@ -1397,7 +1463,7 @@ module ballarat_dpd_tb;
       end
       wait_cycles(60);
 
-      // Sixteen lag settings, so each term meets every pair
+      // Sweep sixteen lag settings
       progress("every lag pair on every term, with gaps in both valids");
       x_valid_percent = 85;
       obs_valid_percent = 85;
@@ -1418,7 +1484,7 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Delays at the ends of the range and odd ones, with adaptation and short captures
+    // Test delays and captures
     static task test_align();
       int delays [8];
       full_traffic();
@@ -1447,7 +1513,7 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Capture at both ends of the delay range, every pair checked
+    // Capture at both delay limits
     static task test_capture();
       int delays [2];
       int first;
@@ -1466,7 +1532,7 @@ module ballarat_dpd_tb;
         wait_cycles(delays[i] + 400);
         readback();
 
-        // A capture read issued during the capture waits for its end
+        // Read during the capture
         capture();
         first = commands.size() - 1;
         ring_write(ADDR_CAPTURE_ADDR, 255);
@@ -1477,7 +1543,7 @@ module ballarat_dpd_tb;
           capture_read(1, w);
         end
 
-        // The read that waited gives the data that a later read gives
+        // Compare with a later read
         capture_read(0, 255);
         if (commands[commands.size() - 1].capture_low != commands[index].capture_low ||
             commands[commands.size() - 1].capture_high != commands[index].capture_high) begin
@@ -1487,9 +1553,9 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Windows of 256 and of 65,536 samples, with saturation
+    // Test windows and saturation
     static task test_window();
-      // Full-scale samples and large coefficients saturate the output both ways
+      // Saturate the output both ways
       progress("windows of 256 samples with saturating outputs");
       full_traffic();
       x_shift = -1;
@@ -1501,7 +1567,7 @@ module ballarat_dpd_tb;
       wait_cycles(1500);
       readback();
 
-      // The accumulator reaches 2^36: b = -1024 and f = (-512, -512) on every sample for N = 65,536
+      // The accumulator reaches 2^36 with b = -1024 and f = (-512, -512) on each of 65,536 samples.
       progress("a window of 65,536 samples with the largest products");
       x_source = SOURCE_CONSTANT;
       x_constant = {16'h8000, 16'h8000};
@@ -1520,7 +1586,7 @@ module ballarat_dpd_tb;
         fail($sformatf("the accumulator run reached %0d, not 2^36", model.peak_accumulator));
       end
 
-      // Positive output saturation once the coefficient has stepped to its limit
+      // Saturate the output upwards
       x_source = SOURCE_RANDOM;
       wait_cycles(400);
       readback();
@@ -1534,14 +1600,14 @@ module ballarat_dpd_tb;
       freeze_in_window();
     endtask
 
-    // DSP edge at the ring edge that takes a data word queued lead ring edges from now
+    // Estimate a data word's DSP edge
     static function int dsp_edge_at(real now_ns, int lead);
       real when_ps;
       when_ps = (now_ns + real'(lead + 2) * ring_period_ns) * 1000.0 - real'(clock_low_ps);
       return int'($floor(when_ps / real'(clock_low_ps + clock_high_ps)));
     endfunction
 
-    // Commit, load and readback meeting an update in flight, at many clock phases
+    // Meet an update in flight
     static task hit_update(int code, int target, bit trim_x = 0);
       int end_edge;
       int latency;
@@ -1551,7 +1617,7 @@ module ballarat_dpd_tb;
       real now_ns;
       int index;
 
-      // Wait for the model to catch up, then predict the next window end
+      // Predict the next window end
       ring_drain();
       while (model_edge <= dsp_edge - 1) begin
         @(posedge clk);
@@ -1564,8 +1630,8 @@ module ballarat_dpd_tb;
       latency = command_latency();
       now_ns = $realtime;
 
-      // Pick the ring edge that takes the data word, then trim the window with missing observations,
-      // or with invalid inputs, which reach the adds D + 11 edges later and need a longer lead
+      // Trim the window with missing observations, or with invalid inputs, which reach the adds D + 11 edges
+      // later and need a longer lead.
       lead = trim_x ? 8 : 6;
       while (dsp_edge_at(now_ns, lead) + latency > end_edge + target + 4) begin
         end_edge += model.window;
@@ -1607,7 +1673,7 @@ module ballarat_dpd_tb;
         readback();
       end
 
-      // A commit never moves the coefficients: new taps and freeze after adaptation
+      // Commit taps and freeze
       progress("commit of new taps and freeze after adaptation");
       ring_write(ADDR_TAPS_LOW, taps_word(-40, 22, 9, -9));
       ring_write(ADDR_FREEZE, 1);
@@ -1624,7 +1690,7 @@ module ballarat_dpd_tb;
       wait_cycles(700);
       readback();
 
-      // Loads, commits and readbacks around the end of a window
+      // Aim commands at window ends
       progress("loads, commits and readbacks around window ends");
       attempts = 0;
       covered = 0;
@@ -1665,7 +1731,7 @@ module ballarat_dpd_tb;
         fail("commands did not meet every offset from a window end");
       end
 
-      // Commands crossed at most phases of the clk period
+      // Check the phase spread
       covered_phases = 0;
       foreach (phase_bins[i]) begin
         if (phase_bins[i] > 0) begin
@@ -1677,7 +1743,7 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Each reset alone, in mid-traffic, at the minimum width
+    // Test each reset alone
     static task test_resets();
       int status;
       int index;
@@ -1685,7 +1751,7 @@ module ballarat_dpd_tb;
       full_traffic();
       obs_source = SOURCE_FEEDBACK;
 
-      // DSP reset alone at D = 100, with transfers in the first cycle after it
+      // DSP reset at D = 100
       obs_delay = 100;
       configure(100, 12, 256, lags_word(1, 0, 0, 2, 2, 1), 0, taps_word(55, -7, 10, 2), taps_word(-2, 1, 0, 0));
       random_coefficients(500);
@@ -1706,7 +1772,7 @@ module ballarat_dpd_tb;
       wait_cycles(900);
       readback();
 
-      // DSP reset alone at D = 511 over stale buffer words
+      // DSP reset at D = 511
       obs_delay = 511;
       ring_write(ADDR_DELAY, 511);
       commit();
@@ -1726,7 +1792,12 @@ module ballarat_dpd_tb;
       wait_cycles(500);
       readback();
 
-      // Ring reset alone, with a frame header in the first cycle the ring takes
+      // Cut captures short by resets
+      progress("DSP resets cutting a capture short");
+      capture_cut_by_reset(200);
+      capture_cut_by_reset(241);
+
+      // Ring reset alone
       progress("ring reset of 12 ns");
       @(negedge ring_clk);
       ring_rst_n = 0;
@@ -1748,19 +1819,19 @@ module ballarat_dpd_tb;
       wait_cycles(600);
       readback();
 
-      // Ring reset ended at every word position of back-to-back frames
+      // End resets inside a stream
       progress("ring resets inside a stream of frames");
       for (int position = 0; position < 8; position++) begin
         ring_reset_in_stream(position);
       end
 
-      // A ring reset that starts at every word position of back-to-back frames
+      // Start resets inside a stream
       progress("ring resets starting inside a stream of frames");
       for (int position = 0; position < 8; position++) begin
         ring_reset_start_in_stream(position);
       end
 
-      // Send commands that meet a ring reset, which loses their answers but not their effects
+      // Meet commands with ring resets
       progress("ring resets meeting a command in flight");
       ring_write(ADDR_FREEZE, 1);
       commit();
@@ -1772,7 +1843,7 @@ module ballarat_dpd_tb;
       commit();
       load();
 
-      // Commands in flight meet a DSP reset: either outcome, placed by RESULT_AT
+      // Meet commands with DSP resets
       progress("DSP resets meeting commands in flight");
       configure(60, 12, 256, lags_word(1, 1, 2, 0, 0, 3), 0, taps_word(40, 4, -9, 2), 0);
       commit();
@@ -1795,7 +1866,7 @@ module ballarat_dpd_tb;
         load();
       end
 
-      // A long DSP reset: refusals and the sticky flag
+      // Hold a long DSP reset
       progress("DSP reset of 150 ns");
       wait_cycles(300);
       @(negedge clk);
@@ -1826,11 +1897,52 @@ module ballarat_dpd_tb;
       wait_cycles(800);
       readback();
 
-      // Handshakes across one domain's reset after odd and even numbers of commands
+      // Reset after command counts
       reset_after_commands();
     endtask
 
-    // Send a load or commit, then a ring reset delay_ring ring cycles after the node took it
+    // Cut a capture by reset
+    static task capture_cut_by_reset(int offset);
+      int index;
+      int apply_edge;
+      int reset_edge;
+      int first_lost;
+      ring_drain();
+      wait_cycles(600);
+      issue_command(CMD_CAPTURE, index);
+      while (carried_log.size() <= commands[index].writes_before) begin
+        @(negedge clk);
+      end
+      apply_edge = bound_apply_edge(carried_time_log[commands[index].writes_before]);
+      reset_edge = apply_edge + offset;
+
+      // The task lowers rst_n after the next falling edge, so the reset is sampled at reset_edge - 2.
+      while (dsp_edge < reset_edge - RESET_DELAY_EDGES - 2) begin
+        @(negedge clk);
+      end
+      dsp_reset(12.0);
+      finish_command(index);
+      if (commands[index].state != STATE_APPLIED) begin
+        fail("the capture cut short by a DSP reset was refused");
+      end
+      if (!dsp_reset_at(reset_edge) || dsp_reset_at(reset_edge - 1)) begin
+        fail($sformatf("the DSP reset did not take hold at edge %0d, %0d edges after the capture's apply edge",
+                       reset_edge, offset));
+      end
+      wait_cycles(20);
+      wait_dsp_ready();
+
+      // Word w stays written when C + 2w + 1 is at most the edge that first sampled rst_n low.
+      first_lost = (offset - 1) / 2;
+      $display("  capture cut %0d edges after its apply edge: words 0 to %0d written, the rest as before", offset,
+               first_lost - 1);
+      for (int w = first_lost - 2; w <= first_lost + 1; w++) begin
+        capture_read(0, w);
+        capture_read(1, w);
+      end
+    endtask
+
+    // Ring reset behind a command
     static task ring_reset_meets_command(int code, int delay_ring);
       int index;
       int check;
@@ -1838,7 +1950,7 @@ module ballarat_dpd_tb;
       int status;
       int taken;
 
-      // Write new values that show in y_out and READBACK_k, with freeze still set
+      // Write visible new values
       if (code == CMD_LOAD) begin
         random_coefficients(3000);
       end else begin
@@ -1847,9 +1959,7 @@ module ballarat_dpd_tb;
       end
       ring_drain();
 
-      // Hold x_in invalid around the apply edge, since RESULT_AT will not give it
-      x_valid_percent = 0;
-      wait_cycles(24);
+      // Keep x_in valid, so that y_out shows the apply edge that the bound gives in place of RESULT_AT.
       issue_command(code, index);
       while (transmit_queue.size() > 0) begin
         @(negedge ring_clk);
@@ -1858,10 +1968,9 @@ module ballarat_dpd_tb;
       ring_reset(12.0);
       repeat (3) @(posedge ring_clk);
       wait_cycles(30);
-      x_valid_percent = 100;
       ring_drain();
 
-      // Check that the answer was dropped, so RESULT_AT and STATUS keep their reset values
+      // Check the dropped answer
       ring_read(ADDR_RESULT_AT, value);
       ring_read(ADDR_STATUS, status);
       if (value != 0 || status != 0) begin
@@ -1875,8 +1984,9 @@ module ballarat_dpd_tb;
       end
       commands[index].carried = carried_log[commands[index].writes_before];
       commands[index].data_edge = carried_edge_log[commands[index].writes_before];
+      commands[index].data_time = carried_time_log[commands[index].writes_before];
 
-      // Learn from READBACK_k whether the DSP domain took the load before it saw the reset
+      // Learn whether the load landed
       taken = 1;
       if (code == CMD_LOAD) begin
         issue_command(CMD_READBACK, check);
@@ -1897,7 +2007,7 @@ module ballarat_dpd_tb;
         end
       end
 
-      // Two ring cycles after its write the DSP domain has surely taken the command
+      // Two ring cycles after its write the DSP domain has surely taken the command.
       if (!taken && delay_ring >= 2) begin
         fail($sformatf("command %0d lost its effect to a ring reset %0d ring cycles after its write", code,
                        delay_ring));
@@ -1908,21 +2018,21 @@ module ballarat_dpd_tb;
         $display("  command %0d met a ring reset %0d ring cycles after its write: not taken", code, delay_ring);
       end
       if (taken) begin
-        commands[index].apply_edge = commands[index].data_edge + command_latency();
+        commands[index].apply_edge = bound_apply_edge(commands[index].data_time);
         commands[index].state = STATE_APPLIED;
       end else begin
         commands[index].state = STATE_DROPPED;
       end
     endtask
 
-    // End a ring reset so that the first word it takes is one position of the stream
+    // End a reset mid-stream
     static task ring_reset_in_stream(int position);
       int value;
       int stream_start;
       int release_edge;
 
-      // Four frames: a write for another node whose data word looks like a COMMAND header,
-      // a read of STATUS (whose address would make a commit code), a write of LAGS, a read for another node
+      // Queue four frames three times. The first data word looks like a COMMAND header, and the STATUS
+      // address would make a commit code.
       @(posedge ring_clk);
       stream_start = ring_edge + 1;
       for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
@@ -1936,7 +2046,7 @@ module ballarat_dpd_tb;
         transmit_queue.push_back('{frame: 0, data: 32'h8000_0004, tag: 0, drop: 0});
       end
 
-      // Word w of the stream is taken at edge stream_start + w; the first edge after the reset is E + 2
+      // Word w of the stream is taken at edge stream_start + w, and the first edge after the reset is E + 2.
       release_edge = stream_start + 8 + position - 2;
       while (ring_edge < release_edge - 4) begin
         @(posedge ring_clk);
@@ -1953,7 +2063,7 @@ module ballarat_dpd_tb;
         $display("  ring reset ended at stream word %0d, a data word", 8 + position);
       end
 
-      // Nothing changed but what the served frames wrote, and later frames are served
+      // Check later frames and registers
       ring_results.delete();
       check_register_map(0);
       ring_read(ADDR_RESULT_AT, value);
@@ -1967,7 +2077,7 @@ module ballarat_dpd_tb;
       readback();
     endtask
 
-    // Write every carried register in the frame right behind each command code
+    // Write carried registers while busy
     static task busy_refusals();
       int addresses [$];
       int address;
@@ -1980,7 +2090,7 @@ module ballarat_dpd_tb;
         addresses.push_back(ADDR_COEF + k);
       end
 
-      // The answer crosses two ring flip-flops, so busy is still set when that frame's write lands
+      // The answer crosses two ring flip-flops, so busy is still set when that frame's write lands.
       for (int i = 0; i < addresses.size(); i++) begin
         for (int code = CMD_COMMIT; code <= CMD_CAPTURE_READ; code++) begin
           address = addresses[(i + code) % addresses.size()];
@@ -1995,7 +2105,7 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Issue a command at the ring edge that makes it apply at about target_edge
+    // Aim a command
     static task issue_at(int code, int target_edge, output int index);
       int latency;
       ring_drain();
@@ -2008,7 +2118,7 @@ module ballarat_dpd_tb;
       finish_command(index);
     endtask
 
-    // Commit when the model's window holds about count samples, with every sample counted
+    // Commit at a window count
     static task commit_in_window(int count, output int index);
       int target;
       ring_drain();
@@ -2021,14 +2131,14 @@ module ballarat_dpd_tb;
       end
       issue_at(CMD_COMMIT, target, index);
 
-      // The model takes the command's edge once RESULT_AT has placed it
+      // Wait for the model
       while (model_edge <= commands[index].apply_edge) begin
         @(posedge clk);
       end
     endtask
 
-    // Find the edge of the N-th counted sample after a commit at edge C from the port records. The
-    // terms of a sample added at C + 5 to C + D + 7 leave the buffers zeroed by the commit's fill rule.
+    // Find the N-th counted sample after a commit at edge C from the port records. The terms of a sample
+    // added at C + 5 to C + D + 7 leave the buffers zeroed by the commit's fill rule.
     static function int window_end_after(int commit_edge, int delay, int window);
       int counted;
       counted = 0;
@@ -2046,7 +2156,7 @@ module ballarat_dpd_tb;
       return -1;
     endfunction
 
-    // Compare a readback with coefficient words, and return how many agree
+    // Compare a readback
     static function int check_readback(int index, int words [8], string what);
       int agree;
       agree = 0;
@@ -2061,7 +2171,7 @@ module ballarat_dpd_tb;
       return agree;
     endfunction
 
-    // Read back and compare with the loaded coefficients
+    // Compare with the loaded values
     static task readback_loaded(int loaded [8]);
       int agree;
       readback();
@@ -2070,7 +2180,7 @@ module ballarat_dpd_tb;
                model.windows_ended, gap_bursts, agree, K);
     endtask
 
-    // Check the parity of the commands sent since the last ring reset, which is the request toggle
+    // Check the request toggle's parity
     static function void expect_parity(bit odd);
       if (commands_since_ring_reset % 2 != int'(odd)) begin
         fail($sformatf("the step needs an %s number of commands, but %0d were sent", odd ? "odd" : "even",
@@ -2078,7 +2188,7 @@ module ballarat_dpd_tb;
       end
     endfunction
 
-    // Ideal plant with missing observations: every error is zero, so the coefficients hold
+    // Test observation gaps
     static task test_gaps();
       int loaded [8];
       int windows;
@@ -2088,7 +2198,7 @@ module ballarat_dpd_tb;
       obs_valid_percent = 100;
       obs_delay = 40;
 
-      // Settle the alignment with freeze set, so that the release meets aligned samples only
+      // Settle the alignment frozen
       progress("ideal plant at D = 40, nonzero coefficients and taps, step 0");
       configure(40, 0, 256, lags_word(1, 0, 0, 2, 2, 1, 3, 3), 1, taps_word(64, 0, 24, -12),
                 taps_word(-9, 7, 5, 3));
@@ -2103,7 +2213,7 @@ module ballarat_dpd_tb;
       ring_write(ADDR_FREEZE, 0);
       commit();
 
-      // Missing observations with zero data, then with garbage data
+      // Gaps with zero data
       progress("single and burst observation gaps with zero data");
       gap_percent = 4;
       gap_length_max = 6;
@@ -2113,7 +2223,7 @@ module ballarat_dpd_tb;
         readback_loaded(loaded);
       end
 
-      // Garbage data in the gaps, from the loaded values again
+      // Gaps with garbage data
       progress("observation gaps with garbage data");
       gap_zero = 0;
       load();
@@ -2122,7 +2232,7 @@ module ballarat_dpd_tb;
         readback_loaded(loaded);
       end
 
-      // Invalid inputs, then a commit of new taps, lags and step, whose fill rule zeroes aligned x for a while
+      // Add x gaps, then commit
       progress("gaps in x_in too, then a commit of new taps, lags and step 3");
       x_valid_percent = 85;
       load();
@@ -2146,7 +2256,7 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // Freeze set in mid-window and held, then released by a commit that starts a full window
+    // Freeze in mid-window
     static task freeze_in_window();
       int index;
       int frozen [8];
@@ -2172,7 +2282,7 @@ module ballarat_dpd_tb;
       commit();
       wait_cycles(800);
 
-      // Commit freeze when the window holds about 200 counted samples
+      // Freeze at 200 counted samples
       ring_write(ADDR_FREEZE, 1);
       commit_in_window(200, index);
       $display("  freeze commit applied at edge %0d with %0d counted samples in the model's window",
@@ -2181,7 +2291,7 @@ module ballarat_dpd_tb;
         fail($sformatf("the freeze commit met a window of %0d samples, not about 200", commands[index].window_count));
       end
 
-      // Hold frozen for over 1,000 cycles
+      // Hold frozen 1,200 cycles
       readback();
       frozen = commands[commands.size() - 1].readback;
       for (int i = 0; i < 3; i++) begin
@@ -2190,7 +2300,7 @@ module ballarat_dpd_tb;
         void'(check_readback(commands.size() - 1, frozen, "while frozen"));
       end
 
-      // Release, then read back just before the first window's update and after it
+      // Release and straddle the update
       progress("freeze released by a commit");
       ring_write(ADDR_FREEZE, 0);
       commit();
@@ -2226,7 +2336,7 @@ module ballarat_dpd_tb;
         fail("no coefficient moved after the first full window after the release");
       end
 
-      // A freeze commit shortly after a window end drops its update, and a later one does not
+      // Freeze just after window ends
       progress("freeze commits just after a window end");
       dropped = 0;
       applied = 0;
@@ -2254,7 +2364,7 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // DSP reset alone with STATUS read back to back around it, where busy must stay clear
+    // Watch busy over a reset
     static task dsp_reset_watching_busy(int result_at);
       int tags [32];
       int status;
@@ -2287,7 +2397,7 @@ module ballarat_dpd_tb;
       wait_dsp_ready();
     endtask
 
-    // Readbacks over several windows, all zero
+    // Expect zero coefficients
     static task expect_zero_coefficients(int reads);
       int zero [8];
       zero = '{default: 0};
@@ -2298,7 +2408,7 @@ module ballarat_dpd_tb;
       end
     endtask
 
-    // A DSP reset alone after odd and even numbers of commands, then a ring reset alone
+    // Reset after odd, even commands
     static task reset_after_commands();
       int result_at;
       int value;
@@ -2306,7 +2416,7 @@ module ballarat_dpd_tb;
       obs_source = SOURCE_FEEDBACK;
       obs_delay = 60;
 
-      // Count the commands from a ring reset, which clears the request toggle
+      // Clear the request toggle
       progress("DSP reset alone after an odd number of commands, the last a load");
       ring_reset(12.0);
       repeat (4) @(posedge ring_clk);
@@ -2324,7 +2434,7 @@ module ballarat_dpd_tb;
       dsp_reset_watching_busy(result_at);
       expect_zero_coefficients(2);
 
-      // The last command releases freeze with a plant that gives a real error
+      // End with an unfrozen commit
       progress("DSP reset alone after an odd number of commands, the last a commit without freeze");
       configure(60, 11, 256, lags_word(2, 1, 1, 0, 3, 2, 0, 1), 0, taps_word(64, 0, 12, -6),
                 taps_word(-3, 2, 1, 0));
@@ -2339,7 +2449,7 @@ module ballarat_dpd_tb;
       dsp_reset_watching_busy(result_at);
       expect_zero_coefficients(3);
 
-      // The same after an even number
+      // Repeat after an even count
       progress("DSP reset alone after an even number of commands, the last a commit without freeze");
       configure(60, 11, 256, lags_word(3, 3, 0, 1, 1, 2, 2, 0), 0, taps_word(60, 8, -10, 4),
                 taps_word(2, -2, 0, 1));
@@ -2354,7 +2464,7 @@ module ballarat_dpd_tb;
       dsp_reset_watching_busy(result_at);
       expect_zero_coefficients(3);
 
-      // A ring reset alone after an odd number, with adaptation running
+      // Ring reset while adapting
       progress("ring reset alone after an odd number of commands, adaptation running");
       configure(60, 12, 256, lags_word(1, 1, 2, 2, 3, 0, 0, 3), 0, taps_word(64, -4, 10, 2),
                 taps_word(-2, 1, 1, 0));
@@ -2376,7 +2486,7 @@ module ballarat_dpd_tb;
       end
       wait_cycles(600);
 
-      // The next command is taken once and placed by RESULT_AT
+      // Place the next command
       configure(60, 12, 256, lags_word(1, 1, 2, 2, 3, 0, 0, 3), 0, taps_word(64, -4, 10, 2),
                 taps_word(-2, 1, 1, 0));
       commit();
@@ -2385,7 +2495,7 @@ module ballarat_dpd_tb;
       readback();
     endtask
 
-    // Start a ring reset with stream word 8 + position on ring_out, so a header there is followed by its word
+    // Start a reset mid-stream
     static task ring_reset_start_in_stream(int position);
       int stream_start;
       int sample_edge;
@@ -2396,7 +2506,7 @@ module ballarat_dpd_tb;
       ring_write(ADDR_LAGS, int'(ring_random()) | 1);
       ring_drain();
 
-      // Four frames: a write for another node, a read of LAGS, a write of TAPS_LOW, a read for another node
+      // Queue four frames, three times
       @(posedge ring_clk);
       #0.1;
       stream_start = ring_edge + 1;
@@ -2411,7 +2521,7 @@ module ballarat_dpd_tb;
         transmit_queue.push_back('{frame: 0, data: 32'h8000_0004, tag: 0, drop: 0});
       end
 
-      // Word w leaves after edge stream_start + w + 1, so sample the reset low first at stream_start + w
+      // Word w leaves after edge stream_start + w + 1, so sample the reset low first at stream_start + w.
       word = 8 + position;
       sample_edge = stream_start + word;
       while (ring_edge < sample_edge - 1) begin
@@ -2425,7 +2535,7 @@ module ballarat_dpd_tb;
       ring_rst_n = 1;
       ring_drain();
 
-      // Check the placement, and that a header on ring_out was finished
+      // Check placement and finished frame
       if (ring_reset_at(sample_edge + 1) || !ring_reset_at(sample_edge + 2)) begin
         fail($sformatf("the ring reset did not take effect at ring edge %0d", sample_edge + 2));
       end
@@ -2441,7 +2551,7 @@ module ballarat_dpd_tb;
                  reset_words_forwarded - forwarded);
       end
 
-      // Only the frames after the reset wrote, and a command still works
+      // Check registers and a command
       ring_results.delete();
       check_register_map(1);
       ring_read(ADDR_STATUS, value);
@@ -2451,7 +2561,7 @@ module ballarat_dpd_tb;
       readback();
     endtask
 
-    // Register map, hop counts and refusals
+    // Test the register ring
     static task test_ring();
       int value;
       int status;
@@ -2461,7 +2571,7 @@ module ballarat_dpd_tb;
       full_traffic();
       obs_source = SOURCE_RANDOM;
 
-      // Reset values of every address, then writes of every address
+      // Write and read every address
       progress("register map");
       check_register_map(1);
       for (int address = 0; address < 256; address++) begin
@@ -2472,7 +2582,7 @@ module ballarat_dpd_tb;
       end
       check_register_map(0);
 
-      // Clamps of DELAY and WINDOW
+      // Check DELAY and WINDOW clamps
       for (int v = 0; v < 20; v++) begin
         ring_write(ADDR_DELAY, v);
         ring_read(ADDR_DELAY, value);
@@ -2489,7 +2599,7 @@ module ballarat_dpd_tb;
       ring_write(ADDR_WINDOW, 255);
       ring_read(ADDR_WINDOW, value);
 
-      // Frames for every hop count, writes and reads, with random reserved bits
+      // Send every hop count
       progress("frames for every hop count");
       for (int hop = 0; hop < 16; hop++) begin
         ring_write(ADDR_DELAY, 100 + hop, hop);
@@ -2503,7 +2613,7 @@ module ballarat_dpd_tb;
       ring_drain();
       ring_results.delete();
 
-      // A header where a data word was due cuts the frame before it short
+      // Cut frames with headers
       progress("headers where data words were due");
       for (int i = 0; i < 5; i++) begin
         logic [31:0] cut;
@@ -2530,13 +2640,13 @@ module ballarat_dpd_tb;
         fail($sformatf("%0d headers cut a frame short, not 6", headers_cut));
       end
 
-      // A read right behind a write of the same register returns the new value
+      // Read right behind writes
       for (int i = 0; i < 8; i++) begin
         ring_write(ADDR_TAPS_LOW, int'(ring_random()));
         ring_read(ADDR_TAPS_LOW, value);
       end
 
-      // Settings for traffic
+      // Configure for traffic
       configure(30, 12, 256, lags_word(1, 2, 3, 0, 2, 2), 0, taps_word(45, 9, -6, 1), 0);
       random_coefficients(700);
       commit();
@@ -2544,7 +2654,7 @@ module ballarat_dpd_tb;
       wait_cycles(800);
       readback();
 
-      // Codes outside 1 to 5 are refused
+      // Refuse unknown codes
       progress("refusals and STATUS");
       foreach (codes[i]) begin
         codes[i] = (i == 0) ? 0 : (i + 5);
@@ -2567,16 +2677,16 @@ module ballarat_dpd_tb;
         end
       end
 
-      // A carried register written right behind each command is refused while the command is busy
+      // Write carried registers while busy
       progress("carried writes behind each command");
       busy_refusals();
 
-      // Writes of read-only registers are ignored
+      // Write read-only registers
       ring_write(ADDR_RESULT_AT, 32'h1234_5678);
       ring_write(ADDR_ID, 0);
       ring_read(ADDR_ID, value);
 
-      // A capture while one runs is refused, and a capture read waits for it
+      // Overlap captures and reads
       capture();
       first = commands.size() - 1;
       run_command(CMD_CAPTURE, index);
@@ -2586,7 +2696,7 @@ module ballarat_dpd_tb;
       ring_write(ADDR_CAPTURE_ADDR, 'h17F);
       issue_command(CMD_CAPTURE_READ, index);
 
-      // While the read waits: COMMAND and the carried CAPTURE_ADDR are refused
+      // Write while the read waits
       ring_read(ADDR_STATUS, status);
       if (!status[0]) begin
         fail("busy was not set by a waiting capture read");
@@ -2602,7 +2712,7 @@ module ballarat_dpd_tb;
       finish_command(index);
       check_read_in_capture(index, first);
 
-      // The same word read again after the capture gives the same data
+      // Reread the same word
       capture_read(1, 'h7F);
       if (commands[commands.size() - 1].capture_low != commands[index].capture_low ||
           commands[commands.size() - 1].capture_high != commands[index].capture_high) begin
@@ -2615,12 +2725,12 @@ module ballarat_dpd_tb;
         capture_read(1, w);
       end
 
-      // A second capture after the first has finished is taken
+      // Take a second capture
       capture();
       wait_cycles(600);
       capture_read(1, 3);
 
-      // A ring write of a coefficient never reaches the active one before a load
+      // Hold coefficients until a load
       random_coefficients(2000);
       wait_cycles(600);
       readback();
@@ -2631,9 +2741,9 @@ module ballarat_dpd_tb;
 
   endclass
 
-  // Run
+  // Run the test
 
-  // Watchdog
+  // Stop a hung run
   initial begin
     #3000000.0;
     fail("watchdog: the run did not finish");
@@ -2646,7 +2756,7 @@ module ballarat_dpd_tb;
     int timing_cases;
     int failures;
 
-    // Model self-checks
+    // Check the model
     failures = self_check(arithmetic_cases);
     failures += self_check_timing(timing_cases);
     $display("model self-check: %0d arithmetic and %0d timing cases, %0d failures", arithmetic_cases,
@@ -2658,7 +2768,7 @@ module ballarat_dpd_tb;
     #0.01;
     test_steps::start_run();
 
-    // Quiet input for the latency figure, then the test
+    // Run the chosen test
     test_steps::wait_cycles(20);
     x_valid_percent = 100;
     obs_valid_percent = 100;
@@ -2675,7 +2785,7 @@ module ballarat_dpd_tb;
       default: fail({"unknown test ", test_name});
     endcase
 
-    // Let every command settle and the model catch up
+    // Settle commands and model
     test_steps::ring_drain();
     test_steps::wait_cycles(40);
     for (int i = 0; i < commands.size(); i++) begin
@@ -2686,7 +2796,7 @@ module ballarat_dpd_tb;
     end
     test_steps::wait_cycles(4);
 
-    // Figures and verdict
+    // Report figures and verdict
     $display("compared %0d edges of y_out (%0d valid), %0d readbacks, %0d capture words, %0d ring frames served, %0d ring words",
              compared_edges, compared_valid, readbacks_checked, capture_words_checked, frames_served,
              words_forwarded);
@@ -2697,6 +2807,14 @@ module ballarat_dpd_tb;
     $display("command phases across the clk period, in eighths: %0d %0d %0d %0d %0d %0d %0d %0d",
              phase_bins[0], phase_bins[1], phase_bins[2], phase_bins[3], phase_bins[4], phase_bins[5],
              phase_bins[6], phase_bins[7]);
+    if (bound_checked > 0) begin
+      $display("apply edges of %0d commands within the bound, %0.3f to %0.3f ns after their COMMAND data word",
+               bound_checked, real'(bound_min_ps) / 1000.0, real'(bound_max_ps) / 1000.0);
+    end
+    if (first_transfers_offered > 0) begin
+      $display("%0d DSP resets ended with transfers on both inputs: y_out checks the west register's first transfer, the south register's reaches no port and is not checked here",
+               first_transfers_offered);
+    end
     if (latency_count == 0) begin
       fail("no latency measurement");
     end else if (latency_min != latency_max) begin
