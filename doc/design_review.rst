@@ -66,7 +66,16 @@ testbench run (its plusargs) or the flow check that covers the finding.
      - A 3 ns DSP reset could be missed by the ring domain's 4 ns sampling.
      - Each reset stays low for at least 12 ns (interface, section
        Integration notes), and each handshake restarts cleanly.
-     - ``+test=resets``: each reset alone for 12 ns in mid-traffic, ``dsp_reset`` set, and transfers and a ring header in the first cycle each domain accepts
+     - ``+test=resets``: each reset alone for 12 ns in mid-traffic with
+       ``dsp_reset`` set, transfers on both inputs at the last reset edge and
+       the first edge after it, and a ring header at the first ring edge.
+       ``y_out`` shows the west register's first transfer and ``ring_out``
+       the header, on the RTL and the netlists. The south register's first
+       transfer reaches no port, so only ``make port_reset`` checks it, on
+       the RTL, with a probe on both valid registers. Patches that moved the
+       south register's first transfer one edge late or early passed the
+       testbench and failed the probe, and the same patches on the west
+       register failed both
    * - R8
      - serious
      - A core of 170 by 106 um at 54% left 0.077 um\ :sup:`2` for each of
@@ -181,3 +190,63 @@ last column gives its result on both.
        deliver the whole frame and 13 none. ``+test=resets`` also starts a
        ring reset at each of 8 word positions of a frame stream and checks
        that every header on ``ring_out`` is followed by its true data word
+
+Closure review
+--------------
+
+Reading the specification against the RTL and the testbench while the design
+was closed for release gave two more cases, both faults of the specification.
+The specification and the model were corrected first and the testbench then
+followed them. The RTL did not change. The last column gives the directed
+test and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R15
+     - serious
+     - The specification said that a DSP reset alone returns every DSP
+       register to its reset value, but the handshake registers are kept out
+       of the reset on purpose and the result holding registers have none. It
+       gave no edge at which the west and south ports stop and start, and did
+       not say what the capture memories hold after a reset. The model kept
+       every position of a capture that a DSP reset cut short, but the RTL
+       writes a word at the edge after its second half is registered, and
+       the reset clears that write.
+     - Fixed in the specification and the model. One table gives, for each
+       reset alone, what it clears and keeps and the edges at which each port
+       stops and starts (specification, section Resets of one domain). A cut
+       capture keeps word w when C + 2w + 1 ≤ t, and the model restores every
+       later position.
+     - ``+test=resets`` with seeds 1 to 3: two captures cut by a DSP reset
+       200 and 241 edges after their apply edge, with 4 words around each cut
+       read from both memories. With the model as it stood, every seed failed
+       with 6 halves of 32 different, seed 1 reading ``CAPTURE_LOW`` of
+       address 063 as 00000000 where the model gave 7ffffe47. After the fix
+       all 16 reads match. ``make port_reset`` for the port edges (row R7)
+   * - R16
+     - serious
+     - The specification gave no bound on the time from the ``COMMAND``
+       data word to the apply edge, and the testbench placed each command at
+       the edge that ``RESULT_AT`` reported. Patches of the RTL that applied
+       every command one or three DSP cycles late passed all 12 runs, and the
+       ring reset step estimated the apply edge from an average.
+     - Fixed in the specification. C is the fourth ``clk`` edge after the
+       request toggle changes, two ring edges after the data word, so it lies
+       more than 2 T\ :sub:`ring` + 3 T\ :sub:`clk` and at most
+       2 T\ :sub:`ring` + 4 T\ :sub:`clk` after it (10.667 to 11.556 ns), with
+       one DSP period more in silicon for a late synchronizer (specification,
+       section Commands from the ring).
+     - Every run checks each placed command against the bound, and the ring
+       reset step places its commands by it with ``x_in`` valid. Patches that
+       applied commands one or three DSP cycles late, or one early with a
+       single-flop request synchronizer, failed all 12 runs. The one cycle
+       late patch gave in ``+test=commands +seed=1`` "command code 1 applied
+       at DSP edge 248 (RESULT_AT 216), 12.042 ns after the ring edge that
+       took its COMMAND data word"

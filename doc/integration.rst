@@ -41,10 +41,11 @@ are the crossings between the two clocks, are left out of the models. A port
 arc that they would relax is therefore tighter in the model than in sign-off.
 Only the scan inputs, whose chains reach both clocks, have such paths.
 
-The netlist leaves out the tap, fill and decap cells (74,281 instances, none
-with a signal pin) and has no supply connections, so it serves timing and
-simulation. It holds 54,652 instances. Its net names are those of both SPEF
-files.
+The netlist leaves out the tap, fill and decap cells, none of which has a
+signal pin, and has no supply connections, so it serves timing and
+simulation. In ``make handoff`` on the layout of the full sign-off of commit
+0b6ccdd it held 55,587 instances and left out 75,300. Its net names are those
+of both SPEF files.
 
 The ASAP7 extraction rules hold a single RC model, so the SS and FF parasitics
 carry the same wires. They differ only in the last digit of a few values.
@@ -104,9 +105,8 @@ Ports                          Clock         Delay outside, max  Delay, min
 Because the model's arcs start at the block's clock pins, your top's clock
 tree must allow for the block's insertion delay, which the clock tree path
 arcs give. The figures below come from the models that ``make handoff`` wrote
-from the layout of the last full sign-off in the runs table (clean rebuild,
-ECO hold margin 12 ps with the scan inputs at 5 ps). Insertion delays are for
-a rising edge at zero input slew. Clock to output is taken at 5 fF with
+from the layout of the full sign-off of commit 0b6ccdd. Insertion delays are
+for a rising edge at zero input slew. Clock to output is taken at 5 fF with
 propagated clocks.
 
 ============================================  ================  ================
@@ -122,10 +122,158 @@ Minimum period of ``ring_clk``                979.8 ps          501.6 ps
 
 The earliest ``clk`` sinks are the SRAM clock pins, which are clocked ahead of
 the registers (the specification, section SRAM clocks). Read back with the
-netlist, the SPEF and the constraints file, the same run gave a worst setup
-slack of +14.5 ps at SS and a worst hold slack of +5.0 ps at FF. The
-sign-off of the layout read hold at FF as +5.6 ps at ``scan_in[0]`` and
-+13.3 ps inside the block, and its other figures are in its run record.
+netlist, the SPEF and the constraints file, the same ``make handoff`` run
+gave a worst setup slack of +14.5 ps at SS and a worst hold slack of +5.0 ps
+at FF. The full sign-off of commit 0b6ccdd read hold at FF as +5.6 ps at
+``scan_in[0]`` and +13.3 ps inside the block, and its other figures are in its
+run record. These figures will be renewed from the release run.
+
+Timing exceptions
+-----------------
+
+The specification, section Timing exceptions, lists every exception of the
+block's constraints with its reason. Those that describe the block's
+surroundings must be repeated in your chip's constraints for each copy. The
+crossings between the block's two clocks and the layout's scan enable path
+stay inside the block.
+
+===============================  ================================  ==============================================
+Exception                        In the timing models              In your chip's constraints
+===============================  ================================  ==============================================
+``scan_en`` held low by case     ``scan_en`` and ``scan_out``      Hold each copy's ``scan_en`` low by case
+analysis                         have no arcs                      analysis in your functional mode, and high
+                                                                   while the chains shift.
+Reset bound on ``rst_n`` and     a setup arc against the reset's   Cut the hold check of each reset pin, as the
+``ring_rst_n``                   own clock, from the bound of one  block does. Each reset enters a two-flop
+                                 DSP period, and no hold arc       synchronizer, so the setup arc only keeps its
+                                                                   wire short, and the block relies on the reset
+                                                                   width of the interface document.
+Crossings between ``clk`` and    not modelled, since the crossing  Nothing, when you time the block from its
+``ring_clk``                     paths lie inside the block,       models. When you time it flat, keep the bound
+                                 apart from the scan inputs'       of one DSP period and the hold cut between the
+                                                                   clocks that reach each copy's ``clk`` and
+                                                                   ``ring_clk``. An asynchronous clock group in
+                                                                   their place would leave these paths unbounded.
+Scan input budget in the         setup and hold arcs of            Meet the arcs. The block was signed off with
+functional mode                  ``scan_in`` against both clocks,  ``scan_in`` arriving from 0 to 444 ps after
+                                 without the crossing bound, so    the mean clock arrival, against each clock.
+                                 tighter than sign-off
+Scan enable path (layout only)   none                              Nothing.
+===============================  ================================  ==============================================
+
+Hold at ``scan_in[0]`` is the block's smallest, at +5.6 ps at FF in the full
+sign-off of commit 0b6ccdd, so the earliest arrival of 0 ps matters there. In
+scan shift the block's own constraints bound each reset and each crossing by
+one shift period (10 ns).
+
+Power and IR drop
+-----------------
+
+The sign-off's power analysis gives the block 74.2 mW at the typical corner
+(TT, 0.7 V) in the functional mode. It takes its activity from the sustained
+workload run of the testbench (``test=workload``) with ``clk`` at 0.89 ns,
+simulated without cell delays, so glitch power is left out. The figures
+below are from the full sign-off of commit 0b6ccdd.
+
+=========================================  ==========
+Part                                       Power (mW)
+=========================================  ==========
+Sequential cells                           12.85
+Combinational logic                        13.44
+Clock network                              3.66
+SRAMs, from their Liberty view             16.23
+SRAMs, 4 mW estimate for each of seven     28.00
+Total                                      74.18
+=========================================  ==========
+
+The SRAM's Liberty view is the kit's typical one only, and its power is not
+a measured figure. The sign-off therefore adds the specification's estimate
+of 4 mW to each SRAM instance on top of its Liberty power, and power and drop
+are estimates. In that run the five alignment SRAMs drew 3.17 to 3.20 mW
+each from their Liberty view, and the two capture SRAMs 0.13 mW each, nearly
+all of it leakage. Internal, switching and leakage power add up to 46.18 mW,
+which is the total without the 28 mW estimate.
+
+Static drop was analysed with ideal supplies at the 18 M7 pin straps of each
+rail, every instance drawing its share of the 74.2 mW and every SRAM its
+Liberty power plus 4 mW.
+
+=====  ============  ==============  ==========================================
+Rail   Worst drop    Share of 0.7 V  Place
+=====  ============  ==============  ==========================================
+VDD    3.52 mV       0.50%           ``sram_clock_buffer_3``, (132.06, 42.93) um
+VSS    3.39 mV       0.48%           ``sram_clock_buffer_3``, (132.06, 42.66) um
+=====  ============  ==============  ==========================================
+
+The specification's limit is 2.5% per rail. The drop of your grid down to the
+block's M7 straps adds to these figures.
+
+SRAMs
+-----
+
+The block holds seven 256 by 64 single-port SRAMs (the kit's
+``fakeram_256x64``), each 16.72 by 42.0 um with all its pins on M4 along one
+edge. The block's constraints derate their typical timing view by 10% early
+and late, twice the derate of the other cells. Positions are the lower left
+corners in the final DEF, and the clock lead is how far each SRAM's clock pin
+is ahead of the mean clock of the registers that drive it, from the layout's
+report on its routed and extracted database. Both come from the layout of the
+full sign-off of commit 0b6ccdd.
+
+====================================  ==========================  =================  ===========  ===================
+Instance                              Role                        Position (um)      Orientation  Clock lead, SS / FF
+====================================  ==========================  =================  ===========  ===================
+``u_align.g_term[0].u_buffer.u_ram``  alignment buffer, term 0    (44.550, 1.104)    R0           93.5 / 58.8 ps
+``u_align.g_term[1].u_buffer.u_ram``  alignment buffer, term 1    (61.398, 1.104)    MY           99.4 / 64.6 ps
+``u_align.g_term[2].u_buffer.u_ram``  alignment buffer, term 2    (96.174, 1.104)    R0           102.4 / 68.1 ps
+``u_align.g_term[3].u_buffer.u_ram``  alignment buffer, term 3    (113.022, 1.104)   MY           88.0 / 52.8 ps
+``u_align.u_xbuffer.u_ram``           alignment buffer, x         (147.798, 1.104)   R0           142.1 / 84.3 ps
+``u_capture.u_xmem.u_ram``            capture of the aligned x    (128.034, 80.544)  MY           82.0 / 54.8 ps
+``u_capture.u_obsmem.u_ram``          capture of the observation  (162.810, 80.544)  R0           136.6 / 84.9 ps
+====================================  ==========================  =================  ===========  ===================
+
+An SRAM in R0 has its pins on its west edge, and one in MY on its east edge.
+Terms 1 and 2, term 3 and the x buffer, and the two capture SRAMs face each
+other across channels of 18.056 um, and term 0 faces west into the logic.
+The specification asks for a lead of at least 45 ps at FF. Each SRAM clock
+pin is driven off the ``clk`` tree by a cell of its own, a buffer for an
+alignment SRAM and a copy of the capture clock gate, with the same enable,
+for a capture SRAM.
+
+Resets
+------
+
+Each copy has two active-low asynchronous reset inputs, ``rst_n`` for the DSP
+domain on ``clk`` and ``ring_rst_n`` for the ring node on ``ring_clk``, and
+each passes through a two-flop synchronizer inside the block. Hold each low for
+at least 12 ns, three ``ring_clk`` periods, so that the other domain sees it.
+You can apply either alone while the other domain runs.
+
+A DSP reset takes hold at the second ``clk`` edge after the one that first
+samples ``rst_n`` low, and lasts up to the edge after the one that first
+samples it high. The block takes ``x_in`` and ``obs_in`` transfers at every
+edge outside that span and at none inside it. When the reset takes hold it
+drops every sample in flight, the two taken after ``rst_n`` was first sampled
+low included, and ``y_out_valid`` stays low until the first sample taken after
+the reset leaves, 8 cycles later. The block comes out with freeze set, zero
+coefficients and its settings at their reset values, so you must commit and
+load again. The ring node keeps serving throughout. ``STATUS`` shows
+``dsp_in_reset`` while the reset lasts and ``dsp_reset`` until you clear it,
+and commands are refused while ``dsp_in_reset`` is set. The capture memories
+keep their words, so a capture that the reset cut short holds new words up to
+the cut and the words of the capture before it after the cut.
+
+A ring reset takes hold at the second ``ring_clk`` edge after the one that
+first samples ``ring_rst_n`` low and returns the register file to its reset
+values. The node finishes a frame whose header it has already sent and drops
+any other frame, so the next copy in the ring sees a whole frame or none, and
+after the reset it takes a word as a header only when its frame bit is high.
+The DSP domain keeps running with its settings and coefficients. A command
+that the DSP domain took before it saw the ring reset still takes effect, but
+its answer is lost.
+
+The specification, section Resets of one domain, gives the edges at which each
+port stops and starts and what each reset keeps.
 
 Resets and scan
 ---------------
@@ -140,6 +288,52 @@ The models describe the functional mode only. ``scan_en`` and ``scan_out``
 have no arcs there, because scan enable is held low. To time scan shift, time
 the block flat from the netlist and the SPEF with the shift constraints
 (``constraints/shift.sdc``), which run both clocks at 10 ns.
+
+Scan chains
+-----------
+
+Every register is a mux-D scan cell, and the layout stitches the cells into
+eight chains by location. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. The figures below come from the scan report of the layout of
+the full sign-off of commit 0b6ccdd.
+
+=====  ======  ==================================================  =================  ===================
+Chain  Length  Clock domains                                       Lockup latch       Ports
+=====  ======  ==================================================  =================  ===================
+0      911     534 ``ring_clk`` cells, then 377 ``clk`` cells      ``scan_lockup_0``  ``scan_in[0]``,
+                                                                                      ``scan_out[0]``
+1      911     ``clk``                                             none               ``scan_in[1]``,
+                                                                                      ``scan_out[1]``
+2      910     ``clk``                                             none               ``scan_in[2]``,
+                                                                                      ``scan_out[2]``
+3      910     ``clk``                                             none               ``scan_in[3]``,
+                                                                                      ``scan_out[3]``
+4      910     ``clk``                                             none               ``scan_in[4]``,
+                                                                                      ``scan_out[4]``
+5      910     ``clk``                                             none               ``scan_in[5]``,
+                                                                                      ``scan_out[5]``
+6      910     ``clk``                                             none               ``scan_in[6]``,
+                                                                                      ``scan_out[6]``
+7      910     ``clk``                                             none               ``scan_in[7]``,
+                                                                                      ``scan_out[7]``
+=====  ======  ==================================================  =================  ===================
+
+The chains hold all 7,282 registers, the 534 of ``ring_clk`` at the head of
+chain 0. ``scan_lockup_0`` is a latch (``DLLx1_ASAP7_75t_L``) on ``ring_clk``
+between the last ``ring_clk`` cell and the first ``clk`` cell of chain 0. It
+is open while ``ring_clk`` is low, so a bit reaches the ``clk`` cell half a
+period after the ``ring_clk`` edge that launched it. Each synchronizer's two stages sit next to each other in a
+chain, so no chain ends on a first stage. ``scan_out[n]`` is the AND of the
+chain's last cell and ``scan_en``.
+
+The ASAP7 scan cell has an inverting output only, and each cell's output
+drives the next cell's scan input, so a chain inverts a bit once per cell. A
+bit leaves chains 0 and 1 inverted and chains 2 to 7 as it went in. Shift
+with ``scan_en`` high and both clocks at 10 ns in phase. The project's scan
+shift simulation in the same ``make signoff`` run shifted 1,211 cycles through
+the final netlist in this way and found every chain at its length. In the
+shift mode the full sign-off of commit 0b6ccdd gave a worst setup slack of
++4.57 ns at SS and a worst hold slack of +5.6 ps at FF, at ``scan_in[0]``.
 
 Checks
 ------

@@ -1,36 +1,36 @@
 Ballarat-DPD interface
 ======================
 
-This document gives what you see at the ports of Ballarat-DPD: the pins, the
-register ring protocol, the register map, and the outcome whenever two
-requests meet on one register or resource. The formats and the cycle timing
-of the signal path are in the specification.
+Ballarat-DPD takes the live input on its west edge and drives the corrected
+output on its east edge, one complex sample per ``clk`` cycle, and takes the
+observed DAC output on its south edge. You set it up and send it commands
+through a register ring on its north edge, which runs on ``ring_clk``. The
+formats and the cycle timing of the signal path are in the specification.
 
 Ports
 -----
 
-=====================  ====  ========  ===========  ==================================
-Port                   Dir   Width     Clock        Use
-=====================  ====  ========  ===========  ==================================
-``clk``                in    1                      DSP clock, 1.125 GHz
-``rst_n``              in    1         async        DSP reset, active low
-``x_in_data``          in    32        ``clk``      live input, I [31:16], Q [15:0]
-``x_in_valid``         in    1         ``clk``      live input valid
-``y_out_data``         out   32        ``clk``      corrected output
-``y_out_valid``        out   1         ``clk``      corrected output valid
-``obs_in_data``        in    32        ``clk``      gain-normalized observation
-``obs_in_valid``       in    1         ``clk``      observation valid
-``ring_clk``           in    1                      ring clock, 250 MHz
-``ring_rst_n``         in    1         async        ring reset, active low
-``ring_in_data``       in    32        ``ring_clk`` ring word in
-``ring_in_frame``      in    1         ``ring_clk`` high on a header word
-``ring_out_data``      out   32        ``ring_clk`` ring word out
-``ring_out_frame``     out   1         ``ring_clk`` high on a header word
-``scan_en``            in    1                      scan shift enable
-``scan_in``            in    8                      scan chain inputs
-``scan_out``           out   8                      scan chain outputs, low unless
-                                                    ``scan_en`` is high
-=====================  ====  ========  ===========  ==================================
+==================  ===  =====  ============  ==================================================
+Port                Dir  Width  Clock         Use
+==================  ===  =====  ============  ==================================================
+``clk``             in   1                    DSP clock, 1.125 GHz
+``rst_n``           in   1      async         DSP reset, active low
+``x_in_data``       in   32     ``clk``       live input, I [31:16], Q [15:0]
+``x_in_valid``      in   1      ``clk``       live input valid
+``y_out_data``      out  32     ``clk``       corrected output
+``y_out_valid``     out  1      ``clk``       corrected output valid
+``obs_in_data``     in   32     ``clk``       gain-normalized observation
+``obs_in_valid``    in   1      ``clk``       observation valid
+``ring_clk``        in   1                    ring clock, 250 MHz
+``ring_rst_n``      in   1      async         ring reset, active low
+``ring_in_data``    in   32     ``ring_clk``  ring word in
+``ring_in_frame``   in   1      ``ring_clk``  high on a header word
+``ring_out_data``   out  32     ``ring_clk``  ring word out
+``ring_out_frame``  out  1      ``ring_clk``  high on a header word
+``scan_en``         in   1                    scan shift enable
+``scan_in``         in   8                    scan chain inputs
+``scan_out``        out  8                    scan chain outputs, low unless ``scan_en`` is high
+==================  ===  =====  ============  ==================================================
 
 Every input is registered at its own edge of the block, and every output comes
 straight from a register. A transfer on ``x_in`` or ``obs_in`` is a cycle with
@@ -203,12 +203,27 @@ Commands cross from ``ring_clk`` to ``clk`` as a toggle, synchronized by two
 flip-flops, with the carried values held stable from the toggle until the
 DSP domain answers. The answer crosses back as a toggle with the result
 registers held stable by the DSP domain. Each crossing path is bounded to one
-DSP period. While the DSP domain sees the ring domain in reset, it follows
-the request toggle without acting, so both toggles agree when the ring reset
-ends. The DSP domain's handshake registers are not cleared by a DSP reset, so
+DSP period. The DSP domain takes a request only while it sees the ring
+domain out of reset. The carried values then hold to the apply edge even if a
+ring reset arrives, because the ring registers change one ``ring_clk`` period
+after the ring's reset register falls, and the DSP domain sees that register
+within two ``clk`` periods. While the DSP domain sees the ring domain in reset,
+it follows the request toggle without acting, so both toggles agree when the
+ring reset ends. The ring domain counts an answer only while ``busy`` is set,
+because the toggles also agree while idle and can differ for a few cycles
+after a ring reset. The DSP domain's handshake registers are not cleared by a DSP reset, so
 a DSP reset alone neither takes a request nor makes an answer, whatever the
-number of commands before it, and the ring domain keeps its toggle. A command
-taken while the DSP domain is in reset is answered as not carried out.
+number of commands before it, and the ring domain keeps its toggle. The
+result holding registers are not cleared by a DSP reset either, and the next
+command writes them before the ring domain reads them. A command taken while
+the DSP domain is in reset, or whose apply edge or the edge before it falls in
+a DSP reset, is answered as not carried out.
+
+The request toggle changes at the second ``ring_clk`` edge after the one that
+takes the data word of the ``COMMAND`` write, and the command applies at the
+fourth ``clk`` edge after that change. The specification, section Commands
+from the ring, derives the bound on the apply edge from these counts and the
+clock periods.
 
 Integration notes
 -----------------

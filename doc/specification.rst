@@ -30,12 +30,15 @@ own domain, and every other register of the domain is reset synchronously by
 the synchronizer's output. A reset must stay low for at least 12 ns, which is
 three ``ring_clk`` periods, so that the other domain always sees it.
 
-Let edge E be the first rising edge of ``clk`` at which ``rst_n`` is sampled
-high. The synchronized reset ends after edge E + 1, and edge E + 2 is the
-first edge at which the west and south input registers take a transfer. This
-document numbers the edges of ``clk`` from there: edge 1 is E + 2, edge 2 is
-E + 3, and so on. The DSP counter is zero while the domain is in reset and
-holds k after edge k. It is 32 bits wide and wraps.
+Let edge t be the first rising edge of ``clk`` at which ``rst_n`` is sampled
+low, and edge E the first at which it is sampled high again. The synchronized
+reset falls after edge t + 1 and rises after edge E + 1, so the registers of
+the domain take their reset values at edges t + 2 to E + 1. The domain is in
+reset at those edges and at no others. Edge E + 2 is the first edge at which
+the west and south input registers take a transfer, and this document numbers
+the edges of ``clk`` from there: edge 1 is E + 2, edge 2 is E + 3, and so on.
+The DSP counter is zero while the domain is in reset and holds k after edge
+k. It is 32 bits wide and wraps.
 
 Sample n is the transfer that the west input register takes at edge n + 1, so
 sample 0 is the first transfer after the reset ends. A cycle in which
@@ -45,9 +48,10 @@ edge j + 1, and a cycle in which ``obs_in_valid`` is low enters as zero with
 its flag low. Samples and observations with a negative index are zero, with
 their flags low.
 
-The ring domain follows the same rule: with E the first rising edge of
-``ring_clk`` at which ``ring_rst_n`` is sampled high, the ring input register
-takes its first word at edge E + 2.
+The ring domain follows the same rule in its own clock. With t and E the first
+rising edges of ``ring_clk`` at which ``ring_rst_n`` is sampled low and high,
+the ring registers are in reset at edges t + 2 to E + 1, and the ring input
+register takes its first word at edge E + 2.
 
 Number formats
 --------------
@@ -55,21 +59,21 @@ Number formats
 Every value is a two's complement integer. A complex value has an I and a Q
 part of the same width.
 
-==============================  =======  ===========================================
-Signal                          Bits     Meaning
-==============================  =======  ===========================================
-x(n), live input                16       I in ``x_in_data[31:16]``, Q in ``[15:0]``
-p(n) = I\ :sup:`2` + Q\ :sup:`2`  32     unsigned, exact, at most 2\ :sup:`31`
-b_k(n), basis term              12       x(n - a_k) p(n - b_k) / 2\ :sup:`36`, rounded
-c_k, coefficient                14       correction c_k b_k / 2\ :sup:`7` in input LSBs
-y(n), corrected output          16       ``y_out_data``, same packing as x
-o(j), observation               16       ``obs_in_data``, same packing as x
-e(n), error                     17       observation minus aligned x
-h_j, path tap (j = 0 to 3)      8        taps of the observation path estimate
-f(n), filtered error            10       sum of conj(h_j) e(n + j) / 2\ :sup:`10`, rounded
-G_k(n), correlator product      23       f(n) conj(b_k(n)), exact
-A_k, accumulator                40       saturating sum of G_k
-==============================  =======  ===========================================
+================================  ====  =================================================
+Signal                            Bits  Meaning
+================================  ====  =================================================
+x(n), live input                  16    I in ``x_in_data[31:16]``, Q in ``[15:0]``
+p(n) = I\ :sup:`2` + Q\ :sup:`2`  32    unsigned, exact, at most 2\ :sup:`31`
+b_k(n), basis term                12    x(n - a_k) p(n - b_k) / 2\ :sup:`36`, rounded
+c_k, coefficient                  14    correction c_k b_k / 2\ :sup:`7` in input LSBs
+y(n), corrected output            16    ``y_out_data``, same packing as x
+o(j), observation                 16    ``obs_in_data``, same packing as x
+e(n), error                       17    observation minus aligned x
+h_j, path tap (j = 0 to 3)        8     taps of the observation path estimate
+f(n), filtered error              10    sum of conj(h_j) e(n + j) / 2\ :sup:`10`, rounded
+G_k(n), correlator product        23    f(n) conj(b_k(n)), exact
+A_k, accumulator                  40    saturating sum of G_k
+================================  ====  =================================================
 
 Rounding and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +271,10 @@ n + D + 12, and nothing is added for a sample that does not count::
 The accumulator adds, saturates and clears in one cycle. With N at most
 65,536 and each part of G at most 2\ :sup:`20` in size, an accumulator never
 exceeds 2\ :sup:`36`, so the saturation cannot act from the ports. It stays in
-the design as the specification asks.
+the design as the requirements ask. The correlator's own test
+(``make correlator``) drives its inputs beyond the ports' range, with products
+of 2\ :sup:`21` for 2\ :sup:`18` samples, and checks each limit in I and in Q,
+the hold at it, the way back inward and the restart after a clear.
 
 Windows and coefficient updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,7 +287,9 @@ a four-cycle pipeline::
    c_k = sat14(c_k - rhe(H_k, s))
 
 The K new coefficients take effect together at edge T + 4. The subtraction is
-exact before the saturation, so s = 0 subtracts the whole hold value. The
+exact before the saturation, so s = 0 subtracts the whole hold value. A step
+that leaves the 16-bit range always saturates the coefficient, so the logic
+may clamp the rounded step to 16 bits first without changing a result. The
 coefficient is stepped against its accumulator, because the gradient of the
 error power with respect to c_k is the correlation of e with conj(b_k).
 
@@ -303,6 +312,29 @@ Commands reach the DSP domain through a synchronized handshake, so the edge
 at which one takes effect depends on the phase of the clocks. The DSP side
 records the counter at that edge (the apply edge C) and returns it in
 ``RESULT_AT``, so that a testbench or firmware can place the command exactly.
+
+The handshake bounds C. Let u be the edge of ``ring_clk`` at which the node
+takes the data word of the ``COMMAND`` write. The request toggle changes at
+ring edge u + 2. The first stage of the DSP side's two-flop synchronizer takes
+it at the first ``clk`` edge after ring edge u + 2 (an edge at the same instant
+still takes the old value), the second stage one edge later, the command pulse
+one edge after that, and the command applies at the next edge. C is therefore
+the fourth ``clk`` edge after ring edge u + 2. With T\ :sub:`ring` = 4.0 ns and
+T\ :sub:`clk` = 0.889 ns::
+
+   2 Tring + 3 Tclk  <  time(C) - time(u)  <=  2 Tring + 4 Tclk
+   10.667 ns         <  time(C) - time(u)  <=  11.556 ns
+
+The window is one DSP period long, so it holds exactly one ``clk`` edge. Since
+8 or 9 ``clk`` edges fall within two ring periods, C is the 12th or 13th
+``clk`` edge after the last one at or before ring edge u. The bound counts
+ideal flip-flops, as a simulation does. In silicon a first synchronizer stage
+that resolves late adds one DSP period, so firmware must allow up to
+2 T\ :sub:`ring` + 5 T\ :sub:`clk` (12.445 ns). The bound holds while the DSP
+domain is out of reset, sees the ring domain out of reset and has finished the
+previous command. ``busy`` ensures the last, except after a ring reset that met
+a capture read still waiting for a capture. That read then holds the next
+command back until it ends.
 
 ==================  ==================================================================
 Command             Effect at apply edge C
@@ -348,25 +380,85 @@ that is asked for while one is running is refused.
 Resets of one domain
 --------------------
 
-While a domain is in reset, its ports accept nothing, ``y_out_valid`` is low
-(DSP reset) and ``ring_out_frame`` is low with ``ring_out_data`` zero (ring
-reset, once a frame that the node had begun to send has left).
+Either reset can be applied alone while the other domain runs. Its domain is
+in reset at edges t + 2 to E + 1 of its own clock (section Clocks, resets and
+sample numbering), and the table gives what it clears, what it keeps and how
+each port behaves. A port takes a transfer at every edge at which the logic
+behind it is out of reset and at no edge at which that logic is in reset, so
+no port accepts a transfer while the logic behind it is in reset. A transfer
+that a port took before the reset took hold is dropped with every other value
+in flight.
 
-A DSP reset alone returns every register of the DSP domain to its reset
-value: the active settings to D = 16, s = 0, N = 256, all lags 0, taps zero
-and freeze set, the coefficients to zero, and the accumulators, counters,
-capture and pipelines to zero or idle. The SRAMs keep their words, which the
-fill rule masks. The ring domain keeps its register file, sets the sticky
-flag ``dsp_reset`` in ``STATUS`` and refuses commands until the DSP domain
-is out of reset. You must then commit and load again.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
 
-A ring reset alone returns the register file to its reset values. A frame
-whose header the node has already sent is finished, and any other frame in
-flight is dropped, so the next node sees a whole frame or none. The
-interface specification, section Register ring, gives the rule. The DSP
-domain keeps running with its active settings and coefficients, and
-adaptation goes on. The interface specification states how each handshake
-restarts.
+   * -
+     - DSP reset alone (``rst_n``, edges of ``clk``)
+     - Ring reset alone (``ring_rst_n``, edges of ``ring_clk``)
+   * - In reset
+     - Edges t + 2 to E + 1.
+     - Edges t + 2 to E + 1.
+   * - Cleared
+     - The active settings (D = 16, s = 0, N = 256, all lags 0, taps zero,
+       freeze set), the coefficients, the accumulators, the sample count and
+       the update pipeline, the DSP counter, the fill rule (restart R = 0),
+       the capture and capture read control, and the valid flag of every
+       pipeline stage.
+     - The register file, to the values of the interface specification,
+       section Register map, with ``RESULT_AT``, ``READBACK_k``,
+       ``CAPTURE_LOW``, ``CAPTURE_HIGH`` and ``STATUS`` zero (but for
+       ``dsp_in_reset``). The request toggle and ``busy``. The
+       forwarding registers, but only at an edge before which
+       ``ring_out_frame`` is low.
+   * - Kept
+     - The DSP half of the command handshake and the result holding
+       registers, which the next command writes before the ring domain reads
+       them (interface specification, section Handshake across the clock
+       domains). The alignment SRAMs, which the fill rule masks, and the data
+       registers of the pipelines, which their valid flags mask. The capture
+       SRAMs keep their words. A capture that started at edge C and that the
+       reset cuts short keeps word w when C + 2w + 1 ≤ t, and every other word
+       holds what it held before that capture. The ring domain, which sets
+       ``dsp_reset``.
+     - The whole DSP domain. Its active settings and coefficients stay, and
+       adaptation goes on. Its half of the handshake follows the request
+       toggle while it sees the ring domain in reset.
+   * - West and south ports
+     - Take transfers up to edge t + 1 and again from edge E + 2 (edge 1,
+       sample 0 and observation 0). The samples and observations in flight at
+       edge t + 2, those taken at t and t + 1 included, are dropped.
+     - No change.
+   * - East port
+     - ``y_out_valid`` is low after edges t + 2 to E + 8. The last sample out
+       before the reset is the one taken at edge t - 6, and sample 0 leaves
+       after edge E + 9 (edge 8).
+     - No change.
+   * - Ring in and out
+     - No change. ``STATUS`` shows ``dsp_in_reset`` from the second
+       ``ring_clk`` edge after ``clk`` edge t + 1 to the second after ``clk``
+       edge E + 1, and a ``COMMAND`` write is refused while it is set.
+     - The node forwards and serves as usual up to edge t + 1. At edge t + 2
+       it sends the data word of a header that left at t + 1, and at every
+       edge up to E + 1 before which ``ring_out_frame`` is low its forwarding
+       registers take the reset, so ``ring_out_frame`` is low and
+       ``ring_out_data`` zero after that edge. Every other word taken from
+       edge t + 1 on is dropped (interface specification, section Register
+       ring, which also covers a header that arrives where a data word was
+       due). The first word is taken at edge E + 2, and only a word with its
+       frame bit high is taken as a header.
+   * - Commands
+     - A command takes effect only when the DSP domain is out of reset at its
+       apply edge C and at C - 1. Otherwise, and for a command that crosses
+       while the domain is in reset, it is answered as refused.
+     - A command that the DSP domain took before it saw the ring reset still
+       takes effect at its apply edge, and its answer is lost, so
+       ``RESULT_AT`` keeps its reset value. The DSP domain takes no command
+       while it sees the ring domain in reset.
+
+After a DSP reset you must commit and load again, and clear ``dsp_reset``. The
+interface specification, section Handshake across the clock domains, states how
+each handshake restarts.
 
 Floorplan
 ---------
@@ -428,6 +520,117 @@ other does so once, through a lockup latch, and no chain ends on a
 synchronizer's first stage. ``scan_out`` is gated by ``scan_en``, and
 ``scan_en`` is buffered as a tree. The ASAP7 scan cell has an inverting output
 only, so each chain inverts once per cell. Shift runs both clocks at 10 ns.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every path between registers of one clock is timed in full, with no
+multicycle or false path, in both sign-off modes. The exceptions below bound
+the asynchronous resets and the crossings between the clocks, and fix scan
+enable in each mode. Each has its reason in a comment beside it in the
+constraints. The sign-off reads the functional and the shift constraints
+(``constraints/func.sdc`` and ``constraints/shift.sdc``). The layout reads
+the functional ones through ``constraints/flow.sdc``, which leaves
+``scan_en`` free so that repair sees the shift paths too. The functional
+constraints then drop their case analysis, keep their six path exceptions
+and add the one listed under the mode layout. The sign-off does not read the
+layout constraints.
+
+======  =======================================  =========  ==========================================  ================
+Mode    Exception                                Endpoints  Covers                                      Reason
+======  =======================================  =========  ==========================================  ================
+func    ``set_case_analysis 0`` on ``scan_en``   none       scan enable, held low                       scan mode
+func    ``set_max_delay 889`` from ``rst_n``     2          the first stage of each reset               reset bound
+        and ``ring_rst_n``                                  synchronizer
+func    ``set_false_path -hold`` from the        2          the same                                    reset bound
+        resets
+func    ``set_max_delay 889``, ``clk`` to        212        ring-side registers behind ``READBACK_k``,  crossing scheme
+        ``ring_clk``                                        ``CAPTURE_LOW``, ``CAPTURE_HIGH`` and
+                                                            ``RESULT_AT`` (208), the ``refused`` flag,
+                                                            two synchronizer first stages, the scan
+                                                            input at the head of chain 0
+func    ``set_false_path -hold``, ``clk`` to     212        the same                                    crossing scheme
+        ``ring_clk``
+func    ``set_max_delay 889``, ``ring_clk`` to   251        DSP-side registers that take the ring's     crossing scheme
+        ``clk``                                             settings, coefficients and commands
+                                                            (241), two synchronizer first stages,
+                                                            eight scan inputs
+func    ``set_false_path -hold``, ``ring_clk``   251        the same                                    crossing scheme
+        to ``clk``
+shift   ``set_case_analysis 1`` on ``scan_en``   none       scan enable, held high                      scan mode
+shift   ``set_max_delay 10000`` from the resets  2          as in func                                  reset bound
+shift   ``set_false_path -hold`` from the        2          as in func                                  reset bound
+        resets
+shift   ``set_max_delay 10000``, ``clk`` to      220        as in func, and the eight ``scan_out``      crossing scheme
+        ``ring_clk``                                        ports against ``ring_clk``
+shift   ``set_false_path -hold``, ``clk`` to     220        the same                                    crossing scheme
+        ``ring_clk``
+shift   ``set_max_delay 10000``, ``ring_clk``    251        as in func                                  crossing scheme
+        to ``clk``
+shift   ``set_false_path -hold``, ``ring_clk``   251        the same                                    crossing scheme
+        to ``clk``
+layout  ``set_false_path`` from ``scan_en`` to   not        the eight ``scan_out`` ports, through       scan enable path
+        ``scan_out``                             counted    their output gates
+======  =======================================  =========  ==========================================  ================
+
+Every bound ignores clock latency (``-ignore_clock_latency``), so it limits
+the delay from the launching clock pin or port to the capturing pin. Each
+bound has a hold cut with the same start and end.
+
+Scan mode
+   ``scan_en`` is held low in functional use, so the scan cells take their
+   functional inputs and ``scan_out`` stays low. It is held high while the
+   chains shift.
+
+Reset bound
+   Each reset is asynchronous and enters only a two-flop synchronizer of its
+   own domain. Its port is given its own clock at no input delay, so that the
+   path has a start, and its wire is bounded by one period of the mode
+   (889 ps, or 10 ns in shift) with no hold relation. The hold cut rests on
+   that structure, which the sign-off's crossing check finds for both resets
+   (scheme reset): a reset edge at any time can only be sampled by the
+   synchronizer's first stage.
+
+Crossing scheme
+   Only synchronized toggles and the data that they qualify pass between the
+   clocks (the interface specification, section Handshake across the clock
+   domains). The data are held stable from their toggle until the other side
+   answers, so they need no hold check. Each crossing path is bounded by one
+   DSP period, so that the data settle before the synchronized toggle lets
+   the receiving domain take them. In shift the bound is one shift period, and a chain
+   that changes clock passes a lockup latch that launches half a period late.
+
+Scan input budget
+   In the functional mode ``scan_in`` has 444 ps outside the block, half the
+   DSP period, against each clock, because the scan cells' scan inputs are
+   timed whatever ``scan_en`` holds. The sign-off configuration gives the
+   scan inputs the same budget. A path from a scan input into a chain of the
+   other clock is therefore a crossing. These are ``scan_in[0]``, timed
+   against ``clk``, into the ``ring_clk`` cell at the head of chain 0, and
+   ``scan_in[1]`` to ``scan_in[7]``, timed against ``ring_clk``, into their
+   ``clk`` chains. The crossing bound covers them and the scan input that
+   the lockup latch of chain 0 drives. In shift every port has half the shift
+   period, and the ``scan_out`` ports, timed against ``ring_clk`` at the end
+   of ``clk`` chains, add eight crossing endpoints.
+
+Scan enable path
+   ``scan_en`` reaches ``scan_out`` only through the output gates, and it is
+   constant in both the functional and the shift mode, so that path carries
+   no transition in use. The layout leaves ``scan_en`` free and cuts the
+   path. The sign-off holds ``scan_en`` by case analysis in each mode and
+   never sees it, and its timing of both modes shows that no timed path needs
+   the cut path.
+
+The endpoint counts are those of the full sign-off of commit 0b6ccdd, and
+they will be renewed from the release run. That sign-off counts 14
+exceptions: the 12 path exceptions of the two modes, and the two case
+analyses, which it counts as exceptions with no endpoints. Its 1,876
+excepted endpoints are the sum of the column (930 in the functional mode and
+946 in shift), which counts an endpoint once for each exception that covers
+it. Each bound and its hold cut cover the same endpoints, so 465 endpoints
+carry an exception in the functional mode and 473 in shift. No run counts the
+endpoints of the layout's exception, which by construction are the eight
+``scan_out`` ports.
 
 
 Derived sizes and margins
