@@ -47,7 +47,7 @@ reason = "both resets are asynchronous inputs, each synchronized in its own doma
 [[coverage.exclude]]
 module = "dpd_correlator"
 text = ["if (overflow_up) begin", "end else if (overflow_down) begin"]
-reason = "the specification, section Correlators, derives that an accumulator never exceeds 2^36 with N at most 65,536 and each product part at most 2^20, so the 40-bit saturation is never reached; the window run drives the largest products over 65,536 samples and reaches exactly 2^36"
+reason = "the specification, section Correlators, derives that an accumulator never exceeds 2^36 with N at most 65,536 and each product part at most 2^20, so the 40-bit saturation is never reached; the window run drives the largest products over 65,536 samples and reaches exactly 2^36; the correlator's own test (make correlator) reaches each limit from the module's inputs"
 
 # Command handshake between the clock domains
 [[crossing]]
