@@ -97,6 +97,7 @@ signoff: final
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory four_state || status=1; \
 	$(MAKE) --no-print-directory ring_pair || status=1; \
+	$(MAKE) --no-print-directory port_reset || status=1; \
 	$(MAKE) --no-print-directory correlator || status=1; \
 	exit $$status
 
@@ -114,9 +115,9 @@ clean_flow:
 $(FLOW_DIR)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DPD_DEF=$< DPD_PICTURE=$@ openroad -exit -no_init -threads 2 flow/picture.tcl
 
-# Small picture of the final layout for the README
-runs/ballarat_dpd.png: $(FLOW_DIR)/results/final/ballarat_dpd.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DPD_DEF=$< DPD_PICTURE=$@ DPD_PIXELS=480 openroad -exit -no_init -threads 2 flow/picture.tcl
+# Small picture of the final placement for the README, with the SRAMs named, the pin groups marked and no wires
+runs/ballarat_dpd.png: $(FLOW_DIR)/results/final/ballarat_dpd.def flow/picture_placement.py
+	$(or $(PYTHON_EXE),python3) flow/picture_placement.py --def $< --out $@ --pixels 480
 
 include ci.mk
 include reports.mk

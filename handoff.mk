@@ -8,18 +8,25 @@ HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_STA = sta -no_init -no_splash -exit
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 2
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/ballarat_dpd, .gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef .sdc)
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/ballarat_dpd, .gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_LOOPS = $(HANDOFF_DIR)/ballarat_dpd_accumulator_loops.txt
 
 # Run one session with its log, print its progress lines and stop at its failure
 # Arguments: log name, command
-handoff_session = $(2) > $(HANDOFF_WORK)/$(1).log 2>&1; status=$$?; \
+handoff_session = mkdir -p $(HANDOFF_WORK); $(2) > $(HANDOFF_WORK)/$(1).log 2>&1; status=$$?; \
   grep -E '^(Handoff|PASS|FAIL)' $(HANDOFF_WORK)/$(1).log; \
   test $$status -eq 0 || { tail -20 $(HANDOFF_WORK)/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_WORK)/$(1).log"; exit 1; }
 
+# Run one read-back with its log, print its progress lines and note its failure in the shell variable failed
+# Arguments: log name, command
+handoff_check_session = $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || failed="$$failed $(1)"; \
+  grep -E '^(Handoff|PASS|FAIL)' $(HANDOFF_WORK)/$(1).log
+
 .PHONY: handoff handoff_check
 
-handoff: handoff_check
-	ls -l $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_LOOPS) handoff_check
+	ls -l $(HANDOFF_VIEWS) $(HANDOFF_LOOPS)
 
 # Layout sessions on four threads, leaving the flow's own count alone
 $(HANDOFF_DIR)/%: private LAYOUT_THREADS = 4
@@ -43,29 +50,69 @@ $(HANDOFF_DIR)/ballarat_dpd_%.lib $(HANDOFF_DIR)/ballarat_dpd_%.spef: $(HANDOFF_
 	  HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$*.spef \
 	  HANDOFF_LIB=$(HANDOFF_DIR)/ballarat_dpd_$*.lib $(LAYOUT_TCL) flow/handoff_corner.tcl)
 
-# Abstract, netlist and the functional constraints as read against the slow corner's wires
-$(HANDOFF_DIR)/ballarat_dpd.lef $(HANDOFF_DIR)/ballarat_dpd.v $(HANDOFF_DIR)/ballarat_dpd.sdc &: $(HANDOFF_FINAL)/ballarat_dpd.gds \
-    $(HANDOFF_DIR)/ballarat_dpd_SS.spef constraints/func.sdc flow/handoff_views.tcl flow/handoff_libraries.tcl
-	@$(call handoff_session,views,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_SS.spef \
-	  HANDOFF_FUNC_SDC=constraints/func.sdc HANDOFF_OUT_SDC=$(HANDOFF_DIR)/ballarat_dpd.sdc \
+# Abstract and netlist
+$(HANDOFF_DIR)/ballarat_dpd.lef $(HANDOFF_DIR)/ballarat_dpd.v &: $(HANDOFF_FINAL)/ballarat_dpd.gds \
+    flow/handoff_views.tcl flow/handoff_libraries.tcl
+	@$(call handoff_session,views,HANDOFF_ODB=$(HANDOFF_ODB) \
 	  HANDOFF_LEF=$(HANDOFF_DIR)/ballarat_dpd.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v $(LAYOUT_TCL) flow/handoff_views.tcl)
 
-# Read every view back
-handoff_check: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/handoff_check_model.tcl flow/handoff_check_netlist.tcl flow/handoff_check_lef.tcl
+# Constraints of each mode as read against the slow corner's wires
+$(HANDOFF_DIR)/ballarat_dpd_%.sdc: constraints/%.sdc $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_DIR)/ballarat_dpd_SS.spef \
+    flow/handoff_constraints.tcl flow/handoff_libraries.tcl
+	@$(call handoff_session,constraints_$*,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_SS.spef \
+	  HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< HANDOFF_OUT_SDC=$@ $(LAYOUT_TCL) flow/handoff_constraints.tcl)
+
+# Accumulator loop report from the layout and parasitics that the sign-off run read
+# A failed report stays in the work folder, so that the next run makes it again.
+$(HANDOFF_LOOPS): $(REPORT_DEF) $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef \
+    constraints/func.sdc scripts/report_accumulators.tcl scripts/report_common.tcl rtl/dpd_pkg.sv rtl/dpd_correlator.sv
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $(HANDOFF_WORK)/accumulators* $@
+	@( $(call accumulator_sessions,$(HANDOFF_WORK)/accumulators.txt,$(HANDOFF_WORK),REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  REPORT_SIGNOFF=$(SIGNOFF_OUT) REPORT_SHORT=$(HANDOFF_WORK)/accumulators_short.txt) ) > $(HANDOFF_WORK)/accumulators.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|Found|Expecting)' $(HANDOFF_WORK)/accumulators.log; \
+	  test $$status -eq 0 || { echo "handoff: the accumulator loop report failed, see $(HANDOFF_WORK)/accumulators.txt"; exit 1; }
+	cp $(HANDOFF_WORK)/accumulators.txt $@
+	cat $(HANDOFF_WORK)/accumulators_short.txt
+
+# Short copy of the loop report for runs/, named after the sign-off run and the checkout
+runs/ballarat_dpd_accumulator_loops.txt: $(HANDOFF_LOOPS)
+	{ echo "# Written by 'make $@' (scripts/report_accumulators.tcl) from $(HANDOFF_LOOPS), sign-off run $(SIGNOFF_OUT) of $$(date -r $(SIGNOFF_OUT)/report.json +%F), checkout $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	  cat $(HANDOFF_WORK)/accumulators_short.txt; } > $@
+	cat $@
+
+# Copy the kit's register views for the read-back with the clock gates' clock arcs unconditional
+# The timer passes no rising edge through a clock gate whose test enable is held at 1, which would leave the
+# shift mode's gated registers untimed. The sign-off times them with the same change.
+HANDOFF_SEQ_DIR = $(HANDOFF_WORK)/liberty
+HANDOFF_SEQ_VIEWS = $(foreach corner,SS FF,$(foreach flavour,LVT SLVT RVT,$(HANDOFF_SEQ_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(HANDOFF_SEQ_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.new
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq 40 || { echo "handoff: $< does not hold the 40 clock gate arc conditions"; exit 1; }
+	mv $@.new $@
+
+# Read every view back, each in a session of its own, and fail at the end if any failed
+handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_SEQ_VIEWS) flow/handoff_check.tcl flow/handoff_check_model.tcl flow/handoff_check_netlist.tcl flow/handoff_check_lef.tcl
 	@echo "== GDS against the final layout's"
 	cmp $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_DIR)/ballarat_dpd.gds
-	@for corner in SS FF; do \
+	@failed=""; \
+	for corner in SS FF; do \
 	  echo "== timing model at $$corner"; \
-	  $(call handoff_session,check_model_$$corner,HANDOFF_CORNER=$$corner HANDOFF_WORK=$(HANDOFF_WORK) \
+	  $(call handoff_check_session,check_model_$$corner,HANDOFF_CORNER=$$corner HANDOFF_WORK=$(HANDOFF_WORK) \
 	    HANDOFF_LIB=$(HANDOFF_DIR)/ballarat_dpd_$$corner.lib $(HANDOFF_STA) flow/handoff_check_model.tcl); \
-	  echo "== netlist, parasitics and constraints at $$corner"; \
-	  $(call handoff_session,check_netlist_$$corner,HANDOFF_CORNER=$$corner HANDOFF_WORK=$(HANDOFF_WORK) \
-	    HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v HANDOFF_SDC=$(HANDOFF_DIR)/ballarat_dpd.sdc \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$$corner.spef $(HANDOFF_STA) flow/handoff_check_netlist.tcl); \
-	done
-	@echo "== abstract and ports"
-	@$(call handoff_session,check_lef,HANDOFF_LEF=$(HANDOFF_DIR)/ballarat_dpd.lef HANDOFF_DEF=$(HANDOFF_FINAL)/ballarat_dpd.def \
-	  HANDOFF_PORTS_NETLIST=$(HANDOFF_WORK)/ports_netlist_SS.txt \
+	  for mode in $(HANDOFF_MODES); do \
+	    echo "== netlist, parasitics and $$mode constraints at $$corner"; \
+	    $(call handoff_check_session,check_netlist_$${mode}_$$corner,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	      HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SEQ_DIR=$(HANDOFF_SEQ_DIR) HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v HANDOFF_SDC=$(HANDOFF_DIR)/ballarat_dpd_$$mode.sdc \
+	      HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$$corner.spef $(HANDOFF_STA) flow/handoff_check_netlist.tcl); \
+	  done; \
+	done; \
+	echo "== abstract and ports"; \
+	$(call handoff_check_session,check_lef,HANDOFF_LEF=$(HANDOFF_DIR)/ballarat_dpd.lef HANDOFF_DEF=$(HANDOFF_FINAL)/ballarat_dpd.def \
+	  HANDOFF_PORTS_NETLIST=$(HANDOFF_WORK)/ports_netlist_func_SS.txt \
 	  HANDOFF_PORTS_SS=$(HANDOFF_WORK)/ports_model_SS.txt HANDOFF_PORTS_FF=$(HANDOFF_WORK)/ports_model_FF.txt \
 	  HANDOFF_FIGURES_SS=$(HANDOFF_WORK)/figures_SS.txt HANDOFF_FIGURES_FF=$(HANDOFF_WORK)/figures_FF.txt \
-	  $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl)
+	  $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl); \
+	test -z "$$failed" || { echo "handoff: failed:$$failed, see their logs in $(HANDOFF_WORK)"; exit 1; }

@@ -32,17 +32,21 @@ report_port_clocks:
 	cat $(REPORTS_DIR)/port_clocks_SS.txt $(REPORTS_DIR)/port_clocks_TT.txt $(REPORTS_DIR)/port_clocks_FF.txt > $(REPORTS_DIR)/port_clocks.txt || status=1; \
 	exit $$status
 
-# Accumulator loops, setup at SS and hold at FF
-# The session at FF takes the setup slack of the session at SS and writes the whole table.
+# Accumulator loops, setup at SS and hold at FF, one session a corner
+# The session at FF takes the slack and the failures of the session at SS and writes the whole report, so its exit
+# status is the verdict. Arguments: report, folder of the SS session's files, further settings
+accumulator_sessions = \
+  $(REPORT_ENV) $(3) REPORT_CORNER=SS REPORT_OUT=$(2)/accumulators_SS.txt $(REPORT_TCL) scripts/report_accumulators.tcl; \
+  $(REPORT_ENV) $(3) REPORT_CORNER=FF REPORT_OUT=$(1) REPORT_SETUP_SLACK=$(2)/accumulators_SS.tsv \
+    $(REPORT_TCL) scripts/report_accumulators.tcl
+
+# Sign-off run whose inputs the loop report compares with its own, where that run exists
+REPORT_SIGNOFF ?= $(if $(wildcard $(SIGNOFF_OUT)/report.json),$(SIGNOFF_OUT))
+
 report_accumulators:
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/accumulators*
-	status=0; \
-	$(REPORT_ENV) REPORT_CORNER=SS REPORT_OUT=$(REPORTS_DIR)/accumulators_SS.txt \
-	  $(REPORT_TCL) scripts/report_accumulators.tcl || status=1; \
-	$(REPORT_ENV) REPORT_CORNER=FF REPORT_OUT=$(REPORTS_DIR)/accumulators.txt REPORT_SETUP_SLACK=$(REPORTS_DIR)/accumulators_SS.tsv \
-	  $(REPORT_TCL) scripts/report_accumulators.tcl || status=1; \
-	exit $$status
+	$(call accumulator_sessions,$(REPORTS_DIR)/accumulators.txt,$(REPORTS_DIR),REPORT_SIGNOFF=$(REPORT_SIGNOFF))
 
 # Latency and throughput printed by the bench
 report_figures:

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] handoff_check.tcl]
 set corner [handoff_setting HANDOFF_CORNER]
+set mode [handoff_setting HANDOFF_MODE]
 set work [handoff_setting HANDOFF_WORK]
 
 # Kit views of the corner and the netlist
@@ -34,12 +35,29 @@ set ports [dict create]
 foreach port [get_ports *] {
   dict set ports [get_name $port] [get_property $port direction]
 }
-handoff_write_pairs [file join $work ports_netlist_$corner.txt] $ports
+handoff_write_pairs [file join $work ports_netlist_${mode}_$corner.txt] $ports
 puts "Handoff check: [dict size $ports] ports"
 
-# Constraints, then the parasitics, since the constraints set the output loads
+# Constraints that stand alone, with no file sourced and no path into this machine
 set constraints [handoff_input HANDOFF_SDC]
-puts "Handoff check: reading $constraints"
+set handle [open $constraints]
+set number 0
+set faults 0
+foreach line [split [read $handle] \n] {
+  incr number
+  if {[regexp {^\s*source\M} $line]} {
+    handoff_fail "line $number of $constraints sources a file: $line"
+    incr faults
+  } elseif {[regexp {(^|[\s\{\["'=])/[A-Za-z0-9_.]} $line]} {
+    handoff_fail "line $number of $constraints holds an absolute path: [string range $line 0 120]"
+    incr faults
+  }
+}
+close $handle
+puts "Handoff check: $number lines of $constraints, $faults of them sourcing a file or naming an absolute path"
+
+# Constraints, then the parasitics, since the constraints set the output loads
+puts "Handoff check: reading the $mode constraints $constraints"
 set text [handoff_capture {read_sdc $constraints}]
 foreach line [split $text \n] {
   if {[string match -nocase *warning* $line]} {
@@ -73,11 +91,17 @@ foreach line [split $text \n] {
 }
 puts "Handoff check: $unannotated drivers without wires, $loaded of them with a load"
 
-# Constraint checks that sign-off also holds clean
-set text [handoff_capture {check_setup -verbose}]
+# Constraint checks that sign-off also holds clean, unconstrained endpoints among them
+set text [handoff_capture {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+  -multiple_clock -loops -generated_clocks}]
 if {[string trim $text] ne ""} {
   puts $text
-  handoff_fail "check_setup reports constraint faults"
+  foreach line [split $text \n] {
+    if {[string match Warning* $line] || [string match Error* $line]} {
+      handoff_fail "check_setup in the $mode mode: $line"
+    }
+  }
+  handoff_fail "check_setup reports constraint faults in the $mode mode"
 }
 
 # Slack of the hand-off set against sign-off's figures
@@ -85,6 +109,6 @@ report_checks -path_delay max -fields {slew cap} -digits 1
 report_checks -path_delay min -fields {slew cap} -digits 1
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "Handoff check: at %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $corner $setup $hold]
+puts [format "Handoff check: %s mode at %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner $setup $hold]
 
-handoff_finish "netlist, parasitics and constraints at $corner"
+handoff_finish "netlist, parasitics and $mode constraints at $corner"

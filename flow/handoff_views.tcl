@@ -1,4 +1,4 @@
-# Abstract, netlist and constraints of the final layout
+# Abstract and netlist of the final layout
 
 # Slow corner views and the final database
 set corner SS
@@ -6,16 +6,6 @@ source [file join [file dirname [info script]] handoff_libraries.tcl]
 puts "Handoff: reading $::env(HANDOFF_ODB)"
 read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
-
-# Functional constraints as the timer reads them, against the extracted wires
-# The port budgets refer to a register near the mean clock arrival, which the wires decide.
-read_spef $::env(HANDOFF_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_FUNC_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(HANDOFF_SPEF)
-puts "Handoff: writing $::env(HANDOFF_OUT_SDC)"
-write_sdc -no_timestamp $::env(HANDOFF_OUT_SDC)
 
 # Abstract with every occupied layer blocked over the block
 puts "Handoff: writing $::env(HANDOFF_LEF)"

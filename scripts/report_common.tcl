@@ -1,11 +1,13 @@
 # Report session steps
 
 set ::report_failures 0
+set ::report_messages {}
 
 # Print a failed check and count it
 proc report_fail {message} {
   puts "FAIL: $message"
   incr ::report_failures
+  lappend ::report_messages $message
 }
 
 # Stop at once on an input that the report cannot do without, and leave the reason in the report
@@ -28,17 +30,37 @@ proc report_setting {name} {
   return $::env($name)
 }
 
-# Write the report text to its file and end with the verdict
-proc report_finish {title lines} {
-  set path [report_setting REPORT_OUT]
+# Write a report file that ends with the failed checks and the verdict
+proc report_write {path title lines {passed ""}} {
   file mkdir [file dirname $path]
-  set verdict [expr {$::report_failures ? "FAIL" : "PASS"}]
   set handle [open $path w]
   puts $handle $title
   puts $handle [join $lines \n]
-  puts $handle "$verdict: $::report_failures failed"
+  if {$::report_failures} {
+    foreach message $::report_messages {
+      puts $handle "FAIL: $message"
+    }
+    set reasons [lrange $::report_messages 0 4]
+    if {$::report_failures > 5} {
+      lappend reasons "and [expr {$::report_failures - 5}] more"
+    }
+    puts $handle "FAIL: $::report_failures failed: [join $reasons {; }]"
+  } elseif {$passed ne ""} {
+    puts $handle "PASS: $passed"
+  } else {
+    puts $handle "PASS: 0 failed"
+  }
   close $handle
   puts "Report written to $path"
+}
+
+# Write the report and, where REPORT_SHORT names a file, its short copy, then end with the verdict
+proc report_finish {title lines {passed ""} {short {}}} {
+  report_write [report_setting REPORT_OUT] $title $lines $passed
+  if {[info exists ::env(REPORT_SHORT)] && $::env(REPORT_SHORT) ne ""} {
+    report_write $::env(REPORT_SHORT) $title $short $passed
+  }
+  set verdict [expr {$::report_failures ? "FAIL" : "PASS"}]
   puts "$verdict: $title, $::report_failures failed"
   exit [expr {$::report_failures ? 1 : 0}]
 }
