@@ -92,3 +92,48 @@ Testbench
   31 arithmetic cases of its self-check. Of 19 copies of the model or bench
   with one plausible misreading each, the bench caught 16; the three it missed
   change only elements that the fill rule forces to zero.
+
+Checks added for the release
+----------------------------
+
+Each bad input was made in a scratch copy in the build folder and deleted
+afterwards.
+
+- Correlator limits (``make correlator``): copies of ``dpd_correlator`` with
+  the upper clamp removed, the lower clamp removed, either one removed in one
+  part only, a wrong maximum, a clamp that never lets go and a clear ignored
+  at the limit each failed, for example ``CORRELATOR FAIL 234835.573 ns:
+  total I is 8000000000, expected 7fffffffff``. A copy of the test with the Q
+  lower window deleted failed with ``Q lower limit never reached``.
+- Bench at every K (``make bench_k_all``): a bench copy that printed a latency
+  of 11 failed every run (``FAIL: run test=gaps: latency_cycles 11 is above
+  10``), and a correlator that never clears failed 11 of 12 runs at K = 3.
+  ``test=gaps`` alone did not catch that correlator.
+- Port reset probe (``make port_reset``): the south valid register taking its
+  first transfer one edge late (``first edge after a DSP reset: ... south
+  valid 0, expected 1``) or one edge early (``the last DSP reset edge: ...
+  south valid 1, expected 0``) failed it while the testbench passed. The same
+  patches on the west register failed both.
+- Command apply bound (testbench): RTL copies that apply every command one or
+  three DSP cycles late, or one early with a one-flop request synchronizer,
+  failed all 12 runs, for example ``command code 1 applied at DSP edge 248
+  (RESULT_AT 216), 12.042 ns after the ring edge that took its COMMAND data
+  word; the bound is more than 10.667 ns and at most 11.556 ns``. The
+  testbench as it stood before passed both late copies.
+- Cut capture (testbench): the model as it stood failed the new step of
+  ``+test=resets`` in every seed (``CAPTURE_LOW of address 063: got
+  00000000, expected 7ffffe47``).
+- Accumulator loop report (``make report_accumulators`` and ``make
+  handoff``): a false path through one loop (``319 of 320 accumulator data
+  pins have a setup SS loop path``), a register renamed in the DEF and SPEF
+  (``g_corr[3].u_correlator.accumulator_q[17] is missing from the layout``), a
+  two-cycle multicycle path, a case value on the clear's buffer and a layout
+  other than the signed-off one each failed. The case value passed at first,
+  because a query of the logic constants cleared them; the query was removed
+  and it then failed.
+- Hand-off constraints: the repository's shift constraints read back as they
+  stand (``sources a file``), a line with an absolute path and a line naming
+  a missing port each failed. The shift read-back with the kit's register
+  views as they stand found 736 unconstrained endpoints behind the clock
+  gates, which led to the run-time copy described in the integration notes,
+  section Views.

@@ -88,7 +88,7 @@ Hold inside the block                       +13.3 ps at FF
 clk insertion (mean at the port registers)  323 ps SS, 249 ps TT, 206 ps FF
 Skew at the port registers                  9.0 ps (clk), 1.6 ps (ring_clk) at SS, from the mean
 Clock slew at register pins                 39.3 ps at TT, against 60
-Power on test=workload at TT                74.2 mW, 44.2 of them the SRAMs' 4 mW each
+Power on test=workload at TT                74.2 mW, 44.2 of it the SRAMs (16.2 Liberty, 28.0 the 4 mW added to each)
 Static drop                                 0.50% (VDD), 0.48% (VSS), against 2.5%
 Utilization, core                           55.61%, 193.48 by 121.50 um
 Cells                                       50,225 at synthesis, 55,580 placed

@@ -48,7 +48,7 @@ Hold slack, worst                           +7.3 ps at FF, +13.3 TT, +21.3 SS
 clk insertion (mean at the port registers)  288 ps SS, 223 ps TT, 185 ps FF
 Skew at the port registers                  4.8 ps (clk), 1.2 ps (ring_clk) at SS
 Clock slew at register pins                 41.7 ps at TT, against 60
-Power on test=workload at TT                73.8 mW, 44.2 of them the SRAMs' 4 mW each
+Power on test=workload at TT                73.8 mW, 44.2 of it the SRAMs (Liberty, plus the 4 mW added to each)
 Static drop                                 0.56% (VDD), 0.53% (VSS), against 2.5%
 Utilization, core                           55.45%, 193.48 by 121.50 um
 Cells after layout                          54,645 (fill, decap and taps aside)
