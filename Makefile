@@ -88,7 +88,7 @@ $(FLOW_DIR)/results/final/ballarat_dpd.gds: $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/6_final.def $(FLOW_DIR)/results/final/ballarat_dpd.def
 	cp $(RESULTS)/6_final.gds $@
 
-# Full sign-off of the final layout and the project's own scripts; it needs about 40 GB, so run nothing heavy
+# Full sign-off of the final layout and the project's own scripts; it needs about 25 GB, so run nothing heavy
 # beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: final
 	status=0; \

@@ -4,26 +4,28 @@ Ballarat-DPD integration
 Ballarat-DPD is hardened as one flat ASAP7 macro of 195.642 by 123.66 um, and
 the chip places four copies of it, one per DAC port. ``make handoff`` builds
 the views that you need to place and time it from the final routed database
-into ``build/handoff``, then reads each of them back. It takes about three
-minutes, and no session needs more than about 1.1 GB. The ports, the ring
+into ``build/handoff``, with the accumulator loop report, then reads each of
+them back. On the build of the release sign-off of commit 166858c it took 13
+minutes. The ports, the ring
 protocol and the register map are given in the interface document.
 
 Views
 -----
 
-==========================  ===============  =====================  ============================================
-File                        View             Corner                 Contents
-==========================  ===============  =====================  ============================================
-``ballarat_dpd.gds``        layout           every corner           the final merged GDS, top cell
-                                                                    ``ballarat_dpd``
-``ballarat_dpd.lef``        abstract         every corner           ``CLASS BLOCK``, pins and obstructions
-``ballarat_dpd_SS.lib``     timing model     SS, 0.63 V, 100 C      functional mode, library ``ballarat_dpd_SS``
-``ballarat_dpd_FF.lib``     timing model     FF, 0.77 V, 0 C        functional mode, library ``ballarat_dpd_FF``
-``ballarat_dpd.v``          netlist          every corner           logic cells, SRAMs and the lockup latch
-``ballarat_dpd_SS.spef``    parasitics       SS, max RC             every routed net of the netlist
-``ballarat_dpd_FF.spef``    parasitics       FF, min RC             every routed net of the netlist
-``ballarat_dpd.sdc``        constraints      SS                     the functional constraints as read
-==========================  ===============  =====================  ============================================
+======================================  ============  =================  ===============================================
+File                                    View          Corner             Contents
+======================================  ============  =================  ===============================================
+``ballarat_dpd.gds``                    layout        every corner       the final merged GDS, top cell ``ballarat_dpd``
+``ballarat_dpd.lef``                    abstract      every corner       ``CLASS BLOCK``, pins and obstructions
+``ballarat_dpd_SS.lib``                 timing model  SS, 0.63 V, 100 C  functional mode, library ``ballarat_dpd_SS``
+``ballarat_dpd_FF.lib``                 timing model  FF, 0.77 V, 0 C    functional mode, library ``ballarat_dpd_FF``
+``ballarat_dpd.v``                      netlist       every corner       logic cells, SRAMs and the lockup latch
+``ballarat_dpd_SS.spef``                parasitics    SS, max RC         every routed net of the netlist
+``ballarat_dpd_FF.spef``                parasitics    FF, min RC         every routed net of the netlist
+``ballarat_dpd_func.sdc``               constraints   SS                 the functional constraints as read
+``ballarat_dpd_shift.sdc``              constraints   SS                 the scan shift constraints as read
+``ballarat_dpd_accumulator_loops.txt``  report        SS and FF          the accumulator loops alone
+======================================  ============  =================  ===============================================
 
 Each timing model is written in a session of its own, with only its corner's
 cell libraries loaded, from the extracted wires and a copy of the functional
@@ -43,18 +45,27 @@ Only the scan inputs, whose chains reach both clocks, have such paths.
 
 The netlist leaves out the tap, fill and decap cells, none of which has a
 signal pin, and has no supply connections, so it serves timing and
-simulation. In ``make handoff`` on the layout of the full sign-off of commit
-0b6ccdd it held 55,587 instances and left out 75,300. Its net names are those
+simulation. In ``make handoff`` on the layout of the release sign-off of
+commit 166858c it held 55,587 instances and left out 75,300. Its net names are those
 of both SPEF files.
 
 The ASAP7 extraction rules hold a single RC model, so the SS and FF parasitics
 carry the same wires. They differ only in the last digit of a few values.
 
-The constraints file is the functional mode as the timer reads it on the final
-layout with the SS parasitics. Each port delay refers to the clock pin of the
+The two constraints files are the functional and the scan shift mode as the
+timer reads them on the final layout with the SS parasitics, written back with
+no line that sources a file. Each port delay refers to the clock pin of the
 register nearest the mean clock arrival at SS (``-reference_pin``). At FF the
 repository's constraints may pick another register of the same group. Scan
-enable is held low by case analysis.
+enable is held low by case analysis in the functional mode and high in shift.
+
+Note that with ``scan_en`` held high, OpenSTA passes no clock edge through the
+kit's clock gate (``ICGx1``), because the Liberty view puts a ``when``
+condition on its clock arcs. The registers behind the six clock gates (the
+correlators' accumulators, the update unit's hold registers and the capture
+unit) then go untimed in shift, 736 endpoints in all. The block's sign-off and
+the read-back below take the condition off those arcs in a run-time copy of
+the kit's register views, so do the same when you time shift.
 
 Pins
 ----
@@ -105,7 +116,7 @@ Ports                          Clock         Delay outside, max  Delay, min
 Because the model's arcs start at the block's clock pins, your top's clock
 tree must allow for the block's insertion delay, which the clock tree path
 arcs give. The figures below come from the models that ``make handoff`` wrote
-from the layout of the full sign-off of commit 0b6ccdd. Insertion delays are
+from the layout of the release sign-off of commit 166858c. Insertion delays are
 for a rising edge at zero input slew. Clock to output is taken at 5 fF with
 propagated clocks.
 
@@ -122,11 +133,42 @@ Minimum period of ``ring_clk``                979.8 ps          501.6 ps
 
 The earliest ``clk`` sinks are the SRAM clock pins, which are clocked ahead of
 the registers (the specification, section SRAM clocks). Read back with the
-netlist, the SPEF and the constraints file, the same ``make handoff`` run
-gave a worst setup slack of +14.5 ps at SS and a worst hold slack of +5.0 ps
-at FF. The full sign-off of commit 0b6ccdd read hold at FF as +5.6 ps at
+netlist, the SPEF and the functional constraints file, the same ``make
+handoff`` run gave a worst setup slack of +14.5 ps at SS and a worst hold
+slack of +5.0 ps at FF. With the shift constraints it gave +4,579.9 ps and
++20.4 ps at SS, +4,738.2 ps and +5.0 ps at FF. The release sign-off of commit 166858c read hold at FF as +5.6 ps at
 ``scan_in[0]`` and +13.3 ps inside the block, and its other figures are in its
-run record. These figures will be renewed from the release run.
+run record.
+
+Accumulator loops
+-----------------
+
+Each correlator's accumulator adds, saturates and clears in one cycle, and
+these loops set the clock. ``make handoff`` reports them alone in
+``ballarat_dpd_accumulator_loops.txt``, from the layout and the parasitics
+that the sign-off read, with its derates and uncertainty. The report finds
+all 320 accumulator data pins that the RTL gives (four correlators, I and Q,
+40 bits), checks that each is timed by an ordinary check and that no
+constraint names a loop object, and ends with PASS only when every loop meets
+setup and hold. In the release sign-off of commit 166858c it gave the
+following (``runs/ballarat_dpd_accumulator_loops.txt`` holds a short copy).
+
+==========  ====  ===============  ==============  ==========  =====  ==========
+Correlator  Part  Setup at SS, ps  Hold at FF, ps  Exceptions  Cells  SLVT share
+==========  ====  ===============  ==============  ==========  =====  ==========
+0           I     +152.5           +52.2           0           285    4.2%
+0           Q     +125.9           +51.2           0           282    1.1%
+1           I     +175.8           +41.7           0           296    4.4%
+1           Q     +176.8           +53.9           0           299    2.7%
+2           I     +152.0           +42.7           0           293    8.2%
+2           Q     +134.8           +42.8           0           287    5.9%
+3           I     +123.5           +47.6           0           283    8.8%
+3           Q     +130.9           +48.9           0           286    7.0%
+==========  ====  ===============  ==============  ==========  =====  ==========
+
+The 2,311 cells of the loops are 122 SLVT (5.3%) and 2,189 LVT, and none is
+RVT. Timing that involves no SRAM, as here, rests on the kit's SS and FF
+views alone.
 
 Timing exceptions
 -----------------
@@ -161,8 +203,8 @@ functional mode                  ``scan_in`` against both clocks,  ``scan_in`` a
 Scan enable path (layout only)   none                              Nothing.
 ===============================  ================================  ==============================================
 
-Hold at ``scan_in[0]`` is the block's smallest, at +5.6 ps at FF in the full
-sign-off of commit 0b6ccdd, so the earliest arrival of 0 ps matters there. In
+Hold at ``scan_in[0]`` is the block's smallest, at +5.6 ps at FF in the release
+sign-off of commit 166858c, so the earliest arrival of 0 ps matters there. In
 scan shift the block's own constraints bound each reset and each crossing by
 one shift period (10 ns).
 
@@ -173,25 +215,25 @@ The sign-off's power analysis gives the block 74.2 mW at the typical corner
 (TT, 0.7 V) in the functional mode. It takes its activity from the sustained
 workload run of the testbench (``test=workload``) with ``clk`` at 0.89 ns,
 simulated without cell delays, so glitch power is left out. The figures
-below are from the full sign-off of commit 0b6ccdd.
+below are from the release sign-off of commit 166858c.
 
 =========================================  ==========
 Part                                       Power (mW)
 =========================================  ==========
-Sequential cells                           12.85
+Sequential cells                           12.87
 Combinational logic                        13.44
-Clock network                              3.66
-SRAMs, from their Liberty view             16.23
+Clock network                              3.67
+SRAMs, from their Liberty view             16.25
 SRAMs, 4 mW estimate for each of seven     28.00
-Total                                      74.18
+Total                                      74.22
 =========================================  ==========
 
 The SRAM's Liberty view is the kit's typical one only, and its power is not
 a measured figure. The sign-off therefore adds the specification's estimate
 of 4 mW to each SRAM instance on top of its Liberty power, and power and drop
-are estimates. In that run the five alignment SRAMs drew 3.17 to 3.20 mW
+are estimates. In that run the five alignment SRAMs drew 3.18 to 3.21 mW
 each from their Liberty view, and the two capture SRAMs 0.13 mW each, nearly
-all of it leakage. Internal, switching and leakage power add up to 46.18 mW,
+all of it leakage. Internal, switching and leakage power add up to 46.22 mW,
 which is the total without the 28 mW estimate.
 
 Static drop was analysed with ideal supplies at the 18 M7 pin straps of each
@@ -202,7 +244,7 @@ Liberty power plus 4 mW.
 Rail   Worst drop    Share of 0.7 V  Place
 =====  ============  ==============  ==========================================
 VDD    3.52 mV       0.50%           ``sram_clock_buffer_3``, (132.06, 42.93) um
-VSS    3.39 mV       0.48%           ``sram_clock_buffer_3``, (132.06, 42.66) um
+VSS    3.40 mV       0.49%           ``sram_clock_buffer_3``, (132.06, 42.66) um
 =====  ============  ==============  ==========================================
 
 The specification's limit is 2.5% per rail. The drop of your grid down to the
@@ -218,7 +260,7 @@ and late, twice the derate of the other cells. Positions are the lower left
 corners in the final DEF, and the clock lead is how far each SRAM's clock pin
 is ahead of the mean clock of the registers that drive it, from the layout's
 report on its routed and extracted database. Both come from the layout of the
-full sign-off of commit 0b6ccdd.
+release sign-off of commit 166858c.
 
 ====================================  ==========================  =================  ===========  ===================
 Instance                              Role                        Position (um)      Orientation  Clock lead, SS / FF
@@ -287,7 +329,8 @@ each enters a two-flop synchronizer.
 The models describe the functional mode only. ``scan_en`` and ``scan_out``
 have no arcs there, because scan enable is held low. To time scan shift, time
 the block flat from the netlist and the SPEF with the shift constraints
-(``constraints/shift.sdc``), which run both clocks at 10 ns.
+(``ballarat_dpd_shift.sdc``), which run both clocks at 10 ns, and note the
+clock gates' arcs (section Views).
 
 Scan chains
 -----------
@@ -295,7 +338,7 @@ Scan chains
 Every register is a mux-D scan cell, and the layout stitches the cells into
 eight chains by location. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The figures below come from the scan report of the layout of
-the full sign-off of commit 0b6ccdd.
+the release sign-off of commit 166858c.
 
 =====  ======  ==================================================  =================  ===================
 Chain  Length  Clock domains                                       Lockup latch       Ports
@@ -332,14 +375,14 @@ bit leaves chains 0 and 1 inverted and chains 2 to 7 as it went in. Shift
 with ``scan_en`` high and both clocks at 10 ns in phase. The project's scan
 shift simulation in the same ``make signoff`` run shifted 1,211 cycles through
 the final netlist in this way and found every chain at its length. In the
-shift mode the full sign-off of commit 0b6ccdd gave a worst setup slack of
+shift mode the release sign-off of commit 166858c gave a worst setup slack of
 +4.57 ns at SS and a worst hold slack of +5.6 ps at FF, at ``scan_in[0]``.
 
 Checks
 ------
 
-``make handoff`` stops at the first view that fails to read back. It checks
-the following:
+``make handoff`` reads every view back, each in a session of its own, and
+fails at the end when any read-back failed. It checks the following:
 
 - The GDS is compared byte for byte with the final merged GDS.
 - The abstract is read in OpenROAD. Its class, its size against the final
@@ -350,10 +393,15 @@ the following:
   and a small top that instantiates the block times its clock to output. The
   FF model must be faster than the SS model in clock to output and minimum
   period, which a model written with both corners loaded is not.
-- The netlist is read in OpenSTA at each corner with the kit's cell libraries.
-  Every instance must have a Liberty view, the constraints file must read
-  without a warning and pass ``check_setup``, and every driver with a load
-  must have extracted wires in the SPEF.
+- The netlist is read in OpenSTA at each corner with the kit's cell
+  libraries, once with each mode's constraints. Every instance must have a
+  Liberty view, each constraints file must name no file of the machine, read
+  without a warning and pass ``check_setup`` with no unconstrained endpoint,
+  and every driver with a load must have extracted wires in the SPEF.
+- The accumulator loop report must find every accumulator register of the
+  design in the layout, with its loop timed by an ordinary check, no
+  exception on it, and positive setup and hold slack (section Accumulator
+  loops).
 - The ports of the abstract, the netlist and both models must agree in name
   and direction.
 
@@ -362,5 +410,5 @@ which have no related pin, so the check lists the ports and arcs itself.
 
 Not checked by the target: the GDS against the abstract beyond the byte
 comparison, the netlist against the GDS (LVS is part of the block's
-sign-off), the SPEF against a second extractor, the shift mode, and the models
-against flat timing of a top.
+sign-off), the SPEF against a second extractor, and the models against flat
+timing of a top.

@@ -621,8 +621,8 @@ Scan enable path
    never sees it, and its timing of both modes shows that no timed path needs
    the cut path.
 
-The endpoint counts are those of the full sign-off of commit 0b6ccdd, and
-they will be renewed from the release run. That sign-off counts 14
+The endpoint counts are those of the release sign-off of commit 166858c,
+and equal those of the full sign-off of commit 0b6ccdd. That sign-off counts 14
 exceptions: the 12 path exceptions of the two modes, and the two case
 analyses, which it counts as exceptions with no endpoints. Its 1,876
 excepted endpoints are the sum of the column (930 in the functional mode and
