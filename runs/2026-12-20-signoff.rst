@@ -9,7 +9,7 @@ The rebuilt layout gave the same figures as the layout of the first full
 sign-off, to the last digit of every slack and of the wire length, so the flow
 repeats exactly at its pinned thread count.
 
-.. image:: ballarat_dpd.png
+.. image:: 2026-12-20-signoff.png
 
 What changed since the first full sign-off
 ------------------------------------------
