@@ -661,9 +661,11 @@ The core is fixed at these sizes from RTL freeze on, so that the outline
 that the chip places does not move. ``flow/core_size.tcl`` keeps this core,
 recomputes the figures from the current netlist and gives the utilization
 that they plan. The fixes of the second review (the design review, cases
-R11 and R14) changed the logic after the freeze, and their netlist plans
-53.8% of the same core. Repair, the clock tree and hold buffers come on top,
-so the routed design lies a few points above it.
+R11 and R14) changed the logic after the freeze. In the release sign-off of
+commit 166858c their netlist (7,586.5 um\ :sup:`2` of logic with scan
+registers) planned 53.79% of the same core. Repair, the clock tree and hold
+buffers come on top, and the routed design of that run used 55.61% of the
+core, in a die of 24,193 um\ :sup:`2`.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~

@@ -143,3 +143,12 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 8,054
      - `review fixes <2026-12-20-review.rst>`_
+   * - 2026-12-20 release sign-off of commit 166858c, clean rebuild, lock and record judged, then --release and make handoff
+     - sign-off, every check: PASS, release: PASS
+     - +19.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 8,054
+     - `release <2026-12-20-release.rst>`_
