@@ -140,6 +140,7 @@ What is left
 - SRAM timing, power and drop rest on the SRAM's typical-only view and the
   specification's 4 mW estimate, and one RC model serves SS and FF.
 - Three mutants survive the top-level testbench, as in the earlier runs.
-- Not run in this checkout: ``make ci`` (it ran on commit 9263ab5, whose RTL,
-  testbench and model are those of this commit, and passed its 13 steps in
-  10.8 minutes).
+- Not run in this checkout: ``make ci``. It ran in fresh clones of commit
+  9263ab5, whose RTL, testbench and model are those of this commit, and of
+  commit 96ee0d6, which records this run, with an empty home folder, and
+  passed its 13 steps in 10.8 and 9.4 minutes.
