@@ -28,6 +28,8 @@ module scan_shift_tb;
   localparam int MAX_CYCLES = 4096;
 
   int seed;
+  int clock_lag_ps;
+  realtime clock_lag;
   int lengths [CHAINS];
   int shortest;
   int longest;
@@ -36,23 +38,28 @@ module scan_shift_tb;
   logic seen [CHAINS][MAX_CYCLES];
   int failures;
 
-  // Clock at the shift period
+  // Clocks at the shift period
+  // Both edges of clk follow those of ring_clk by the lag, which is read at time 0. With no lag the two clocks
+  // change in the same step, as from one tester pin.
   initial begin
     clk = 1'b0;
     ring_clk = 1'b0;
+    #5.0;
     forever begin
-      #5.0;
-      clk = 1'b1;
       ring_clk = 1'b1;
-      #5.0;
-      clk = 1'b0;
+      if (clock_lag_ps > 0) #(clock_lag);
+      clk = 1'b1;
+      #(5.0 - clock_lag);
       ring_clk = 1'b0;
+      if (clock_lag_ps > 0) #(clock_lag);
+      clk = 1'b0;
+      #(5.0 - clock_lag);
     end
   end
 
-  // Expect the bit shifted in lag cycles earlier, inverted once by each scan cell
+  // Expect the bit shifted in lag cycles earlier, inverted once by each scan cell of the chain
   function automatic logic expected_bit(int chain, int cycle, int lag);
-    return lag % 2 ? !driven[chain][cycle - lag] : driven[chain][cycle - lag];
+    return lengths[chain] % 2 ? !driven[chain][cycle - lag] : driven[chain][cycle - lag];
   endfunction
 
   // Count mismatches at a lag
@@ -72,6 +79,13 @@ module scan_shift_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    if (!$value$plusargs("clock_lag_ps=%d", clock_lag_ps)) begin
+      clock_lag_ps = 0;
+    end
+    if (clock_lag_ps < 0 || clock_lag_ps >= 5000) begin
+      $fatal(1, "scan shift: clock lag of %0d ps is outside 0 to 4999 ps", clock_lag_ps);
+    end
+    clock_lag = clock_lag_ps / 1000.0;
 
     // Read the chain lengths
     shortest = MAX_CYCLES;
@@ -93,21 +107,23 @@ module scan_shift_tb;
     scan_in = '0;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    x_in_data = '0;
-    x_in_valid = 1'b0;
-    obs_in_data = '0;
-    obs_in_valid = 1'b0;
-    ring_in_data = '0;
-    ring_in_frame = 1'b0;
-    $display("scan shift: seed %0d, %0d cycles of 10 ns, chains of %0d to %0d registers", seed, cycles,
-             shortest, longest);
+    $display("scan shift: seed %0d, %0d cycles of 10 ns, clk %0d ps behind ring_clk, chains of %0d to %0d registers",
+             seed, cycles, clock_lag_ps, shortest, longest);
 
     // Shift random bits through
+    // The functional inputs also change at random every cycle. Only the scan inputs may reach the chains, so a
+    // register that takes its D pin in shift mode shows up as bits that fit no length.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         driven[chain][cycle] = $urandom_range(1);
         scan_in[chain] = driven[chain][cycle];
       end
+      x_in_data = $urandom;
+      x_in_valid = $urandom_range(1);
+      obs_in_data = $urandom;
+      obs_in_valid = $urandom_range(1);
+      ring_in_data = $urandom;
+      ring_in_frame = $urandom_range(1);
       #4.0;
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain][cycle] = scan_out[chain];
@@ -134,19 +150,22 @@ module scan_shift_tb;
       end
       failures++;
       if (found < 0) begin
-        $error("chain %0d: %0d of %0d bits differ at length %0d, and no other length fits", chain, missed,
-               cycles - lengths[chain], lengths[chain]);
+        $error("chain %0d: %0d of %0d bits differ at length %0d, and no other length fits, so bits other than those shifted in reached the output",
+               chain, missed, cycles - lengths[chain], lengths[chain]);
+      end else if (found < lengths[chain]) begin
+        $error("chain %0d: %0d of %0d bits differ at length %0d; the output fits length %0d, as if bits crossed %0d more stage in the cycle they were launched (hold race)",
+               chain, missed, cycles - lengths[chain], lengths[chain], found, lengths[chain] - found);
       end else begin
-        $error("chain %0d: %0d of %0d bits differ at length %0d; the output fits length %0d", chain, missed,
-               cycles - lengths[chain], lengths[chain], found);
+        $error("chain %0d: %0d of %0d bits differ at length %0d; the output fits length %0d, %0d more than the chain report gives",
+               chain, missed, cycles - lengths[chain], lengths[chain], found, found - lengths[chain]);
       end
     end
 
     // Report the verdict
     if (failures == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains", CHAINS);
+      $display("SCAN SHIFT PASS: %0d chains, clk %0d ps behind ring_clk", CHAINS, clock_lag_ps);
     end else begin
-      $display("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
+      $display("SCAN SHIFT FAIL: %0d of %0d chains, clk %0d ps behind ring_clk", failures, CHAINS, clock_lag_ps);
     end
     $finish;
   end
