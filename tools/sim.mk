@@ -58,14 +58,31 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_REPORT ?= $(FLOW_DIR)/reports/asap7/ballarat_dpd/base/scan_chains.txt
 SCAN_BENCH = tests/scan/scan_shift_tb.sv
 
+# Clock lags of the runs
+# The tester drives clk and ring_clk in phase. At SS the clk tree arrives up to about 230 ps after the ring_clk
+# tree, so the second run delays clk by 400 ps, beyond that offset, and only a lockup latch of the right phase
+# keeps chain 0 intact.
+SCAN_CLOCK_LAGS_PS = 0 400
+
 .PHONY: scan_shift
 scan_shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_BENCH) tb/fakeram_256x64.sv $(SIM_CELL_DIR)/cells.f
 	mkdir -p $(SCAN_DIR)
 	awk '/^chain [0-9]+ length [0-9]+ / { printf "+length%s=%s\n", $$2, $$4 }' $(SCAN_REPORT) > $(SCAN_DIR)/lengths.f
 	test $$(wc -l < $(SCAN_DIR)/lengths.f) -eq 8 || { echo "scan shift: $(SCAN_REPORT) gives no 8 chain lengths"; exit 1; }
-	@echo "scan shift: $(SCAN_NETLIST), chain lengths from $(SCAN_REPORT)"
-	@$(call sim_run,$(SCAN_DIR)/scan.log,SCAN SHIFT PASS,--top scan_shift_tb -nospecify \
-	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(SCAN_NETLIST) $(SCAN_BENCH) -f $(SCAN_DIR)/lengths.f)
+	@status=0; \
+	for lag in $(SCAN_CLOCK_LAGS_PS); do \
+	  echo "scan shift: $(SCAN_NETLIST), chain lengths from $(SCAN_REPORT), clk $$lag ps behind ring_clk"; \
+	  log=$(SCAN_DIR)/scan_lag$$lag.log; \
+	  if ( $(call sim_run,$$log,SCAN SHIFT PASS,--top scan_shift_tb -nospecify -f $(SIM_CELL_DIR)/cells.f \
+	    tb/fakeram_256x64.sv $(SCAN_NETLIST) $(SCAN_BENCH) -f $(SCAN_DIR)/lengths.f +clock_lag_ps=$$lag) ); then \
+	    grep -q "^SCAN SHIFT PASS: .*, clk $$lag ps behind ring_clk$$" $$log \
+	      || { echo "scan shift: $$log has no pass at a clk lag of $$lag ps"; status=1; }; \
+	  else \
+	    status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "scan shift: every run passed, clk lags $(SCAN_CLOCK_LAGS_PS) ps"; \
+	else echo "scan shift: failed, see $(SCAN_DIR)/scan_lag*.log"; exit 1; fi
 
 # Ring reset between two nodes in series, on the RTL and on the synthesized netlist
 RING_PAIR_DIR ?= $(CHECKS_DIR)/ring_pair
