@@ -51,11 +51,12 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_frame}]
 set_output_delay {*}$ring -max 1600 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
 
-# Give the scan inputs half a DSP period against each clock that their chains reach
-set_input_delay {*}$dsp -max 444 [get_ports {scan_in[*]}]
-set_input_delay {*}$dsp -min 0 [get_ports {scan_in[*]}]
-set_input_delay {*}$ring -max 444 -add_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$ring -min 0 -add_delay [get_ports {scan_in[*]}]
+# Scan inputs and outputs, each against the clock of the cell at its end of the chain. Chain 0 begins in the
+# ring domain and ends in the DSP domain; every other chain stays in the DSP domain.
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[0]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$dsp -max 444 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$dsp -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 
 # Scan ports in layout only
 if {[info exists ::scan_en_free]} {
@@ -68,8 +69,6 @@ if {[info exists ::scan_en_free]} {
   set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
   set_output_delay {*}$dsp -max 444 [get_ports {scan_out[*]}]
   set_output_delay {*}$dsp -min 0 [get_ports {scan_out[*]}]
-  set_output_delay {*}$ring -max 444 -add_delay [get_ports {scan_out[*]}]
-  set_output_delay {*}$ring -min 0 -add_delay [get_ports {scan_out[*]}]
 
   # scan_en reaches scan_out only through the output gates, and it is constant in both the functional and the shift mode, so that path does not exist in use.
   set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]

@@ -3,6 +3,8 @@
 source /opt/signoff/sdc.tcl
 
 # Shift clocks
+# The tester drives both clock pins from its one shift clock, in phase, so the two clocks are timed as one
+# synchronous pair, with no exception between them.
 set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -33,10 +35,8 @@ set dsp [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 set dsp_inputs [get_ports {x_in_data[*] x_in_valid obs_in_data[*] obs_in_valid}]
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
-set scan_inputs [get_ports {scan_en scan_in[*]}]
 set dsp_outputs [get_ports {y_out_data[*] y_out_valid}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
-set scan_outputs [get_ports {scan_out[*]}]
 
 # DSP side ports
 set_input_delay {*}$dsp -max 5000 $dsp_inputs
@@ -50,15 +50,16 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# Scan ports against both clocks
-set_input_delay {*}$dsp -max 5000 $scan_inputs
-set_input_delay {*}$dsp -min 0 $scan_inputs
-set_input_delay {*}$ring -max 5000 -add_delay $scan_inputs
-set_input_delay {*}$ring -min 0 -add_delay $scan_inputs
-set_output_delay {*}$dsp -max 5000 $scan_outputs
-set_output_delay {*}$dsp -min 0 $scan_outputs
-set_output_delay {*}$ring -max 5000 -add_delay $scan_outputs
-set_output_delay {*}$ring -min 0 -add_delay $scan_outputs
+# Scan ports, each against the clock of the cell at its end of the chain. Chain 0 begins in the ring domain
+# and ends in the DSP domain; every other chain stays in the DSP domain.
+set_input_delay {*}$ring -max 5000 [get_ports {scan_in[0]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$dsp -max 5000 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$dsp -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$dsp -max 5000 [get_ports scan_en]
+set_input_delay {*}$dsp -min 0 [get_ports scan_en]
+set_output_delay {*}$dsp -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$dsp -min 0 [get_ports {scan_out[*]}]
 
 # Clock the resets at no delay so that their paths have a start. Each is asynchronous and enters only a
 # two-flop synchronizer, so its wire is bounded by one shift period with no hold relation.
@@ -71,15 +72,13 @@ set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n ring_r
 # The asynchronous resets have no hold relation to either clock, as above.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# Functional transfers between the clocks are qualified by synchronizers, and a chain that changes clock
-# passes a lockup latch that launches half a period late, so bound the crossing by one period.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# No hold relation from the DSP clock to the ring clock, as above.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# Bound the crossing from the ring clock to the DSP clock the same way.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# No hold relation from the ring clock to the DSP clock, as above.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Cut hold from ring_clk into the D pins of the DSP domain's receiving registers, by name. While scan_en is
+# high each of these scan cells takes its scan input, so its D pin captures nothing, and the clk tree reaches
+# them later than the ring_clk tree reaches their sources. The scan shift test shifts every chain with clk lagging.
+set ring_receivers {
+  u_cdc.answer_toggle$* u_cdc.applied$* u_cdc.capture_read$* u_cdc.capture_read_address* u_cdc.capture_start$*
+  u_cdc.commit$* u_cdc.delay* u_cdc.freeze$* u_cdc.lags* u_cdc.load$* u_cdc.readback_now$* u_cdc.reading$*
+  u_cdc.step* u_cdc.taps* u_cdc.u_request_sync.stage1$* u_cdc.u_ring_reset_view.stage1$* u_cdc.window*
+  u_update.coefficients*
+}
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins [lmap pattern $ring_receivers { string cat $pattern /D }]]

@@ -37,11 +37,8 @@ repair_design_helper
 repair_timing_helper
 
 # Repair hold to a wider margin, because flat timing at the chip reads hold inside a block a few ps worse
-# than the block alone. The scan inputs keep the first margin, since in the functional mode their setup window
-# has no room for more delay, and at the chip they come from the chip's own scan logic.
-set_false_path -hold -from [get_ports scan_in*]
+# than the block alone
 repair_timing -hold -hold_margin $::env(DPD_ECO_HOLD_MARGIN) -verbose
-unset_path_exceptions -hold -from [get_ports scan_in*]
 detailed_placement
 set after [net_signatures]
 

@@ -17,8 +17,8 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Scan inputs in the functional mode: the scan cells' SI setup is timed whatever scan_en holds, so give the
-# pins half a period outside the block
+# Scan inputs in the functional mode: the scan cells' SI setup is timed whatever scan_en holds, so give each
+# pin at least half a DSP period outside the block, against the clock of its chain's first cell
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
