@@ -4,7 +4,8 @@ HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_ODB = $(RESULTS)/6_final.odb
 HANDOFF_FINAL = $(FLOW_DIR)/results/final
-HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_RUN = $(HANDOFF_WORK)/signoff_run.txt
+HANDOFF_SUMMARY = $(HANDOFF_WORK)/readback_summary.txt
 HANDOFF_STA = sta -no_init -no_splash -exit
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 2
 
@@ -23,10 +24,10 @@ handoff_session = mkdir -p $(HANDOFF_WORK); $(2) > $(HANDOFF_WORK)/$(1).log 2>&1
 handoff_check_session = $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || failed="$$failed $(1)"; \
   grep -E '^(Handoff|PASS|FAIL)' $(HANDOFF_WORK)/$(1).log
 
-.PHONY: handoff handoff_check
+.PHONY: handoff handoff_check handoff_signoff_run
 
-handoff: $(HANDOFF_LOOPS) handoff_check
-	ls -l $(HANDOFF_VIEWS) $(HANDOFF_LOOPS)
+handoff: $(HANDOFF_RUN) $(HANDOFF_LOOPS) handoff_check
+	ls -l $(HANDOFF_VIEWS) $(HANDOFF_LOOPS) $(HANDOFF_SUMMARY)
 
 # Layout sessions on four threads, leaving the flow's own count alone
 $(HANDOFF_DIR)/%: private LAYOUT_THREADS = 4
@@ -43,10 +44,23 @@ $(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-# Parasitics and timing model of one corner, each corner in a session of its own
-$(HANDOFF_DIR)/ballarat_dpd_%.lib $(HANDOFF_DIR)/ballarat_dpd_%.spef: $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_WORK)/func_model.sdc \
+# Sign-off run of the final layout, checked on every call
+# The record is rewritten only when the run or its layout changes, so that the views are made again only then.
+# A missing run, or a run of another layout, stops the hand-off: parasitics extracted here would not be those
+# that the sign-off timed.
+$(HANDOFF_RUN): handoff_signoff_run flow/handoff_signoff.tcl flow/handoff_check.tcl
+	@$(call handoff_session,signoff,HANDOFF_SIGNOFF=$(SIGNOFF_OUT) HANDOFF_DEF=$(REPORT_DEF) HANDOFF_RECORD=$@ \
+	  tclsh flow/handoff_signoff.tcl)
+
+# Parasitics of one corner, those of the sign-off run
+$(HANDOFF_DIR)/ballarat_dpd_%.spef: $(HANDOFF_RUN) $(SIGNOFF_OUT)/parasitics/%.spef
+	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@.new
+	mv $@.new $@
+
+# Timing model of one corner from its shipped parasitics, each corner in a session of its own
+$(HANDOFF_DIR)/ballarat_dpd_%.lib: $(HANDOFF_DIR)/ballarat_dpd_%.spef $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_WORK)/func_model.sdc \
     flow/handoff_corner.tcl flow/handoff_libraries.tcl
-	@$(call handoff_session,corner_$*,HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RULES=$(HANDOFF_RULES) \
+	@$(call handoff_session,corner_$*,HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_ODB) \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$*.spef \
 	  HANDOFF_LIB=$(HANDOFF_DIR)/ballarat_dpd_$*.lib $(LAYOUT_TCL) flow/handoff_corner.tcl)
 
@@ -64,7 +78,7 @@ $(HANDOFF_DIR)/ballarat_dpd_%.sdc: constraints/%.sdc $(HANDOFF_FINAL)/ballarat_d
 
 # Accumulator loop report from the layout and parasitics that the sign-off run read
 # A failed report stays in the work folder, so that the next run makes it again.
-$(HANDOFF_LOOPS): $(REPORT_DEF) $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef \
+$(HANDOFF_LOOPS): $(HANDOFF_RUN) $(REPORT_DEF) $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef \
     constraints/func.sdc scripts/report_accumulators.tcl scripts/report_common.tcl rtl/dpd_pkg.sv rtl/dpd_correlator.sv
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_WORK)/accumulators* $@
@@ -93,10 +107,15 @@ $(HANDOFF_SEQ_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq 40 || { echo "handoff: $< does not hold the 40 clock gate arc conditions"; exit 1; }
 	mv $@.new $@
 
-# Read every view back, each in a session of its own, and fail at the end if any failed
-handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_SEQ_VIEWS) flow/handoff_check.tcl flow/handoff_check_model.tcl flow/handoff_check_netlist.tcl flow/handoff_check_lef.tcl
+# Read every view back, each in a session of its own, sum up its figures beside the sign-off's and fail at the end if any failed
+handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_SEQ_VIEWS) $(HANDOFF_RUN) flow/handoff_check.tcl flow/handoff_check_model.tcl \
+    flow/handoff_check_netlist.tcl flow/handoff_check_lef.tcl flow/handoff_summary.tcl
 	@echo "== GDS against the final layout's"
 	cmp $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_DIR)/ballarat_dpd.gds
+	@echo "== parasitics against the sign-off run's"
+	cmp $(SIGNOFF_OUT)/parasitics/SS.spef $(HANDOFF_DIR)/ballarat_dpd_SS.spef
+	cmp $(SIGNOFF_OUT)/parasitics/FF.spef $(HANDOFF_DIR)/ballarat_dpd_FF.spef
+	rm -f $(HANDOFF_WORK)/figures_* $(HANDOFF_SUMMARY)
 	@failed=""; \
 	for corner in SS FF; do \
 	  echo "== timing model at $$corner"; \
@@ -106,7 +125,7 @@ handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_SEQ_VIEWS) flow/handoff_check.tcl flow
 	    echo "== netlist, parasitics and $$mode constraints at $$corner"; \
 	    $(call handoff_check_session,check_netlist_$${mode}_$$corner,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
 	      HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SEQ_DIR=$(HANDOFF_SEQ_DIR) HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v HANDOFF_SDC=$(HANDOFF_DIR)/ballarat_dpd_$$mode.sdc \
-	      HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$$corner.spef $(HANDOFF_STA) flow/handoff_check_netlist.tcl); \
+	      HANDOFF_MODE_SDC=constraints/$$mode.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$$corner.spef $(HANDOFF_STA) flow/handoff_check_netlist.tcl); \
 	  done; \
 	done; \
 	echo "== abstract and ports"; \
@@ -115,4 +134,8 @@ handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_SEQ_VIEWS) flow/handoff_check.tcl flow
 	  HANDOFF_PORTS_SS=$(HANDOFF_WORK)/ports_model_SS.txt HANDOFF_PORTS_FF=$(HANDOFF_WORK)/ports_model_FF.txt \
 	  HANDOFF_FIGURES_SS=$(HANDOFF_WORK)/figures_SS.txt HANDOFF_FIGURES_FF=$(HANDOFF_WORK)/figures_FF.txt \
 	  $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl); \
+	echo "== read-back against the sign-off"; \
+	$(call handoff_check_session,summary,HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_RECORD=$(HANDOFF_RUN) \
+	  HANDOFF_SUMMARY=$(HANDOFF_SUMMARY) tclsh flow/handoff_summary.tcl); \
+	test ! -f $(HANDOFF_SUMMARY) || cat $(HANDOFF_SUMMARY); \
 	test -z "$$failed" || { echo "handoff: failed:$$failed, see their logs in $(HANDOFF_WORK)"; exit 1; }

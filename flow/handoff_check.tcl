@@ -52,9 +52,16 @@ proc handoff_write_pairs {path pairs} {
   close $handle
 }
 
-# Read such a file back
+# Read such a file back, named by a setting
 proc handoff_read_pairs {name} {
-  set path [handoff_input $name]
+  return [handoff_read_pairs_file [handoff_input $name]]
+}
+
+# Read such a file back from its path
+proc handoff_read_pairs_file {path} {
+  if {![file readable $path] || [file size $path] == 0} {
+    handoff_stop "$path is missing or empty"
+  }
   set handle [open $path]
   set pairs [dict create]
   foreach line [split [read $handle] \n] {

@@ -41,9 +41,11 @@ puts "Handoff check: [dict size $ports] ports"
 # Constraints that stand alone, with no file sourced and no path into this machine
 set constraints [handoff_input HANDOFF_SDC]
 set handle [open $constraints]
+set written [read $handle]
+close $handle
 set number 0
 set faults 0
-foreach line [split [read $handle] \n] {
+foreach line [split $written \n] {
   incr number
   if {[regexp {^\s*source\M} $line]} {
     handoff_fail "line $number of $constraints sources a file: $line"
@@ -53,7 +55,6 @@ foreach line [split [read $handle] \n] {
     incr faults
   }
 }
-close $handle
 puts "Handoff check: $number lines of $constraints, $faults of them sourcing a file or naming an absolute path"
 
 # Constraints, then the parasitics, since the constraints set the output loads
@@ -104,11 +105,75 @@ if {[string trim $text] ne ""} {
   handoff_fail "check_setup reports constraint faults in the $mode mode"
 }
 
-# Slack of the hand-off set against sign-off's figures
+# Slack of the hand-off set, for the summary beside sign-off's figures
 report_checks -path_delay max -fields {slew cap} -digits 1
 report_checks -path_delay min -fields {slew cap} -digits 1
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Handoff check: %s mode at %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner $setup $hold]
+set figures [dict create setup_ps $setup hold_ps $hold]
+foreach {check side} {setup max hold min} {
+  set end [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+  if {$end ne ""} {
+    dict set figures ${check}_endpoint [get_full_name [get_property $end endpoint]]
+  }
+}
+
+# Minimum input delay of each scan input and its clock, as written
+set delays [dict create]
+foreach line [split [string map [list "\\\n" " "] $written] \n] {
+  if {[regexp {^set_input_delay\s+(-?[0-9.]+)\s.*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(scan_in\[[0-9]+\])\}\]\s*$} $line -> value clock port]
+      && ![string match {* -max *} $line]} {
+    dict set delays $port $clock $value
+  }
+}
+
+# Mean clock arrival of each clock at this corner
+# The written constraints no longer source the helper that measures it, so it is read from the mode's own constraints.
+set helper ""
+set handle [open [handoff_input HANDOFF_MODE_SDC]]
+foreach line [split [read $handle] \n] {
+  regexp {^\s*source\s+(\S+)} $line -> helper
+}
+close $handle
+if {$helper eq "" || ![file readable $helper]} {
+  handoff_stop "$::env(HANDOFF_MODE_SDC) sources no readable clock arrival helper"
+}
+source $helper
+foreach clock {clk ring_clk} {
+  dict set figures mean_arrival_${clock}_ps [mean_clock_arrival $clock]
+}
+
+# Hold at each scan input and the earliest arrival that it allows, from the mean clock arrival of its clock
+# The arrival at the port counts the reference pin's own clock arrival, so the earliest time is that arrival less
+# the slack, and the mean is taken off it.
+if {[llength [get_ports -quiet {scan_in[*]}]] != 8} {
+  handoff_fail "the netlist has [llength [get_ports -quiet {scan_in[*]}]] scan inputs, not 8"
+}
+for {set index 0} {$index < 8} {incr index} {
+  set port "scan_in\[$index\]"
+  set ends [find_timing_paths -from [get_ports $port] -path_delay min -sort_by_slack]
+  if {![llength $ends]} {
+    handoff_fail "$port has no timed hold path in the $mode mode"
+    continue
+  }
+  set end [lindex $ends 0]
+  set clock [get_name [get_property $end startpoint_clock]]
+  if {![dict exists $delays $port $clock]} {
+    handoff_fail "$port has no minimum input delay against $clock in $constraints"
+    continue
+  }
+  set slack [get_property $end slack]
+  set arrival [get_property [lindex [get_property $end points] 0] arrival]
+  set earliest [expr {$arrival - $slack - [dict get $figures mean_arrival_${clock}_ps]}]
+  dict set figures scan_in_${index}_clock $clock
+  dict set figures scan_in_${index}_min_delay_ps [dict get $delays $port $clock]
+  dict set figures scan_in_${index}_hold_ps $slack
+  dict set figures scan_in_${index}_earliest_ps $earliest
+  puts [format "Handoff check: %s against %s, %s mode at %s, hold slack %.1f ps into %s, minimum input delay %.1f ps,\
+    earliest arrival %.1f ps from the mean clock arrival" $port $clock $mode $corner $slack [get_full_name [get_property $end endpoint]] \
+    [dict get $delays $port $clock] $earliest]
+}
+handoff_write_pairs [file join $work figures_netlist_${mode}_$corner.txt] $figures
 
 handoff_finish "netlist, parasitics and $mode constraints at $corner"

@@ -1,18 +1,14 @@
-# Timing model and parasitics of one corner
+# Timing model of one corner
 
 # Corner views, one corner a session
 set corner $::env(HANDOFF_CORNER)
 source [file join [file dirname [info script]] handoff_libraries.tcl]
 
-# Final database
+# Final database and the shipped wires
+# These are the sign-off run's parasitics, so that the model times the wires that the sign-off timed.
 puts "Handoff: reading $::env(HANDOFF_ODB)"
 read_db $::env(HANDOFF_ODB)
-
-# Extract the routed wires
-# The kit's rules hold a single model, so this corner's wires take model 0 like every other corner's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef $::env(HANDOFF_SPEF)
+puts "Handoff: reading $::env(HANDOFF_SPEF)"
 read_spef $::env(HANDOFF_SPEF)
 
 # Constraints without the input drivers

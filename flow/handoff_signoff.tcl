@@ -1,0 +1,62 @@
+# Sign-off run behind the shipped parasitics
+
+source [file join [file dirname [info script]] handoff_check.tcl]
+set run [handoff_setting HANDOFF_SIGNOFF]
+set layout [handoff_setting HANDOFF_DEF]
+set record [handoff_setting HANDOFF_RECORD]
+
+# Summary of the run
+# It is searched as text, as the accumulator loop report does, since tclsh has no JSON package.
+set path [file join $run report.json]
+if {![file readable $path]} {
+  handoff_stop "sign-off run $run has no report.json, so there are no signed-off parasitics to ship; run the sign-off of the final layout, or name its folder with SIGNOFF_OUT"
+}
+set handle [open $path]
+set summary [read $handle]
+close $handle
+set verdicts [regexp -all -inline {"verdict":\s*"([A-Z]+)"} $summary]
+if {[llength $verdicts] != 2} {
+  handoff_stop "$path does not hold exactly one verdict"
+}
+set verdict [lindex $verdicts 1]
+puts "Handoff: sign-off run $run, verdict $verdict"
+
+# Require the final layout that the run read
+# The parasitics are shipped with the netlist and models of this layout, so a run of any other layout stops the hand-off.
+if {![file readable $layout]} {
+  handoff_stop "final layout $layout is missing"
+}
+set hash [lindex [exec sha256sum $layout] 0]
+set signed ""
+regexp "\"[string map {. \\.} $layout]\":\\s*\"(\[0-9a-f\]+)\"" $summary -> signed
+if {$signed eq ""} {
+  handoff_stop "$path names no sha256 of $layout, so the run cannot be tied to this layout"
+}
+if {$signed ne $hash} {
+  handoff_stop "sign-off run $run read another layout than $layout (sha256 [string range $signed 0 15] there,\
+    [string range $hash 0 15] here); sign off this layout first, or name its run with SIGNOFF_OUT"
+}
+puts "Handoff: the run read $layout, sha256 [string range $hash 0 15], as here"
+
+# Parasitics of both corners
+foreach corner {SS FF} {
+  set spef [file join $run parasitics $corner.spef]
+  if {![file readable $spef] || [file size $spef] == 0} {
+    handoff_stop "sign-off run $run has no parasitics $spef"
+  }
+  if {[file mtime $spef] < [file mtime $layout] || [file mtime $spef] > [file mtime $path]} {
+    handoff_stop "$spef was not written between the layout and the run's report.json, so it may not be the one that the run timed"
+  }
+  puts "Handoff: shipping $spef"
+}
+
+# Record the run, rewritten only when it changes, so that the views are made again only for another run
+set pairs [dict create run $run verdict $verdict layout $layout layout_sha256 $hash \
+  report_date [clock format [file mtime $path] -format %Y-%m-%dT%H:%M -gmt 1]]
+handoff_write_pairs $record.new $pairs
+if {[file exists $record] && [exec cat $record] eq [exec cat $record.new]} {
+  file delete $record.new
+} else {
+  file rename -force $record.new $record
+}
+puts "PASS: sign-off run $run of the final layout"
