@@ -10,9 +10,9 @@ REPORT_SPEF_DIR ?= $(wildcard $(SIGNOFF_OUT)/parasitics)
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 REPORT_ENV = REPORT_DEF=$(REPORT_DEF) REPORT_SDC=constraints/func.sdc REPORT_SPEF_DIR=$(REPORT_SPEF_DIR)
 
-.PHONY: reports report_vt report_port_clocks report_accumulators report_figures report_outline
+.PHONY: reports report_vt report_port_clocks report_accumulators report_scan_timing report_worst_paths report_figures report_outline
 
-reports: report_vt report_port_clocks report_accumulators report_figures report_outline
+reports: report_vt report_port_clocks report_accumulators report_scan_timing report_worst_paths report_figures report_outline
 
 # Share of SLVT cells
 report_vt:
@@ -47,6 +47,32 @@ report_accumulators:
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/accumulators*
 	$(call accumulator_sessions,$(REPORTS_DIR)/accumulators.txt,$(REPORTS_DIR),REPORT_SIGNOFF=$(REPORT_SIGNOFF))
+
+# Scan ports, the lockup latch and the shift-mode hold cut, one session a corner and mode
+# The sign-off run's own sequential views are read where it kept them, so that the clock gates pass the clock
+# in the shift mode as they do in that run. The session of the shift mode at FF takes the results of the other
+# three and writes the whole report, so its exit status is the verdict.
+REPORT_LIBERTY_DIR ?= $(wildcard $(SIGNOFF_OUT)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM)
+SCAN_ENV = $(REPORT_ENV) REPORT_SIGNOFF=$(REPORT_SIGNOFF) REPORT_LIBERTY_DIR=$(REPORT_LIBERTY_DIR)
+SCAN_SESSIONS = func_SS func_FF shift_SS
+
+report_scan_timing:
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/scan_timing*
+	for session in $(SCAN_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  $(SCAN_ENV) REPORT_SDC=constraints/$$mode.sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	    REPORT_OUT=$(REPORTS_DIR)/scan_timing_$$session.txt $(REPORT_TCL) scripts/report_scan_timing.tcl; \
+	done; \
+	$(SCAN_ENV) REPORT_SDC=constraints/shift.sdc REPORT_MODE=shift REPORT_CORNER=FF REPORT_OUT=$(REPORTS_DIR)/scan_timing.txt \
+	  REPORT_SCAN_EARLIER="$(foreach session,$(SCAN_SESSIONS),$(REPORTS_DIR)/scan_timing_$(session).tsv)" \
+	  $(REPORT_TCL) scripts/report_scan_timing.tcl
+
+# Worst register paths of clk in the sign-off run's reports
+report_worst_paths:
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/worst_paths.txt
+	python3 scripts/report_worst_paths.py --signoff $(SIGNOFF_OUT) --ports $(SYNTH_DIR)/ballarat_dpd.v --out $(REPORTS_DIR)/worst_paths.txt
 
 # Latency and throughput printed by the bench
 report_figures:

@@ -85,6 +85,15 @@ proc report_read_layout {def} {
   return $block
 }
 
+# Sequential Liberty view of a flavour and corner, from REPORT_LIBERTY_DIR where that names the sign-off run's own copies
+proc report_sequential_view {flavour corner} {
+  set folder [file join [report_setting FLOW_HOME] platforms asap7 lib NLDM]
+  if {[info exists ::env(REPORT_LIBERTY_DIR)] && $::env(REPORT_LIBERTY_DIR) ne ""} {
+    set folder [file normalize $::env(REPORT_LIBERTY_DIR)]
+  }
+  file join $folder asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+}
+
 # Read every flavour's Liberty view at each corner, the layout, the parasitics and the functional constraints
 proc report_read_timing {corners def} {
   set library [file join [report_setting FLOW_HOME] platforms asap7 lib NLDM]
@@ -96,13 +105,15 @@ proc report_read_timing {corners def} {
       lappend files asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
       lappend files asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
       lappend files asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
-      lappend files asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
     }
 
     # The SRAM has a typical view only, which serves every corner.
     lappend files fakeram_256x64.lib
 
     puts "Reading the $corner views"
+    foreach flavour {LVT SLVT RVT} {
+      lappend files [report_sequential_view $flavour $corner]
+    }
     foreach name $files {
       set path [file join $library $name]
       if {![file readable $path]} {
@@ -171,4 +182,37 @@ proc report_arrival {pin} {
     return ""
   }
   return [expr {($late + $early) / 2.0}]
+}
+
+# Sign-off run named by REPORT_SIGNOFF, with the layout that it must have read and the constraints that it may have
+# The run's summary is searched as text, and its inputs are matched by content, since the run names them by its own paths.
+proc report_signoff_inputs {def constraints} {
+  set folder [report_setting REPORT_SIGNOFF]
+  set path [file join $folder report.json]
+  if {![file readable $path]} {
+    report_stop "sign-off summary $path is missing"
+  }
+  set handle [open $path]
+  set summary [read $handle]
+  close $handle
+  set verdicts [regexp -all -inline {"verdict":\s*"([A-Z]+)"} $summary]
+  if {[llength $verdicts] != 2} {
+    report_stop "$path does not hold exactly one verdict"
+  }
+  set read [dict create]
+  foreach {match name hash} [regexp -all -inline {"([^"]+)":\s*"([0-9a-f]{64})"} $summary] {
+    dict lappend read $hash $name
+  }
+  set lines [list "Sign-off run: $folder, verdict [lindex $verdicts 1]"]
+  foreach input [concat [list $def] $constraints] {
+    set hash [lindex [exec sha256sum $input] 0]
+    if {[dict exists $read $hash]} {
+      lappend lines "  read $input as [join [dict get $read $hash] {, }], sha256 [string range $hash 0 15]"
+    } elseif {$input eq $def} {
+      report_fail "$def is not the layout that the sign-off run $folder read"
+    } else {
+      lappend lines "  read another version of $input than this one (sha256 [string range $hash 0 15])"
+    }
+  }
+  return $lines
 }
