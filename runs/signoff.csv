@@ -1,17 +1,17 @@
 name,figure,value
 ballarat_dpd,bench_latency_cycles,8
 ballarat_dpd,bench_samples_per_cycle,1
-ballarat_dpd,cell_area_um2,8053.99
+ballarat_dpd,cell_area_um2,8041.6
 ballarat_dpd,core_area_um2,23508.1
 ballarat_dpd,die_area_um2,24193.1
-ballarat_dpd,excepted_endpoints,1876
-ballarat_dpd,exceptions,14
-ballarat_dpd,hold_slack_ns,0.005605
+ballarat_dpd,excepted_endpoints,1161
+ballarat_dpd,exceptions,11
+ballarat_dpd,hold_slack_ns,0.013307
 ballarat_dpd,latency_spread_cycles,0
 ballarat_dpd,max_delays_ns,10.889
 ballarat_dpd,period_ns,0.889
-ballarat_dpd,power_mw,74.1843
-ballarat_dpd,setup_slack_ns,0.019511
+ballarat_dpd,power_mw,74.1485
+ballarat_dpd,setup_slack_ns,0.025694
 ballarat_dpd,synth_cells,50225
 ballarat_dpd,timed_endpoints,30196
-ballarat_dpd,wire_length_um,309517
+ballarat_dpd,wire_length_um,310820
