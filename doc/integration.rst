@@ -20,8 +20,8 @@ File                                    View          Corner             Content
 ``ballarat_dpd_SS.lib``                 timing model  SS, 0.63 V, 100 C  functional mode, library ``ballarat_dpd_SS``
 ``ballarat_dpd_FF.lib``                 timing model  FF, 0.77 V, 0 C    functional mode, library ``ballarat_dpd_FF``
 ``ballarat_dpd.v``                      netlist       every corner       logic cells, SRAMs and the lockup latch
-``ballarat_dpd_SS.spef``                parasitics    SS, max RC         every routed net of the netlist
-``ballarat_dpd_FF.spef``                parasitics    FF, min RC         every routed net of the netlist
+``ballarat_dpd_SS.spef``                parasitics    SS, kit RC model   every routed net of the netlist
+``ballarat_dpd_FF.spef``                parasitics    FF, kit RC model   every routed net of the netlist
 ``ballarat_dpd_func.sdc``               constraints   SS                 the functional constraints as read
 ``ballarat_dpd_shift.sdc``              constraints   SS                 the scan shift constraints as read
 ``ballarat_dpd_accumulator_loops.txt``  report        SS and FF          the accumulator loops alone
@@ -49,8 +49,16 @@ simulation. In ``make handoff`` on the layout of the release sign-off of
 commit 166858c it held 55,587 instances and left out 75,300. Its net names are those
 of both SPEF files.
 
-The ASAP7 extraction rules hold a single RC model, so the SS and FF parasitics
-carry the same wires. They differ only in the last digit of a few values.
+The two SPEF files are copies of the SS and FF parasitics that the sign-off
+run extracted from the final layout, and the timing models are written from
+them, so you time the block on the wires that it was signed off with. The
+ASAP7 extraction rules hold a single RC model, which the sign-off uses at
+every corner. Both files therefore carry the same wires and the same RC
+model, and they differ only in their name, which gives the corner of the cell
+libraries that you time them with. No RC corner (Cmax or Cmin) is covered. In
+release 1.0 the hand-off extracted both files afresh from the final layout
+with the same rules, and the model and read-back figures below come from
+those files.
 
 The two constraints files are the functional and the scan shift mode as the
 timer reads them on the final layout with the SS parasitics, written back with
@@ -112,6 +120,13 @@ Ports                          Clock         Delay outside, max  Delay, min
 ``scan_in``                    both          input 444 ps        0
 ``rst_n``, ``ring_rst_n``      own clock     bound of 889 ps     no hold
 =============================  ============  ==================  =========
+
+Every port register of ``clk`` is clocked within 9.0 ps of the mean arrival
+of those registers at SS, and every one of ``ring_clk`` within 1.6 ps,
+against the specification's 30 ps (full sign-off of commit 0b6ccdd, whose
+layout the release sign-off of commit 166858c rebuilt byte for byte). From
+the earliest to the latest port register, the project's port clock report in
+the release run read 17.6 ps for ``clk`` and 3.0 ps for ``ring_clk``.
 
 Because the model's arcs start at the block's clock pins, your top's clock
 tree must allow for the block's insertion delay, which the clock tree path
@@ -213,7 +228,7 @@ Power and IR drop
 
 The sign-off's power analysis gives the block 74.2 mW at the typical corner
 (TT, 0.7 V) in the functional mode. It takes its activity from the sustained
-workload run of the testbench (``test=workload``) with ``clk`` at 0.89 ns,
+workload run of the testbench (``test=workload``) with ``clk`` at 0.889 ns,
 simulated without cell delays, so glitch power is left out. The figures
 below are from the release sign-off of commit 166858c.
 
@@ -247,8 +262,12 @@ VDD    3.52 mV       0.50%           ``sram_clock_buffer_3``, (132.06, 42.93) um
 VSS    3.40 mV       0.49%           ``sram_clock_buffer_3``, (132.06, 42.66) um
 =====  ============  ==============  ==========================================
 
-The specification's limit is 2.5% per rail. The drop of your grid down to the
-block's M7 straps adds to these figures.
+The specification's limit of 2.5% per rail covers the whole static drop from
+the chip's supply to the cells, and the drop of your grid down to the block's
+M7 straps adds to the figures above. The block takes 0.50% on VDD and 0.49%
+on VSS in the release sign-off of commit 166858c, about a fifth of the limit.
+That leaves about 2.0 points of the 2.5% (14 mV of 0.7 V) on each rail for
+your grid.
 
 SRAMs
 -----

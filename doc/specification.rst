@@ -510,6 +510,13 @@ SRAM clock lead                       at least 45 ps at FF (section SRAM clocks)
 Insertion to the registers at SS      350 ps for ``clk``, 150 ps for ``ring_clk``
 ====================================  ==============================================
 
+The skew at the port registers is the largest distance of a port register's
+clock arrival from the mean arrival of the port registers of its clock. The
+sign-off's clock check measures it this way, and the port budgets count from
+the same mean (section Port budgets). The project's port clock report also
+prints the spread from the earliest to the latest arrival, which can be up to
+twice that figure, and holds it to the same 30 ps.
+
 The insertion targets bound the latency that your chip's tree must allow for
 at each copy's clock pins (integration notes, section Clocks and port budgets).
 
@@ -526,8 +533,9 @@ Timing exceptions
 
 Every path between registers of one clock is timed in full, with no
 multicycle or false path, in both sign-off modes. The exceptions below bound
-the asynchronous resets and the crossings between the clocks, and fix scan
-enable in each mode. Each has its reason in a comment beside it in the
+the asynchronous resets and the crossings between the clocks, cut hold in
+shift into the D pins that scan enable deselects, and fix scan enable in each
+mode. Each has its reason in a comment beside it in the
 constraints. The sign-off reads the functional and the shift constraints
 (``constraints/func.sdc`` and ``constraints/shift.sdc``). The layout reads
 the functional ones through ``constraints/flow.sdc``, which leaves
@@ -544,31 +552,27 @@ func    ``set_max_delay 889`` from ``rst_n``     2          the first stage of e
         and ``ring_rst_n``                                  synchronizer
 func    ``set_false_path -hold`` from the        2          the same                                    reset bound
         resets
-func    ``set_max_delay 889``, ``clk`` to        212        ring-side registers behind ``READBACK_k``,  crossing scheme
+func    ``set_max_delay 889``, ``clk`` to        211        ring-side registers behind ``READBACK_k``,  crossing scheme
         ``ring_clk``                                        ``CAPTURE_LOW``, ``CAPTURE_HIGH`` and
                                                             ``RESULT_AT`` (208), the ``refused`` flag,
-                                                            two synchronizer first stages, the scan
-                                                            input at the head of chain 0
-func    ``set_false_path -hold``, ``clk`` to     212        the same                                    crossing scheme
+                                                            two synchronizer first stages
+func    ``set_false_path -hold``, ``clk`` to     211        the same                                    crossing scheme
         ``ring_clk``
-func    ``set_max_delay 889``, ``ring_clk`` to   251        DSP-side registers that take the ring's     crossing scheme
+func    ``set_max_delay 889``, ``ring_clk`` to   244        DSP-side registers that take the ring's     crossing scheme
         ``clk``                                             settings, coefficients and commands
-                                                            (241), two synchronizer first stages,
-                                                            eight scan inputs
-func    ``set_false_path -hold``, ``ring_clk``   251        the same                                    crossing scheme
+                                                            (241), two synchronizer first stages, the
+                                                            scan input that the lockup latch of
+                                                            chain 0 drives
+func    ``set_false_path -hold``, ``ring_clk``   244        the same                                    crossing scheme
         to ``clk``
 shift   ``set_case_analysis 1`` on ``scan_en``   none       scan enable, held high                      scan mode
 shift   ``set_max_delay 10000`` from the resets  2          as in func                                  reset bound
 shift   ``set_false_path -hold`` from the        2          as in func                                  reset bound
         resets
-shift   ``set_max_delay 10000``, ``clk`` to      220        as in func, and the eight ``scan_out``      crossing scheme
-        ``ring_clk``                                        ports against ``ring_clk``
-shift   ``set_false_path -hold``, ``clk`` to     220        the same                                    crossing scheme
-        ``ring_clk``
-shift   ``set_max_delay 10000``, ``ring_clk``    251        as in func                                  crossing scheme
-        to ``clk``
-shift   ``set_false_path -hold``, ``ring_clk``   251        the same                                    crossing scheme
-        to ``clk``
+shift   ``set_false_path -hold`` from            243        the D pins of the DSP-side registers that   scan enable
+        ``ring_clk`` to the D pins of the                   take the ring's settings, coefficients and  deselects
+        registers named in ``ring_receivers``               commands (241) and of two synchronizer
+                                                            first stages
 layout  ``set_false_path`` from ``scan_en`` to   not        the eight ``scan_out`` ports, through       scan enable path
         ``scan_out``                             counted    their output gates
 ======  =======================================  =========  ==========================================  ================
@@ -597,21 +601,29 @@ Crossing scheme
    domains). The data are held stable from their toggle until the other side
    answers, so they need no hold check. Each crossing path is bounded by one
    DSP period, so that the data settle before the synchronized toggle lets
-   the receiving domain take them. In shift the bound is one shift period, and a chain
-   that changes clock passes a lockup latch that launches half a period late.
+   the receiving domain take them. Chain 0 passes from ``ring_clk`` to
+   ``clk`` through a lockup latch, so its hop into the first ``clk`` cell is
+   a crossing of the functional mode too.
 
-Scan input budget
-   In the functional mode ``scan_in`` has 444 ps outside the block, half the
-   DSP period, against each clock, because the scan cells' scan inputs are
-   timed whatever ``scan_en`` holds. The sign-off configuration gives the
-   scan inputs the same budget. A path from a scan input into a chain of the
-   other clock is therefore a crossing. These are ``scan_in[0]``, timed
-   against ``clk``, into the ``ring_clk`` cell at the head of chain 0, and
-   ``scan_in[1]`` to ``scan_in[7]``, timed against ``ring_clk``, into their
-   ``clk`` chains. The crossing bound covers them and the scan input that
-   the lockup latch of chain 0 drives. In shift every port has half the shift
-   period, and the ``scan_out`` ports, timed against ``ring_clk`` at the end
-   of ``clk`` chains, add eight crossing endpoints.
+Scan enable deselects
+   While the chains shift, the tester drives both clock pins from its one
+   shift clock, in phase, so the shift constraints time ``clk`` and
+   ``ring_clk`` as one synchronous pair. The ``clk`` tree reaches its
+   registers about 140 ps later than the ``ring_clk`` tree at SS, on
+   average, so the functional D pins of the DSP-side registers that take ring
+   data miss hold by up to about 130 ps against that offset when nothing is
+   cut (run record Release 1.1). Each of these registers is a
+   scan cell whose next state is its scan input while ``scan_en`` is high,
+   so its D pin captures nothing in shift. The constraints cut hold from
+   ``ring_clk`` into those D pins only, by register name, and time every
+   other path between the clocks, the lockup latch's included. The scan
+   timing report (``make report_scan_timing``, section Scan chains of the
+   integration notes) checks for each covered pin that it is the D pin of a
+   scan cell whose Liberty function selects the scan input when ``SE`` is 1,
+   and that the timer holds that cell's ``SE`` at 1 in shift. The scan shift
+   test shifts every chain with random functional inputs, once in phase and
+   once with ``clk`` 400 ps behind ``ring_clk``, and each bit leaves its
+   chain as it was shifted in.
 
 Scan enable path
    ``scan_en`` reaches ``scan_out`` only through the output gates, and it is
@@ -621,16 +633,22 @@ Scan enable path
    never sees it, and its timing of both modes shows that no timed path needs
    the cut path.
 
-The endpoint counts are those of the release sign-off of commit 166858c,
-and equal those of the full sign-off of commit 0b6ccdd. That sign-off counts 14
-exceptions: the 12 path exceptions of the two modes, and the two case
-analyses, which it counts as exceptions with no endpoints. Its 1,876
-excepted endpoints are the sum of the column (930 in the functional mode and
-946 in shift), which counts an endpoint once for each exception that covers
-it. Each bound and its hold cut cover the same endpoints, so 465 endpoints
-carry an exception in the functional mode and 473 in shift. No run counts the
-endpoints of the layout's exception, which by construction are the eight
-``scan_out`` ports.
+Each scan port is timed against the clock of the scan cell at its end of the
+chain: ``scan_in[0]`` against ``ring_clk``, the other scan inputs and every
+``scan_out`` against ``clk``, in both modes. No path from or to a scan port
+therefore crosses clocks, and no exception covers one. In the functional mode
+``scan_in[0]`` has 2,000 ps outside the block, half the ring period, and the
+other scan inputs 444 ps, half the DSP period, because the scan cells' scan
+inputs are timed whatever ``scan_en`` holds. In shift every port has half the
+shift period.
+
+The endpoint counts are those of the timing sign-off of commit b0c3fa9. The
+sign-off counts 11 exceptions: the 9 path exceptions of the two modes, and the
+two case analyses, which it counts as exceptions with no endpoints. Its 1,161
+excepted endpoints are the sum of the column (914 in the functional mode and
+247 in shift), which counts an endpoint once for each exception that covers
+it. No run counts the endpoints of the layout's exception, which by
+construction are the eight ``scan_out`` ports.
 
 
 Derived sizes and margins
@@ -710,5 +728,16 @@ SRAM clocks
 
 The SRAM clock pins are clocked at least 45 ps ahead of the registers that
 drive their inputs at FF (about 75 ps at SS), so that the SRAM's 50 ps hold
-time needs no delay cells. Every SRAM input comes from a register, with over
-600 ps of setup margin left.
+time needs no delay cells. The lead is taken from the setup time of every
+path into an SRAM, which can spare it because every SRAM input comes from a
+register.
+
+With ideal clocks, before any lead was built, the worst setup slack into an
+SRAM was +595.0 ps at SS (run record First placement at K = 4). With the
+leads built, 103 to 160 ps at SS ahead of the mean clock of the driving
+registers, it was +440.1 ps at SS on estimated wires (run record Clock trees
+at K = 4, section After the fixes) and +478.6 ps at SS on extracted wires
+after the ECO (run record Routing, ECO and GDS at K = 4). The paths into the
+SRAMs are therefore far from setting the clock. These figures rest on the
+SRAM's typical-only timing view with its 10% derate, so they are estimates.
+No later run reports the paths into the SRAMs as a class of their own.

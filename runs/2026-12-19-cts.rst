@@ -69,11 +69,14 @@ Accumulator loops  +122.3        +10.5
 
 TNS is zero. The gated branches lie within 5.3 ps of the rest of the tree.
 Clock latency at the registers, midway between early and late, on estimated
-wires:
+wires, from the flow's clock report. The mean and the spread from the
+earliest to the latest arrival are over every register of the clock. The last
+column is the skew at the port registers, the largest distance of a port
+register's arrival from the mean arrival of the port registers.
 
 ==========  ======  =======  ==========  ===================
-Clock       Corner  Mean     Spread      Skew at port
-                    (ps)     (ps)        registers (ps)
+Clock       Corner  Mean     Spread      Port registers,
+                    (ps)     (ps)        from their mean (ps)
 ==========  ======  =======  ==========  ===================
 clk         SS      317.5    312 to 325  4.2
 clk         FF      205.9    200 to 213  4.7

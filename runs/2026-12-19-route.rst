@@ -109,9 +109,10 @@ Worst slack by class (ps), from ``5_1_grt_*.rpt`` (global route wires) and
 
 After the ECO, the cell area (SRAMs aside) is 8,120 um2 and utilization 55%.
 SLVT cells are 11.8% of all cells and 7.7% of the accumulator loops'. At SS
-the mean clock latency of ``clk`` is 283 ps, the spread 277 to 291 ps and the
-skew at the port registers 5.2 ps. Every SRAM leads its registers by 103 to
-141 ps at SS and 63 to 91 ps at FF.
+the clock latency of ``clk`` over every register has a mean of 283 ps and
+runs from 277 to 291 ps. The port registers lie within 5.2 ps of their own
+mean arrival (the skew at the port registers). Every SRAM leads its registers
+by 103 to 141 ps at SS and 63 to 91 ps at FF.
 
 What is not yet checked
 -----------------------

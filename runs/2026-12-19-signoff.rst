@@ -67,11 +67,11 @@ Figures of the full run (``build/signoff/full/report.json``):
      - +7.3 ps at FF, +13.3 ps at TT, +21.3 ps at SS
    * - Clock latency of ``clk``
      - 288 ps at SS, 223 ps at TT, 185 ps at FF
-   * - Skew at the ``clk`` port registers
+   * - Skew at the ``clk`` port registers, from their mean arrival
      - 4.8 ps at SS, 3.2 ps at TT, 3.4 ps at FF, against 30 ps
    * - Clock latency of ``ring_clk``
      - 137 ps at SS, 99 ps at TT, 78 ps at FF
-   * - Skew at the ``ring_clk`` port registers
+   * - Skew at the ``ring_clk`` port registers, from their mean arrival
      - 1.2 ps at SS, 1.3 ps at TT, 1.3 ps at FF
    * - Clock slew at register pins
      - 41.7 ps at TT, against 60 ps

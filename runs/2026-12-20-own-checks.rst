@@ -64,10 +64,10 @@ Reports (``make reports``, in ``make signoff``)
 - Vt share on a DEF with LVT logic swapped to SLVT:
   ``FAIL: SLVT share 81.32% is above 35%``.
 - Port clocks on the placed DEF, before the clock tree: clk skew 7,192.7 ps,
-  ring_clk skew 200.8 ps and every SRAM lead negative, 9 failures. On an
-  early clock tree database: ``FAIL: u_capture.u_obsmem.u_ram is clocked
-  13.2 ps ahead``, under the specification's lead of 45 ps at FF (section
-  SRAM clocks).
+  ring_clk skew 200.8 ps, both from the earliest to the latest port register,
+  and every SRAM lead negative, 9 failures. On an early clock tree database:
+  ``FAIL: u_capture.u_obsmem.u_ram is clocked 13.2 ps ahead``, under the
+  specification's lead of 45 ps at FF (section SRAM clocks).
 - Accumulator loops with a multicycle path put on one accumulator bit:
   ``FAIL: an exception may cover the loop of g_corr[1]``; with a 700 ps
   clock, setup of -72.7, -65.5, -62.1 and -65.9 ps.

@@ -70,7 +70,8 @@ Hold slack, worst                           +5.6 ps at FF (``scan_in[0]``), +10.
 Hold inside the block                       +13.3 ps at FF
 Scan shift                                  +4.57 ns setup at SS, +5.6 ps hold at FF
 East output setup                           +59.0 ps at SS
-Skew at the port registers                  17.6 ps (clk), 3.0 ps (ring_clk) at SS, earliest to latest
+Port register skew, earliest to latest      17.6 ps (clk), 3.0 ps (ring_clk) at SS
+Port register skew, from the mean           9.0 ps (clk), 1.6 ps (ring_clk) at SS, in the sign-off of commit 0b6ccdd
 Clock slew at register pins                 39.3 ps at TT, against 60
 Power on test=workload at TT                74.2 mW, 44.2 of it the SRAMs (16.2 Liberty, 28.0 the 4 mW added to each)
 Static drop                                 0.50% (VDD), 0.49% (VSS), against 2.5%
@@ -99,6 +100,13 @@ Own scripts
    RING PAIR PASS                      (RTL and synthesized netlist)
    PORT RESET PASS                     (three reset runs, RTL)
    CORRELATOR PASS
+
+The port clock report's skew is the spread from the earliest to the latest
+arrival at the port registers of each clock. The specification's 30 ps
+applies to the distance of each arrival from the mean arrival, which was
+not recorded for this run. The full sign-off of commit 0b6ccdd read it as
+9.0 ps (clk) and 1.6 ps (ring_clk) at SS, on the final DEF that this run
+rebuilt byte for byte.
 
 ``make bench_k_all`` in the same checkout, which CI runs and ``make signoff``
 does not, gave:

@@ -86,7 +86,8 @@ Setup slack, worst                          +19.5 ps at SS (func), +120.7 TT, +1
 Hold slack, worst                           +5.6 ps at FF (``scan_in[0]``), +10.6 TT, +21.3 SS
 Hold inside the block                       +13.3 ps at FF
 clk insertion (mean at the port registers)  323 ps SS, 249 ps TT, 206 ps FF
-Skew at the port registers                  9.0 ps (clk), 1.6 ps (ring_clk) at SS, from the mean
+Port register skew, from the mean           9.0 ps (clk), 1.6 ps (ring_clk) at SS
+Port register skew, earliest to latest      17.6 ps (clk), 3.0 ps (ring_clk) at SS
 Clock slew at register pins                 39.3 ps at TT, against 60
 Power on test=workload at TT                74.2 mW, 44.2 of it the SRAMs (16.2 Liberty, 28.0 the 4 mW added to each)
 Static drop                                 0.50% (VDD), 0.48% (VSS), against 2.5%
@@ -113,11 +114,14 @@ Own scripts
    FOUR-STATE PASS                                          (RTL and synthesized netlist)
    RING PAIR PASS                                           (RTL and synthesized netlist)
 
-The skew at the port registers grew from 6.9 to 17.6 ps, earliest to latest,
-because the ``obs_in`` registers now sit on a branch about 13 ps earlier than
-the ``x_in`` and ``y_out`` registers. It stays within the specification's 30
-ps. The SRAM clock pins lead their driving registers by 51.8 to 83.6 ps at FF,
-against at least 45.
+The sign-off's skew at the port registers of ``clk``, the largest distance
+from their mean arrival, grew from 4.8 ps in the clean sign-off of commit
+0c8c7f0 to 9.0 ps. The spread from the earliest to the latest arrival, which
+the project's port clock report gives above, grew from 6.9 to 17.6 ps. Both
+grew because the ``obs_in`` registers now sit on a branch about 13 ps earlier
+than the ``x_in`` and ``y_out`` registers, and both stay within the
+specification's 30 ps. The SRAM clock pins lead their driving registers by
+51.8 to 83.6 ps at FF, against at least 45.
 
 Accumulator loops, from ``make report_accumulators`` (ps):
 

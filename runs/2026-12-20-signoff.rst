@@ -46,7 +46,8 @@ Figures
 Setup slack, worst                          +15.0 ps at SS (func), +121.0 TT, +177.8 FF
 Hold slack, worst                           +7.3 ps at FF, +13.3 TT, +21.3 SS
 clk insertion (mean at the port registers)  288 ps SS, 223 ps TT, 185 ps FF
-Skew at the port registers                  4.8 ps (clk), 1.2 ps (ring_clk) at SS
+Port register skew, from the mean           4.8 ps (clk), 1.2 ps (ring_clk) at SS
+Port register skew, earliest to latest      6.9 ps (clk), 2.1 ps (ring_clk) at SS
 Clock slew at register pins                 41.7 ps at TT, against 60
 Power on test=workload at TT                73.8 mW, 44.2 of it the SRAMs (Liberty, plus the 4 mW added to each)
 Static drop                                 0.56% (VDD), 0.53% (VSS), against 2.5%
@@ -72,9 +73,11 @@ Own scripts
    SCAN SHIFT PASS: 8 chains
    FOUR-STATE PASS                                          (RTL and synthesized netlist)
 
-The scripts' skew takes the earliest and latest arrival over the port
-registers with the sign-off's extracted wires, which reads a few picoseconds
-above the sign-off command's own figure, measured from the mean.
+The script's skew is the spread from the earliest to the latest arrival over
+the port registers, with the sign-off's extracted wires. The sign-off command
+measures each arrival from the mean arrival of the port registers of its
+clock, as the specification does, so its 4.8 ps is the figure to hold against
+the 30 ps.
 
 SRAM clock lead at FF, from ``make report_port_clocks``:
 

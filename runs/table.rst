@@ -19,8 +19,8 @@ Area is the standard-cell area without SRAMs.
      - Record
    * - 2026-12-19 trial synthesis, K = 2, 3, 4
      - synthesis
-     - 0 (estimate)
-     - 0
+     - -90 at K = 4 (synthesis's estimate, ideal clocks)
+     - not recorded
      - not timed
      - n/a
      - n/a

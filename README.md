@@ -25,16 +25,24 @@ level, so its sign-off timing is its flat timing.
 | Ring clock | 4.0 ns, asynchronous | met in the same runs |
 | Scan shift | 100 MHz on 8 chains | +4.57 ns setup at SS, +5.6 ps hold at FF |
 | Port budgets | west 400 ps, south 445 ps, east 578 ps, ring 1.6 ns | met; +59.0 ps at the east outputs |
-| Skew at the port registers | within 30 ps | 17.6 ps (clk), 3.0 ps (ring_clk) at SS, earliest to latest |
+| Skew at the port registers | within 30 ps of the mean arrival | 9.0 ps (clk), 1.6 ps (ring_clk) at SS, from the mean; 17.6 and 3.0 ps earliest to latest |
 | Latency, x_in to y_out | at most 10 cycles, fixed | 8 cycles in every bench run, at K = 2, 3 and 4 |
 | Throughput | 1 sample per cycle for any K from 2 to 4 | 1.0 (test=workload) at K = 2, 3 and 4 |
 | Cells | about 53,000 | 50,225 at synthesis, 55,580 after layout |
 | Outline | near 1.6:1, 54%, fixed at RTL freeze | die 195.642 by 123.660 um, core 193.5 by 121.5 um (1.59:1), 55.6% routed |
 | Signal layers | M1 to M7 | M2 to M7 used, nothing above M7 |
-| Static IR drop | within 2.5% per rail, 4 mW per SRAM | 0.50% (VDD), 0.49% (VSS), at 74.2 mW (estimate) |
+| Static IR drop | within 2.5% per rail, 4 mW per SRAM | 0.50% (VDD), 0.49% (VSS) at 74.2 mW (estimate), leaving about 2.0 points for the chip's grid |
 | SLVT share | at most 35% of cells | 13.8% |
 | Accumulator loops | closed, no exception | +123.5 ps setup at SS, +41.7 ps hold at FF, 320 of 320 endpoints, no exception, 5.3% SLVT ([report](runs/ballarat_dpd_accumulator_loops.txt)) |
 | DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts |
+
+The skew at the port registers is the largest distance of a port register's
+clock arrival from the mean arrival of the port registers of its clock, as the
+specification defines it. The release run recorded only the spread from the
+earliest to the latest arrival (17.6 and 3.0 ps), from the project's port clock
+report. The figures from the mean come from the full sign-off of commit
+0b6ccdd ([record](runs/2026-12-20-review.rst)), whose final layout the release
+run rebuilt byte for byte.
 
 The sign-off command gave SIGNOFF PASS on that layout with 29 checks passed,
 `lock`, `goals` and `record` among them, and `frozen`, `antenna`, `rebuilt`,
