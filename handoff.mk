@@ -90,8 +90,10 @@ $(HANDOFF_LOOPS): $(HANDOFF_RUN) $(REPORT_DEF) $(SIGNOFF_OUT)/report.json $(SIGN
 	cat $(HANDOFF_WORK)/accumulators_short.txt
 
 # Short copy of the loop report for runs/, named after the sign-off run and the checkout
+# The checkout is named before the file is written, which would otherwise mark it as changed.
 runs/ballarat_dpd_accumulator_loops.txt: $(HANDOFF_LOOPS)
-	{ echo "# Written by 'make $@' (scripts/report_accumulators.tcl) from $(HANDOFF_LOOPS), sign-off run $(SIGNOFF_OUT) of $$(date -r $(SIGNOFF_OUT)/report.json +%F), checkout $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	checkout=$$(git describe --always --dirty 2>/dev/null || echo unknown); \
+	{ echo "# Written by 'make $@' (scripts/report_accumulators.tcl) from $(HANDOFF_LOOPS), sign-off run $(SIGNOFF_OUT) of $$(date -r $(SIGNOFF_OUT)/report.json +%F), checkout $$checkout"; \
 	  cat $(HANDOFF_WORK)/accumulators_short.txt; } > $@
 	cat $@
 
