@@ -250,3 +250,110 @@ test and its result.
        late patch gave in ``+test=commands +seed=1`` "command code 1 applied
        at DSP edge 248 (RESULT_AT 216), 12.042 ns after the ring edge that
        took its COMMAND data word"
+
+Hand-off review
+---------------
+
+Reading release 1.0 (commit 166858c) as a chip team reads a block before it
+accepts it, from its constraints, exception table, hand-off views, run records
+and documents, gave six more cases. Four are faults of the constraints and
+views, and two of the records. The RTL and the outline did not change. Each
+row names the run that covers it, the release sign-off of commit 8066b4b
+(``runs/2026-12-20-release-1.1.rst``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R17
+     - serious
+     - The functional constraints timed ``scan_in`` against ``clk`` and,
+       by ``-add_delay``, against ``ring_clk``. ``scan_in[0]``, timed against
+       ``clk``, enters the ``ring_clk`` cell at the head of chain 0, so it was
+       a crossing under the 889 ps bound. It was the block's worst setup path
+       in the first sign-off (+15.0 ps) and failed at -2.8 ps when hold repair
+       went to 12 ps. The timing models carried arcs of every scan input
+       against both clocks.
+     - Fixed in the constraints. Each scan port is timed against the clock
+       of the scan cell at its end of the chain only, in both modes:
+       ``scan_in[0]`` against ``ring_clk`` (2,000 ps in the functional
+       mode), the other inputs and every ``scan_out`` against ``clk``
+       (444 ps). No scan port path crosses clocks, and the crossing bounds
+       cover 211 and 244 endpoints instead of 212 and 251 (specification,
+       section Timing exceptions).
+     - ``make report_scan_timing``: no path from or to a scan port changes
+       clock in either mode. Sign-off ``constrained`` and ``exceptions``
+       passed.
+   * - R18
+     - serious
+     - The ECO stage repaired hold to 12 ps at every endpoint except the scan
+       inputs, which it cut for that pass, so the sign-off read +5.6 ps at
+       ``scan_in[0]`` and the views +5.0 ps, less than the 4 to 6 ps that
+       flat timing at the chip can take from a block's hold.
+     - Fixed in the ECO stage. The temporary cut is gone and every endpoint
+       is repaired to 12 ps. The stage inserted 264 and then 1,201 hold
+       buffers (1.0: 174 and 1,222).
+     - Sign-off hold at FF +13.3 ps, the worst anywhere in the block. The
+       scan inputs' hold slack and earliest arrival are in the integration
+       notes, section Clocks and port budgets.
+   * - R19
+     - serious
+     - The shift constraints bounded ``clk`` to ``ring_clk`` and back by one
+       shift period and cut hold between them (220 and 251 endpoints),
+       although the tester drives both clocks in phase. The cut removed the
+       hold check around ``scan_lockup_0``, where the two trees differ by
+       about 140 ps at SS. The scan shift test ran without delays and with
+       in-phase clocks, so a lockup latch of the wrong phase, or none, passed
+       both.
+     - Fixed in the constraints and the test. The shift mode times the two
+       clocks as one synchronous pair with no clock-to-clock exception. It
+       cuts hold only from ``ring_clk`` into the D pins of the 243 DSP-side
+       registers that take ring data, by name, because ``scan_en`` high
+       deselects those pins; without the cut they missed hold by up to
+       129 ps. The scan shift test drives random functional inputs and runs
+       again with ``clk`` 400 ps behind ``ring_clk``.
+     - ``make report_scan_timing`` proves each of the 243 pins is the D pin
+       of a scan cell that takes SI while the timer holds its ``SE`` at 1,
+       and gives hold into and out of ``scan_lockup_0`` at FF. The lagged
+       scan shift run failed on a copy of the netlist with the latch
+       replaced by a buffer and on one with a latch of the other phase
+       ("chain 0: 155 of 300 bits differ at length 911; the output fits
+       length 910"), which the in-phase run passed.
+   * - R20
+     - serious
+     - The hand-off extracted the shipped SPEF afresh without the via
+       resistances that the sign-off's extraction adds. Read back, the
+       shipped views gave +14.5 ps setup at SS and a minimum period of
+       874.5 ps, where the sign-off said +19.5 ps.
+     - Fixed in the hand-off. The SS and FF SPEF files are copies of the
+       sign-off run's own parasitics, checked byte for byte, and the timing
+       models are written from them. The hand-off stops when no sign-off run
+       of the final layout exists.
+     - ``make handoff``: the read-back of every mode and corner equals the
+       sign-off's setup and hold (``readback_summary.txt``). A run whose
+       layout hash was changed stopped the hand-off before any view was made.
+   * - R21
+     - minor
+     - The README's setup and hold figures named no path, and no record of
+       the release named the worst register paths of ``clk``.
+     - Fixed in the records. ``make report_worst_paths`` lists the five
+       worst register paths of ``clk`` for setup at SS and hold at FF from
+       the sign-off's own reports, with their clock arrivals and stages.
+     - The 1.1 release record, section Worst paths.
+   * - R22
+     - minor
+     - Figures disagreed between files: over 600 ps of SRAM setup margin
+       against 440 to 479 ps in the records, port register skew from the
+       mean in the specification but earliest to latest in the README, a
+       trial synthesis WNS of 0 against -90 ps, a 0.89 ns bench clock, SPEF
+       files labelled max and min RC with one RC model, and no share of the
+       2.5% drop budget for the block.
+     - Fixed in the specification, the integration notes, the README and
+       the records. Port register skew is the distance from the mean
+       everywhere, as the sign-off measures it.
+     - Documents only.

@@ -1,6 +1,50 @@
 Ballarat-DPD release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 8066b4b. It changes the constraints, the ECO stage and
+the hand-off of release 1.0, so that the block can be accepted by a chip team
+as delivered. The RTL, the outline and the SRAM placement are those of 1.0.
+``make signoff`` in a clean checkout of that commit gave SIGNOFF PASS with the
+locked limits, the outline goal and the run record judged, and every script of
+the project passed. ``signoff run signoff/ballarat_dpd.toml --release`` on the
+same build passed, and ``make handoff`` built and read back every view. The
+run record is ``runs/2026-12-20-release-1.1.rst``, and the design review's
+rows R17 to R22 give each fault with its failing case.
+
+What changed and why:
+
+- Scan ports are timed against the clock of the scan cell at their end of the
+  chain only, in both modes (``scan_in[0]`` against ``ring_clk``, the others
+  and ``scan_out`` against ``clk``). In 1.0 every scan input was timed against
+  both clocks, so ``scan_in[0]`` was a crossing that limited its hold margin
+  and the timing models carried arcs that an integrator could only fail or
+  cut.
+- Hold is repaired to 12 ps at every endpoint, scan inputs included. In 1.0 the
+  scan inputs kept 5 ps, and ``scan_in[0]`` had +5.6 ps at FF.
+- The shift mode times ``clk`` and ``ring_clk`` as one synchronous pair, as
+  the tester drives them, with one hold cut by register name into the D pins
+  that ``scan_en`` deselects. In 1.0 it bounded and cut every path between
+  the clocks, which hid the hold check around the lockup latch. The scan
+  shift test now also runs with ``clk`` 400 ps behind ``ring_clk`` and random
+  functional inputs, and a new report (``make report_scan_timing``) proves the
+  cut pin by pin.
+- The hand-off ships the sign-off run's own parasitics and writes the timing
+  models from them. In 1.0 it extracted the SPEF afresh without via
+  resistance, and the shipped views read 5 ps less setup than the sign-off.
+- The run record names the worst register paths (``make
+  report_worst_paths``), and figures that disagreed between documents were
+  corrected.
+
+Main figures of the release run: setup +25.7 ps at SS, hold +13.3 ps at FF
+anywhere in the block, scan inputs at least +25.6 ps of hold at FF, 11
+exceptions over 1,161 endpoints (14 over 1,876 in 1.0), 55,337 cells placed,
+power 74.1 mW (estimate), static drop 0.52%. The README gives the full table.
+
+The known limits of 1.0 below still hold.
+
 Release 1.0
 -----------
 

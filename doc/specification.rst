@@ -642,7 +642,7 @@ other scan inputs 444 ps, half the DSP period, because the scan cells' scan
 inputs are timed whatever ``scan_en`` holds. In shift every port has half the
 shift period.
 
-The endpoint counts are those of the timing sign-off of commit b0c3fa9. The
+The endpoint counts are those of the release sign-off of commit 8066b4b. The
 sign-off counts 11 exceptions: the 9 path exceptions of the two modes, and the
 two case analyses, which it counts as exceptions with no endpoints. Its 1,161
 excepted endpoints are the sum of the column (914 in the functional mode and
@@ -740,4 +740,6 @@ at K = 4, section After the fixes) and +478.6 ps at SS on extracted wires
 after the ECO (run record Routing, ECO and GDS at K = 4). The paths into the
 SRAMs are therefore far from setting the clock. These figures rest on the
 SRAM's typical-only timing view with its 10% derate, so they are estimates.
-No later run reports the paths into the SRAMs as a class of their own.
+The layout's own timing report after the ECO gives them as a class
+(``into_sram``), +486.4 ps at SS in the build of commit 8066b4b
+(``5_4_eco_setup_slow.rpt``).

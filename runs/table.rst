@@ -152,3 +152,30 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 8,054
      - `release <2026-12-20-release.rst>`_
+   * - 2026-12-20 timing sign-off of the scan-port constraints with the shift clocks as one pair and no hold cut
+     - sign-off, timing group: FAIL on hold in the shift mode (243 D pins at FF)
+     - +29.8
+     - 0
+     - -129.4 (shift, SS)
+     - 0
+     - 0
+     - not recorded
+     - `release 1.1 <2026-12-20-release-1.1.rst>`_
+   * - 2026-12-20 timing sign-off of the scan-port constraints and the 12 ps hold repair at every endpoint, commit b0c3fa9
+     - sign-off, timing group: PASS
+     - +25.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 8,042
+     - `release 1.1 <2026-12-20-release-1.1.rst>`_
+   * - 2026-12-20 release sign-off of commit 8066b4b (release 1.1), clean rebuild, lock and record judged, then --release and make handoff
+     - sign-off, every check: PASS, release: PASS
+     - +25.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 8,042
+     - `release 1.1 <2026-12-20-release-1.1.rst>`_

@@ -5,62 +5,64 @@ headend transmitter. It adds K = 4 third-order basis terms, each weighted by an
 adapted complex coefficient, to the live input at one complex sample per cycle of
 a 1.125 GHz clock, and adapts the coefficients from the observed DAC output. It
 is hardened as one flat ASAP7 macro with seven 256x64 SRAMs, and the chip places
-four copies, one per DAC port. This is release 1.0 (see the
+four copies, one per DAC port. This is release 1.1 (see the
 [release notes](doc/release-notes.rst)).
 
 ![Placement of the block, 195.6 by 123.7 um, with its SRAMs and pin groups](runs/ballarat_dpd.png)
 
 ## Targets and results
 
-The figures come from `make signoff` in a clean checkout of commit 166858c,
+The figures come from `make signoff` in a clean checkout of commit 8066b4b,
 with `lock`, `goals` and `record` judged, followed by
 `signoff run signoff/ballarat_dpd.toml --release` and `make handoff` on the
-same build ([record](runs/2026-12-20-release.rst)). The block is one flat
+same build ([record](runs/2026-12-20-release-1.1.rst)). The block is one flat
 level, so its sign-off timing is its flat timing.
 
 | Target | Specification | Measured |
 |---|---|---|
-| DSP clock, setup | 0.889 ns at SS, 5% OCV, 27 ps uncertainty | +19.5 ps worst slack at SS |
-| Hold | met at FF, 8 ps uncertainty | +13.3 ps at FF inside the block, +5.6 ps at the scan input `scan_in[0]` |
+| DSP clock, setup | 0.889 ns at SS, 5% OCV, 27 ps uncertainty | +25.7 ps worst slack at SS, from a lag register into a basis term's product (`u_cdc.lags[5]` to `u_basis.g_term[1].part_q`) |
+| Hold | met at FF, 8 ps uncertainty | +13.3 ps at FF, the worst anywhere in the block (a scan hop into `u_basis.buffer_terms[41]`), at least +25.6 ps at the scan inputs (scan timing report) |
 | Ring clock | 4.0 ns, asynchronous | met in the same runs |
-| Scan shift | 100 MHz on 8 chains | +4.57 ns setup at SS, +5.6 ps hold at FF |
-| Port budgets | west 400 ps, south 445 ps, east 578 ps, ring 1.6 ns | met; +59.0 ps at the east outputs |
-| Skew at the port registers | within 30 ps of the mean arrival | 9.0 ps (clk), 1.6 ps (ring_clk) at SS, from the mean; 17.6 and 3.0 ps earliest to latest |
+| Scan shift | 100 MHz on 8 chains, both clocks in phase | +4.73 ns setup at SS, +13.3 ps hold at FF, lockup latch +31.8 ps hold in and +4.91 ns out at FF |
+| Port budgets | west 400 ps, south 445 ps, east 578 ps, ring 1.6 ns | met; +69.1 ps at the east outputs |
+| Skew at the port registers | within 30 ps of the mean arrival | 5.0 ps at most (clk at FF), 1.2 ps for ring_clk |
 | Latency, x_in to y_out | at most 10 cycles, fixed | 8 cycles in every bench run, at K = 2, 3 and 4 |
 | Throughput | 1 sample per cycle for any K from 2 to 4 | 1.0 (test=workload) at K = 2, 3 and 4 |
-| Cells | about 53,000 | 50,225 at synthesis, 55,580 after layout |
+| Cells | about 53,000 | 50,225 at synthesis, 55,337 after layout |
 | Outline | near 1.6:1, 54%, fixed at RTL freeze | die 195.642 by 123.660 um, core 193.5 by 121.5 um (1.59:1), 55.6% routed |
 | Signal layers | M1 to M7 | M2 to M7 used, nothing above M7 |
-| Static IR drop | within 2.5% per rail, 4 mW per SRAM | 0.50% (VDD), 0.49% (VSS) at 74.2 mW (estimate), leaving about 2.0 points for the chip's grid |
-| SLVT share | at most 35% of cells | 13.8% |
-| Accumulator loops | closed, no exception | +123.5 ps setup at SS, +41.7 ps hold at FF, 320 of 320 endpoints, no exception, 5.3% SLVT ([report](runs/ballarat_dpd_accumulator_loops.txt)) |
+| Static IR drop | within 2.5% per rail, 4 mW per SRAM | 0.52% (VDD), 0.50% (VSS) at 74.1 mW (estimate), leaving about 2.0 points for the chip's grid |
+| SLVT share | at most 35% of cells | 12.9% |
+| Accumulator loops | closed, no exception | +116.8 ps setup at SS, +41.3 ps hold at FF, 320 of 320 endpoints, no exception, 5.9% SLVT ([report](runs/ballarat_dpd_accumulator_loops.txt)) |
+| Timing exceptions | none inside one clock, a reason for each | 11 over 1,161 endpoints, listed in the specification, section Timing exceptions |
 | DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts |
 
-The skew at the port registers is the largest distance of a port register's
-clock arrival from the mean arrival of the port registers of its clock, as the
-specification defines it. The release run recorded only the spread from the
-earliest to the latest arrival (17.6 and 3.0 ps), from the project's port clock
-report. The figures from the mean come from the full sign-off of commit
-0b6ccdd ([record](runs/2026-12-20-review.rst)), whose final layout the release
-run rebuilt byte for byte.
+The worst setup paths carry about 795 ps of data, through a basis term's
+product behind the lag registers or a correlator's partial products, and the
+clock tree costs them 11 to 19 ps after reconvergence credit, so the data
+paths set the clock. The record lists the five worst. The skew at the port registers
+is the largest distance of a port register's clock arrival from the mean
+arrival of the port registers of its clock, as the specification defines it
+and the sign-off measures it.
 
 The sign-off command gave SIGNOFF PASS on that layout with 29 checks passed,
 `lock`, `goals` and `record` among them, and `frozen`, `antenna`, `rebuilt`,
 `levels` and `faults` not applicable (nothing is frozen, listed or planted, and
 ASAP7 has no antenna rules). The run with `--release` gave SIGNOFF PASS as well.
 The project's own scripts passed in the same `make signoff`: scan shift
-through every chain, the four-state reset test, two blocks in series on the
-ring, the probe of the first transfer after each reset, the correlator's
-limits, Vt share, port clocks, accumulator loops, latency and throughput, and
-the outline. Nothing is open in `signoff/pending`. `make handoff` built every
-view and read each back.
+through every chain in phase and with `clk` 400 ps late, the four-state reset
+test, two blocks in series on the ring, the probe of the first transfer after
+each reset, the correlator's limits, Vt share, port clocks, accumulator loops,
+scan timing, worst paths, latency and throughput, and the outline. Nothing is
+open in `signoff/pending`. `make handoff` built every view from the sign-off's
+own parasitics and read each back with the sign-off's figures.
 
 ## What is closed and what is open
 
 Closed: every target of the specification above, at SS and FF, in the
 functional and the scan shift mode; the hand-off views (GDS, LEF, Liberty at SS
-and FF, netlist, SPEF at SS and FF, constraints of both modes) and the
-accumulator loop report.
+and FF, netlist, SPEF at SS and FF, constraints of both modes), the
+accumulator loop report and the scan timing report.
 
 Open, and stated in the documents:
 
@@ -76,9 +78,9 @@ Open, and stated in the documents:
   equivalence covers the functional mode (`scan_en` low).
 - The first transfer of the south port after a DSP reset reaches no port, so
   only the RTL probe (`make port_reset`) checks it.
-- Hold at `scan_in[0]` is +5.6 ps at FF, on purpose, because its
-  functional-mode setup window has no room for more delay. Hold inside the
-  block is repaired to 12 ps, which leaves room for flat timing at the chip.
+- The shipped constraints name port reference registers chosen on the SS
+  wires, so the read-back at FF differs from the sign-off by up to 0.8 ps of
+  setup (integration notes, section Clocks and port budgets).
 
 ## Using it
 
@@ -105,7 +107,7 @@ file lives.
 | `make signoff` | rebuilds what is missing, runs the full sign-off and the project's own scripts |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back |
 
-A rebuild from a clean checkout takes about 45 minutes with `make signoff`, 24
+A rebuild from a clean checkout takes about 36 minutes with `make signoff`, 15
 of them in the sign-off command, and needs about 25 GB of memory at its peak.
-`make handoff` then takes about 13 minutes, and `make ci` about 11. `build/` may
+`make handoff` then takes about 8 minutes, and `make ci` about 9. `build/` may
 be a link to a larger disk. Runs and their records are in `runs/`.
