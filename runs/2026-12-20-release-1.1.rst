@@ -114,9 +114,10 @@ R21    the worst register paths listed                              section Wors
 R22    figures that disagreed between files corrected               documents of commit 8066b4b
 =====  ===========================================================  ======================================================
 
-Without the hold cut, a timing-only sign-off of a layout with the 1.1
-functional constraints (before the cut was written) missed hold in the shift
-mode at 229 endpoints at SS (worst -129.4 ps, ``u_cdc.request_toggle`` to the
+Without the hold cut, a timing-only sign-off (``--only timing``) of an
+exploratory layout, whose synthesis and first stages had read the 1.0
+functional constraints and whose later stages read the 1.1 ones, missed hold
+in the shift mode at 229 endpoints at SS (worst -129.4 ps, ``u_cdc.request_toggle`` to the
 first stage of the request synchronizer) and 243 at FF (worst -113.1 ps,
 ``u_ring.coefficients[67]`` to ``u_update.coefficients[67]``), all of them D
 pins of the DSP-side receiving registers, and passed every other check.

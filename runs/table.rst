@@ -152,7 +152,7 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 8,054
      - `release <2026-12-20-release.rst>`_
-   * - 2026-12-20 timing sign-off of the scan-port constraints with the shift clocks as one pair and no hold cut
+   * - 2026-12-20 timing sign-off of an exploratory layout, shift clocks as one pair and no hold cut
      - sign-off, timing group: FAIL on hold in the shift mode (243 D pins at FF)
      - +29.8
      - 0
