@@ -69,7 +69,7 @@ route: globalroute
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/extract.tcl flow/timing_reports.tcl flow/sram_clocks.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/test_mode.tcl flow/ring_clock.tcl constraints/shift.sdc flow/extract.tcl flow/timing_reports.tcl flow/sram_clocks.tcl
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract DPD_EXTRACT=5_route
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@

@@ -1,10 +1,10 @@
-# Ballarat-DPD scan shift mode
+# Ballarat-DPD test mode: scan shift and capture
 
 source /opt/signoff/sdc.tcl
 
-# Shift clocks
-# The tester drives both clock pins from its one shift clock, in phase, so the two clocks are timed as one
-# synchronous pair, with no exception between them.
+# Test clocks
+# The tester drives both clock pins from its one test clock, in phase, for shift and capture alike, so the two
+# clocks are timed as one synchronous pair, with no exception between them.
 set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -22,9 +22,6 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAM has a typical view only, so it takes twice the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-
-# Hold scan enable high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
 
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -56,10 +53,17 @@ set_input_delay {*}$ring -max 5000 [get_ports {scan_in[0]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[0]}]
 set_input_delay {*}$dsp -max 5000 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$dsp -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$dsp -max 5000 [get_ports scan_en]
-set_input_delay {*}$dsp -min 0 [get_ports scan_en]
 set_output_delay {*}$dsp -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$dsp -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable, timed to every scan cell and clock gate for both the shift and the capture cycle
+set_input_delay {*}$dsp -max 5000 [get_ports scan_en]
+set_input_delay {*}$dsp -min 0 [get_ports scan_en]
+
+# Give scan_en two periods to scan_out. scan_en reaches scan_out only through the output gates, and the tester
+# changes scan_en at least one shift period before it next compares scan_out, which the scan shift test asserts.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
 # Clock the resets at no delay so that their paths have a start. Each is asynchronous and enters only a
 # two-flop synchronizer, so its wire is bounded by one shift period with no hold relation.
@@ -71,14 +75,3 @@ set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n ring_r
 
 # The asynchronous resets have no hold relation to either clock, as above.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-
-# Cut hold from ring_clk into the D pins of the DSP domain's receiving registers, by name. While scan_en is
-# high each of these scan cells takes its scan input, so its D pin captures nothing, and the clk tree reaches
-# them later than the ring_clk tree reaches their sources. The scan shift test shifts every chain with clk lagging.
-set ring_receivers {
-  u_cdc.answer_toggle$* u_cdc.applied$* u_cdc.capture_read$* u_cdc.capture_read_address* u_cdc.capture_start$*
-  u_cdc.commit$* u_cdc.delay* u_cdc.freeze$* u_cdc.lags* u_cdc.load$* u_cdc.readback_now$* u_cdc.reading$*
-  u_cdc.step* u_cdc.taps* u_cdc.u_request_sync.stage1$* u_cdc.u_ring_reset_view.stage1$* u_cdc.window*
-  u_update.coefficients*
-}
-set_false_path -hold -from [get_clocks ring_clk] -to [get_pins [lmap pattern $ring_receivers { string cat $pattern /D }]]

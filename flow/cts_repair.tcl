@@ -2,15 +2,17 @@
 
 source [file join [file dirname [info script]] sram_clocks.tcl]
 source [file join [file dirname [info script]] timing_reports.tcl]
+source [file join [file dirname [info script]] ring_clock.tcl]
 
 # Bar the flow's dont-use cells
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Balance branches, hang SRAM clocks
+# Balance branches, hang SRAM clocks, delay the ring clock
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_gated_branches
 hang_sram_clocks $::sram_clock_sources
+match_ring_clock 4_cts_built 1
 detailed_placement
 estimate_parasitics -placement
 sram_clock_report 4_cts_built

@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] sram_clocks.tcl]
 source [file join [file dirname [info script]] timing_reports.tcl]
+source [file join [file dirname [info script]] test_mode.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -33,12 +34,25 @@ timing_reports 5_4_eco_in
 set before [net_signatures]
 remove_fillers
 global_route -start_incremental
+
+# Bring the ring clock to the clk tree again on the extracted wires, which the clock tree's estimate misses
+source [file join [file dirname [info script]] ring_clock.tcl]
+match_ring_clock 5_4_eco 0
 repair_design_helper
 repair_timing_helper
 
 # Repair hold to a wider margin, because flat timing at the chip reads hold inside a block a few ps worse
 # than the block alone
 repair_timing -hold -hold_margin $::env(DPD_ECO_HOLD_MARGIN) -verbose
+
+# Repair hold in the test mode too, where both clocks capture together and the paths between them have hold checks
+# The margin goes into the hold uncertainty here, and the repair runs at a margin just under 0, which keeps it
+# from padding the endpoints that meet hold narrowly a second time. The functional pass has padded them once.
+use_test_mode
+timing_reports 5_4_eco_in_test
+set_clock_uncertainty -hold [expr {8 + $::env(DPD_ECO_HOLD_MARGIN)}] [all_clocks]
+repair_timing -hold -hold_margin -0.01 -verbose
+use_functional_mode
 detailed_placement
 set after [net_signatures]
 
@@ -73,6 +87,9 @@ write_spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
 read_spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
 source $::env(DPD_FLOW_SDC)
 timing_reports 5_4_eco
+use_test_mode
+timing_reports 5_4_eco_test
+use_functional_mode
 clock_tree_report 5_4_eco
 sram_clock_report 5_4_eco
 vt_report 5_4_eco
