@@ -70,7 +70,8 @@ if {[info exists ::scan_en_free]} {
   set_output_delay {*}$dsp -max 444 [get_ports {scan_out[*]}]
   set_output_delay {*}$dsp -min 0 [get_ports {scan_out[*]}]
 
-  # scan_en reaches scan_out only through the output gates, and it is constant in both the functional and the shift mode, so that path does not exist in use.
+  # scan_en reaches scan_out only through the output gates. It is held low in functional use, so that path carries no
+  # transition in this mode, and the test mode gives it two periods.
   set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 

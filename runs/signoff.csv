@@ -1,17 +1,18 @@
 name,figure,value
 ballarat_dpd,bench_latency_cycles,8
 ballarat_dpd,bench_samples_per_cycle,1
-ballarat_dpd,cell_area_um2,8041.6
+ballarat_dpd,cell_area_um2,8047.14
 ballarat_dpd,core_area_um2,23508.1
 ballarat_dpd,die_area_um2,24193.1
-ballarat_dpd,excepted_endpoints,1161
+ballarat_dpd,excepted_endpoints,934
 ballarat_dpd,exceptions,11
-ballarat_dpd,hold_slack_ns,0.013307
+ballarat_dpd,hold_slack_ns,0.013445
 ballarat_dpd,latency_spread_cycles,0
 ballarat_dpd,max_delays_ns,10.889
+ballarat_dpd,multicycles,3
 ballarat_dpd,period_ns,0.889
-ballarat_dpd,power_mw,74.1485
-ballarat_dpd,setup_slack_ns,0.025694
+ballarat_dpd,power_mw,73.9241
+ballarat_dpd,setup_slack_ns,0.023959
 ballarat_dpd,synth_cells,50225
-ballarat_dpd,timed_endpoints,30196
-ballarat_dpd,wire_length_um,310820
+ballarat_dpd,timed_endpoints,37485
+ballarat_dpd,wire_length_um,309394

@@ -43,6 +43,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous inputs, each synchronized in its own domain"
 
+# The test mode times scan_en, so the reset paths show there too
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in the test mode each reset is still an asynchronous input that enters only the two-flop synchronizer of its own domain, which the scan cells keep whatever scan_en holds"
+
 # The accumulator saturation cannot act from the ports
 [[coverage.exclude]]
 module = "dpd_correlator"
