@@ -12,6 +12,7 @@ HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 2
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/ballarat_dpd, .gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef $(HANDOFF_MODES:%=_%.sdc))
 HANDOFF_LOOPS = $(HANDOFF_DIR)/ballarat_dpd_accumulator_loops.txt
+HANDOFF_DIFFERENCES = flow/handoff_differences.tsv
 
 # Run one session with its log, print its progress lines and stop at its failure
 # Arguments: log name, command
@@ -32,8 +33,8 @@ handoff: $(HANDOFF_RUN) $(HANDOFF_LOOPS) handoff_check
 # Layout sessions on four threads, leaving the flow's own count alone
 $(HANDOFF_DIR)/%: private LAYOUT_THREADS = 4
 
-# Merged GDS of the final layout
-$(HANDOFF_DIR)/ballarat_dpd.gds: $(HANDOFF_FINAL)/ballarat_dpd.gds
+# Merged GDS of the final layout, once the sign-off run has passed its checks
+$(HANDOFF_DIR)/ballarat_dpd.gds: $(HANDOFF_FINAL)/ballarat_dpd.gds | $(HANDOFF_RUN)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -44,13 +45,13 @@ $(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-# Sign-off run of the final layout, checked on every call
-# The record is rewritten only when the run or its layout changes, so that the views are made again only then.
-# A missing run, or a run of another layout, stops the hand-off: parasitics extracted here would not be those
-# that the sign-off timed.
+# Sign-off run of the final layout, checked on every call and before any view is written
+# The record is rewritten only when the run, its layout or the constraints change, so that the views are made again
+# only then. A missing run, a verdict other than PASS, or a run of another layout or of other constraints stops the
+# hand-off, since the views would not be those that the sign-off judged.
 $(HANDOFF_RUN): handoff_signoff_run flow/handoff_signoff.tcl flow/handoff_check.tcl
 	@$(call handoff_session,signoff,HANDOFF_SIGNOFF=$(SIGNOFF_OUT) HANDOFF_DEF=$(REPORT_DEF) HANDOFF_RECORD=$@ \
-	  tclsh flow/handoff_signoff.tcl)
+	  HANDOFF_CONSTRAINTS="$(HANDOFF_MODES:%=constraints/%.sdc)" tclsh flow/handoff_signoff.tcl)
 
 # Parasitics of one corner, those of the sign-off run
 $(HANDOFF_DIR)/ballarat_dpd_%.spef: $(HANDOFF_RUN) $(SIGNOFF_OUT)/parasitics/%.spef
@@ -66,7 +67,7 @@ $(HANDOFF_DIR)/ballarat_dpd_%.lib: $(HANDOFF_DIR)/ballarat_dpd_%.spef $(HANDOFF_
 
 # Abstract and netlist
 $(HANDOFF_DIR)/ballarat_dpd.lef $(HANDOFF_DIR)/ballarat_dpd.v &: $(HANDOFF_FINAL)/ballarat_dpd.gds \
-    flow/handoff_views.tcl flow/handoff_libraries.tcl
+    flow/handoff_views.tcl flow/handoff_libraries.tcl | $(HANDOFF_RUN)
 	@$(call handoff_session,views,HANDOFF_ODB=$(HANDOFF_ODB) \
 	  HANDOFF_LEF=$(HANDOFF_DIR)/ballarat_dpd.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v $(LAYOUT_TCL) flow/handoff_views.tcl)
 
@@ -97,21 +98,10 @@ runs/ballarat_dpd_accumulator_loops.txt: $(HANDOFF_LOOPS)
 	  cat $(HANDOFF_WORK)/accumulators_short.txt; } > $@
 	cat $@
 
-# Copy the kit's register views for the read-back with the clock gates' clock arcs unconditional
-# The timer passes no rising edge through a clock gate whose test enable is held at 1, which would leave the
-# shift mode's gated registers untimed. The sign-off times them with the same change.
-HANDOFF_SEQ_DIR = $(HANDOFF_WORK)/liberty
-HANDOFF_SEQ_VIEWS = $(foreach corner,SS FF,$(foreach flavour,LVT SLVT RVT,$(HANDOFF_SEQ_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
-
-$(HANDOFF_SEQ_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
-	mkdir -p $(@D)
-	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.new
-	test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq 40 || { echo "handoff: $< does not hold the 40 clock gate arc conditions"; exit 1; }
-	mv $@.new $@
-
-# Read every view back, each in a session of its own, sum up its figures beside the sign-off's and fail at the end if any failed
-handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_SEQ_VIEWS) $(HANDOFF_RUN) flow/handoff_check.tcl flow/handoff_check_model.tcl \
-    flow/handoff_check_netlist.tcl flow/handoff_check_lef.tcl flow/handoff_summary.tcl
+# Read every view back, each in a session of its own, sum up its figures beside the sign-off's and fail at the end if any
+# failed or if any differs from the sign-off beyond the tolerance without a listed cause
+handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_RUN) flow/handoff_check.tcl flow/handoff_check_model.tcl \
+    flow/handoff_check_netlist.tcl flow/handoff_check_lef.tcl flow/handoff_summary.tcl $(HANDOFF_DIFFERENCES)
 	@echo "== GDS against the final layout's"
 	cmp $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_DIR)/ballarat_dpd.gds
 	@echo "== parasitics against the sign-off run's"
@@ -126,7 +116,7 @@ handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_SEQ_VIEWS) $(HANDOFF_RUN) flow/handoff
 	  for mode in $(HANDOFF_MODES); do \
 	    echo "== netlist, parasitics and $$mode constraints at $$corner"; \
 	    $(call handoff_check_session,check_netlist_$${mode}_$$corner,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	      HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SEQ_DIR=$(HANDOFF_SEQ_DIR) HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v HANDOFF_SDC=$(HANDOFF_DIR)/ballarat_dpd_$$mode.sdc \
+	      HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v HANDOFF_SDC=$(HANDOFF_DIR)/ballarat_dpd_$$mode.sdc \
 	      HANDOFF_MODE_SDC=constraints/$$mode.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$$corner.spef $(HANDOFF_STA) flow/handoff_check_netlist.tcl); \
 	  done; \
 	done; \
@@ -138,6 +128,6 @@ handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_SEQ_VIEWS) $(HANDOFF_RUN) flow/handoff
 	  $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl); \
 	echo "== read-back against the sign-off"; \
 	$(call handoff_check_session,summary,HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_RECORD=$(HANDOFF_RUN) \
-	  HANDOFF_SUMMARY=$(HANDOFF_SUMMARY) tclsh flow/handoff_summary.tcl); \
+	  HANDOFF_DIFFERENCES=$(HANDOFF_DIFFERENCES) HANDOFF_SUMMARY=$(HANDOFF_SUMMARY) tclsh flow/handoff_summary.tcl); \
 	test ! -f $(HANDOFF_SUMMARY) || cat $(HANDOFF_SUMMARY); \
 	test -z "$$failed" || { echo "handoff: failed:$$failed, see their logs in $(HANDOFF_WORK)"; exit 1; }

@@ -5,7 +5,7 @@ set corner [handoff_setting HANDOFF_CORNER]
 set mode [handoff_setting HANDOFF_MODE]
 set work [handoff_setting HANDOFF_WORK]
 
-# Kit views of the corner and the netlist
+# Cell views of the corner and the netlist
 source [file join [file dirname [info script]] handoff_libraries.tcl]
 set netlist [handoff_input HANDOFF_NETLIST]
 puts "Handoff check: reading $netlist"
@@ -112,11 +112,22 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Handoff check: %s mode at %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner $setup $hold]
 set figures [dict create setup_ps $setup hold_ps $hold]
+
+# Endpoint of each worst slack, by which the summary matches it to the sign-off's
 foreach {check side} {setup max hold min} {
   set end [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
-  if {$end ne ""} {
-    dict set figures ${check}_endpoint [get_full_name [get_property $end endpoint]]
+  if {$end eq ""} {
+    handoff_fail "no $check path in the $mode mode at $corner"
+    continue
   }
+  set slack [get_property $end slack]
+  if {abs($slack - [dict get $figures ${check}_ps]) > 0.01} {
+    handoff_fail [format "the worst %s path has %.2f ps, the worst %s slack %.2f ps" $check $slack $check [dict get $figures ${check}_ps]]
+    continue
+  }
+  set endpoint [get_full_name [get_property $end endpoint]]
+  dict set figures ${check}_endpoint $endpoint
+  puts [format "Handoff check: worst %s path in the %s mode at %s ends at %s" $check $mode $corner $endpoint]
 }
 
 # Minimum input delay of each scan input and its clock, as written

@@ -1,18 +1,13 @@
 # Kit views of one corner
 
 set library [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
-set registers $library
-if {[info exists ::env(HANDOFF_SEQ_DIR)]} {
-  set registers $::env(HANDOFF_SEQ_DIR)
-  puts "Handoff: register views from $registers"
-}
 puts "Handoff: reading the $corner views"
 foreach flavour {LVT SLVT RVT} {
   read_liberty [file join $library asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz]
   read_liberty [file join $library asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz]
   read_liberty [file join $library asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz]
   read_liberty [file join $library asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz]
-  read_liberty [file join $registers asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib]
+  read_liberty [file join $library asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib]
 }
 
 # The SRAM has a typical view only, which serves every corner.

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] handoff_check.tcl]
 set run [handoff_setting HANDOFF_SIGNOFF]
 set layout [handoff_setting HANDOFF_DEF]
 set record [handoff_setting HANDOFF_RECORD]
+set constraints [handoff_setting HANDOFF_CONSTRAINTS]
 
 # Summary of the run
 # It is searched as text, as the accumulator loop report does, since tclsh has no JSON package.
@@ -20,6 +21,12 @@ if {[llength $verdicts] != 2} {
 }
 set verdict [lindex $verdicts 1]
 puts "Handoff: sign-off run $run, verdict $verdict"
+
+# Require a passed sign-off
+# Every other verdict (OPEN, PARTIAL, FAIL) leaves checks failed or unrun, so nothing of that run is signed off.
+if {$verdict ne "PASS"} {
+  handoff_stop "sign-off run $run has the verdict $verdict, not PASS, so its views are not signed off; ship only a run that ends in SIGNOFF PASS"
+}
 
 # Require the final layout that the run read
 # The parasitics are shipped with the netlist and models of this layout, so a run of any other layout stops the hand-off.
@@ -38,6 +45,28 @@ if {$signed ne $hash} {
 }
 puts "Handoff: the run read $layout, sha256 [string range $hash 0 15], as here"
 
+# Require each mode's constraints as the run read them
+# The shipped constraints and the models are written from these files, so one edited after the run ships budgets
+# that were never signed off.
+set pairs [dict create]
+foreach input $constraints {
+  if {![file readable $input]} {
+    handoff_stop "constraints $input are missing"
+  }
+  set here [lindex [exec sha256sum $input] 0]
+  set found [regexp -all -inline "\"[string map {. \\.} $input]\":\\s*\"(\[0-9a-f\]+)\"" $summary]
+  if {[llength $found] != 2} {
+    handoff_stop "$path names [expr {[llength $found] / 2}] sha256 of $input, not one, so the run cannot be shown to have read these constraints"
+  }
+  set there [lindex $found 1]
+  if {$there ne $here} {
+    handoff_stop "sign-off run $run read another $input (sha256 [string range $there 0 15] there,\
+      [string range $here 0 15] here); sign off these constraints first, or restore the ones that the run read"
+  }
+  dict set pairs ${input}_sha256 $here
+  puts "Handoff: the run read $input, sha256 [string range $here 0 15], as here"
+}
+
 # Parasitics of both corners
 foreach corner {SS FF} {
   set spef [file join $run parasitics $corner.spef]
@@ -51,8 +80,8 @@ foreach corner {SS FF} {
 }
 
 # Record the run, rewritten only when it changes, so that the views are made again only for another run
-set pairs [dict create run $run verdict $verdict layout $layout layout_sha256 $hash \
-  report_date [clock format [file mtime $path] -format %Y-%m-%dT%H:%M -gmt 1]]
+set pairs [dict merge $pairs [dict create run $run verdict $verdict layout $layout layout_sha256 $hash \
+  report_date [clock format [file mtime $path] -format %Y-%m-%dT%H:%M -gmt 1]]]
 handoff_write_pairs $record.new $pairs
 if {[file exists $record] && [exec cat $record] eq [exec cat $record.new]} {
   file delete $record.new
