@@ -48,7 +48,7 @@ report_accumulators:
 	rm -f $(REPORTS_DIR)/accumulators*
 	$(call accumulator_sessions,$(REPORTS_DIR)/accumulators.txt,$(REPORTS_DIR),REPORT_SIGNOFF=$(REPORT_SIGNOFF))
 
-# Scan ports, the lockup latch and the shift-mode hold cut, one session a corner and mode
+# Scan ports, the lockup latch, the receivers between the two clocks and scan_en, one session a corner and mode
 # The sign-off run's own sequential views are read where it kept them, so that the clock gates pass the clock
 # in the shift mode as they do in that run. The session of the shift mode at FF takes the results of the other
 # three and writes the whole report, so its exit status is the verdict.

@@ -140,7 +140,7 @@ foreach port $scan_inputs {
   record port $mode $key $name $clocks $worst $delay $count $crossings
 }
 
-# Scan outputs, held constant where scan_en is held low
+# Scan outputs, held constant in the functional mode, where scan_en is held low
 set scan_outputs [indexed_ports {scan_out[*]}]
 if {![llength $scan_outputs]} {
   report_stop "no port matches scan_out"
@@ -224,7 +224,7 @@ if {$mode eq "shift"} {
   }
 }
 
-# Scan cells of the kit with their pins and next state
+# Sequential cells of the kit with their pins, next state and clock-gate test pin
 # The Liberty text is read, since the timer keeps no next-state function.
 proc liberty_cells {corner} {
   set cells [dict create]
@@ -235,13 +235,18 @@ proc liberty_cells {corner} {
     }
     set handle [open $path]
     set cell ""
+    set pin ""
     foreach line [split [read $handle] \n] {
       if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
-        dict set cells $cell [dict create pins {} next_state {} file $path]
+        dict set cells $cell [dict create pins {} next_state {} gate 0 test_pin {} file $path]
       } elseif {$cell ne "" && [regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
         dict with cells $cell {lappend pins $pin}
       } elseif {$cell ne "" && [regexp {^\s*next_state\s*:\s*"([^"]*)"} $line -> function]} {
         dict with cells $cell {lappend next_state $function}
+      } elseif {$cell ne "" && [regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
+        dict set cells $cell gate 1
+      } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*clock_gate_test_pin\s*:\s*true\s*;} $line]} {
+        dict with cells $cell {lappend test_pin $pin}
       }
     }
     close $handle
@@ -300,114 +305,352 @@ proc takes_scan_input {function} {
   expr {$state(0) != $state(1)}
 }
 
-# Record the fields of a path exception
-proc cut_fields {args} {
-  set fields [dict create from {} to {} through {}]
-  for {set index 0} {$index < [llength $args]} {incr index} {
-    set word [lindex $args $index]
-    if {[regexp {^-(from|to|through)$} $word -> field]} {
-      incr index
-      dict lappend fields $field {*}[concat {*}[lindex $args $index]]
-    } elseif {$word ni {-hold -setup}} {
-      report_stop "word $word of a path exception is not understood"
+# Role of a cell master from its Liberty entry: a scan cell, a clock gate with its test pin, or neither
+proc master_role {master} {
+  if {[dict exists $::roles $master]} {
+    return [dict get $::roles $master]
+  }
+  set role none
+  if {[dict exists $::cells $master]} {
+    set entry [dict get $::cells $master]
+    set functions [dict get $entry next_state]
+    if {[dict get $entry gate]} {
+      if {[llength [dict get $entry test_pin]] != 1} {
+        report_fail "$::session: clock gate $master has [llength [dict get $entry test_pin]] test pins instead of one"
+      }
+      set role [list gate [lindex [dict get $entry test_pin] 0]]
+    } elseif {[llength $functions] == 1} {
+      if {[catch {takes_scan_input [lindex $functions 0]} takes]} {
+        report_fail "$::session: $master: $takes"
+      } elseif {$takes} {
+        set role scan
+      }
     }
   }
-  return $fields
+  dict set ::roles $master $role
+  return $role
 }
 
-# Shift-mode hold cut from ring_clk, one proof per endpoint
-# The cut is taken from the constraints as the timer holds them. Its endpoints are the named pins that a ring_clk
-# path reaches, found from the setup paths, which the cut leaves in place.
-if {$mode eq "shift" && $corner eq "FF"} {
-  set cut_pins {}
-  set cut_count 0
-  foreach line $constraint_lines {
-    if {![regexp {^set_false_path\s+-hold\s+-from\s+\[get_clocks \{?ring_clk\}?\]\s+-to\s} $line]} continue
-    incr cut_count
-    set fields [uplevel #0 "cut_fields [string range $line [string length set_false_path] end]"]
-    lappend cut_pins {*}[dict get $fields to]
-  }
-  record cut "Cut: $cut_count hold-only false paths from ring_clk, naming [llength $cut_pins] pins"
-  set endpoints [dict create]
-  if {[llength $cut_pins]} {
-    foreach end [find_timing_paths -from [get_clocks ring_clk] -to $cut_pins -path_delay max -group_path_count 1000000 \
-        -endpoint_path_count 1] {
-      if {[$end is_unconstrained] || [get_name [get_property $end startpoint_clock]] ne "ring_clk"} continue
-      dict set endpoints [get_full_name [$end pin]] [$end pin]
-    }
-  }
-  set unreached [expr {[llength $cut_pins] - [dict size $endpoints]}]
-  puts "Hold cut: [llength $cut_pins] pins named, [dict size $endpoints] reached by ring_clk"
-  if {![dict size $endpoints]} {
-    report_fail "$session: the hold cut from ring_clk covers no endpoint"
-  }
-
-  # Hold paths from ring_clk that the timer still checks there
-  set held 0
-  if {[dict size $endpoints]} {
-    foreach end [find_timing_paths -from [get_clocks ring_clk] -to [dict values $endpoints] -path_delay min \
-        -group_path_count 1000000 -endpoint_path_count 1] {
-      if {![$end is_unconstrained]} {
-        incr held
-      }
-    }
-  }
-
-  # Prove each endpoint
-  set cells [liberty_cells $corner]
-  set proven 0
+# Worst path of each endpoint as plain values
+# The path objects are read at once, because a later query of arrivals renews the timing and frees them. A path's
+# pins run from its endpoint back to the clock source, so the pin after a register's output is its clock pin.
+proc path_rows {ends} {
   set rows {}
-  foreach name [lsort [dict keys $endpoints]] {
-    set pin [dict get $endpoints $name]
-    set instance [get_cells -of_objects $pin]
-    set master [get_property $instance ref_name]
-    set problems {}
-    set function ""
-    if {[get_property $pin lib_pin_name] ne "D"} {
-      lappend problems "not a D pin"
-    }
-    if {![dict exists $cells $master]} {
-      lappend problems "$master has no sequential Liberty entry at $corner"
-    } else {
-      set pins [dict get $cells $master pins]
-      set functions [dict get $cells $master next_state]
-      foreach needed {SE SI} {
-        if {$needed ni $pins} {
-          lappend problems "$master has no $needed pin"
-        }
-      }
-      if {[llength $functions] != 1} {
-        lappend problems "$master has [llength $functions] next_state functions"
-      } else {
-        set function [lindex $functions 0]
-        if {[catch {takes_scan_input $function} takes]} {
-          lappend problems $takes
-        } elseif {!$takes} {
-          lappend problems "next_state \"$function\" does not follow SI alone when SE is 1"
-        }
-      }
-    }
-    set enable [get_pins -quiet -of_objects $instance -filter "lib_pin_name == SE"]
-    set value [expr {[llength $enable] == 1 ? [sta::pin_sim_logic_value $enable] : "none"}]
-    if {$value ne "1"} {
-      lappend problems "SE is $value, not held at 1"
-    }
-    if {[llength $problems]} {
-      report_fail "$session: hold cut endpoint $name: [join $problems {; }]"
-    } else {
-      incr proven
-    }
-    lappend rows [format "%-56s %-22s %-3s %s" $name $master $value [expr {[llength $problems] ? "FAIL [join $problems {; }]" : "SI when SE is 1: $function"}]]
+  foreach end $ends {
+    set start [get_property $end startpoint]
+    set path [$end path]
+    set pins [$path pins]
+    set index [lsearch -exact $pins $start]
+    set start_path [$path start_path]
+    set start_clock [get_property $end startpoint_clock]
+    set end_clock [get_property $end endpoint_clock]
+    lappend rows [dict create end [$end pin] start $start register [expr {![$start is_top_level_port]}] \
+      launch_clock_pin [expr {$index >= 0 ? [lindex $pins $index+1] : ""}] \
+      start_clock [expr {$start_clock eq "" || $start_clock eq "NULL" ? "none" : [get_name $start_clock]}] \
+      end_clock [expr {$end_clock eq "" || $end_clock eq "NULL" ? "none" : [get_name $end_clock]}] \
+      side [$end min_max] slack [get_property $end slack] constrained [expr {![$end is_unconstrained]}] \
+      ordinary [expr {![$end is_path_delay] && ([$end is_check] || [$end is_output_delay])}] \
+      capture_clock [sta::time_sta_ui [$end target_clk_delay]] \
+      start_arrival [expr {$start_path eq "NULL" ? "" : [sta::time_sta_ui [$start_path arrival]]}]]
   }
-  record cut "Endpoints: [dict size $endpoints] named pins reached by ring_clk, $proven proven, $unreached named pins reached by no ring_clk path,\
-hold from ring_clk still timed at $held"
-  record cut "Proof: the pin is the D pin of a cell whose Liberty next_state follows SI alone when SE is 1, and the timer holds SE at 1"
-  record cut ""
-  record cut [format "%-56s %-22s %-3s %s" endpoint cell SE result]
+  return $rows
+}
+
+# Worst of the rows by slack, as {slack row}, or an empty list
+proc worst_row {rows} {
+  set worst {}
   foreach row $rows {
-    record cut $row
+    if {![llength $worst] || [dict get $row slack] < [lindex $worst 0]} {
+      set worst [list [dict get $row slack] $row]
+    }
   }
-  record cutdone [dict size $endpoints] $proven
+  return $worst
+}
+
+# Fail once for the unconstrained paths and once for those that are not ordinary checks, naming a few
+proc unusual_paths {label rows} {
+  set problems [dict create]
+  foreach row $rows {
+    set path "[get_full_name [dict get $row start]] to [get_full_name [dict get $row end]]"
+    if {![dict get $row constrained]} {
+      dict lappend problems unconstrained $path
+    } elseif {![dict get $row ordinary]} {
+      dict lappend problems "not ordinary checks" $path
+    }
+  }
+  dict for {problem paths} $problems {
+    report_fail "$::session: [llength $paths] $label paths are $problem, such as [join [lrange $paths 0 2] {, }]"
+  }
+}
+
+# Mean of the clock arrivals at the given clock pins
+proc mean_arrival {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [report_arrival $pin]
+    if {$arrival eq ""} {
+      report_fail "$::session: [get_full_name $pin] has no clock arrival"
+      continue
+    }
+    lappend values $arrival
+  }
+  expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : ""}
+}
+
+# Receivers of one clock's registers among the other clock's scan cells
+# Every D pin of a scan cell of the capturing clock that a register of the launching clock reaches is timed, and the
+# pins whose worst hold path of all starts at such a register are counted apart. Both clocks pulse together in the
+# capture cycle, so hold is timed there without exception.
+proc crossing {launch capture} {
+  puts "$::session: receivers of $launch in $capture"
+
+  # Worst hold path from a launching register into each endpoint of the capturing clock
+  set receivers [dict create]
+  set others {}
+  foreach row [path_rows [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay min \
+      -group_path_count 1000000 -endpoint_path_count 1 -unconstrained]] {
+    if {![dict get $row register]} continue
+    set pin [dict get $row end]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[get_property $pin lib_pin_name] eq "D" && [master_role $master] eq "scan"} {
+      dict set receivers [get_full_name $pin] $row
+    } else {
+      lappend others $row
+    }
+  }
+  if {![dict size $receivers]} {
+    report_fail "$::session: no $launch register reaches the D pin of a $capture scan cell"
+    record crossing $::corner $launch $capture {}
+    return
+  }
+  set pins [lmap row [dict values $receivers] {dict get $row end}]
+
+  # Count the receivers whose worst hold path of all starts at a launching register
+  set own 0
+  foreach row [path_rows [find_timing_paths -to $pins -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+      -unconstrained]] {
+    if {[dict get $row register] && [dict get $row start_clock] eq $launch} {
+      incr own
+    }
+  }
+  puts "$::session: [dict size $receivers] D pins reached from $launch, $own with their worst hold path from there,\
+[llength $others] other endpoints"
+
+  # Worst setup path from a launching register into each receiver
+  set setup [dict create]
+  foreach row [path_rows [find_timing_paths -from [get_clocks $launch] -to $pins -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1 -unconstrained]] {
+    if {[dict get $row register]} {
+      dict set setup [get_full_name [dict get $row end]] $row
+    }
+  }
+  foreach name [dict keys $receivers] {
+    if {![dict exists $setup $name]} {
+      report_fail "$::session: receiver $name has no setup path from a $launch register"
+    }
+  }
+
+  # Fail on an unconstrained, unusual or negative path
+  foreach {kind rows} [list hold [concat [dict values $receivers] $others] setup [dict values $setup]] {
+    unusual_paths "$kind $launch to $capture" $rows
+    set negative {}
+    foreach row $rows {
+      if {[dict get $row constrained] && [dict get $row ordinary] && [dict get $row slack] < 0} {
+        lappend negative [dict get $row slack]
+      }
+    }
+    if {[llength $negative]} {
+      report_fail [format "%s: %s from %s into %s misses at %d pins, worst %.1f ps" $::session $kind $launch $capture \
+        [llength $negative] [tcl::mathfunc::min {*}$negative]]
+    }
+  }
+
+  # Worst paths, with the clock arrival at both ends of the hold path
+  lassign [worst_row [dict values $receivers]] hold_slack hold_row
+  lassign [worst_row [dict values $setup]] setup_slack setup_row
+  lassign [worst_row $others] other_slack other_row
+  set under 0
+  foreach row [dict values $receivers] {
+    if {[dict get $row slack] < 0} {
+      incr under
+    }
+  }
+  set launch_pin [dict get $hold_row launch_clock_pin]
+  set launch_arrival [expr {$launch_pin eq "" ? "" : [get_property $launch_pin arrival_min_rise]}]
+
+  # Mean clock arrival of the launching registers and of the receivers
+  set launchers {}
+  foreach pin [get_fanin -to $pins -startpoints_only -flat] {
+    if {![$pin is_top_level_port] && $launch in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend launchers $pin
+    }
+  }
+  set capturers {}
+  foreach pin $pins {
+    set clock_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
+    if {[llength $clock_pins] != 1} {
+      report_fail "$::session: [get_full_name $pin] belongs to a cell with [llength $clock_pins] clock pins"
+      continue
+    }
+    lappend capturers $clock_pins
+  }
+  set launch_mean [mean_arrival $launchers]
+  set capture_mean [mean_arrival $capturers]
+  if {$launch_mean eq "" || $capture_mean eq ""} {
+    report_fail "$::session: no clock arrival at the registers between $launch and $capture"
+  }
+
+  set fields [dict create receivers [dict size $receivers] own $own others [llength $others] \
+    hold $hold_slack hold_end [get_full_name [dict get $hold_row end]] hold_start [get_full_name [dict get $hold_row start]] \
+    launch_arrival $launch_arrival capture_arrival [dict get $hold_row capture_clock] under $under \
+    setup $setup_slack setup_end [expr {$setup_row eq "" ? "" : [get_full_name [dict get $setup_row end]]}] \
+    setup_start [expr {$setup_row eq "" ? "" : [get_full_name [dict get $setup_row start]]}] \
+    other $other_slack other_end [expr {$other_row eq "" ? "" : [get_full_name [dict get $other_row end]]}] \
+    launchers [llength $launchers] launch_mean $launch_mean capturers [llength $capturers] capture_mean $capture_mean]
+  record crossing $::corner $launch $capture $fields
+  foreach name [lsort [dict keys $receivers]] {
+    set row [dict get $receivers $name]
+    record receiver $::corner $launch $name [dict get $row slack] [get_full_name [dict get $row start]]
+  }
+  puts [format "%s: hold from %s into %s worst %.1f ps at %s, %d under 0 ps, setup worst %s ps" $::session $launch $capture \
+    $hold_slack [dict get $fields hold_end] $under [shown $setup_slack]]
+  puts [format "%s: mean clock arrival %s ps at %d %s registers, %s ps at %d receivers" $::session [shown $launch_mean] \
+    [llength $launchers] $launch [shown $capture_mean] [llength $capturers]]
+}
+
+# Timing of scan_en to the SE pin of every scan cell, the test pin of every clock gate and the scan outputs
+proc enable_timing {} {
+  puts "$::session: scan_en"
+
+  # SE pins of the scan cells and test pins of the clock gates, by their Liberty masters
+  set expected [dict create]
+  set counts [dict create scan 0 gate 0]
+  foreach master [dict keys $::cells] {
+    set role [master_role $master]
+    if {$role eq "none"} continue
+    set pin_name [expr {$role eq "scan" ? "SE" : [lindex $role 1]}]
+    foreach instance [get_cells -quiet -filter "ref_name == $master" *] {
+      dict incr counts [lindex $role 0]
+      set pins [get_pins -quiet -of_objects $instance -filter "lib_pin_name == $pin_name"]
+      if {[llength $pins] != 1} {
+        report_fail "$::session: [get_full_name $instance] ($master) has no $pin_name pin"
+        continue
+      }
+      dict set expected [get_full_name $pins] [expr {$role eq "scan" ? "scan cells" : "clock gates"}]
+    }
+  }
+  puts "$::session: [dict get $counts scan] scan cells, [dict get $counts gate] clock gates"
+  if {![dict get $counts scan]} {
+    report_fail "$::session: no scan cell found"
+  }
+
+  # Worst setup and hold path of scan_en to each endpoint
+  set groups [dict create]
+  set timed [dict create]
+  set rows [path_rows [find_timing_paths -from [get_ports scan_en] -path_delay min_max -group_path_count 1000000 \
+    -endpoint_path_count 1 -unconstrained]]
+  unusual_paths scan_en $rows
+  foreach row $rows {
+    if {![dict get $row constrained] || ![dict get $row ordinary]} continue
+    set name [get_full_name [dict get $row end]]
+    set kind [dict get {min hold max setup} [dict get $row side]]
+    if {[dict exists $expected $name]} {
+      set group [dict get $expected $name]
+    } elseif {[string match scan_out* $name] && [[dict get $row end] is_top_level_port]} {
+      set group scan_out
+    } else {
+      set group "other endpoints"
+    }
+    dict lappend groups [list $group $kind] $row
+    dict lappend timed $name $kind
+  }
+
+  # Every expected pin must have both checks
+  set missing {}
+  set count 0
+  foreach name [dict keys $expected] {
+    if {[dict exists $timed $name] && [llength [lsort -unique [dict get $timed $name]]] == 2} {
+      incr count
+    } else {
+      lappend missing $name
+    }
+  }
+  set wanted [expr {[dict get $counts scan] + [dict get $counts gate]}]
+  if {[llength $missing]} {
+    report_fail "$::session: [llength $missing] SE pins lack a timed setup or hold path from scan_en, such as\
+[join [lrange [lsort $missing] 0 2] {, }]"
+  }
+  if {$count != $wanted} {
+    report_fail "$::session: scan_en is timed at $count SE pins, not at the $wanted of [dict get $counts scan] scan cells\
+and [dict get $counts gate] clock gates"
+  }
+  record enable_count $::corner [dict get $counts scan] [dict get $counts gate] $count
+
+  # Worst slack, latest and earliest arrival of each group
+  set port_arrival ""
+  foreach key [dict keys $groups] {
+    foreach row [dict get $groups $key] {
+      if {[dict get $row start_arrival] ne "" && [dict get $row side] eq "max"} {
+        set port_arrival [dict get $row start_arrival]
+      }
+    }
+  }
+  foreach group {"scan cells" "clock gates" scan_out "other endpoints"} {
+    set fields [dict create]
+    foreach kind {setup hold} {
+      set rows [expr {[dict exists $groups [list $group $kind]] ? [dict get $groups [list $group $kind]] : {}}]
+      lassign [worst_row $rows] slack row
+      dict set fields $kind $slack
+      dict set fields ${kind}_end [expr {$row eq "" ? "" : [get_full_name [dict get $row end]]}]
+      dict set fields ${kind}_count [llength $rows]
+      if {$slack ne "" && $slack < 0} {
+        set negative [llength [lsearch -all -inline -regexp [lmap row $rows {dict get $row slack}] {^-}]]
+        report_fail [format "%s: scan_en %s misses at %d %s, worst %.1f ps at %s" $::session $kind $negative $group $slack \
+          [dict get $fields ${kind}_end]]
+      }
+    }
+    if {![dict get $fields setup_count] && ![dict get $fields hold_count]} {
+      if {$group in {"scan cells" scan_out}} {
+        report_fail "$::session: scan_en reaches no $group"
+      }
+      continue
+    }
+    set latest ""
+    set earliest ""
+    set rows [expr {[dict exists $groups [list $group setup]] ? [dict get $groups [list $group setup]] : {}}]
+    foreach row $rows {
+      set pin [dict get $row end]
+      set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+      set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+      if {$latest eq "" || $late > [lindex $latest 0]} {
+        set latest [list $late [get_full_name $pin]]
+      }
+      if {$earliest eq "" || $early < [lindex $earliest 0]} {
+        set earliest [list $early [get_full_name $pin]]
+      }
+    }
+    dict set fields latest [lindex $latest 0]
+    dict set fields latest_pin [lindex $latest 1]
+    dict set fields earliest [lindex $earliest 0]
+    dict set fields earliest_pin [lindex $earliest 1]
+    dict set fields tree [expr {$port_arrival eq "" || $latest eq "" ? "" : [lindex $latest 0] - $port_arrival}]
+    record enable $::corner $group $fields
+    puts [format "%s: scan_en to %d %s, latest arrival %s ps, setup %s ps, hold %s ps" $::session [dict get $fields setup_count] \
+      $group [shown [dict get $fields latest]] [shown [dict get $fields setup]] [shown [dict get $fields hold]]]
+  }
+}
+
+proc shown {value} {
+  expr {$value eq "" ? "none" : [format %.1f $value]}
+}
+
+# Receivers between the clocks and scan_en, both checks at each corner of the shift mode
+if {$mode eq "shift"} {
+  set cells [liberty_cells $corner]
+  set roles [dict create]
+  crossing ring_clk clk
+  crossing clk ring_clk
+  enable_timing
 }
 
 # Keep this session's results and failures for the last session
@@ -430,7 +673,9 @@ if {[info exists ::env(REPORT_SCAN_EARLIER)] && $::env(REPORT_SCAN_EARLIER) ne "
     }
     set handle [open $path]
     foreach line [split [string trim [read $handle]] \n] {
-      if {[catch {llength $line}] || [lindex $line 0] ni {note port lockup cut cutdone fail}} {
+      set lengths {note 3 port {9 10} lockup 8 crossing 5 receiver 6 enable 4 enable_count 5 fail 2}
+      if {[catch {llength $line} length] || ![dict exists $lengths [lindex $line 0]] || $length ni [dict get $lengths [lindex $line 0]]
+          || ([lindex $line 0] in {crossing enable} && [catch {dict size [lindex $line end]}])} {
         report_stop "line of $path not understood: $line"
       }
       if {[lindex $line 0] eq "fail"} {
@@ -452,10 +697,6 @@ if {[info exists ::env(REPORT_SCAN_EARLIER)] && $::env(REPORT_SCAN_EARLIER) ne "
   }
 }
 
-proc shown {value} {
-  expr {$value eq "" ? "none" : [format %.1f $value]}
-}
-
 # Header and the notes of each session
 set lines [list "Layout: $def"]
 foreach name [lsort $sessions] {
@@ -467,19 +708,54 @@ foreach name [lsort $sessions] {
   }
 }
 
-# Hold cut section
-set cut_lines {}
+# Sort the results of every session
 set lockups {}
+set crossings [dict create]
+set receivers [dict create]
+set enables [dict create]
+set enable_counts [dict create]
 foreach item $records {
   switch -- [lindex $item 0] {
-    cut {lappend cut_lines [lindex $item 1]}
     lockup {lappend lockups $item}
+    crossing {dict set crossings [lrange $item 1 3] [lindex $item 4]}
+    receiver {
+      lassign $item kind item_corner launch name slack start
+      dict set receivers [list $launch $name] $item_corner [list $slack $start]
+    }
+    enable {dict set enables [lrange $item 1 2] [lindex $item 3]}
+    enable_count {dict set enable_counts [lindex $item 1] [lrange $item 2 end]}
   }
 }
-if {[llength $cut_lines]} {
-  lappend lines "" "Shift-mode hold cut from ring_clk, at FF" {*}$cut_lines
-} elseif {[lsearch -exact $sessions {shift FF}] >= 0} {
-  report_fail "the hold cut proof did not run"
+set shift_corners {}
+foreach name [lsort -decreasing $sessions] {
+  if {[lindex $name 0] eq "shift"} {
+    lappend shift_corners [lindex $name 1]
+  }
+}
+
+# Lines of the receiver section for one corner
+proc crossing_lines {corner launch fields} {
+  dict with fields {
+    set lines [list "$corner: $receivers receivers, $own of them with their worst hold path of all from $launch" \
+      [format "  Hold: worst %.1f at %s from %s, clock at %s (early) at launch and %s (late) at capture, %d receivers under 0 ps" \
+        $hold $hold_end $hold_start [shown $launch_arrival] [shown $capture_arrival] $under] \
+      "  Setup: worst [shown $setup] at $setup_end from $setup_start" \
+      "  Mean clock arrival: [shown $launch_mean] at the $launchers launching $launch registers,\
+[shown $capture_mean] at the $capturers receivers"]
+    if {$others} {
+      lappend lines "  Other endpoints of these hold paths: $others, worst [shown $other] at $other_end"
+    }
+  }
+  return $lines
+}
+
+# Table row and worst endpoints of the scan_en section for one corner and group
+proc enable_lines {corner group fields} {
+  dict with fields {
+    list [format "  %-16s %6d %9s %9s %9s %9s %9s" $group $setup_count [shown $latest] [shown $tree] [shown $earliest] \
+      [shown $setup] [shown $hold]] \
+      "$corner $group: latest at $latest_pin, earliest at $earliest_pin, setup at $setup_end, hold at $hold_end"
+  }
 }
 
 # Lockup latch section
@@ -490,6 +766,83 @@ if {[llength $lockups]} {
     lassign $item kind check label start start_clock finish end_clock slack
     lappend lines [format "%-5s %-20s %-44s %-9s %-44s %-9s %9s" $check $label $start $start_clock $finish $end_clock [shown $slack]]
   }
+}
+
+# Receiver sections, one for each direction
+if {[llength $shift_corners]} {
+  foreach {launch capture} {ring_clk clk clk ring_clk} {
+    lappend lines "" "Receivers of $launch in $capture in the shift mode, in ps. A receiver is the D pin of a $capture scan cell that a\
+  $launch register reaches, and its slack is that of the worst path from there. A mean clock arrival is midway between the\
+  early and the late arrival."
+    foreach item_corner $shift_corners {
+      if {![dict exists $crossings [list $item_corner $launch $capture]]} {
+        report_fail "the receivers of $launch in $capture at $item_corner are missing from the report"
+        continue
+      }
+      set fields [dict get $crossings [list $item_corner $launch $capture]]
+      if {![dict size $fields]} {
+        lappend lines "$item_corner: no receiver found"
+        continue
+      }
+      lappend lines {*}[crossing_lines $item_corner $launch $fields]
+    }
+
+    # Receivers under 0 ps at any corner, the worst first
+    set missed {}
+    foreach key [dict keys $receivers] {
+      lassign $key key_launch name
+      if {$key_launch ne $launch} continue
+      set values [dict get $receivers $key]
+      set slacks {}
+      set start ""
+      foreach item_corner $shift_corners {
+        if {[dict exists $values $item_corner]} {
+          lassign [dict get $values $item_corner] slack start
+          lappend slacks $slack
+        } else {
+          lappend slacks ""
+        }
+      }
+      set worst [tcl::mathfunc::min {*}[lsearch -all -inline -not -exact $slacks ""]]
+      if {$worst < 0} {
+        lappend missed [list $worst $name $slacks $start]
+      }
+    }
+    if {[llength $missed]} {
+      lappend lines "Receivers under 0 ps at [join $shift_corners { or }], hold slack" \
+        [format "%-56s %s %s" endpoint [join [lmap item_corner $shift_corners {format %9s $item_corner}]] \
+          "worst hold path from, at [lindex $shift_corners end]"]
+      foreach item [lsort -real -index 0 $missed] {
+        lassign $item worst name slacks start
+        lappend lines [format "%-56s %s %s" $name [join [lmap value $slacks {format %9s [shown $value]}]] $start]
+      }
+    }
+  }
+}
+
+# scan_en section
+if {[llength $shift_corners]} {
+  lappend lines "" "scan_en in the shift mode, in ps. An arrival counts from the clk edge at the clk port and takes in the input\
+  delay of scan_en. Tree: the latest arrival less the arrival at the scan_en port. The paths to scan_out pass the output\
+  gates and take the multicycle path listed in the session notes."
+  set rows {}
+  set ends {}
+  foreach item_corner $shift_corners {
+    if {![dict exists $enable_counts $item_corner]} {
+      report_fail "the scan_en timing at $item_corner is missing from the report"
+      continue
+    }
+    lassign [dict get $enable_counts $item_corner] scan_cells gates timed
+    lappend rows "$item_corner: SE pins timed from scan_en $timed, of $scan_cells scan cells and $gates clock gates"
+    foreach group {"scan cells" "clock gates" scan_out "other endpoints"} {
+      if {![dict exists $enables [list $item_corner $group]]} continue
+      lassign [enable_lines $item_corner $group [dict get $enables [list $item_corner $group]]] row end
+      lappend rows $row
+      lappend ends $end
+    }
+  }
+  lappend lines [format "  %-16s %6s %9s %9s %9s %9s %9s" group pins latest tree earliest setup hold] {*}$rows
+  lappend lines "Worst endpoints:" {*}$ends
 }
 
 # Scan port section
@@ -531,4 +884,5 @@ foreach row [lsort -index 0 [dict keys $ports]] {
 }
 
 report_finish "Scan timing, [join [lsort $sessions] {, }]" $lines \
-  "hold cut proven at every endpoint, lockup latch paths timed and met, no scan port path crosses clocks"
+  "lockup latch paths timed and met, receivers between the clocks and scan_en timed and met at every shift corner,\
+no scan port path crosses clocks"
