@@ -117,7 +117,7 @@ handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_RUN) flow/handoff_check.tcl flow/hando
 	    echo "== netlist, parasitics and $$mode constraints at $$corner"; \
 	    $(call handoff_check_session,check_netlist_$${mode}_$$corner,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
 	      HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v HANDOFF_SDC=$(HANDOFF_DIR)/ballarat_dpd_$$mode.sdc \
-	      HANDOFF_MODE_SDC=constraints/$$mode.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$$corner.spef $(HANDOFF_STA) flow/handoff_check_netlist.tcl); \
+	      HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$$corner.spef $(HANDOFF_STA) flow/handoff_check_netlist.tcl); \
 	  done; \
 	done; \
 	echo "== abstract and ports"; \

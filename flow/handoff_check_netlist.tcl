@@ -139,25 +139,9 @@ foreach line [split [string map [list "\\\n" " "] $written] \n] {
   }
 }
 
-# Mean clock arrival of each clock at this corner
-# The written constraints no longer source the helper that measures it, so it is read from the mode's own constraints.
-set helper ""
-set handle [open [handoff_input HANDOFF_MODE_SDC]]
-foreach line [split [read $handle] \n] {
-  regexp {^\s*source\s+(\S+)} $line -> helper
-}
-close $handle
-if {$helper eq "" || ![file readable $helper]} {
-  handoff_stop "$::env(HANDOFF_MODE_SDC) sources no readable clock arrival helper"
-}
-source $helper
-foreach clock {clk ring_clk} {
-  dict set figures mean_arrival_${clock}_ps [mean_clock_arrival $clock]
-}
-
-# Hold at each scan input and the earliest arrival that it allows, from the mean clock arrival of its clock
-# The arrival at the port counts the reference pin's own clock arrival, so the earliest time is that arrival less
-# the slack, and the mean is taken off it.
+# Hold at each scan input and the earliest arrival that it allows
+# The earliest arrival is the minimum input delay less the hold slack, and counts from the clock arrival at the
+# reference register, as the input delay does.
 if {[llength [get_ports -quiet {scan_in[*]}]] != 8} {
   handoff_fail "the netlist has [llength [get_ports -quiet {scan_in[*]}]] scan inputs, not 8"
 }
@@ -175,14 +159,13 @@ for {set index 0} {$index < 8} {incr index} {
     continue
   }
   set slack [get_property $end slack]
-  set arrival [get_property [lindex [get_property $end points] 0] arrival]
-  set earliest [expr {$arrival - $slack - [dict get $figures mean_arrival_${clock}_ps]}]
+  set earliest [expr {[dict get $delays $port $clock] - $slack}]
   dict set figures scan_in_${index}_clock $clock
   dict set figures scan_in_${index}_min_delay_ps [dict get $delays $port $clock]
   dict set figures scan_in_${index}_hold_ps $slack
   dict set figures scan_in_${index}_earliest_ps $earliest
   puts [format "Handoff check: %s against %s, %s mode at %s, hold slack %.1f ps into %s, minimum input delay %.1f ps,\
-    earliest arrival %.1f ps from the mean clock arrival" $port $clock $mode $corner $slack [get_full_name [get_property $end endpoint]] \
+    earliest arrival %.1f ps from the reference register's clock" $port $clock $mode $corner $slack [get_full_name [get_property $end endpoint]] \
     [dict get $delays $port $clock] $earliest]
 }
 handoff_write_pairs [file join $work figures_netlist_${mode}_$corner.txt] $figures

@@ -183,8 +183,8 @@ if {[llength $notes]} {
 
 # Scan inputs at each mode and corner
 lappend lines "" \
-  "Scan inputs: hold slack at the port, and the earliest arrival that the port allows, in ps from the mean clock arrival of" \
-  "its clock at that corner (the minimum input delay less the hold slack, moved from the reference register to the mean)." \
+  "Scan inputs: hold slack at the port, and the earliest arrival that the port allows, in ps (the minimum input delay less" \
+  "the hold slack, counted from the clock arrival at the reference register, as the input delay is)." \
   [format "%-11s %-9s %-6s %-6s %10s %10s %10s" port clock mode corner "min delay" "hold" "earliest"]
 for {set index 0} {$index < 8} {incr index} {
   foreach mode $modes {
