@@ -142,6 +142,9 @@ for {set index 0} {$index < $size(K)} {incr index} {
     }
     set pins [concat $register_pins [expr {[llength $logic] ? [get_pins -of_objects $logic] : {}}]]
     set nets [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : {}}]
+
+    # Drop the unconnected pins' empty nets, such as those of an adder's unused carry output
+    set nets [lmap net $nets { if {$net eq "NULL"} continue; set net }]
     set clocks {}
     foreach pin [expr {[llength $cells] ? [get_pins -of_objects $cells -filter "is_register_clock"] : {}}] {
       foreach clock [get_property $pin clocks] {
