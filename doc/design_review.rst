@@ -334,8 +334,11 @@ row names the run that covers it, the release sign-off of commit 8066b4b
        sign-off run's own parasitics, checked byte for byte, and the timing
        models are written from them. The hand-off stops when no sign-off run
        of the final layout exists.
-     - ``make handoff``: the read-back of every mode and corner equals the
-       sign-off's setup and hold (``readback_summary.txt``). A run whose
+     - ``make handoff``: the read-back equals the sign-off's hold in both
+       modes at both corners and its setup at SS within 0.5 ps. Setup at FF
+       differs by 0.8 ps in both modes (at ``y_out_data[22]`` and at
+       ``u_error.observation_valid``), because the shipped constraints refer
+       the port budgets to a register picked on the SS wires. A run whose
        layout hash was changed stopped the hand-off before any view was made.
    * - R21
      - minor
@@ -357,3 +360,75 @@ row names the run that covers it, the release sign-off of commit 8066b4b
        the records. Port register skew is the distance from the mean
        everywhere, as the sign-off measures it.
      - Documents only.
+
+Review of release 1.1
+---------------------
+
+Reading release 1.1 (commit 8066b4b) by its delta from 1.0 and across the
+hand-off, from both modes' constraints, the ECO stage, the hand-off scripts,
+the release record, the README and the integration notes, gave three more
+cases. The RTL, the outline and the pins did not change. Each row names the
+run that covers it, the release sign-off of commit 9ddc2f8
+(``runs/2026-12-20-release-1.2.rst``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R23
+     - serious
+     - Full scan captures with ``scan_en`` low while the tester pulses
+       ``clk`` and ``ring_clk`` together. The ``ring_clk`` tree reached its
+       registers about 140 ps before the ``clk`` tree at SS, so the ring
+       registers changed before the DSP-side receivers closed hold, and the
+       first capture pulse of a pattern could load a new ring value into a
+       coefficient or setting register. The shift constraints hid it with a
+       hold cut that holds only while ``scan_en`` is high, and held
+       ``scan_en`` by case analysis, so its tree was never signed off.
+     - Fixed in the constraints and the layout. The test mode times shift
+       and capture: ``scan_en`` is an input with 5 ns outside the block, both
+       clocks are in phase, and the hold cut is gone. The layout delays the
+       ``ring_clk`` tree to the ``clk`` tree's arrival with seven buffers at
+       its root, and the ECO repairs hold in the test mode too (89 buffers).
+       The specification, section Ring clock latency, gives the choice and
+       its cost.
+     - Sign-off of the test mode with no cut: hold RECV_SS at SS and RECV_FF
+       at FF at the 243 receivers (scan timing report), ``scan_en`` met at
+       all 7,289 ``SE`` pins, worst arrival SCANEN_LATEST at SS. On the 1.1
+       layout the same report fails, with the receivers missing by 78 ps.
+   * - R24
+     - serious
+     - The hand-off printed the sign-off's verdict whatever it was and wrote
+       the shipped constraints and models from the working tree's
+       constraints, so a failed sign-off or a port delay edited after it
+       shipped views that were never signed off, and ``make handoff`` passed.
+       A read-back difference over tolerance only added a line.
+     - Fixed in the hand-off. It stops before any view unless the verdict is
+       SIGNOFF PASS and each mode's constraints file has the hash that the
+       run read, and it fails on a read-back difference over 0.5 ps unless
+       ``flow/handoff_differences.tsv`` lists it by endpoint with its cause.
+     - ``make handoff`` on the release build. Each stop was seen on a bad
+       input: a run with the verdict FAIL, an edited port delay, the new test
+       mode constraints against the 1.1 run, a run that names no hash of a
+       mode, a difference left out of the list, and a listed row that matches
+       nothing (release record, section Checks seen failing).
+   * - R25
+     - minor
+     - The README gave +69.1 ps at the east outputs with no run behind it,
+       and two hold figures for the scan inputs. The integration notes
+       defined the earliest scan input arrival one way and listed figures
+       made another, and the documents called the port budgets' reference the
+       mean over the port registers, while the sign-off's procedure takes every
+       register of the clock. The shipped test mode constraints were written
+       with other register views than the functional ones.
+     - Fixed in the documents and the hand-off. Each figure names its run,
+       the scan inputs' hold comes from the read-back of the shipped views
+       alone, the earliest arrival is the minimum input delay less the hold
+       slack everywhere, the reference is described as the sign-off computes
+       it, and both modes are written and read back with the kit's own views.
+     - The release record and ``make handoff``.

@@ -5,9 +5,10 @@ Ballarat-DPD is hardened as one flat ASAP7 macro of 195.642 by 123.66 um, and
 the chip places four copies of it, one per DAC port. ``make handoff`` builds
 the views that you need to place and time it from the final routed database
 into ``build/handoff``, with the accumulator loop report, then reads each of
-them back. It needs the sign-off run of that database, whose parasitics it
-ships, and stops when the run read another layout. On the build of the
-release sign-off of commit 8066b4b it took 8 minutes. The ports, the
+them back. It needs a passing sign-off run of that database, whose parasitics it
+ships, and stops before it writes a view when that run failed or read
+another layout or other constraints (section Checks). On the build of the
+release sign-off of commit 9ddc2f8 it took 8 minutes. The ports, the
 ring protocol and the register map are given in the interface document.
 
 Views
@@ -24,7 +25,7 @@ File                                    View          Corner             Content
 ``ballarat_dpd_SS.spef``                parasitics    SS, kit RC model   the sign-off's own, every routed net
 ``ballarat_dpd_FF.spef``                parasitics    FF, kit RC model   the sign-off's own, every routed net
 ``ballarat_dpd_func.sdc``               constraints   SS                 the functional constraints as read
-``ballarat_dpd_shift.sdc``              constraints   SS                 the scan shift constraints as read
+``ballarat_dpd_shift.sdc``              constraints   SS                 the test mode (shift and capture) as read
 ``ballarat_dpd_accumulator_loops.txt``  report        SS and FF          the accumulator loops alone
 ======================================  ============  =================  ===============================================
 
@@ -47,7 +48,7 @@ clocks, so leaving them out changes no port arc.
 The netlist leaves out the tap, fill and decap cells, none of which has a
 signal pin, and has no supply connections, so it serves timing and
 simulation. In the ``make handoff`` of the release sign-off of commit
-8066b4b it held 55,344 instances and left out 75,612. Its net names are those
+9ddc2f8 it held 55,384 instances and left out 74,867. Its net names are those
 of both SPEF files.
 
 The two SPEF files are byte copies of the SS and FF parasitics that the
@@ -60,20 +61,21 @@ cell libraries that you time them with. No RC corner (Cmax or Cmin) is
 covered. Release 1.0 shipped files that the hand-off had extracted afresh
 without via resistance, and those read 5 ps less setup than the sign-off.
 
-The two constraints files are the functional and the scan shift mode as the
-timer reads them on the final layout with the SS parasitics, written back with
-no line that sources a file. Each port delay refers to the clock pin of the
-register nearest the mean clock arrival at SS (``-reference_pin``). At FF the
-repository's constraints may pick another register of the same group. Scan
-enable is held low by case analysis in the functional mode and high in shift.
+The two constraints files are the functional and the test mode as the timer
+reads them on the final layout with the SS parasitics and the kit's own cell
+views, written back with no line that sources a file. Each port delay refers
+to the clock pin of a reference register (``-reference_pin``), the register
+of that clock whose arrival lies nearest the mean arrival over every register
+of the clock, SRAMs and clock gates left out, on the SS wires. At FF the
+repository's constraints, which pick the register afresh at each corner, may
+name another. Scan enable is held low by case analysis in the functional mode
+and is a timed input in the test mode.
 
-Note that with ``scan_en`` held high, OpenSTA passes no clock edge through the
-kit's clock gate (``ICGx1``), because the Liberty view puts a ``when``
-condition on its clock arcs. The registers behind the six clock gates (the
-correlators' accumulators, the update unit's hold registers and the capture
-unit) then go untimed in shift, 736 endpoints in all. The block's sign-off and
-the read-back below take the condition off those arcs in a run-time copy of
-the kit's register views, so do the same when you time shift.
+Both files are written and read back with the kit's own register views. Do
+not hold ``scan_en`` at 1 by case analysis when you time the test mode:
+OpenSTA then passes no clock edge through the kit's clock gate (``ICGx1``),
+whose Liberty view puts a ``when`` condition on its clock arcs, and the 736
+registers behind the six clock gates go untimed.
 
 Pins
 ----
@@ -106,10 +108,11 @@ Clocks and port budgets
 In the functional mode ``clk`` runs at 889 ps (1.125 GHz) and ``ring_clk`` at
 4.0 ns, and the two are asynchronous. Both have 27 ps of setup and 8 ps of
 hold uncertainty. The port delays below are those of the functional
-constraints. Each counts from the mean clock arrival at the block's port
-registers of its clock, as the specification derives in section Port
-budgets. Each scan port is timed against the clock of the scan cell at its end
-of the chain only, so no path from or to a port crosses the clocks.
+constraints. Each counts from the clock arrival at the reference register of
+its clock, the register nearest the mean arrival over every register of that
+clock, as the specification gives in section Port budgets. Each scan port is
+timed against the clock of the scan cell at its end of the chain only, so no
+path from or to a port crosses the clocks.
 
 ==================================  ============  ==========================  =========
 Ports                               Clock         Delay outside, max          Delay, min
@@ -125,104 +128,117 @@ Ports                               Clock         Delay outside, max          De
 ``rst_n``, ``ring_rst_n``           own clock     bound of 889 ps             no hold
 ==================================  ============  ==========================  =========
 
-In scan shift both clocks run at 10 ns as one synchronous pair. Every port
-then has 5 ns outside the block, half the shift period, with a minimum of 0,
-against the clock given above, and ``scan_en`` and ``scan_out`` have it
-against ``clk``. The resets are bounded by one shift period.
+The test mode covers both the shift and the capture of full scan. The tester
+drives both clocks in phase at 10 ns, as one synchronous pair, in both
+cycles. Every port then has 5 ns outside the block, half the test period,
+with a minimum of 0, against the clock given above, and ``scan_en`` and
+``scan_out`` have it against ``clk``. ``scan_en`` reaches every scan cell's
+``SE`` pin and every clock gate's test enable within the cycle, and reaches
+``scan_out`` through the output gates in two periods, so change ``scan_en``
+at least one test period before you next compare ``scan_out``. The resets are
+bounded by one test period.
 
 The skew at the port registers is the largest distance of a port register's
-clock arrival from the mean arrival of the port registers of its clock, and
-the specification allows 30 ps. The release sign-off of commit 8066b4b gives
-it as 5.0 ps (``port_skew``, the largest over both clocks and the SS, TT and
-FF corners). Its clock check and the project's port clock report (column
-``off mean``) give the following on the same layout and parasitics.
+clock arrival from the mean arrival over every register of its clock, and
+the specification allows 30 ps. The release sign-off of commit 9ddc2f8 gives
+it as 4.9 ps in the functional mode (``clk`` at FF) and 8.6 ps
+in the test mode, where every register is a port register of the scan chains
+(``port_skew``, 8.6 ps, is the largest over both modes and clocks and the
+SS, TT and FF corners). The sign-off's clock check in the functional mode and
+the project's port clock report (column ``off mean``, taken from the mean of
+the port registers alone) give the following on the same layout and
+parasitics.
 
 ======  ===================  ========================  ===================  ========================
 Corner  ``clk``, sign-off    ``ring_clk``, sign-off    ``clk``, report      ``ring_clk``, report
 ======  ===================  ========================  ===================  ========================
-SS      3.5 ps               1.2 ps                    3.4 ps               0.8 ps
-TT      4.5 ps               1.2 ps                    4.9 ps               0.9 ps
-FF      5.0 ps               1.1 ps                    5.6 ps               1.0 ps
+SS      4.7 ps               1.2 ps                    4.1 ps               0.9 ps
+TT      4.0 ps               1.2 ps                    4.8 ps               0.9 ps
+FF      4.9 ps               1.2 ps                    5.7 ps               0.9 ps
 ======  ===================  ========================  ===================  ========================
 
-The report takes each arrival midway between early and late and counts 99
-port registers of ``clk``, where the sign-off counts 106, so the two differ
-by up to 0.6 ps.
+The report takes each arrival midway between early and late, counts 99 port
+registers of ``clk`` where the sign-off counts 106, and takes its mean over
+those alone, so the two differ by up to 0.8 ps.
 
 Because the model's arcs start at the block's clock pins, your top's clock
 tree must allow for the block's insertion delay, which the clock tree path
 arcs give. The figures below come from the models that the ``make handoff``
-of the release sign-off of commit 8066b4b wrote. Insertion delays are for a
+of the release sign-off of commit 9ddc2f8 wrote. Insertion delays are for a
 rising edge at zero input slew. Clock to output is taken at 5 fF with
-propagated clocks, in the small top of the model read-back.
+propagated clocks, in the small top of the model read-back, over every output.
 
 ============================================  ================  ================
 Figure                                        SS                FF
 ============================================  ================  ================
-``clk`` insertion, earliest to latest         134 to 284 ps     85 to 180 ps
-``ring_clk`` insertion, earliest to latest    94 to 109 ps      58 to 66 ps
-Clock to output, ``y_out_*``                  384 to 479 ps     237 to 287 ps
-Clock to output, ``ring_out_*``               229 to 278 ps     125 to 146 ps
-Minimum period of ``clk``                     863.4 ps          501.3 ps
-Minimum period of ``ring_clk``                950.7 ps          487.2 ps
+``clk`` insertion, earliest to latest         134 to 283 ps     85 to 180 ps
+``ring_clk`` insertion, earliest to latest    277 to 294 ps     162 to 172 ps
+Clock to output, ``y_out_*`` and              399 to 482 ps     229 to 285 ps
+``ring_out_*``
+Minimum period of ``clk``                     865.1 ps          506.2 ps
+Minimum period of ``ring_clk``                1,037.0 ps        531.7 ps
 ============================================  ================  ================
 
 The earliest ``clk`` sinks are the SRAM clock pins, which are clocked ahead of
-the registers (the specification, section SRAM clocks).
+the registers (the specification, section SRAM clocks). The ``ring_clk``
+insertion is about that of the ``clk`` registers, because the layout delays
+the ``ring_clk`` tree to match (the specification, section Ring clock
+latency). In release 1.1 it was 94 to 109 ps at SS.
 
 The same ``make handoff`` read the netlist back with the shipped SPEF and
 each mode's shipped constraints, one session for each mode and corner, and
-set its worst slacks beside those of the sign-off in
+set its worst slacks and their endpoints beside those of the sign-off in
 ``work/readback_summary.txt``.
 
 ======  ======  ===================  ==================  ==================  =================
 Mode    Corner  Setup, read back     Setup, sign-off     Hold, read back     Hold, sign-off
 ======  ======  ===================  ==================  ==================  =================
-func    SS      +25.7 ps             +25.7 ps            +29.8 ps            +29.8 ps
-func    FF      +165.1 ps            +165.9 ps           +13.3 ps            +13.3 ps
-shift   SS      +4,726.3 ps          +4,725.9 ps         +29.8 ps            +29.8 ps
-shift   FF      +4,843.9 ps          +4,843.1 ps         +13.3 ps            +13.3 ps
+func    SS      +24.0 ps             +24.0 ps            +30.4 ps            +30.4 ps
+func    FF      +168.1 ps            +168.9 ps           +13.4 ps            +13.4 ps
+shift   SS      +4,379.4 ps          +4,379.0 ps         +23.5 ps            +23.5 ps
+shift   FF      +4,635.0 ps          +4,634.2 ps         +13.4 ps            +13.4 ps
 ======  ======  ===================  ==================  ==================  =================
 
 The read-back equals the sign-off in hold at both corners in both modes, and
-in setup at SS in the functional mode. Setup differs by 0.4 ps at SS in shift
-and by 0.8 ps at FF in each mode, on paths far from any limit. The summary
-lists the two differences of 0.8 ps, which are over its tolerance of 0.5 ps,
-with their endpoints (``y_out_data[22]`` in the functional mode and
-``u_error.observation_valid`` in shift). Both come from the port delays'
-reference register. The shipped constraints name the register that the
-write-back picked on the SS wires, while the sign-off picks the register
-nearest the mean at each corner (``g_corr[3].u_correlator.qq_low[10]`` at FF
-for ``y_out_data[22]``), and the two clock arrivals differ by up to 0.8 ps.
+in setup at SS in the functional mode, at the same endpoints. Setup differs
+by 0.4 ps at SS in the test mode and by 0.8 ps at FF in each mode, on paths
+far from any limit. The two differences of 0.8 ps are over the tolerance of
+0.5 ps, and ``flow/handoff_differences.tsv`` lists each with its endpoint and
+cause (``y_out_data[9]`` in the functional mode, the test enable of
+``sram_clock_gate_5`` in the test mode). Both come from the port delays'
+reference register. The shipped constraints name ``u_filter.qq_low[0][5]``,
+which the write-back picked on the SS wires, while the sign-off picks the
+register nearest the mean at each corner (``u_error.qq_low[3][3]`` at FF), and
+the two clock arrivals differ by 0.8 ps at FF.
 
 Accumulator loops
 -----------------
 
 Each correlator's accumulator adds, saturates and clears in one cycle, and
-these loops set the clock. ``make handoff`` reports them alone in
+these loops cannot be pipelined. ``make handoff`` reports them alone in
 ``ballarat_dpd_accumulator_loops.txt``, from the layout and the parasitics
 that the sign-off read, with its derates and uncertainty. The report finds
 all 320 accumulator data pins that the RTL gives (four correlators, I and Q,
 40 bits), checks that each is timed by an ordinary check and that no
 constraint names a loop object, and ends with PASS only when every loop meets
 setup and hold. In the ``make handoff`` of the release sign-off of commit
-8066b4b it gave the following, and
+9ddc2f8 it gave the following, and
 ``runs/ballarat_dpd_accumulator_loops.txt`` holds a short copy.
 
 ==========  ====  ===============  ==============  ==========  =====  ==========
 Correlator  Part  Setup at SS, ps  Hold at FF, ps  Exceptions  Cells  SLVT share
 ==========  ====  ===============  ==============  ==========  =====  ==========
-0           I     +188.0           +50.8           0           289    3.1%
-0           Q     +188.6           +51.5           0           282    3.2%
-1           I     +159.4           +43.3           0           292    2.4%
-1           Q     +203.9           +50.1           0           295    6.4%
-2           I     +158.3           +41.3           0           288    8.0%
-2           Q     +141.2           +44.3           0           289    6.9%
-3           I     +125.0           +45.6           0           282    10.6%
-3           Q     +116.8           +48.5           0           285    6.3%
+0           I     +198.0           +51.9           0           300    1.0%
+0           Q     +159.2           +52.4           0           282    1.8%
+1           I     +166.0           +43.5           0           292    2.4%
+1           Q     +170.7           +50.0           0           294    1.4%
+2           I     +130.5           +41.5           0           288    5.6%
+2           Q     +155.3           +44.3           0           289    3.1%
+3           I     +125.4           +45.4           0           282    11.7%
+3           Q     +127.3           +48.2           0           285    5.3%
 ==========  ====  ===============  ==============  ==========  =====  ==========
 
-The 2,302 cells of the loops are 135 SLVT (5.9%) and 2,167 LVT, and none is
+The 2,312 cells of the loops are 92 SLVT (4.0%) and 2,220 LVT, and none is
 RVT. Timing that involves no SRAM, as here, rests on the kit's SS and FF
 views alone.
 
@@ -239,8 +255,9 @@ stay inside the block.
 Exception                        In the timing models              In your chip's constraints
 ===============================  ================================  ==============================================
 ``scan_en`` held low by case     ``scan_en`` and ``scan_out``      Hold each copy's ``scan_en`` low by case
-analysis                         have no arcs                      analysis in your functional mode, and high
-                                                                   while the chains shift.
+analysis in the functional mode  have no arcs                      analysis in your functional mode. In your
+                                                                   test mode time it as an input, and never
+                                                                   hold it high.
 Reset bound on ``rst_n`` and     a setup arc against the reset's   Cut the hold check of each reset pin, as the
 ``ring_rst_n``                   own clock, from the bound of one  block does. Each reset enters a two-flop
                                  DSP period, and no hold arc       synchronizer, so the setup arc only keeps its
@@ -254,66 +271,71 @@ mode                             block and no port path crosses    of one DSP pe
                                                                    their place would leave these paths unbounded.
 Scan input budget in the         setup and hold arcs of each       Meet the arcs. The block was signed off with
 functional mode                  ``scan_in`` against one clock,    ``scan_in[0]`` arriving from 0 to 2,000 ps
-                                 ``ring_clk`` for ``scan_in[0]``   after the mean ``ring_clk`` arrival, and
-                                 and ``clk`` for the others        ``scan_in[1]`` to ``scan_in[7]`` from 0 to
-                                                                   444 ps after the mean ``clk`` arrival.
-Shift clocks in phase, with a    none, since the models describe   Time each copy's ``clk`` and ``ring_clk`` as
-named hold cut from              the functional mode only          one clock, in phase, while the chains shift.
-``ring_clk`` into the D pins of                                    Keep the hold cut from ``ring_clk`` into the D
-243 DSP-side receiving                                             pins of the registers named in
-registers                                                          ``ring_receivers`` of the shift constraints,
-                                                                   or time hold there, knowing that it can show
-                                                                   misses that ``scan_en`` makes harmless.
+                                 ``ring_clk`` for ``scan_in[0]``   after the ``ring_clk`` reference register's
+                                 and ``clk`` for the others        clock, and ``scan_in[1]`` to ``scan_in[7]``
+                                                                   from 0 to 444 ps after the ``clk`` one.
+Test clocks in phase, for shift  none, since the models describe   Time each copy's ``clk`` and ``ring_clk`` as
+and capture                      the functional mode only          one clock, in phase, in the test mode, and
+                                                                   pulse them together in capture. No path
+                                                                   between them is cut.
+Two test periods from            none                              Change ``scan_en`` at least one test period
+``scan_en`` to ``scan_out``                                        before you next compare ``scan_out``, and give
+(test mode)                                                        the path two periods in your test mode.
 Scan enable path (layout only)   none                              Nothing.
 ===============================  ================================  ==============================================
 
-In scan shift the block's own constraints bound each reset by one shift
-period (10 ns) and time every other path between the clocks in full, the
-lockup latch's included, apart from the hold cut above.
+In the test mode the block's own constraints bound each reset by one test
+period (10 ns) and time every other path between the clocks in full, hold
+included, for the shift and the capture cycle alike. No cell needs masking and
+no clock needs to stay quiet in capture, because the ``ring_clk`` tree is
+delayed in layout to the arrival of the ``clk`` tree (the specification,
+section Ring clock latency).
 
-The hold slack at each scan input and the earliest arrival that it allows are
-given below, from ``work/readback_summary.txt`` of the same ``make
-handoff``. The earliest arrival is the minimum input delay of 0 less the hold
-slack, counted from the mean arrival of the port's clock at that corner, so a
-negative figure is a time before the mean arrival. The figures are those of
-the functional mode, and the shift mode gives the same to 0.1 ps.
+The hold slack at each scan input is given below, from
+``work/readback_summary.txt`` of the same ``make handoff``, which times the
+shipped netlist, parasitics and constraints. The earliest arrival that a scan
+input allows is its minimum input delay of 0 less its hold slack, counted from
+the clock arrival at the reference register of its clock, so each input may
+change up to its hold slack before that arrival. The scan timing report
+(``make report_scan_timing``) uses the same definition. The figures are those
+of the functional mode, and the test mode gives the same to 0.1 ps.
 
-==============  ============  ==============  ==============  ==================  ==================
-Port            Clock         Hold at FF, ps  Hold at SS, ps  Earliest at FF, ps  Earliest at SS, ps
-==============  ============  ==============  ==============  ==================  ==================
-``scan_in[0]``  ``ring_clk``  +28.7           +68.0           -33.8               -78.0
-``scan_in[1]``  ``clk``       +37.4           +90.1           -50.6               -110.6
-``scan_in[2]``  ``clk``       +25.1           +62.2           -38.2               -82.7
-``scan_in[3]``  ``clk``       +30.0           +74.1           -43.1               -94.6
-``scan_in[4]``  ``clk``       +32.2           +77.2           -45.4               -97.7
-``scan_in[5]``  ``clk``       +36.0           +88.0           -49.2               -108.5
-``scan_in[6]``  ``clk``       +34.6           +84.3           -47.8               -104.8
-``scan_in[7]``  ``clk``       +31.9           +77.0           -45.1               -97.5
-==============  ============  ==============  ==============  ==================  ==================
+==============  ============  ==============  ==============
+Port            Clock         Hold at FF, ps  Hold at SS, ps
+==============  ============  ==============  ==============
+``scan_in[0]``  ``ring_clk``  +23.7           +60.7
+``scan_in[1]``  ``clk``       +38.6           +93.4
+``scan_in[2]``  ``clk``       +29.2           +68.9
+``scan_in[3]``  ``clk``       +32.1           +75.0
+``scan_in[4]``  ``clk``       +31.5           +76.1
+``scan_in[5]``  ``clk``       +37.2           +91.6
+``scan_in[6]``  ``clk``       +29.7           +73.2
+``scan_in[7]``  ``clk``       +31.0           +77.4
+==============  ============  ==============  ==============
 
 These figures time the shipped constraints, whose reference registers are
-fixed. The scan timing report (``make report_scan_timing``) times the
-repository's constraints, which choose the reference register afresh in each
-session, so its hold figures at FF differ from these by up to 0.6 ps.
+fixed. The scan timing report times the repository's constraints, which choose
+the reference register afresh in each session, so its figures at FF can differ
+from these by a few tenths of a ps.
 
 Power and IR drop
 -----------------
 
-The sign-off's power analysis gives the block 74.1 mW at the typical corner
+The sign-off's power analysis gives the block 73.9 mW at the typical corner
 (TT, 0.7 V) in the functional mode. It takes its activity from the sustained
 workload run of the testbench (``test=workload``) with ``clk`` at 0.889 ns,
 simulated without cell delays, so glitch power is left out. The figures
-below are from the release sign-off of commit 8066b4b.
+below are from the release sign-off of commit 9ddc2f8.
 
 =========================================  ==========
 Part                                       Power (mW)
 =========================================  ==========
-Sequential cells                           12.85
-Combinational logic                        13.46
-Clock network                              3.59
-SRAMs, from their Liberty view             16.25
+Sequential cells                           12.79
+Combinational logic                        13.31
+Clock network                              3.58
+SRAMs, from their Liberty view             16.24
 SRAMs, 4 mW estimate for each of seven     28.00
-Total                                      74.15
+Total                                      73.92
 =========================================  ==========
 
 The SRAM's Liberty view is the kit's typical one only, and its power is not
@@ -321,24 +343,24 @@ a measured figure. The sign-off therefore adds the specification's estimate
 of 4 mW to each SRAM instance on top of its Liberty power, and power and drop
 are estimates. In that run the five alignment SRAMs drew 3.18 to 3.21 mW
 each from their Liberty view, and the two capture SRAMs 0.13 mW each, nearly
-all of it leakage. Internal, switching and leakage power add up to 46.15 mW,
+all of it leakage. Internal, switching and leakage power add up to 45.92 mW,
 which is the total without the 28 mW estimate.
 
 Static drop was analysed with ideal supplies at the 18 M7 pin straps of each
-rail, every instance drawing its share of the 74.1 mW and every SRAM its
+rail, every instance drawing its share of the 73.9 mW and every SRAM its
 Liberty power plus 4 mW.
 
 =====  ============  ==============  ==========================================
 Rail   Worst drop    Share of 0.7 V  Place
 =====  ============  ==============  ==========================================
 VDD    3.64 mV       0.52%           ``sram_clock_buffer_3``, (132.06, 42.93) um
-VSS    3.53 mV       0.50%           ``clkbuf_leaf_4_clk``, (14.69, 51.84) um
+VSS    3.50 mV       0.50%           ``sram_clock_buffer_3``, (132.06, 42.66) um
 =====  ============  ==============  ==========================================
 
 The specification's limit of 2.5% per rail covers the whole static drop from
 the chip's supply to the cells, and the drop of your grid down to the block's
 M7 straps adds to the figures above. The block takes 0.52% on VDD and 0.50%
-on VSS in the release sign-off of commit 8066b4b, about a fifth of the limit.
+on VSS in the release sign-off of commit 9ddc2f8, about a fifth of the limit.
 That leaves about 2.0 points of the 2.5% (14 mV of 0.7 V) on each rail for
 your grid.
 
@@ -352,18 +374,18 @@ and late, twice the derate of the other cells. Positions are the lower left
 corners in the final DEF, and the clock lead is how far each SRAM's clock pin
 is ahead of the mean clock of the registers that drive it, from the layout's
 report on its routed and extracted database after the ECO. Both come from
-the layout that the release sign-off of commit 8066b4b rebuilt.
+the layout that the release sign-off of commit 9ddc2f8 rebuilt.
 
 ====================================  ==========================  =================  ===========  ===================
 Instance                              Role                        Position (um)      Orientation  Clock lead, SS / FF
 ====================================  ==========================  =================  ===========  ===================
-``u_align.g_term[0].u_buffer.u_ram``  alignment buffer, term 0    (44.550, 1.104)    R0           128.2 / 82.4 ps
-``u_align.g_term[1].u_buffer.u_ram``  alignment buffer, term 1    (61.398, 1.104)    MY           115.2 / 68.4 ps
-``u_align.g_term[2].u_buffer.u_ram``  alignment buffer, term 2    (96.174, 1.104)    R0           113.8 / 68.1 ps
-``u_align.g_term[3].u_buffer.u_ram``  alignment buffer, term 3    (113.022, 1.104)   MY           103.3 / 60.6 ps
-``u_align.u_xbuffer.u_ram``           alignment buffer, x         (147.798, 1.104)   R0           101.7 / 59.3 ps
-``u_capture.u_xmem.u_ram``            capture of the aligned x    (128.034, 80.544)  MY           88.4 / 53.6 ps
-``u_capture.u_obsmem.u_ram``          capture of the observation  (162.810, 80.544)  R0           88.9 / 53.8 ps
+``u_align.g_term[0].u_buffer.u_ram``  alignment buffer, term 0    (44.550, 1.104)    R0           129.4 / 83.2 ps
+``u_align.g_term[1].u_buffer.u_ram``  alignment buffer, term 1    (61.398, 1.104)    MY           115.7 / 68.6 ps
+``u_align.g_term[2].u_buffer.u_ram``  alignment buffer, term 2    (96.174, 1.104)    R0           114.7 / 68.5 ps
+``u_align.g_term[3].u_buffer.u_ram``  alignment buffer, term 3    (113.022, 1.104)   MY           103.4 / 60.5 ps
+``u_align.u_xbuffer.u_ram``           alignment buffer, x         (147.798, 1.104)   R0           101.8 / 59.3 ps
+``u_capture.u_xmem.u_ram``            capture of the aligned x    (128.034, 80.544)  MY           88.1 / 53.3 ps
+``u_capture.u_obsmem.u_ram``          capture of the observation  (162.810, 80.544)  R0           88.7 / 53.5 ps
 ====================================  ==========================  =================  ===========  ===================
 
 An SRAM in R0 has its pins on its west edge, and one in MY on its east edge.
@@ -419,10 +441,10 @@ the one-period bound of the functional constraints, and no hold arc, because
 each enters a two-flop synchronizer.
 
 The models describe the functional mode only. ``scan_en`` and ``scan_out``
-have no arcs there, because scan enable is held low. To time scan shift, time
-the block flat from the netlist and the SPEF with the shift constraints
-(``ballarat_dpd_shift.sdc``), which run both clocks at 10 ns as one
-synchronous pair, and note the clock gates' arcs (section Views).
+have no arcs there, because scan enable is held low. To time the test mode,
+time the block flat from the netlist and the SPEF with the test mode's
+constraints (``ballarat_dpd_shift.sdc``), which run both clocks at 10 ns as
+one synchronous pair and time ``scan_en`` as an input.
 
 Scan chains
 -----------
@@ -430,7 +452,7 @@ Scan chains
 Every register is a mux-D scan cell, and the layout stitches the cells into
 eight chains by location. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The figures below come from the scan report of the layout
-that the release sign-off of commit 8066b4b rebuilt.
+that the release sign-off of commit 9ddc2f8 rebuilt, the same as in release 1.1.
 
 =====  ======  ==================================================  =================  ===================
 Chain  Length  Clock domains                                       Lockup latch       Ports
@@ -464,29 +486,57 @@ stages sit next to each other in a chain, so no chain ends on a first stage.
 The ASAP7 scan cell has an inverting output only, and each cell's output
 drives the next cell's scan input, so a chain inverts a bit once per cell. A
 bit leaves chains 0 and 1 inverted and chains 2 to 7 as it went in. Shift
-with ``scan_en`` high and both clocks at 10 ns in phase. The project's scan
-shift test (``make scan_shift``) shifts every chain of the final netlist in
-this way with random functional inputs, once in phase and once with ``clk``
-400 ps behind ``ring_clk``, and checks that each chain has its length.
+with ``scan_en`` high and both clocks at 10 ns in phase, and capture with
+``scan_en`` low and both clocks pulsed together. The project's scan shift test
+(``make scan_shift``) shifts every chain of the final netlist in this way with
+random functional inputs, once in phase and once with ``clk`` 400 ps behind
+``ring_clk``, and checks that each chain has its length. Midway it stops both
+clocks, lowers ``scan_en`` for four periods and raises it again. It checks
+that every ``scan_out`` is low while ``scan_en`` is low, that each shows its
+chain's last bit one period after ``scan_en`` rises, and that the chains then
+go on with no bit lost or gained. It asserts that every compare of
+``scan_out`` comes at least one test period after the last change of
+``scan_en``. The test does not simulate a capture, whose response would need
+a pattern generator's expected values.
 
-The shift constraints time the lockup latch's paths like any other, and the
-scan timing report (``make report_scan_timing``) lists them. On the layout
-and parasitics of the release sign-off of commit 8066b4b it gave the
-following in the shift mode.
+The test mode's constraints time the lockup latch's paths like any other,
+and the scan timing report (``make report_scan_timing``) lists them. On the
+layout and parasitics of the release sign-off of commit 9ddc2f8 it gave the
+following in the test mode.
 
 ==============================  ===============  ==============
 Path                            Setup at SS      Hold at FF
 ==============================  ===============  ==============
-Into ``scan_lockup_0``          +4,862.9 ps      +31.8 ps
-Out of ``scan_lockup_0``        +4,971.3 ps      +4,909.7 ps
+Into ``scan_lockup_0``          +4,895.9 ps      +31.9 ps
+Out of ``scan_lockup_0``        +4,770.8 ps      +5,001.2 ps
 ==============================  ===============  ==============
 
-The same report gives the scan outputs in shift at least +4,786.7 ps of setup
-at SS and +59.8 ps of hold at FF, and the scan inputs are given in section
-Timing exceptions. In the shift mode the release sign-off of commit 8066b4b
-gave a worst setup slack of +4.73 ns at SS and a worst hold slack of
-+13.3 ps at FF, inside the block (the scan input of
-``u_basis.buffer_terms[41]``).
+The same report times the capture cycle between the two clocks. Every D pin
+of a scan cell that a register of the other clock reaches is a receiver, 243
+in the ``clk`` domain and 211 in the ``ring_clk`` domain, and each is timed
+with no exception. The report also gives the two trees' mean arrivals at the
+registers on each side.
+
+============================  ================  ================  =============================
+Receivers                     Hold at SS        Hold at FF        Mean arrival, launch / capture
+============================  ================  ================  =============================
+243 of ``ring_clk`` in        +81.4 ps          +15.0 ps          293.8 / 274.8 ps at SS,
+``clk``                                                           171.0 / 174.8 ps at FF
+211 of ``clk`` in             +23.5 ps          +17.0 ps          275.2 / 293.9 ps at SS,
+``ring_clk``                                                      175.1 / 171.1 ps at FF
+============================  ================  ================  =============================
+
+``scan_en`` reaches all 7,289 test inputs, the ``SE`` pins of the 7,282 scan
+cells and the test enables of the seven clock gates, within the test cycle.
+Its latest arrival is 5,740.8 ps at SS (5,000 ps outside the block and a tree
+of 444.9 ps, counted from the ``clk`` edge at the clock port), its worst setup
+slack +4,379.0 ps at SS (``sram_clock_gate_5``) and its worst hold slack
++34.3 ps at FF (``u_capture.sample_write_data[58]``). The scan outputs have
+at least +4,777.1 ps of setup at SS and +59.3 ps of hold at FF in the test
+mode. In the test mode the release sign-off of commit 9ddc2f8 gave a worst
+setup slack of +4.38 ns at SS, at the test enable of ``sram_clock_gate_5``,
+and a worst hold slack of +13.4 ps at FF, inside the block (the scan input
+of ``u_cdc.lags[13]``).
 
 Checks
 ------
@@ -494,8 +544,9 @@ Checks
 ``make handoff`` reads every view back, each in a session of its own, and
 fails at the end when any read-back failed. It checks the following:
 
-- The sign-off run must hold a summary that names the final layout by its
-  hash, and its SS and FF parasitics must have been written between the
+- The sign-off run must end in SIGNOFF PASS, and its summary must name the
+  final layout and each mode's constraints file by hashes equal to those of
+  the files here. Its SS and FF parasitics must have been written between the
   layout and that summary. Otherwise the hand-off stops before it writes a
   view.
 - The GDS is compared byte for byte with the final merged GDS.
@@ -518,10 +569,12 @@ fails at the end when any read-back failed. It checks the following:
   loops).
 - The ports of the abstract, the netlist and both models must agree in name
   and direction.
-- The read-back's worst slacks are set beside the sign-off's in
-  ``work/readback_summary.txt``, with each scan input's hold slack and
-  earliest arrival. A figure that cannot be read fails, and a difference over
-  0.5 ps is listed by name.
+- The read-back's worst slacks and their endpoints are set beside the
+  sign-off's in ``work/readback_summary.txt``, with each scan input's hold
+  slack and earliest arrival. A figure that cannot be read fails, and so does
+  a difference over 0.5 ps, unless ``flow/handoff_differences.tsv`` lists it
+  at that endpoint with its cause and a bound that it stays within. A listed
+  row that matches no difference fails too.
 
 OpenSTA's ``report_lib_cell`` crashes on the models' clock tree path arcs,
 which have no related pin, so the check lists the ports and arcs itself.

@@ -235,4 +235,6 @@ Integration notes
   budgets of the specification, and load each output with about 5 fF.
 - The block's latency from ``x_in`` to ``y_out`` is 8 ``clk`` cycles, fixed.
 - ``scan_out`` is low unless ``scan_en`` is high. Tie ``scan_en`` low in
-  mission mode.
+  mission mode. In test, drive ``clk`` and ``ring_clk`` together in phase,
+  and change ``scan_en`` at least one test period before you next compare
+  ``scan_out``.

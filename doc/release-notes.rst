@@ -1,6 +1,57 @@
 Ballarat-DPD release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 9ddc2f8. It makes the test mode cover the capture cycle
+as well as the shift, lets the hand-off ship only views that were signed off,
+and ties every figure of the documents to a run. The RTL, the outline, the
+pins and the SRAM placement are those of 1.1. ``make signoff`` in a clean
+checkout of that commit gave SIGNOFF PASS with the locked limits, the outline
+goal and the run record judged, and every script of the project passed.
+``signoff run signoff/ballarat_dpd.toml --release`` on the same build passed,
+and ``make handoff`` built and read back every view. The run record is
+``runs/2026-12-20-release-1.2.rst``, and the design review's rows R23 to R25
+give each fault with its failing case.
+
+What changed and why:
+
+- The test mode (the sign-off mode ``shift``) times the capture cycle as well
+  as the shift. ``scan_en`` is an input with half the 10 ns test period
+  outside the block, both clocks are in phase, and the hold cut into the
+  DSP-side receivers of ring data is gone. In 1.1 ``scan_en`` was held high by
+  case analysis and the cut was true only while shifting, so a capture pulse
+  could load a new ring value into a coefficient or setting register.
+- The layout delays the ``ring_clk`` tree to the ``clk`` tree's arrival with
+  seven buffers at its root, set on extracted wires in the ECO, and the ECO
+  repairs hold in the test mode too (89 buffers). In 1.1 the ``ring_clk``
+  tree reached its registers about 140 ps earlier at SS.
+- ``scan_en`` reaches ``scan_out`` in two test periods (a multicycle path).
+  Change ``scan_en`` at least one test period before you next compare
+  ``scan_out``. The scan shift test asserts this at each compare and pauses
+  with ``scan_en`` low to check the output gates.
+- The hand-off stops before it writes a view unless the sign-off run passed
+  and read the same layout and constraints, and it fails on a read-back
+  difference over 0.5 ps that ``flow/handoff_differences.tsv`` does not list
+  by endpoint with its cause. Both modes' constraints are written and read
+  back with the kit's own cell views.
+- The scan timing report times the receivers between the clocks and
+  ``scan_en``'s tree in place of the proof of the old hold cut.
+- The open-item list of the sign-off is ``tb/pending``, beside the testbench
+  and model, which are now held equal to those of release 1.1.
+
+Main figures of the release run: setup +24.0 ps at SS, hold +13.4 ps at FF
+anywhere in the block, scan inputs at least +23.7 ps of hold at FF (read-back
+of the shipped views), the 243 receivers of ring data +15.0 ps of hold at FF
+in the test mode with no exception, 11 exceptions over 934 endpoints (1,161 in
+1.1), 55,377 cells placed, power 73.9 mW (estimate), static drop 0.52%. The
+ring clock delay and the test mode's hold repair cost 7 and 89 buffers. The
+README gives the full table.
+
+The known limits of 1.0 below still hold, except that the test mode now
+covers capture timing. The scan test still simulates shift only.
+
 Release 1.1
 -----------
 
@@ -39,7 +90,8 @@ What changed and why:
   corrected.
 
 Main figures of the release run: setup +25.7 ps at SS, hold +13.3 ps at FF
-anywhere in the block, scan inputs at least +25.6 ps of hold at FF, 11
+anywhere in the block, scan inputs at least +25.1 ps of hold at FF (read-back
+of the shipped views, where the scan timing report gave +25.6 ps), 11
 exceptions over 1,161 endpoints (14 over 1,876 in 1.0), 55,337 cells placed,
 power 74.1 mW (estimate), static drop 0.52%. The README gives the full table.
 

@@ -507,17 +507,20 @@ Skew among the registers of one tree  20 ps at SS, as the tree is built
 Skew at the port registers            30 ps at every corner, from the mean arrival
 Slew at every clock pin               60 ps at the typical corner
 SRAM clock lead                       at least 45 ps at FF (section SRAM clocks)
-Insertion to the registers at SS      350 ps for ``clk``, 150 ps for ``ring_clk``
+Insertion to the registers at SS      350 ps for each clock
+Mean ``ring_clk`` arrival             the mean ``clk`` arrival, as near at SS and FF
+                                      as one buffer allows (section Ring clock
+                                      latency)
 ====================================  ==============================================
 
 The skew at the port registers is the largest distance of a port register's
-clock arrival from the mean arrival of the port registers of its clock. The
-sign-off's clock check measures it this way, and the port budgets count from
-the same mean (section Port budgets). The project's port clock report also
-prints the spread from the earliest to the latest arrival, which can be up to
-twice that figure, and holds it to the same 30 ps.
+clock arrival from the mean arrival of its clock. The sign-off's clock check
+measures it at every corner. The project's port clock report takes the mean
+over the port registers alone, and also prints the spread from the earliest to
+the latest arrival, which can be up to twice that figure, and holds it to the
+same 30 ps.
 
-The insertion targets bound the latency that your chip's tree must allow for
+The insertion target bounds the latency that your chip's tree must allow for
 at each copy's clock pins (integration notes, section Clocks and port budgets).
 
 Every register is a mux-D scan cell after the floorplan, and eight chains are
@@ -526,22 +529,70 @@ one register of each other. A chain that passes from one clock domain to the
 other does so once, through a lockup latch, and no chain ends on a
 synchronizer's first stage. ``scan_out`` is gated by ``scan_en``, and
 ``scan_en`` is buffered as a tree. The ASAP7 scan cell has an inverting output
-only, so each chain inverts once per cell. Shift runs both clocks at 10 ns.
+only, so each chain inverts once per cell.
+
+The test mode covers both the shift and the capture of full scan. The tester
+drives both clock pins from one test clock, in phase, at 10 ns, and changes
+``scan_en`` between a load and the capture pulse. The sign-off mode of that
+name is ``shift``, after the locked limits, and it times every path of both
+cycles: ``scan_en`` is an input with half the test period outside the block,
+every scan cell's functional and scan input is timed, and ``clk`` and
+``ring_clk`` are one synchronous pair.
+
+Ring clock latency
+~~~~~~~~~~~~~~~~~~
+
+In capture the ring registers launch into the DSP registers that take the
+ring's settings, coefficients and commands, and the reverse, at the same test
+clock edge. The built ``ring_clk`` tree is short, because it serves 534
+registers beside the north edge, and it reached its registers about 140 ps
+before the ``clk`` tree at SS. Hold at the 243 D pins of the DSP-side
+receivers then missed by up to 129 ps at SS and 113 ps at FF (run record
+Release 1.1).
+
+Two fixes were weighed. Delay at the D pins would take a chain of hold
+buffers at each of the 243 pins, up to 113 ps at FF and more at SS, where each
+buffer's delay grows less than the miss, and would also lengthen the
+functional crossing paths, whose bound is one DSP period.
+Matching the ``ring_clk`` tree's arrival to the ``clk`` tree's removes the
+cause at the one net that both trees' difference passes through, and costs
+only latency at the ring side, where the 4.0 ns period and the 1.6 ns port
+budgets have room. Because the port budgets count from the clock's own mean
+arrival, the later tree moves no ring port budget.
+
+The layout therefore puts a chain of BUFx4 buffers between the ``ring_clk``
+port and the root of its tree. After the tree is built, buffers are added
+while the larger offset between the two trees' mean arrivals, each taken as a
+share of the ``clk`` tree's mean at its corner, falls. The ECO sets the count
+again on the extracted wires, because the built tree's estimate puts the
+``clk`` tree about 35 ps later than it is once routed. Each buffer adds about
+24 ps at SS and 14 ps at FF, while the ``clk`` tree, with more of its delay
+in wire, changes less between the corners, so the two trees cannot be equal at
+both. The share weighs each corner's offset against the delay that its data
+paths scale with.
+
+In the release build of commit 9ddc2f8 the ECO settled on seven buffers, 0.7 um2 of
+cell area, with the ``ring_clk`` mean 20.8 ps (7.7%) after the ``clk`` mean
+at SS and 2.1 ps (1.2%) before it at FF. The test mode's own hold repair then
+added 89 buffers at 10 endpoints (88 BUFx2 and one BUFx4, 6.5 um2), so the
+whole fix costs 96 cells and 7.2 um2, 0.09% of the cell area. The sign-off
+shows no hold cut in that mode (section Timing exceptions).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 Every path between registers of one clock is timed in full, with no
 multicycle or false path, in both sign-off modes. The exceptions below bound
-the asynchronous resets and the crossings between the clocks, cut hold in
-shift into the D pins that scan enable deselects, and fix scan enable in each
-mode. Each has its reason in a comment beside it in the
-constraints. The sign-off reads the functional and the shift constraints
-(``constraints/func.sdc`` and ``constraints/shift.sdc``). The layout reads
-the functional ones through ``constraints/flow.sdc``, which leaves
-``scan_en`` free so that repair sees the shift paths too. The functional
-constraints then drop their case analysis, keep their six path exceptions
-and add the one listed under the mode layout. The sign-off does not read the
+the asynchronous resets and the crossings between the clocks in the
+functional mode, hold ``scan_en`` low in that mode, and give the path from
+``scan_en`` to ``scan_out`` two test periods. Each has its reason in a comment
+beside it in the constraints. The sign-off reads the functional and the test
+mode constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``).
+The layout reads the functional ones through ``constraints/flow.sdc``, which
+leaves ``scan_en`` free so that repair sees the shift paths too, and the ECO
+also repairs hold with the test mode's constraints. The functional
+constraints then drop their case analysis, keep their six path exceptions and
+add the one listed under the mode layout. The sign-off does not read the
 layout constraints.
 
 ======  =======================================  =========  ==========================================  ================
@@ -565,14 +616,13 @@ func    ``set_max_delay 889``, ``ring_clk`` to   244        DSP-side registers t
                                                             chain 0 drives
 func    ``set_false_path -hold``, ``ring_clk``   244        the same                                    crossing scheme
         to ``clk``
-shift   ``set_case_analysis 1`` on ``scan_en``   none       scan enable, held high                      scan mode
 shift   ``set_max_delay 10000`` from the resets  2          as in func                                  reset bound
 shift   ``set_false_path -hold`` from the        2          as in func                                  reset bound
         resets
-shift   ``set_false_path -hold`` from            243        the D pins of the DSP-side registers that   scan enable
-        ``ring_clk`` to the D pins of the                   take the ring's settings, coefficients and  deselects
-        registers named in ``ring_receivers``               commands (241) and of two synchronizer
-                                                            first stages
+shift   ``set_multicycle_path -setup 2`` from    8          the eight ``scan_out`` ports, through       scan enable
+        ``scan_en`` to ``scan_out``                         their output gates                          path
+shift   ``set_multicycle_path -hold 1``, the     8          the same                                    scan enable
+        same                                                                                            path
 layout  ``set_false_path`` from ``scan_en`` to   not        the eight ``scan_out`` ports, through       scan enable path
         ``scan_out``                             counted    their output gates
 ======  =======================================  =========  ==========================================  ================
@@ -583,16 +633,15 @@ bound has a hold cut with the same start and end.
 
 Scan mode
    ``scan_en`` is held low in functional use, so the scan cells take their
-   functional inputs and ``scan_out`` stays low. It is held high while the
-   chains shift.
+   functional inputs and ``scan_out`` stays low.
 
 Reset bound
    Each reset is asynchronous and enters only a two-flop synchronizer of its
    own domain. Its port is given its own clock at no input delay, so that the
    path has a start, and its wire is bounded by one period of the mode
-   (889 ps, or 10 ns in shift) with no hold relation. The hold cut rests on
-   that structure, which the sign-off's crossing check finds for both resets
-   (scheme reset): a reset edge at any time can only be sampled by the
+   (889 ps, or 10 ns in the test mode) with no hold relation. The hold cut
+   rests on that structure, which the sign-off's crossing check finds for both
+   resets (scheme reset): a reset edge at any time can only be sampled by the
    synchronizer's first stage.
 
 Crossing scheme
@@ -603,35 +652,19 @@ Crossing scheme
    DSP period, so that the data settle before the synchronized toggle lets
    the receiving domain take them. Chain 0 passes from ``ring_clk`` to
    ``clk`` through a lockup latch, so its hop into the first ``clk`` cell is
-   a crossing of the functional mode too.
-
-Scan enable deselects
-   While the chains shift, the tester drives both clock pins from its one
-   shift clock, in phase, so the shift constraints time ``clk`` and
-   ``ring_clk`` as one synchronous pair. The ``clk`` tree reaches its
-   registers about 140 ps later than the ``ring_clk`` tree at SS, on
-   average, so the functional D pins of the DSP-side registers that take ring
-   data miss hold by up to about 130 ps against that offset when nothing is
-   cut (run record Release 1.1). Each of these registers is a
-   scan cell whose next state is its scan input while ``scan_en`` is high,
-   so its D pin captures nothing in shift. The constraints cut hold from
-   ``ring_clk`` into those D pins only, by register name, and time every
-   other path between the clocks, the lockup latch's included. The scan
-   timing report (``make report_scan_timing``, section Scan chains of the
-   integration notes) checks for each covered pin that it is the D pin of a
-   scan cell whose Liberty function selects the scan input when ``SE`` is 1,
-   and that the timer holds that cell's ``SE`` at 1 in shift. The scan shift
-   test shifts every chain with random functional inputs, once in phase and
-   once with ``clk`` 400 ps behind ``ring_clk``, and each bit leaves its
-   chain as it was shifted in.
+   a crossing of the functional mode too. In the test mode the two clocks
+   are in phase and every path between them is timed, hold included.
 
 Scan enable path
-   ``scan_en`` reaches ``scan_out`` only through the output gates, and it is
-   constant in both the functional and the shift mode, so that path carries
-   no transition in use. The layout leaves ``scan_en`` free and cuts the
-   path. The sign-off holds ``scan_en`` by case analysis in each mode and
-   never sees it, and its timing of both modes shows that no timed path needs
-   the cut path.
+   ``scan_en`` reaches ``scan_out`` only through the output gates. In the test
+   mode the tester changes ``scan_en`` at least one test period before it
+   next compares ``scan_out``, so the path has two periods for setup, and hold
+   stays at the launching edge. The scan shift test asserts the rule at each
+   of its compares, and checks that ``scan_out`` is low while ``scan_en`` is
+   low and shows each chain's last bit one period after ``scan_en`` rises.
+   In the functional mode ``scan_en`` is constant, so the path carries no
+   transition. The layout leaves ``scan_en`` free in that mode and cuts the
+   path there.
 
 Each scan port is timed against the clock of the scan cell at its end of the
 chain: ``scan_in[0]`` against ``ring_clk``, the other scan inputs and every
@@ -639,16 +672,18 @@ chain: ``scan_in[0]`` against ``ring_clk``, the other scan inputs and every
 therefore crosses clocks, and no exception covers one. In the functional mode
 ``scan_in[0]`` has 2,000 ps outside the block, half the ring period, and the
 other scan inputs 444 ps, half the DSP period, because the scan cells' scan
-inputs are timed whatever ``scan_en`` holds. In shift every port has half the
-shift period.
+inputs are timed whatever ``scan_en`` holds. In the test mode every port,
+``scan_en`` included, has half the test period.
 
-The endpoint counts are those of the release sign-off of commit 8066b4b. The
-sign-off counts 11 exceptions: the 9 path exceptions of the two modes, and the
-two case analyses, which it counts as exceptions with no endpoints. Its 1,161
-excepted endpoints are the sum of the column (914 in the functional mode and
-247 in shift), which counts an endpoint once for each exception that covers
-it. No run counts the endpoints of the layout's exception, which by
-construction are the eight ``scan_out`` ports.
+The endpoint counts are those of the release sign-off of commit 9ddc2f8. The
+sign-off counts 11 exceptions: the 10 path exceptions of the two modes, and
+the case analysis of the functional mode, which it counts as an exception with
+no endpoints. Its 934 excepted endpoints are the sum of the column (914 in the
+functional mode and 20 in the test mode), which counts an endpoint once for
+each exception that covers it. No run counts the endpoints of the layout's
+exception, which by construction are the eight ``scan_out`` ports. Release
+1.1 had 11 exceptions over 1,161 endpoints, 243 of them under the hold cut
+into the DSP-side receivers that the test mode no longer needs.
 
 
 Derived sizes and margins
@@ -700,9 +735,12 @@ node.
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets count from the mean clock arrival at the port registers, and every
-port is registered at its own edge with no logic between the pin and the
-register.
+Every port is registered at its own edge with no logic between the pin and
+the register. Budgets count from the clock arrival at a reference register,
+which the sign-off's constraint procedure (``at_mean_arrival``) picks in each
+timing session: of every rising-edge register of the clock, SRAMs and clock
+gates left out, the one whose arrival lies nearest the mean arrival of them
+all. The sign-off times one corner a session, so it picks at each corner.
 
 =====================  =========  ========================================
 Ports                  Outside    Left inside the block at 0.889 ns
@@ -741,5 +779,5 @@ after the ECO (run record Routing, ECO and GDS at K = 4). The paths into the
 SRAMs are therefore far from setting the clock. These figures rest on the
 SRAM's typical-only timing view with its 10% derate, so they are estimates.
 The layout's own timing report after the ECO gives them as a class
-(``into_sram``), +486.4 ps at SS in the build of commit 8066b4b
+(``into_sram``), +495.6 ps at SS in the build of commit 9ddc2f8
 (``5_4_eco_setup_slow.rpt``).

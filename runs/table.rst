@@ -179,3 +179,39 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 8,042
      - `release 1.1 <2026-12-20-release-1.1.rst>`_
+   * - 2026-12-20 layout with the ring clock delayed to the clk tree and the test mode's hold repair, timing sign-off, commit fca33a9
+     - sign-off, timing group: PASS
+     - +24.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 8,047
+     - `release 1.2 <2026-12-20-release-1.2.rst>`_
+   * - 2026-12-20 full sign-off with --record of the same layout, renewing runs/signoff.csv
+     - sign-off, every check: FAIL on crossings (the resets in the test mode, then listed)
+     - +24.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 8,047
+     - `release 1.2 <2026-12-20-release-1.2.rst>`_
+   * - 2026-12-20 release sign-off of commit 19a5697, clean rebuild, lock and record judged
+     - sign-off, every check: PASS, release: PASS; the accumulator loop report stopped on an unconnected pin
+     - +24.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 8,047
+     - `release 1.2 <2026-12-20-release-1.2.rst>`_
+   * - 2026-12-20 release sign-off of commit 9ddc2f8 (release 1.2), clean rebuild, lock and record judged, then --release and make handoff
+     - sign-off, every check: PASS, release: PASS, make handoff: PASS
+     - +24.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 8,047
+     - `release 1.2 <2026-12-20-release-1.2.rst>`_
