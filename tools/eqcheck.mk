@@ -1,6 +1,6 @@
 # Equivalence of the placed netlist and the RTL
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
 EQCHECK = eqcheck
 
@@ -32,7 +32,7 @@ eqcheck_comma := ,
 EQCHECK_LIB_LIST = $(subst $(eqcheck_empty) ,$(eqcheck_comma) ,$(strip $(EQCHECK_LIBS)))
 
 # Build the reference without scan_out, which only layout drives
-$(EQCHECK_DIR)/in/ref.v: design.json $(DESIGN_FILES) tools/eqcheck.mk
+$(EQCHECK_DIR)/in/ref.v: $(DESIGN_DESCRIPTION) $(DESIGN_FILES) tools/eqcheck.mk
 	mkdir -p $(dir $@)
 	$(SYNTHESIS) ref --top ballarat_dpd $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 	  --findings $(dir $@)ref.findings -o $@ $(DESIGN_FILES) > $(dir $@)ref.log 2>&1 \

@@ -1,6 +1,6 @@
 # Four-state and scan shift simulations
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
 SIMULATOR = poppy
 SIM_SEED ?= 1
@@ -142,12 +142,12 @@ BENCH_K_DIR ?= $(CHECKS_DIR)/bench_k
 BENCH_K_VALUES ?= 2 3 4
 BENCH_K_SOURCES = $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv model/dpd_model.sv tb/ballarat_dpd_tb.sv
 BENCH_K_RUN_DIR = $(BENCH_K_DIR)/k$(K)
-BENCH_K_RUN_LIST = import json; design = json.load(open("design.json")); \
+BENCH_K_RUN_LIST = import json; design = json.load(open("$(DESIGN_DESCRIPTION)")); \
   period = design["clocks"][0]["period_ns"]; \
   [print(",".join(word.lstrip("+") for word in entry.split()), entry, f"+period_ns={period}") for entry in design["bench"]["plusargs"]]
 
 .PHONY: bench_k bench_k_all
-bench_k: $(BENCH_K_SOURCES) design.json scripts/report_figures.py
+bench_k: $(BENCH_K_SOURCES) $(DESIGN_DESCRIPTION) scripts/report_figures.py
 	test -n "$(K)" || { echo "bench_k: give K, such as K=2"; exit 1; }
 	rm -rf $(BENCH_K_RUN_DIR)
 	mkdir -p $(BENCH_K_RUN_DIR)

@@ -3,21 +3,27 @@
 SYNTHESIS = gatesyn
 LAYOUT = $(shell command -v laypnr)
 LAYOUT_THREADS = 8
-SYNTH_DIR = build/synth
+SYNTH_DIR = $(BUILD_DIR)/synth
 
 # RTL sources
-DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_DESCRIPTION)"))["files"]))' 2>/dev/null)
+
+# Stop on a constraint that failed or matched nothing, because gatesyn reads past it with the warning SDC-002
+# Arguments: log, netlist
+synth_constraints_read = if grep 'SDC-002' $(1); then echo "synthesis: constraints/func.sdc was not read cleanly, see $(1)"; rm -f $(2); exit 1; fi
 
 # Synthesize the RTL
-$(SYNTH_DIR)/ballarat_dpd.v: design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl
+$(SYNTH_DIR)/ballarat_dpd.v: $(DESIGN_DESCRIPTION) $(DESIGN_FILES) constraints/func.sdc $(GRADE_CONSTRAINTS) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl design.json $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl $(DESIGN_DESCRIPTION) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	$(call synth_constraints_read,$(SYNTH_DIR)/synth.log,$@)
 	grep '^Synthesis:' $(SYNTH_DIR)/synth.log
 
 # Trial syntheses at other K
-build/synth-k%/ballarat_dpd.v: design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl
+$(BUILD_DIR)/synth-k%/ballarat_dpd.v: $(DESIGN_DESCRIPTION) $(DESIGN_FILES) constraints/func.sdc $(GRADE_CONSTRAINTS) tools/synth.tcl
 	mkdir -p $(dir $@)
-	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl design.json $(dir $@) $* > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
+	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl $(DESIGN_DESCRIPTION) $(dir $@) $* > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
+	$(call synth_constraints_read,$(dir $@)synth.log,$@)
 	grep '^Synthesis:' $(dir $@)synth.log
 
 # Bound the tree's skew and slew, because the tree builder otherwise spends skew on timing
