@@ -1,8 +1,7 @@
 # Continuous integration
 
-CI_DIR ?= build/ci
+CI_DIR ?= $(BUILD_DIR)/ci
 CI_CORES ?= 8
-SIGNOFF_CONFIG = signoff/ballarat_dpd.toml
 SIGNOFF_BENCH = lock,design,bench,coverage
 
 # Run one step, record its time, and stop at its failure

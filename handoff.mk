@@ -1,6 +1,6 @@
 # Hand-off views for chip integration
 
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_ODB = $(RESULTS)/6_final.odb
 HANDOFF_FINAL = $(FLOW_DIR)/results/final
@@ -12,7 +12,7 @@ HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 2
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/ballarat_dpd, .gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef $(HANDOFF_MODES:%=_%.sdc))
 HANDOFF_LOOPS = $(HANDOFF_DIR)/ballarat_dpd_accumulator_loops.txt
-HANDOFF_DIFFERENCES = flow/handoff_differences.tsv
+HANDOFF_DIFFERENCES = flow/handoff_differences$(GRADE_SUFFIX).tsv
 
 # Run one session with its log, print its progress lines and stop at its failure
 # Arguments: log name, command
@@ -25,10 +25,13 @@ handoff_session = mkdir -p $(HANDOFF_WORK); $(2) > $(HANDOFF_WORK)/$(1).log 2>&1
 handoff_check_session = $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || failed="$$failed $(1)"; \
   grep -E '^(Handoff|PASS|FAIL)' $(HANDOFF_WORK)/$(1).log
 
-.PHONY: handoff handoff_check handoff_signoff_run
+.PHONY: handoff handoff_check handoff_signoff_run outline_match
 
 handoff: $(HANDOFF_RUN) $(HANDOFF_LOOPS) handoff_check
 	ls -l $(HANDOFF_VIEWS) $(HANDOFF_LOOPS) $(HANDOFF_SUMMARY)
+ifeq ($(GRADE),1250)
+	$(MAKE) --no-print-directory outline_match OUTLINE_VIEW=lef
+endif
 
 # Layout sessions on four threads, leaving the flow's own count alone
 $(HANDOFF_DIR)/%: private LAYOUT_THREADS = 4
@@ -39,7 +42,7 @@ $(HANDOFF_DIR)/ballarat_dpd.gds: $(HANDOFF_FINAL)/ballarat_dpd.gds | $(HANDOFF_R
 	cp $< $@
 
 # Functional constraints without the input drivers, for the timing models
-$(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc
+$(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc $(GRADE_CONSTRAINTS)
 	mkdir -p $(@D)
 	grep -q '^set_driving_cell' $<
 	grep -v '^set_driving_cell' $< > $@
@@ -48,10 +51,12 @@ $(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc
 # Sign-off run of the final layout, checked on every call and before any view is written
 # The record is rewritten only when the run, its layout or the constraints change, so that the views are made again
 # only then. A missing run, a verdict other than PASS, or a run of another layout or of other constraints stops the
-# hand-off, since the views would not be those that the sign-off judged.
+# hand-off, since the views would not be those that the sign-off judged. The constraints are the files of each mode
+# and the grade's vars, which the run must have set alike.
 $(HANDOFF_RUN): handoff_signoff_run flow/handoff_signoff.tcl flow/handoff_check.tcl
 	@$(call handoff_session,signoff,HANDOFF_SIGNOFF=$(SIGNOFF_OUT) HANDOFF_DEF=$(REPORT_DEF) HANDOFF_RECORD=$@ \
-	  HANDOFF_CONSTRAINTS="$(HANDOFF_MODES:%=constraints/%.sdc)" tclsh flow/handoff_signoff.tcl)
+	  HANDOFF_CONSTRAINTS="$(HANDOFF_MODES:%=constraints/%.sdc)" \
+	  HANDOFF_VARIABLES="$(foreach mode,$(HANDOFF_MODES),$(mode) {$(CONSTRAINT_VARIABLES_$(mode))})" tclsh flow/handoff_signoff.tcl)
 
 # Parasitics of one corner, those of the sign-off run
 $(HANDOFF_DIR)/ballarat_dpd_%.spef: $(HANDOFF_RUN) $(SIGNOFF_OUT)/parasitics/%.spef
@@ -72,7 +77,7 @@ $(HANDOFF_DIR)/ballarat_dpd.lef $(HANDOFF_DIR)/ballarat_dpd.v &: $(HANDOFF_FINAL
 	  HANDOFF_LEF=$(HANDOFF_DIR)/ballarat_dpd.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v $(LAYOUT_TCL) flow/handoff_views.tcl)
 
 # Constraints of each mode as read against the slow corner's wires
-$(HANDOFF_DIR)/ballarat_dpd_%.sdc: constraints/%.sdc $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_DIR)/ballarat_dpd_SS.spef \
+$(HANDOFF_DIR)/ballarat_dpd_%.sdc: constraints/%.sdc $(GRADE_CONSTRAINTS) $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_DIR)/ballarat_dpd_SS.spef \
     flow/handoff_constraints.tcl flow/handoff_libraries.tcl
 	@$(call handoff_session,constraints_$*,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_SS.spef \
 	  HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< HANDOFF_OUT_SDC=$@ $(LAYOUT_TCL) flow/handoff_constraints.tcl)
@@ -80,7 +85,7 @@ $(HANDOFF_DIR)/ballarat_dpd_%.sdc: constraints/%.sdc $(HANDOFF_FINAL)/ballarat_d
 # Accumulator loop report from the layout and parasitics that the sign-off run read
 # A failed report stays in the work folder, so that the next run makes it again.
 $(HANDOFF_LOOPS): $(HANDOFF_RUN) $(REPORT_DEF) $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef \
-    constraints/func.sdc scripts/report_accumulators.tcl scripts/report_common.tcl rtl/dpd_pkg.sv rtl/dpd_correlator.sv
+    constraints/func.sdc $(GRADE_CONSTRAINTS) scripts/report_accumulators.tcl scripts/report_common.tcl rtl/dpd_pkg.sv rtl/dpd_correlator.sv
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_WORK)/accumulators* $@
 	@( $(call accumulator_sessions,$(HANDOFF_WORK)/accumulators.txt,$(HANDOFF_WORK),REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
@@ -92,7 +97,7 @@ $(HANDOFF_LOOPS): $(HANDOFF_RUN) $(REPORT_DEF) $(SIGNOFF_OUT)/report.json $(SIGN
 
 # Short copy of the loop report for runs/, named after the sign-off run and the checkout
 # The checkout is named before the file is written, which would otherwise mark it as changed.
-runs/ballarat_dpd_accumulator_loops.txt: $(HANDOFF_LOOPS)
+runs/ballarat_dpd$(GRADE_SUFFIX)_accumulator_loops.txt: $(HANDOFF_LOOPS)
 	checkout=$$(git describe --always --dirty 2>/dev/null || echo unknown); \
 	{ echo "# Written by 'make $@' (scripts/report_accumulators.tcl) from $(HANDOFF_LOOPS), sign-off run $(SIGNOFF_OUT) of $$(date -r $(SIGNOFF_OUT)/report.json +%F), checkout $$checkout"; \
 	  cat $(HANDOFF_WORK)/accumulators_short.txt; } > $@
@@ -131,3 +136,14 @@ handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_RUN) flow/handoff_check.tcl flow/hando
 	  HANDOFF_DIFFERENCES=$(HANDOFF_DIFFERENCES) HANDOFF_SUMMARY=$(HANDOFF_SUMMARY) tclsh flow/handoff_summary.tcl); \
 	test ! -f $(HANDOFF_SUMMARY) || cat $(HANDOFF_SUMMARY); \
 	test -z "$$failed" || { echo "handoff: failed:$$failed, see their logs in $(HANDOFF_WORK)"; exit 1; }
+
+# Outline and pins of the two grades, which must be alike, since the chip's floorplan takes either grade
+# OUTLINE_VIEW=lef compares the hand-off abstracts, def the final layouts. The 1.25 GHz grade's hand-off runs it on
+# the abstracts, so the 1.125 GHz grade's must be there.
+OUTLINE_VIEW ?= lef
+OUTLINE_FILES_lef = $(foreach grade,1125 1250,$(BUILD_DIR_$(grade))/handoff/ballarat_dpd.lef)
+OUTLINE_FILES_def = $(foreach grade,1125 1250,$(BUILD_DIR_$(grade))/flow/results/final/ballarat_dpd.def)
+
+outline_match:
+	test -n "$(OUTLINE_FILES_$(OUTLINE_VIEW))" || { echo "outline match: OUTLINE_VIEW is lef or def, not $(OUTLINE_VIEW)"; exit 1; }
+	python3 scripts/compare_outlines.py $(OUTLINE_FILES_$(OUTLINE_VIEW))

@@ -1,11 +1,11 @@
 # Reports on the layout and the bench against the specification's targets
 
-REPORTS_DIR = build/reports
+REPORTS_DIR = $(BUILD_DIR)/reports
 REPORT_TCL = openroad -exit -no_init -no_splash -threads 2
 
 # Final layout, and the sign-off run's parasitics and bench logs where that run exists
 REPORT_DEF ?= $(FLOW_DIR)/results/final/ballarat_dpd.def
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/full
 REPORT_SPEF_DIR ?= $(wildcard $(SIGNOFF_OUT)/parasitics)
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 REPORT_ENV = REPORT_DEF=$(REPORT_DEF) REPORT_SDC=constraints/func.sdc REPORT_SPEF_DIR=$(REPORT_SPEF_DIR)
@@ -84,4 +84,4 @@ report_figures:
 report_outline:
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/outline.txt
-	$(REPORT_ENV) REPORT_OUT=$(REPORTS_DIR)/outline.txt $(REPORT_TCL) scripts/report_outline.tcl
+	$(REPORT_ENV) REPORT_UTILIZATION=$(FLOORPLAN_UTILIZATION) REPORT_OUT=$(REPORTS_DIR)/outline.txt $(REPORT_TCL) scripts/report_outline.tcl

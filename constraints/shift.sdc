@@ -4,8 +4,13 @@ source /opt/signoff/sdc.tcl
 
 # Test clocks
 # The tester drives both clock pins from its one test clock, in phase, for shift and capture alike, so the two
-# clocks are timed as one synchronous pair, with no exception between them.
-set shift_period 10000
+# clocks are timed as one synchronous pair, with no exception between them. Each grade's sign-off configuration
+# gives the shift period in ps among the mode's vars, and make passes the same value to the layout's test-mode
+# timing and the reports, so stop when it is missing.
+set shift_period [expr {[info exists ::env(DPD_SHIFT_PERIOD_PS)] ? $::env(DPD_SHIFT_PERIOD_PS) : ""}]
+if {![string is integer -strict $shift_period] || $shift_period <= 0} {
+  error "DPD_SHIFT_PERIOD_PS must be set to a whole number of ps, as each grade's sign-off configuration does"
+}
 create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -28,6 +33,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Tester budget of half a period
+set tester_budget [expr {$shift_period / 2}]
 set dsp [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 set dsp_inputs [get_ports {x_in_data[*] x_in_valid obs_in_data[*] obs_in_valid}]
@@ -36,28 +42,28 @@ set dsp_outputs [get_ports {y_out_data[*] y_out_valid}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
 
 # DSP side ports
-set_input_delay {*}$dsp -max 5000 $dsp_inputs
+set_input_delay {*}$dsp -max $tester_budget $dsp_inputs
 set_input_delay {*}$dsp -min 0 $dsp_inputs
-set_output_delay {*}$dsp -max 5000 $dsp_outputs
+set_output_delay {*}$dsp -max $tester_budget $dsp_outputs
 set_output_delay {*}$dsp -min 0 $dsp_outputs
 
 # Ring side ports
-set_input_delay {*}$ring -max 5000 $ring_inputs
+set_input_delay {*}$ring -max $tester_budget $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set_output_delay {*}$ring -max 5000 $ring_outputs
+set_output_delay {*}$ring -max $tester_budget $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan ports, each against the clock of the cell at its end of the chain. Chain 0 begins in the ring domain
 # and ends in the DSP domain; every other chain stays in the DSP domain.
-set_input_delay {*}$ring -max 5000 [get_ports {scan_in[0]}]
+set_input_delay {*}$ring -max $tester_budget [get_ports {scan_in[0]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[0]}]
-set_input_delay {*}$dsp -max 5000 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$dsp -max $tester_budget [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$dsp -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$dsp -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$dsp -max $tester_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$dsp -min 0 [get_ports {scan_out[*]}]
 
 # Scan enable, timed to every scan cell and clock gate for both the shift and the capture cycle
-set_input_delay {*}$dsp -max 5000 [get_ports scan_en]
+set_input_delay {*}$dsp -max $tester_budget [get_ports scan_en]
 set_input_delay {*}$dsp -min 0 [get_ports scan_en]
 
 # Give scan_en two periods to scan_out. scan_en reaches scan_out only through the output gates, and the tester

@@ -67,6 +67,44 @@ foreach input $constraints {
   puts "Handoff: the run read $input, sha256 [string range $here 0 15], as here"
 }
 
+# Require the grade's vars of each mode as the run set them
+# The constraints take the period and the port budgets from these vars, so the same files read with other values
+# are other constraints. The run keeps the vars that it set in the timing script of each mode and corner.
+dict for {mode wanted} [handoff_setting HANDOFF_VARIABLES] {
+  if {![llength $wanted]} {
+    handoff_stop "this build gives mode $mode no constraint vars"
+  }
+  set here [dict create]
+  foreach pair $wanted {
+    if {![regexp {^([A-Z][A-Z0-9_]*)=(.+)$} $pair -> name value]} {
+      handoff_stop "constraint var $pair of mode $mode is not NAME=VALUE"
+    }
+    dict set here $name $value
+  }
+  set scripts [lsort [glob -nocomplain -directory [file join $run timing $mode] */sta.tcl]]
+  if {![llength $scripts]} {
+    handoff_stop "sign-off run $run kept no timing script of mode $mode, so the vars that it set are unknown"
+  }
+  foreach script $scripts {
+    set handle [open $script]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^set ::so::vars \[list (.*)\]$} $text -> words] || [catch {dict size $words}]} {
+      handoff_stop "$script holds no list of the vars that the run set"
+    }
+    set there [dict filter $words script {name value} { expr {![string match SIGNOFF_* $name]} }]
+    if {[lsort -stride 2 $there] ne [lsort -stride 2 $here]} {
+      handoff_stop "sign-off run $run set other vars in $script ([join [lmap {name value} [lsort -stride 2 $there] {list $name=$value}] {, }])\
+        than this build gives mode $mode ([join [lmap {name value} [lsort -stride 2 $here] {list $name=$value}] {, }]); sign off\
+        this grade's constraints first, or name its run with SIGNOFF_OUT"
+    }
+  }
+  dict for {name value} $here {
+    dict set pairs ${mode}_$name $value
+  }
+  puts "Handoff: the run set [join [lmap {name value} [lsort -stride 2 $here] {list $name=$value}] {, }] in mode $mode at [llength $scripts] corners, as here"
+}
+
 # Parasitics of both corners
 foreach corner {SS FF} {
   set spef [file join $run parasitics $corner.spef]

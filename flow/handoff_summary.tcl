@@ -89,7 +89,12 @@ foreach mode $modes {
     summary_fail "[handoff_setting HANDOFF_RECORD] names no sha256 of $input"
     continue
   }
-  lappend lines "Constraints: $input, sha256 [string range [dict get $run ${input}_sha256] 0 15], the one that the run read"
+  set variables [lmap name [lsort [dict keys $run ${mode}_*]] { string cat [string range $name [string length ${mode}_] end] = [dict get $run $name] }]
+  if {![llength $variables]} {
+    summary_fail "[handoff_setting HANDOFF_RECORD] names no vars of mode $mode"
+    continue
+  }
+  lappend lines "Constraints: $input, sha256 [string range [dict get $run ${input}_sha256] 0 15], with [join $variables {, }], as the run read them"
 }
 
 # Differences allowed over the tolerance, by mode, corner, check and endpoint, each with its cause

@@ -11,9 +11,11 @@ parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow set
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--core-size", required=True)
 parser.add_argument("--config", required=True)
+parser.add_argument("--utilization", type=float, default=0.54,
+                    help="the grade's utilization target, as a share of the core (the specification's 0.54 by default)")
 args = parser.parse_args()
 
-UTILIZATION = 0.54
+UTILIZATION = args.utilization
 UTILIZATION_TOLERANCE = 0.02
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.03

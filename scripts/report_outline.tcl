@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] report_common.tcl]
 
-# Read the targets from the floorplan check, so that both hold the layout to the same numbers.
+# Read the targets from the floorplan check, so that both hold the layout to the same numbers. The utilization
+# target is the grade's, which make gives both.
 set check [file join [file dirname [info script]] check_floorplan.py]
 if {![file readable $check]} {
   report_stop "floorplan check $check is missing"
@@ -10,11 +11,15 @@ if {![file readable $check]} {
 set handle [open $check]
 set source [read $handle]
 close $handle
-foreach name {UTILIZATION UTILIZATION_TOLERANCE ASPECT ASPECT_TOLERANCE} {
+foreach name {UTILIZATION_TOLERANCE ASPECT ASPECT_TOLERANCE} {
   if {![regexp -line "^$name = (\[0-9.\]+)\$" $source -> value]} {
     report_stop "$name is not set in $check"
   }
   set targets($name) $value
+}
+set targets(UTILIZATION) [report_setting REPORT_UTILIZATION]
+if {![string is double -strict $targets(UTILIZATION)] || $targets(UTILIZATION) <= 0 || $targets(UTILIZATION) >= 1} {
+  report_stop "REPORT_UTILIZATION $targets(UTILIZATION) is no share of the core"
 }
 
 # Read the layout
