@@ -16,3 +16,20 @@ ballarat_dpd,setup_slack_ns,0.023959
 ballarat_dpd,synth_cells,50225
 ballarat_dpd,timed_endpoints,37485
 ballarat_dpd,wire_length_um,309394
+ballarat_dpd_1250,bench_latency_cycles,8
+ballarat_dpd_1250,bench_samples_per_cycle,1
+ballarat_dpd_1250,cell_area_um2,8451.03
+ballarat_dpd_1250,core_area_um2,23508.1
+ballarat_dpd_1250,die_area_um2,24193.1
+ballarat_dpd_1250,excepted_endpoints,934
+ballarat_dpd_1250,exceptions,11
+ballarat_dpd_1250,hold_slack_ns,0.011956
+ballarat_dpd_1250,latency_spread_cycles,0
+ballarat_dpd_1250,max_delays_ns,10.8
+ballarat_dpd_1250,multicycles,3
+ballarat_dpd_1250,period_ns,0.8
+ballarat_dpd_1250,power_mw,84.4458
+ballarat_dpd_1250,setup_slack_ns,0.018156
+ballarat_dpd_1250,synth_cells,53274
+ballarat_dpd_1250,timed_endpoints,37485
+ballarat_dpd_1250,wire_length_um,320009
