@@ -752,6 +752,17 @@ Ports                  Outside    Left inside the block at 0.889 ns
 ``ring_*``             1.6 ns     2.4 ns of the 4.0 ns ring period
 =====================  =========  ========================================
 
+The 1.25 GHz grade keeps each port's share of the period at 800 ps: 360 ps
+outside at the west inputs, 400 ps at the south inputs and 520 ps at the east
+outputs, and the same ring budgets. Both grades read the same two constraint
+files, which take the DSP period and these three budgets in ps from the
+variables that each grade's sign-off configuration sets for its modes
+(``DPD_CLK_PERIOD_PS``, ``DPD_WEST_BUDGET_PS``, ``DPD_SOUTH_BUDGET_PS``,
+``DPD_EAST_BUDGET_PS``, and ``DPD_SHIFT_PERIOD_PS`` for the test mode). Every
+bound of one DSP period in section Timing exceptions is then 800 ps, and every
+budget of half a DSP period 400 ps. The constraints stop when a variable is
+missing.
+
 Accumulator loop
 ~~~~~~~~~~~~~~~~
 

@@ -215,3 +215,21 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 8,047
      - `release 1.2 <2026-12-20-release-1.2.rst>`_
+   * - 2026-12-20 released RTL at 800 ps (1.25 GHz grade), synthesis to global route, estimated wires
+     - global route
+     - +11.3
+     - 0
+     - +7.0
+     - 0
+     - not run
+     - 8,315
+     - `1.25 GHz grade <2026-12-20-grade-1250.rst>`_
+   * - 2026-12-20 1.25 GHz grade to GDS and full sign-off with --record, commit 30cc094's tree
+     - sign-off, every check: FAIL on the bench's command phase check (and the coverage, mutant and gate runs behind it)
+     - +18.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 8,451
+     - `1.25 GHz grade <2026-12-20-grade-1250.rst>`_

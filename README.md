@@ -62,6 +62,20 @@ built every view from the sign-off's own parasitics, after checking that the
 sign-off passed on the same layout and constraints, and read each back with
 the sign-off's figures.
 
+## Speed grades
+
+The 1.125 GHz grade above is the released one, and `make signoff` with no
+argument builds and signs it off. A 1.25 GHz grade (`clk` at 800 ps, the same
+function, outline, pins and SRAMs) has its own configuration
+(`signoff/ballarat_dpd_1250.toml`) and builds with `make GRADE=1250` into
+`build/grade1250`. Its first layout met timing at 800 ps with the released
+RTL: setup +18.2 ps at SS and hold +12.0 ps at FF in both modes, 59,030 cells,
+17.5% SLVT, 84.4 mW (estimate) and 0.58% drop
+([record](runs/2026-12-20-grade-1250.rst)). It is not signed off: the
+testbench's command phase check cannot pass with `clk` at exactly a fifth of
+the 4.000 ns ring clock, and its utilization after routing is 57.30% against
+its 55 +- 2 points. Both stand in `tb/pending`.
+
 ## What is closed and what is open
 
 Closed: every target of the specification above, at SS and FF, in the
