@@ -143,5 +143,10 @@ Not run
 The grade has no ``--release`` run and no hand-off yet, since its sign-off is
 not PASS. The 1.125 GHz grade's constraints, written back by the timer on its
 release layout, are byte-identical before and after the change to one pair of
-constraint files, and its layout rebuilt byte-identical, but the judged
-sign-off of both grades from one commit is still to come.
+constraint files. ``make signoff`` of the 1.125 GHz grade in a clean checkout
+of commit 30cc094, without ``--record``, gave SIGNOFF PASS with ``lock``,
+``goals`` and ``record`` judged, every script of the project passed, and its
+final DEF is byte-identical to that of release 1.2 (33 minutes 26 seconds).
+``make ci`` passed on the same commit in 470 seconds. A judged sign-off of the
+1.25 GHz grade from a clean checkout, and the release runs of both grades from
+one commit, are still to come.

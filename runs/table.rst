@@ -233,3 +233,12 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 8,451
      - `1.25 GHz grade <2026-12-20-grade-1250.rst>`_
+   * - 2026-12-20 make signoff of the 1.125 GHz grade in a clean checkout of commit 30cc094, after the change to one pair of constraint files
+     - sign-off, every check: PASS; final DEF byte-identical to release 1.2
+     - +24.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 8,047
+     - `1.25 GHz grade <2026-12-20-grade-1250.rst>`_
