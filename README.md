@@ -57,7 +57,7 @@ through every chain in phase and with `clk` 400 ps late, with a pause at
 `scan_en` low, the four-state reset test, two blocks in series on the ring,
 the probe of the first transfer after each reset, the correlator's limits, Vt
 share, port clocks, accumulator loops, scan timing, worst paths, latency and
-throughput, and the outline. Nothing is open in `tb/pending`. `make handoff`
+throughput, and the outline. Nothing of this grade is open in `tb/pending`. `make handoff`
 built every view from the sign-off's own parasitics, after checking that the
 sign-off passed on the same layout and constraints, and read each back with
 the sign-off's figures.
