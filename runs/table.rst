@@ -242,3 +242,12 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 8,047
      - `1.25 GHz grade <2026-12-20-grade-1250.rst>`_
+   * - 2026-12-20 trial: scan chains re-ordered after the clock tree by each hop's hold margin, 1.25 GHz grade, not taken into the flow
+     - GDS (flow reports only)
+     - +18.3
+     - 0
+     - +14.2
+     - 0
+     - not run
+     - 8,372
+     - `scan order <2026-12-20-scan-order.rst>`_
