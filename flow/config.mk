@@ -63,5 +63,5 @@ $(DPD_RESULTS)/2_1_floorplan.odb: $(DPD_HOME)/flow/dont_use.tcl $(DPD_HOME)/flow
 $(DPD_RESULTS)/2_4_floorplan_pdn.odb: $(DPD_HOME)/flow/check_supply.tcl
 $(DPD_RESULTS)/3_3_place_gp.odb: $(DPD_HOME)/flow/scan_stitch.tcl $(DPD_HOME)/flow/netlist.tcl
 $(DPD_RESULTS)/3_5_place_dp.odb: $(DPD_HOME)/flow/place_repair.tcl $(DPD_HOME)/flow/timing_reports.tcl
-$(DPD_RESULTS)/4_1_cts.odb: $(DPD_HOME)/flow/cts_setup.tcl $(DPD_HOME)/flow/cts_repair.tcl $(DPD_HOME)/flow/sram_clocks.tcl $(DPD_HOME)/flow/ring_clock.tcl $(DPD_HOME)/flow/clock_queries.tcl
+$(DPD_RESULTS)/4_1_cts.odb: $(DPD_HOME)/flow/cts_setup.tcl $(DPD_HOME)/flow/cts_repair.tcl $(DPD_HOME)/flow/sram_clocks.tcl $(DPD_HOME)/flow/ring_clock.tcl $(DPD_HOME)/flow/clock_queries.tcl $(DPD_HOME)/flow/scan_reorder.tcl
 $(DPD_RESULTS)/5_1_grt.odb: $(DPD_HOME)/flow/grt_reports.tcl $(DPD_HOME)/flow/timing_reports.tcl $(DPD_HOME)/flow/sram_clocks.tcl

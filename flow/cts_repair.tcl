@@ -23,6 +23,11 @@ source $::env(DPD_FLOW_SDC)
 estimate_parasitics -placement
 clock_tree_report 4_cts_built
 
+# Reorder the scan chains on the built tree
+source [file join [file dirname [info script]] scan_reorder.tcl]
+scan_reorder
+estimate_parasitics -placement
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement
