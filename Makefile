@@ -16,6 +16,9 @@ GRADE_SUFFIX = _1250
 # against 50,232 at 889 ps, and flow/core_size.tcl plans 55.05% of the core for them against 53.79%. The 1.26
 # points between the two, added to the specification's 54%, give 55.3%, which is rounded to 55%.
 FLOORPLAN_UTILIZATION = 0.55
+
+# Ship this grade's views from a sign-off whose only failures stand in tb/pending, marked as not signed off
+HANDOFF_ACCEPT_OPEN = 1
 else
 $(error GRADE is 1125 or 1250, not $(GRADE))
 endif

@@ -10,8 +10,16 @@ ci_step = echo "== $(1)"; start=$$(date +%s); $(2); status=$$?; seconds=$$(( $$(
   printf '%-16s %5d s  exit %d\n' $(1) $$seconds $$status >> $(CI_DIR)/times.txt; \
   echo "== $(1): exit $$status after $$seconds s"; test $$status -eq 0
 
-.PHONY: ci
+.PHONY: ci ci_grade
+
+# Run the steps for both speed grades, each in its own build folder
 ci:
+	@$(MAKE) --no-print-directory ci_grade GRADE=1125
+	@$(MAKE) --no-print-directory ci_grade GRADE=1250
+	@echo "ci: both grades passed"
+
+# Steps of one grade
+ci_grade:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	@$(call ci_step,bench,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(SIGNOFF_BENCH) --out $(CI_DIR)/bench)
@@ -29,4 +37,4 @@ ci:
 	@$(call ci_step,bench_k,$(MAKE) --no-print-directory bench_k_all)
 	@echo "== step times"
 	@cat $(CI_DIR)/times.txt
-	@echo "ci: $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"
+	@echo "ci, grade $(GRADE): $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"

@@ -12,6 +12,7 @@ HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 2
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/ballarat_dpd, .gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef $(HANDOFF_MODES:%=_%.sdc))
 HANDOFF_LOOPS = $(HANDOFF_DIR)/ballarat_dpd_accumulator_loops.txt
+HANDOFF_STATUS = $(HANDOFF_DIR)/ballarat_dpd_status.txt
 HANDOFF_DIFFERENCES = flow/handoff_differences$(GRADE_SUFFIX).tsv
 
 # Run one session with its log, print its progress lines and stop at its failure
@@ -28,7 +29,8 @@ handoff_check_session = $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || failed="$$failed
 .PHONY: handoff handoff_check handoff_signoff_run outline_match
 
 handoff: $(HANDOFF_RUN) $(HANDOFF_LOOPS) handoff_check
-	ls -l $(HANDOFF_VIEWS) $(HANDOFF_LOOPS) $(HANDOFF_SUMMARY)
+	ls -l $(HANDOFF_VIEWS) $(HANDOFF_LOOPS) $(HANDOFF_SUMMARY) $(HANDOFF_STATUS)
+	cat $(HANDOFF_STATUS)
 ifeq ($(GRADE),1250)
 	$(MAKE) --no-print-directory outline_match OUTLINE_VIEW=lef
 endif
@@ -52,9 +54,14 @@ $(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc $(GRADE_CONSTRAINTS)
 # The record is rewritten only when the run, its layout or the constraints change, so that the views are made again
 # only then. A missing run, a verdict other than PASS, or a run of another layout or of other constraints stops the
 # hand-off, since the views would not be those that the sign-off judged. The constraints are the files of each mode
-# and the grade's vars, which the run must have set alike.
+# and the grade's vars, which the run must have set alike. A grade that sets HANDOFF_ACCEPT_OPEN = 1 also ships from
+# a run whose failed items all stand in pending rows (SIGNOFF OPEN); its status file then says that the views are not
+# signed off and lists those items.
+HANDOFF_ACCEPT_OPEN ?= 0
+
 $(HANDOFF_RUN): handoff_signoff_run flow/handoff_signoff.tcl flow/handoff_check.tcl
 	@$(call handoff_session,signoff,HANDOFF_SIGNOFF=$(SIGNOFF_OUT) HANDOFF_DEF=$(REPORT_DEF) HANDOFF_RECORD=$@ \
+	  HANDOFF_ACCEPT_OPEN=$(HANDOFF_ACCEPT_OPEN) HANDOFF_STATUS=$(HANDOFF_STATUS) \
 	  HANDOFF_CONSTRAINTS="$(HANDOFF_MODES:%=constraints/%.sdc)" \
 	  HANDOFF_VARIABLES="$(foreach mode,$(HANDOFF_MODES),$(mode) {$(CONSTRAINT_VARIABLES_$(mode))})" tclsh flow/handoff_signoff.tcl)
 

@@ -22,10 +22,40 @@ if {[llength $verdicts] != 2} {
 set verdict [lindex $verdicts 1]
 puts "Handoff: sign-off run $run, verdict $verdict"
 
-# Require a passed sign-off
-# Every other verdict (OPEN, PARTIAL, FAIL) leaves checks failed or unrun, so nothing of that run is signed off.
-if {$verdict ne "PASS"} {
-  handoff_stop "sign-off run $run has the verdict $verdict, not PASS, so its views are not signed off; ship only a run that ends in SIGNOFF PASS"
+# Require a passed sign-off, or an open one where the grade allows it
+# PARTIAL and FAIL leave checks unrun or failed. OPEN means that every failed item stands in a pending row; a grade
+# whose open items are listed may ship such views, marked as not signed off, so each check must then be passed, N/A
+# or open, and each failed item of an open check must carry its pending reason.
+set accept_open [handoff_setting HANDOFF_ACCEPT_OPEN]
+set signed_off 1
+if {$verdict eq "OPEN" && $accept_open eq "1"} {
+  set signed_off 0
+  set open_checks {}
+  foreach {- check status} [regexp -all -inline {"([a-z_]+)":\s*\{\s*"status":\s*"([a-z/]+)"} $summary] {
+    if {$status ni {pass n/a open}} {
+      handoff_stop "check $check of sign-off run $run is $status, which no pending row covers"
+    }
+    if {$status eq "open"} {
+      lappend open_checks $check
+    }
+  }
+  if {![llength $open_checks]} {
+    handoff_stop "sign-off run $run is OPEN, but no check of it is open"
+  }
+  set failed_items [regexp -all -inline {"name":\s*"((?:[^"\\]|\\.)*)",\s*"status":\s*"(?:fail|error)",\s*"text":\s*"(?:[^"\\]|\\.)*"(?:,\s*"pending":\s*"((?:[^"\\]|\\.)*)")?} $summary]
+  set open_items {}
+  foreach {- name pending} $failed_items {
+    if {$pending eq ""} {
+      handoff_stop "item $name of sign-off run $run failed without a pending reason"
+    }
+    lappend open_items "$name: $pending"
+  }
+  if {![llength $open_items]} {
+    handoff_stop "sign-off run $run is OPEN, but no failed item with a pending reason was found in $path"
+  }
+  puts "Handoff: NOT SIGNED OFF: sign-off run $run is OPEN, with [llength $open_items] failed items in pending rows, in the open checks [join $open_checks {, }]"
+} elseif {$verdict ne "PASS"} {
+  handoff_stop "sign-off run $run has the verdict $verdict, not PASS[expr {$accept_open eq "1" ? " or OPEN" : ""}], so its views are not signed off; ship only a run that ends in SIGNOFF PASS"
 }
 
 # Require the final layout that the run read
@@ -117,8 +147,19 @@ foreach corner {SS FF} {
   puts "Handoff: shipping $spef"
 }
 
+# Write the status that ships with the views
+set status_lines [list "Ballarat-DPD hand-off views from sign-off run $run, verdict $verdict"]
+if {$signed_off} {
+  lappend status_lines "Signed off: every check of the run passed or had nothing to judge."
+} else {
+  lappend status_lines "NOT SIGNED OFF: the checks [join $open_checks {, }] are open, with these failed items in pending rows:" {*}[lmap item $open_items { string cat "  " $item }]
+}
+set handle [open [handoff_setting HANDOFF_STATUS] w]
+puts $handle [join $status_lines \n]
+close $handle
+
 # Record the run, rewritten only when it changes, so that the views are made again only for another run
-set pairs [dict merge $pairs [dict create run $run verdict $verdict layout $layout layout_sha256 $hash \
+set pairs [dict merge $pairs [dict create run $run verdict $verdict signed_off [expr {$signed_off ? "yes" : "no"}] layout $layout layout_sha256 $hash \
   report_date [clock format [file mtime $path] -format %Y-%m-%dT%H:%M -gmt 1]]]
 handoff_write_pairs $record.new $pairs
 if {[file exists $record] && [exec cat $record] eq [exec cat $record.new]} {
@@ -126,4 +167,4 @@ if {[file exists $record] && [exec cat $record] eq [exec cat $record.new]} {
 } else {
   file rename -force $record.new $record
 }
-puts "PASS: sign-off run $run of the final layout"
+puts "PASS: sign-off run $run of the final layout, verdict $verdict, signed off: [expr {$signed_off ? "yes" : "no"}]"
