@@ -146,8 +146,12 @@ BENCH_K_RUN_LIST = import json; design = json.load(open("$(DESIGN_DESCRIPTION)")
   period = design["clocks"][0]["period_ns"]; \
   [print(",".join(word.lstrip("+") for word in entry.split()), entry, f"+period_ns={period}") for entry in design["bench"]["plusargs"]]
 
+# A failed run passes only where a row of the grade's bench check in tb/pending covers it, as in the sign-off, and a
+# row that covers no failed run fails.
+BENCH_K_PENDING_KEY = $(basename $(notdir $(SIGNOFF_CONFIG))):bench
+
 .PHONY: bench_k bench_k_all
-bench_k: $(BENCH_K_SOURCES) $(DESIGN_DESCRIPTION) scripts/report_figures.py
+bench_k: $(BENCH_K_SOURCES) $(DESIGN_DESCRIPTION) scripts/report_figures.py scripts/listed_misses.py tb/pending
 	test -n "$(K)" || { echo "bench_k: give K, such as K=2"; exit 1; }
 	rm -rf $(BENCH_K_RUN_DIR)
 	mkdir -p $(BENCH_K_RUN_DIR)
@@ -164,13 +168,17 @@ bench_k: $(BENCH_K_SOURCES) $(DESIGN_DESCRIPTION) scripts/report_figures.py
 	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log; then \
 	    verdict=pass; \
 	  else \
-	    verdict=FAIL; status=1; \
+	    verdict=FAIL; \
 	  fi; \
 	  echo "$$name $$verdict" >> $(BENCH_K_RUN_DIR)/verdicts.txt; \
 	  echo "bench at K = $(K), $$name: $$verdict, exit $$code, $$(awk '/^FIGURE / { printf "%s%s %s", separator, $$2, $$3; separator = ", " }' $$log)"; \
 	done < $(BENCH_K_RUN_DIR)/runs.txt; \
+	python3 scripts/listed_misses.py --pending tb/pending --key $(BENCH_K_PENDING_KEY) --verdicts $(BENCH_K_RUN_DIR)/verdicts.txt || status=1; \
 	python3 scripts/report_figures.py --logs $(BENCH_K_RUN_DIR) --out $(BENCH_K_RUN_DIR)/figures.txt || status=1; \
-	if [ $$status -eq 0 ]; then echo "BENCH AT K = $(K) PASS"; else echo "BENCH AT K = $(K) FAIL, see $(BENCH_K_RUN_DIR)"; exit 1; fi
+	listed=$$(grep -c ' FAIL$$' $(BENCH_K_RUN_DIR)/verdicts.txt); \
+	if [ $$status -ne 0 ]; then echo "BENCH AT K = $(K) FAIL, see $(BENCH_K_RUN_DIR)"; exit 1; \
+	elif [ $$listed -gt 0 ]; then echo "BENCH AT K = $(K) OPEN: $$listed failed runs stand in tb/pending"; \
+	else echo "BENCH AT K = $(K) PASS"; fi
 
 # Runs at every K and a table of their figures
 bench_k_all:
@@ -192,4 +200,7 @@ bench_k_all:
 	  done; \
 	} > $(BENCH_K_DIR)/figures.txt; \
 	cat $(BENCH_K_DIR)/figures.txt; \
-	if [ $$status -eq 0 ]; then echo "BENCH AT EVERY K PASS: $(BENCH_K_VALUES)"; else echo "BENCH AT EVERY K FAIL"; exit 1; fi
+	if [ $$status -ne 0 ]; then echo "BENCH AT EVERY K FAIL"; exit 1; \
+	elif cat $(foreach k,$(BENCH_K_VALUES),$(BENCH_K_DIR)/k$(k)/verdicts.txt) | grep -q ' FAIL$$'; then \
+	  echo "BENCH AT EVERY K OPEN: $(BENCH_K_VALUES), with failed runs that stand in tb/pending"; \
+	else echo "BENCH AT EVERY K PASS: $(BENCH_K_VALUES)"; fi
