@@ -48,7 +48,7 @@ if {$verdict eq "OPEN" && $accept_open eq "1"} {
     if {$pending eq ""} {
       handoff_stop "item $name of sign-off run $run failed without a pending reason"
     }
-    lappend open_items "$name: $pending"
+    lappend open_items [string map {\\\" \" \\\\ \\} "$name: $pending"]
   }
   if {![llength $open_items]} {
     handoff_stop "sign-off run $run is OPEN, but no failed item with a pending reason was found in $path"
