@@ -397,10 +397,11 @@ run that covers it, the release sign-off of commit 9ddc2f8
        its root, and the ECO repairs hold in the test mode too (89 buffers).
        The specification, section Ring clock latency, gives the choice and
        its cost.
-     - Sign-off of the test mode with no cut: hold RECV_SS at SS and RECV_FF
-       at FF at the 243 receivers (scan timing report), ``scan_en`` met at
-       all 7,289 ``SE`` pins, worst arrival SCANEN_LATEST at SS. On the 1.1
-       layout the same report fails, with the receivers missing by 78 ps.
+     - Sign-off of the test mode with no cut in release 1.2: hold +81.4 ps
+       at SS and +15.0 ps at FF at the 243 receivers (scan timing report),
+       ``scan_en`` met at all 7,289 ``SE`` pins, latest arrival 5,740.8 ps at
+       SS. On the 1.1 layout the same report fails, with the receivers
+       missing by 78 ps.
    * - R24
      - serious
      - The hand-off printed the sign-off's verdict whatever it was and wrote
@@ -432,3 +433,84 @@ run that covers it, the release sign-off of commit 9ddc2f8
        slack everywhere, the reference is described as the sign-off computes
        it, and both modes are written and read back with the kit's own views.
      - The release record and ``make handoff``.
+
+Review of the 1.25 GHz grade
+----------------------------
+
+Reading the 1.25 GHz grade (release 1.3) against its targets, from its
+configuration, its first layout and sign-off, the trial of the scan order and
+the release runs of both grades, gave four cases. The RTL, the outline and the
+pins are those of release 1.2 in both grades. Each row names the run that
+covers it, the release runs of commit 0b2b69d
+(``runs/2026-12-20-release-1.3.rst``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R26
+     - serious
+     - The testbench runs ``ring_clk`` at a fixed 4.000 ns and takes
+       ``clk`` from the grade's design file. At 0.800 ns the ratio is exactly
+       5, so every command of a run crosses at the same phase of ``clk``, and
+       the testbench's check that commands cross in at least 6 of 8 phase bins
+       fails (``test=commands``, seeds 1 and 2, with 0 data mismatches). The
+       grade's crossings are then exercised at one phase only, and the grade
+       cannot reach SIGNOFF PASS.
+     - Not fixed, because the testbench is locked. The failed runs and the
+       coverage and mutant runs behind them stand in ``tb/pending``. The
+       grade's views ship marked as not signed off, and CI holds the grade's
+       failed bench runs to those rows. The same RTL's crossings are judged at
+       8 of 8 phases in the 1.125 GHz grade, where 4.000 ns is no whole
+       multiple of 0.889 ns.
+     - The grade's sign-off (SIGNOFF OPEN, only ``bench``, ``coverage``,
+       ``mutants`` and ``gatesim`` open), its ``crossings`` check passed, and
+       ``make ci`` (bench at K = 2, 3 and 4, 10 of 12 runs passed, 2 listed).
+   * - R27
+     - moderate
+     - With the released flow the grade's utilization after routing was
+       57.30%, over its 55 +- 2 points, though placement met it at 56.09%.
+       The ECO's hold repair added 1,584 buffers, most on scan hops that were
+       stitched before the clock tree existed and launch early into a late
+       capture.
+     - Fixed in the layout. The chains are ordered again after the clock
+       tree by each hop's hold margin (the specification, section Clocking
+       and scan), which took 1,034 hold buffers out of the grade and 1,073 out of
+       the 1.125 GHz grade. Utilization is 56.96%, inside the target by only
+       0.04 points, so any change that adds about 10 um2 of cells to this
+       grade needs a new look at its area.
+     - ``make reports`` (outline) in both grades' sign-offs, and the scan
+       shift test on both final netlists, in phase and with ``clk`` 400 ps
+       late.
+   * - R28
+     - moderate
+     - The hand-off stopped at any verdict but SIGNOFF PASS, so a grade with
+       listed open items could ship no views, while the requirements ask that
+       the hand-off and the release go on from the best database with its
+       open items stated.
+     - Fixed in the hand-off. A grade that sets ``HANDOFF_ACCEPT_OPEN``
+       ships from a SIGNOFF OPEN run when every check is passed, N/A or open
+       and every failed item carries its pending reason. The views then come
+       with ``ballarat_dpd_status.txt``, which says that they are not signed
+       off and lists the open items, and the read-back summary says so too.
+       The 1.125 GHz grade still needs SIGNOFF PASS.
+     - ``make GRADE=1250 handoff``. Doctored reports stopped it: a verdict of
+       PARTIAL, a check that failed with no pending row, a failed item without
+       its pending reason, and the OPEN run without the grade's setting.
+   * - R29
+     - minor
+     - The grade's worst hold slack is +11.2 ps at FF in the test mode, at a
+       receiver of ring data (``u_update.coefficients[99]`` from
+       ``u_ring.coefficients[99]``), under the ECO's 12 ps repair margin.
+       The ECO's own report gave +14.2 ps as the worst hold of the test
+       mode's register paths at FF on its extraction, so the sign-off's
+       parasitics read this endpoint about 3 ps worse. A top's flat timing can
+       read hold inside a block a few ps worse again.
+     - No change. The slack is positive at every corner in both modes, and
+       the functional mode's worst hold is +14.0 ps at FF.
+     - The grade's sign-off (``slack``) and the scan timing report.

@@ -2,14 +2,17 @@ Ballarat-DPD integration
 ========================
 
 Ballarat-DPD is hardened as one flat ASAP7 macro of 195.642 by 123.66 um, and
-the chip places four copies of it, one per DAC port. ``make handoff`` builds
-the views that you need to place and time it from the final routed database
-into ``build/handoff``, with the accumulator loop report, then reads each of
-them back. It needs a passing sign-off run of that database, whose parasitics it
-ships, and stops before it writes a view when that run failed or read
-another layout or other constraints (section Checks). On the build of the
-release sign-off of commit 9ddc2f8 it took 8 minutes. The ports, the
-ring protocol and the register map are given in the interface document.
+the chip places four copies of it, one per DAC port. It comes in two speed
+grades with the same RTL, outline, pins and SRAM positions, one with ``clk``
+at 889 ps (1.125 GHz) and one at 800 ps (1.25 GHz). ``make handoff`` builds
+the views that you need to place and time the 1.125 GHz grade from its final
+routed database into ``build/handoff``, with the accumulator loop report,
+then reads each of them back. ``make GRADE=1250 handoff`` does the same for
+the 1.25 GHz grade into ``build/grade1250/handoff``. The hand-off needs a
+sign-off run of that database, whose parasitics it ships, and stops before it
+writes a view when that run failed or read another layout or other
+constraints (section Checks). The ports, the ring protocol and the register
+map are given in the interface document.
 
 Views
 -----
@@ -27,6 +30,8 @@ File                                    View          Corner             Content
 ``ballarat_dpd_func.sdc``               constraints   SS                 the functional constraints as read
 ``ballarat_dpd_shift.sdc``              constraints   SS                 the test mode (shift and capture) as read
 ``ballarat_dpd_accumulator_loops.txt``  report        SS and FF          the accumulator loops alone
+``ballarat_dpd_status.txt``             status        every corner       the sign-off verdict, and the open items of a
+                                                                         grade that is not signed off
 ======================================  ============  =================  ===============================================
 
 Each timing model is written in a session of its own, with only its corner's
@@ -47,9 +52,10 @@ clocks, so leaving them out changes no port arc.
 
 The netlist leaves out the tap, fill and decap cells, none of which has a
 signal pin, and has no supply connections, so it serves timing and
-simulation. In the ``make handoff`` of the release sign-off of commit
-9ddc2f8 it held 55,384 instances and left out 74,867. Its net names are those
-of both SPEF files.
+simulation. In the ``make handoff`` of the release sign-off of commit 0b2b69d
+it held 54,314 instances and left out 73,873. The 1.25 GHz grade's netlist,
+from the release run of the same commit, held 57,829 and left out 74,166. Its
+net names are those of both SPEF files.
 
 The two SPEF files are byte copies of the SS and FF parasitics that the
 sign-off run extracted from the final layout, and the timing models are
@@ -76,6 +82,37 @@ not hold ``scan_en`` at 1 by case analysis when you time the test mode:
 OpenSTA then passes no clock edge through the kit's clock gate (``ICGx1``),
 whose Liberty view puts a ``when`` condition on its clock arcs, and the 736
 registers behind the six clock gates go untimed.
+
+Speed grades
+------------
+
+The 1.25 GHz grade's views form the same set as the 1.125 GHz grade's, with
+the same file names, in ``build/grade1250/handoff``. At the end of its
+hand-off ``make outline_match`` compares the two grades' abstracts, and in the
+release run of commit 0b2b69d it found them alike in cell name, outline and
+all 188 pins (186 signal pins and the two supply pins), each with the same
+direction, layer and shapes. Section Pins therefore holds for both grades.
+The GDS, the netlist, the parasitics, the models and the constraints belong to
+each grade's own layout and clock period, and the sections below give the
+figures of both grades side by side.
+
+The 1.125 GHz grade is signed off, since the release sign-off of commit
+0b2b69d gave SIGNOFF PASS. Its status file says that every check of the run
+passed or had nothing to judge, and the header of its
+``work/readback_summary.txt`` says ``signed off: yes``.
+
+The 1.25 GHz grade is not signed off. Its release run of commit 0b2b69d ended
+in SIGNOFF OPEN. Every check passed except the locked testbench's check that
+commands cross the clocks at 6 or more of 8 phases of ``clk``, which fails in
+the two ``test=commands`` runs on the RTL and both netlists, and the coverage
+and mutant runs that need those runs. The testbench runs ``ring_clk`` at a
+fixed 4.000 ns, exactly five periods of 800 ps, so every command crosses at
+the same phase, and these runs show no data mismatch. The failed items stand
+in ``tb/pending`` with their reasons. The hand-off therefore ships the grade's
+views marked as not signed off. Its ``ballarat_dpd_status.txt`` names the
+sign-off run and its verdict, says that the views are not signed off and
+lists the open checks with each failed item and its pending reason. The
+header of its ``work/readback_summary.txt`` says ``signed off: no``.
 
 Pins
 ----
@@ -105,79 +142,85 @@ it on M8 and M9 only.
 Clocks and port budgets
 -----------------------
 
-In the functional mode ``clk`` runs at 889 ps (1.125 GHz) and ``ring_clk`` at
-4.0 ns, and the two are asynchronous. Both have 27 ps of setup and 8 ps of
-hold uncertainty. The port delays below are those of the functional
-constraints. Each counts from the clock arrival at the reference register of
-its clock, the register nearest the mean arrival over every register of that
-clock, as the specification gives in section Port budgets. Each scan port is
-timed against the clock of the scan cell at its end of the chain only, so no
-path from or to a port crosses the clocks.
+In the functional mode ``clk`` runs at 889 ps in the 1.125 GHz grade and at
+800 ps in the 1.25 GHz grade, and ``ring_clk`` runs at 4.0 ns in both,
+asynchronous to ``clk``. Both clocks have 27 ps of setup and 8 ps of hold
+uncertainty. The port delays below are those of each grade's functional
+constraints (``ballarat_dpd_func.sdc``). Each counts from the clock arrival at
+the reference register of its clock, the register nearest the mean arrival
+over every register of that clock, as the specification gives in section Port
+budgets. Each scan port is timed against the clock of the scan cell at its end
+of the chain only, so no path from or to a port crosses the clocks.
 
-==================================  ============  ==========================  =========
-Ports                               Clock         Delay outside, max          Delay, min
-==================================  ============  ==========================  =========
-``x_in_*``                          ``clk``       input 400 ps                0
-``obs_in_*``                        ``clk``       input 445 ps                0
-``y_out_*``                         ``clk``       output 578 ps               0
-``ring_in_*``                       ``ring_clk``  input 1.6 ns                0
-``ring_out_*``                      ``ring_clk``  output 1.6 ns               0
-``scan_in[0]``                      ``ring_clk``  input 2.0 ns                0
-``scan_in[1]`` to ``scan_in[7]``    ``clk``       input 444 ps                0
-``scan_en``, ``scan_out``           none          none, ``scan_en`` held low  none
-``rst_n``, ``ring_rst_n``           own clock     bound of 889 ps             no hold
-==================================  ============  ==========================  =========
+==================================  ============  =====================  =====================  ============
+Ports                               Clock         Outside, 1.125 GHz     Outside, 1.25 GHz      Outside, min
+==================================  ============  =====================  =====================  ============
+``x_in_*``                          ``clk``       input 400 ps           input 360 ps           0
+``obs_in_*``                        ``clk``       input 445 ps           input 400 ps           0
+``y_out_*``                         ``clk``       output 578 ps          output 520 ps          0
+``ring_in_*``                       ``ring_clk``  input 1.6 ns           input 1.6 ns           0
+``ring_out_*``                      ``ring_clk``  output 1.6 ns          output 1.6 ns          0
+``scan_in[0]``                      ``ring_clk``  input 2.0 ns           input 2.0 ns           0
+``scan_in[1]`` to ``scan_in[7]``    ``clk``       input 444 ps           input 400 ps           0
+``scan_en``, ``scan_out``           none          none, ``scan_en``      none, ``scan_en``      none
+                                                  held low               held low
+``rst_n``, ``ring_rst_n``           own clock     bound of 889 ps        bound of 800 ps        no hold
+==================================  ============  =====================  =====================  ============
 
-The test mode covers both the shift and the capture of full scan. The tester
-drives both clocks in phase at 10 ns, as one synchronous pair, in both
-cycles. Every port then has 5 ns outside the block, half the test period,
-with a minimum of 0, against the clock given above, and ``scan_en`` and
-``scan_out`` have it against ``clk``. ``scan_en`` reaches every scan cell's
-``SE`` pin and every clock gate's test enable within the cycle, and reaches
-``scan_out`` through the output gates in two periods, so change ``scan_en``
-at least one test period before you next compare ``scan_out``. The resets are
-bounded by one test period.
+The test mode covers both the shift and the capture of full scan, and it is
+the same in both grades. The tester drives both clocks in phase at 10 ns, as
+one synchronous pair, in both cycles. Every port then has 5 ns outside the
+block, half the test period, with a minimum of 0, against the clock given
+above, and ``scan_en`` and ``scan_out`` have it against ``clk``. ``scan_en``
+reaches every scan cell's ``SE`` pin and every clock gate's test enable within
+the cycle, and reaches ``scan_out`` through the output gates in two periods,
+so change ``scan_en`` at least one test period before you next compare
+``scan_out``. The resets are bounded by one test period.
 
 The skew at the port registers is the largest distance of a port register's
-clock arrival from the mean arrival over every register of its clock, and
-the specification allows 30 ps. The release sign-off of commit 9ddc2f8 gives
-it as 4.9 ps in the functional mode (``clk`` at FF) and 8.6 ps
-in the test mode, where every register is a port register of the scan chains
-(``port_skew``, 8.6 ps, is the largest over both modes and clocks and the
-SS, TT and FF corners). The sign-off's clock check in the functional mode and
-the project's port clock report (column ``off mean``, taken from the mean of
-the port registers alone) give the following on the same layout and
-parasitics.
+clock arrival from the mean arrival over every register of its clock, and the
+specification allows 30 ps. The release sign-off of commit 0b2b69d gives it as
+5.8 ps in the functional mode (``clk`` at FF) and 8.6 ps in the test mode,
+where every register is a port register of the scan chains (``port_skew``, 8.6
+ps, is the largest over both modes and clocks and the SS, TT and FF corners).
+The 1.25 GHz grade's release run of the same commit gives 3.8 ps in the
+functional mode (``clk`` at SS) and 5.6 ps in the test mode. The sign-off's
+clock check in the functional mode and the project's port clock report (column
+``off mean``, taken from the mean of the port registers alone) give the
+following on the same layouts and parasitics.
 
-======  ===================  ========================  ===================  ========================
-Corner  ``clk``, sign-off    ``ring_clk``, sign-off    ``clk``, report      ``ring_clk``, report
-======  ===================  ========================  ===================  ========================
-SS      4.7 ps               1.2 ps                    4.1 ps               0.9 ps
-TT      4.0 ps               1.2 ps                    4.8 ps               0.9 ps
-FF      4.9 ps               1.2 ps                    5.7 ps               0.9 ps
-======  ===================  ========================  ===================  ========================
+===========================  ==========================  ==========================
+Skew at SS / TT / FF         1.125 GHz grade             1.25 GHz grade
+===========================  ==========================  ==========================
+``clk``, sign-off            5.0 / 4.9 / 5.8 ps          3.8 / 2.9 / 3.6 ps
+``ring_clk``, sign-off       1.2 / 1.1 / 1.0 ps          3.3 / 2.1 / 1.4 ps
+``clk``, report              4.4 / 5.7 / 6.7 ps          3.9 / 2.8 / 2.6 ps
+``ring_clk``, report         0.9 / 0.6 / 0.7 ps          2.0 / 1.6 / 1.5 ps
+===========================  ==========================  ==========================
 
 The report takes each arrival midway between early and late, counts 99 port
 registers of ``clk`` where the sign-off counts 106, and takes its mean over
-those alone, so the two differ by up to 0.8 ps.
+those alone, so the two differ by up to 0.9 ps in the 1.125 GHz grade
+(``clk`` at FF) and 1.3 ps in the 1.25 GHz grade (``ring_clk`` at SS).
 
 Because the model's arcs start at the block's clock pins, your top's clock
 tree must allow for the block's insertion delay, which the clock tree path
-arcs give. The figures below come from the models that the ``make handoff``
-of the release sign-off of commit 9ddc2f8 wrote. Insertion delays are for a
-rising edge at zero input slew. Clock to output is taken at 5 fF with
-propagated clocks, in the small top of the model read-back, over every output.
+arcs give. The figures below come from the models that the hand-off of each
+grade wrote, in the release sign-off of commit 0b2b69d and the 1.25 GHz
+grade's release run. Insertion delays are for a rising edge at zero input
+slew. Clock to output is taken at 5 fF with propagated clocks, in the small
+top of the model read-back, over every output.
 
-============================================  ================  ================
-Figure                                        SS                FF
-============================================  ================  ================
-``clk`` insertion, earliest to latest         134 to 283 ps     85 to 180 ps
-``ring_clk`` insertion, earliest to latest    277 to 294 ps     162 to 172 ps
-Clock to output, ``y_out_*`` and              399 to 482 ps     229 to 285 ps
+============================================  ===============  ===============  ===============  ===============
+Figure                                        1.125 GHz, SS    1.125 GHz, FF    1.25 GHz, SS     1.25 GHz, FF
+============================================  ===============  ===============  ===============  ===============
+``clk`` insertion, earliest to latest         134 to 284 ps    85 to 181 ps     150 to 309 ps    98 to 197 ps
+``ring_clk`` insertion, earliest to latest    277 to 295 ps    162 to 172 ps    287 to 307 ps    167 to 179 ps
+Clock to output, ``y_out_*`` and              400 to 464 ps    229 to 276 ps    395 to 494 ps    235 to 283 ps
 ``ring_out_*``
-Minimum period of ``clk``                     865.1 ps          506.2 ps
-Minimum period of ``ring_clk``                1,037.0 ps        531.7 ps
-============================================  ================  ================
+Minimum period of ``clk``                     855.4 ps         499.1 ps         775.9 ps         465.3 ps
+Minimum period of ``ring_clk``                961.7 ps         485.8 ps         1,141.6 ps       565.3 ps
+============================================  ===============  ===============  ===============  ===============
 
 The earliest ``clk`` sinks are the SRAM clock pins, which are clocked ahead of
 the registers (the specification, section SRAM clocks). The ``ring_clk``
@@ -185,31 +228,46 @@ insertion is about that of the ``clk`` registers, because the layout delays
 the ``ring_clk`` tree to match (the specification, section Ring clock
 latency). In release 1.1 it was 94 to 109 ps at SS.
 
-The same ``make handoff`` read the netlist back with the shipped SPEF and
+Each grade's ``make handoff`` read its netlist back with the shipped SPEF and
 each mode's shipped constraints, one session for each mode and corner, and
 set its worst slacks and their endpoints beside those of the sign-off in
 ``work/readback_summary.txt``.
 
-======  ======  ===================  ==================  ==================  =================
-Mode    Corner  Setup, read back     Setup, sign-off     Hold, read back     Hold, sign-off
-======  ======  ===================  ==================  ==================  =================
-func    SS      +24.0 ps             +24.0 ps            +30.4 ps            +30.4 ps
-func    FF      +168.1 ps            +168.9 ps           +13.4 ps            +13.4 ps
-shift   SS      +4,379.4 ps          +4,379.0 ps         +23.5 ps            +23.5 ps
-shift   FF      +4,635.0 ps          +4,634.2 ps         +13.4 ps            +13.4 ps
-======  ======  ===================  ==================  ==================  =================
+=========  ======  ======  ===================  ==================  ==================  =================
+Grade      Mode    Corner  Setup, read back     Setup, sign-off     Hold, read back     Hold, sign-off
+=========  ======  ======  ===================  ==================  ==================  =================
+1.125 GHz  func    SS      +34.0 ps             +34.0 ps            +31.0 ps            +31.0 ps
+1.125 GHz  func    FF      +179.5 ps            +178.6 ps           +13.9 ps            +13.9 ps
+1.125 GHz  shift   SS      +4,374.5 ps          +4,374.5 ps         +27.5 ps            +27.5 ps
+1.125 GHz  shift   FF      +4,632.4 ps          +4,633.3 ps         +13.9 ps            +13.9 ps
+1.25 GHz   func    SS      +24.3 ps             +24.3 ps            +32.6 ps            +32.6 ps
+1.25 GHz   func    FF      +158.1 ps            +158.2 ps           +14.0 ps            +14.0 ps
+1.25 GHz   shift   SS      +4,418.4 ps          +4,418.2 ps         +32.6 ps            +32.6 ps
+1.25 GHz   shift   FF      +4,646.5 ps          +4,646.4 ps         +11.2 ps            +11.2 ps
+=========  ======  ======  ===================  ==================  ==================  =================
 
-The read-back equals the sign-off in hold at both corners in both modes, and
-in setup at SS in the functional mode, at the same endpoints. Setup differs
-by 0.4 ps at SS in the test mode and by 0.8 ps at FF in each mode, on paths
-far from any limit. The two differences of 0.8 ps are over the tolerance of
-0.5 ps, and ``flow/handoff_differences.tsv`` lists each with its endpoint and
-cause (``y_out_data[9]`` in the functional mode, the test enable of
+Each worst read-back slack lies at the same endpoint as the sign-off's. In the
+1.125 GHz grade the read-back equals the sign-off at SS in both modes and in
+hold at FF. Setup at FF differs by 0.9 ps in each mode, on paths far from any
+limit. Both differences are over the tolerance of 0.5 ps, and
+``flow/handoff_differences.tsv`` lists each with its endpoint and cause
+(``y_out_data[22]`` in the functional mode, the test enable of
 ``sram_clock_gate_5`` in the test mode). Both come from the port delays'
-reference register. The shipped constraints name ``u_filter.qq_low[0][5]``,
-which the write-back picked on the SS wires, while the sign-off picks the
-register nearest the mean at each corner (``u_error.qq_low[3][3]`` at FF), and
-the two clock arrivals differ by 0.8 ps at FF.
+reference register. The shipped constraints name
+``u_update.g_coefficient[3].g_part[0].third_stepped[12]``, which the
+write-back picked on the SS wires, while the sign-off picks the register
+nearest the mean at each corner
+(``u_update.g_coefficient[2].g_part[1].second_rounded[3]`` at FF), and the two
+clock arrivals differ by 0.9 ps at FF. A change in the reference clock's
+arrival moves the output's required time and ``scan_en``'s arrival the same
+way, so the read-back shows 0.9 ps more setup at ``y_out_data[22]`` and 0.9 ps
+less at the clock gate.
+
+In the 1.25 GHz grade every read-back figure lies within 0.2 ps of the
+sign-off's, inside the tolerance, and
+``flow/handoff_differences_1250.tsv`` lists no difference. Its shipped
+constraints refer the ``clk`` budgets to ``u_error.filter_i[22]`` and the
+``ring_clk`` budgets to ``u_cdc.readback[21]``.
 
 Accumulator loops
 -----------------
@@ -217,30 +275,36 @@ Accumulator loops
 Each correlator's accumulator adds, saturates and clears in one cycle, and
 these loops cannot be pipelined. ``make handoff`` reports them alone in
 ``ballarat_dpd_accumulator_loops.txt``, from the layout and the parasitics
-that the sign-off read, with its derates and uncertainty. The report finds
-all 320 accumulator data pins that the RTL gives (four correlators, I and Q,
-40 bits), checks that each is timed by an ordinary check and that no
-constraint names a loop object, and ends with PASS only when every loop meets
-setup and hold. In the ``make handoff`` of the release sign-off of commit
-9ddc2f8 it gave the following, and
-``runs/ballarat_dpd_accumulator_loops.txt`` holds a short copy.
+that the sign-off read, with its derates and uncertainty. The report finds all
+320 accumulator data pins that the RTL gives (four correlators, I and Q, 40
+bits), checks that each is timed by an ordinary check and that no constraint
+names a loop object, and ends with PASS only when every loop meets setup and
+hold. In the hand-off of the release sign-off of commit 0b2b69d and in that of
+the 1.25 GHz grade's release run it passed with no exception on any loop and
+gave the following. ``make runs/ballarat_dpd_accumulator_loops.txt`` writes
+a short copy into ``runs/`` that names the sign-off run and the checkout, and
+``make GRADE=1250 runs/ballarat_dpd_1250_accumulator_loops.txt`` writes that
+of the 1.25 GHz grade.
 
-==========  ====  ===============  ==============  ==========  =====  ==========
-Correlator  Part  Setup at SS, ps  Hold at FF, ps  Exceptions  Cells  SLVT share
-==========  ====  ===============  ==============  ==========  =====  ==========
-0           I     +198.0           +51.9           0           300    1.0%
-0           Q     +159.2           +52.4           0           282    1.8%
-1           I     +166.0           +43.5           0           292    2.4%
-1           Q     +170.7           +50.0           0           294    1.4%
-2           I     +130.5           +41.5           0           288    5.6%
-2           Q     +155.3           +44.3           0           289    3.1%
-3           I     +125.4           +45.4           0           282    11.7%
-3           Q     +127.3           +48.2           0           285    5.3%
-==========  ====  ===============  ==============  ==========  =====  ==========
+==========  ====  ========  =======  =====  =====  ========  =======  =====  =====
+Correlator  Part  1.125 GHz grade                  1.25 GHz grade
+----------  ----  -------------------------------  -------------------------------
+\           \     Setup SS  Hold FF  Cells  SLVT   Setup SS  Hold FF  Cells  SLVT
+==========  ====  ========  =======  =====  =====  ========  =======  =====  =====
+0           I     +200.2    +51.9    291    5.2%   +133.4    +51.0    296    10.8%
+0           Q     +175.5    +51.4    282    2.5%   +143.4    +48.1    298    10.4%
+1           I     +159.7    +46.1    292    2.1%   +112.4    +54.3    284    11.3%
+1           Q     +153.6    +51.8    297    1.0%   +109.6    +50.6    303    7.9%
+2           I     +166.7    +45.2    288    12.5%  +121.8    +51.3    313    11.8%
+2           Q     +141.1    +44.1    289    7.3%   +134.9    +49.0    296    24.0%
+3           I     +123.3    +44.9    283    7.8%   +126.9    +50.7    291    8.2%
+3           Q     +131.7    +49.7    286    5.9%   +126.4    +50.8    288    10.4%
+==========  ====  ========  =======  =====  =====  ========  =======  =====  =====
 
-The 2,312 cells of the loops are 92 SLVT (4.0%) and 2,220 LVT, and none is
-RVT. Timing that involves no SRAM, as here, rests on the kit's SS and FF
-views alone.
+Slacks are in ps. In the 1.125 GHz grade the 2,308 cells of the loops are 127
+SLVT (5.5%) and 2,181 LVT, and in the 1.25 GHz grade the 2,369 cells are 281
+SLVT (11.9%) and 2,088 LVT. None is RVT. Timing that involves no SRAM, as
+here, rests on the kit's SS and FF views alone.
 
 Timing exceptions
 -----------------
@@ -269,11 +333,12 @@ mode                             block and no port path crosses    of one DSP pe
                                  the clocks                        clocks that reach each copy's ``clk`` and
                                                                    ``ring_clk``. An asynchronous clock group in
                                                                    their place would leave these paths unbounded.
-Scan input budget in the         setup and hold arcs of each       Meet the arcs. The block was signed off with
+Scan input budget in the         setup and hold arcs of each       Meet the arcs. The block was timed with
 functional mode                  ``scan_in`` against one clock,    ``scan_in[0]`` arriving from 0 to 2,000 ps
                                  ``ring_clk`` for ``scan_in[0]``   after the ``ring_clk`` reference register's
                                  and ``clk`` for the others        clock, and ``scan_in[1]`` to ``scan_in[7]``
-                                                                   from 0 to 444 ps after the ``clk`` one.
+                                                                   from 0 to 444 ps after the ``clk`` one, or
+                                                                   0 to 400 ps in the 1.25 GHz grade.
 Test clocks in phase, for shift  none, since the models describe   Time each copy's ``clk`` and ``ring_clk`` as
 and capture                      the functional mode only          one clock, in phase, in the test mode, and
                                                                    pulse them together in capture. No path
@@ -292,7 +357,7 @@ delayed in layout to the arrival of the ``clk`` tree (the specification,
 section Ring clock latency).
 
 The hold slack at each scan input is given below, from
-``work/readback_summary.txt`` of the same ``make handoff``, which times the
+``work/readback_summary.txt`` of each grade's ``make handoff``, which times the
 shipped netlist, parasitics and constraints. The earliest arrival that a scan
 input allows is its minimum input delay of 0 less its hold slack, counted from
 the clock arrival at the reference register of its clock, so each input may
@@ -300,69 +365,83 @@ change up to its hold slack before that arrival. The scan timing report
 (``make report_scan_timing``) uses the same definition. The figures are those
 of the functional mode, and the test mode gives the same to 0.1 ps.
 
-==============  ============  ==============  ==============
-Port            Clock         Hold at FF, ps  Hold at SS, ps
-==============  ============  ==============  ==============
-``scan_in[0]``  ``ring_clk``  +23.7           +60.7
-``scan_in[1]``  ``clk``       +38.6           +93.4
-``scan_in[2]``  ``clk``       +29.2           +68.9
-``scan_in[3]``  ``clk``       +32.1           +75.0
-``scan_in[4]``  ``clk``       +31.5           +76.1
-``scan_in[5]``  ``clk``       +37.2           +91.6
-``scan_in[6]``  ``clk``       +29.7           +73.2
-``scan_in[7]``  ``clk``       +31.0           +77.4
-==============  ============  ==============  ==============
+==============  ============  =========  =========  =========  =========
+Port            Clock         1.125 GHz grade       1.25 GHz grade
+--------------  ------------  --------------------  --------------------
+\               \             Hold FF    Hold SS    Hold FF    Hold SS
+==============  ============  =========  =========  =========  =========
+``scan_in[0]``  ``ring_clk``  +23.5 ps   +60.4 ps   +28.4 ps   +70.6 ps
+``scan_in[1]``  ``clk``       +40.1 ps   +93.7 ps   +33.0 ps   +72.6 ps
+``scan_in[2]``  ``clk``       +27.6 ps   +63.1 ps   +29.6 ps   +75.8 ps
+``scan_in[3]``  ``clk``       +38.3 ps   +82.0 ps   +28.7 ps   +73.8 ps
+``scan_in[4]``  ``clk``       +35.6 ps   +80.7 ps   +24.7 ps   +51.4 ps
+``scan_in[5]``  ``clk``       +49.3 ps   +107.8 ps  +35.7 ps   +78.8 ps
+``scan_in[6]``  ``clk``       +41.9 ps   +95.3 ps   +38.5 ps   +84.9 ps
+``scan_in[7]``  ``clk``       +48.4 ps   +107.5 ps  +26.4 ps   +58.9 ps
+==============  ============  =========  =========  =========  =========
 
 These figures time the shipped constraints, whose reference registers are
 fixed. The scan timing report times the repository's constraints, which choose
 the reference register afresh in each session, so its figures at FF can differ
-from these by a few tenths of a ps.
+from these by up to about 1 ps. They differed by up to 0.8 ps in the release
+sign-off of commit 0b2b69d, and by 1.0 ps at ``scan_in[0]`` in the 1.25 GHz
+grade's release run of that commit.
 
 Power and IR drop
 -----------------
 
-The sign-off's power analysis gives the block 73.9 mW at the typical corner
-(TT, 0.7 V) in the functional mode. It takes its activity from the sustained
-workload run of the testbench (``test=workload``) with ``clk`` at 0.889 ns,
-simulated without cell delays, so glitch power is left out. The figures
-below are from the release sign-off of commit 9ddc2f8.
+The sign-off's power analysis gives the block 74.1 mW in the 1.125 GHz grade
+and 84.5 mW in the 1.25 GHz grade, at the typical corner (TT, 0.7 V) in the
+functional mode. It takes its activity from the sustained workload run of the
+testbench (``test=workload``) with ``clk`` at the grade's period, simulated
+without cell delays, so glitch power is left out. The figures below are from
+the release sign-off of commit 0b2b69d and the 1.25 GHz grade's release run.
 
-=========================================  ==========
-Part                                       Power (mW)
-=========================================  ==========
-Sequential cells                           12.79
-Combinational logic                        13.31
-Clock network                              3.58
-SRAMs, from their Liberty view             16.24
-SRAMs, 4 mW estimate for each of seven     28.00
-Total                                      73.92
-=========================================  ==========
+==============================================  ================  ================
+Part                                            1.125 GHz (mW)    1.25 GHz (mW)
+==============================================  ================  ================
+Sequential cells                                13.00             14.75
+Combinational logic                             13.30             16.14
+Clock network                                   3.58              4.16
+SRAMs, from their Liberty view                  16.24             17.96
+SRAMs, estimate for each of seven               28.00             31.50
+Total                                           74.12             84.51
+==============================================  ================  ================
 
 The SRAM's Liberty view is the kit's typical one only, and its power is not
 a measured figure. The sign-off therefore adds the specification's estimate
 of 4 mW to each SRAM instance on top of its Liberty power, and power and drop
-are estimates. In that run the five alignment SRAMs drew 3.18 to 3.21 mW
-each from their Liberty view, and the two capture SRAMs 0.13 mW each, nearly
-all of it leakage. Internal, switching and leakage power add up to 45.92 mW,
-which is the total without the 28 mW estimate.
+are estimates. The 1.25 GHz grade adds 4.5 mW, the 4 mW scaled with the clock
+and rounded up. In the 1.125 GHz grade the five alignment SRAMs drew 3.18 to
+3.21 mW each from their Liberty view, and in the 1.25 GHz grade 3.52 to
+3.55 mW. The two capture SRAMs drew 0.13 mW each in both, nearly all of it
+leakage. Internal, switching and leakage power add up to 46.12 mW in the
+1.125 GHz grade and 53.01 mW in the 1.25 GHz grade, the totals without the
+estimate.
 
 Static drop was analysed with ideal supplies at the 18 M7 pin straps of each
-rail, every instance drawing its share of the 73.9 mW and every SRAM its
-Liberty power plus 4 mW.
+rail, every instance drawing its share of the grade's power and every SRAM
+its Liberty power plus the estimate.
 
-=====  ============  ==============  ==========================================
-Rail   Worst drop    Share of 0.7 V  Place
-=====  ============  ==============  ==========================================
-VDD    3.64 mV       0.52%           ``sram_clock_buffer_3``, (132.06, 42.93) um
-VSS    3.50 mV       0.50%           ``sram_clock_buffer_3``, (132.06, 42.66) um
-=====  ============  ==============  ==========================================
+=========  =====  ==========  ==============  ==============================================
+Grade      Rail   Worst drop  Share of 0.7 V  Place
+=========  =====  ==========  ==============  ==============================================
+1.125 GHz  VDD    3.65 mV     0.52%           ``clkbuf_leaf_5_clk``, (19.44, 53.19) um
+1.125 GHz  VSS    3.69 mV     0.53%           ``_086002_``, (42.04, 11.88) um
+1.25 GHz   VDD    4.08 mV     0.58%           ``sram_clock_buffer_3``, (132.06, 42.93) um
+1.25 GHz   VSS    3.99 mV     0.57%           ``clkbuf_leaf_7_clk``, (16.85, 62.64) um
+=========  =====  ==========  ==============  ==============================================
+
+In the 1.125 GHz grade ``sram_clock_buffer_3``, at the same place as in the
+1.25 GHz grade, drops within 0.01 mV of the worst VDD drop.
 
 The specification's limit of 2.5% per rail covers the whole static drop from
 the chip's supply to the cells, and the drop of your grid down to the block's
-M7 straps adds to the figures above. The block takes 0.52% on VDD and 0.50%
-on VSS in the release sign-off of commit 9ddc2f8, about a fifth of the limit.
-That leaves about 2.0 points of the 2.5% (14 mV of 0.7 V) on each rail for
-your grid.
+M7 straps adds to the figures above. The block takes 0.52% on VDD and 0.53% on
+VSS in the release sign-off of commit 0b2b69d, about a fifth of the limit, and
+0.58% and 0.57% in the 1.25 GHz grade's release run of that commit. That
+leaves about 1.9 points of the 2.5% (13 mV of 0.7 V) on each rail for your
+grid, whichever grade you place.
 
 SRAMs
 -----
@@ -371,22 +450,24 @@ The block holds seven 256 by 64 single-port SRAMs (the kit's
 ``fakeram_256x64``), each 16.72 by 42.0 um with all its pins on M4 along one
 edge. The block's constraints derate their typical timing view by 10% early
 and late, twice the derate of the other cells. Positions are the lower left
-corners in the final DEF, and the clock lead is how far each SRAM's clock pin
-is ahead of the mean clock of the registers that drive it, from the layout's
-report on its routed and extracted database after the ECO. Both come from
-the layout that the release sign-off of commit 9ddc2f8 rebuilt.
+corners in the final DEF, the same in both grades. The clock lead is how far
+each SRAM's clock pin is ahead of the mean clock of the registers that drive
+it, from the layout's report on its routed and extracted database after the
+ECO (``5_4_eco_sram_clocks.rpt``). Both come from the layouts of the release
+sign-off of commit 0b2b69d and of the 1.25 GHz grade's release run.
 
-====================================  ==========================  =================  ===========  ===================
-Instance                              Role                        Position (um)      Orientation  Clock lead, SS / FF
-====================================  ==========================  =================  ===========  ===================
-``u_align.g_term[0].u_buffer.u_ram``  alignment buffer, term 0    (44.550, 1.104)    R0           129.4 / 83.2 ps
-``u_align.g_term[1].u_buffer.u_ram``  alignment buffer, term 1    (61.398, 1.104)    MY           115.7 / 68.6 ps
-``u_align.g_term[2].u_buffer.u_ram``  alignment buffer, term 2    (96.174, 1.104)    R0           114.7 / 68.5 ps
-``u_align.g_term[3].u_buffer.u_ram``  alignment buffer, term 3    (113.022, 1.104)   MY           103.4 / 60.5 ps
-``u_align.u_xbuffer.u_ram``           alignment buffer, x         (147.798, 1.104)   R0           101.8 / 59.3 ps
-``u_capture.u_xmem.u_ram``            capture of the aligned x    (128.034, 80.544)  MY           88.1 / 53.3 ps
-``u_capture.u_obsmem.u_ram``          capture of the observation  (162.810, 80.544)  R0           88.7 / 53.5 ps
-====================================  ==========================  =================  ===========  ===================
+====================================  ==========================  =================  ===========  ===================  ===================
+Instance                              Role                        Position (um)      Orientation  Lead SS / FF,        Lead SS / FF,
+                                                                                                  1.125 GHz            1.25 GHz
+====================================  ==========================  =================  ===========  ===================  ===================
+``u_align.g_term[0].u_buffer.u_ram``  alignment buffer, term 0    (44.550, 1.104)    R0           128.6 / 82.8 ps      92.5 / 57.8 ps
+``u_align.g_term[1].u_buffer.u_ram``  alignment buffer, term 1    (61.398, 1.104)    MY           115.6 / 68.7 ps      94.9 / 57.8 ps
+``u_align.g_term[2].u_buffer.u_ram``  alignment buffer, term 2    (96.174, 1.104)    R0           114.5 / 68.2 ps      96.0 / 58.6 ps
+``u_align.g_term[3].u_buffer.u_ram``  alignment buffer, term 3    (113.022, 1.104)   MY           103.1 / 60.5 ps      146.5 / 89.5 ps
+``u_align.u_xbuffer.u_ram``           alignment buffer, x         (147.798, 1.104)   R0           101.6 / 59.3 ps      92.5 / 59.1 ps
+``u_capture.u_xmem.u_ram``            capture of the aligned x    (128.034, 80.544)  MY           88.3 / 53.6 ps       81.2 / 53.4 ps
+``u_capture.u_obsmem.u_ram``          capture of the observation  (162.810, 80.544)  R0           88.9 / 53.8 ps       136.4 / 85.0 ps
+====================================  ==========================  =================  ===========  ===================  ===================
 
 An SRAM in R0 has its pins on its west edge, and one in MY on its east edge.
 Terms 1 and 2, term 3 and the x buffer, and the two capture SRAMs face each
@@ -394,7 +475,12 @@ other across channels of 18.056 um, and term 0 faces west into the logic.
 The specification asks for a lead of at least 45 ps at FF. Each SRAM clock
 pin is driven off the ``clk`` tree by a cell of its own, a buffer for an
 alignment SRAM and a copy of the capture clock gate, with the same enable,
-for a capture SRAM.
+for a capture SRAM. In the 1.125 GHz grade all seven cells hang on the net at
+the root of the tree (``clknet_0_clk``). In the 1.25 GHz grade only those of
+term 3 and of the observation capture SRAM do, and the other five hang one
+buffer further down (``clknet_1_0_0_clk``), so the leads are uneven. The
+smallest lead at FF is 53.6 ps in the 1.125 GHz grade and 53.4 ps in the
+1.25 GHz grade, both at the capture SRAM of the aligned x.
 
 Resets
 ------
@@ -451,8 +537,9 @@ Scan chains
 
 Every register is a mux-D scan cell, and the layout stitches the cells into
 eight chains by location. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. The figures below come from the scan report of the layout
-that the release sign-off of commit 9ddc2f8 rebuilt, the same as in release 1.1.
+``scan_out[n]``. The figures below come from the chain reports of the layout
+that the release sign-off of commit 0b2b69d rebuilt, and the layout of the
+1.25 GHz grade's release run has the same lengths, domains and lockup latch.
 
 =====  ======  ==================================================  =================  ===================
 Chain  Length  Clock domains                                       Lockup latch       Ports
@@ -483,6 +570,13 @@ period after the ``ring_clk`` edge that launched it. Each synchronizer's two
 stages sit next to each other in a chain, so no chain ends on a first stage.
 ``scan_out[n]`` is the AND of the chain's last cell and ``scan_en``.
 
+Once the clock tree is built, the layout orders each chain again within its
+segments by each hop's hold margin (the specification, section Clocking and
+scan). Every chain keeps its length, its first and last cells and its lockup
+latch, but the order of the cells inside a chain is new in release 1.3 and
+differs between the grades. Take the chain order for your patterns from the
+shipped netlist of the grade that you place.
+
 The ASAP7 scan cell has an inverting output only, and each cell's output
 drives the next cell's scan input, so a chain inverts a bit once per cell. A
 bit leaves chains 0 and 1 inverted and chains 2 to 7 as it went in. Shift
@@ -501,15 +595,17 @@ a pattern generator's expected values.
 
 The test mode's constraints time the lockup latch's paths like any other,
 and the scan timing report (``make report_scan_timing``) lists them. On the
-layout and parasitics of the release sign-off of commit 9ddc2f8 it gave the
-following in the test mode.
+layouts and parasitics of the release sign-off of commit 0b2b69d and of the
+1.25 GHz grade's release run it gave the following in the test mode.
 
-==============================  ===============  ==============
-Path                            Setup at SS      Hold at FF
-==============================  ===============  ==============
-Into ``scan_lockup_0``          +4,895.9 ps      +31.9 ps
-Out of ``scan_lockup_0``        +4,770.8 ps      +5,001.2 ps
-==============================  ===============  ==============
+==============================  ===========  ===========  ===========  ===========
+Path                            1.125 GHz grade           1.25 GHz grade
+------------------------------  ------------------------  ------------------------
+\                               Setup SS     Hold FF      Setup SS     Hold FF
+==============================  ===========  ===========  ===========  ===========
+Into ``scan_lockup_0``          +4,895.7 ps  +32.0 ps     +4,890.0 ps  +34.7 ps
+Out of ``scan_lockup_0``        +4,772.0 ps  +5,000.0 ps  +4,732.9 ps  +5,013.7 ps
+==============================  ===========  ===========  ===========  ===========
 
 The same report times the capture cycle between the two clocks. Every D pin
 of a scan cell that a register of the other clock reaches is a receiver, 243
@@ -517,26 +613,51 @@ in the ``clk`` domain and 211 in the ``ring_clk`` domain, and each is timed
 with no exception. The report also gives the two trees' mean arrivals at the
 registers on each side.
 
-============================  ================  ================  =============================
-Receivers                     Hold at SS        Hold at FF        Mean arrival, launch / capture
-============================  ================  ================  =============================
-243 of ``ring_clk`` in        +81.4 ps          +15.0 ps          293.8 / 274.8 ps at SS,
-``clk``                                                           171.0 / 174.8 ps at FF
-211 of ``clk`` in             +23.5 ps          +17.0 ps          275.2 / 293.9 ps at SS,
-``ring_clk``                                                      175.1 / 171.1 ps at FF
-============================  ================  ================  =============================
+=========  ============================  ================  ================  =============================
+Grade      Receivers                     Hold at SS        Hold at FF        Mean arrival, launch / capture
+=========  ============================  ================  ================  =============================
+1.125 GHz  243 of ``ring_clk`` in        +81.2 ps          +14.8 ps          293.8 / 275.6 ps at SS,
+           ``clk``                                                           171.0 / 175.5 ps at FF
+1.125 GHz  211 of ``clk`` in             +27.5 ps          +18.5 ps          275.8 / 294.0 ps at SS,
+           ``ring_clk``                                                      175.7 / 171.2 ps at FF
+1.25 GHz   243 of ``ring_clk`` in        +69.0 ps          +11.2 ps          306.5 / 308.9 ps at SS,
+           ``clk``                                                           177.7 / 195.0 ps at FF
+1.25 GHz   211 of ``clk`` in             +36.1 ps          +27.1 ps          308.7 / 306.9 ps at SS,
+           ``ring_clk``                                                      194.6 / 178.0 ps at FF
+=========  ============================  ================  ================  =============================
+
+In both grades the ECO settled on seven buffers in front of the ``ring_clk``
+tree. Its report of the ring clock (``5_4_eco_ring_clock.rpt``) puts the mean
+``ring_clk`` arrival over every register 22.5 ps after the ``clk`` mean at SS
+and 1.3 ps ahead of it at FF in the 1.125 GHz grade, and 2.7 ps after and
+13.0 ps ahead in the 1.25 GHz grade. The earlier ring clock at FF gives the
+1.25 GHz grade its smallest receiver margin, +11.2 ps at
+``u_update.coefficients[99]`` from ``u_ring.coefficients[99]``, with no
+exception.
 
 ``scan_en`` reaches all 7,289 test inputs, the ``SE`` pins of the 7,282 scan
 cells and the test enables of the seven clock gates, within the test cycle.
-Its latest arrival is 5,740.8 ps at SS (5,000 ps outside the block and a tree
-of 444.9 ps, counted from the ``clk`` edge at the clock port), its worst setup
-slack +4,379.0 ps at SS (``sram_clock_gate_5``) and its worst hold slack
-+34.3 ps at FF (``u_capture.sample_write_data[58]``). The scan outputs have
-at least +4,777.1 ps of setup at SS and +59.3 ps of hold at FF in the test
-mode. In the test mode the release sign-off of commit 9ddc2f8 gave a worst
-setup slack of +4.38 ns at SS, at the test enable of ``sram_clock_gate_5``,
-and a worst hold slack of +13.4 ps at FF, inside the block (the scan input
-of ``u_cdc.lags[13]``).
+The scan timing report counts each arrival from the ``clk`` edge at the clock
+port, with the 5,000 ps outside the block included, and gives the tree as the
+latest arrival less the arrival at the ``scan_en`` port.
+
+===============================  ===================================  ===================================
+Figure                           1.125 GHz grade                      1.25 GHz grade
+===============================  ===================================  ===================================
+Latest arrival at SS             5,640.7 ps, a tree of 343.9 ps       5,616.4 ps, a tree of 285.9 ps
+Worst setup slack at SS          +4,374.5 ps (``sram_clock_gate_5``)  +4,418.2 ps (``sram_clock_gate_5``)
+Worst hold slack at FF           +36.3 ps                             +34.3 ps
+                                 (``u_cdc.capture_word[59]``)         (``u_basis.filter_terms[92]``)
+Scan outputs, setup at SS        at least +4,776.6 ps                 at least +4,785.9 ps
+Scan outputs, hold at FF         at least +59.2 ps                    at least +55.8 ps
+===============================  ===================================  ===================================
+
+In the test mode the release sign-off of commit 0b2b69d gave a worst setup
+slack of +4.37 ns at SS, at the test enable of ``sram_clock_gate_5``, and a
+worst hold slack of +13.9 ps at FF, inside the block (the scan input of
+``u_error.ii_low[1][5]``). The 1.25 GHz grade's release run of that commit
+gave +4.42 ns at the same test enable and +11.2 ps at the receiver named
+above.
 
 Checks
 ------
@@ -546,9 +667,15 @@ fails at the end when any read-back failed. It checks the following:
 
 - The sign-off run must end in SIGNOFF PASS, and its summary must name the
   final layout and each mode's constraints file by hashes equal to those of
-  the files here. Its SS and FF parasitics must have been written between the
-  layout and that summary. Otherwise the hand-off stops before it writes a
-  view.
+  the files here, with the grade's period and port budgets as the build sets
+  them. Its SS and FF parasitics must have been written between the layout
+  and that summary. Otherwise the hand-off stops before it writes a view.
+- The 1.25 GHz grade's build also accepts SIGNOFF OPEN, when every check of
+  the run passed, had nothing to judge or is open, and every failed item
+  stands in a pending row with its reason. The status file and the read-back
+  summary then say that the views are not signed off (section Speed grades).
+  Any other verdict, or a failed item without a reason, still stops the
+  hand-off.
 - The GDS is compared byte for byte with the final merged GDS.
 - The abstract is read in OpenROAD. Its class, its size against the final
   layout's die, its 186 signal pins, the supply pins on M7 alone and the
@@ -572,9 +699,13 @@ fails at the end when any read-back failed. It checks the following:
 - The read-back's worst slacks and their endpoints are set beside the
   sign-off's in ``work/readback_summary.txt``, with each scan input's hold
   slack and earliest arrival. A figure that cannot be read fails, and so does
-  a difference over 0.5 ps, unless ``flow/handoff_differences.tsv`` lists it
-  at that endpoint with its cause and a bound that it stays within. A listed
-  row that matches no difference fails too.
+  a difference over 0.5 ps, unless ``flow/handoff_differences.tsv``
+  (``flow/handoff_differences_1250.tsv`` for the 1.25 GHz grade) lists it at
+  that endpoint with its cause and a bound that it stays within. A listed row
+  that matches no difference fails too.
+- In the 1.25 GHz grade, ``make outline_match`` compares its abstract with
+  the 1.125 GHz grade's: the cell name, the outline, and every pin's name,
+  direction, layer and shapes.
 
 OpenSTA's ``report_lib_cell`` crashes on the models' clock tree path arcs,
 which have no related pin, so the check lists the ports and arcs itself.

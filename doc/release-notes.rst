@@ -1,6 +1,68 @@
 Ballarat-DPD release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 0b2b69d. It adds a 1.25 GHz speed grade beside the
+1.125 GHz grade: the same RTL, ports, pin positions, SRAMs and outline, closed
+with ``clk`` at 800 ps. ``make`` builds the 1.125 GHz grade as before, and
+``make GRADE=1250`` builds the new one into ``build/grade1250``, from its own
+design file and sign-off configuration. Both grades read one pair of
+constraint files, which take the period and the port budgets from the
+sign-off configuration's mode variables.
+
+``make signoff`` in a clean checkout of that commit gave SIGNOFF PASS for the
+1.125 GHz grade with the locked limits, the outline goal and the run record
+judged, and SIGNOFF OPEN for the 1.25 GHz grade. Every script of the project
+passed in both. The 1.25 GHz grade is not signed off. Its only failures are
+the testbench's check that commands cross at 6 or more of 8 phases of
+``clk``, which cannot pass while the testbench runs ``ring_clk`` at exactly
+five periods of 800 ps, and the coverage, mutant and gate-level runs that
+need that test. They stand in ``tb/pending``, and the grade's views ship
+marked as not signed off. The run record is
+``runs/2026-12-20-release-1.3.rst``, and the design review's rows R26 to R29
+give each risk with its failing case.
+
+What changed and why:
+
+- The 1.25 GHz grade: ``signoff/ballarat_dpd_1250.toml`` with the locked
+  limits of its name, ``design_1250.json`` and the ``GRADE`` variable of
+  make. The released RTL met 800 ps without change (setup +24.3 ps at SS).
+  Its port budgets keep each port's share of the period: west 360 ps, south
+  400 ps, east 520 ps.
+- Both grades: the layout orders each scan chain again once the clock tree
+  is built, by each hop's hold margin, which removes about 1,000 hold buffers
+  from each grade and brings the 1.25 GHz grade's utilization after routing
+  to 56.96%, inside its 55 +- 2 points. Chain lengths, scan ports and the
+  lockup latch are unchanged, but the order of the cells inside a chain is
+  new, so your scan patterns must come from this release's netlist.
+- The hand-off of the 1.25 GHz grade ships from a sign-off whose only
+  failures stand in ``tb/pending`` and writes ``ballarat_dpd_status.txt``
+  beside the views, which says that they are not signed off and lists the
+  open items. The 1.125 GHz grade's hand-off still needs SIGNOFF PASS.
+- ``make outline_match`` checks that the two grades' LEF outlines and pins
+  are identical, so either grade drops into the same chip floorplan.
+- ``make ci`` runs every step for both grades.
+
+Main figures of the release runs:
+
+=============================  ===================  ===================
+Figure                         1.125 GHz            1.25 GHz
+=============================  ===================  ===================
+Setup at SS                    +34.0 ps             +24.3 ps
+Hold at FF, both modes         +13.9 ps             +11.2 ps
+Cells placed                   54,307               57,822
+Cell area                      7,990.9 um2          8,371.8 um2
+SLVT share                     11.80%               17.85%
+Utilization after routing      55.34%               56.96%
+Power (estimate)               74.1 mW              84.5 mW
+Static drop                    0.53%                0.58%
+=============================  ===================  ===================
+
+The README gives the full table. The known limits of 1.2 below still hold
+for both grades.
+
 Release 1.2
 -----------
 

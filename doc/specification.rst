@@ -527,7 +527,16 @@ Every register is a mux-D scan cell after the floorplan, and eight chains are
 stitched by location after the first global placement, with lengths within
 one register of each other. A chain that passes from one clock domain to the
 other does so once, through a lockup latch, and no chain ends on a
-synchronizer's first stage. ``scan_out`` is gated by ``scan_en``, and
+synchronizer's first stage. Once the clock tree is built, each chain is
+ordered again within its segments, because a hop from a register that the
+tree reaches early to one that it reaches late needs hold buffers. Walking the
+placed order, the next register is the first of the following 24 whose hop
+keeps a hold margin of at least -2 ps at FF (the launch register's early
+arrival less the capture register's late arrival, plus the pessimism that
+their shared tree takes back), or else the best of them. The ends of each
+segment, the lockup latch and each synchronizer's pair of stages keep their
+places, and every chain keeps its length. This took about 1,000 hold buffers
+out of each grade's layout (the run record of release 1.3). ``scan_out`` is gated by ``scan_en``, and
 ``scan_en`` is buffered as a tree. The ASAP7 scan cell has an inverting output
 only, so each chain inverts once per cell.
 
@@ -571,12 +580,14 @@ in wire, changes less between the corners, so the two trees cannot be equal at
 both. The share weighs each corner's offset against the delay that its data
 paths scale with.
 
-In the release build of commit 9ddc2f8 the ECO settled on seven buffers, 0.7 um2 of
-cell area, with the ``ring_clk`` mean 20.8 ps (7.7%) after the ``clk`` mean
-at SS and 2.1 ps (1.2%) before it at FF. The test mode's own hold repair then
-added 89 buffers at 10 endpoints (88 BUFx2 and one BUFx4, 6.5 um2), so the
-whole fix costs 96 cells and 7.2 um2, 0.09% of the cell area. The sign-off
-shows no hold cut in that mode (section Timing exceptions).
+In the release build of commit 0b2b69d the ECO settled on seven buffers in
+both grades, 0.7 um2 of cell area. In the 1.125 GHz grade the ``ring_clk``
+mean is then 22.5 ps (8.3%) after the ``clk`` mean at SS and 1.3 ps (0.7%)
+before it at FF. In the 1.25 GHz grade it is 2.7 ps (0.9%) after it at SS
+and 13.0 ps (6.8%) before it at FF, since an eighth buffer would have put it
+27.4 ps (9.0%) after it at SS. The test mode's own hold repair then added 99
+and 64 buffers. The sign-off shows no hold cut in that mode (section Timing
+exceptions).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -675,7 +686,8 @@ other scan inputs 444 ps, half the DSP period, because the scan cells' scan
 inputs are timed whatever ``scan_en`` holds. In the test mode every port,
 ``scan_en`` included, has half the test period.
 
-The endpoint counts are those of the release sign-off of commit 9ddc2f8. The
+The endpoint counts are those of the release sign-offs of commit 0b2b69d,
+the same in both grades. The
 sign-off counts 11 exceptions: the 10 path exceptions of the two modes, and
 the case analysis of the functional mode, which it counts as an exception with
 no endpoints. Its 934 excepted endpoints are the sum of the column (914 in the
@@ -790,5 +802,6 @@ after the ECO (run record Routing, ECO and GDS at K = 4). The paths into the
 SRAMs are therefore far from setting the clock. These figures rest on the
 SRAM's typical-only timing view with its 10% derate, so they are estimates.
 The layout's own timing report after the ECO gives them as a class
-(``into_sram``), +495.6 ps at SS in the build of commit 9ddc2f8
+(``into_sram``), +486.9 ps at SS in the 1.125 GHz grade and +371.7 ps in the
+1.25 GHz grade, in the release build of commit 0b2b69d
 (``5_4_eco_setup_slow.rpt``).

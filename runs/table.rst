@@ -251,3 +251,30 @@ Area is the standard-cell area without SRAMs.
      - not run
      - 8,372
      - `scan order <2026-12-20-scan-order.rst>`_
+   * - 2026-12-20 both grades with the scan chains re-ordered after the clock tree, full sign-off with --record, layouts of commit 787997c
+     - sign-off, every check: 1.125 GHz PASS; 1.25 GHz OPEN on the bench's command phase check only (listed)
+     - +34.0 (1.125 GHz), +24.3 (1.25 GHz)
+     - 0
+     - +13.9, +11.2
+     - 0
+     - 0
+     - 7,991 and 8,372
+     - `release 1.3 <2026-12-20-release-1.3.rst>`_
+   * - 2026-12-20 make signoff of both grades in a clean checkout of commit 6534d80
+     - sign-off, every check: PASS and OPEN as above, final DEFs identical; project scripts stopped, since the hand-off's difference list needed a new row (0b2b69d)
+     - +34.0, +24.3
+     - 0
+     - +13.9, +11.2
+     - 0
+     - 0
+     - 7,991 and 8,372
+     - `release 1.3 <2026-12-20-release-1.3.rst>`_
+   * - 2026-12-20 release 1.3: make signoff, --release and make handoff of both grades in a clean checkout of commit 0b2b69d
+     - sign-off, every check: 1.125 GHz PASS (also --release); 1.25 GHz OPEN, not signed off; both hand-offs read back
+     - +34.0, +24.3
+     - 0
+     - +13.9, +11.2
+     - 0
+     - 0
+     - 7,991 and 8,372
+     - `release 1.3 <2026-12-20-release-1.3.rst>`_

@@ -3,91 +3,96 @@
 Ballarat-DPD is an adaptive DAC distortion canceller for one RF port of a cable
 headend transmitter. It adds K = 4 third-order basis terms, each weighted by an
 adapted complex coefficient, to the live input at one complex sample per cycle of
-a 1.125 GHz clock, and adapts the coefficients from the observed DAC output. It
+its DSP clock, and adapts the coefficients from the observed DAC output. It
 is hardened as one flat ASAP7 macro with seven 256x64 SRAMs, and the chip places
-four copies, one per DAC port. This is release 1.2 (see the
-[release notes](doc/release-notes.rst)).
+four copies, one per DAC port. It comes in two speed grades with the same RTL,
+ports, pins, SRAMs and outline: 1.125 GHz (`clk` at 889 ps) and 1.25 GHz (`clk`
+at 800 ps). This is release 1.3 (see the [release notes](doc/release-notes.rst)).
 
-![Placement of the block, 195.6 by 123.7 um, with its SRAMs and pin groups](runs/ballarat_dpd.png)
+![Placement of the 1.125 GHz grade, 195.6 by 123.7 um, with its SRAMs and pin groups](runs/ballarat_dpd.png)
 
 ## Targets and results
 
-The figures come from `make signoff` in a clean checkout of commit 9ddc2f8,
-with `lock`, `goals` and `record` judged, followed by
-`signoff run signoff/ballarat_dpd.toml --release` and `make handoff` on the
-same build ([record](runs/2026-12-20-release-1.2.rst)). The block is one flat
-level, so its sign-off timing is its flat timing. The test mode covers the
-shift and the capture of full scan.
+The figures come from `make signoff` and `make GRADE=1250 signoff` in a clean
+checkout of commit 0b2b69d, with `lock`, `goals` and `record` judged, followed
+by the `--release` run and `make handoff` of each grade on the same build
+([record](runs/2026-12-20-release-1.3.rst)). The block is one flat level, so
+its sign-off timing is its flat timing. The test mode covers the shift and the
+capture of full scan at 10 ns in both grades.
 
-| Target | Specification | Measured |
-|---|---|---|
-| DSP clock, setup | 0.889 ns at SS, 5% OCV, 27 ps uncertainty | +24.0 ps worst slack at SS, inside a correlator's partial products (`g_corr[2].u_correlator.term_q[7]` to `iq_high[14]`) |
-| Hold | met at FF, 8 ps uncertainty | +13.4 ps at FF, the worst anywhere in the block (a scan hop into `u_cdc.lags[13]`); at least +23.7 ps at the scan inputs (read-back of the shipped views) |
-| Ring clock | 4.0 ns, asynchronous | met in the same runs |
-| Test mode, shift and capture | 100 MHz on 8 chains, both clocks in phase | +4.38 ns setup at SS (`scan_en` to a clock gate), +13.4 ps hold at FF; receivers between the clocks +15.0 ps hold at FF with no exception; lockup latch +31.9 ps hold in |
-| Port budgets | west 400 ps, south 445 ps, east 578 ps, ring 1.6 ns | met; +66.3 ps at the east outputs at SS (`y_out_data[9]`) |
-| Skew at the port registers | within 30 ps of the mean arrival | 4.9 ps (clk at FF) in the functional mode, 8.6 ps in the test mode, where every register is a port register |
-| Latency, x_in to y_out | at most 10 cycles, fixed | 8 cycles in every bench run, at K = 2, 3 and 4 |
-| Throughput | 1 sample per cycle for any K from 2 to 4 | 1.0 (test=workload) at K = 2, 3 and 4 |
-| Cells | about 53,000 | 50,225 at synthesis, 55,377 after layout |
-| Outline | near 1.6:1, 54%, fixed at RTL freeze | die 195.642 by 123.660 um, core 193.5 by 121.5 um (1.59:1), 55.6% routed |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing above M7 |
-| Static IR drop | within 2.5% per rail, 4 mW per SRAM | 0.52% (VDD), 0.50% (VSS) at 73.9 mW (estimate), leaving about 2.0 points for the chip's grid |
-| SLVT share | at most 35% of cells | 10.8% |
-| Accumulator loops | closed, no exception | +125.4 ps setup at SS, +41.5 ps hold at FF, 320 of 320 endpoints, no exception, 4.0% SLVT ([report](runs/ballarat_dpd_accumulator_loops.txt)) |
-| Timing exceptions | none inside one clock, a reason for each | 11 over 934 endpoints, listed in the specification, section Timing exceptions; the one multicycle path, from `scan_en` to `scan_out`, is asserted by the scan shift test |
-| DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts |
+| Target | Specification | 1.125 GHz grade | 1.25 GHz grade |
+|---|---|---|---|
+| DSP clock, setup | 889 or 800 ps at SS, 5% OCV, 27 ps uncertainty | +34.0 ps at SS, a basis term's product behind the lag registers (`u_cdc.lags[9]` to `u_basis.g_term[2].part_q[0][28]`) | +24.3 ps at SS, the same class (`u_cdc.lags[4]` to `u_basis.g_term[1].part_i[1][17]`) |
+| Hold | met at FF, 8 ps uncertainty | +13.9 ps at FF in both modes, a scan hop | +14.0 ps at FF in the functional mode, +11.2 ps in the test mode (a receiver of ring data) |
+| Ring clock | 4.0 ns, asynchronous | met in the same runs | met in the same runs |
+| Test mode, shift and capture | 100 MHz on 8 chains, both clocks in phase | +4.37 ns setup at SS (`scan_en` to a clock gate), hold as above; receivers between the clocks +14.8 ps at FF with no exception | +4.42 ns setup at SS, hold as above; receivers +11.2 ps at FF with no exception |
+| Port budgets | west, south, east 45%, 50%, 65% of the period; ring 1.6 ns | met; east outputs +97.7 ps at SS (`y_out_data[22]`) | met; east outputs +77.3 ps at SS (`y_out_data[4]`) |
+| Skew at the port registers | within 30 ps of the mean arrival | 5.8 ps functional (clk, FF), 8.6 ps test | 3.8 ps functional (clk, SS), 5.6 ps test |
+| Latency, x_in to y_out | at most 10 cycles, fixed | 8 cycles in every bench run, K = 2, 3 and 4 | 8 cycles in every bench run |
+| Throughput | 1 sample per cycle for any K from 2 to 4 | 1.0 at K = 2, 3 and 4 | 1.0 at K = 2, 3 and 4 |
+| Cells | about 53,000 (at most 106,000) | 50,225 at synthesis, 54,307 after layout | 53,274 at synthesis, 57,822 after layout |
+| Outline | near 1.6:1, fixed at RTL freeze; 54% and 55% | die 195.642 by 123.660 um, core 1.59:1, 55.34% routed | the same die and pins, 56.96% routed |
+| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 |
+| Static IR drop | within 2.5% per rail | 0.52% VDD, 0.53% VSS at 74.1 mW (estimate) | 0.58% VDD, 0.57% VSS at 84.5 mW (estimate) |
+| SLVT share | at most 35% of cells | 11.80% | 17.85% |
+| Accumulator loops | closed, no exception | +123.3 ps setup at SS, +44.1 ps hold at FF, 320 of 320 | +109.6 ps setup at SS, +48.1 ps hold at FF, 320 of 320 |
+| Timing exceptions | none inside one clock, a reason for each | 11 over 934 endpoints | 11 over 934 endpoints |
+| DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts | 0 violations, 0 opens, 0 shorts |
+| Bench, RTL and netlists | bit-exact against the model | every run passed | all but the two `test=commands` runs, which fail the bench's phase check (below) |
 
-The worst setup paths carry about 800 ps of data, through a correlator's
-partial products, the correction filter's products or a basis term's product
-behind the lag registers. Their launch clock arrives 38 to 46 ps after their
-capture clock with the 5% derates, and the timer credits part of that back
-on the shared part of the tree, so the data paths set the clock. The record lists the five worst. The
-skew at the port registers is the largest distance of a port register's clock
-arrival from the mean arrival over every register of its clock, as the
-sign-off measures it, and the port budgets count from the register nearest
-that mean.
+The worst setup paths of both grades carry 700 to 800 ps of data through
+adder chains, in a basis term's product behind the lag registers or a
+correlator's partial products, and their launch clock arrives 38 to 47 ps
+after their capture clock with the 5% derates. The record lists the five worst
+of each grade. The skew at the port registers is the largest distance of a port
+register's clock arrival from the mean arrival over every register of its
+clock, as the sign-off measures it, and the port budgets count from the
+register nearest that mean.
 
-The sign-off command gave SIGNOFF PASS on that layout with 29 checks passed,
-`lock`, `goals` and `record` among them, and `frozen`, `antenna`, `rebuilt`,
-`levels` and `faults` not applicable (nothing is frozen, listed or planted, and
-ASAP7 has no antenna rules). The run with `--release` gave SIGNOFF PASS as well.
-The project's own scripts passed in the same `make signoff`: scan shift
-through every chain in phase and with `clk` 400 ps late, with a pause at
-`scan_en` low, the four-state reset test, two blocks in series on the ring,
-the probe of the first transfer after each reset, the correlator's limits, Vt
-share, port clocks, accumulator loops, scan timing, worst paths, latency and
-throughput, and the outline. Nothing of this grade is open in `tb/pending`. `make handoff`
-built every view from the sign-off's own parasitics, after checking that the
-sign-off passed on the same layout and constraints, and read each back with
-the sign-off's figures.
+The 1.125 GHz grade is signed off. The sign-off command gave SIGNOFF PASS with
+29 checks passed, `lock`, `goals` and `record` among them, and `frozen`,
+`antenna`, `rebuilt`, `levels` and `faults` not applicable. The run with
+`--release` passed as well. `make handoff` built every view from the
+sign-off's own parasitics, after checking that the sign-off passed on the same
+layout and constraints, and read each back.
 
-## Speed grades
+The 1.25 GHz grade is not signed off. The sign-off command gave SIGNOFF OPEN:
+every check passed except the testbench's check that commands cross at 6 or
+more of 8 phases of `clk`, which fails in the two `test=commands` runs on the
+RTL and both netlists with no data mismatch, and the coverage and mutant runs
+that need those runs. The testbench runs `ring_clk` at a fixed 4.000 ns,
+exactly five periods of 800 ps, so every command crosses at the same phase.
+These items stand in `tb/pending`, the `--release` run fails on them, and
+`make GRADE=1250 handoff` ships the grade's views with a status file that says
+that they are not signed off. `make outline_match` found the two grades'
+abstracts identical in outline and pins.
 
-The 1.125 GHz grade above is the released one, and `make signoff` with no
-argument builds and signs it off. A 1.25 GHz grade (`clk` at 800 ps, the same
-function, outline, pins and SRAMs) has its own configuration
-(`signoff/ballarat_dpd_1250.toml`) and builds with `make GRADE=1250` into
-`build/grade1250`. Its first layout met timing at 800 ps with the released
-RTL: setup +18.2 ps at SS and hold +12.0 ps at FF in both modes, 59,030 cells,
-17.5% SLVT, 84.4 mW (estimate) and 0.58% drop
-([record](runs/2026-12-20-grade-1250.rst)). It is not signed off: the
-testbench's command phase check cannot pass with `clk` at exactly a fifth of
-the 4.000 ns ring clock, and its utilization after routing is 57.30% against
-its 55 +- 2 points. Both stand in `tb/pending`.
+The project's own scripts passed in both grades' `make signoff`: scan shift
+through every chain in phase and with `clk` 400 ps late, the four-state reset
+test, two blocks in series on the ring, the first transfer after each reset,
+the correlator's limits, Vt share, port clocks, accumulator loops, scan timing,
+worst paths, latency and throughput, and the outline.
 
 ## What is closed and what is open
 
-Closed: every target of the specification above, at SS and FF, in the
-functional and the test mode; the hand-off views (GDS, LEF, Liberty at SS
-and FF, netlist, SPEF at SS and FF, constraints of both modes), the
-accumulator loop report and the scan timing report.
+Closed: every target of the specification above for the 1.125 GHz grade, at
+SS and FF, in the functional and the test mode, and every target of the
+1.25 GHz grade that the sign-off and the scripts measure; the hand-off views
+of both grades (GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF,
+constraints of both modes), the accumulator loop report and the scan timing
+report.
 
 Open, and stated in the documents:
 
+- The 1.25 GHz grade's command crossings are judged at one phase only, for
+  the reason above, so the grade is not signed off. The same RTL's crossings
+  pass at 8 of 8 phases in the 1.125 GHz grade.
+- The 1.25 GHz grade's utilization after routing, 56.96%, is inside its
+  target by 0.04 points.
 - Power, drop and SRAM timing are estimates. The kit's SRAM has a typical view
   only, so its timing serves every corner with a 10% derate, and the
-  specification's 4 mW is added to each SRAM's Liberty power.
+  specification's 4 mW (4.5 mW in the 1.25 GHz grade) is added to each SRAM's
+  Liberty power.
 - The ASAP7 extraction rules hold one RC model, so the SS and FF parasitics
   carry the same wires.
 - Three mutants survive the testbench: two in the accumulator saturation,
@@ -99,9 +104,9 @@ Open, and stated in the documents:
 - The first transfer of the south port after a DSP reset reaches no port, so
   only the RTL probe (`make port_reset`) checks it.
 - The shipped constraints name port reference registers chosen on the SS
-  wires, so the read-back at FF differs from the sign-off by 0.8 ps of setup
-  at two endpoints, which `flow/handoff_differences.tsv` lists with their
-  cause (integration notes, section Clocks and port budgets).
+  wires, so the read-back at FF can differ from the sign-off by up to about
+  1 ps, and `flow/handoff_differences.tsv` (and `_1250.tsv`) list each such
+  endpoint with its cause (integration notes, section Clocks and port budgets).
 
 ## Using it
 
@@ -118,17 +123,23 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 tools named in [tools/README.rst](tools/README.rst), where every tool-specific
 file lives.
 
+The targets below build the 1.125 GHz grade into `build`, and with `GRADE=1250`
+the 1.25 GHz grade into `build/grade1250`. `make ci` and `make outline_match`
+cover both grades.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset and correlator simulations; the bench at K = 2, 3 and 4 |
+| `make ci` | the test command, for both grades in turn: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset and correlator simulations; the bench at K = 2, 3 and 4, where a failed run passes only under its row in `tb/pending` |
 | `make synth` | synthesis into `build/synth` |
 | `make counts` | synthesis at K = 2, 3 and 4 into `runs/cell_counts.csv` |
 | `make place` | the layout flow through placement into `build/flow` |
 | `make final` | the flow to the routed, filled and merged GDS |
 | `make signoff` | rebuilds what is missing, runs the full sign-off and the project's own scripts |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back |
+| `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
 
-A rebuild from a clean checkout takes about 40 minutes with `make signoff`, 15
-of them in the sign-off command, and needs about 25 GB of memory at its peak.
-`make handoff` then takes about 8 minutes, and `make ci` about 9. `build/` may
-be a link to a larger disk. Runs and their records are in `runs/`.
+A rebuild from a clean checkout takes about 50 minutes for one grade with
+`make signoff`, about 23 of them in the sign-off command, and needs about 25 GB
+of memory at its peak. Both grades side by side took 58 minutes in the release
+runs. `make handoff` then takes about 8 minutes, and `make ci` about 11 for
+both grades. `build/` may be a link to a larger disk. Runs and their records are in `runs/`.
