@@ -210,10 +210,16 @@ Worst paths
    1.125 GHz, hold at FF
        13.9      164.7       190.3     29.0       1  u_error.ii_high[1][0]$_DFF_P_ -> u_error.ii_low[1][5]$_DFF_P_/SI
        14.0      163.9       189.4     29.9       1  u_error.iq_high[0][2]$_DFF_P_ -> u_error.qi_low[0][2]$_DFF_P_/SI
+       14.0      162.2       187.2     31.5       1  u_update.g_coefficient[1].g_part[0].third_stepped[10]$_DFF_P_ -> u_update.coefficients[61]$_SDFFE_PP0P_/SI
+       14.0      159.6       184.7     29.1       1  u_basis.filter_terms[23]$_DFF_P_ -> u_basis.buffer_terms[15]$_DFF_P_/SI
+       14.0      163.2       188.7     30.1       1  u_filter.sum_valid$_SDFF_PP0_ -> u_filter.product_sample_i[1]$_DFF_P_/SI
 
    1.25 GHz, hold at FF
        14.0      181.9       208.7     26.8       1  u_basis.sample_line[1][22]$_DFF_P_ -> u_basis.sample_line[1][25]$_DFF_P_/SI
        14.0      181.7       208.8     32.2       1  u_align.aligned_terms[43]$_DFF_P_ -> g_corr[1].u_correlator.term_i[8]$_DFF_P_/SI
+       14.1      182.4       208.5     26.3       1  u_basis.sample_line[0][23]$_DFF_P_ -> u_basis.sample_line[1][24]$_DFF_P_/SI
+       14.1      179.7       206.8     31.1       1  u_align.sample_holding[6]$_DFF_P_ -> u_align.sample_holding[4]$_DFF_P_/SI
+       14.1      181.9       208.3     30.8       1  u_basis.g_term[1].part_q[0][14]$_DFF_P_ -> u_basis.g_term[1].part_q[0][15]$_DFF_P_/SI
 
 The worst setup paths of both grades are the basis terms' products behind the
 lag registers and the correlators' partial products, 783 to 802 ps of data in

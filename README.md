@@ -42,7 +42,7 @@ capture of full scan at 10 ns in both grades.
 
 The worst setup paths of both grades carry 700 to 800 ps of data through
 adder chains, in a basis term's product behind the lag registers or a
-correlator's partial products, and their launch clock arrives 38 to 47 ps
+correlator's partial products, and their launch clock arrives 41 to 47 ps
 after their capture clock with the 5% derates. The record lists the five worst
 of each grade. The skew at the port registers is the largest distance of a port
 register's clock arrival from the mean arrival over every register of its
