@@ -31,6 +31,11 @@ module ballarat_dpd_tb;
   real period_ns;
   real ring_period_ns;
   real ring_offset_ns;
+  int ring_period_ps;
+  int ring_high_ps;
+  int ring_low_ps;
+  string ring_period_source;
+  longint unsigned ring_clock_state;
   int clock_low_ps;
   int clock_high_ps;
   int errors;
@@ -87,7 +92,6 @@ module ballarat_dpd_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.889;
     end
-    ring_period_ns = 4.0;
     stimulus_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20);
     for (int i = 0; i < test_name.len(); i++) begin
       stimulus_state = stimulus_state * 31 + longint'(test_name[i]);
@@ -96,13 +100,54 @@ module ballarat_dpd_tb;
     void'(stimulus_random());
     void'(ring_random());
 
+    // Pick the ring clock period
+    // The ring clock is asynchronous to clk: its period is 4.000 ns with a frequency offset that each test and seed
+    // draws from 0.25% to 1.00% either way, a whole number of ps (10 to 40 ps), so that its edges drift across
+    // clk within a run at any clk period. A draw whose period in ps shares a factor with clk's is drawn again,
+    // so that the ring edges meet every ps of the clk period rather than a few phases of it. The period has a
+    // generator of its own, so the stimulus and ring draws are those of a run at 4.000 ns. +ring_period_ps
+    // forces a period.
+    ring_clock_state = stimulus_state ^ 64'hD1B5_4A32_D192_ED03;
+    void'(next_random(ring_clock_state));
+    if ($value$plusargs("ring_period_ps=%d", ring_period_ps)) begin
+      ring_period_source = "forced";
+    end else begin
+      int clk_ps;
+      int a;
+      int b;
+      int remainder;
+      clk_ps = int'(period_ns * 1000.0);
+      do begin
+        ring_period_ps = 10 + int'(next_random(ring_clock_state) % 31);
+        if (next_random(ring_clock_state) % 2 == 1) begin
+          ring_period_ps = -ring_period_ps;
+        end
+        ring_period_ps += 4000;
+        a = ring_period_ps;
+        b = clk_ps;
+        while (b != 0) begin
+          remainder = a % b;
+          a = b;
+          b = remainder;
+        end
+      end while (a != 1);
+      ring_period_source = "drawn";
+    end
+    if (ring_period_ps < 2) begin
+      $fatal(1, "ring_period_ps must be at least 2 ps, not %0d", ring_period_ps);
+    end
+    ring_period_ns = real'(ring_period_ps) / 1000.0;
+    ring_high_ps = ring_period_ps / 2;
+    ring_low_ps = ring_period_ps - ring_high_ps;
+
     // Pick the ring clock phase
     ring_offset_ns = real'(ring_random() % 4000) / 1000.0;
     // A cast from real already rounds, so add no half before it.
     clock_high_ps = int'(period_ns * 1000.0) / 2;
     clock_low_ps = int'(period_ns * 1000.0) - clock_high_ps;
-    $display("test %s seed %0d clk %0.3f ns ring_clk %0.3f ns offset %0.3f ns", test_name, seed,
-             period_ns, ring_period_ns, ring_offset_ns);
+    $display("test %s seed %0d clk %0.3f ns ring_clk %0.3f ns offset %0.3f ns (ring_clk period %0d ps, %s, %s%0d ps from 4.000 ns)",
+             test_name, seed, period_ns, ring_period_ns, ring_offset_ns, ring_period_ps, ring_period_source,
+             ring_period_ps < 4000 ? "-" : "+", ring_period_ps < 4000 ? 4000 - ring_period_ps : ring_period_ps - 4000);
   end
 
   // DSP clock
@@ -122,12 +167,12 @@ module ballarat_dpd_tb;
   initial begin
     ring_clk = 0;
     #0.001;
-    #(ring_offset_ns + ring_period_ns / 2.0);
+    #(ring_offset_ns + real'(ring_low_ps) / 1000.0);
     forever begin
       ring_clk = 1;
-      #(ring_period_ns / 2.0);
+      #(real'(ring_high_ps) / 1000.0);
       ring_clk = 0;
-      #(ring_period_ns / 2.0);
+      #(real'(ring_low_ps) / 1000.0);
     end
   end
 
