@@ -24,6 +24,19 @@ Clock          Period      Logic
                            crossings; asynchronous to ``clk``
 =============  ==========  ==================================================
 
+The two clocks have no phase or frequency relation, so a command can cross at
+any phase of ``clk``. The top-level testbench models this at every speed grade:
+each test and seed draws the ``ring_clk`` period from 4.000 ns with a frequency
+offset of 0.25% to 1.00% either way, a whole number of ps (3.960 to 3.990 ns or
+4.010 to 4.040 ns), and draws again while the period in ps shares a factor with
+that of ``clk``, so that the ring edges drift across every ps of the ``clk``
+period within one run. A draw with a common factor of 40 ps (3.960 ns at
+0.800 ns) meets only 20 phases, and the commands test then missed an offset
+from a window end. The run prints the period in its first line, and
+``+ring_period_ps`` forces one. The offset is far wider than an oscillator's
+tolerance, so that one run sweeps the phases; the design's timing takes none
+of it, since the crossings are bounded by the DSP period alone.
+
 Each domain has an active-low reset input (``rst_n`` for ``clk``,
 ``ring_rst_n`` for ``ring_clk``). Each enters a two-flop synchronizer of its
 own domain, and every other register of the domain is reset synchronously by

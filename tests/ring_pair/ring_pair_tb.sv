@@ -155,12 +155,22 @@ module ring_pair_tb;
     end
   endfunction
 
-  // Generate the DSP clock
+  real period_ns;
+  int clock_high_ps;
+  int clock_low_ps;
+
+  // Generate the DSP clock at the grade's period
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "give the clk period of the grade with +period_ns");
+    end
+    clock_high_ps = int'(period_ns * 1000.0) / 2;
+    clock_low_ps = int'(period_ns * 1000.0) - clock_high_ps;
+    $display("clk period %0d ps", clock_low_ps + clock_high_ps);
     clk = 1'b0;
     forever begin
-      #0.445 clk = 1'b1;
-      #0.444 clk = 1'b0;
+      #(real'(clock_low_ps) / 1000.0) clk = 1'b1;
+      #(real'(clock_high_ps) / 1000.0) clk = 1'b0;
     end
   end
 
