@@ -6,6 +6,10 @@ SIMULATOR = poppy
 SIM_SEED ?= 1
 SIM_OPTIONS = --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
+# DSP clock period of the grade, from its design description
+SIM_CLK_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+SIM_CLK_PERIOD = +period_ns=$(or $(SIM_CLK_PERIOD_NS),$(error no clk period in $(DESIGN_DESCRIPTION)))
+
 # Cell models for netlists
 # The kit's models are RVT only. Each Vt flavour of a cell has the same function, so copies under the L and SL
 # names serve for those cells; they are made in the build folder at run time.
@@ -44,13 +48,13 @@ four_state_rtl: $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH) tb/ICGx1_ASAP7_75t_L.sv tb
 	mkdir -p $(FOUR_STATE_DIR)
 	@echo "four-state: RTL"
 	@$(call sim_run,$(FOUR_STATE_DIR)/rtl.log,FOUR-STATE PASS,--top four_state_tb $(FOUR_STATE_RTL) \
-	  tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(FOUR_STATE_BENCH))
+	  tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(FOUR_STATE_BENCH) $(SIM_CLK_PERIOD))
 
 four_state_netlist: $(FOUR_STATE_NETLIST) $(FOUR_STATE_BENCH) tb/fakeram_256x64.sv $(SIM_CELL_DIR)/cells.f
 	mkdir -p $(FOUR_STATE_DIR)
 	@echo "four-state: $(FOUR_STATE_NETLIST)"
 	@$(call sim_run,$(FOUR_STATE_DIR)/netlist.log,FOUR-STATE PASS,--top four_state_tb -nospecify \
-	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(FOUR_STATE_NETLIST) $(FOUR_STATE_BENCH))
+	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(FOUR_STATE_NETLIST) $(FOUR_STATE_BENCH) $(SIM_CLK_PERIOD))
 
 # Scan shift test of a stitched netlist, the placed one unless SCAN_NETLIST names another
 SCAN_DIR ?= $(CHECKS_DIR)/scan
@@ -97,13 +101,13 @@ ring_pair_rtl: $(RING_PAIR_RTL) $(RING_PAIR_BENCH) tb/ICGx1_ASAP7_75t_L.sv tb/fa
 	mkdir -p $(RING_PAIR_DIR)
 	@echo "ring pair: RTL from $(dir $(firstword $(RING_PAIR_RTL)))"
 	@$(call sim_run,$(RING_PAIR_DIR)/rtl.log,RING PAIR PASS,--top ring_pair_tb $(RING_PAIR_RTL) \
-	  tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(RING_PAIR_BENCH))
+	  tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(RING_PAIR_BENCH) $(SIM_CLK_PERIOD))
 
 ring_pair_netlist: $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH) tb/fakeram_256x64.sv $(SIM_CELL_DIR)/cells.f
 	mkdir -p $(RING_PAIR_DIR)
 	@echo "ring pair: $(RING_PAIR_NETLIST)"
 	@$(call sim_run,$(RING_PAIR_DIR)/netlist.log,RING PAIR PASS,--top ring_pair_tb -nospecify \
-	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH))
+	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH) $(SIM_CLK_PERIOD))
 
 # West and south valid registers against their pins through every DSP reset of the testbench's reset runs.
 # The probe reaches the registers by their RTL names, so it runs on the RTL alone.
@@ -118,7 +122,7 @@ port_reset: $(PORT_RESET_SOURCES)
 	@for run in $(PORT_RESET_RUNS); do \
 	  log=$(PORT_RESET_DIR)/resets_$$run.log; \
 	  echo "port reset probe: RTL, test=resets,$$run"; \
-	  $(call sim_run,$$log,PORT RESET PASS,--top ballarat_dpd_tb $(PORT_RESET_SOURCES) +test=resets \
+	  $(call sim_run,$$log,PORT RESET PASS,--top ballarat_dpd_tb $(PORT_RESET_SOURCES) +test=resets $(SIM_CLK_PERIOD) \
 	    $$(echo $$run | sed 's/^/+/; s/,/ +/g')) || exit 1; \
 	  grep -q '^BENCH PASS$$' $$log || { echo "port reset probe: the testbench failed, see $$log"; exit 1; }; \
 	done
@@ -133,7 +137,7 @@ correlator: $(CORRELATOR_RTL) $(CORRELATOR_BENCH) tb/ICGx1_ASAP7_75t_L.sv
 	mkdir -p $(CORRELATOR_DIR)
 	@echo "correlator: RTL from $(dir $(lastword $(CORRELATOR_RTL)))"
 	@$(call sim_run,$(CORRELATOR_DIR)/rtl.log,CORRELATOR PASS,--top correlator_tb $(CORRELATOR_RTL) \
-	  tb/ICGx1_ASAP7_75t_L.sv $(CORRELATOR_BENCH))
+	  tb/ICGx1_ASAP7_75t_L.sv $(CORRELATOR_BENCH) $(SIM_CLK_PERIOD))
 
 # Top testbench at each accepted term count
 # K is a localparam of the package, which no parameter override reaches, so each run builds from a copy of the
