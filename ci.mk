@@ -22,7 +22,8 @@ ci:
 ci_grade:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	@$(call ci_step,bench,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(SIGNOFF_BENCH) --out $(CI_DIR)/bench)
+	@$(call ci_step,bench,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(SIGNOFF_BENCH) --out $(CI_DIR)/bench; \
+	  $(LISTED_CHECKS) --report $(CI_DIR)/bench/report.json)
 	@$(call ci_step,mutants,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only mutants --out $(CI_DIR)/mutants)
 	@$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	@$(call ci_step,placement,$(MAKE) --no-print-directory place)

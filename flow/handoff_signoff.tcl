@@ -1,6 +1,78 @@
 # Sign-off run behind the shipped parasitics
 
 source [file join [file dirname [info script]] handoff_check.tcl]
+
+# Read the line that a pending reason accepts
+# It runs from accepts: " to the reason's last quote, so it may hold quotes. A reason with no such part, or with two,
+# accepts nothing.
+proc accepted_line {reason} {
+  set marker {accepts: "}
+  set first [string first $marker $reason]
+  if {$first < 0 || [string first $marker $reason [expr {$first + 1}]] >= 0 || [string index $reason end] ne "\""} {
+    return ""
+  }
+  return [string range $reason [expr {$first + [string length $marker]}] end-1]
+}
+
+# Tell why a failed bench log does not stand under an accepted line, or return nothing
+# Every mismatch counts, those shown must be all that the bench counted, and the bench must have printed its own end.
+proc bench_log_problem {path accepted} {
+  if {![file readable $path]} {
+    return "its log $path is missing"
+  }
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  set messages {}
+  foreach line $lines {
+    if {[regexp {^MISMATCH at \d+ ps: (.*)$} $line -> message]} {
+      lappend messages $message
+    }
+  }
+  if {![llength $messages]} {
+    return "$path has no MISMATCH line (a crash, a time-out or no BENCH PASS)"
+  }
+  set others [lsearch -all -inline -exact -not $messages $accepted]
+  if {[llength $others]} {
+    return "$path shows [llength $others] of [llength $messages] mismatches other than the accepted one, the first \"[lindex $others 0]\""
+  }
+  set end [lsearch -exact $lines "BENCH FAIL"]
+  if {[llength [lsearch -all -exact $lines "BENCH FAIL"]] != 1 || $end < 1 || ![regexp {^(\d+) mismatches$} [lindex $lines $end-1] -> counted]} {
+    return "$path does not hold the bench's mismatch count and BENCH FAIL once, so the run did not end as the bench ends it"
+  }
+  if {$counted != [llength $messages]} {
+    return "the bench counted $counted mismatches and $path shows [llength $messages], so some are not seen"
+  }
+  return ""
+}
+
+# Tell why a failed item does not stand under an accepted line, or return nothing
+# A bench failure's text gives only the line before the failure and the log of one start, so the mismatches are read
+# from the log of every start that the text says failed. Any other item fails on its text.
+proc item_problem {text accepted} {
+  if {![regexp {(?:^|: )BENCH FAIL, after: .*; see (\S+\.log)} $text -> log]} {
+    if {$text ne $accepted} {
+      return "its text differs from the accepted line"
+    }
+    return ""
+  }
+  set logs [list $log]
+  if {[regexp {fails from ([a-z0-9, ]+): } $text -> starts]} {
+    set starts [split [string map {" " ""} $starts] ,]
+    if {![regexp {^(.*)\.([a-z0-9]+)\.log$} $log -> stem named] || $named ni $starts} {
+      return "its text names the log $log, which belongs to none of the starts [join $starts {, }]"
+    }
+    set logs [lmap start $starts { string cat $stem . $start .log }]
+  }
+  foreach log $logs {
+    set problem [bench_log_problem $log $accepted]
+    if {$problem ne ""} {
+      return $problem
+    }
+  }
+  return ""
+}
+
 set run [handoff_setting HANDOFF_SIGNOFF]
 set layout [handoff_setting HANDOFF_DEF]
 set record [handoff_setting HANDOFF_RECORD]
@@ -25,7 +97,8 @@ puts "Handoff: sign-off run $run, verdict $verdict"
 # Require a passed sign-off, or an open one where the grade allows it
 # PARTIAL and FAIL leave checks unrun or failed. OPEN means that every failed item stands in a pending row; a grade
 # whose open items are listed may ship such views, marked as not signed off, so each check must then be passed, N/A
-# or open, and each failed item of an open check must carry its pending reason.
+# or open, and each failed item of an open check must carry its pending reason. The reason's accepted line must be
+# the item's failure, so that a run listed for one failure does not ship with another.
 set accept_open [handoff_setting HANDOFF_ACCEPT_OPEN]
 set signed_off 1
 if {$verdict eq "OPEN" && $accept_open eq "1"} {
@@ -42,13 +115,36 @@ if {$verdict eq "OPEN" && $accept_open eq "1"} {
   if {![llength $open_checks]} {
     handoff_stop "sign-off run $run is OPEN, but no check of it is open"
   }
-  set failed_items [regexp -all -inline {"name":\s*"((?:[^"\\]|\\.)*)",\s*"status":\s*"(?:fail|error)",\s*"text":\s*"(?:[^"\\]|\\.)*"(?:,\s*"pending":\s*"((?:[^"\\]|\\.)*)")?} $summary]
+
+  # Hold each failed item of each check to the accepted line of its row
+  # The failed items are also counted by status alone, so that an item that the pattern misses stops the hand-off.
+  set check_starts [regexp -all -indices -inline {"([a-z_]+)":\s*\{\s*"status":\s*"[a-z/]+"} $summary]
   set open_items {}
-  foreach {- name pending} $failed_items {
-    if {$pending eq ""} {
-      handoff_stop "item $name of sign-off run $run failed without a pending reason"
+  foreach {whole name_range} $check_starts {next_whole -} [lrange $check_starts 2 end] {
+    set check [string range $summary {*}$name_range]
+    set last [expr {$next_whole eq "" ? "end" : [lindex $next_whole 0] - 1}]
+    set body [string range $summary [lindex $whole 0] $last]
+    set failed_items [regexp -all -inline {"name":\s*"((?:[^"\\]|\\.)*)",\s*"status":\s*"(?:fail|error)",\s*"text":\s*"((?:[^"\\]|\\.)*)"(?:,\s*"pending":\s*"((?:[^"\\]|\\.)*)")?} $body]
+    set failed_count [regexp -all {"status":\s*"(?:fail|error)"} $body]
+    if {$failed_count != [llength $failed_items] / 4} {
+      handoff_stop "check $check of $path holds $failed_count failed items, of which [expr {[llength $failed_items] / 4}] were read with their name and text"
     }
-    lappend open_items [string map {\\\" \" \\\\ \\} "$name: $pending"]
+    foreach {- name text pending} $failed_items {
+      lassign [lmap field [list $name $text $pending] { subst -nocommands -novariables $field }] name text pending
+      if {$pending eq ""} {
+        handoff_stop "item $name of check $check of sign-off run $run failed without a pending reason"
+      }
+      set accepted [accepted_line $pending]
+      if {$accepted eq ""} {
+        handoff_stop "item $name of check $check of sign-off run $run failed on \"$text\", and its pending row carries no accepted line (accepts: \"LINE\" at the end of its reason)"
+      }
+      set problem [item_problem $text $accepted]
+      if {$problem ne ""} {
+        handoff_stop "item $name of check $check of sign-off run $run failed on \"$text\", which its pending row does not accept: $problem; the row accepts \"$accepted\""
+      }
+      puts "Handoff: item $name of check $check failed as its pending row accepts, on \"$accepted\""
+      lappend open_items "$name: $pending"
+    }
   }
   if {![llength $open_items]} {
     handoff_stop "sign-off run $run is OPEN, but no failed item with a pending reason was found in $path"
