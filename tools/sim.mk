@@ -150,8 +150,8 @@ BENCH_K_RUN_LIST = import json; design = json.load(open("$(DESIGN_DESCRIPTION)")
   period = design["clocks"][0]["period_ns"]; \
   [print(",".join(word.lstrip("+") for word in entry.split()), entry, f"+period_ns={period}") for entry in design["bench"]["plusargs"]]
 
-# A failed run passes only where a row of the grade's bench check in tb/pending covers it, as in the sign-off, and a
-# row that covers no failed run fails.
+# A failed run passes only where a row of the grade's bench check in tb/pending covers it, as in the sign-off, and
+# only when every mismatch line of its log is the one that the row accepts. A row that covers no failed run fails.
 BENCH_K_PENDING_KEY = $(basename $(notdir $(SIGNOFF_CONFIG))):bench
 
 .PHONY: bench_k bench_k_all
@@ -177,7 +177,8 @@ bench_k: $(BENCH_K_SOURCES) $(DESIGN_DESCRIPTION) scripts/report_figures.py scri
 	  echo "$$name $$verdict" >> $(BENCH_K_RUN_DIR)/verdicts.txt; \
 	  echo "bench at K = $(K), $$name: $$verdict, exit $$code, $$(awk '/^FIGURE / { printf "%s%s %s", separator, $$2, $$3; separator = ", " }' $$log)"; \
 	done < $(BENCH_K_RUN_DIR)/runs.txt; \
-	python3 scripts/listed_misses.py --pending tb/pending --key $(BENCH_K_PENDING_KEY) --verdicts $(BENCH_K_RUN_DIR)/verdicts.txt || status=1; \
+	python3 scripts/listed_misses.py --pending tb/pending --key $(BENCH_K_PENDING_KEY) --verdicts $(BENCH_K_RUN_DIR)/verdicts.txt \
+	  --logs $(BENCH_K_RUN_DIR) || status=1; \
 	python3 scripts/report_figures.py --logs $(BENCH_K_RUN_DIR) --out $(BENCH_K_RUN_DIR)/figures.txt || status=1; \
 	listed=$$(grep -c ' FAIL$$' $(BENCH_K_RUN_DIR)/verdicts.txt); \
 	if [ $$status -ne 0 ]; then echo "BENCH AT K = $(K) FAIL, see $(BENCH_K_RUN_DIR)"; exit 1; \
