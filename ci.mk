@@ -29,7 +29,8 @@ ci_grade:
 	@$(call ci_step,placement,$(MAKE) --no-print-directory place)
 	@$(call ci_step,check_floorplan,$(MAKE) --no-print-directory check_floorplan)
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
-	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early)
+	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early; \
+	  $(LISTED_CHECKS) --report $(CI_DIR)/early/report.json)
 	@$(call ci_step,four_state,$(MAKE) --no-print-directory four_state)
 	@$(call ci_step,scan_shift,$(MAKE) --no-print-directory scan_shift)
 	@$(call ci_step,ring_pair,$(MAKE) --no-print-directory ring_pair)
