@@ -132,7 +132,8 @@ $(FLOW_DIR)/results/final/ballarat_dpd.gds: $(RESULTS)/5_4_eco.odb
 # beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full; \
+	mkdir -p $(BUILD_DIR)/signoff; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log; \
 	$(LISTED_CHECKS) --report $(BUILD_DIR)/signoff/full/report.json || status=1; \
 	$(MAKE) --no-print-directory -k reports || status=1; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
@@ -140,6 +141,7 @@ signoff: final
 	$(MAKE) --no-print-directory ring_pair || status=1; \
 	$(MAKE) --no-print-directory port_reset || status=1; \
 	$(MAKE) --no-print-directory correlator || status=1; \
+	$(MAKE) --no-print-directory bench_k_all || status=1; \
 	exit $$status
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl

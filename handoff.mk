@@ -153,4 +153,6 @@ OUTLINE_FILES_def = $(foreach grade,1125 1250,$(BUILD_DIR_$(grade))/flow/results
 
 outline_match:
 	test -n "$(OUTLINE_FILES_$(OUTLINE_VIEW))" || { echo "outline match: OUTLINE_VIEW is lef or def, not $(OUTLINE_VIEW)"; exit 1; }
-	python3 scripts/compare_outlines.py $(OUTLINE_FILES_$(OUTLINE_VIEW))
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/compare_outlines.py $(OUTLINE_FILES_$(OUTLINE_VIEW)) > $(HANDOFF_WORK)/outline_match_$(OUTLINE_VIEW).txt; \
+	  status=$$?; cat $(HANDOFF_WORK)/outline_match_$(OUTLINE_VIEW).txt; exit $$status
