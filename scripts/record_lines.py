@@ -34,6 +34,7 @@ def insertion(corner, pin, arc):
 # its start pattern up to the next match of its end pattern.
 SUBJECTS = [
     ("Sign-off verdict and checks", [
+        lines("{signoff}.log", r"^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR) "),
         lines("{signoff}/report.json", r'^ "(verdict|release|not_run)": '),
         ("checks",),
     ]),
@@ -81,6 +82,7 @@ SUBJECTS = [
     ("SLVT share", [
         lines("reports/vt.txt", r"^(SLVT|LVT|RVT|total)\s+\d+", minimum=4),
         lines("reports/vt.txt", r"^(SLVT share|PASS|FAIL)", minimum=2),
+        lines("reports/vt.txt", r"^Hold buffers: \d+ cells", minimum=1),
     ]),
     ("Routing, DRC and LVS", [
         item("routing", "rules"),
@@ -122,6 +124,10 @@ SUBJECTS = [
         lines("reports/figures.txt", r"^test=\S+\s+\d+", minimum=12),
         lines("reports/figures.txt", r"^(PASS|FAIL)"),
     ]),
+    ("Bench at each term count", [
+        lines("checks/bench_k/figures.txt", r"^[234]\s+\d+/\d+\s", minimum=3),
+        *[lines(f"checks/bench_k/k{k}/verdicts.txt", r"^\S+ (pass|FAIL)$", minimum=12) for k in (2, 3, 4)],
+    ]),
     ("Project simulations", [
         lines("checks/scan/scan_lag0.log", r"^SCAN SHIFT (PASS|FAIL)"),
         lines("checks/scan/scan_lag400.log", r"^SCAN SHIFT (PASS|FAIL)"),
@@ -133,7 +139,13 @@ SUBJECTS = [
           for run in ("seed=1", "seed=2,ram_fill=ones", "seed=3,ram_fill=pattern")],
         lines("checks/correlator/rtl.log", r"^CORRELATOR (PASS|FAIL)"),
     ]),
-    ("Accumulator loops", [
+    ("Accumulator loops on the sign-off's parasitics", [
+        lines("reports/accumulators.txt", r"^Endpoints: "),
+        lines("reports/accumulators.txt", r"^g_corr\[\d\]\.u_correlator\s+[iq]\s+\d+", minimum=8),
+        lines("reports/accumulators.txt", r"^total\s+\d+"),
+        lines("reports/accumulators.txt", r"^(PASS|FAIL)"),
+    ]),
+    ("Accumulator loops of the hand-off", [
         lines(LOOPS, r"^Endpoints: "),
         lines(LOOPS, r"^g_corr\[\d\]\.u_correlator\s+[iq]\s+\d+", minimum=8),
         lines(LOOPS, r"^total\s+\d+"),
@@ -363,6 +375,8 @@ def main():
     parser.add_argument("build", help="build folder of one grade, such as build or build/grade1250")
     parser.add_argument("--signoff", help="sign-off run folder (default: BUILD/signoff/full)")
     parser.add_argument("--out", help="file to write, only when every line is found")
+    parser.add_argument("--without-handoff", action="store_true",
+                        help="leave out the subjects of the hand-off views, for a build that has none")
     args = parser.parse_args()
 
     build = os.path.normpath(args.build)
@@ -383,6 +397,12 @@ def main():
     # Take each subject's lines
     for heading, expectations in SUBJECTS:
         output += ["", f"== {heading}"]
+        if args.without_handoff and any(
+                expectation[0] == "insertion" or (expectation[0] == "lines" and expectation[1].startswith("handoff/"))
+                for expectation in expectations):
+            output.append("left out: this build has no hand-off views (--without-handoff)")
+            print(f"{heading}: left out, no hand-off views", file=sys.stderr)
+            continue
         taken = {}
         for expectation in expectations:
             try:

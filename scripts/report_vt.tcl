@@ -10,8 +10,15 @@ set block [report_read_layout $def]
 set counts [dict create SLVT 0 LVT 0 RVT 0]
 set left_out [dict create fill_and_decap 0 taps 0 macros 0]
 set unknown {}
+set hold_buffers 0
+set hold_area 0.0
+set dbu [[$block getTech] getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
   switch -- [$master getType] {
     CORE_SPACER { dict incr left_out fill_and_decap }
     CORE_WELLTAP { dict incr left_out taps }
@@ -58,4 +65,10 @@ if {$slvt > $limit} {
   puts [format "PASS: SLVT share %.2f%% is within %.0f%%" $slvt $limit]
 }
 lappend lines "" [format "SLVT share %.2f%%, limit %.0f%%" $slvt $limit]
+
+# Count the hold buffers
+# The repair names each buffer it inserts for hold holdN, so the count covers every stage's hold repair.
+set line [format "Hold buffers: %d cells, %.1f um2" $hold_buffers $hold_area]
+puts $line
+lappend lines $line
 report_finish "Vt share" $lines
