@@ -139,6 +139,16 @@ correlator: $(CORRELATOR_RTL) $(CORRELATOR_BENCH) tb/ICGx1_ASAP7_75t_L.sv
 	@$(call sim_run,$(CORRELATOR_DIR)/rtl.log,CORRELATOR PASS,--top correlator_tb $(CORRELATOR_RTL) \
 	  tb/ICGx1_ASAP7_75t_L.sv $(CORRELATOR_BENCH) $(SIM_CLK_PERIOD))
 
+# One run of the top testbench on the RTL, with the plusargs of RUN_FILE; it ends as the testbench ends it
+BENCH_ONE_DIR ?= $(CHECKS_DIR)/bench_one
+
+.PHONY: bench_one
+bench_one: $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv model/dpd_model.sv tb/ballarat_dpd_tb.sv
+	test -f "$(RUN_FILE)" || { echo "bench_one: give a plusarg file, such as RUN_FILE=tests/ring_clock/locked_to_clk.f"; exit 1; }
+	mkdir -p $(BENCH_ONE_DIR)
+	@$(call sim_run,$(BENCH_ONE_DIR)/$(basename $(notdir $(RUN_FILE))).log,BENCH PASS,--top ballarat_dpd_tb \
+	  $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv model/dpd_model.sv tb/ballarat_dpd_tb.sv -f $(RUN_FILE))
+
 # Top testbench at each accepted term count
 # K is a localparam of the package, which no parameter override reaches, so each run builds from a copy of the
 # package with K changed in the build folder. The runs and the clock period are those of the design description.
