@@ -18,6 +18,16 @@ create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# Budget between the two clock pins
+# The chip holds the clk and ring_clk pins of each copy within 20 ps of each other in the test mode. Every path
+# between the two clocks takes that budget on top of the clocks' own uncertainty, both ways, so either pin may
+# lead by 20 ps.
+set clock_pin_budget 20
+foreach {launch capture} {clk ring_clk ring_clk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {27 + $clock_pin_budget}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $clock_pin_budget}]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

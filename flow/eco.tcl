@@ -46,11 +46,16 @@ repair_timing_helper
 repair_timing -hold -hold_margin $::env(DPD_ECO_HOLD_MARGIN) -verbose
 
 # Repair hold in the test mode too, where both clocks capture together and the paths between them have hold checks
-# The margin goes into the hold uncertainty here, and the repair runs at a margin just under 0, which keeps it
-# from padding the endpoints that meet hold narrowly a second time. The functional pass has padded them once.
+# The margin goes into the hold uncertainty here, that of each clock and that between the clocks, which holds the
+# budget between the two clock pins. The repair runs at a margin just under 0, which keeps it from padding the
+# endpoints that meet hold narrowly a second time. The functional pass has padded them once.
 use_test_mode
 timing_reports 5_4_eco_in_test
 set_clock_uncertainty -hold [expr {8 + $::env(DPD_ECO_HOLD_MARGIN)}] [all_clocks]
+foreach {launch capture} {clk ring_clk ring_clk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold \
+    [expr {8 + $::clock_pin_budget + $::env(DPD_ECO_HOLD_MARGIN)}]
+}
 repair_timing -hold -hold_margin -0.01 -verbose
 use_functional_mode
 detailed_placement

@@ -1,13 +1,17 @@
 # Switch between the functional and the test mode's constraints
 
-# Take off every exception that either mode sets
+# Take off what only one mode sets
 # The two modes share derates and the port environment, and each sets every port delay again without
-# -add_delay, which replaces the other mode's, so only the exceptions need taking off.
+# -add_delay, which replaces the other mode's. Only the exceptions and the test mode's uncertainty between the
+# clocks need taking off.
 proc clear_mode_constraints {} {
   unset_path_exceptions -from [get_clocks clk] -to [get_clocks ring_clk]
   unset_path_exceptions -from [get_clocks ring_clk] -to [get_clocks clk]
   unset_path_exceptions -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
   unset_path_exceptions -from [get_ports {rst_n ring_rst_n}]
+  foreach {launch capture} {clk ring_clk ring_clk clk} {
+    unset_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture]
+  }
 }
 
 # Time the test mode, where both clocks capture together
@@ -15,6 +19,7 @@ proc use_test_mode {} {
   clear_mode_constraints
   set ::clock_tree_built 1
   source [file join $::env(DPD_CONSTRAINTS) shift.sdc]
+  set ::clock_pin_budget $clock_pin_budget
   set_propagated_clock [all_clocks]
 }
 

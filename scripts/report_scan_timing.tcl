@@ -397,6 +397,50 @@ proc mean_arrival {pins} {
   expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : ""}
 }
 
+# Hold uncertainty that the timer takes on one path, from its report
+# The path objects give no uncertainty, so the path is written out and its line read. A path between the two clocks
+# must show the uncertainty set between them, which holds the budget between the two clock pins.
+proc hold_uncertainty {start end launch} {
+  set path [file rootname [report_setting REPORT_OUT]]_hold_from_$launch.txt
+  report_checks -through $start -to $end -path_delay min -format full_clock_expanded -digits 2 > $path
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+(inter-clock uncertainty|clock uncertainty)\s*$} $text -> value kind]} {
+    report_fail "$::session: no clock uncertainty in the hold path from [get_full_name $start] to [get_full_name $end] ($path)"
+    return ""
+  }
+  if {$kind ne "inter-clock uncertainty"} {
+    report_fail "$::session: the hold path from [get_full_name $start] to [get_full_name $end] takes no uncertainty\
+between the clocks ($path)"
+  }
+  expr {abs($value)}
+}
+
+# Mean clock arrival over every scan cell of each clock, as the layout matches the ring clock
+proc clock_offset {} {
+  set pins [dict create clk {} ring_clk {}]
+  foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
+    set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] == 1 && [dict exists $pins $clocks]} {
+      dict lappend pins $clocks $pin
+    }
+  }
+  set fields [dict create]
+  foreach clock {clk ring_clk} {
+    set mean [mean_arrival [dict get $pins $clock]]
+    if {$mean eq ""} {
+      report_fail "$::session: no clock arrival at the scan cells of $clock"
+    }
+    dict set fields $clock [list [llength [dict get $pins $clock]] $mean]
+  }
+  record offset $::corner $fields
+  puts [format "%s: mean clock arrival %s ps at %d clk scan cells, %s ps at %d ring_clk scan cells" $::session \
+    [shown [lindex [dict get $fields clk] 1]] [lindex [dict get $fields clk] 0] [shown [lindex [dict get $fields ring_clk] 1]] \
+    [lindex [dict get $fields ring_clk] 0]]
+}
+
 # Receivers of one clock's registers among the other clock's scan cells
 # Every D pin of a scan cell of the capturing clock that a register of the launching clock reaches is timed, and the
 # pins whose worst hold path of all starts at such a register are counted apart. Both clocks pulse together in the
@@ -477,6 +521,7 @@ proc crossing {launch capture} {
   }
   set launch_pin [dict get $hold_row launch_clock_pin]
   set launch_arrival [expr {$launch_pin eq "" ? "" : [get_property $launch_pin arrival_min_rise]}]
+  set uncertainty [hold_uncertainty [dict get $hold_row start] [dict get $hold_row end] $launch]
 
   # Mean clock arrival of the launching registers and of the receivers
   set launchers {}
@@ -502,7 +547,7 @@ proc crossing {launch capture} {
 
   set fields [dict create receivers [dict size $receivers] own $own others [llength $others] \
     hold $hold_slack hold_end [get_full_name [dict get $hold_row end]] hold_start [get_full_name [dict get $hold_row start]] \
-    launch_arrival $launch_arrival capture_arrival [dict get $hold_row capture_clock] under $under \
+    launch_arrival $launch_arrival capture_arrival [dict get $hold_row capture_clock] under $under uncertainty $uncertainty \
     setup $setup_slack setup_end [expr {$setup_row eq "" ? "" : [get_full_name [dict get $setup_row end]]}] \
     setup_start [expr {$setup_row eq "" ? "" : [get_full_name [dict get $setup_row start]]}] \
     other $other_slack other_end [expr {$other_row eq "" ? "" : [get_full_name [dict get $other_row end]]}] \
@@ -648,6 +693,7 @@ proc shown {value} {
 if {$mode eq "shift"} {
   set cells [liberty_cells $corner]
   set roles [dict create]
+  clock_offset
   crossing ring_clk clk
   crossing clk ring_clk
   enable_timing
@@ -673,9 +719,9 @@ if {[info exists ::env(REPORT_SCAN_EARLIER)] && $::env(REPORT_SCAN_EARLIER) ne "
     }
     set handle [open $path]
     foreach line [split [string trim [read $handle]] \n] {
-      set lengths {note 3 port {9 10} lockup 8 crossing 5 receiver 6 enable 4 enable_count 5 fail 2}
+      set lengths {note 3 port {9 10} lockup 8 crossing 5 receiver 6 enable 4 enable_count 5 offset 3 fail 2}
       if {[catch {llength $line} length] || ![dict exists $lengths [lindex $line 0]] || $length ni [dict get $lengths [lindex $line 0]]
-          || ([lindex $line 0] in {crossing enable} && [catch {dict size [lindex $line end]}])} {
+          || ([lindex $line 0] in {crossing enable offset} && [catch {dict size [lindex $line end]}])} {
         report_stop "line of $path not understood: $line"
       }
       if {[lindex $line 0] eq "fail"} {
@@ -714,6 +760,7 @@ set crossings [dict create]
 set receivers [dict create]
 set enables [dict create]
 set enable_counts [dict create]
+set offsets [dict create]
 foreach item $records {
   switch -- [lindex $item 0] {
     lockup {lappend lockups $item}
@@ -724,6 +771,7 @@ foreach item $records {
     }
     enable {dict set enables [lrange $item 1 2] [lindex $item 3]}
     enable_count {dict set enable_counts [lindex $item 1] [lrange $item 2 end]}
+    offset {dict set offsets [lindex $item 1] [lindex $item 2]}
   }
 }
 set shift_corners {}
@@ -737,8 +785,9 @@ foreach name [lsort -decreasing $sessions] {
 proc crossing_lines {corner launch fields} {
   dict with fields {
     set lines [list "$corner: $receivers receivers, $own of them with their worst hold path of all from $launch" \
-      [format "  Hold: worst %.1f at %s from %s, clock at %s (early) at launch and %s (late) at capture, %d receivers under 0 ps" \
-        $hold $hold_end $hold_start [shown $launch_arrival] [shown $capture_arrival] $under] \
+      [format "  Hold: worst %.1f at %s from %s, clock at %s (early) at launch and %s (late) at capture, %s uncertainty,\
+%d receivers under 0 ps" $hold $hold_end $hold_start [shown $launch_arrival] [shown $capture_arrival] [shown $uncertainty] \
+        $under] \
       "  Setup: worst [shown $setup] at $setup_end from $setup_start" \
       "  Mean clock arrival: [shown $launch_mean] at the $launchers launching $launch registers,\
 [shown $capture_mean] at the $capturers receivers"]
@@ -768,12 +817,31 @@ if {[llength $lockups]} {
   }
 }
 
+# Ring clock offset at each corner of the shift mode
+if {[llength $shift_corners]} {
+  lappend lines "" "Ring clock in the shift mode, in ps: the mean clock arrival over every scan cell of each clock, and that of\
+  ring_clk less that of clk."
+  foreach item_corner $shift_corners {
+    if {![dict exists $offsets $item_corner]} {
+      report_fail "the ring clock offset at $item_corner is missing from the report"
+      continue
+    }
+    set fields [dict get $offsets $item_corner]
+    lassign [dict get $fields clk] dsp_count dsp_mean
+    lassign [dict get $fields ring_clk] ring_count ring_mean
+    set offset [expr {$dsp_mean eq "" || $ring_mean eq "" ? "" : $ring_mean - $dsp_mean}]
+    lappend lines [format "%s: clk %s at %d scan cells, ring_clk %s at %d scan cells, offset %s" $item_corner [shown $dsp_mean] \
+      $dsp_count [shown $ring_mean] $ring_count [expr {$offset eq "" ? "none" : [format %+.1f $offset]}]]
+  }
+}
+
 # Receiver sections, one for each direction
 if {[llength $shift_corners]} {
   foreach {launch capture} {ring_clk clk clk ring_clk} {
     lappend lines "" "Receivers of $launch in $capture in the shift mode, in ps. A receiver is the D pin of a $capture scan cell that a\
-  $launch register reaches, and its slack is that of the worst path from there. A mean clock arrival is midway between the\
-  early and the late arrival."
+  $launch register reaches, and its slack is that of the worst path from there. The uncertainty of a path between the\
+  clocks holds the budget between the two clock pins, so the slack is the margin beyond it. A mean clock arrival is midway\
+  between the early and the late arrival."
     foreach item_corner $shift_corners {
       if {![dict exists $crossings [list $item_corner $launch $capture]]} {
         report_fail "the receivers of $launch in $capture at $item_corner are missing from the report"
