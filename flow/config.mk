@@ -46,7 +46,12 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
   -tree_buf BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L $(DPD_CTS_BOUNDS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DPD_HOME)/flow/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 5
+
+# Repair hold to 5 ps at the clock tree and to 12 ps in the ECO, each through the clocks' hold uncertainty. The other
+# repairs mend only endpoints that miss. At a margin of 0 or more the repair also pads endpoints that meet it
+# narrowly, for up to half a percent of the area at each call, which the ECO's margin makes unnecessary.
+export HOLD_SLACK_MARGIN = -0.01
+export DPD_CTS_HOLD_MARGIN = 5
 export DPD_ECO_HOLD_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 

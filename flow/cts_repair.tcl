@@ -28,8 +28,15 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 scan_reorder
 estimate_parasitics -placement
 
-# Repair setup and hold
-repair_timing_helper
+# Repair setup
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+
+# Repair hold to the stage's margin, held in the clocks' hold uncertainty until the constraints are read again
+set_clock_uncertainty -hold [expr {8 + $::env(DPD_CTS_HOLD_MARGIN)}] [all_clocks]
+repair_timing -hold -hold_margin -0.01 -verbose
+source $::env(DPD_FLOW_SDC)
 detailed_placement
 estimate_parasitics -placement
 

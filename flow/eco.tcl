@@ -42,13 +42,13 @@ repair_design_helper
 repair_timing_helper
 
 # Repair hold to a wider margin, because flat timing at the chip reads hold inside a block a few ps worse
-# than the block alone
-repair_timing -hold -hold_margin $::env(DPD_ECO_HOLD_MARGIN) -verbose
+# than the block alone. The margin goes into the hold uncertainty, as in the test mode below.
+set_clock_uncertainty -hold [expr {8 + $::env(DPD_ECO_HOLD_MARGIN)}] [all_clocks]
+repair_timing -hold -hold_margin -0.01 -verbose
 
 # Repair hold in the test mode too, where both clocks capture together and the paths between them have hold checks
 # The margin goes into the hold uncertainty here, that of each clock and that between the clocks, which holds the
-# budget between the two clock pins. The repair runs at a margin just under 0, which keeps it from padding the
-# endpoints that meet hold narrowly a second time. The functional pass has padded them once.
+# budget between the two clock pins.
 use_test_mode
 timing_reports 5_4_eco_in_test
 set_clock_uncertainty -hold [expr {8 + $::env(DPD_ECO_HOLD_MARGIN)}] [all_clocks]
