@@ -9,13 +9,17 @@ BUILD_DIR = $(BUILD_DIR_$(GRADE))
 ifeq ($(GRADE),1125)
 GRADE_SUFFIX =
 FLOORPLAN_UTILIZATION = 0.54
+export DPD_PLACE_DENSITY = 0.60
 else ifeq ($(GRADE),1250)
 GRADE_SUFFIX = _1250
 
-# Hold this grade to 55% of the same frozen core, with the same tolerance. Synthesis at 800 ps gives 53,281 cells
-# against 50,232 at 889 ps, and flow/core_size.tcl plans 55.05% of the core for them against 53.79%. The 1.26
-# points between the two, added to the specification's 54%, give 55.3%, which is rounded to 55%.
-FLOORPLAN_UTILIZATION = 0.55
+# Hold this grade to the specification's 54% of the same frozen core, with the same tolerance as the 1.125 GHz grade
+FLOORPLAN_UTILIZATION = 0.54
+
+# Let placement pack the logic to 70%. At 60% this grade's global routes used 19% of the tracks with no overflow,
+# and at 70% the placer's routing estimate keeps its worst 1% under the target (0.993), with 7% less wire. The
+# 1.125 GHz grade keeps 60%, where it has the area and its setup margin is 11 ps larger.
+export DPD_PLACE_DENSITY = 0.70
 
 # Ship this grade's views from a sign-off whose only failures stand in tb/pending, marked as not signed off
 HANDOFF_ACCEPT_OPEN = 1

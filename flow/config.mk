@@ -34,7 +34,8 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # Placement and scan stitch
-export PLACE_DENSITY = 0.60
+# Placement density of the grade, from the Makefile
+export PLACE_DENSITY = $(DPD_PLACE_DENSITY)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DPD_HOME)/flow/scan_stitch.tcl
