@@ -85,6 +85,15 @@ if {[info exists ::scan_en_free]} {
   # scan_en reaches scan_out only through the output gates. It is held low in functional use, so that path carries no
   # transition in this mode, and the test mode gives it two periods.
   set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+
+  # Bound the scan_en tree by the test mode's half shift period rather than by the crossing bound of one DSP period,
+  # which it takes from its ring_clk input delay and which left only about 355 ps for the tree after the clock tree.
+  # scan_en changes only between shift cycles, and the test mode times it to every scan cell and clock gate.
+  set shift_period [expr {[info exists ::env(DPD_SHIFT_PERIOD_PS)] ? $::env(DPD_SHIFT_PERIOD_PS) : ""}]
+  if {![string is integer -strict $shift_period] || $shift_period <= 0} {
+    error "DPD_SHIFT_PERIOD_PS must be set to a whole number of ps for layout"
+  }
+  set_max_delay [expr {$shift_period / 2}] -ignore_clock_latency -from [get_ports scan_en]
 }
 
 # Clock the resets at no delay so that their paths have a start. Each is asynchronous and enters only a

@@ -8,6 +8,7 @@ proc clear_mode_constraints {} {
   unset_path_exceptions -from [get_clocks clk] -to [get_clocks ring_clk]
   unset_path_exceptions -from [get_clocks ring_clk] -to [get_clocks clk]
   unset_path_exceptions -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+  unset_path_exceptions -from [get_ports scan_en]
   unset_path_exceptions -from [get_ports {rst_n ring_rst_n}]
   foreach {launch capture} {clk ring_clk ring_clk clk} {
     unset_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture]
