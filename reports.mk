@@ -84,4 +84,7 @@ report_figures:
 report_outline:
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/outline.txt
-	$(REPORT_ENV) REPORT_UTILIZATION=$(FLOORPLAN_UTILIZATION) REPORT_OUT=$(REPORTS_DIR)/outline.txt $(REPORT_TCL) scripts/report_outline.tcl
+	$(REPORT_ENV) REPORT_UTILIZATION=$(FLOORPLAN_UTILIZATION) REPORT_OUT=$(REPORTS_DIR)/outline.txt $(REPORT_TCL) scripts/report_outline.tcl \
+	  || test -f $(REPORTS_DIR)/outline.txt
+	python3 scripts/listed_checks.py --pending tb/pending --lines $(REPORTS_DIR)/outline.txt \
+	  --key outline_$(basename $(notdir $(SIGNOFF_CONFIG)))

@@ -8,10 +8,14 @@ import sys
 parser = argparse.ArgumentParser(
     description="Hold the failed checks of a sign-off report to the project's own rows of a pending list.")
 parser.add_argument("--pending", required=True, help="pending list, whose project rows have a key without a colon")
-parser.add_argument("--report", required=True, help="report.json of a sign-off run")
-parser.add_argument("--check", required=True, help="the one check that the rows may cover, such as lock")
+source = parser.add_mutually_exclusive_group(required=True)
+source.add_argument("--report", help="report.json of a sign-off run")
+source.add_argument("--lines", help="a project report whose failures are its lines FAIL: TEXT, and whose last such line is the tally")
+parser.add_argument("--check", help="with --report, the one check that the rows may cover, such as lock")
 parser.add_argument("--key", required=True, help="the rows' key, such as lock_ballarat_dpd")
 args = parser.parse_args()
+if args.report and not args.check:
+    parser.error("--report needs --check")
 
 ACCEPTS = 'accepts: "'
 
@@ -40,6 +44,31 @@ with open(args.pending) as handle:
                  f" {ACCEPTS}TEXT\"")
         rows.append(accepted)
 print(f"listed checks: {len(rows)} rows of {args.key} in {args.pending}", flush=True)
+
+# Hold a project report's failed lines to the rows
+# Every FAIL: line but the last, which counts them, is one failure, and its text must be a row's accepted line.
+if args.lines:
+    try:
+        with open(args.lines) as handle:
+            text = [line.rstrip("\n") for line in handle]
+    except OSError as error:
+        stop(f"{args.lines} can't be read: {error.strerror}")
+    failed = [line[len("FAIL: "):] for line in text if line.startswith("FAIL: ")]
+    if failed:
+        tally = failed.pop()
+        if not tally.startswith(f"{len(failed)} failed"):
+            stop(f"{args.lines} ends its failures with \"FAIL: {tally}\", not with their count, {len(failed)}")
+    elif not any(line.startswith("PASS: ") for line in text):
+        stop(f"{args.lines} holds neither a PASS: nor a FAIL: line, so the report did not finish")
+    for line in failed:
+        if line not in rows:
+            stop(f"{args.lines} failed on \"{line}\", which no row of {args.key} accepts")
+        print(f"listed miss: {args.lines} failed on \"{line}\", row {args.key}", flush=True)
+    for accepted in rows:
+        if accepted not in failed:
+            stop(f"the row of {args.key} that accepts \"{accepted}\" covers no failure of {args.lines}, so it must be removed")
+    print(f"LISTED CHECKS PASS: {args.lines} has {len(failed)} failures, each in a row of {args.key}", flush=True)
+    sys.exit(0)
 
 # Read the report
 try:
