@@ -278,3 +278,30 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 7,991 and 8,372
      - `release 1.3 <2026-12-20-release-1.3.rst>`_
+   * - 2026-12-20 trial: the 20 ps test clock budget on the release 1.3 flow, ring clock matched at the receivers, both grades
+     - GDS, sign-off --only timing (every group passed)
+     - +34.0, +24.3
+     - 0
+     - +11.6, +9.6 (test mode)
+     - 0
+     - 0
+     - 8,028 and 8,413
+     - `test clock budget <2026-12-20-test-clock-budget.rst>`_
+   * - 2026-12-20 trials: area of the 1.25 GHz grade, runs 1 to 4 (hold repair without padding, 70% density, scan_en's layout bound)
+     - GDS (flow reports); run 3 also sign-off --only timing
+     - +10.2 to +21.5
+     - 0
+     - +12.3 to +12.8
+     - 0
+     - 0
+     - 8,317 to 8,250
+     - `area of the 1.25 GHz grade <2026-12-20-area-1250.rst>`_
+   * - 2026-12-20 both grades, make signoff with --record in clean checkouts of commit b1da30f: new testbench, test clock budget, one utilization target
+     - sign-off, every check: FAIL on the lock alone in both grades (listed in tb/pending); 1.25 GHz utilization 56.52% over 54 +- 2 (listed)
+     - +26.9, +21.8
+     - 0
+     - +10.2, +11.9
+     - 0
+     - 0
+     - 7,934 and 8,268
+     - `release 1.4 runs <2026-12-20-release-1.4-runs.rst>`_

@@ -157,6 +157,10 @@ SUBJECTS = [
     ("Scan timing: lockup latch", [
         lines(SCAN, r"^(setup|hold)\s+(into|from) scan_lockup_0\s", minimum=4),
     ]),
+    ("Scan timing: ring clock in the shift mode", [
+        lines(SCAN, r"^Ring clock in the shift mode, "),
+        lines(SCAN, r"^(SS|FF): clk [-\d.]+ at \d+ scan cells, ring_clk [-\d.]+ at \d+ scan cells, offset ", minimum=2),
+    ]),
     ("Scan timing: receivers between the clocks", [
         lines(SCAN, r"^Receivers of (ring_clk in clk|clk in ring_clk) ", minimum=2),
         lines(SCAN, r"^(SS|FF): \d+ receivers", minimum=4),
