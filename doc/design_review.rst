@@ -514,3 +514,99 @@ covers it, the release runs of commit 0b2b69d
      - No change. The slack is positive at every corner in both modes, and
        the functional mode's worst hold is +14.0 ps at FF.
      - The grade's sign-off (``slack``) and the scan timing report.
+
+Review of release 1.3
+---------------------
+
+Reading releases 1.2 and 1.3 by their delta from 1.1, from the test-mode
+constraints, the ring clock match, the hand-off's gate, the scan order, the
+two grades' configurations and the records, gave four cases. The RTL, the
+outline and the pins did not change. Each row names the run that covers it,
+the runs of commit b1da30f (``runs/2026-12-20-release-1.4-runs.rst``) unless
+it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R30
+     - serious
+     - The test mode timed ``clk`` and ``ring_clk`` as exactly in phase, and
+       the integration notes gave no skew between the two pins, while the
+       chip builds each copy's ``clk`` tree and the ``ring_clk`` tree apart.
+       With ``ring_clk`` 14.8 ps ahead at FF (11.2 ps in the 1.25 GHz grade)
+       the DSP-side receivers take the new ring value in capture, and with
+       ``clk`` 18.5 ps ahead (27.1 ps) the ring-side receivers fail.
+     - Fixed. The chip holds the two test clock pins of each copy within
+       20 ps of each other, and the test mode is signed off with that budget
+       added to the uncertainty between the clocks, both ways (setup 47 ps,
+       hold 28 ps). The ECO matches the ring clock chain by the hold that the
+       receivers lack at SS and FF and repairs the rest with its 12 ps margin
+       on top, for 452 cells and 37.4 um2 (1.125 GHz) and 484 cells and
+       41.3 um2 (1.25 GHz) in the trial on the release 1.3 flow. The
+       receivers keep +10.2 ps (1.125 GHz) and +11.9 ps (1.25 GHz) at FF
+       beyond the budget. The integration notes state the 20 ps as the
+       chip's requirement.
+     - Both grades' sign-off (``slack``, shift mode at SS, TT and FF) and
+       the scan timing report's receiver table, which fails when a
+       receiver's worst path takes no uncertainty between the clocks (bad
+       input ``tests/scan/shift_without_pin_budget.sdc``). Trial record
+       Test clock budget between clk and ring_clk.
+   * - R31
+     - moderate
+     - The 1.25 GHz grade's utilization was held to a target of its own, 55
+       +- 2 points, derived from its netlist, while the specification's 54%
+       sizes the one outline that both grades share.
+     - Both grades are held to 54 +- 2 points. Hold repair no longer pads
+       endpoints that meet its margin, the grade places at 70% density, and
+       the layout bounds ``scan_en`` by half a shift period, which took the
+       grade from 56.96% to 56.52% after routing (55.72% at placement). It
+       is still over the band after these three attempts, because synthesis
+       at 800 ps leaves the layout about 256 um2, and it stands in
+       ``tb/pending`` with that figure.
+     - ``make report_outline`` of both grades, held to the project row
+       ``outline_ballarat_dpd_1250``, and ``make check_floorplan`` in CI.
+       Run record Area of the 1.25 GHz grade against the one utilization
+       target.
+   * - R32
+     - moderate
+     - ``scripts/listed_misses.py`` and the hand-off's gate matched a failed
+       run or item to its pending row by name alone, so a change that broke
+       a coefficient's apply cycle in a listed ``test=commands`` run would
+       have stood under the row and shipped.
+     - Fixed. A pending row ends with the one failing line that it accepts
+       (``accepts: "LINE"``). A listed bench run stands only when every
+       mismatch of its log is that line and the bench finished, and any other
+       failed item only when its text is that line. ``scripts/listed_checks.py``
+       holds the sign-off's lock failure and the outline report to project
+       rows in the same way.
+     - Bad inputs under ``tests/listed_misses``, ``tests/handoff_gate`` and
+       ``tests/listed_checks``, each with its command and stop line, among
+       them a listed run with an apply-cycle mismatch added.
+   * - R33
+     - minor
+     - The documents gave figures that no committed record carried (lockup
+       latch margins, receivers with the trees' mean arrivals, ``scan_en``
+       arrivals, ring clock offsets per corner, the timing models' minimum
+       periods), and the release 1.3 record called checks seen failing
+       without their inputs or stop lines.
+     - Fixed for the runs of commit b1da30f. ``scripts/record_lines.py``
+       quotes the report lines behind each figure into a generated file
+       beside the record, and fails when a report or line is missing. Each
+       check said to be seen failing keeps its bad input under ``tests/``
+       with its stop line. The hand-off's figures (timing models, read-back)
+       stay those of release 1.3 until its release runs.
+     - ``runs/2026-12-20-release-1.4-lines.txt`` and ``-lines-1250.txt``,
+       and ``tests/record_lines``.
+
+The testbench also ran ``ring_clk`` at exactly 4.000 ns, five periods of
+800 ps, so it could not judge the 1.25 GHz grade's command crossings (R26).
+It now draws a period asynchronous to ``clk`` per test and seed (the
+specification, section Clocks, resets and sample numbering), both grades'
+bench, gate-level, coverage and mutant runs pass, and the lock fails until it
+holds the new testbench.

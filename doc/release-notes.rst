@@ -1,6 +1,39 @@
 Ballarat-DPD release notes
 ==========================
 
+Release 1.4 (not yet released)
+------------------------------
+
+The changes below are on the main branch, and the runs of commit b1da30f
+(``runs/2026-12-20-release-1.4-runs.rst``) judged them in both grades. The
+release runs follow once the locked testbench is renewed from commit 3e3273d,
+the only commit that changes it. Until then both grades end SIGNOFF FAIL on
+the sign-off's lock check alone, which stands in ``tb/pending``.
+
+- The testbench runs ``ring_clk`` asynchronous to ``clk`` at every grade: a
+  period near 4.000 ns drawn per test and seed, printed in each run's first
+  line. The 1.25 GHz grade's bench, gate-level simulation, coverage and
+  mutant runs now pass, and both grades' views can be judged alike.
+- The test mode carries the chip's 20 ps budget between the ``clk`` and
+  ``ring_clk`` pins of each copy. Your chip must hold the two test clock
+  pins of each copy within 20 ps of each other (integration notes).
+- Hold repair no longer pads endpoints that already meet its margin, which
+  took the final layouts' hold buffers from 1,593 to 1,269 (1.125 GHz) and
+  from 1,797 to 1,456 (1.25 GHz) with the receivers' repair included.
+- Both grades are held to the specification's 54 +- 2 points of utilization.
+  The 1.25 GHz grade places at 70% density and routes at 56.52%, over the
+  band, and stands in ``tb/pending`` with that figure.
+- The layout bounds ``scan_en``'s tree by half a shift period, in place of
+  the crossing bound that it took from its ``ring_clk`` input delay.
+- A pending row names the one failing line that it accepts, and every check
+  that holds failures to the rows compares that line.
+- The run record quotes the report lines behind each figure of the documents
+  (``scripts/record_lines.py``), and each check seen failing keeps its bad
+  input under ``tests/``.
+
+The scan chains' order is new in both grades, so scan patterns must come from
+the release netlist.
+
 Release 1.3
 -----------
 
