@@ -14,6 +14,17 @@ writes a view when that run failed or read another layout or other
 constraints (section Checks). The ports, the ring protocol and the register
 map are given in the interface document.
 
+No hand-off has been made since release 1.3. The runs of commit b1da30f (run
+record Runs of commit b1da30f, ``runs/2026-12-20-release-1.4-runs.rst``)
+ended in SIGNOFF FAIL in both grades on the lock check alone (section Speed
+grades), so no views were built from them. Until the release runs of 1.4, the
+views, timing models and read-back described here are those of release 1.3's
+hand-off (run record Release runs of commit 0b2b69d,
+``runs/2026-12-20-release-1.3.rst``), and their figures are marked as such.
+Every other figure comes from the runs of commit b1da30f, whose report lines
+are quoted in ``runs/2026-12-20-release-1.4-lines.txt`` and
+``runs/2026-12-20-release-1.4-lines-1250.txt``.
+
 Views
 -----
 
@@ -52,10 +63,7 @@ clocks, so leaving them out changes no port arc.
 
 The netlist leaves out the tap, fill and decap cells, none of which has a
 signal pin, and has no supply connections, so it serves timing and
-simulation. In the ``make handoff`` of the release sign-off of commit 0b2b69d
-it held 54,314 instances and left out 73,873. The 1.25 GHz grade's netlist,
-from the release run of the same commit, held 57,829 and left out 74,166. Its
-net names are those of both SPEF files.
+simulation. Its net names are those of both SPEF files.
 
 The two SPEF files are byte copies of the SS and FF parasitics that the
 sign-off run extracted from the final layout, and the timing models are
@@ -64,8 +72,10 @@ with. The ASAP7 extraction rules hold a single RC model, which the sign-off
 uses at every corner. Both files therefore carry the same wires and the same
 RC model, and they differ only in their name, which gives the corner of the
 cell libraries that you time them with. No RC corner (Cmax or Cmin) is
-covered. Release 1.0 shipped files that the hand-off had extracted afresh
-without via resistance, and those read 5 ps less setup than the sign-off.
+covered. Release 1.0 shipped files that the hand-off had extracted afresh,
+and its read-back gave 5 ps less setup at SS than the sign-off, +14.5 against
++19.5 ps (run record Release sign-off of commit 8066b4b, section Before and
+after).
 
 The two constraints files are the functional and the test mode as the timer
 reads them on the final layout with the SS parasitics and the kit's own cell
@@ -80,64 +90,75 @@ and is a timed input in the test mode.
 Both files are written and read back with the kit's own register views. Do
 not hold ``scan_en`` at 1 by case analysis when you time the test mode:
 OpenSTA then passes no clock edge through the kit's clock gate (``ICGx1``),
-whose Liberty view puts a ``when`` condition on its clock arcs, and the 736
-registers behind the six clock gates go untimed.
+whose Liberty view puts a ``when`` condition on its clock arcs, and the
+registers behind the clock gates go untimed.
 
 Speed grades
 ------------
 
 The 1.25 GHz grade's views form the same set as the 1.125 GHz grade's, with
 the same file names, in ``build/grade1250/handoff``. At the end of its
-hand-off ``make outline_match`` compares the two grades' abstracts, and in the
-release run of commit 0b2b69d it found them alike in cell name, outline and
-all 188 pins (186 signal pins and the two supply pins), each with the same
-direction, layer and shapes. Section Pins therefore holds for both grades.
-The GDS, the netlist, the parasitics, the models and the constraints belong to
-each grade's own layout and clock period, and the sections below give the
-figures of both grades side by side.
+hand-off ``make outline_match`` compares the two grades' abstracts. In release
+1.3's hand-off it found them alike in cell name, outline and all 188 pins
+(186 signal pins and the two supply pins), each with the same direction,
+layer and shapes. Section Pins therefore holds for both grades. The GDS, the
+netlist, the parasitics, the models and the constraints belong to each
+grade's own layout and clock period, and the sections below give the figures
+of both grades side by side.
 
-The 1.125 GHz grade is signed off, since the release sign-off of commit
-0b2b69d gave SIGNOFF PASS. Its status file says that every check of the run
-passed or had nothing to judge, and the header of its
-``work/readback_summary.txt`` says ``signed off: yes``.
+Neither grade is signed off at commit b1da30f. In its runs the sign-off gave
+SIGNOFF FAIL in both grades with 27 checks passed and the lock check the only
+failed one. The testbench runs ``ring_clk`` asynchronous to ``clk`` since
+commit 3e3273d, so it differs from the locked copy until the lock is renewed
+from that commit. The sign-off refuses a pending row for its lock, so the
+failure stands in the project's own rows ``lock_ballarat_dpd`` and
+``lock_ballarat_dpd_1250`` of ``tb/pending``, to which
+``scripts/listed_checks.py`` holds each sign-off report. A verdict of FAIL
+also stops the hand-off (section Checks). With the new testbench the
+1.25 GHz grade's bench, gate-level simulation, coverage and mutant runs pass.
+Its utilization after routing, 56.52%, is over the specification's 54 +- 2
+points and stands in the project row ``outline_ballarat_dpd_1250`` (run
+record Area of the 1.25 GHz grade against the one utilization target).
 
-The 1.25 GHz grade is not signed off. Its release run of commit 0b2b69d ended
-in SIGNOFF OPEN. Every check passed except the locked testbench's check that
-commands cross the clocks at 6 or more of 8 phases of ``clk``, which fails in
-the two ``test=commands`` runs on the RTL and both netlists, and the coverage
-and mutant runs that need those runs. The testbench runs ``ring_clk`` at a
-fixed 4.000 ns, exactly five periods of 800 ps, so every command crosses at
-the same phase, and these runs show no data mismatch. The failed items stand
-in ``tb/pending`` with their reasons. The hand-off therefore ships the grade's
-views marked as not signed off. Its ``ballarat_dpd_status.txt`` names the
-sign-off run and its verdict, says that the views are not signed off and
-lists the open checks with each failed item and its pending reason. The
-header of its ``work/readback_summary.txt`` says ``signed off: no``.
+Release 1.3's hand-off shipped the 1.125 GHz grade as signed off, from a
+sign-off that gave SIGNOFF PASS, and the header of its
+``work/readback_summary.txt`` said ``signed off: yes``. The 1.25 GHz grade's
+sign-off of that release ended in SIGNOFF OPEN. The testbench then ran
+``ring_clk`` at exactly five periods of 800 ps, so every command crossed at
+the same phase of ``clk``, and the bench's check that commands cross at 6 or
+more of 8 phases failed in the two ``test=commands`` runs, on the RTL and both
+netlists, with no data mismatch. The coverage and mutant runs that need those
+runs failed with them. These items stood in ``tb/pending``, and the grade's
+views were shipped marked as not signed off. Its ``ballarat_dpd_status.txt``
+named the sign-off run and its verdict, said that the views are not signed off
+and listed the open checks with each failed item and its pending reason.
 
 Pins
 ----
 
 Signal pins sit on the die edge, on M4 at the west and east edges and on M5 at
-the south and north edges. Offsets are from the lower left corner of the
-block.
+the south and north edges, 0.576 um apart within each group. The spans below
+are those of the pin centres as the pin plan places them (``flow/plan.tcl``
+and ``flow/pins.tcl``), to within a routing track, as offsets from the lower
+left corner of the block. The abstract gives each pin's shape.
 
 =========  =====  =========================================================  ================
 Edge       Layer  Ports                                                      Span (um)
 =========  =====  =========================================================  ================
 west       M4     ``x_in_data``, ``x_in_valid``, ``clk``, ``rst_n``          y 52.0 to 71.6
-east       M4     ``y_out_data``, ``y_out_valid``                            y 52.6 to 71.1
+east       M4     ``y_out_data``, ``y_out_valid``                            y 52.6 to 71.0
 south      M5     ``obs_in_data``, ``obs_in_valid``                          x 170.3 to 188.8
-north      M5     ``ring_in_data``, ``ring_in_frame``, ``ring_clk``,         x 73.1 to 97.3
+north      M5     ``ring_in_data``, ``ring_in_frame``, ``ring_clk``,         x 73.1 to 97.2
                   ``ring_rst_n``, ``scan_in``
 north      M5     ``ring_out_data``, ``ring_out_frame``, ``scan_en``,        x 98.4 to 122.0
                   ``scan_out``
 =========  =====  =========================================================  ================
 
 The supply pins ``VDD`` and ``VSS`` are 18 vertical M7 straps each, 0.544 um
-wide and 10.8 um apart, from y = 1.071 to 122.589 um. Each ``VSS`` strap lies
-1.088 um west of a ``VDD`` strap. Connect the top's M8 grid to them with V7
-vias. The abstract obstructs M1 to M7 over the whole block, so top wires cross
-it on M8 and M9 only.
+wide at a pitch of 10.8 um, which run the height of the core. Each ``VSS``
+strap lies 1.088 um west of a ``VDD`` strap. Connect the top's M8 grid to them
+with V7 vias. The abstract obstructs M1 to M7 over the whole block, so top
+wires cross it on M8 and M9 only.
 
 Clocks and port budgets
 -----------------------
@@ -168,106 +189,104 @@ Ports                               Clock         Outside, 1.125 GHz     Outside
 ==================================  ============  =====================  =====================  ============
 
 The test mode covers both the shift and the capture of full scan, and it is
-the same in both grades. The tester drives both clocks in phase at 10 ns, as
-one synchronous pair, in both cycles. Every port then has 5 ns outside the
-block, half the test period, with a minimum of 0, against the clock given
-above, and ``scan_en`` and ``scan_out`` have it against ``clk``. ``scan_en``
-reaches every scan cell's ``SE`` pin and every clock gate's test enable within
-the cycle, and reaches ``scan_out`` through the output gates in two periods,
-so change ``scan_en`` at least one test period before you next compare
-``scan_out``. The resets are bounded by one test period.
+the same in both grades. The tester drives both clock pins from one test
+clock at 10 ns, as one synchronous pair, in both cycles. Your chip must hold
+the ``clk`` and ``ring_clk`` pins of each copy within 20 ps of each other in
+the test mode. The block is signed off with that budget added to the
+uncertainty between the two clocks, both ways, for setup (47 ps) and hold
+(28 ps) in ``constraints/shift.sdc``, so the hold that section Scan chains
+gives for the receivers between the clocks is the margin beyond 20 ps either
+way. Every port has 5 ns outside the block, half the test period, with a
+minimum of 0, against the clock given above, and ``scan_en`` and
+``scan_out`` have it against ``clk``. ``scan_en`` reaches every scan cell's
+``SE`` pin and every clock gate's test enable within the cycle, and reaches
+``scan_out`` through the output gates in two periods, so change ``scan_en``
+at least one test period before you next compare ``scan_out``. The resets are
+bounded by one test period.
 
 The skew at the port registers is the largest distance of a port register's
 clock arrival from the mean arrival over every register of its clock, and the
-specification allows 30 ps. The release sign-off of commit 0b2b69d gives it as
-5.8 ps in the functional mode (``clk`` at FF) and 8.6 ps in the test mode,
-where every register is a port register of the scan chains (``port_skew``, 8.6
-ps, is the largest over both modes and clocks and the SS, TT and FF corners).
-The 1.25 GHz grade's release run of the same commit gives 3.8 ps in the
-functional mode (``clk`` at SS) and 5.6 ps in the test mode. The sign-off's
-clock check in the functional mode and the project's port clock report (column
-``off mean``, taken from the mean of the port registers alone) give the
-following on the same layouts and parasitics.
+specification allows 30 ps. In the runs of commit b1da30f the sign-off gives
+it as 4.9 ps in the functional mode (``clk`` at SS) and 7.2 ps in the test
+mode, where every register is a port register of the scan chains
+(``port_skew``, 7.2 ps, is the largest over both modes and clocks and the SS,
+TT and FF corners). The 1.25 GHz grade gives 6.0 ps in the functional mode
+(``clk`` at SS) and 6.6 ps in the test mode. The sign-off's clock check in the
+functional mode and the project's port clock report (column ``off mean``,
+taken from the mean of the port registers alone) give the following on the
+same layouts and parasitics.
 
 ===========================  ==========================  ==========================
 Skew at SS / TT / FF         1.125 GHz grade             1.25 GHz grade
 ===========================  ==========================  ==========================
-``clk``, sign-off            5.0 / 4.9 / 5.8 ps          3.8 / 2.9 / 3.6 ps
-``ring_clk``, sign-off       1.2 / 1.1 / 1.0 ps          3.3 / 2.1 / 1.4 ps
-``clk``, report              4.4 / 5.7 / 6.7 ps          3.9 / 2.8 / 2.6 ps
-``ring_clk``, report         0.9 / 0.6 / 0.7 ps          2.0 / 1.6 / 1.5 ps
+``clk``, sign-off            4.9 / 4.4 / 4.6 ps          6.0 / 2.9 / 3.3 ps
+``ring_clk``, sign-off       1.6 / 1.2 / 1.2 ps          2.1 / 1.8 / 1.7 ps
+``clk``, report              4.9 / 4.5 / 4.7 ps          2.8 / 2.5 / 2.5 ps
+``ring_clk``, report         1.4 / 1.2 / 1.2 ps          1.6 / 1.8 / 2.0 ps
 ===========================  ==========================  ==========================
 
 The report takes each arrival midway between early and late, counts 99 port
 registers of ``clk`` where the sign-off counts 106, and takes its mean over
-those alone, so the two differ by up to 0.9 ps in the 1.125 GHz grade
-(``clk`` at FF) and 1.3 ps in the 1.25 GHz grade (``ring_clk`` at SS).
+those alone. The two differ by up to 0.2 ps in the 1.125 GHz grade. In the
+1.25 GHz grade they differ by 3.2 ps for ``clk`` at SS and by up to 0.8 ps
+elsewhere. The sign-off's 6.0 ps there is at
+``g_corr[2].u_correlator.accumulator_q[34]``, the first cell of chain 4, at
+282.0 ps. It is not among the report's 99 registers, the latest of which is
+at 278.4 ps.
 
 Because the model's arcs start at the block's clock pins, your top's clock
 tree must allow for the block's insertion delay, which the clock tree path
-arcs give. The figures below come from the models that the hand-off of each
-grade wrote, in the release sign-off of commit 0b2b69d and the 1.25 GHz
-grade's release run. Insertion delays are for a rising edge at zero input
-slew. Clock to output is taken at 5 fF with propagated clocks, in the small
-top of the model read-back, over every output.
+arcs give from the earliest to the latest sink. The earliest ``clk`` sinks
+are the SRAM clock pins, which are clocked ahead of the registers (the
+specification, section SRAM clocks). No model has been written from the runs
+of commit b1da30f. In those runs the sign-off gave the following mean clock
+arrivals over the registers of each clock, counted from the block's clock
+pin.
 
-============================================  ===============  ===============  ===============  ===============
-Figure                                        1.125 GHz, SS    1.125 GHz, FF    1.25 GHz, SS     1.25 GHz, FF
-============================================  ===============  ===============  ===============  ===============
-``clk`` insertion, earliest to latest         134 to 284 ps    85 to 181 ps     150 to 309 ps    98 to 197 ps
-``ring_clk`` insertion, earliest to latest    277 to 295 ps    162 to 172 ps    287 to 307 ps    167 to 179 ps
-Clock to output, ``y_out_*`` and              400 to 464 ps    229 to 276 ps    395 to 494 ps    235 to 283 ps
-``ring_out_*``
-Minimum period of ``clk``                     855.4 ps         499.1 ps         775.9 ps         465.3 ps
-Minimum period of ``ring_clk``                961.7 ps         485.8 ps         1,141.6 ps       565.3 ps
-============================================  ===============  ===============  ===============  ===============
+===========================  =================  =================
+Mean arrival at SS / FF      1.125 GHz grade    1.25 GHz grade
+===========================  =================  =================
+``clk``                      298.6 / 186.4 ps   275.9 / 176.0 ps
+``ring_clk``                 293.2 / 170.7 ps   277.8 / 161.9 ps
+===========================  =================  =================
 
-The earliest ``clk`` sinks are the SRAM clock pins, which are clocked ahead of
-the registers (the specification, section SRAM clocks). The ``ring_clk``
-insertion is about that of the ``clk`` registers, because the layout delays
-the ``ring_clk`` tree to match (the specification, section Ring clock
-latency). In release 1.1 it was 94 to 109 ps at SS.
+The ``ring_clk`` arrival is about that of the ``clk`` registers, because the
+layout delays the ``ring_clk`` tree to match (the specification, section Ring
+clock latency). Without that delay the ``ring_clk`` tree would reach its
+registers 183.5 ps before the ``clk`` tree at SS in the 1.125 GHz grade and
+155.6 ps before it in the 1.25 GHz grade, by the clock tree stage's estimate.
+Release 1.3's models gave a minimum period of ``clk`` of 855.4 ps at SS in the
+1.125 GHz grade and 775.9 ps in the 1.25 GHz grade.
 
-Each grade's ``make handoff`` read its netlist back with the shipped SPEF and
+Each grade's ``make handoff`` reads its netlist back with the shipped SPEF and
 each mode's shipped constraints, one session for each mode and corner, and
-set its worst slacks and their endpoints beside those of the sign-off in
-``work/readback_summary.txt``.
+sets its worst slacks and their endpoints beside those of the sign-off in
+``work/readback_summary.txt``. The 1.125 GHz grade's read-back of release
+1.3's hand-off gave the following.
 
-=========  ======  ======  ===================  ==================  ==================  =================
-Grade      Mode    Corner  Setup, read back     Setup, sign-off     Hold, read back     Hold, sign-off
-=========  ======  ======  ===================  ==================  ==================  =================
-1.125 GHz  func    SS      +34.0 ps             +34.0 ps            +31.0 ps            +31.0 ps
-1.125 GHz  func    FF      +179.5 ps            +178.6 ps           +13.9 ps            +13.9 ps
-1.125 GHz  shift   SS      +4,374.5 ps          +4,374.5 ps         +27.5 ps            +27.5 ps
-1.125 GHz  shift   FF      +4,632.4 ps          +4,633.3 ps         +13.9 ps            +13.9 ps
-1.25 GHz   func    SS      +24.3 ps             +24.3 ps            +32.6 ps            +32.6 ps
-1.25 GHz   func    FF      +158.1 ps            +158.2 ps           +14.0 ps            +14.0 ps
-1.25 GHz   shift   SS      +4,418.4 ps          +4,418.2 ps         +32.6 ps            +32.6 ps
-1.25 GHz   shift   FF      +4,646.5 ps          +4,646.4 ps         +11.2 ps            +11.2 ps
-=========  ======  ======  ===================  ==================  ==================  =================
+======  ======  ===================  ==================  ==================  =================
+Mode    Corner  Setup, read back     Setup, sign-off     Hold, read back     Hold, sign-off
+======  ======  ===================  ==================  ==================  =================
+func    SS      +34.0 ps             +34.0 ps            +31.0 ps            +31.0 ps
+func    FF      +179.5 ps            +178.6 ps           +13.9 ps            +13.9 ps
+shift   SS      +4,374.5 ps          +4,374.5 ps         +27.5 ps            +27.5 ps
+shift   FF      +4,632.4 ps          +4,633.3 ps         +13.9 ps            +13.9 ps
+======  ======  ===================  ==================  ==================  =================
 
-Each worst read-back slack lies at the same endpoint as the sign-off's. In the
-1.125 GHz grade the read-back equals the sign-off at SS in both modes and in
-hold at FF. Setup at FF differs by 0.9 ps in each mode, on paths far from any
-limit. Both differences are over the tolerance of 0.5 ps, and
-``flow/handoff_differences.tsv`` lists each with its endpoint and cause
-(``y_out_data[22]`` in the functional mode, the test enable of
-``sram_clock_gate_5`` in the test mode). Both come from the port delays'
-reference register. The shipped constraints name
-``u_update.g_coefficient[3].g_part[0].third_stepped[12]``, which the
-write-back picked on the SS wires, while the sign-off picks the register
-nearest the mean at each corner
-(``u_update.g_coefficient[2].g_part[1].second_rounded[3]`` at FF), and the two
-clock arrivals differ by 0.9 ps at FF. A change in the reference clock's
-arrival moves the output's required time and ``scan_en``'s arrival the same
-way, so the read-back shows 0.9 ps more setup at ``y_out_data[22]`` and 0.9 ps
-less at the clock gate.
-
-In the 1.25 GHz grade every read-back figure lies within 0.2 ps of the
-sign-off's, inside the tolerance, and
-``flow/handoff_differences_1250.tsv`` lists no difference. Its shipped
-constraints refer the ``clk`` budgets to ``u_error.filter_i[22]`` and the
-``ring_clk`` budgets to ``u_cdc.readback[21]``.
+Setup at FF differs by 0.9 ps in each mode, on paths far from any limit, at
+``y_out_data[22]`` in the functional mode and at the test enable of
+``sram_clock_gate_5`` in the test mode. Both differences are over the
+tolerance of 0.5 ps, and ``flow/handoff_differences.tsv`` lists each with its
+endpoint and cause. Both come from the port delays' reference register. The
+shipped constraints name the register that the write-back picked on the SS
+wires, while the sign-off picks the register nearest the mean at each corner,
+and the two registers' clock arrivals differ by 0.9 ps at FF. A change in the
+reference clock's arrival moves the output's required time and ``scan_en``'s
+arrival the same way, so the read-back shows 0.9 ps more setup at
+``y_out_data[22]`` and 0.9 ps less at the clock gate. The rows of that list
+name release 1.3's endpoints and registers. In the 1.25 GHz grade every
+read-back figure of release 1.3 lay within 0.2 ps of the sign-off's, and
+``flow/handoff_differences_1250.tsv`` lists no difference.
 
 Accumulator loops
 -----------------
@@ -275,35 +294,38 @@ Accumulator loops
 Each correlator's accumulator adds, saturates and clears in one cycle, and
 these loops cannot be pipelined. ``make handoff`` reports them alone in
 ``ballarat_dpd_accumulator_loops.txt``, from the layout and the parasitics
-that the sign-off read, with its derates and uncertainty. The report finds all
-320 accumulator data pins that the RTL gives (four correlators, I and Q, 40
-bits), checks that each is timed by an ordinary check and that no constraint
-names a loop object, and ends with PASS only when every loop meets setup and
-hold. In the hand-off of the release sign-off of commit 0b2b69d and in that of
-the 1.25 GHz grade's release run it passed with no exception on any loop and
-gave the following. ``make runs/ballarat_dpd_accumulator_loops.txt`` writes
-a short copy into ``runs/`` that names the sign-off run and the checkout, and
-``make GRADE=1250 runs/ballarat_dpd_1250_accumulator_loops.txt`` writes that
-of the 1.25 GHz grade.
+that the sign-off read, with its derates and uncertainty. ``make
+report_accumulators``, which ``make signoff`` runs, writes the same report on
+the sign-off's parasitics into ``reports/accumulators.txt``. The report finds
+all 320 accumulator data pins that the RTL gives (four correlators, I and Q,
+40 bits), checks that each is timed by an ordinary check and that no
+constraint names a loop object, and ends with PASS only when every loop meets
+setup and hold. In the runs of commit b1da30f it passed in both grades with
+no exception on any loop and gave the following. ``make
+runs/ballarat_dpd_accumulator_loops.txt`` writes a short copy of the
+hand-off's report into ``runs/`` that names the sign-off run and the checkout,
+and ``make GRADE=1250 runs/ballarat_dpd_1250_accumulator_loops.txt`` writes
+that of the 1.25 GHz grade. The copies in ``runs/`` are those of release
+1.3's hand-off.
 
 ==========  ====  ========  =======  =====  =====  ========  =======  =====  =====
 Correlator  Part  1.125 GHz grade                  1.25 GHz grade
 ----------  ----  -------------------------------  -------------------------------
 \           \     Setup SS  Hold FF  Cells  SLVT   Setup SS  Hold FF  Cells  SLVT
 ==========  ====  ========  =======  =====  =====  ========  =======  =====  =====
-0           I     +200.2    +51.9    291    5.2%   +133.4    +51.0    296    10.8%
-0           Q     +175.5    +51.4    282    2.5%   +143.4    +48.1    298    10.4%
-1           I     +159.7    +46.1    292    2.1%   +112.4    +54.3    284    11.3%
-1           Q     +153.6    +51.8    297    1.0%   +109.6    +50.6    303    7.9%
-2           I     +166.7    +45.2    288    12.5%  +121.8    +51.3    313    11.8%
-2           Q     +141.1    +44.1    289    7.3%   +134.9    +49.0    296    24.0%
-3           I     +123.3    +44.9    283    7.8%   +126.9    +50.7    291    8.2%
-3           Q     +131.7    +49.7    286    5.9%   +126.4    +50.8    288    10.4%
+0           I     +152.4    +50.1    288    5.2%   +117.7    +53.2    297    12.1%
+0           Q     +175.8    +50.4    283    5.3%   +131.5    +47.8    299    5.4%
+1           I     +162.2    +44.7    291    3.4%   +117.5    +53.9    283    10.2%
+1           Q     +207.7    +49.4    296    11.5%  +121.6    +52.8    302    8.6%
+2           I     +160.0    +44.7    286    5.9%   +154.1    +51.9    315    7.3%
+2           Q     +135.5    +42.5    286    9.4%   +130.2    +52.1    294    11.9%
+3           I     +128.4    +44.3    286    12.6%  +130.8    +50.3    289    10.4%
+3           Q     +138.3    +49.2    286    10.1%  +134.6    +51.2    288    10.8%
 ==========  ====  ========  =======  =====  =====  ========  =======  =====  =====
 
-Slacks are in ps. In the 1.125 GHz grade the 2,308 cells of the loops are 127
-SLVT (5.5%) and 2,181 LVT, and in the 1.25 GHz grade the 2,369 cells are 281
-SLVT (11.9%) and 2,088 LVT. None is RVT. Timing that involves no SRAM, as
+Slacks are in ps. In the 1.125 GHz grade the 2,302 cells of the loops are 183
+SLVT (7.9%) and 2,119 LVT, and in the 1.25 GHz grade the 2,367 cells are 226
+SLVT (9.5%) and 2,141 LVT. None is RVT. Timing that involves no SRAM, as
 here, rests on the kit's SS and FF views alone.
 
 Timing exceptions
@@ -312,8 +334,8 @@ Timing exceptions
 The specification, section Timing exceptions, lists every exception of the
 block's constraints with its reason. Those that describe the block's
 surroundings must be repeated in your chip's constraints for each copy. The
-crossings between the block's two clocks and the layout's scan enable path
-stay inside the block.
+crossings between the block's two clocks and the layout's two exceptions on
+``scan_en`` stay inside the block.
 
 ===============================  ================================  ==============================================
 Exception                        In the timing models              In your chip's constraints
@@ -339,14 +361,19 @@ functional mode                  ``scan_in`` against one clock,    ``scan_in[0]`
                                  and ``clk`` for the others        clock, and ``scan_in[1]`` to ``scan_in[7]``
                                                                    from 0 to 444 ps after the ``clk`` one, or
                                                                    0 to 400 ps in the 1.25 GHz grade.
-Test clocks in phase, for shift  none, since the models describe   Time each copy's ``clk`` and ``ring_clk`` as
-and capture                      the functional mode only          one clock, in phase, in the test mode, and
-                                                                   pulse them together in capture. No path
-                                                                   between them is cut.
+Test clocks within 20 ps of      none, since the models describe   Drive each copy's ``clk`` and ``ring_clk``
+each other, for shift and        the functional mode only          from one test clock and hold the two pins
+capture                                                            within 20 ps of each other in the test mode,
+                                                                   and pulse them together in capture. Time them
+                                                                   as one synchronous pair with that budget
+                                                                   between them. No path between them is cut.
 Two test periods from            none                              Change ``scan_en`` at least one test period
 ``scan_en`` to ``scan_out``                                        before you next compare ``scan_out``, and give
 (test mode)                                                        the path two periods in your test mode.
-Scan enable path (layout only)   none                              Nothing.
+Scan enable paths (layout only)  none                              Nothing. The layout cuts ``scan_en`` to
+                                                                   ``scan_out`` and bounds ``scan_en`` by half a
+                                                                   shift period from its port. The sign-off
+                                                                   never reads either.
 ===============================  ================================  ==============================================
 
 In the test mode the block's own constraints bound each reset by one test
@@ -354,58 +381,57 @@ period (10 ns) and time every other path between the clocks in full, hold
 included, for the shift and the capture cycle alike. No cell needs masking and
 no clock needs to stay quiet in capture, because the ``ring_clk`` tree is
 delayed in layout to the arrival of the ``clk`` tree (the specification,
-section Ring clock latency).
+section Ring clock latency) and the receivers between the clocks are met with
+the two pins up to 20 ps apart either way.
 
-The hold slack at each scan input is given below, from
-``work/readback_summary.txt`` of each grade's ``make handoff``, which times the
-shipped netlist, parasitics and constraints. The earliest arrival that a scan
-input allows is its minimum input delay of 0 less its hold slack, counted from
-the clock arrival at the reference register of its clock, so each input may
-change up to its hold slack before that arrival. The scan timing report
-(``make report_scan_timing``) uses the same definition. The figures are those
-of the functional mode, and the test mode gives the same to 0.1 ps.
+The hold slack at each scan input is given below, from the scan timing report
+(``make report_scan_timing``) of the runs of commit b1da30f, which times the
+final layout with the sign-off's parasitics and the repository's constraints.
+The earliest arrival that a scan input allows is its minimum input delay of 0
+less its hold slack, counted from the clock arrival at the reference register
+of its clock, so each input may change up to its hold slack before that
+arrival. The figures are those of the functional mode at FF, and the test
+mode gives the same to 0.1 ps.
 
-==============  ============  =========  =========  =========  =========
-Port            Clock         1.125 GHz grade       1.25 GHz grade
---------------  ------------  --------------------  --------------------
-\               \             Hold FF    Hold SS    Hold FF    Hold SS
-==============  ============  =========  =========  =========  =========
-``scan_in[0]``  ``ring_clk``  +23.5 ps   +60.4 ps   +28.4 ps   +70.6 ps
-``scan_in[1]``  ``clk``       +40.1 ps   +93.7 ps   +33.0 ps   +72.6 ps
-``scan_in[2]``  ``clk``       +27.6 ps   +63.1 ps   +29.6 ps   +75.8 ps
-``scan_in[3]``  ``clk``       +38.3 ps   +82.0 ps   +28.7 ps   +73.8 ps
-``scan_in[4]``  ``clk``       +35.6 ps   +80.7 ps   +24.7 ps   +51.4 ps
-``scan_in[5]``  ``clk``       +49.3 ps   +107.8 ps  +35.7 ps   +78.8 ps
-``scan_in[6]``  ``clk``       +41.9 ps   +95.3 ps   +38.5 ps   +84.9 ps
-``scan_in[7]``  ``clk``       +48.4 ps   +107.5 ps  +26.4 ps   +58.9 ps
-==============  ============  =========  =========  =========  =========
+==============  ============  ===============  ===============
+Port            Clock         1.125 GHz grade  1.25 GHz grade
+==============  ============  ===============  ===============
+``scan_in[0]``  ``ring_clk``  +13.9 ps         +15.6 ps
+``scan_in[1]``  ``clk``       +19.2 ps         +14.6 ps
+``scan_in[2]``  ``clk``       +12.1 ps         +18.2 ps
+``scan_in[3]``  ``clk``       +19.1 ps         +20.3 ps
+``scan_in[4]``  ``clk``       +17.4 ps         +22.9 ps
+``scan_in[5]``  ``clk``       +24.9 ps         +17.6 ps
+``scan_in[6]``  ``clk``       +19.6 ps         +23.0 ps
+``scan_in[7]``  ``clk``       +30.9 ps         +16.8 ps
+==============  ============  ===============  ===============
 
-These figures time the shipped constraints, whose reference registers are
-fixed. The scan timing report times the repository's constraints, which choose
-the reference register afresh in each session, so its figures at FF can differ
-from these by up to about 1 ps. They differed by up to 0.8 ps in the release
-sign-off of commit 0b2b69d, and by 1.0 ps at ``scan_in[0]`` in the 1.25 GHz
-grade's release run of that commit.
+The hand-off's ``work/readback_summary.txt`` gives each scan input's hold
+slack and earliest arrival again, at SS and FF, on the shipped netlist,
+parasitics and constraints. The shipped constraints fix the reference register
+that the write-back picked on the SS wires, while the repository's
+constraints choose it afresh in each session, so at FF the two reports differ
+by the difference between the two registers' clock arrivals.
 
 Power and IR drop
 -----------------
 
-The sign-off's power analysis gives the block 74.1 mW in the 1.125 GHz grade
-and 84.5 mW in the 1.25 GHz grade, at the typical corner (TT, 0.7 V) in the
+The sign-off's power analysis gives the block 73.7 mW in the 1.125 GHz grade
+and 84.0 mW in the 1.25 GHz grade, at the typical corner (TT, 0.7 V) in the
 functional mode. It takes its activity from the sustained workload run of the
 testbench (``test=workload``) with ``clk`` at the grade's period, simulated
 without cell delays, so glitch power is left out. The figures below are from
-the release sign-off of commit 0b2b69d and the 1.25 GHz grade's release run.
+the runs of commit b1da30f.
 
 ==============================================  ================  ================
 Part                                            1.125 GHz (mW)    1.25 GHz (mW)
 ==============================================  ================  ================
-Sequential cells                                13.00             14.75
-Combinational logic                             13.30             16.14
-Clock network                                   3.58              4.16
-SRAMs, from their Liberty view                  16.24             17.96
+Sequential cells                                13.01             14.80
+Combinational logic                             12.91             15.67
+Clock network                                   3.58              4.09
+SRAMs, from their Liberty view                  16.24             17.95
 SRAMs, estimate for each of seven               28.00             31.50
-Total                                           74.12             84.51
+Total                                           73.74             84.01
 ==============================================  ================  ================
 
 The SRAM's Liberty view is the kit's typical one only, and its power is not
@@ -413,10 +439,10 @@ a measured figure. The sign-off therefore adds the specification's estimate
 of 4 mW to each SRAM instance on top of its Liberty power, and power and drop
 are estimates. The 1.25 GHz grade adds 4.5 mW, the 4 mW scaled with the clock
 and rounded up. In the 1.125 GHz grade the five alignment SRAMs drew 3.18 to
-3.21 mW each from their Liberty view, and in the 1.25 GHz grade 3.52 to
+3.20 mW each from their Liberty view, and in the 1.25 GHz grade 3.52 to
 3.55 mW. The two capture SRAMs drew 0.13 mW each in both, nearly all of it
-leakage. Internal, switching and leakage power add up to 46.12 mW in the
-1.125 GHz grade and 53.01 mW in the 1.25 GHz grade, the totals without the
+leakage. Internal, switching and leakage power add up to 45.74 mW in the
+1.125 GHz grade and 52.51 mW in the 1.25 GHz grade, the totals without the
 estimate.
 
 Static drop was analysed with ideal supplies at the 18 M7 pin straps of each
@@ -426,22 +452,18 @@ its Liberty power plus the estimate.
 =========  =====  ==========  ==============  ==============================================
 Grade      Rail   Worst drop  Share of 0.7 V  Place
 =========  =====  ==========  ==============  ==============================================
-1.125 GHz  VDD    3.65 mV     0.52%           ``clkbuf_leaf_5_clk``, (19.44, 53.19) um
-1.125 GHz  VSS    3.69 mV     0.53%           ``_086002_``, (42.04, 11.88) um
-1.25 GHz   VDD    4.08 mV     0.58%           ``sram_clock_buffer_3``, (132.06, 42.93) um
-1.25 GHz   VSS    3.99 mV     0.57%           ``clkbuf_leaf_7_clk``, (16.85, 62.64) um
+1.125 GHz  VDD    3.67 mV     0.52%           ``clkbuf_leaf_10_clk``, (41.96, 9.45) um
+1.125 GHz  VSS    4.30 mV     0.61%           ``_078376_``, (42.12, 9.18) um
+1.25 GHz   VDD    4.83 mV     0.69%           ``clkbuf_leaf_148_clk``, (182.36, 83.97) um
+1.25 GHz   VSS    4.23 mV     0.60%           ``_063947_``, (20.28, 58.86) um
 =========  =====  ==========  ==============  ==============================================
-
-In the 1.125 GHz grade ``sram_clock_buffer_3``, at the same place as in the
-1.25 GHz grade, drops within 0.01 mV of the worst VDD drop.
 
 The specification's limit of 2.5% per rail covers the whole static drop from
 the chip's supply to the cells, and the drop of your grid down to the block's
-M7 straps adds to the figures above. The block takes 0.52% on VDD and 0.53% on
-VSS in the release sign-off of commit 0b2b69d, about a fifth of the limit, and
-0.58% and 0.57% in the 1.25 GHz grade's release run of that commit. That
-leaves about 1.9 points of the 2.5% (13 mV of 0.7 V) on each rail for your
-grid, whichever grade you place.
+M7 straps adds to the figures above. The block takes at most 0.61% in the
+1.125 GHz grade and 0.69% in the 1.25 GHz grade, under a third of the limit.
+That leaves at least 1.8 points of the 2.5% (12.6 mV of 0.7 V) on each rail
+for your grid, whichever grade you place.
 
 SRAMs
 -----
@@ -453,20 +475,20 @@ and late, twice the derate of the other cells. Positions are the lower left
 corners in the final DEF, the same in both grades. The clock lead is how far
 each SRAM's clock pin is ahead of the mean clock of the registers that drive
 it, from the layout's report on its routed and extracted database after the
-ECO (``5_4_eco_sram_clocks.rpt``). Both come from the layouts of the release
-sign-off of commit 0b2b69d and of the 1.25 GHz grade's release run.
+ECO (``5_4_eco_sram_clocks.rpt``). Both come from the layouts of the runs of
+commit b1da30f.
 
 ====================================  ==========================  =================  ===========  ===================  ===================
 Instance                              Role                        Position (um)      Orientation  Lead SS / FF,        Lead SS / FF,
                                                                                                   1.125 GHz            1.25 GHz
 ====================================  ==========================  =================  ===========  ===================  ===================
-``u_align.g_term[0].u_buffer.u_ram``  alignment buffer, term 0    (44.550, 1.104)    R0           128.6 / 82.8 ps      92.5 / 57.8 ps
-``u_align.g_term[1].u_buffer.u_ram``  alignment buffer, term 1    (61.398, 1.104)    MY           115.6 / 68.7 ps      94.9 / 57.8 ps
-``u_align.g_term[2].u_buffer.u_ram``  alignment buffer, term 2    (96.174, 1.104)    R0           114.5 / 68.2 ps      96.0 / 58.6 ps
-``u_align.g_term[3].u_buffer.u_ram``  alignment buffer, term 3    (113.022, 1.104)   MY           103.1 / 60.5 ps      146.5 / 89.5 ps
-``u_align.u_xbuffer.u_ram``           alignment buffer, x         (147.798, 1.104)   R0           101.6 / 59.3 ps      92.5 / 59.1 ps
-``u_capture.u_xmem.u_ram``            capture of the aligned x    (128.034, 80.544)  MY           88.3 / 53.6 ps       81.2 / 53.4 ps
-``u_capture.u_obsmem.u_ram``          capture of the observation  (162.810, 80.544)  R0           88.9 / 53.8 ps       136.4 / 85.0 ps
+``u_align.g_term[0].u_buffer.u_ram``  alignment buffer, term 0    (44.550, 1.104)    R0           90.9 / 56.1 ps       132.5 / 84.9 ps
+``u_align.g_term[1].u_buffer.u_ram``  alignment buffer, term 1    (61.398, 1.104)    MY           97.0 / 62.5 ps       120.4 / 74.8 ps
+``u_align.g_term[2].u_buffer.u_ram``  alignment buffer, term 2    (96.174, 1.104)    R0           96.2 / 62.7 ps       117.1 / 73.0 ps
+``u_align.g_term[3].u_buffer.u_ram``  alignment buffer, term 3    (113.022, 1.104)   MY           148.4 / 91.0 ps      107.1 / 64.3 ps
+``u_align.u_xbuffer.u_ram``           alignment buffer, x         (147.798, 1.104)   R0           94.3 / 59.4 ps       104.0 / 62.0 ps
+``u_capture.u_xmem.u_ram``            capture of the aligned x    (128.034, 80.544)  MY           79.9 / 53.4 ps       92.4 / 56.1 ps
+``u_capture.u_obsmem.u_ram``          capture of the observation  (162.810, 80.544)  R0           137.1 / 86.0 ps      93.2 / 56.6 ps
 ====================================  ==========================  =================  ===========  ===================  ===================
 
 An SRAM in R0 has its pins on its west edge, and one in MY on its east edge.
@@ -475,11 +497,11 @@ other across channels of 18.056 um, and term 0 faces west into the logic.
 The specification asks for a lead of at least 45 ps at FF. Each SRAM clock
 pin is driven off the ``clk`` tree by a cell of its own, a buffer for an
 alignment SRAM and a copy of the capture clock gate, with the same enable,
-for a capture SRAM. In the 1.125 GHz grade all seven cells hang on the net at
-the root of the tree (``clknet_0_clk``). In the 1.25 GHz grade only those of
+for a capture SRAM. In the 1.25 GHz grade all seven cells hang on the net at
+the root of the tree (``clknet_0_clk``). In the 1.125 GHz grade only those of
 term 3 and of the observation capture SRAM do, and the other five hang one
 buffer further down (``clknet_1_0_0_clk``), so the leads are uneven. The
-smallest lead at FF is 53.6 ps in the 1.125 GHz grade and 53.4 ps in the
+smallest lead at FF is 53.4 ps in the 1.125 GHz grade and 56.1 ps in the
 1.25 GHz grade, both at the capture SRAM of the aligned x.
 
 Resets
@@ -530,16 +552,19 @@ The models describe the functional mode only. ``scan_en`` and ``scan_out``
 have no arcs there, because scan enable is held low. To time the test mode,
 time the block flat from the netlist and the SPEF with the test mode's
 constraints (``ballarat_dpd_shift.sdc``), which run both clocks at 10 ns as
-one synchronous pair and time ``scan_en`` as an input.
+one synchronous pair, with the 20 ps between the two pins in the uncertainty
+between the clocks, and time ``scan_en`` as an input. The shift constraints of
+release 1.3's hand-off predate that budget and time the clocks exactly in
+phase.
 
 Scan chains
 -----------
 
 Every register is a mux-D scan cell, and the layout stitches the cells into
 eight chains by location. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. The figures below come from the chain reports of the layout
-that the release sign-off of commit 0b2b69d rebuilt, and the layout of the
-1.25 GHz grade's release run has the same lengths, domains and lockup latch.
+``scan_out[n]``. The figures below come from the chain reports of the runs of
+commit b1da30f, and the two grades' layouts have the same lengths, domains
+and lockup latch.
 
 =====  ======  ==================================================  =================  ===================
 Chain  Length  Clock domains                                       Lockup latch       Ports
@@ -573,18 +598,19 @@ stages sit next to each other in a chain, so no chain ends on a first stage.
 Once the clock tree is built, the layout orders each chain again within its
 segments by each hop's hold margin (the specification, section Clocking and
 scan). Every chain keeps its length, its first and last cells and its lockup
-latch, but the order of the cells inside a chain is new in release 1.3 and
+latch, but the order of the cells inside a chain changes with the layout and
 differs between the grades. Take the chain order for your patterns from the
 shipped netlist of the grade that you place.
 
 The ASAP7 scan cell has an inverting output only, and each cell's output
 drives the next cell's scan input, so a chain inverts a bit once per cell. A
 bit leaves chains 0 and 1 inverted and chains 2 to 7 as it went in. Shift
-with ``scan_en`` high and both clocks at 10 ns in phase, and capture with
-``scan_en`` low and both clocks pulsed together. The project's scan shift test
-(``make scan_shift``) shifts every chain of the final netlist in this way with
-random functional inputs, once in phase and once with ``clk`` 400 ps behind
-``ring_clk``, and checks that each chain has its length. Midway it stops both
+with ``scan_en`` high and both clocks at 10 ns, their pins within 20 ps of
+each other, and capture with ``scan_en`` low and both clocks pulsed together.
+The project's scan shift test (``make scan_shift``) shifts every chain of the
+final netlist in this way with random functional inputs, once in phase and
+once with ``clk`` 400 ps behind ``ring_clk``, and checks that each chain has
+its length. Midway it stops both
 clocks, lowers ``scan_en`` for four periods and raises it again. It checks
 that every ``scan_out`` is low while ``scan_en`` is low, that each shows its
 chain's last bit one period after ``scan_en`` rises, and that the chains then
@@ -595,69 +621,94 @@ a pattern generator's expected values.
 
 The test mode's constraints time the lockup latch's paths like any other,
 and the scan timing report (``make report_scan_timing``) lists them. On the
-layouts and parasitics of the release sign-off of commit 0b2b69d and of the
-1.25 GHz grade's release run it gave the following in the test mode.
+layouts and the sign-off's parasitics of the runs of commit b1da30f it gave
+the following in the test mode.
 
 ==============================  ===========  ===========  ===========  ===========
 Path                            1.125 GHz grade           1.25 GHz grade
 ------------------------------  ------------------------  ------------------------
 \                               Setup SS     Hold FF      Setup SS     Hold FF
 ==============================  ===========  ===========  ===========  ===========
-Into ``scan_lockup_0``          +4,895.7 ps  +32.0 ps     +4,890.0 ps  +34.7 ps
-Out of ``scan_lockup_0``        +4,772.0 ps  +5,000.0 ps  +4,732.9 ps  +5,013.7 ps
+Into ``scan_lockup_0``          +4,892.2 ps  +32.8 ps     +4,891.7 ps  +32.1 ps
+Out of ``scan_lockup_0``        +4,776.0 ps  +4,970.0 ps  +4,717.3 ps  +4,994.4 ps
 ==============================  ===========  ===========  ===========  ===========
 
 The same report times the capture cycle between the two clocks. Every D pin
 of a scan cell that a register of the other clock reaches is a receiver, 243
 in the ``clk`` domain and 211 in the ``ring_clk`` domain, and each is timed
-with no exception. The report also gives the two trees' mean arrivals at the
-registers on each side.
+with no exception. Each path between the clocks takes 28 ps of hold
+uncertainty, the clocks' own 8 ps and the 20 ps between the two pins, so a
+receiver's slack is the margin that remains beyond 20 ps either way. The
+report also gives the two trees' mean arrivals at the registers on each side.
 
 =========  ============================  ================  ================  =============================
 Grade      Receivers                     Hold at SS        Hold at FF        Mean arrival, launch / capture
 =========  ============================  ================  ================  =============================
-1.125 GHz  243 of ``ring_clk`` in        +81.2 ps          +14.8 ps          293.8 / 275.6 ps at SS,
-           ``clk``                                                           171.0 / 175.5 ps at FF
-1.125 GHz  211 of ``clk`` in             +27.5 ps          +18.5 ps          275.8 / 294.0 ps at SS,
-           ``ring_clk``                                                      175.7 / 171.2 ps at FF
-1.25 GHz   243 of ``ring_clk`` in        +69.0 ps          +11.2 ps          306.5 / 308.9 ps at SS,
-           ``clk``                                                           177.7 / 195.0 ps at FF
-1.25 GHz   211 of ``clk`` in             +36.1 ps          +27.1 ps          308.7 / 306.9 ps at SS,
-           ``ring_clk``                                                      194.6 / 178.0 ps at FF
+1.125 GHz  243 of ``ring_clk`` in        +81.8 ps          +10.2 ps          293.1 / 298.2 ps at SS,
+           ``clk``                                                           170.7 / 186.1 ps at FF
+1.125 GHz  211 of ``clk`` in             +46.1 ps          +18.7 ps          297.9 / 293.2 ps at SS,
+           ``ring_clk``                                                      186.0 / 170.7 ps at FF
+1.25 GHz   243 of ``ring_clk`` in        +87.2 ps          +11.9 ps          278.0 / 276.8 ps at SS,
+           ``clk``                                                           162.2 / 177.0 ps at FF
+1.25 GHz   211 of ``clk`` in             +37.2 ps          +17.4 ps          276.9 / 277.9 ps at SS,
+           ``ring_clk``                                                      177.2 / 161.8 ps at FF
 =========  ============================  ================  ================  =============================
 
-In both grades the ECO settled on seven buffers in front of the ``ring_clk``
-tree. Its report of the ring clock (``5_4_eco_ring_clock.rpt``) puts the mean
-``ring_clk`` arrival over every register 22.5 ps after the ``clk`` mean at SS
-and 1.3 ps ahead of it at FF in the 1.125 GHz grade, and 2.7 ps after and
-13.0 ps ahead in the 1.25 GHz grade. The earlier ring clock at FF gives the
-1.25 GHz grade its smallest receiver margin, +11.2 ps at
-``u_update.coefficients[99]`` from ``u_ring.coefficients[99]``, with no
-exception.
+The layout matches the ``ring_clk`` tree to the ``clk`` tree with a chain of
+buffers at its root (the specification, section Ring clock latency). The ECO
+sets the chain on its extracted wires by the hold that the receivers lack
+against its 12 ps margin at SS and FF, and then repairs the receivers that
+still lack it in its test-mode pass, with 40 ps of hold uncertainty between
+the clocks (8 ps, the 20 ps budget and its 12 ps). It settled on seven BUFx4
+in the 1.125 GHz grade and six in the 1.25 GHz grade. The mean ``ring_clk``
+arrival over the registers less the mean ``clk`` arrival was then as follows,
+from the ECO's report of the ring clock (``5_4_eco_ring_clock.rpt``) and from
+the scan timing report on the sign-off's parasitics.
+
+=========  ===============  ==================  ==================
+Grade      Ring clock       ECO, SS / FF        Sign-off, SS / FF
+=========  ===============  ==================  ==================
+1.125 GHz  7 BUFx4          -0.8 / -12.4 ps     -5.5 / -15.8 ps
+1.25 GHz   6 BUFx4          +4.3 / -12.3 ps     +1.8 / -14.1 ps
+=========  ===============  ==================  ==================
+
+The earlier ring clock at FF gives each grade its smallest receiver margin,
+with no exception. It is +10.2 ps at ``u_update.coefficients[46]`` from
+``u_ring.coefficients[46]`` in the 1.125 GHz grade, and +11.9 ps at
+``u_update.coefficients[49]`` from ``u_ring.coefficients[49]`` in the
+1.25 GHz grade. Both lie under the ECO's 12 ps margin, which allows for flat
+timing at your chip reading hold inside the block a few ps worse than the
+block alone.
 
 ``scan_en`` reaches all 7,289 test inputs, the ``SE`` pins of the 7,282 scan
 cells and the test enables of the seven clock gates, within the test cycle.
 The scan timing report counts each arrival from the ``clk`` edge at the clock
 port, with the 5,000 ps outside the block included, and gives the tree as the
-latest arrival less the arrival at the ``scan_en`` port.
+latest arrival less the arrival at the ``scan_en`` port. The layout bounds the
+tree by half a shift period from the port (section Timing exceptions).
 
-===============================  ===================================  ===================================
-Figure                           1.125 GHz grade                      1.25 GHz grade
-===============================  ===================================  ===================================
-Latest arrival at SS             5,640.7 ps, a tree of 343.9 ps       5,616.4 ps, a tree of 285.9 ps
-Worst setup slack at SS          +4,374.5 ps (``sram_clock_gate_5``)  +4,418.2 ps (``sram_clock_gate_5``)
-Worst hold slack at FF           +36.3 ps                             +34.3 ps
-                                 (``u_cdc.capture_word[59]``)         (``u_basis.filter_terms[92]``)
-Scan outputs, setup at SS        at least +4,776.6 ps                 at least +4,785.9 ps
-Scan outputs, hold at FF         at least +59.2 ps                    at least +55.8 ps
-===============================  ===================================  ===================================
+==========================================  ===================================  ===================================
+Figure                                      1.125 GHz grade                      1.25 GHz grade
+==========================================  ===================================  ===================================
+Latest arrival at SS                        6,171.4 ps, a tree of 851.8 ps       6,267.7 ps, a tree of 970.6 ps
+Worst setup slack at SS                     +4,024.3 ps                          +3,879.4 ps
+                                            (``u_align.sample_high[13]``)        (``u_ring.step[4]``)
+Worst hold slack at FF                      +43.3 ps (``u_update.hold[305]``)    +36.2 ps
+                                                                                 (``u_basis.filter_terms[88]``)
+Clock gates, setup at SS / hold at FF       +4,178.8 / +130.7 ps                 +3,946.4 / +239.6 ps
+To ``scan_out`` in two periods, setup at    +9,289.5 / +121.9 ps                 +9,186.3 / +166.5 ps
+SS / hold at FF
+==========================================  ===================================  ===================================
 
-In the test mode the release sign-off of commit 0b2b69d gave a worst setup
-slack of +4.37 ns at SS, at the test enable of ``sram_clock_gate_5``, and a
-worst hold slack of +13.9 ps at FF, inside the block (the scan input of
-``u_error.ii_low[1][5]``). The 1.25 GHz grade's release run of that commit
-gave +4.42 ns at the same test enable and +11.2 ps at the receiver named
-above.
+The scan outputs, timed from the last cell of each chain, have at least
++4,781.4 ps of setup at SS and +52.4 ps of hold at FF in the 1.125 GHz grade,
+and +4,791.5 ps and +56.7 ps in the 1.25 GHz grade.
+
+In the test mode the runs of commit b1da30f gave a worst setup slack of
++4.02 ns at SS, from ``scan_en`` to the ``SE`` pin of
+``u_align.sample_high[13]``, and a worst hold slack of +10.2 ps at FF, at the
+receiver named above. The 1.25 GHz grade gave +3.88 ns at the ``SE`` pin of
+``u_ring.step[4]`` and +11.9 ps at its receiver named above.
 
 Checks
 ------
@@ -672,10 +723,16 @@ fails at the end when any read-back failed. It checks the following:
   and that summary. Otherwise the hand-off stops before it writes a view.
 - The 1.25 GHz grade's build also accepts SIGNOFF OPEN, when every check of
   the run passed, had nothing to judge or is open, and every failed item
-  stands in a pending row with its reason. The status file and the read-back
-  summary then say that the views are not signed off (section Speed grades).
-  Any other verdict, or a failed item without a reason, still stops the
-  hand-off.
+  stands in a pending row of ``tb/pending``. The row's reason must end with
+  ``accepts: "LINE"``, and the gate lets the item stand only when its failure
+  is exactly that line. For a failed bench run every mismatch line of its log
+  must carry that line, the time aside, and any other item must have it as its
+  text. The status file and the read-back summary then say that the views are
+  not signed off (section Speed grades). Any other verdict, a failed item
+  without a row, or a failure other than the line that its row accepts still
+  stops the hand-off. A failed lock check
+  never stands this way, because the sign-off refuses a pending row for its
+  lock and ends in SIGNOFF FAIL.
 - The GDS is compared byte for byte with the final merged GDS.
 - The abstract is read in OpenROAD. Its class, its size against the final
   layout's die, its 186 signal pins, the supply pins on M7 alone and the

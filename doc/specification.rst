@@ -25,17 +25,18 @@ Clock          Period      Logic
 =============  ==========  ==================================================
 
 The two clocks have no phase or frequency relation, so a command can cross at
-any phase of ``clk``. The top-level testbench models this at every speed grade:
-each test and seed draws the ``ring_clk`` period from 4.000 ns with a frequency
-offset of 0.25% to 1.00% either way, a whole number of ps (3.960 to 3.990 ns or
-4.010 to 4.040 ns), and draws again while the period in ps shares a factor with
-that of ``clk``, so that the ring edges drift across every ps of the ``clk``
-period within one run. A draw with a common factor of 40 ps (3.960 ns at
-0.800 ns) meets only 20 phases, and the commands test then missed an offset
-from a window end. The run prints the period in its first line, and
-``+ring_period_ps`` forces one. The offset is far wider than an oscillator's
-tolerance, so that one run sweeps the phases; the design's timing takes none
-of it, since the crossings are bounded by the DSP period alone.
+any phase of ``clk``. The top-level testbench models this at every speed
+grade: each test and seed draws the ``ring_clk`` period from 4.000 ns with a
+frequency offset of 0.25% to 1.00% either way, a whole number of ps (3.960 to
+3.990 ns or 4.010 to 4.040 ns), and draws again while the period in ps shares
+a factor with that of ``clk``, so that the ring edges drift across every ps of
+the ``clk`` period within one run. A draw with a common factor of 40 ps (3.960
+ns at 0.800 ns) meets only 20 phases, and the commands test then fails because
+its commands miss an offset from a window end (run record Runs of commit
+b1da30f, section Checks seen failing). The run prints the period in its first
+line, and ``+ring_period_ps`` forces one. The offset is far wider than an
+oscillator's tolerance, so that one run sweeps the phases; the design's timing
+takes none of it, since the crossings are bounded by the DSP period alone.
 
 Each domain has an active-low reset input (``rst_n`` for ``clk``,
 ``ring_rst_n`` for ``ring_clk``). Each enters a two-flop synchronizer of its
@@ -114,7 +115,7 @@ sample and a delayed power::
 The product lies between -2\ :sup:`46` and 2\ :sup:`46`, so each term lies
 between -1024 and 1024 and needs no saturation. Note that p is kept exact at
 32 bits, because a power rounded first would change about 4 in 1,000 term
-components.
+components (the design review, case R3).
 
 The correction adds every term's product with its coefficient to the input,
 scaled by 2\ :sup:`7`, and rounds once::
@@ -505,8 +506,8 @@ the block's supply pins. M8 and M9 belong to the chip.
 Clocking and scan
 -----------------
 
-The ``clk`` tree serves about 7,300 registers and the seven SRAM clock pins,
-and the ``ring_clk`` tree about 540 registers from the north edge. Clock gates
+The ``clk`` tree serves 6,748 registers and the seven SRAM clock pins, and
+the ``ring_clk`` tree 534 registers from the north edge. Clock gates
 (ASAP7 ICG cells, test enable on ``scan_en``) sit on each correlator's
 accumulators and on the capture unit. The SRAM clock pins are taken off the
 register tree and driven ahead of it, as section SRAM clocks derives. Both
@@ -521,9 +522,8 @@ Skew at the port registers            30 ps at every corner, from the mean arriv
 Slew at every clock pin               60 ps at the typical corner
 SRAM clock lead                       at least 45 ps at FF (section SRAM clocks)
 Insertion to the registers at SS      350 ps for each clock
-Mean ``ring_clk`` arrival             the mean ``clk`` arrival, as near at SS and FF
-                                      as one buffer allows (section Ring clock
-                                      latency)
+``ring_clk`` arrival                  matched to ``clk`` at the receivers between
+                                      the clocks (section Ring clock latency)
 ====================================  ==============================================
 
 The skew at the port registers is the largest distance of a port register's
@@ -549,28 +549,52 @@ arrival less the capture register's late arrival, plus the pessimism that
 their shared tree takes back), or else the best of them. The ends of each
 segment, the lockup latch and each synchronizer's pair of stages keep their
 places, and every chain keeps its length. This took about 1,000 hold buffers
-out of each grade's layout (the run record of release 1.3). ``scan_out`` is gated by ``scan_en``, and
-``scan_en`` is buffered as a tree. The ASAP7 scan cell has an inverting output
-only, so each chain inverts once per cell.
+out of each grade's layout (run record Release runs of commit 0b2b69d).
+``scan_out`` is gated by ``scan_en``, and ``scan_en`` is buffered as a tree,
+which the layout bounds by half a shift period (section Timing exceptions).
+The ASAP7 scan cell has an inverting output only, so each chain inverts once
+per cell.
+
+Hold is repaired to a margin of 5 ps at the clock tree and of 12 ps in the
+ECO, because a chip's flat timing reads hold inside a block a few ps worse
+than the block alone. Every hold repair runs at a margin just under 0, with
+the stage's margin added to the clocks' hold uncertainty instead, because at a
+margin of 0 or more the repair also pads endpoints that already meet it. The
+final layouts of the runs of commit b1da30f (run record Runs of commit
+b1da30f) contain 1,269 hold buffers in the 1.125 GHz grade and 1,456 in the
+1.25 GHz grade, counted as the cells named ``holdN`` (``reports/vt.txt``).
 
 The test mode covers both the shift and the capture of full scan. The tester
-drives both clock pins from one test clock, in phase, at 10 ns, and changes
-``scan_en`` between a load and the capture pulse. The sign-off mode of that
-name is ``shift``, after the locked limits, and it times every path of both
-cycles: ``scan_en`` is an input with half the test period outside the block,
-every scan cell's functional and scan input is timed, and ``clk`` and
-``ring_clk`` are one synchronous pair.
+drives both clock pins from one test clock at 10 ns, and changes ``scan_en``
+between a load and the capture pulse. Your chip must hold the ``clk`` and
+``ring_clk`` pins of each copy within 20 ps of each other in this mode. The
+sign-off mode of that name is ``shift``, after the locked limits, and it times
+every path of both cycles: ``scan_en`` is an input with half the test period
+outside the block, every scan cell's functional and scan input is timed, and
+``clk`` and ``ring_clk`` are one synchronous pair. Every path between the two
+clocks takes the 20 ps on top of the clocks' own uncertainty, both ways, so
+its uncertainty is 47 ps for setup and 28 ps for hold
+(``constraints/shift.sdc``).
 
 Ring clock latency
 ~~~~~~~~~~~~~~~~~~
 
 In capture the ring registers launch into the DSP registers that take the
-ring's settings, coefficients and commands, and the reverse, at the same test
-clock edge. The built ``ring_clk`` tree is short, because it serves 534
-registers beside the north edge, and it reached its registers about 140 ps
-before the ``clk`` tree at SS. Hold at the 243 D pins of the DSP-side
-receivers then missed by up to 129 ps at SS and 113 ps at FF (run record
-Release 1.1).
+ring's settings, coefficients and commands, and the DSP registers launch into
+the ring registers that take the readback, capture and result words, at the
+same test clock edge. The D pins at the ends of these paths are the receivers
+between the clocks, 243 on the DSP side and 211 on the ring side. Each must
+meet hold with the 20 ps between the clock pins in its uncertainty, so the
+two trees must reach the two groups close together at SS and at FF.
+
+The ``ring_clk`` tree is short, because it serves 534 registers beside the
+north edge. As built, with no delay in front of it, its mean arrival lies
+183.5 ps before that of the ``clk`` tree at SS and 123.8 ps before it at FF
+in the 1.125 GHz grade, and 155.6 ps and 113.7 ps before it in the 1.25 GHz
+grade, on estimated wires (``4_cts_built_ring_clock.rpt`` of the runs of
+commit b1da30f). Release 1.1 had no delay there, and hold at the DSP-side
+receivers missed by up to 129 ps at SS and 113 ps at FF (run record Release
+sign-off of commit 8066b4b).
 
 Two fixes were weighed. Delay at the D pins would take a chain of hold
 buffers at each of the 243 pins, up to 113 ps at FF and more at SS, where each
@@ -582,25 +606,61 @@ only latency at the ring side, where the 4.0 ns period and the 1.6 ns port
 budgets have room. Because the port budgets count from the clock's own mean
 arrival, the later tree moves no ring port budget.
 
-The layout therefore puts a chain of BUFx4 buffers between the ``ring_clk``
-port and the root of its tree. After the tree is built, buffers are added
-while the larger offset between the two trees' mean arrivals, each taken as a
-share of the ``clk`` tree's mean at its corner, falls. The ECO sets the count
-again on the extracted wires, because the built tree's estimate puts the
-``clk`` tree about 35 ps later than it is once routed. Each buffer adds about
-24 ps at SS and 14 ps at FF, while the ``clk`` tree, with more of its delay
-in wire, changes less between the corners, so the two trees cannot be equal at
-both. The share weighs each corner's offset against the delay that its data
-paths scale with.
+The layout therefore puts a chain of buffers between the ``ring_clk`` port
+and the root of its tree, and sets it twice.
 
-In the release build of commit 0b2b69d the ECO settled on seven buffers in
-both grades, 0.7 um2 of cell area. In the 1.125 GHz grade the ``ring_clk``
-mean is then 22.5 ps (8.3%) after the ``clk`` mean at SS and 1.3 ps (0.7%)
-before it at FF. In the 1.25 GHz grade it is 2.7 ps (0.9%) after it at SS
-and 13.0 ps (6.8%) before it at FF, since an eighth buffer would have put it
-27.4 ps (9.0%) after it at SS. The test mode's own hold repair then added 99
-and 64 buffers. The sign-off shows no hold cut in that mode (section Timing
-exceptions).
+1. After the clock tree is built, BUFx4 buffers are added on estimated wires
+   while the larger offset between the two trees' mean arrivals falls. Each
+   offset is taken as a share of the ``clk`` tree's mean at its corner, which
+   weighs it against the delay that the corner's data paths scale with.
+2. The ECO sets the chain again on extracted wires, in the test mode, by the
+   receivers rather than the means. It scores a chain by the hold that the
+   receivers of both clocks lack against its 12 ps margin at SS and FF,
+   summed. It then takes out the buffer at the root, adds a BUFx4, BUFx3 or
+   BUFx2 there, or swaps the root buffer for another of these sizes,
+   whichever lowers the score most, until no change lowers it.
+
+The ECO's test-mode hold repair then mends the receivers that still lack
+hold, at their D pins, with 40 ps of hold uncertainty between the clocks: the
+clocks' own 8 ps, the 20 ps between the pins and the ECO's 12 ps margin.
+
+The chain alone cannot bring both groups to the margin. Each BUFx4 adds
+about 24 ps at SS and 14 ps at FF, and the smaller sizes add about the same
+ratio (BUFx3 16.3 and 9.3 ps, BUFx2 17.5 and 9.8 ps on the routed 1.125 GHz
+layout, run record Test clock budget between clk and ring_clk), while the
+``clk`` tree, with more of its delay in wire, changes less between the
+corners. The two steps also see different wires. On the extracted wires the
+chain that the clock tree stage chose puts the ``ring_clk`` mean 27.6 ps
+(1.125 GHz) and 33.3 ps (1.25 GHz) later against the ``clk`` mean at SS than
+the estimate did.
+
+The runs of commit b1da30f (run record Runs of commit b1da30f) gave these
+figures, whose report lines are in ``runs/2026-12-20-release-1.4-lines.txt``
+and ``runs/2026-12-20-release-1.4-lines-1250.txt``. An offset is the mean
+arrival of ``ring_clk`` less that of ``clk``, over every register of each.
+
+==============================================  ==================  ==================
+Figure                                          1.125 GHz           1.25 GHz
+==============================================  ==================  ==================
+Chain after the clock tree                      9 BUFx4             8 BUFx4
+Chain after the ECO                             7 BUFx4             6 BUFx4
+Offset after the ECO's match, SS / FF           -0.8 / -12.4 ps     +4.3 / -12.3 ps
+Hold at FF before the ECO's repair, DSP / ring  -17.2 / -1.2 ps     -19.9 / +2.2 ps
+Offset on the sign-off's parasitics, SS / FF    -5.5 / -15.8 ps     +1.8 / -14.1 ps
+243 DSP-side receivers, hold SS / FF            +81.8 / +10.2 ps    +87.2 / +11.9 ps
+211 ring-side receivers, hold SS / FF           +46.1 / +18.7 ps    +37.2 / +17.4 ps
+==============================================  ==================  ==================
+
+The first four rows come from the ring clock reports of the clock tree stage
+and the ECO (``5_4_eco_ring_clock.rpt``), the last three from the scan timing
+report (``reports/scan_timing.txt``). The hold before the ECO's repair is
+the worst of the receivers on each side. Each hold figure is taken with 28 ps
+between the clocks, so it is the margin that remains when either pin leads by
+the full 20 ps, and after the repair no receiver is under 0 ps. The worst
+hold of the test mode in both grades is a DSP-side receiver
+(``u_update.coefficients[46]`` in the 1.125 GHz grade, ``[49]`` in the
+1.25 GHz grade). The test mode cuts no hold between the clocks (section
+Timing exceptions).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -616,8 +676,8 @@ The layout reads the functional ones through ``constraints/flow.sdc``, which
 leaves ``scan_en`` free so that repair sees the shift paths too, and the ECO
 also repairs hold with the test mode's constraints. The functional
 constraints then drop their case analysis, keep their six path exceptions and
-add the one listed under the mode layout. The sign-off does not read the
-layout constraints.
+add the two listed under the mode layout, which the ECO takes off for its
+test-mode pass. The sign-off never reads the layout constraints.
 
 ======  =======================================  =========  ==========================================  ================
 Mode    Exception                                Endpoints  Covers                                      Reason
@@ -649,11 +709,14 @@ shift   ``set_multicycle_path -hold 1``, the     8          the same            
         same                                                                                            path
 layout  ``set_false_path`` from ``scan_en`` to   not        the eight ``scan_out`` ports, through       scan enable path
         ``scan_out``                             counted    their output gates
+layout  ``set_max_delay 5000`` from              not        every SE pin that ``scan_en`` reaches, in   scan enable tree
+        ``scan_en``                              counted    the scan cells and the clock gates
 ======  =======================================  =========  ==========================================  ================
 
 Every bound ignores clock latency (``-ignore_clock_latency``), so it limits
 the delay from the launching clock pin or port to the capturing pin. Each
-bound has a hold cut with the same start and end.
+bound of the two sign-off modes has a hold cut with the same start and end.
+The layout's bound on ``scan_en`` has no hold cut.
 
 Scan mode
    ``scan_en`` is held low in functional use, so the scan cells take their
@@ -676,8 +739,10 @@ Crossing scheme
    DSP period, so that the data settle before the synchronized toggle lets
    the receiving domain take them. Chain 0 passes from ``ring_clk`` to
    ``clk`` through a lockup latch, so its hop into the first ``clk`` cell is
-   a crossing of the functional mode too. In the test mode the two clocks
-   are in phase and every path between them is timed, hold included.
+   a crossing of the functional mode too. In the test mode both clocks come
+   from one test clock, within 20 ps of each other at the pins, and every
+   path between them is timed, hold included, with those 20 ps in its
+   uncertainty (section Clocking and scan).
 
 Scan enable path
    ``scan_en`` reaches ``scan_out`` only through the output gates. In the test
@@ -690,6 +755,15 @@ Scan enable path
    transition. The layout leaves ``scan_en`` free in that mode and cuts the
    path there.
 
+Scan enable tree
+   In the layout's constraints ``scan_en`` has an input delay against each
+   clock. Its ``ring_clk`` delay put its tree of 7,289 SE pins under the
+   crossing bound of one DSP period, which left the tree about 355 ps once
+   the clock tree was built (run record Area of the 1.25 GHz grade against
+   the one utilization target). ``scan_en`` changes only between shift
+   cycles, so the layout bounds the tree from the port by half a shift
+   period instead, which is what the test mode leaves it inside the block.
+
 Each scan port is timed against the clock of the scan cell at its end of the
 chain: ``scan_in[0]`` against ``ring_clk``, the other scan inputs and every
 ``scan_out`` against ``clk``, in both modes. No path from or to a scan port
@@ -699,16 +773,21 @@ other scan inputs 444 ps, half the DSP period, because the scan cells' scan
 inputs are timed whatever ``scan_en`` holds. In the test mode every port,
 ``scan_en`` included, has half the test period.
 
-The endpoint counts are those of the release sign-offs of commit 0b2b69d,
-the same in both grades. The
-sign-off counts 11 exceptions: the 10 path exceptions of the two modes, and
-the case analysis of the functional mode, which it counts as an exception with
-no endpoints. Its 934 excepted endpoints are the sum of the column (914 in the
+The endpoint counts are the same in both grades. In the runs of commit b1da30f
+the sign-off counts 11 exceptions over 934 excepted endpoints, but it gives no
+count for each exception, so the column is derived from the design. Each reset
+has one synchronizer first stage. The crossings end at the receivers between
+the clocks that the scan timing report of the same runs counts: 211 on the
+ring side, and 243 on the DSP side with the scan input behind the lockup
+latch. The scan enable path ends at the eight ``scan_out`` ports. The
+sign-off's 11 are the 10 path exceptions of the two modes and the case
+analysis of the functional mode, which it counts as an exception with no
+endpoints. Its 934 excepted endpoints are the sum of the column (914 in the
 functional mode and 20 in the test mode), which counts an endpoint once for
-each exception that covers it. No run counts the endpoints of the layout's
-exception, which by construction are the eight ``scan_out`` ports. Release
-1.1 had 11 exceptions over 1,161 endpoints, 243 of them under the hold cut
-into the DSP-side receivers that the test mode no longer needs.
+each exception that covers it. No run counts the endpoints of the layout's two
+exceptions. Release 1.1 had 11 exceptions over 1,161 endpoints, 243 of them
+under the hold cut into the DSP-side receivers that the test mode no longer
+needs (run record Release sign-off of commit 8066b4b).
 
 
 Derived sizes and margins
@@ -739,11 +818,24 @@ The core is fixed at these sizes from RTL freeze on, so that the outline
 that the chip places does not move. ``flow/core_size.tcl`` keeps this core,
 recomputes the figures from the current netlist and gives the utilization
 that they plan. The fixes of the second review (the design review, cases
-R11 and R14) changed the logic after the freeze. In the release sign-off of
-commit 166858c their netlist (7,586.5 um\ :sup:`2` of logic with scan
-registers) planned 53.79% of the same core. Repair, the clock tree and hold
-buffers come on top, and the routed design of that run used 55.61% of the
-core, in a die of 24,193 um\ :sup:`2`.
+R11 and R14) changed the logic after the freeze, and their netlist planned
+53.79% of the same core (run record Review fixes, hold margin and full
+sign-off). Repair, the clock tree and hold buffers come on top.
+
+Both speed grades share this core and are held to the same 54 +- 2 points,
+after placement (``make check_floorplan``) and after routing (the outline
+report, ``make report_outline``). Synthesis at 800 ps gives more logic, so
+the 1.25 GHz grade's scan-swapped netlist already fills 54.91% of the core
+before the layout adds anything (run record Area of the 1.25 GHz grade
+against the one utilization target). That grade places at a density of 70%,
+because at 60% its global routes used only 19% of the tracks. The 1.125 GHz
+grade keeps 60%, where its setup margin is larger. In the runs of commit
+b1da30f the 1.125 GHz grade routed at 55.10% and the 1.25 GHz grade at
+56.52%, 0.52 points over the band. The 1.25 GHz grade placed at 55.72% in the
+last run of the area record, inside the band. Its utilization after routing
+is not met, and it stands in ``tb/pending`` as the project row
+``outline_ballarat_dpd_1250``, with the figure that the row accepts, after
+the three attempts that the area record describes.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
@@ -783,10 +875,10 @@ outputs, and the same ring budgets. Both grades read the same two constraint
 files, which take the DSP period and these three budgets in ps from the
 variables that each grade's sign-off configuration sets for its modes
 (``DPD_CLK_PERIOD_PS``, ``DPD_WEST_BUDGET_PS``, ``DPD_SOUTH_BUDGET_PS``,
-``DPD_EAST_BUDGET_PS``, and ``DPD_SHIFT_PERIOD_PS`` for the test mode). Every
-bound of one DSP period in section Timing exceptions is then 800 ps, and every
-budget of half a DSP period 400 ps. The constraints stop when a variable is
-missing.
+``DPD_EAST_BUDGET_PS``, and ``DPD_SHIFT_PERIOD_PS`` for the test mode and the
+layout's bound on ``scan_en``). Every bound of one DSP period in section
+Timing exceptions is then 800 ps, and every budget of half a DSP period 400
+ps. The constraints stop when a variable is missing.
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
@@ -808,13 +900,12 @@ register.
 
 With ideal clocks, before any lead was built, the worst setup slack into an
 SRAM was +595.0 ps at SS (run record First placement at K = 4). With the
-leads built, 103 to 160 ps at SS ahead of the mean clock of the driving
+leads built, 109 to 160 ps at SS ahead of the mean clock of the driving
 registers, it was +440.1 ps at SS on estimated wires (run record Clock trees
 at K = 4, section After the fixes) and +478.6 ps at SS on extracted wires
 after the ECO (run record Routing, ECO and GDS at K = 4). The paths into the
 SRAMs are therefore far from setting the clock. These figures rest on the
 SRAM's typical-only timing view with its 10% derate, so they are estimates.
 The layout's own timing report after the ECO gives them as a class
-(``into_sram``), +486.9 ps at SS in the 1.125 GHz grade and +371.7 ps in the
-1.25 GHz grade, in the release build of commit 0b2b69d
-(``5_4_eco_setup_slow.rpt``).
+(``into_sram``), +461.5 ps at SS in the 1.125 GHz grade and +385.2 ps in the
+1.25 GHz grade, in the runs of commit b1da30f (``5_4_eco_setup_slow.rpt``).

@@ -61,17 +61,17 @@ in both grades (``corners``, ``parasitics``, ``slack``, ``clocks``,
 ``electrical``, ``sdc``, ``constrained``, ``exceptions``), and
 ``make report_scan_timing`` passed.
 
-============================================  ==============  ==============
-Figure                                        1.125 GHz       1.25 GHz
-============================================  ==============  ==============
-243 DSP-side receivers, worst hold SS / FF    93.3 / 11.6     85.3 / 9.6
-211 ring-side receivers, worst hold SS / FF   42.9 / 18.0     39.1 / 18.9
-Test mode worst hold at FF                    +11.6 (1.3: +13.9)  +9.6 (1.3: +11.2)
-Functional setup SS / hold FF                 +34.0 / +13.9   +24.3 / +14.0
-Cells (hand-off count)                        54,766 (+452)   58,313 (+484)
-Cell area                                     +37.4 um2       +41.3 um2
-Utilization after routing                     55.50%          57.14%
-============================================  ==============  ==============
+============================================  ==================  ==================
+Figure                                        1.125 GHz           1.25 GHz
+============================================  ==================  ==================
+243 DSP-side receivers, worst hold SS / FF    93.3 / 11.6         85.3 / 9.6
+211 ring-side receivers, worst hold SS / FF   42.9 / 18.0         39.1 / 18.9
+Test mode worst hold at FF (release 1.3)      +11.6 (+13.9)       +9.6 (+11.2)
+Functional setup SS / hold FF                 +34.0 / +13.9       +24.3 / +14.0
+Cells (hand-off count)                        54,766 (+452)       58,313 (+484)
+Cell area                                     +37.4 um2           +41.3 um2
+Utilization after routing                     55.50%              57.14%
+============================================  ==================  ==================
 
 The functional mode is unchanged, since the layout is the same up to the ECO
 and the ECO's functional passes did not change. Most of the cost is the
