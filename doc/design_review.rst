@@ -501,7 +501,10 @@ covers it, the release runs of commit 0b2b69d
        The 1.125 GHz grade still needs SIGNOFF PASS.
      - ``make GRADE=1250 handoff``. Doctored reports stopped it: a verdict of
        PARTIAL, a check that failed with no pending row, a failed item without
-       its pending reason, and the OPEN run without the grade's setting.
+       its pending reason, and the OPEN run without the grade's setting. The
+       inputs and stop lines are kept in ``tests/handoff_gate`` (cases
+       ``partial``, ``check_failed``, ``no_accepts`` and ``match`` with
+       ``HANDOFF_ACCEPT_OPEN=0``).
    * - R29
      - minor
      - The grade's worst hold slack is +11.2 ps at FF in the test mode, at a
