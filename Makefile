@@ -112,12 +112,25 @@ route: globalroute
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/test_mode.tcl flow/ring_clock.tcl constraints/shift.sdc flow/extract.tcl flow/timing_reports.tcl flow/sram_clocks.tcl \
-    $(GRADE_CONSTRAINTS)
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract DPD_EXTRACT=5_route
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $@
+# Two rounds, each on the wires extracted from the DEF of the one before, and a report session on the result
+ECO_INPUTS = flow/eco.tcl flow/eco_report.tcl flow/test_mode.tcl flow/ring_clock.tcl constraints/shift.sdc flow/extract.tcl \
+  flow/cut_resistance.tcl flow/timing_reports.tcl flow/sram_clocks.tcl $(GRADE_CONSTRAINTS)
+extract = DPD_DEF=$(RESULTS)/$(1).def DPD_SPEF=$(RESULTS)/$(1).spef \
+  openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS) flow/extract.tcl > $(FLOW_DIR)/logs/asap7/ballarat_dpd/base/$(1)_extract.log 2>&1 \
+  || { tail -20 $(FLOW_DIR)/logs/asap7/ballarat_dpd/base/$(1)_extract.log; exit 1; }
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(ECO_INPUTS)
+	rm -f $(RESULTS)/5_4_eco_1.* $(RESULTS)/5_4_eco.*
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.def
+	$(call extract,5_route)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 DPD_ECO_ROUND=1
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco_1.def
+	$(call extract,5_4_eco_1)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 DPD_ECO_ROUND=2
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.def
+	$(call extract,5_4_eco)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
 
 # Final database, DEF and merged GDS from the repaired database
 final: eco

@@ -1,8 +1,13 @@
 # Timing repair on the routed database
 
-# Load the routed design
+# Load the routed design, or the first round's result
+# The first round matches the ring clock and repairs setup and hold on the routed wires. The second times the first
+# round's wires and repairs hold again where an endpoint is under the margin in either mode.
+set round $::env(DPD_ECO_ROUND)
+set start [dict get {1 5_route 2 5_4_eco_1} $round]
+set result [dict get {1 5_4_eco_1 2 5_4_eco} $round]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $start.odb $start.sdc
 source [file join [file dirname [info script]] sram_clocks.tcl]
 source [file join [file dirname [info script]] timing_reports.tcl]
 source [file join [file dirname [info script]] test_mode.tcl]
@@ -24,11 +29,15 @@ proc net_signatures {} {
   return $found
 }
 
-# Time the routed wires
-read_spef [file join $::env(RESULTS_DIR) 5_route.spef]
+# Time the extracted wires in both modes
+read_spef [file join $::env(RESULTS_DIR) $start.spef]
 set ::clock_tree_built 1
 source $::env(DPD_FLOW_SDC)
-timing_reports 5_4_eco_in
+timing_reports ${result}_in
+use_test_mode
+timing_reports ${result}_in_test
+use_functional_mode
+hold_against_margin "ECO round $round, before repair"
 
 # Repair on extracted wires
 set before [net_signatures]
@@ -36,10 +45,12 @@ remove_fillers
 global_route -start_incremental
 
 # Bring the ring clock to the clk tree again on the extracted wires, which the clock tree's estimate misses
-source [file join [file dirname [info script]] ring_clock.tcl]
-match_ring_clock 5_4_eco 0
-repair_design_helper
-repair_timing_helper
+if {$round == 1} {
+  source [file join [file dirname [info script]] ring_clock.tcl]
+  match_ring_clock 5_4_eco 0
+  repair_design_helper
+  repair_timing_helper
+}
 
 # Repair hold to a wider margin, because flat timing at the chip reads hold inside a block a few ps worse
 # than the block alone. The margin goes into the hold uncertainty, as in the test mode below.
@@ -50,7 +61,6 @@ repair_timing -hold -hold_margin -0.01 -verbose
 # The margin goes into the hold uncertainty here, that of each clock and that between the clocks, which holds the
 # budget between the two clock pins.
 use_test_mode
-timing_reports 5_4_eco_in_test
 set_clock_uncertainty -hold [expr {8 + $::env(DPD_ECO_HOLD_MARGIN)}] [all_clocks]
 foreach {launch capture} {clk ring_clk ring_clk clk} {
   set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold \
@@ -73,7 +83,7 @@ foreach name $touched {
 puts "ECO: [llength $touched] nets touched"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 if {[llength $touched]} {
-  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc [file join $::env(REPORTS_DIR) ${result}_drc.rpt] -droute_end_iter 64 -verbose 1
 }
 
 # Refill and connect supplies
@@ -82,23 +92,6 @@ global_connect
 check_placement
 
 # Write the repaired database
-write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
-write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_4_eco.sdc]
-
-# Extract and time only after the database is written, since extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
-read_spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
-source $::env(DPD_FLOW_SDC)
-timing_reports 5_4_eco
-use_test_mode
-timing_reports 5_4_eco_test
-use_functional_mode
-clock_tree_report 5_4_eco
-sram_clock_report 5_4_eco
-vt_report 5_4_eco
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
+# It is extracted and timed in sessions of their own.
+write_db [file join $::env(RESULTS_DIR) $result.odb]
+write_sdc -no_timestamp [file join $::env(RESULTS_DIR) $result.sdc]

@@ -1,8 +1,17 @@
-# Parasitics of a routed database
+# Parasitics of a routed layout
 
-# Extraction drops the router's patches from the database in memory, so it runs in a session of its own that writes nothing else.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(DPD_EXTRACT).odb $::env(DPD_EXTRACT).sdc
+# Read the layout
+# The router's own extraction read the test mode's hold between the two clock trees up to 6 ps better than
+# OpenROAD's extraction, which the sign-off uses, so the ECO times the wires that OpenROAD extracts from the DEF.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] { read_lef $lef }
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(DPD_DEF)
+
+# Extract with the vias' resistance
+source [file join [file dirname [info script]] cut_resistance.tcl]
+set_cut_resistance $platform
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file join $::env(RESULTS_DIR) $::env(DPD_EXTRACT).spef]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(DPD_SPEF)

@@ -31,3 +31,24 @@ proc use_functional_mode {} {
   source $::env(DPD_FLOW_SDC)
   set_propagated_clock [all_clocks]
 }
+
+# Print the worst hold slack at the fast corner of both modes against the ECO's hold margin
+proc hold_against_margin {label} {
+  set margin $::env(DPD_ECO_HOLD_MARGIN)
+  set slacks {}
+  foreach mode {functional test} {
+    if {$mode eq "test"} { use_test_mode }
+    set worst ""
+    foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$mode eq "test"} { use_functional_mode }
+    if {$worst eq ""} { error "$label: no hold path was found at the fast corner in the $mode mode" }
+    lappend slacks $worst
+  }
+  lassign $slacks functional test
+  set verdict [expr {min($functional, $test) < $margin ? "under" : "meets"}]
+  puts [format "%s: worst hold at the fast corner %.1f ps functional, %.1f ps test mode, %s the %d ps margin" \
+    $label $functional $test $verdict $margin]
+}
