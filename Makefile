@@ -20,19 +20,11 @@ FLOORPLAN_UTILIZATION = 0.54
 # and at 70% the placer's routing estimate keeps its worst 1% under the target (0.993), with 7% less wire. The
 # 1.125 GHz grade keeps 60%, where it has the area and its setup margin is 11 ps larger.
 export DPD_PLACE_DENSITY = 0.70
-
-# Ship this grade's views from a sign-off whose only failures stand in tb/pending, marked as not signed off
-HANDOFF_ACCEPT_OPEN = 1
 else
 $(error GRADE is 1125 or 1250, not $(GRADE))
 endif
 DESIGN_DESCRIPTION = design$(GRADE_SUFFIX).json
 SIGNOFF_CONFIG = signoff/ballarat_dpd$(GRADE_SUFFIX).toml
-
-# The sign-off refuses a pending row for its lock check, so a lock failure stands in a project row of tb/pending
-# with this key, and scripts/listed_checks.py holds each run's report to it.
-LISTED_CHECKS = python3 scripts/listed_checks.py --pending tb/pending --check lock \
-  --key lock_$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # Period and port budgets of the grade, from the modes' vars of its sign-off configuration
 # The constraints read them from the environment, so every tool that make runs gets them.
@@ -147,11 +139,19 @@ $(FLOW_DIR)/results/final/ballarat_dpd.gds: $(RESULTS)/5_4_eco.odb
 
 # Full sign-off of the final layout and the project's own scripts; it needs about 25 GB, so run nothing heavy
 # beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The sign-off's exit status is passed through a file, because make's shell has no pipefail and tee would hide it.
+# The project's scripts still run after a failed sign-off, so that one run shows every failure.
+SIGNOFF_STATUS = $(BUILD_DIR)/signoff/full.status
+
 signoff: final
+	mkdir -p $(BUILD_DIR)/signoff
+	rm -f $(SIGNOFF_STATUS)
 	status=0; \
-	mkdir -p $(BUILD_DIR)/signoff; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log; \
-	$(LISTED_CHECKS) --report $(BUILD_DIR)/signoff/full/report.json || status=1; \
+	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full 2>&1; echo $$? > $(SIGNOFF_STATUS); } \
+	  | tee $(BUILD_DIR)/signoff/full.log; \
+	read signoff_status < $(SIGNOFF_STATUS) || signoff_status=unknown; \
+	echo "signoff: the sign-off exited with $$signoff_status"; \
+	test "$$signoff_status" = 0 || status=1; \
 	$(MAKE) --no-print-directory -k reports || status=1; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory four_state || status=1; \

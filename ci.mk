@@ -22,15 +22,13 @@ ci:
 ci_grade:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	@$(call ci_step,bench,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(SIGNOFF_BENCH) --out $(CI_DIR)/bench; \
-	  $(LISTED_CHECKS) --report $(CI_DIR)/bench/report.json)
+	@$(call ci_step,bench,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(SIGNOFF_BENCH) --out $(CI_DIR)/bench)
 	@$(call ci_step,mutants,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only mutants --out $(CI_DIR)/mutants)
 	@$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	@$(call ci_step,placement,$(MAKE) --no-print-directory place)
 	@$(call ci_step,check_floorplan,$(MAKE) --no-print-directory check_floorplan)
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
-	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early; \
-	  $(LISTED_CHECKS) --report $(CI_DIR)/early/report.json)
+	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early)
 	@$(call ci_step,four_state,$(MAKE) --no-print-directory four_state)
 	@$(call ci_step,scan_shift,$(MAKE) --no-print-directory scan_shift)
 	@$(call ci_step,ring_pair,$(MAKE) --no-print-directory ring_pair)

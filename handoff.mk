@@ -54,14 +54,10 @@ $(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc $(GRADE_CONSTRAINTS)
 # The record is rewritten only when the run, its layout or the constraints change, so that the views are made again
 # only then. A missing run, a verdict other than PASS, or a run of another layout or of other constraints stops the
 # hand-off, since the views would not be those that the sign-off judged. The constraints are the files of each mode
-# and the grade's vars, which the run must have set alike. A grade that sets HANDOFF_ACCEPT_OPEN = 1 also ships from
-# a run whose failed items all stand in pending rows (SIGNOFF OPEN); its status file then says that the views are not
-# signed off and lists those items.
-HANDOFF_ACCEPT_OPEN ?= 0
-
+# and the grade's vars, which the run must have set alike.
 $(HANDOFF_RUN): handoff_signoff_run flow/handoff_signoff.tcl flow/handoff_check.tcl
 	@$(call handoff_session,signoff,HANDOFF_SIGNOFF=$(SIGNOFF_OUT) HANDOFF_DEF=$(REPORT_DEF) HANDOFF_RECORD=$@ \
-	  HANDOFF_ACCEPT_OPEN=$(HANDOFF_ACCEPT_OPEN) HANDOFF_STATUS=$(HANDOFF_STATUS) \
+	  HANDOFF_STATUS=$(HANDOFF_STATUS) \
 	  HANDOFF_CONSTRAINTS="$(HANDOFF_MODES:%=constraints/%.sdc)" \
 	  HANDOFF_VARIABLES="$(foreach mode,$(HANDOFF_MODES),$(mode) {$(CONSTRAINT_VARIABLES_$(mode))})" tclsh flow/handoff_signoff.tcl)
 

@@ -41,8 +41,7 @@ File                                    View          Corner             Content
 ``ballarat_dpd_func.sdc``               constraints   SS                 the functional constraints as read
 ``ballarat_dpd_shift.sdc``              constraints   SS                 the test mode (shift and capture) as read
 ``ballarat_dpd_accumulator_loops.txt``  report        SS and FF          the accumulator loops alone
-``ballarat_dpd_status.txt``             status        every corner       the sign-off verdict, and the open items of a
-                                                                         grade that is not signed off
+``ballarat_dpd_status.txt``             status        every corner       the sign-off run and its verdict
 ======================================  ============  =================  ===============================================
 
 Each timing model is written in a session of its own, with only its corner's
@@ -109,16 +108,13 @@ of both grades side by side.
 Neither grade is signed off at commit b1da30f. In its runs the sign-off gave
 SIGNOFF FAIL in both grades with 27 checks passed and the lock check the only
 failed one. The testbench runs ``ring_clk`` asynchronous to ``clk`` since
-commit 3e3273d, so it differs from the locked copy until the lock is renewed
-from that commit. The sign-off refuses a pending row for its lock, so the
-failure stands in the project's own rows ``lock_ballarat_dpd`` and
-``lock_ballarat_dpd_1250`` of ``tb/pending``, to which
-``scripts/listed_checks.py`` holds each sign-off report. A verdict of FAIL
-also stops the hand-off (section Checks). With the new testbench the
-1.25 GHz grade's bench, gate-level simulation, coverage and mutant runs pass.
-Its utilization after routing, 56.52%, is over the specification's 54 +- 2
-points and stands in the project row ``outline_ballarat_dpd_1250`` (run
-record Area of the 1.25 GHz grade against the one utilization target).
+commit 3e3273d, and in those runs it differed from the locked copy. A verdict
+of FAIL fails ``make signoff`` and stops the hand-off (section Checks). With
+the new testbench the 1.25 GHz grade's bench, gate-level simulation, coverage
+and mutant runs pass. Its utilization after routing, 56.52%, is over the
+specification's 54 +- 2 points and stands in the project row
+``outline_ballarat_dpd_1250`` (run record Area of the 1.25 GHz grade against
+the one utilization target).
 
 Release 1.3's hand-off shipped the 1.125 GHz grade as signed off, from a
 sign-off that gave SIGNOFF PASS, and the header of its
@@ -131,7 +127,8 @@ netlists, with no data mismatch. The coverage and mutant runs that need those
 runs failed with them. These items stood in ``tb/pending``, and the grade's
 views were shipped marked as not signed off. Its ``ballarat_dpd_status.txt``
 named the sign-off run and its verdict, said that the views are not signed off
-and listed the open checks with each failed item and its pending reason.
+and listed the open checks with each failed item and its pending reason. The
+hand-off no longer ships either grade from a SIGNOFF OPEN run.
 
 Pins
 ----
@@ -716,23 +713,12 @@ Checks
 ``make handoff`` reads every view back, each in a session of its own, and
 fails at the end when any read-back failed. It checks the following:
 
-- The sign-off run must end in SIGNOFF PASS, and its summary must name the
-  final layout and each mode's constraints file by hashes equal to those of
-  the files here, with the grade's period and port budgets as the build sets
-  them. Its SS and FF parasitics must have been written between the layout
-  and that summary. Otherwise the hand-off stops before it writes a view.
-- The 1.25 GHz grade's build also accepts SIGNOFF OPEN, when every check of
-  the run passed, had nothing to judge or is open, and every failed item
-  stands in a pending row of ``tb/pending``. The row's reason must end with
-  ``accepts: "LINE"``, and the gate lets the item stand only when its failure
-  is exactly that line. For a failed bench run every mismatch line of its log
-  must carry that line, the time aside, and any other item must have it as its
-  text. The status file and the read-back summary then say that the views are
-  not signed off (section Speed grades). Any other verdict, a failed item
-  without a row, or a failure other than the line that its row accepts still
-  stops the hand-off. A failed lock check
-  never stands this way, because the sign-off refuses a pending row for its
-  lock and ends in SIGNOFF FAIL.
+- The sign-off run must end in SIGNOFF PASS, in both grades, and its summary
+  must name the final layout and each mode's constraints file by hashes equal
+  to those of the files here, with the grade's period and port budgets as the
+  build sets them. Its SS and FF parasitics must have been written between the
+  layout and that summary. Otherwise the hand-off stops before it writes a
+  view.
 - The GDS is compared byte for byte with the final merged GDS.
 - The abstract is read in OpenROAD. Its class, its size against the final
   layout's die, its 186 signal pins, the supply pins on M7 alone and the

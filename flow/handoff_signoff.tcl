@@ -2,77 +2,6 @@
 
 source [file join [file dirname [info script]] handoff_check.tcl]
 
-# Read the line that a pending reason accepts
-# It runs from accepts: " to the reason's last quote, so it may hold quotes. A reason with no such part, or with two,
-# accepts nothing.
-proc accepted_line {reason} {
-  set marker {accepts: "}
-  set first [string first $marker $reason]
-  if {$first < 0 || [string first $marker $reason [expr {$first + 1}]] >= 0 || [string index $reason end] ne "\""} {
-    return ""
-  }
-  return [string range $reason [expr {$first + [string length $marker]}] end-1]
-}
-
-# Tell why a failed bench log does not stand under an accepted line, or return nothing
-# Every mismatch counts, those shown must be all that the bench counted, and the bench must have printed its own end.
-proc bench_log_problem {path accepted} {
-  if {![file readable $path]} {
-    return "its log $path is missing"
-  }
-  set handle [open $path]
-  set lines [split [read $handle] \n]
-  close $handle
-  set messages {}
-  foreach line $lines {
-    if {[regexp {^MISMATCH at \d+ ps: (.*)$} $line -> message]} {
-      lappend messages $message
-    }
-  }
-  if {![llength $messages]} {
-    return "$path has no MISMATCH line (a crash, a time-out or no BENCH PASS)"
-  }
-  set others [lsearch -all -inline -exact -not $messages $accepted]
-  if {[llength $others]} {
-    return "$path shows [llength $others] of [llength $messages] mismatches other than the accepted one, the first \"[lindex $others 0]\""
-  }
-  set end [lsearch -exact $lines "BENCH FAIL"]
-  if {[llength [lsearch -all -exact $lines "BENCH FAIL"]] != 1 || $end < 1 || ![regexp {^(\d+) mismatches$} [lindex $lines $end-1] -> counted]} {
-    return "$path does not hold the bench's mismatch count and BENCH FAIL once, so the run did not end as the bench ends it"
-  }
-  if {$counted != [llength $messages]} {
-    return "the bench counted $counted mismatches and $path shows [llength $messages], so some are not seen"
-  }
-  return ""
-}
-
-# Tell why a failed item does not stand under an accepted line, or return nothing
-# A bench failure's text gives only the line before the failure and the log of one start, so the mismatches are read
-# from the log of every start that the text says failed. Any other item fails on its text.
-proc item_problem {text accepted} {
-  if {![regexp {(?:^|: )BENCH FAIL, after: .*; see (\S+\.log)} $text -> log]} {
-    if {$text ne $accepted} {
-      return "its text differs from the accepted line"
-    }
-    return ""
-  }
-  set logs [list $log]
-  if {[regexp {fails from ([a-z0-9, ]+): } $text -> starts]} {
-    set starts [split [string map {" " ""} $starts] ,]
-    if {![regexp {^(.*)\.([a-z0-9]+)\.log$} $log -> stem named] || $named ni $starts} {
-      return "its text names the log $log, which belongs to none of the starts [join $starts {, }]"
-    }
-    set logs [lmap start $starts { string cat $stem . $start .log }]
-  }
-  foreach log $logs {
-    set problem [bench_log_problem $log $accepted]
-    if {$problem ne ""} {
-      return $problem
-    }
-  }
-  return ""
-}
-
 set run [handoff_setting HANDOFF_SIGNOFF]
 set layout [handoff_setting HANDOFF_DEF]
 set record [handoff_setting HANDOFF_RECORD]
@@ -94,64 +23,10 @@ if {[llength $verdicts] != 2} {
 set verdict [lindex $verdicts 1]
 puts "Handoff: sign-off run $run, verdict $verdict"
 
-# Require a passed sign-off, or an open one where the grade allows it
-# PARTIAL and FAIL leave checks unrun or failed. OPEN means that every failed item stands in a pending row; a grade
-# whose open items are listed may ship such views, marked as not signed off, so each check must then be passed, N/A
-# or open, and each failed item of an open check must carry its pending reason. The reason's accepted line must be
-# the item's failure, so that a run listed for one failure does not ship with another.
-set accept_open [handoff_setting HANDOFF_ACCEPT_OPEN]
-set signed_off 1
-if {$verdict eq "OPEN" && $accept_open eq "1"} {
-  set signed_off 0
-  set open_checks {}
-  foreach {- check status} [regexp -all -inline {"([a-z_]+)":\s*\{\s*"status":\s*"([a-z/]+)"} $summary] {
-    if {$status ni {pass n/a open}} {
-      handoff_stop "check $check of sign-off run $run is $status, which no pending row covers"
-    }
-    if {$status eq "open"} {
-      lappend open_checks $check
-    }
-  }
-  if {![llength $open_checks]} {
-    handoff_stop "sign-off run $run is OPEN, but no check of it is open"
-  }
-
-  # Hold each failed item of each check to the accepted line of its row
-  # The failed items are also counted by status alone, so that an item that the pattern misses stops the hand-off.
-  set check_starts [regexp -all -indices -inline {"([a-z_]+)":\s*\{\s*"status":\s*"[a-z/]+"} $summary]
-  set open_items {}
-  foreach {whole name_range} $check_starts {next_whole -} [lrange $check_starts 2 end] {
-    set check [string range $summary {*}$name_range]
-    set last [expr {$next_whole eq "" ? "end" : [lindex $next_whole 0] - 1}]
-    set body [string range $summary [lindex $whole 0] $last]
-    set failed_items [regexp -all -inline {"name":\s*"((?:[^"\\]|\\.)*)",\s*"status":\s*"(?:fail|error)",\s*"text":\s*"((?:[^"\\]|\\.)*)"(?:,\s*"pending":\s*"((?:[^"\\]|\\.)*)")?} $body]
-    set failed_count [regexp -all {"status":\s*"(?:fail|error)"} $body]
-    if {$failed_count != [llength $failed_items] / 4} {
-      handoff_stop "check $check of $path holds $failed_count failed items, of which [expr {[llength $failed_items] / 4}] were read with their name and text"
-    }
-    foreach {- name text pending} $failed_items {
-      lassign [lmap field [list $name $text $pending] { subst -nocommands -novariables $field }] name text pending
-      if {$pending eq ""} {
-        handoff_stop "item $name of check $check of sign-off run $run failed without a pending reason"
-      }
-      set accepted [accepted_line $pending]
-      if {$accepted eq ""} {
-        handoff_stop "item $name of check $check of sign-off run $run failed on \"$text\", and its pending row carries no accepted line (accepts: \"LINE\" at the end of its reason)"
-      }
-      set problem [item_problem $text $accepted]
-      if {$problem ne ""} {
-        handoff_stop "item $name of check $check of sign-off run $run failed on \"$text\", which its pending row does not accept: $problem; the row accepts \"$accepted\""
-      }
-      puts "Handoff: item $name of check $check failed as its pending row accepts, on \"$accepted\""
-      lappend open_items "$name: $pending"
-    }
-  }
-  if {![llength $open_items]} {
-    handoff_stop "sign-off run $run is OPEN, but no failed item with a pending reason was found in $path"
-  }
-  puts "Handoff: NOT SIGNED OFF: sign-off run $run is OPEN, with [llength $open_items] failed items in pending rows, in the open checks [join $open_checks {, }]"
-} elseif {$verdict ne "PASS"} {
-  handoff_stop "sign-off run $run has the verdict $verdict, not PASS[expr {$accept_open eq "1" ? " or OPEN" : ""}], so its views are not signed off; ship only a run that ends in SIGNOFF PASS"
+# Require a passed sign-off
+# PARTIAL leaves checks unrun, and OPEN and FAIL leave failed items, so only PASS ships.
+if {$verdict ne "PASS"} {
+  handoff_stop "sign-off run $run has the verdict $verdict, not PASS, so its views are not signed off; ship only a run that ends in SIGNOFF PASS"
 }
 
 # Require the final layout that the run read
@@ -244,18 +119,13 @@ foreach corner {SS FF} {
 }
 
 # Write the status that ships with the views
-set status_lines [list "Ballarat-DPD hand-off views from sign-off run $run, verdict $verdict"]
-if {$signed_off} {
-  lappend status_lines "Signed off: every check of the run passed or had nothing to judge."
-} else {
-  lappend status_lines "NOT SIGNED OFF: the checks [join $open_checks {, }] are open, with these failed items in pending rows:" {*}[lmap item $open_items { string cat "  " $item }]
-}
 set handle [open [handoff_setting HANDOFF_STATUS] w]
-puts $handle [join $status_lines \n]
+puts $handle "Ballarat-DPD hand-off views from sign-off run $run, verdict $verdict"
+puts $handle "Signed off: every check of the run passed or had nothing to judge."
 close $handle
 
 # Record the run, rewritten only when it changes, so that the views are made again only for another run
-set pairs [dict merge $pairs [dict create run $run verdict $verdict signed_off [expr {$signed_off ? "yes" : "no"}] layout $layout layout_sha256 $hash \
+set pairs [dict merge $pairs [dict create run $run verdict $verdict layout $layout layout_sha256 $hash \
   report_date [clock format [file mtime $path] -format %Y-%m-%dT%H:%M -gmt 1]]]
 handoff_write_pairs $record.new $pairs
 if {[file exists $record] && [exec cat $record] eq [exec cat $record.new]} {
@@ -263,4 +133,4 @@ if {[file exists $record] && [exec cat $record] eq [exec cat $record.new]} {
 } else {
   file rename -force $record.new $record
 }
-puts "PASS: sign-off run $run of the final layout, verdict $verdict, signed off: [expr {$signed_off ? "yes" : "no"}]"
+puts "PASS: sign-off run $run of the final layout, verdict $verdict"

@@ -203,7 +203,7 @@ SUBJECTS = [
     ]),
     ("Hand-off status", [
         lines("handoff/ballarat_dpd_status.txt", r"^Ballarat-DPD hand-off views from sign-off run "),
-        lines("handoff/ballarat_dpd_status.txt", r"^(Signed off|NOT SIGNED OFF):"),
+        lines("handoff/ballarat_dpd_status.txt", r"^Signed off: "),
         lines(READBACK, r"^Hand-off read-back against sign-off run "),
     ]),
     ("Hand-off read-back against the sign-off", [

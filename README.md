@@ -52,17 +52,15 @@ between the two test clock pins added to their uncertainty, both ways, so
 their slack is the margin that remains beyond that budget.
 
 Neither grade is signed off yet. The sign-off command gave SIGNOFF FAIL in
-both, with 27 checks passed and `lock` the only failed check: the testbench
-now runs `ring_clk` asynchronous to `clk` (commit 3e3273d) and differs from
-the locked copy until the lock is renewed from that commit. The sign-off
-allows no pending row for its lock, so the failure stands in a row of the
-project's own in `tb/pending`, and `make signoff` and `make ci` accept it only
-with the exact failing line that the row names. With the new testbench the
-1.25 GHz grade's bench, gate-level simulation, coverage and mutant runs pass,
-so its release 1.3 rows are gone. The 1.25 GHz grade's utilization after
-routing, 56.52%, is over the specification's 54 +- 2 points after three
-attempts ([record](runs/2026-12-20-area-1250.rst)) and stands in `tb/pending`
-with that figure.
+both, with 27 checks passed and `lock` the only failed check, because the
+testbench runs `ring_clk` asynchronous to `clk` since commit 3e3273d and
+differed from the locked copy in those runs. `make signoff` and `make ci` now
+take the sign-off's own exit status, so such a run fails them. With the new
+testbench the 1.25 GHz grade's bench, gate-level simulation, coverage and
+mutant runs pass, so its release 1.3 rows are gone. The 1.25 GHz grade's
+utilization after routing, 56.52%, is over the specification's 54 +- 2 points
+after three attempts ([record](runs/2026-12-20-area-1250.rst)) and stands in
+`tb/pending` with that figure.
 
 The project's own scripts passed in both grades' `make signoff`: scan shift
 through every chain in phase and with `clk` 400 ps late, the four-state reset
@@ -80,11 +78,11 @@ command crossings; the test clock budget between the two clock pins.
 
 Open, and stated in the documents:
 
-- Both grades fail the sign-off's `lock` check until the locked testbench is
-  renewed from commit 3e3273d, so neither is signed off. No `--release` run
-  and no hand-off was made from these runs, so the hand-off views, the timing
-  models and the read-back described in the integration notes are still those
-  of release 1.3.
+- Both grades failed the sign-off's `lock` check in these runs, because the
+  locked testbench was older than commit 3e3273d, so neither is signed off. No
+  `--release` run and no hand-off was made from these runs, so the hand-off
+  views, the timing models and the read-back described in the integration
+  notes are still those of release 1.3.
 - The 1.25 GHz grade's utilization after routing, 56.52%, is over 54 +- 2
   points. Synthesis at 800 ps leaves the layout about 256 um2 of the band,
   and the layout's clock trees, setup repair and hold buffers need more.
@@ -126,12 +124,12 @@ cover both grades.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both grades in turn: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset and correlator simulations; the bench at K = 2, 3 and 4; a failed run or check passes only under its row in `tb/pending`, with the exact failing line that the row accepts |
+| `make ci` | the test command, for both grades in turn: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts |
 | `make synth` | synthesis into `build/synth` |
 | `make counts` | synthesis at K = 2, 3 and 4 into `runs/cell_counts.csv` |
 | `make place` | the layout flow through placement into `build/flow` |
 | `make final` | the flow to the routed, filled and merged GDS |
-| `make signoff` | rebuilds what is missing, runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the bench at K = 2, 3 and 4 among them |
+| `make signoff` | rebuilds what is missing, runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the bench at K = 2, 3 and 4 among them, and fails when the sign-off or any script fails |
 | `make bench_one RUN_FILE=F` | one run of the testbench on the RTL with the plusargs of file F |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back |
 | `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
