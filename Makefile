@@ -153,6 +153,7 @@ signoff: final
 	echo "signoff: the sign-off exited with $$signoff_status"; \
 	test "$$signoff_status" = 0 || status=1; \
 	$(MAKE) --no-print-directory -k reports || status=1; \
+	$(MAKE) --no-print-directory check_floorplan || status=1; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory four_state || status=1; \
 	$(MAKE) --no-print-directory ring_pair || status=1; \
@@ -165,9 +166,13 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 	DPD_ODB=$< DPD_DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl
 
 # Floorplan and scan targets held against the placed design
+# The output is kept for the record lines, which quote the placed utilization from it.
 check_floorplan: place
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/check_floorplan.txt
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --core-size $(FLOW_DIR)/core_size.mk --config flow/config.mk \
-	  --utilization $(FLOORPLAN_UTILIZATION)
+	  --utilization $(FLOORPLAN_UTILIZATION) > $(REPORTS_DIR)/check_floorplan.txt; \
+	  status=$$?; cat $(REPORTS_DIR)/check_floorplan.txt; exit $$status
 
 clean_flow:
 	rm -rf $(FLOW_DIR)

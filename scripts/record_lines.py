@@ -11,6 +11,7 @@ FLOW = "flow/reports/asap7/ballarat_dpd/base"
 LOOPS = "handoff/ballarat_dpd_accumulator_loops.txt"
 READBACK = "handoff/work/readback_summary.txt"
 SCAN = "reports/scan_timing.txt"
+FLOORPLAN = "reports/check_floorplan.txt"
 
 
 def lines(path, pattern, within=None, minimum=1):
@@ -78,6 +79,8 @@ SUBJECTS = [
         figure("core_height_um"),
         figure("wire_length_um"),
         lines("reports/outline.txt", r"^(Die |standard |taps |srams |utilization |aspect ratio |PASS|FAIL)", minimum=7),
+        lines(FLOORPLAN, r"^(PASS|FAIL): utilization: "),
+        lines(FLOORPLAN, r"^\d+ passed, \d+ failed$"),
     ]),
     ("SLVT share", [
         lines("reports/vt.txt", r"^(SLVT|LVT|RVT|total)\s+\d+", minimum=4),

@@ -129,7 +129,7 @@ cover both grades.
 | `make counts` | synthesis at K = 2, 3 and 4 into `runs/cell_counts.csv` |
 | `make place` | the layout flow through placement into `build/flow` |
 | `make final` | the flow to the routed, filled and merged GDS |
-| `make signoff` | rebuilds what is missing, runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the bench at K = 2, 3 and 4 among them, and fails when the sign-off or any script fails |
+| `make signoff` | rebuilds what is missing, runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the floorplan check and the bench at K = 2, 3 and 4 among them, and fails when the sign-off or any script fails |
 | `make bench_one RUN_FILE=F` | one run of the testbench on the RTL with the plusargs of file F |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back |
 | `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
