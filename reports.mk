@@ -50,21 +50,24 @@ report_accumulators:
 
 # Scan ports, the lockup latch, the receivers between the two clocks and scan_en, one session a corner and mode
 # The sign-off run's own sequential views are read where it kept them, so that the clock gates pass the clock
-# in the shift mode as they do in that run. The session of the shift mode at FF takes the results of the other
-# three and writes the whole report, so its exit status is the verdict.
+# in the shift mode as they do in that run. The shift mode is read at TT too, for the uncertainty between the
+# clocks alone. The session of the shift mode at FF takes the results of the others and writes the whole report,
+# so its exit status is the verdict. SCAN_SHIFT_SDC names the bad inputs of tests/scan in place of shift.sdc.
 REPORT_LIBERTY_DIR ?= $(wildcard $(SIGNOFF_OUT)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM)
 SCAN_ENV = $(REPORT_ENV) REPORT_SIGNOFF=$(REPORT_SIGNOFF) REPORT_LIBERTY_DIR=$(REPORT_LIBERTY_DIR)
-SCAN_SESSIONS = func_SS func_FF shift_SS
+SCAN_SESSIONS = func_SS func_FF shift_SS shift_TT
+SCAN_SHIFT_SDC ?= constraints/shift.sdc
 
 report_scan_timing:
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/scan_timing*
 	for session in $(SCAN_SESSIONS); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
-	  $(SCAN_ENV) REPORT_SDC=constraints/$$mode.sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	  sdc=constraints/func.sdc; [ $$mode = func ] || sdc=$(SCAN_SHIFT_SDC); \
+	  $(SCAN_ENV) REPORT_SDC=$$sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
 	    REPORT_OUT=$(REPORTS_DIR)/scan_timing_$$session.txt $(REPORT_TCL) scripts/report_scan_timing.tcl; \
 	done; \
-	$(SCAN_ENV) REPORT_SDC=constraints/shift.sdc REPORT_MODE=shift REPORT_CORNER=FF REPORT_OUT=$(REPORTS_DIR)/scan_timing.txt \
+	$(SCAN_ENV) REPORT_SDC=$(SCAN_SHIFT_SDC) REPORT_MODE=shift REPORT_CORNER=FF REPORT_OUT=$(REPORTS_DIR)/scan_timing.txt \
 	  REPORT_SCAN_EARLIER="$(foreach session,$(SCAN_SESSIONS),$(REPORTS_DIR)/scan_timing_$(session).tsv)" \
 	  $(REPORT_TCL) scripts/report_scan_timing.tcl
 

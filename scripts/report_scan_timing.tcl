@@ -2,15 +2,17 @@
 
 source [file join [file dirname [info script]] report_common.tcl]
 
-set corner [report_setting REPORT_CORNER]
-if {$corner ni {SS FF}} {
-  report_stop "corner $corner is neither SS nor FF"
-}
 set mode [report_setting REPORT_MODE]
 if {$mode ni {func shift}} {
   report_stop "mode $mode is neither func nor shift"
 }
-lassign [dict get {SS {setup max} FF {hold min}} $corner] key side
+
+# The sign-off also times the shift mode at TT, where only the uncertainty between the clocks is read.
+set corner [report_setting REPORT_CORNER]
+if {$corner ni {SS FF} && !($mode eq "shift" && $corner eq "TT")} {
+  report_stop "corner $corner is neither SS nor FF, nor TT in the shift mode"
+}
+lassign [dict get {SS {setup max} TT {none none} FF {hold min}} $corner] key side
 set session "$mode $corner"
 set def [report_setting REPORT_DEF]
 set sdc [report_setting REPORT_SDC]
@@ -63,6 +65,112 @@ foreach line $constraint_lines {
     set line [regsub -all {\s+} $line " "]
     record note $session "  [expr {[string length $line] > 150 ? "[string range $line 0 146] ..." : $line}]"
   }
+}
+
+# Uncertainty between the clocks in the shift mode
+# Each clock takes the specification's own 27 ps for setup and 8 ps for hold, and every path between the two clocks
+# takes the chip's 20 ps between the clk and ring_clk pins on top. The figures stand here, not in a value read from
+# the constraints, so that a wrong budget there fails.
+set clock_uncertainty [dict create setup 27 hold 8]
+set clock_pin_budget 20
+set expected_uncertainty [dict map {check value} $clock_uncertainty {expr {$value + $clock_pin_budget}}]
+
+# Uncertainty that the worst path of one check from launch to capture takes, from its own report
+# The path objects give no uncertainty, so the path is written out and its line read. The timer shows a setup
+# uncertainty as a negative step and a hold uncertainty as a positive one.
+proc clock_pair_uncertainty {check launch capture} {
+  set expected [dict get $::expected_uncertainty $check]
+  set path [file rootname [report_setting REPORT_OUT]]_uncertainty_${check}_from_$launch.txt
+  report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay [dict get {setup max hold min} $check] \
+    -format full_clock_expanded -digits 2 > $path
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set start ""
+  set end ""
+  regexp -line {^Startpoint:\s*(\S+)} $text -> start
+  regexp -line {^Endpoint:\s*(\S+)} $text -> end
+  set found [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+(inter-clock uncertainty|clock uncertainty)\s*$} $text]
+  set value ""
+  set kind ""
+  if {$start eq "" || $end eq ""} {
+    report_fail "$::session: no $check path from $launch to $capture ($path)"
+  } elseif {[llength $found] != 3} {
+    report_fail "$::session: the $check path from $launch to $capture shows [expr {[llength $found] / 3}] clock uncertainty\
+lines instead of one ($path)"
+  } else {
+    lassign $found line shown kind
+    set value [expr {($check eq "setup" ? -1 : 1) * $shown}]
+    if {$kind ne "inter-clock uncertainty"} {
+      report_fail [format "%s: the %s path from %s to %s takes only the clock's own %.1f ps of uncertainty, none between\
+the clocks (%s)" $::session $check $launch $capture $value $path]
+    } elseif {abs($value - $expected) > 0.005} {
+      report_fail [format "%s: the %s uncertainty from %s to %s is %.1f ps, not the specification's %d ps (%s)" $::session \
+        $check $launch $capture $value $expected $path]
+    }
+  }
+  puts [format "%s: %s uncertainty from %s to %s %s ps (%s), expected %d ps, worst path %s to %s" $::session $check $launch \
+    $capture [expr {$value eq "" ? "none" : [format %.1f $value]}] [expr {$kind eq "" ? "no line" : $kind}] $expected \
+    [expr {$start eq "" ? "none" : $start}] [expr {$end eq "" ? "none" : $end}]]
+  record uncertainty $::corner $check $launch $capture $value $kind $start $end
+}
+
+# Lines of the uncertainty table for the given corners of the shift mode
+proc uncertainty_lines {corners} {
+  set found [dict create]
+  foreach item $::records {
+    if {[lindex $item 0] eq "uncertainty"} {
+      dict set found [lrange $item 1 3] [lrange $item 4 end]
+    }
+  }
+  set lines [list "Uncertainty between the clocks in the shift mode, in ps, as the timer applies it on the worst path of each\
+check. Expected: each clock's own [dict get $::clock_uncertainty setup] for setup and [dict get $::clock_uncertainty hold]\
+for hold, and $::clock_pin_budget between the two clock pins." \
+    [format "%-6s %-5s %-9s %-9s %8s %8s  %-23s %s" corner check from to applied expected "timer's line" "worst path"]]
+  foreach corner $corners {
+    foreach {launch capture} {clk ring_clk ring_clk clk} {
+      foreach check {setup hold} {
+        if {![dict exists $found [list $corner $check $launch]]} {
+          report_fail "the $check uncertainty from $launch to $capture at $corner is missing from the report"
+          continue
+        }
+        lassign [dict get $found [list $corner $check $launch]] item_capture value kind start end
+        lappend lines [format "%-6s %-5s %-9s %-9s %8s %8d  %-23s %s" $corner $check $launch $item_capture \
+          [expr {$value eq "" ? "none" : [format %.1f $value]}] [dict get $::expected_uncertainty $check] \
+          [expr {$kind eq "" ? "none" : $kind}] [expr {$start eq "" ? "none" : "$start to $end"}]]
+      }
+    }
+  }
+  return $lines
+}
+
+# Read each check of each direction
+if {$mode eq "shift"} {
+  foreach {launch capture} {clk ring_clk ring_clk clk} {
+    foreach check {setup hold} {
+      clock_pair_uncertainty $check $launch $capture
+    }
+  }
+}
+
+# Keep this session's results and failures for the last session
+proc keep_results {} {
+  set handle [open [file rootname [report_setting REPORT_OUT]].tsv w]
+  foreach item $::records {
+    puts $handle $item
+  }
+  foreach message $::report_messages {
+    puts $handle [list fail $message]
+  }
+  close $handle
+}
+
+# End the TT session here
+if {$corner eq "TT"} {
+  keep_results
+  report_finish "Scan timing, $session" [concat [list "Layout: $def"] \
+    [lmap item $records {if {[lindex $item 0] ne "note"} continue; string cat "  " [lindex $item 2]}] [list ""] \
+    [uncertainty_lines [list $corner]]]
 }
 
 # Worst path from or to a scan port at this corner
@@ -700,14 +808,7 @@ if {$mode eq "shift"} {
 }
 
 # Keep this session's results and failures for the last session
-set handle [open [file rootname [report_setting REPORT_OUT]].tsv w]
-foreach item $records {
-  puts $handle $item
-}
-foreach message $::report_messages {
-  puts $handle [list fail $message]
-}
-close $handle
+keep_results
 
 # Results of the earlier sessions
 set sessions [list $session]
@@ -719,7 +820,7 @@ if {[info exists ::env(REPORT_SCAN_EARLIER)] && $::env(REPORT_SCAN_EARLIER) ne "
     }
     set handle [open $path]
     foreach line [split [string trim [read $handle]] \n] {
-      set lengths {note 3 port {9 10} lockup 8 crossing 5 receiver 6 enable 4 enable_count 5 offset 3 fail 2}
+      set lengths {note 3 port {9 10} lockup 8 crossing 5 receiver 6 enable 4 enable_count 5 offset 3 uncertainty 9 fail 2}
       if {[catch {llength $line} length] || ![dict exists $lengths [lindex $line 0]] || $length ni [dict get $lengths [lindex $line 0]]
           || ([lindex $line 0] in {crossing enable offset} && [catch {dict size [lindex $line end]}])} {
         report_stop "line of $path not understood: $line"
@@ -736,7 +837,7 @@ if {[info exists ::env(REPORT_SCAN_EARLIER)] && $::env(REPORT_SCAN_EARLIER) ne "
     close $handle
   }
   set records [concat $earlier $records]
-  foreach needed {{func SS} {func FF} {shift SS} {shift FF}} {
+  foreach needed {{func SS} {func FF} {shift SS} {shift TT} {shift FF}} {
     if {$needed ni $sessions} {
       report_fail "the $needed session is missing from the report"
     }
@@ -774,12 +875,14 @@ foreach item $records {
     offset {dict set offsets [lindex $item 1] [lindex $item 2]}
   }
 }
-set shift_corners {}
-foreach name [lsort -decreasing $sessions] {
-  if {[lindex $name 0] eq "shift"} {
-    lappend shift_corners [lindex $name 1]
-  }
-}
+set shift_corners [lmap item_corner {SS FF} {
+  if {[list shift $item_corner] ni $sessions} continue
+  set item_corner
+}]
+set uncertainty_corners [lmap item_corner {SS TT FF} {
+  if {[list shift $item_corner] ni $sessions} continue
+  set item_corner
+}]
 
 # Lines of the receiver section for one corner
 proc crossing_lines {corner launch fields} {
@@ -815,6 +918,11 @@ if {[llength $lockups]} {
     lassign $item kind check label start start_clock finish end_clock slack
     lappend lines [format "%-5s %-20s %-44s %-9s %-44s %-9s %9s" $check $label $start $start_clock $finish $end_clock [shown $slack]]
   }
+}
+
+# Uncertainty between the clocks at each corner of the shift mode
+if {[llength $uncertainty_corners]} {
+  lappend lines "" {*}[uncertainty_lines $uncertainty_corners]
 }
 
 # Ring clock offset at each corner of the shift mode
@@ -953,4 +1061,5 @@ foreach row [lsort -index 0 [dict keys $ports]] {
 
 report_finish "Scan timing, [join [lsort $sessions] {, }]" $lines \
   "lockup latch paths timed and met, receivers between the clocks and scan_en timed and met at every shift corner,\
-no scan port path crosses clocks"
+no scan port path crosses clocks, uncertainty between the clocks [dict get $expected_uncertainty setup] ps for setup and\
+[dict get $expected_uncertainty hold] ps for hold both ways at [join $uncertainty_corners {, }]"
