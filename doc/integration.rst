@@ -636,7 +636,10 @@ in the ``clk`` domain and 211 in the ``ring_clk`` domain, and each is timed
 with no exception. Each path between the clocks takes 28 ps of hold
 uncertainty, the clocks' own 8 ps and the 20 ps between the two pins, so a
 receiver's slack is the margin that remains beyond 20 ps either way. The
-report also gives the two trees' mean arrivals at the registers on each side.
+report reads the uncertainty that the timer applies on the worst setup and
+the worst hold path of each direction between the clocks, at SS, TT and FF,
+and fails unless it is 47 ps for setup and 28 ps for hold. The report also
+gives the two trees' mean arrivals at the registers on each side.
 
 =========  ============================  ================  ================  =============================
 Grade      Receivers                     Hold at SS        Hold at FF        Mean arrival, launch / capture
