@@ -164,6 +164,10 @@ SUBJECTS = [
         lines(SCAN, r"^Ring clock in the shift mode, "),
         lines(SCAN, r"^(SS|FF): clk [-\d.]+ at \d+ scan cells, ring_clk [-\d.]+ at \d+ scan cells, offset ", minimum=2),
     ]),
+    ("Scan timing: uncertainty between the clocks", [
+        lines(SCAN, r"^Uncertainty between the clocks in the shift mode, "),
+        lines(SCAN, r"^(SS|TT|FF)\s+(setup|hold)\s+(clk|ring_clk)\s+(clk|ring_clk)\s+[-\d.]+\s+\d+\s", minimum=12),
+    ]),
     ("Scan timing: receivers between the clocks", [
         lines(SCAN, r"^Receivers of (ring_clk in clk|clk in ring_clk) ", minimum=2),
         lines(SCAN, r"^(SS|FF): \d+ receivers", minimum=4),
