@@ -194,6 +194,13 @@ SUBJECTS = [
         figure("clock_arrival_clk_func_FF_ns"),
         figure("clock_arrival_ring_clk_func_FF_ns"),
     ]),
+    ("ECO hold margin in both modes", [
+        lines("flow/logs/asap7/ballarat_dpd/base/5_4_eco_1.log", r"^ECO round 1, before repair: worst hold "),
+        lines("flow/logs/asap7/ballarat_dpd/base/5_4_eco_1.log", r"^\[INFO RSZ-0032\] Inserted \d+ hold buffers", minimum=0),
+        lines("flow/logs/asap7/ballarat_dpd/base/5_4_eco_2.log", r"^ECO round 2, before repair: worst hold "),
+        lines("flow/logs/asap7/ballarat_dpd/base/5_4_eco_2.log", r"^\[INFO RSZ-0032\] Inserted \d+ hold buffers", minimum=0),
+        lines("flow/logs/asap7/ballarat_dpd/base/5_4_eco.log", r"^ECO result: worst hold "),
+    ]),
     ("SRAM clock leads and paths into the SRAMs", [
         lines(f"{FLOW}/5_4_eco_sram_clocks.rpt", r"u_ram\s+from \S+\s+through \S+\s+\d+ registers, ahead by", minimum=7),
         lines(f"{FLOW}/5_4_eco_setup_slow.rpt", r"^class\s+worst_ps"),
