@@ -160,6 +160,52 @@ a commit, load, readback or capture to the exact sample.
 synchronizer, and ``dsp_reset`` is a sticky copy of it. A write of 1 to
 ``refused`` or ``dsp_reset`` clears it, unless its cause is still present.
 
+Saturation status (ECO 1 builds, ID version 2)
+----------------------------------------------
+
+A build with ECO 1 tells you whether the adaptation has clamped a coefficient
+to 14 bits or saturated a valid output sample to 16 bits, which can show that
+the step or the window is too large for the signal. It reads version 2 in
+``ID`` and adds one register. Everything else in this document holds for both
+versions. A version 1 build reads zero at 0x0E and ignores a write to it.
+
+=========  ================  ======  ====================================================
+Address    Name              Access  Fields
+=========  ================  ======  ====================================================
+0x00       ``ID``            R       [31:16] 0xBA11, [15:8] version 2, [7:0] K
+0x0E       ``SATURATION``    R/W1C   [k] coefficient k clamped, for k < K,
+                                     [16] output sample saturated (I or Q)
+=========  ================  ======  ====================================================
+
+Unused bits read zero and ignore writes. A write of 1 to bit [k] or [16]
+clears it, and a write of 0 leaves it. No command carries ``SATURATION``, so
+a write to it is taken while ``busy`` is set and never sets ``refused``. A ring
+reset clears it.
+
+The DSP domain keeps one flag for each bit, which collects the events between
+two readbacks. Each readback (code 4) also copies these flags, clears them,
+and sets the bits of ``SATURATION`` that they held in the ``ring_clk`` cycle
+in which it fills ``READBACK_k``. To check the adaptation:
+
+1. Write 4 to ``COMMAND`` and read ``STATUS`` until ``busy`` clears.
+2. Read ``RESULT_AT``, the ``READBACK_k`` and ``SATURATION``. A set bit [k]
+   means that an update clamped coefficient k at least once, and a set bit
+   [16] that a valid output sample was saturated at least once. A bit gives
+   no count.
+3. Write the value that you read to ``SATURATION`` before you send the next
+   readback. This clears exactly the bits that you have seen.
+
+Each event is reported by the first readback that applies after it, and its
+bit stays set in ``SATURATION`` until you clear it. An event at the
+readback's own apply edge (``RESULT_AT``) is therefore reported by the next
+readback, together with the coefficient that an update clamped there. If you
+send a second readback before you clear ``SATURATION``, its events are
+added to the bits. A DSP reset drops the events that no readback has taken
+yet. After a ring reset, the first readback reports again the events of the
+last readback before the reset, so a set bit can then be one that you have
+already seen. The specification, section Saturation status, gives the edge
+at which each event counts and the timing of each case.
+
 Where requests meet
 -------------------
 
@@ -194,7 +240,31 @@ A readback or capture read and a DSP reset     The command is refused or taken w
                                                returns the values from before it.
 A ring write and a read of the same register   Frames are served in order, so a read frame that
                                                follows a write frame returns the new value.
+A readback and a coefficient clamp             The readback copies the flags as they were before
+                                               its apply edge C. A clamp by an update that
+                                               applies at C stays in the flags and is reported
+                                               by the next readback, with the coefficient.
+A readback and a saturated output sample       As for a clamp, a sample whose event counts at
+                                               C (sample C - 9) is reported by the next
+                                               readback.
+A ``SATURATION`` write and a fill              The fill wins. When both take effect at the same
+                                               ``ring_clk`` edge, every bit that the fill sets
+                                               is set after it, and the write clears only its
+                                               other bits.
+A DSP reset and a readback in flight           A readback that took effect before the reset
+                                               still sets its bits in ``SATURATION``. One that
+                                               the reset refuses leaves ``SATURATION`` as it
+                                               was. The reset clears the flags, so events that
+                                               no readback has copied are dropped.
+A ring reset and a readback in flight          The ring reset clears ``SATURATION`` and can drop
+                                               the fill. A readback that the DSP domain took
+                                               before it saw the reset has its copy set in the
+                                               flags again, so the next readback reports those
+                                               events, some of them perhaps a second time. No
+                                               event is lost.
 =============================================  ================================================
+
+The last five rows concern the saturation status of version 2 builds.
 
 Handshake across the clock domains
 ----------------------------------

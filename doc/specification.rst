@@ -474,6 +474,148 @@ After a DSP reset you must commit and load again, and clear ``dsp_reset``. The
 interface specification, section Handshake across the clock domains, states how
 each handshake restarts.
 
+Saturation status (ECO 1 builds, ID version 2)
+----------------------------------------------
+
+Builds with ECO 1 report the two clamps that a step or window too large for
+the signal can cause: a coefficient that an update clamps to 14 bits, and a
+valid output sample that is saturated to 16 bits. The DSP domain keeps one
+sticky flag for each coefficient and one for the output, K + 1 in all, and
+every readback carries them into the ring register ``SATURATION`` (interface
+specification, section Saturation status). Such a build reads version 2 in
+``ID``. Its ports, latency, formats and other registers are those of version
+1, and its commands differ only in what a readback carries. A version 1 build
+has nothing that this section describes. ECO 1 is built on the 1.125 GHz
+grade, and the 1.25 GHz grade stays at version 1.
+
+Events
+~~~~~~
+
+==============  ==============  ==========================================  =============
+Flag            ``SATURATION``  Event                                       Counting edge
+==============  ==============  ==========================================  =============
+coefficient k   [k], k < K      an update applies a clamped c_k             T + 4
+output          [16]            sample n is valid and saturated in I or Q   n + 9
+==============  ==============  ==========================================  =============
+
+An update whose window ended at edge T applies the K stepped coefficients at
+edge T + 4 (section Windows and coefficient updates). It clamps coefficient k
+when the exact difference c_k - rhe(H_k, s) lies outside -8192 to 8191 in its
+I part or its Q part, and that event counts at T + 4. The flag is set from
+this range test and never from the value that results, because an update can
+reach exactly 8191 or -8192 without a clamp, and a load can set either value.
+An update that a load, a commit or a DSP reset drops counts no event, and a
+load never counts one.
+
+Sample n is saturated when v(n) is set and rhe(SI(n), 7) or rhe(SQ(n), 7)
+lies outside -32768 to 32767 (section Terms and correction). The east output
+register takes the sample at edge n + 8, and the event counts one edge later,
+at edge n + 9, the edge at which the next stage takes the sample from
+``y_out``. An invalid sample never counts, whatever its terms hold, and a part
+of exactly 0x7FFF or 0x8000 that the rounding reached without saturation is no
+event.
+
+The counting edges follow from where the decisions are registered. The range
+test of the update's subtraction is registered beside the stepped
+coefficient, so flag k is set at the apply edge itself. The saturation
+selects of the final addition and the valid flag are each taken by one
+flip-flop beside the east output register at edge n + 8, and the output flag
+is set from those flip-flops at edge n + 9.
+
+An event whose counting edge falls in a DSP reset is dropped.
+
+Flags and readback
+~~~~~~~~~~~~~~~~~~
+
+Each flag is set at the counting edge of its event and then holds until a
+readback or a DSP reset clears it. A readback (command code 4) that applies
+at edge C copies all K + 1 flags, as they were before C, into the DSP
+domain's copy and clears them at C, the edge at which it copies the
+coefficients. An event that counts at C itself is set after C and is left for
+the next readback. The copy of a readback at C therefore holds every event
+counted at edges C' to C - 1, where C' is the apply edge of the readback
+before it, or edge 1 after a DSP reset. Without a reset, each event is in the
+copy of exactly one readback.
+
+The copy crosses to the ring domain with the coefficients, on the same
+handshake, and the DSP domain holds it stable until its next readback
+(interface specification, section Handshake across the clock domains). The
+ring domain takes the answer at ring edge F, the third ``ring_clk`` edge after
+``clk`` edge C, where a ring edge at the same instant as C does not count. At
+F the node fills ``READBACK_k`` and ``RESULT_AT``, clears ``busy``, and sets
+every bit of ``SATURATION`` whose flag the copy holds. Bits that the copy does
+not hold are left as they are. In simulation C lies between ring edges u + 2
+and u + 3 (section Commands from the ring), so F is ring edge u + 5, where u
+is the ring edge that took the data word of the ``COMMAND`` write. In silicon
+a first synchronizer stage that resolves late can move F one or two ring
+periods later, which ``busy`` shows.
+
+``SATURATION`` takes the copy directly at F, so its K + 1 bits are further
+ring-side receivers between the clocks under the crossing scheme (section
+Timing exceptions). The DSP domain adds K + 1 flags, K + 1 holding
+flip-flops for the copy beside the coefficient holding registers, and one
+flip-flop that marks the copy empty, all on ungated leaves of ``clk``. The
+holding flip-flops have no reset, like the coefficient holding registers, and
+the empty mark keeps their value out of the flags until a readback has
+written them.
+
+``SATURATION`` changes only at ring edges out of ring reset. At edge r a bit is
+set when a fill at r sets it. It is cleared when a write to ``SATURATION``
+that takes effect at r (its data word taken at r - 1) has a 1 in that bit and
+no fill at r sets it, and it holds otherwise. A fill therefore wins over a
+clear in the same ``ring_clk`` cycle. A second readback before firmware clears
+``SATURATION`` adds its copy to the bits, so no event is lost. A read returns
+``SATURATION`` as it was after the edge that took its data word, as for every
+register.
+
+Resets
+~~~~~~
+
+Each reset can be applied alone while the other domain runs. The table uses
+the edges t and E of each domain in its own clock (section Clocks, resets and
+sample numbering).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * -
+     - DSP reset alone (``rst_n``, edges of ``clk``)
+     - Ring reset alone (``ring_rst_n``, edges of ``ring_clk``)
+   * - Flags
+     - Cleared at edges t + 2 to E + 1. Events that no readback copied before
+       edge t + 2 are dropped, with those whose counting edge falls in the
+       reset.
+     - Kept, and events go on counting. At ``clk`` edges S + 1 to S' (below)
+       every flag that the copy holds is set, unless the copy is empty.
+   * - Copy
+     - Empty from edge t + 2 until the next readback applies, so a later
+       ring reset returns nothing to the flags. Its holding flip-flops keep
+       their bits, as the coefficient holding registers do, because the ring
+       domain can still be taking them.
+     - Kept.
+   * - ``SATURATION``
+     - Unchanged. A readback that took effect before the reset still fills it
+       at F with the flags from before the reset. A readback that the reset
+       refuses (section Resets of one domain, row Commands) copies and clears
+       nothing and leaves it as it was.
+     - Cleared at ring edges t + 2 to E + 1, when no write is taken. A fill
+       due at edge t + 2 or later is dropped with its answer, because the
+       reset clears ``busy``.
+
+The DSP side sees the ring domain in reset at the ``clk`` edges S + 1 to S',
+where S is the second ``clk`` edge after ring edge t + 1 and S' the second
+after ring edge E + 1, because its two-flop synchronizer takes the ring's
+reset register, which changes at ring edges t + 1 and E + 1 (a ``clk`` edge at
+the same instant as the ring edge does not count). It takes no request at
+those edges, so a readback that it took before them applies at an edge
+C ≤ S + 1. That readback's copy is in the flags again after edge S + 1, or
+after S + 2 when C = S + 1, whether its fill was made before the ring reset
+cleared ``SATURATION`` or was dropped. The first readback after the ring reset
+then reports those events again, beside the new ones. A ring reset can thus
+report an event a second time, even one that firmware had read and cleared
+before the reset, and it never loses one.
+
 Floorplan
 ---------
 
