@@ -186,5 +186,6 @@ runs/ballarat_dpd$(GRADE_SUFFIX).png: $(FLOW_DIR)/results/final/ballarat_dpd.def
 	$(or $(PYTHON_EXE),python3) flow/picture_placement.py --def $< --out $@ --pixels 480
 
 include ci.mk
+include eco.mk
 include reports.mk
 include handoff.mk
