@@ -613,3 +613,80 @@ It now draws a period asynchronous to ``clk`` per test and seed (the
 specification, section Clocks, resets and sample numbering), both grades'
 bench, gate-level, coverage and mutant runs pass, and the lock fails until it
 holds the new testbench.
+
+Review of release 1.4, first part
+---------------------------------
+
+Reading the work after release 1.3 up to commit 57c1dcd by its delta (the
+testbench's ring clock, the test clock budget, the hold repair and
+``scan_en`` bound of the layout, the scripts that hold listed misses and
+checks, the records and the README) gave four cases. No flow was run for the
+reading. Each row names the run that covers it, the release runs of commit
+4f750c5 (``runs/2026-12-21-release-1.4.rst``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R34
+     - serious
+     - ``make signoff`` piped the sign-off into ``tee`` without its exit
+       status and left the result to ``scripts/listed_checks.py``, which never
+       read the verdict and counted a check as failed only at the status
+       ``fail`` or ``error``. Both runs of commit b1da30f ended SIGNOFF FAIL
+       and ``make signoff`` exited 0.
+     - Fixed. ``make signoff`` and the bench and early steps of ``make ci``
+       take the sign-off's own exit status, so FAIL and ERROR fail them. The
+       lock rows and the report mode of ``scripts/listed_checks.py`` are
+       gone, and the hand-off ships both grades only from SIGNOFF PASS.
+     - Both grades' ``make signoff`` (``signoff: the sign-off exited with
+       0``, SIGNOFF PASS), ``make ci`` of the release commit, and the
+       hand-off gate's bad inputs in ``tests/handoff_gate`` (OPEN, PARTIAL,
+       a failed check).
+   * - R35
+     - moderate
+     - The scan timing report checked only that the worst hold path between
+       the clocks carried some inter-clock uncertainty. With the pin budget
+       at 0 the paths kept 8 ps and the report passed, and setup was not
+       read.
+     - Fixed. In the test mode at SS, TT and FF, the report reads the
+       uncertainty that the worst setup and hold path of each direction
+       between ``clk`` and ``ring_clk`` takes, and fails unless it is the
+       specification's 27 ps and 8 ps plus the 20 ps budget (47 and 28 ps).
+     - The scan timing report of both grades (12 rows of 47.0 and 28.0 ps),
+       and the bad input ``tests/scan/shift_pin_budget_10.sdc``, which stops
+       it with ``the setup uncertainty from clk to ring_clk is 37.0 ps, not
+       the specification's 47 ps``.
+   * - R36
+     - moderate
+     - The ECO repaired hold to its 12 ps margin on wires from the router's
+       own extraction, which read the test mode's worst receiver 6 ps better
+       than the sign-off's extraction (16.2 against 10.2 ps on the layout of
+       commit b1da30f). Its margin was met in its own view only, the
+       receivers ended at +10.2 and +11.9 ps at FF, and the area record said
+       the margins were those of release 1.3.
+     - Fixed at the cause. The ECO times wires that OpenROAD extracts from
+       each stage's DEF with the platform's via resistance, which the
+       technology LEF leaves at zero, and a second round repairs hold again
+       where an endpoint is under the margin in either mode. The sign-off
+       measured +12.7 ps at FF in both modes in both grades, for 75 and 94
+       more hold buffers than the runs of commit b1da30f (5.7 and 8.4 um2).
+       The area record now gives the sign-off's figures.
+     - The ECO's lines in both lines files (section ECO hold margin in both
+       modes) and the sign-off's ``slack``.
+   * - R37
+     - minor
+     - The README's placed utilizations (54.62% and 55.72%) stood in no
+       record or lines file, and the second came from an area trial whose
+       build was replaced.
+     - Fixed. ``make check_floorplan`` writes its report into the build,
+       ``make signoff`` runs it, and ``scripts/record_lines.py`` quotes its
+       utilization line. Both figures are now quoted from the release
+       builds, where they are unchanged.
+     - The section Floorplan check of both lines files, and the bad inputs
+       in ``tests/record_lines``.

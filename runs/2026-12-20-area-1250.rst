@@ -57,9 +57,12 @@ buffering. The second part gained nothing: the repair after placement met 628
 endpoints and put the area back, and setup after the clock tree fell to
 -2.6 ps, so it was dropped. Run 2 kept the hold change alone. Every hold
 repair now runs at a margin just under 0, with the clock tree stage's 5 ps
-and the ECO's 12 ps put into the clocks' hold uncertainty instead, so the
-margins are those of release 1.3. The final layout held 903 hold buffers
-rather than 1,797, on the same placement and tree.
+and the ECO's 12 ps put into the clocks' hold uncertainty instead. The final
+layout held 903 hold buffers rather than 1,797, on the same placement and
+tree. The margins were not those of release 1.3: in the runs of commit
+b1da30f the sign-off measured +12.2 ps at FF in the functional mode and
++11.9 ps in the test mode, under the ECO's 12 ps, whose own extraction read
+them better (run record Release 1.4, section Hold margin of the ECO).
 
 Run 3 added a placement density of 70%. Global routes were 5% shorter, the
 tightest area of the global route reached 104% of the detailed router's

@@ -1,35 +1,35 @@
 name,figure,value
 ballarat_dpd,bench_latency_cycles,8
 ballarat_dpd,bench_samples_per_cycle,1
-ballarat_dpd,cell_area_um2,7934.14
+ballarat_dpd,cell_area_um2,7939.85
 ballarat_dpd,core_area_um2,23508.1
 ballarat_dpd,die_area_um2,24193.1
 ballarat_dpd,excepted_endpoints,934
 ballarat_dpd,exceptions,11
-ballarat_dpd,hold_slack_ns,0.010177
+ballarat_dpd,hold_slack_ns,0.012667
 ballarat_dpd,latency_spread_cycles,0
 ballarat_dpd,max_delays_ns,10.889
 ballarat_dpd,multicycles,3
 ballarat_dpd,period_ns,0.889
-ballarat_dpd,power_mw,73.7442
-ballarat_dpd,setup_slack_ns,0.026933
+ballarat_dpd,power_mw,73.7503
+ballarat_dpd,setup_slack_ns,0.02693
 ballarat_dpd,synth_cells,50225
 ballarat_dpd,timed_endpoints,37485
-ballarat_dpd,wire_length_um,320998
+ballarat_dpd,wire_length_um,321049
 ballarat_dpd_1250,bench_latency_cycles,8
 ballarat_dpd_1250,bench_samples_per_cycle,1
-ballarat_dpd_1250,cell_area_um2,8267.75
+ballarat_dpd_1250,cell_area_um2,8276.16
 ballarat_dpd_1250,core_area_um2,23508.1
 ballarat_dpd_1250,die_area_um2,24193.1
 ballarat_dpd_1250,excepted_endpoints,934
 ballarat_dpd_1250,exceptions,11
-ballarat_dpd_1250,hold_slack_ns,0.011919
+ballarat_dpd_1250,hold_slack_ns,0.012665
 ballarat_dpd_1250,latency_spread_cycles,0
 ballarat_dpd_1250,max_delays_ns,10.8
 ballarat_dpd_1250,multicycles,3
 ballarat_dpd_1250,period_ns,0.8
-ballarat_dpd_1250,power_mw,84.0068
-ballarat_dpd_1250,setup_slack_ns,0.021847
+ballarat_dpd_1250,power_mw,84.0191
+ballarat_dpd_1250,setup_slack_ns,0.021793
 ballarat_dpd_1250,synth_cells,53274
 ballarat_dpd_1250,timed_endpoints,37485
-ballarat_dpd_1250,wire_length_um,306792
+ballarat_dpd_1250,wire_length_um,306876

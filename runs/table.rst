@@ -305,3 +305,12 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 7,934 and 8,268
      - `release 1.4 runs <2026-12-20-release-1.4-runs.rst>`_
+   * - 2026-12-21 release 1.4, both grades from one clean checkout of commit 4f750c5: make signoff with --record, --release, make handoff
+     - sign-off, every check: PASS in both grades, with and without --release; hand-off of both grades; 1.25 GHz utilization 56.56% over 54 +- 2 (listed)
+     - +26.9, +21.8
+     - 0
+     - +12.7, +12.7
+     - 0
+     - 0
+     - 7,940 and 8,276
+     - `release 1.4 <2026-12-21-release-1.4.rst>`_
