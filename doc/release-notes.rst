@@ -1,38 +1,49 @@
 Ballarat-DPD release notes
 ==========================
 
-Release 1.4 (not yet released)
-------------------------------
+Release 1.4
+-----------
 
-The changes below are on the main branch, and the runs of commit b1da30f
-(``runs/2026-12-20-release-1.4-runs.rst``) judged them in both grades. The
-release runs follow once the locked testbench is renewed from commit 3e3273d,
-the only commit that changes it. Until then both grades end SIGNOFF FAIL on
-the sign-off's lock check alone, which stands in ``tb/pending``.
+Release 1.4 is commit 4f750c5, signed off in both grades: SIGNOFF PASS with
+and without ``--release``, from one clean checkout (run record Release 1.4
+runs of commit 4f750c5). Both grades' hand-off views come from those runs.
+The RTL, pins, SRAM positions and outline are those of release 1.3. Commit
+2601b9d renews the hand-off read-back's list of differences from these runs
+and changes no view.
 
 - The testbench runs ``ring_clk`` asynchronous to ``clk`` at every grade: a
   period near 4.000 ns drawn per test and seed, printed in each run's first
   line. The 1.25 GHz grade's bench, gate-level simulation, coverage and
-  mutant runs now pass, and both grades' views can be judged alike.
+  mutant runs now pass, and both grades' crossings are judged alike.
 - The test mode carries the chip's 20 ps budget between the ``clk`` and
   ``ring_clk`` pins of each copy. Your chip must hold the two test clock
-  pins of each copy within 20 ps of each other (integration notes).
-- Hold repair no longer pads endpoints that already meet its margin, which
-  took the final layouts' hold buffers from 1,593 to 1,269 (1.125 GHz) and
-  from 1,797 to 1,456 (1.25 GHz) with the receivers' repair included.
+  pins of each copy within 20 ps of each other (integration notes). The
+  scan timing report holds the uncertainty between the two clocks to 47 ps
+  for setup and 28 ps for hold at SS, TT and FF.
+- The ECO times the wires that OpenROAD extracts with the vias' resistance,
+  as the sign-off does, and repairs hold in a second round wherever an
+  endpoint is under its 12 ps margin in either mode. Hold at FF is +12.7 ps
+  in both modes of both grades, where release 1.3 had at worst +13.9 ps
+  (1.125 GHz) and +11.2 ps (1.25 GHz, test mode).
+- Hold repair no longer pads endpoints that already meet its margin. The
+  final layouts hold 1,344 hold buffers (1.125 GHz) and 1,550 (1.25 GHz),
+  against 1,593 and 1,797 in release 1.3.
 - Both grades are held to the specification's 54 +- 2 points of utilization.
-  The 1.25 GHz grade places at 70% density and routes at 56.52%, over the
-  band, and stands in ``tb/pending`` with that figure.
+  The 1.25 GHz grade places at 70% density, places at 55.72% and routes at
+  56.56%, over the band, and stands in ``tb/pending`` with that figure.
 - The layout bounds ``scan_en``'s tree by half a shift period, in place of
   the crossing bound that it took from its ``ring_clk`` input delay.
+- ``make signoff`` and ``make ci`` fail with the sign-off's own exit status,
+  and the hand-off ships both grades only from SIGNOFF PASS.
 - A pending row names the one failing line that it accepts, and every check
   that holds failures to the rows compares that line.
 - The run record quotes the report lines behind each figure of the documents
-  (``scripts/record_lines.py``), and each check seen failing keeps its bad
-  input under ``tests/``.
+  (``scripts/record_lines.py``), the placed utilization among them, and each
+  check seen failing keeps its bad input under ``tests/``.
 
-The scan chains' order is new in both grades, so scan patterns must come from
-the release netlist.
+The scan chains' order and the hold buffers are new in both grades, so scan
+patterns and any timing model of the block must come from the release
+netlist and views.
 
 Release 1.3
 -----------

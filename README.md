@@ -7,38 +7,40 @@ its DSP clock, and adapts the coefficients from the observed DAC output. It
 is hardened as one flat ASAP7 macro with seven 256x64 SRAMs, and the chip places
 four copies, one per DAC port. It comes in two speed grades with the same RTL,
 ports, pins, SRAMs and outline: 1.125 GHz (`clk` at 889 ps) and 1.25 GHz (`clk`
-at 800 ps). The last release is 1.3 (commit 0b2b69d). This branch holds the
-changes of release 1.4 up to its release runs, and the figures below are
-those of its runs (see the [release notes](doc/release-notes.rst)).
+at 800 ps). The last release is 1.4 (commit 4f750c5), signed off in both
+grades (see the [release notes](doc/release-notes.rst)).
 
 ![Placement of the 1.125 GHz grade, 195.6 by 123.7 um, with its SRAMs and pin groups](runs/ballarat_dpd.png)
 
 ## Targets and results
 
-The figures come from `make signoff SIGNOFF_ARGS=--record` and `make
-GRADE=1250 signoff SIGNOFF_ARGS=--record` in clean checkouts of commit
-b1da30f ([record](runs/2026-12-20-release-1.4-runs.rst)), whose report lines
-are quoted in [runs/2026-12-20-release-1.4-lines.txt](runs/2026-12-20-release-1.4-lines.txt)
-and [runs/2026-12-20-release-1.4-lines-1250.txt](runs/2026-12-20-release-1.4-lines-1250.txt).
-No `--release` run and no hand-off was made from them. The block is one flat
-level, so its sign-off timing is its flat timing. The test mode covers the
-shift and the capture of full scan at 10 ns in both grades.
+The figures come from the release runs of commit 4f750c5: `make signoff
+SIGNOFF_ARGS="--record -j 7"` and `make GRADE=1250 signoff SIGNOFF_ARGS="--record -j 7"`,
+side by side in one clean checkout, then `signoff run ... --release` and
+`make handoff` for each grade ([record](runs/2026-12-21-release-1.4.rst)).
+Their report lines are quoted in
+[runs/2026-12-21-release-1.4-lines.txt](runs/2026-12-21-release-1.4-lines.txt) and
+[runs/2026-12-21-release-1.4-lines-1250.txt](runs/2026-12-21-release-1.4-lines-1250.txt).
+The block is one flat level, so its sign-off timing is its flat timing. The
+test mode covers the shift and the capture of full scan at 10 ns in both
+grades.
 
 | Target | Specification | 1.125 GHz grade | 1.25 GHz grade |
 |---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 28 checks passed, and PASS with `--release` (29) | PASS, 28 checks passed, and PASS with `--release` (29) |
 | DSP clock, setup | 889 or 800 ps at SS, 5% OCV, 27 ps uncertainty | +26.9 ps at SS, a basis term's product behind the lag registers (`u_cdc.lags[12]` to `u_basis.g_term[3].part_q[1][23]`) | +21.8 ps at SS, the same class (`u_cdc.lags[9]` to `u_basis.g_term[2].part_i[0][27]`) |
-| Hold | met at FF, 8 ps uncertainty | +12.1 ps at FF in the functional mode, +10.2 ps in the test mode (a receiver of ring data) | +12.2 ps at FF in the functional mode, +11.9 ps in the test mode (a receiver of ring data) |
-| Ring clock | 4.0 ns, asynchronous | met in the same runs; the testbench runs it asynchronous to `clk` | met in the same runs, and the testbench judges its crossings at 8 of 8 phases |
-| Test mode, shift and capture | 100 MHz on 8 chains, the two clock pins within 20 ps of each other | +4.02 ns setup at SS (`scan_en` to a scan cell), hold as above; receivers between the clocks +10.2 ps at FF beyond the 20 ps budget | +3.88 ns setup at SS, hold as above; receivers +11.9 ps at FF beyond the budget |
-| Port budgets | west, south, east 45%, 50%, 65% of the period; ring 1.6 ns | met; east outputs +80.45 ps at SS (`y_out_data[9]`) | met; east outputs +77.3 ps at SS (`y_out_data[8]`) |
+| Hold | met at FF, 8 ps uncertainty | +12.7 ps at FF in the functional and the test mode (a scan shift path) | +12.7 ps at FF in the functional and the test mode (a scan shift path) |
+| Ring clock | 4.0 ns, asynchronous | met; the testbench runs it asynchronous to `clk` | met, and the testbench judges its crossings at 8 of 8 phases |
+| Test mode, shift and capture | 100 MHz on 8 chains, the two clock pins within 20 ps of each other | +4.02 ns setup at SS (`scan_en` to a scan cell), hold as above; receivers between the clocks +16.2 ps at FF beyond the 20 ps budget | +3.88 ns setup at SS, hold as above; receivers +16.4 ps at FF beyond the budget |
+| Port budgets | west, south, east 45%, 50%, 65% of the period; ring 1.6 ns | met; east outputs +80.8 ps at SS (`y_out_data[9]`) | met; east outputs +77.4 ps at SS (`y_out_data[8]`) |
 | Skew at the port registers | within 30 ps of the mean arrival | 4.9 ps functional (`clk`, SS), 7.2 ps test | 6.0 ps functional (`clk`, SS), 6.6 ps test |
 | Latency, x_in to y_out | at most 10 cycles, fixed | 8 cycles in every bench run, K = 2, 3 and 4 | 8 cycles in every bench run, K = 2, 3 and 4 |
 | Throughput | 1 sample per cycle for any K from 2 to 4 | 1.0 at K = 2, 3 and 4 | 1.0 at K = 2, 3 and 4 |
-| Cells | about 53,000 (at most 106,000) | 50,225 at synthesis, 53,898 after layout | 53,274 at synthesis, 56,929 after layout |
-| Outline | near 1.6:1 at 54% utilization, fixed at RTL freeze; held to 54 +- 2 points | die 195.642 by 123.660 um, core 1.59:1, 54.62% placed, 55.10% routed | the same die and pins, 55.72% placed, 56.52% routed, over the band (listed) |
+| Cells | about 53,000 (at most 106,000) | 50,225 at synthesis, 53,973 after layout | 53,274 at synthesis, 57,023 after layout |
+| Outline | near 1.6:1 at 54% utilization, fixed at RTL freeze; held to 54 +- 2 points | die 195.642 by 123.660 um, core 1.59:1, 54.62% placed, 55.13% routed | the same die and pins, 55.72% placed, 56.56% routed, over the band (listed) |
 | Signal layers | M1 to M7 | nothing above M7 | nothing above M7 |
-| Static IR drop | within 2.5% per rail | 0.52% VDD, 0.61% VSS at 73.7 mW (estimate) | 0.69% VDD, 0.60% VSS at 84.0 mW (estimate) |
-| SLVT share | at most 35% of cells | 11.19% | 18.90% |
+| Static IR drop | within 2.5% per rail | 0.52% VDD, 0.61% VSS at 73.8 mW (estimate) | 0.69% VDD, 0.61% VSS at 84.0 mW (estimate) |
+| SLVT share | at most 35% of cells | 11.18% | 18.86% |
 | Accumulator loops | closed, no exception | +128.4 ps setup at SS, +42.5 ps hold at FF, 320 of 320 | +117.5 ps setup at SS, +47.8 ps hold at FF, 320 of 320 |
 | Timing exceptions | none inside one clock, a reason for each | 11 over 934 endpoints | 11 over 934 endpoints |
 | DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts | 0 violations, 0 opens, 0 shorts |
@@ -51,41 +53,36 @@ that mean. The receivers between the clocks are timed with the chip's 20 ps
 between the two test clock pins added to their uncertainty, both ways, so
 their slack is the margin that remains beyond that budget.
 
-Neither grade is signed off yet. The sign-off command gave SIGNOFF FAIL in
-both, with 27 checks passed and `lock` the only failed check, because the
-testbench runs `ring_clk` asynchronous to `clk` since commit 3e3273d and
-differed from the locked copy in those runs. `make signoff` and `make ci` now
-take the sign-off's own exit status, so such a run fails them. With the new
-testbench the 1.25 GHz grade's bench, gate-level simulation, coverage and
-mutant runs pass, so its release 1.3 rows are gone. The 1.25 GHz grade's
-utilization after routing, 56.52%, is over the specification's 54 +- 2 points
-after three attempts ([record](runs/2026-12-20-area-1250.rst)) and stands in
-`tb/pending` with that figure.
+Both grades are signed off by the sign-off command. The 1.25 GHz grade's
+utilization after routing, 56.56%, is over the specification's 54 +- 2 points
+after three attempts ([record](runs/2026-12-20-area-1250.rst)). The sign-off
+command does not judge that target, so it stands in `tb/pending` as a project
+row with the exact line that the outline report gives, which `make
+report_outline` holds it to.
 
 The project's own scripts passed in both grades' `make signoff`: scan shift
 through every chain in phase and with `clk` 400 ps late, the four-state reset
 test, two blocks in series on the ring, the first transfer after each reset,
 the correlator's limits, the bench at K = 2, 3 and 4, Vt share, port clocks,
-accumulator loops, scan timing, worst paths, latency and throughput, and the
-outline (the 1.25 GHz grade's utilization line held to its row).
+accumulator loops, scan timing with the uncertainty between the test clocks,
+worst paths, latency and throughput, the floorplan check and the outline (the
+1.25 GHz grade's utilization line held to its row). Both hand-offs passed
+their read-back.
 
 ## What is closed and what is open
 
-Closed: every target of the specification above for the 1.125 GHz grade, at
-SS and FF, in the functional and the test mode, and every target of the
-1.25 GHz grade but its utilization; the testbench's judgment of both grades'
-command crossings; the test clock budget between the two clock pins.
+Closed: every target of the specification for the 1.125 GHz grade, and every
+target of the 1.25 GHz grade but its utilization after routing, at SS and FF,
+in the functional and the test mode, signed off by the sign-off command with
+and without `--release`; the hand-off of both grades from those runs.
 
 Open, and stated in the documents:
 
-- Both grades failed the sign-off's `lock` check in these runs, because the
-  locked testbench was older than commit 3e3273d, so neither is signed off. No
-  `--release` run and no hand-off was made from these runs, so the hand-off
-  views, the timing models and the read-back described in the integration
-  notes are still those of release 1.3.
-- The 1.25 GHz grade's utilization after routing, 56.52%, is over 54 +- 2
+- The 1.25 GHz grade's utilization after routing, 56.56%, is over 54 +- 2
   points. Synthesis at 800 ps leaves the layout about 256 um2 of the band,
-  and the layout's clock trees, setup repair and hold buffers need more.
+  and the layout's clock trees, setup repair and hold buffers need more. The
+  ECO's 12 ps hold margin, now met as the sign-off measures it, added 0.04
+  points.
 - Power, drop and SRAM timing are estimates. The kit's SRAM has a typical view
   only, so its timing serves every corner with a 10% derate, and the
   specification's 4 mW (4.5 mW in the 1.25 GHz grade) is added to each SRAM's
@@ -100,8 +97,9 @@ Open, and stated in the documents:
   and equivalence covers the functional mode (`scan_en` low).
 - The first transfer of the south port after a DSP reset reaches no port, so
   only the RTL probe (`make port_reset`) checks it.
-- The test-mode hold of both grades, +10.2 and +11.9 ps at FF, is under the
-  ECO's 12 ps repair margin, which the ECO's own extraction met.
+- The shipped constraints of the 1.125 GHz grade refer the port budgets to
+  another register than the sign-off picks at each corner, up to 1.13 ps
+  apart, and the read-back lists those three differences.
 
 ## Using it
 
@@ -134,8 +132,8 @@ cover both grades.
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back |
 | `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
 
-`make signoff` rebuilds a grade from a clean checkout. In the runs of commit
-b1da30f both grades ran side by side and each took 47 minutes, about 26 of
-them in the sign-off command, with the machine's memory at about 40 GB for the
-two (run record Runs of commit b1da30f). `build/` may be a link to a larger
+`make signoff` rebuilds a grade from a clean checkout. In the release runs of
+commit 4f750c5 both grades ran side by side in one checkout and took 60 and 57
+minutes, the `--release` runs 23 and 25 minutes beside other work, and the
+hand-off 4 to 9 minutes (run record Release 1.4 runs of commit 4f750c5). `build/` may be a link to a larger
 disk. Runs and their records are in `runs/`.
