@@ -10,13 +10,21 @@ ci_step = echo "== $(1)"; start=$$(date +%s); $(2); status=$$?; seconds=$$(( $$(
   printf '%-16s %5d s  exit %d\n' $(1) $$seconds $$status >> $(CI_DIR)/times.txt; \
   echo "== $(1): exit $$status after $$seconds s"; test $$status -eq 0
 
-.PHONY: ci ci_grade
+.PHONY: ci ci_grade ci_eco1
 
 # Run the steps for both speed grades, each in its own build folder
 ci:
 	@$(MAKE) --no-print-directory ci_grade GRADE=1125
 	@$(MAKE) --no-print-directory ci_grade GRADE=1250
-	@echo "ci: both grades passed"
+	@$(MAKE) --no-print-directory ci_eco1
+	@echo "ci: both grades and ECO 1 passed"
+
+# ECO 1's patched copy: its lock, design description and bench
+ci_eco1:
+	rm -rf $(ECO_DIR)/ci
+	mkdir -p $(ECO_DIR)/ci
+	$(MAKE) --no-print-directory eco_source
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench --out $(ECO_DIR)/ci/bench
 
 # Steps of one grade
 ci_grade:
