@@ -9,21 +9,19 @@ the views that you need to place and time the 1.125 GHz grade from its final
 routed database into ``build/handoff``, with the accumulator loop report,
 then reads each of them back. ``make GRADE=1250 handoff`` does the same for
 the 1.25 GHz grade into ``build/grade1250/handoff``. The hand-off needs a
-sign-off run of that database, whose parasitics it ships, and stops before it
-writes a view when that run failed or read another layout or other
-constraints (section Checks). The ports, the ring protocol and the register
-map are given in the interface document.
+sign-off run of that database, whose parasitics it ships. It stops before it
+writes a view unless that run ended in SIGNOFF PASS and read this layout and
+these constraints (section Checks), so each grade ships only from SIGNOFF
+PASS. The ports, the ring protocol and the register map are given in the
+interface document.
 
-No hand-off has been made since release 1.3. The runs of commit b1da30f (run
-record Runs of commit b1da30f, ``runs/2026-12-20-release-1.4-runs.rst``)
-ended in SIGNOFF FAIL in both grades on the lock check alone (section Speed
-grades), so no views were built from them. Until the release runs of 1.4, the
-views, timing models and read-back described here are those of release 1.3's
-hand-off (run record Release runs of commit 0b2b69d,
-``runs/2026-12-20-release-1.3.rst``), and their figures are marked as such.
-Every other figure comes from the runs of commit b1da30f, whose report lines
-are quoted in ``runs/2026-12-20-release-1.4-lines.txt`` and
-``runs/2026-12-20-release-1.4-lines-1250.txt``.
+Both grades are signed off in release 1.4, and their views were built from
+those sign-off runs. The figures here come from the release 1.4 runs of
+commit 4f750c5 (run record Release 1.4 runs of commit 4f750c5,
+``runs/2026-12-21-release-1.4.rst``), whose report lines are quoted in
+``runs/2026-12-21-release-1.4-lines.txt`` (1.125 GHz) and
+``runs/2026-12-21-release-1.4-lines-1250.txt`` (1.25 GHz). A figure that
+comes from another run names it.
 
 Views
 -----
@@ -81,9 +79,12 @@ reads them on the final layout with the SS parasitics and the kit's own cell
 views, written back with no line that sources a file. Each port delay refers
 to the clock pin of a reference register (``-reference_pin``), the register
 of that clock whose arrival lies nearest the mean arrival over every register
-of the clock, SRAMs and clock gates left out, on the SS wires. At FF the
-repository's constraints, which pick the register afresh at each corner, may
-name another. Scan enable is held low by case analysis in the functional mode
+of the clock, SRAMs and clock gates left out, on the SS wires. The
+repository's constraints, which the sign-off reads, pick the register afresh
+in each session and may name another at either corner. In the 1.125 GHz
+grade of release 1.4 they do so at SS and at FF, and the shipped register's
+clock arrival differs from theirs by up to 1.13 ps (section Clocks and port
+budgets). Scan enable is held low by case analysis in the functional mode
 and is a timed input in the test mode.
 
 Both files are written and read back with the kit's own register views. Do
@@ -97,38 +98,27 @@ Speed grades
 
 The 1.25 GHz grade's views form the same set as the 1.125 GHz grade's, with
 the same file names, in ``build/grade1250/handoff``. At the end of its
-hand-off ``make outline_match`` compares the two grades' abstracts. In release
-1.3's hand-off it found them alike in cell name, outline and all 188 pins
+hand-off ``make outline_match`` compares the two grades' abstracts. In the
+release 1.4 runs it found them alike in cell name, outline and all 188 pins
 (186 signal pins and the two supply pins), each with the same direction,
 layer and shapes. Section Pins therefore holds for both grades. The GDS, the
 netlist, the parasitics, the models and the constraints belong to each
 grade's own layout and clock period, and the sections below give the figures
 of both grades side by side.
 
-Neither grade is signed off at commit b1da30f. In its runs the sign-off gave
-SIGNOFF FAIL in both grades with 27 checks passed and the lock check the only
-failed one. The testbench runs ``ring_clk`` asynchronous to ``clk`` since
-commit 3e3273d, and in those runs it differed from the locked copy. A verdict
-of FAIL fails ``make signoff`` and stops the hand-off (section Checks). With
-the new testbench the 1.25 GHz grade's bench, gate-level simulation, coverage
-and mutant runs pass. Its utilization after routing, 56.52%, is over the
-specification's 54 +- 2 points and stands in the project row
+In the release 1.4 runs the sign-off gave SIGNOFF PASS in both grades, with
+28 checks passed, six not applicable and none failed, and again with
+``--release``, where the record check passes too. Each grade's ``ballarat_dpd_status.txt`` names its
+sign-off run and the verdict PASS. Any other verdict fails ``make signoff``
+and stops the hand-off (section Checks). Release 1.3 shipped the 1.25 GHz
+grade from a SIGNOFF OPEN run, marked as not signed off, and the hand-off no
+longer ships a grade from such a run.
+
+The 1.25 GHz grade's utilization after routing, 56.56%, is over the
+specification's 54 +- 2 points. It is a figure of the project's outline
+report, not a check of the sign-off, and stands in the project row
 ``outline_ballarat_dpd_1250`` (run record Area of the 1.25 GHz grade against
 the one utilization target).
-
-Release 1.3's hand-off shipped the 1.125 GHz grade as signed off, from a
-sign-off that gave SIGNOFF PASS, and the header of its
-``work/readback_summary.txt`` said ``signed off: yes``. The 1.25 GHz grade's
-sign-off of that release ended in SIGNOFF OPEN. The testbench then ran
-``ring_clk`` at exactly five periods of 800 ps, so every command crossed at
-the same phase of ``clk``, and the bench's check that commands cross at 6 or
-more of 8 phases failed in the two ``test=commands`` runs, on the RTL and both
-netlists, with no data mismatch. The coverage and mutant runs that need those
-runs failed with them. These items stood in ``tb/pending``, and the grade's
-views were shipped marked as not signed off. Its ``ballarat_dpd_status.txt``
-named the sign-off run and its verdict, said that the views are not signed off
-and listed the open checks with each failed item and its pending reason. The
-hand-off no longer ships either grade from a SIGNOFF OPEN run.
 
 Pins
 ----
@@ -164,10 +154,10 @@ In the functional mode ``clk`` runs at 889 ps in the 1.125 GHz grade and at
 800 ps in the 1.25 GHz grade, and ``ring_clk`` runs at 4.0 ns in both,
 asynchronous to ``clk``. Both clocks have 27 ps of setup and 8 ps of hold
 uncertainty. The port delays below are those of each grade's functional
-constraints (``ballarat_dpd_func.sdc``). Each counts from the clock arrival at
-the reference register of its clock, the register nearest the mean arrival
-over every register of that clock, as the specification gives in section Port
-budgets. Each scan port is timed against the clock of the scan cell at its end
+constraints as shipped in release 1.4 (``ballarat_dpd_func.sdc``). Each
+counts from the clock arrival at the reference register of its clock, the
+register nearest the mean arrival over every register of that clock, as the
+specification gives in section Port budgets. Each scan port is timed against the clock of the scan cell at its end
 of the chain only, so no path from or to a port crosses the clocks.
 
 ==================================  ============  =====================  =====================  ============
@@ -203,7 +193,7 @@ bounded by one test period.
 
 The skew at the port registers is the largest distance of a port register's
 clock arrival from the mean arrival over every register of its clock, and the
-specification allows 30 ps. In the runs of commit b1da30f the sign-off gives
+specification allows 30 ps. In the release 1.4 runs the sign-off gives
 it as 4.9 ps in the functional mode (``clk`` at SS) and 7.2 ps in the test
 mode, where every register is a port register of the scan chains
 (``port_skew``, 7.2 ps, is the largest over both modes and clocks and the SS,
@@ -218,14 +208,14 @@ Skew at SS / TT / FF         1.125 GHz grade             1.25 GHz grade
 ===========================  ==========================  ==========================
 ``clk``, sign-off            4.9 / 4.4 / 4.6 ps          6.0 / 2.9 / 3.3 ps
 ``ring_clk``, sign-off       1.6 / 1.2 / 1.2 ps          2.1 / 1.8 / 1.7 ps
-``clk``, report              4.9 / 4.5 / 4.7 ps          2.8 / 2.5 / 2.5 ps
+``clk``, report              4.9 / 4.5 / 4.7 ps          2.8 / 2.5 / 2.6 ps
 ``ring_clk``, report         1.4 / 1.2 / 1.2 ps          1.6 / 1.8 / 2.0 ps
 ===========================  ==========================  ==========================
 
 The report takes each arrival midway between early and late, counts 99 port
 registers of ``clk`` where the sign-off counts 106, and takes its mean over
 those alone. The two differ by up to 0.2 ps in the 1.125 GHz grade. In the
-1.25 GHz grade they differ by 3.2 ps for ``clk`` at SS and by up to 0.8 ps
+1.25 GHz grade they differ by 3.2 ps for ``clk`` at SS and by up to 0.7 ps
 elsewhere. The sign-off's 6.0 ps there is at
 ``g_corr[2].u_correlator.accumulator_q[34]``, the first cell of chain 4, at
 282.0 ps. It is not among the report's 99 registers, the latest of which is
@@ -235,15 +225,26 @@ Because the model's arcs start at the block's clock pins, your top's clock
 tree must allow for the block's insertion delay, which the clock tree path
 arcs give from the earliest to the latest sink. The earliest ``clk`` sinks
 are the SRAM clock pins, which are clocked ahead of the registers (the
-specification, section SRAM clocks). No model has been written from the runs
-of commit b1da30f. In those runs the sign-off gave the following mean clock
-arrivals over the registers of each clock, counted from the block's clock
-pin.
+specification, section SRAM clocks). The models of release 1.4 give the
+following rising arcs, at the first point of each table (an input transition
+of 0 ps).
+
+===========================  ======================  ======================
+Clock tree path              1.125 GHz grade         1.25 GHz grade
+===========================  ======================  ======================
+``clk`` at SS                143.24 to 303.94 ps     132.13 to 282.37 ps
+``clk`` at FF                92.94 to 191.45 ps      83.41 to 180.72 ps
+``ring_clk`` at SS           277.74 to 293.17 ps     260.88 to 278.27 ps
+``ring_clk`` at FF           162.87 to 171.41 ps     152.44 to 163.38 ps
+===========================  ======================  ======================
+
+The sign-off gives the following mean clock arrivals over the registers of
+each clock, counted from the block's clock pin.
 
 ===========================  =================  =================
 Mean arrival at SS / FF      1.125 GHz grade    1.25 GHz grade
 ===========================  =================  =================
-``clk``                      298.6 / 186.4 ps   275.9 / 176.0 ps
+``clk``                      298.6 / 186.4 ps   276.0 / 176.0 ps
 ``ring_clk``                 293.2 / 170.7 ps   277.8 / 161.9 ps
 ===========================  =================  =================
 
@@ -252,38 +253,53 @@ layout delays the ``ring_clk`` tree to match (the specification, section Ring
 clock latency). Without that delay the ``ring_clk`` tree would reach its
 registers 183.5 ps before the ``clk`` tree at SS in the 1.125 GHz grade and
 155.6 ps before it in the 1.25 GHz grade, by the clock tree stage's estimate.
-Release 1.3's models gave a minimum period of ``clk`` of 855.4 ps at SS in the
-1.125 GHz grade and 775.9 ps in the 1.25 GHz grade.
+
+The models give the following minimum periods, which the hand-off's read-back
+summary quotes.
+
+=========  ============================  ============================
+Grade      ``clk``, SS / FF              ``ring_clk``, SS / FF
+=========  ============================  ============================
+1.125 GHz  862.1 / 504.9 ps              971.0 / 495.5 ps
+1.25 GHz   778.3 / 465.9 ps              1,057.4 / 527.5 ps
+=========  ============================  ============================
 
 Each grade's ``make handoff`` reads its netlist back with the shipped SPEF and
 each mode's shipped constraints, one session for each mode and corner, and
 sets its worst slacks and their endpoints beside those of the sign-off in
-``work/readback_summary.txt``. The 1.125 GHz grade's read-back of release
-1.3's hand-off gave the following.
+``work/readback_summary.txt``. The read-back of release 1.4 gave the
+following.
 
-======  ======  ===================  ==================  ==================  =================
-Mode    Corner  Setup, read back     Setup, sign-off     Hold, read back     Hold, sign-off
-======  ======  ===================  ==================  ==================  =================
-func    SS      +34.0 ps             +34.0 ps            +31.0 ps            +31.0 ps
-func    FF      +179.5 ps            +178.6 ps           +13.9 ps            +13.9 ps
-shift   SS      +4,374.5 ps          +4,374.5 ps         +27.5 ps            +27.5 ps
-shift   FF      +4,632.4 ps          +4,633.3 ps         +13.9 ps            +13.9 ps
-======  ======  ===================  ==================  ==================  =================
+=========  ======  ======  ================  ================  ================  ================
+Grade      Mode    Corner  Setup, read back  Setup, sign-off   Hold, read back   Hold, sign-off
+=========  ======  ======  ================  ================  ================  ================
+1.125 GHz  func    SS      +26.9 ps          +26.9 ps          +28.0 ps          +28.0 ps
+1.125 GHz  func    FF      +173.8 ps         +174.9 ps         +12.7 ps          +12.7 ps
+1.125 GHz  shift   SS      +4,024.4 ps       +4,023.9 ps       +28.0 ps          +28.0 ps
+1.125 GHz  shift   FF      +4,461.7 ps       +4,460.6 ps       +12.7 ps          +12.7 ps
+1.25 GHz   func    SS      +21.8 ps          +21.8 ps          +24.6 ps          +24.6 ps
+1.25 GHz   func    FF      +160.4 ps         +160.1 ps         +12.7 ps          +12.7 ps
+1.25 GHz   shift   SS      +3,879.6 ps       +3,879.7 ps       +24.6 ps          +24.6 ps
+1.25 GHz   shift   FF      +4,382.5 ps       +4,382.8 ps       +12.7 ps          +12.7 ps
+=========  ======  ======  ================  ================  ================  ================
 
-Setup at FF differs by 0.9 ps in each mode, on paths far from any limit, at
-``y_out_data[22]`` in the functional mode and at the test enable of
-``sram_clock_gate_5`` in the test mode. Both differences are over the
-tolerance of 0.5 ps, and ``flow/handoff_differences.tsv`` lists each with its
-endpoint and cause. Both come from the port delays' reference register. The
-shipped constraints name the register that the write-back picked on the SS
-wires, while the sign-off picks the register nearest the mean at each corner,
-and the two registers' clock arrivals differ by 0.9 ps at FF. A change in the
+In the 1.125 GHz grade setup differs by more than the tolerance of 0.5 ps at
+three endpoints, on paths far from any limit: by -1.1 ps at ``y_out_data[9]``
+in the functional mode at FF, and by +0.5 and +1.1 ps at the scan enable of
+``u_align.sample_high[13]`` in the test mode at SS and FF.
+``flow/handoff_differences.tsv`` lists the three with their endpoints, causes
+and bounds. All three come from the port delays' reference register. The
+shipped constraints refer the ``clk`` port budgets and ``scan_en`` to
+``u_filter.partial_carry[1][15]``, the register that the write-back picked on
+the SS wires, while the sign-off picks ``u_align.g_term[2].write_data[33]``
+at SS and ``u_cdc.delay[7]`` at FF. On the sign-off's parasitics the late
+clock arrivals of the two registers differ by 0.51 ps at SS (319.49 and
+320.00 ps) and by 1.13 ps at FF (198.01 and 199.14 ps). A change in the
 reference clock's arrival moves the output's required time and ``scan_en``'s
-arrival the same way, so the read-back shows 0.9 ps more setup at
-``y_out_data[22]`` and 0.9 ps less at the clock gate. The rows of that list
-name release 1.3's endpoints and registers. In the 1.25 GHz grade every
-read-back figure of release 1.3 lay within 0.2 ps of the sign-off's, and
-``flow/handoff_differences_1250.tsv`` lists no difference.
+arrival the same way, so the read-back shows less setup at the output and
+more at the scan enable. In the 1.25 GHz grade every read-back figure lies
+within 0.3 ps of the sign-off's, and ``flow/handoff_differences_1250.tsv``
+lists no difference.
 
 Accumulator loops
 -----------------
@@ -297,13 +313,14 @@ the sign-off's parasitics into ``reports/accumulators.txt``. The report finds
 all 320 accumulator data pins that the RTL gives (four correlators, I and Q,
 40 bits), checks that each is timed by an ordinary check and that no
 constraint names a loop object, and ends with PASS only when every loop meets
-setup and hold. In the runs of commit b1da30f it passed in both grades with
-no exception on any loop and gave the following. ``make
-runs/ballarat_dpd_accumulator_loops.txt`` writes a short copy of the
-hand-off's report into ``runs/`` that names the sign-off run and the checkout,
-and ``make GRADE=1250 runs/ballarat_dpd_1250_accumulator_loops.txt`` writes
-that of the 1.25 GHz grade. The copies in ``runs/`` are those of release
-1.3's hand-off.
+setup and hold. In the release 1.4 runs it passed in both grades, on the
+sign-off's parasitics and in the hand-off, with no exception on any loop,
+and gave the following. ``make runs/ballarat_dpd_accumulator_loops.txt``
+writes a short copy of the hand-off's report into ``runs/`` that names the
+sign-off run and the checkout, and ``make GRADE=1250
+runs/ballarat_dpd_1250_accumulator_loops.txt`` writes that of the 1.25 GHz
+grade. The copies in ``runs/`` are still those of
+release 1.3's hand-off (commit 0b2b69d).
 
 ==========  ====  ========  =======  =====  =====  ========  =======  =====  =====
 Correlator  Part  1.125 GHz grade                  1.25 GHz grade
@@ -316,7 +333,7 @@ Correlator  Part  1.125 GHz grade                  1.25 GHz grade
 1           Q     +207.7    +49.4    296    11.5%  +121.6    +52.8    302    8.6%
 2           I     +160.0    +44.7    286    5.9%   +154.1    +51.9    315    7.3%
 2           Q     +135.5    +42.5    286    9.4%   +130.2    +52.1    294    11.9%
-3           I     +128.4    +44.3    286    12.6%  +130.8    +50.3    289    10.4%
+3           I     +128.4    +44.3    286    12.6%  +131.0    +50.3    289    10.4%
 3           Q     +138.3    +49.2    286    10.1%  +134.6    +51.2    288    10.8%
 ==========  ====  ========  =======  =====  =====  ========  =======  =====  =====
 
@@ -381,54 +398,58 @@ delayed in layout to the arrival of the ``clk`` tree (the specification,
 section Ring clock latency) and the receivers between the clocks are met with
 the two pins up to 20 ps apart either way.
 
-The hold slack at each scan input is given below, from the scan timing report
-(``make report_scan_timing``) of the runs of commit b1da30f, which times the
-final layout with the sign-off's parasitics and the repository's constraints.
-The earliest arrival that a scan input allows is its minimum input delay of 0
-less its hold slack, counted from the clock arrival at the reference register
-of its clock, so each input may change up to its hold slack before that
-arrival. The figures are those of the functional mode at FF, and the test
-mode gives the same to 0.1 ps.
+The hold slack at each scan input is given below at FF, in the functional
+mode, from two reports of the release 1.4 runs. The scan timing report
+(``make report_scan_timing``) times the final layout with the sign-off's
+parasitics and the repository's constraints, and its test mode gives the same
+to 0.1 ps. The hand-off's ``work/readback_summary.txt`` times the shipped
+netlist, parasitics and constraints, and gives the same in both modes to
+0.1 ps. The earliest arrival that a scan input allows is its minimum input
+delay of 0 less its hold slack, counted from the clock arrival at the
+reference register of its clock, so each input may change up to its hold
+slack before that arrival.
 
-==============  ============  ===============  ===============
-Port            Clock         1.125 GHz grade  1.25 GHz grade
-==============  ============  ===============  ===============
-``scan_in[0]``  ``ring_clk``  +13.9 ps         +15.6 ps
-``scan_in[1]``  ``clk``       +19.2 ps         +14.6 ps
-``scan_in[2]``  ``clk``       +12.1 ps         +18.2 ps
-``scan_in[3]``  ``clk``       +19.1 ps         +20.3 ps
-``scan_in[4]``  ``clk``       +17.4 ps         +22.9 ps
-``scan_in[5]``  ``clk``       +24.9 ps         +17.6 ps
-``scan_in[6]``  ``clk``       +19.6 ps         +23.0 ps
-``scan_in[7]``  ``clk``       +30.9 ps         +16.8 ps
-==============  ============  ===============  ===============
+==============  ============  =====================  =====================
+Port            Clock         1.125 GHz grade,       1.25 GHz grade,
+                              report / read-back     report / read-back
+==============  ============  =====================  =====================
+``scan_in[0]``  ``ring_clk``  +13.9 / +13.6 ps       +15.7 / +15.3 ps
+``scan_in[1]``  ``clk``       +18.9 / +18.4 ps       +14.6 / +15.1 ps
+``scan_in[2]``  ``clk``       +15.3 / +14.9 ps       +18.2 / +18.6 ps
+``scan_in[3]``  ``clk``       +18.7 / +18.3 ps       +20.3 / +20.8 ps
+``scan_in[4]``  ``clk``       +17.1 / +16.6 ps       +22.9 / +23.4 ps
+``scan_in[5]``  ``clk``       +24.6 / +24.1 ps       +17.6 / +18.0 ps
+``scan_in[6]``  ``clk``       +19.3 / +18.8 ps       +23.0 / +23.5 ps
+``scan_in[7]``  ``clk``       +15.5 / +15.1 ps       +23.6 / +24.1 ps
+==============  ============  =====================  =====================
 
-The hand-off's ``work/readback_summary.txt`` gives each scan input's hold
-slack and earliest arrival again, at SS and FF, on the shipped netlist,
-parasitics and constraints. The shipped constraints fix the reference register
-that the write-back picked on the SS wires, while the repository's
-constraints choose it afresh in each session, so at FF the two reports differ
-by the difference between the two registers' clock arrivals.
+The shipped constraints fix the reference register that the write-back
+picked on the SS wires, while the repository's constraints choose it afresh
+in each session, so the two reports differ by the gap between the two
+registers' clock arrivals, at most 0.5 ps here. The read-back's figures are
+those of the views that you time. At SS the read-back gives at least
++30.6 ps (``scan_in[7]``) in the 1.125 GHz grade and +44.8 ps
+(``scan_in[0]``) in the 1.25 GHz grade.
 
 Power and IR drop
 -----------------
 
-The sign-off's power analysis gives the block 73.7 mW in the 1.125 GHz grade
-and 84.0 mW in the 1.25 GHz grade, at the typical corner (TT, 0.7 V) in the
-functional mode. It takes its activity from the sustained workload run of the
+The sign-off's power analysis gives the block 73.75 mW in the 1.125 GHz
+grade and 84.02 mW in the 1.25 GHz grade, at the typical corner (TT, 0.7 V)
+in the functional mode. It takes its activity from the sustained workload run of the
 testbench (``test=workload``) with ``clk`` at the grade's period, simulated
 without cell delays, so glitch power is left out. The figures below are from
-the runs of commit b1da30f.
+the release 1.4 runs.
 
 ==============================================  ================  ================
 Part                                            1.125 GHz (mW)    1.25 GHz (mW)
 ==============================================  ================  ================
 Sequential cells                                13.01             14.80
-Combinational logic                             12.91             15.67
+Combinational logic                             12.92             15.68
 Clock network                                   3.58              4.09
 SRAMs, from their Liberty view                  16.24             17.95
 SRAMs, estimate for each of seven               28.00             31.50
-Total                                           73.74             84.01
+Total                                           73.75             84.02
 ==============================================  ================  ================
 
 The SRAM's Liberty view is the kit's typical one only, and its power is not
@@ -438,8 +459,8 @@ are estimates. The 1.25 GHz grade adds 4.5 mW, the 4 mW scaled with the clock
 and rounded up. In the 1.125 GHz grade the five alignment SRAMs drew 3.18 to
 3.20 mW each from their Liberty view, and in the 1.25 GHz grade 3.52 to
 3.55 mW. The two capture SRAMs drew 0.13 mW each in both, nearly all of it
-leakage. Internal, switching and leakage power add up to 45.74 mW in the
-1.125 GHz grade and 52.51 mW in the 1.25 GHz grade, the totals without the
+leakage. Internal, switching and leakage power add up to 45.75 mW in the
+1.125 GHz grade and 52.52 mW in the 1.25 GHz grade, the totals without the
 estimate.
 
 Static drop was analysed with ideal supplies at the 18 M7 pin straps of each
@@ -452,7 +473,7 @@ Grade      Rail   Worst drop  Share of 0.7 V  Place
 1.125 GHz  VDD    3.67 mV     0.52%           ``clkbuf_leaf_10_clk``, (41.96, 9.45) um
 1.125 GHz  VSS    4.30 mV     0.61%           ``_078376_``, (42.12, 9.18) um
 1.25 GHz   VDD    4.83 mV     0.69%           ``clkbuf_leaf_148_clk``, (182.36, 83.97) um
-1.25 GHz   VSS    4.23 mV     0.60%           ``_063947_``, (20.28, 58.86) um
+1.25 GHz   VSS    4.24 mV     0.61%           ``_063947_``, (20.28, 58.86) um
 =========  =====  ==========  ==============  ==============================================
 
 The specification's limit of 2.5% per rail covers the whole static drop from
@@ -472,20 +493,20 @@ and late, twice the derate of the other cells. Positions are the lower left
 corners in the final DEF, the same in both grades. The clock lead is how far
 each SRAM's clock pin is ahead of the mean clock of the registers that drive
 it, from the layout's report on its routed and extracted database after the
-ECO (``5_4_eco_sram_clocks.rpt``). Both come from the layouts of the runs of
-commit b1da30f.
+ECO (``5_4_eco_sram_clocks.rpt``). Both come from the layouts of the release
+1.4 runs.
 
 ====================================  ==========================  =================  ===========  ===================  ===================
 Instance                              Role                        Position (um)      Orientation  Lead SS / FF,        Lead SS / FF,
                                                                                                   1.125 GHz            1.25 GHz
 ====================================  ==========================  =================  ===========  ===================  ===================
-``u_align.g_term[0].u_buffer.u_ram``  alignment buffer, term 0    (44.550, 1.104)    R0           90.9 / 56.1 ps       132.5 / 84.9 ps
-``u_align.g_term[1].u_buffer.u_ram``  alignment buffer, term 1    (61.398, 1.104)    MY           97.0 / 62.5 ps       120.4 / 74.8 ps
-``u_align.g_term[2].u_buffer.u_ram``  alignment buffer, term 2    (96.174, 1.104)    R0           96.2 / 62.7 ps       117.1 / 73.0 ps
-``u_align.g_term[3].u_buffer.u_ram``  alignment buffer, term 3    (113.022, 1.104)   MY           148.4 / 91.0 ps      107.1 / 64.3 ps
-``u_align.u_xbuffer.u_ram``           alignment buffer, x         (147.798, 1.104)   R0           94.3 / 59.4 ps       104.0 / 62.0 ps
-``u_capture.u_xmem.u_ram``            capture of the aligned x    (128.034, 80.544)  MY           79.9 / 53.4 ps       92.4 / 56.1 ps
-``u_capture.u_obsmem.u_ram``          capture of the observation  (162.810, 80.544)  R0           137.1 / 86.0 ps      93.2 / 56.6 ps
+``u_align.g_term[0].u_buffer.u_ram``  alignment buffer, term 0    (44.550, 1.104)    R0           90.7 / 56.2 ps       134.3 / 86.1 ps
+``u_align.g_term[1].u_buffer.u_ram``  alignment buffer, term 1    (61.398, 1.104)    MY           97.9 / 63.4 ps       122.0 / 75.7 ps
+``u_align.g_term[2].u_buffer.u_ram``  alignment buffer, term 2    (96.174, 1.104)    R0           97.6 / 63.9 ps       118.3 / 73.9 ps
+``u_align.g_term[3].u_buffer.u_ram``  alignment buffer, term 3    (113.022, 1.104)   MY           150.2 / 92.2 ps      108.1 / 65.0 ps
+``u_align.u_xbuffer.u_ram``           alignment buffer, x         (147.798, 1.104)   R0           94.3 / 59.6 ps       105.4 / 62.8 ps
+``u_capture.u_xmem.u_ram``            capture of the aligned x    (128.034, 80.544)  MY           79.9 / 53.3 ps       93.4 / 56.6 ps
+``u_capture.u_obsmem.u_ram``          capture of the observation  (162.810, 80.544)  R0           138.6 / 86.7 ps      94.1 / 57.0 ps
 ====================================  ==========================  =================  ===========  ===================  ===================
 
 An SRAM in R0 has its pins on its west edge, and one in MY on its east edge.
@@ -498,7 +519,7 @@ for a capture SRAM. In the 1.25 GHz grade all seven cells hang on the net at
 the root of the tree (``clknet_0_clk``). In the 1.125 GHz grade only those of
 term 3 and of the observation capture SRAM do, and the other five hang one
 buffer further down (``clknet_1_0_0_clk``), so the leads are uneven. The
-smallest lead at FF is 53.4 ps in the 1.125 GHz grade and 56.1 ps in the
+smallest lead at FF is 53.3 ps in the 1.125 GHz grade and 56.6 ps in the
 1.25 GHz grade, both at the capture SRAM of the aligned x.
 
 Resets
@@ -550,18 +571,18 @@ have no arcs there, because scan enable is held low. To time the test mode,
 time the block flat from the netlist and the SPEF with the test mode's
 constraints (``ballarat_dpd_shift.sdc``), which run both clocks at 10 ns as
 one synchronous pair, with the 20 ps between the two pins in the uncertainty
-between the clocks, and time ``scan_en`` as an input. The shift constraints of
-release 1.3's hand-off predate that budget and time the clocks exactly in
-phase.
+between the clocks, and time ``scan_en`` as an input. The shift constraints
+of release 1.4 carry that budget in both grades (47 ps of setup and 28 ps of
+hold uncertainty between the clocks, both ways).
 
 Scan chains
 -----------
 
 Every register is a mux-D scan cell, and the layout stitches the cells into
 eight chains by location. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. The figures below come from the chain reports of the runs of
-commit b1da30f, and the two grades' layouts have the same lengths, domains
-and lockup latch.
+``scan_out[n]``. The figures below come from the chain reports of the release
+1.4 runs, and the two grades' layouts have the same lengths, domains and
+lockup latch.
 
 =====  ======  ==================================================  =================  ===================
 Chain  Length  Clock domains                                       Lockup latch       Ports
@@ -618,8 +639,8 @@ a pattern generator's expected values.
 
 The test mode's constraints time the lockup latch's paths like any other,
 and the scan timing report (``make report_scan_timing``) lists them. On the
-layouts and the sign-off's parasitics of the runs of commit b1da30f it gave
-the following in the test mode.
+layouts and the sign-off's parasitics of the release 1.4 runs it gave the
+following in the test mode.
 
 ==============================  ===========  ===========  ===========  ===========
 Path                            1.125 GHz grade           1.25 GHz grade
@@ -627,7 +648,7 @@ Path                            1.125 GHz grade           1.25 GHz grade
 \                               Setup SS     Hold FF      Setup SS     Hold FF
 ==============================  ===========  ===========  ===========  ===========
 Into ``scan_lockup_0``          +4,892.2 ps  +32.8 ps     +4,891.7 ps  +32.1 ps
-Out of ``scan_lockup_0``        +4,776.0 ps  +4,970.0 ps  +4,717.3 ps  +4,994.4 ps
+Out of ``scan_lockup_0``        +4,776.0 ps  +4,970.0 ps  +4,717.4 ps  +4,994.4 ps
 ==============================  ===========  ===========  ===========  ===========
 
 The same report times the capture cycle between the two clocks. Every D pin
@@ -644,13 +665,13 @@ gives the two trees' mean arrivals at the registers on each side.
 =========  ============================  ================  ================  =============================
 Grade      Receivers                     Hold at SS        Hold at FF        Mean arrival, launch / capture
 =========  ============================  ================  ================  =============================
-1.125 GHz  243 of ``ring_clk`` in        +81.8 ps          +10.2 ps          293.1 / 298.2 ps at SS,
+1.125 GHz  243 of ``ring_clk`` in        +92.5 ps          +16.2 ps          293.2 / 298.2 ps at SS,
            ``clk``                                                           170.7 / 186.1 ps at FF
-1.125 GHz  211 of ``clk`` in             +46.1 ps          +18.7 ps          297.9 / 293.2 ps at SS,
+1.125 GHz  211 of ``clk`` in             +42.8 ps          +17.8 ps          298.0 / 293.2 ps at SS,
            ``ring_clk``                                                      186.0 / 170.7 ps at FF
-1.25 GHz   243 of ``ring_clk`` in        +87.2 ps          +11.9 ps          278.0 / 276.8 ps at SS,
-           ``clk``                                                           162.2 / 177.0 ps at FF
-1.25 GHz   211 of ``clk`` in             +37.2 ps          +17.4 ps          276.9 / 277.9 ps at SS,
+1.25 GHz   243 of ``ring_clk`` in        +95.8 ps          +16.4 ps          278.0 / 276.8 ps at SS,
+           ``clk``                                                           162.2 / 177.1 ps at FF
+1.25 GHz   211 of ``clk`` in             +37.2 ps          +16.4 ps          276.9 / 277.9 ps at SS,
            ``ring_clk``                                                      177.2 / 161.8 ps at FF
 =========  ============================  ================  ================  =============================
 
@@ -668,17 +689,21 @@ the scan timing report on the sign-off's parasitics.
 =========  ===============  ==================  ==================
 Grade      Ring clock       ECO, SS / FF        Sign-off, SS / FF
 =========  ===============  ==================  ==================
-1.125 GHz  7 BUFx4          -0.8 / -12.4 ps     -5.5 / -15.8 ps
-1.25 GHz   6 BUFx4          +4.3 / -12.3 ps     +1.8 / -14.1 ps
+1.125 GHz  7 BUFx4          -5.7 / -15.9 ps     -5.5 / -15.8 ps
+1.25 GHz   6 BUFx4          +2.1 / -14.0 ps     +1.8 / -14.1 ps
 =========  ===============  ==================  ==================
 
-The earlier ring clock at FF gives each grade its smallest receiver margin,
-with no exception. It is +10.2 ps at ``u_update.coefficients[46]`` from
-``u_ring.coefficients[46]`` in the 1.125 GHz grade, and +11.9 ps at
-``u_update.coefficients[49]`` from ``u_ring.coefficients[49]`` in the
-1.25 GHz grade. Both lie under the ECO's 12 ps margin, which allows for flat
-timing at your chip reading hold inside the block a few ps worse than the
-block alone.
+The ECO's 12 ps hold margin is met as the sign-off measures it, with +12.7 ps
+at FF in both modes and both grades. The ECO checks its result in both modes
+against the margin and repairs hold again where an endpoint lacks it. The
+margin allows for flat timing at your chip reading hold inside the block a
+few ps worse than the block alone. The earlier ring clock at FF gives the
+DSP-side receivers their smallest margin, +16.2 ps at
+``u_update.coefficients[0]`` from ``u_ring.coefficients[0]`` in the
+1.125 GHz grade and +16.4 ps at ``u_update.coefficients[39]`` from
+``u_ring.coefficients[39]`` in the 1.25 GHz grade, where the ring side has
+the same +16.4 ps at ``u_cdc.result_at[25]``. Every receiver lies at least
+3.5 ps above the worst hold path of the test mode.
 
 ``scan_en`` reaches all 7,289 test inputs, the ``SE`` pins of the 7,282 scan
 cells and the test enables of the seven clock gates, within the test cycle.
@@ -690,25 +715,29 @@ tree by half a shift period from the port (section Timing exceptions).
 ==========================================  ===================================  ===================================
 Figure                                      1.125 GHz grade                      1.25 GHz grade
 ==========================================  ===================================  ===================================
-Latest arrival at SS                        6,171.4 ps, a tree of 851.8 ps       6,267.7 ps, a tree of 970.6 ps
-Worst setup slack at SS                     +4,024.3 ps                          +3,879.4 ps
+Latest arrival at SS                        6,171.8 ps, a tree of 851.8 ps       6,267.4 ps, a tree of 970.6 ps
+Worst setup slack at SS                     +4,023.9 ps                          +3,879.7 ps
                                             (``u_align.sample_high[13]``)        (``u_ring.step[4]``)
-Worst hold slack at FF                      +43.3 ps (``u_update.hold[305]``)    +36.2 ps
+Worst hold slack at FF                      +43.0 ps (``u_update.hold[305]``)    +36.2 ps
                                                                                  (``u_basis.filter_terms[88]``)
-Clock gates, setup at SS / hold at FF       +4,178.8 / +130.7 ps                 +3,946.4 / +239.6 ps
-To ``scan_out`` in two periods, setup at    +9,289.5 / +121.9 ps                 +9,186.3 / +166.5 ps
+Clock gates, setup at SS / hold at FF       +4,178.4 / +130.4 ps                 +3,946.7 / +239.6 ps
+To ``scan_out`` in two periods, setup at    +9,289.5 / +121.8 ps                 +9,186.1 / +166.6 ps
 SS / hold at FF
 ==========================================  ===================================  ===================================
 
 The scan outputs, timed from the last cell of each chain, have at least
-+4,781.4 ps of setup at SS and +52.4 ps of hold at FF in the 1.125 GHz grade,
-and +4,791.5 ps and +56.7 ps in the 1.25 GHz grade.
++4,781.8 ps of setup at SS and +52.7 ps of hold at FF in the 1.125 GHz grade,
+and +4,791.2 ps and +56.7 ps in the 1.25 GHz grade.
 
-In the test mode the runs of commit b1da30f gave a worst setup slack of
-+4.02 ns at SS, from ``scan_en`` to the ``SE`` pin of
-``u_align.sample_high[13]``, and a worst hold slack of +10.2 ps at FF, at the
-receiver named above. The 1.25 GHz grade gave +3.88 ns at the ``SE`` pin of
-``u_ring.step[4]`` and +11.9 ps at its receiver named above.
+In the test mode the release 1.4 runs gave a worst setup slack of +4.02 ns at
+SS in the 1.125 GHz grade, from ``scan_en`` to the ``SE`` pin of
+``u_align.sample_high[13]``, and +3.88 ns in the 1.25 GHz grade, at the
+``SE`` pin of ``u_ring.step[4]``. The worst hold slack of the test mode is
++12.7 ps at FF in both grades, on the same scan shift hop as in the
+functional mode, from ``u_basis.sample_line[2][17]`` to the scan input of
+``u_basis.sample_line[2][19]`` (1.125 GHz) and from
+``u_basis.sample_line[3][9]`` to that of ``u_basis.sample_line[3][13]``
+(1.25 GHz).
 
 Checks
 ------
