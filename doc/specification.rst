@@ -702,9 +702,14 @@ ECO, because a chip's flat timing reads hold inside a block a few ps worse
 than the block alone. Every hold repair runs at a margin just under 0, with
 the stage's margin added to the clocks' hold uncertainty instead, because at a
 margin of 0 or more the repair also pads endpoints that already meet it. The
-final layouts of the runs of commit b1da30f (run record Runs of commit
-b1da30f) contain 1,269 hold buffers in the 1.125 GHz grade and 1,456 in the
-1.25 GHz grade, counted as the cells named ``holdN`` (``reports/vt.txt``).
+ECO times the wires that OpenROAD extracts from its DEF, with the platform's
+via resistance on every cut layer, and checks its result in both modes
+against its margin in a second round, which repairs hold again wherever an
+endpoint lacks it. In the release 1.4 runs of commit 4f750c5 (run record
+Release 1.4 runs of commit 4f750c5) the sign-off measured +12.7 ps of hold at
+FF in both modes and both grades, and the final layouts contain 1,344 hold
+buffers in the 1.125 GHz grade and 1,550 in the 1.25 GHz grade, counted as
+the cells named ``holdN`` (``reports/vt.txt``).
 
 The test mode covers both the shift and the capture of full scan. The tester
 drives both clock pins from one test clock at 10 ns, and changes ``scan_en``
@@ -733,8 +738,8 @@ The ``ring_clk`` tree is short, because it serves 534 registers beside the
 north edge. As built, with no delay in front of it, its mean arrival lies
 183.5 ps before that of the ``clk`` tree at SS and 123.8 ps before it at FF
 in the 1.125 GHz grade, and 155.6 ps and 113.7 ps before it in the 1.25 GHz
-grade, on estimated wires (``4_cts_built_ring_clock.rpt`` of the runs of
-commit b1da30f). Release 1.1 had no delay there, and hold at the DSP-side
+grade, on estimated wires (``4_cts_built_ring_clock.rpt`` of the release 1.4
+runs). Release 1.1 had no delay there, and hold at the DSP-side
 receivers missed by up to 129 ps at SS and 113 ps at FF (run record Release
 sign-off of commit 8066b4b).
 
@@ -772,13 +777,14 @@ ratio (BUFx3 16.3 and 9.3 ps, BUFx2 17.5 and 9.8 ps on the routed 1.125 GHz
 layout, run record Test clock budget between clk and ring_clk), while the
 ``clk`` tree, with more of its delay in wire, changes less between the
 corners. The two steps also see different wires. On the extracted wires the
-chain that the clock tree stage chose puts the ``ring_clk`` mean 27.6 ps
-(1.125 GHz) and 33.3 ps (1.25 GHz) later against the ``clk`` mean at SS than
-the estimate did.
+chain that the clock tree stage chose puts the ``ring_clk`` mean 22.6 ps
+(1.125 GHz) and 31.0 ps (1.25 GHz) later against the ``clk`` mean at SS than
+the estimate did, in the release 1.4 runs.
 
-The runs of commit b1da30f (run record Runs of commit b1da30f) gave these
-figures, whose report lines are in ``runs/2026-12-20-release-1.4-lines.txt``
-and ``runs/2026-12-20-release-1.4-lines-1250.txt``. An offset is the mean
+The release 1.4 runs (run record Release 1.4 runs of commit 4f750c5) gave
+these figures, whose report lines are in
+``runs/2026-12-21-release-1.4-lines.txt`` and
+``runs/2026-12-21-release-1.4-lines-1250.txt``. An offset is the mean
 arrival of ``ring_clk`` less that of ``clk``, over every register of each.
 
 ==============================================  ==================  ==================
@@ -786,11 +792,11 @@ Figure                                          1.125 GHz           1.25 GHz
 ==============================================  ==================  ==================
 Chain after the clock tree                      9 BUFx4             8 BUFx4
 Chain after the ECO                             7 BUFx4             6 BUFx4
-Offset after the ECO's match, SS / FF           -0.8 / -12.4 ps     +4.3 / -12.3 ps
-Hold at FF before the ECO's repair, DSP / ring  -17.2 / -1.2 ps     -19.9 / +2.2 ps
+Offset after the ECO's match, SS / FF           -5.7 / -15.9 ps     +2.1 / -14.0 ps
+Hold at FF before the ECO's repair, DSP / ring  -21.5 / +0.9 ps     -21.9 / +3.1 ps
 Offset on the sign-off's parasitics, SS / FF    -5.5 / -15.8 ps     +1.8 / -14.1 ps
-243 DSP-side receivers, hold SS / FF            +81.8 / +10.2 ps    +87.2 / +11.9 ps
-211 ring-side receivers, hold SS / FF           +46.1 / +18.7 ps    +37.2 / +17.4 ps
+243 DSP-side receivers, hold SS / FF            +92.5 / +16.2 ps    +95.8 / +16.4 ps
+211 ring-side receivers, hold SS / FF           +42.8 / +17.8 ps    +37.2 / +16.4 ps
 ==============================================  ==================  ==================
 
 The first four rows come from the ring clock reports of the clock tree stage
@@ -798,11 +804,13 @@ and the ECO (``5_4_eco_ring_clock.rpt``), the last three from the scan timing
 report (``reports/scan_timing.txt``). The hold before the ECO's repair is
 the worst of the receivers on each side. Each hold figure is taken with 28 ps
 between the clocks, so it is the margin that remains when either pin leads by
-the full 20 ps, and after the repair no receiver is under 0 ps. The worst
-hold of the test mode in both grades is a DSP-side receiver
-(``u_update.coefficients[46]`` in the 1.125 GHz grade, ``[49]`` in the
-1.25 GHz grade). The test mode cuts no hold between the clocks (section
-Timing exceptions).
+the full 20 ps, and after the repair no receiver is under 0 ps. The
+smallest receiver margin is +16.2 ps at ``u_update.coefficients[0]`` in the
+1.125 GHz grade, and +16.4 ps at ``u_update.coefficients[39]`` and at
+``u_cdc.result_at[25]`` in the 1.25 GHz grade. The worst hold of the test
+mode, +12.7 ps at FF in both grades, is a scan shift hop inside ``clk``, and
+every receiver lies at least 3.5 ps above it. The test mode cuts no hold
+between the clocks (section Timing exceptions).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -915,8 +923,8 @@ other scan inputs 444 ps, half the DSP period, because the scan cells' scan
 inputs are timed whatever ``scan_en`` holds. In the test mode every port,
 ``scan_en`` included, has half the test period.
 
-The endpoint counts are the same in both grades. In the runs of commit b1da30f
-the sign-off counts 11 exceptions over 934 excepted endpoints, but it gives no
+The endpoint counts are the same in both grades. In the release 1.4 runs the
+sign-off counts 11 exceptions over 934 excepted endpoints, but it gives no
 count for each exception, so the column is derived from the design. Each reset
 has one synchronizer first stage. The crossings end at the receivers between
 the clocks that the scan timing report of the same runs counts: 211 on the
@@ -971,13 +979,14 @@ the 1.25 GHz grade's scan-swapped netlist already fills 54.91% of the core
 before the layout adds anything (run record Area of the 1.25 GHz grade
 against the one utilization target). That grade places at a density of 70%,
 because at 60% its global routes used only 19% of the tracks. The 1.125 GHz
-grade keeps 60%, where its setup margin is larger. In the runs of commit
-b1da30f the 1.125 GHz grade routed at 55.10% and the 1.25 GHz grade at
-56.52%, 0.52 points over the band. The 1.25 GHz grade placed at 55.72% in the
-last run of the area record, inside the band. Its utilization after routing
-is not met, and it stands in ``tb/pending`` as the project row
-``outline_ballarat_dpd_1250``, with the figure that the row accepts, after
-the three attempts that the area record describes.
+grade keeps 60%, where its setup margin is larger. In the release 1.4 runs
+(run record Release 1.4 runs of commit 4f750c5) the 1.125 GHz grade placed
+at 54.62% and routed at 55.13%, and the 1.25 GHz grade placed at 55.72% and
+routed at 56.56%, 0.56 points over the band. Both placed figures are those
+of ``make check_floorplan`` on the release builds. The 1.25 GHz grade's
+utilization after routing is not met, and it stands in ``tb/pending`` as the
+project row ``outline_ballarat_dpd_1250``, with the figure that the row
+accepts, after the three attempts that the area record describes.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
@@ -1049,5 +1058,5 @@ after the ECO (run record Routing, ECO and GDS at K = 4). The paths into the
 SRAMs are therefore far from setting the clock. These figures rest on the
 SRAM's typical-only timing view with its 10% derate, so they are estimates.
 The layout's own timing report after the ECO gives them as a class
-(``into_sram``), +461.5 ps at SS in the 1.125 GHz grade and +385.2 ps in the
-1.25 GHz grade, in the runs of commit b1da30f (``5_4_eco_setup_slow.rpt``).
+(``into_sram``), +460.8 ps at SS in the 1.125 GHz grade and +384.1 ps in the
+1.25 GHz grade, in the release 1.4 runs (``5_4_eco_setup_slow.rpt``).
