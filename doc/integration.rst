@@ -319,8 +319,8 @@ and gave the following. ``make runs/ballarat_dpd_accumulator_loops.txt``
 writes a short copy of the hand-off's report into ``runs/`` that names the
 sign-off run and the checkout, and ``make GRADE=1250
 runs/ballarat_dpd_1250_accumulator_loops.txt`` writes that of the 1.25 GHz
-grade. The copies in ``runs/`` are still those of
-release 1.3's hand-off (commit 0b2b69d).
+grade. The copies in ``runs/`` are those of the release 1.4 hand-off
+(checkout 4f750c5).
 
 ==========  ====  ========  =======  =====  =====  ========  =======  =====  =====
 Correlator  Part  1.125 GHz grade                  1.25 GHz grade
