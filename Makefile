@@ -106,10 +106,11 @@ eco: route
 
 # Two rounds, each on the wires extracted from the DEF of the one before, and a report session on the result
 ECO_INPUTS = flow/eco.tcl flow/eco_report.tcl flow/test_mode.tcl flow/ring_clock.tcl constraints/shift.sdc flow/extract.tcl \
-  flow/cut_resistance.tcl flow/timing_reports.tcl flow/sram_clocks.tcl $(GRADE_CONSTRAINTS)
-extract = DPD_DEF=$(RESULTS)/$(1).def DPD_SPEF=$(RESULTS)/$(1).spef \
-  openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS) flow/extract.tcl > $(FLOW_DIR)/logs/asap7/ballarat_dpd/base/$(1)_extract.log 2>&1 \
-  || { tail -20 $(FLOW_DIR)/logs/asap7/ballarat_dpd/base/$(1)_extract.log; exit 1; }
+  flow/cut_resistance.tcl flow/timing_reports.tcl flow/sram_clocks.tcl flow/eco_nets.tcl $(GRADE_CONSTRAINTS)
+# Arguments: stage, and the results and log folders of another variant
+extract = DPD_DEF=$(or $(2),$(RESULTS))/$(1).def DPD_SPEF=$(or $(2),$(RESULTS))/$(1).spef \
+  openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS) flow/extract.tcl > $(or $(3),$(FLOW_DIR)/logs/asap7/ballarat_dpd/base)/$(1)_extract.log 2>&1 \
+  || { tail -20 $(or $(3),$(FLOW_DIR)/logs/asap7/ballarat_dpd/base)/$(1)_extract.log; exit 1; }
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(ECO_INPUTS)
 	rm -f $(RESULTS)/5_4_eco_1.* $(RESULTS)/5_4_eco.*

@@ -2,31 +2,24 @@
 
 # Load the routed design, or the first round's result
 # The first round matches the ring clock and repairs setup and hold on the routed wires. The second times the first
-# round's wires and repairs hold again where an endpoint is under the margin in either mode.
+# round's wires and repairs hold again where an endpoint is under the margin in either mode. A later ECO names its
+# own stages, and a list of start cells that keep their places and sizes (DPD_ECO_KEEP).
 set round $::env(DPD_ECO_ROUND)
-set start [dict get {1 5_route 2 5_4_eco_1} $round]
-set result [dict get {1 5_4_eco_1 2 5_4_eco} $round]
+set start [expr {[info exists ::env(DPD_ECO_START)] ? $::env(DPD_ECO_START) : [dict get {1 5_route 2 5_4_eco_1} $round]}]
+set result [expr {[info exists ::env(DPD_ECO_RESULT)] ? $::env(DPD_ECO_RESULT) : [dict get {1 5_4_eco_1 2 5_4_eco} $round]}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $start.odb $start.sdc
 source [file join [file dirname [info script]] sram_clocks.tcl]
 source [file join [file dirname [info script]] timing_reports.tcl]
 source [file join [file dirname [info script]] test_mode.tcl]
+source [file join [file dirname [info script]] eco_nets.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-
-# Net pins and places
-proc net_signatures {} {
-  set found [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [[$iterm getMTerm] getName]]
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
+set keep {}
+if {[info exists ::env(DPD_ECO_KEEP)]} {
+  set handle [open $::env(DPD_ECO_KEEP) r]
+  set keep [split [string trim [read $handle]] \n]
+  close $handle
 }
 
 # Time the extracted wires in both modes
@@ -44,10 +37,18 @@ set before [net_signatures]
 remove_fillers
 global_route -start_incremental
 
-# Bring the ring clock to the clk tree again on the extracted wires, which the clock tree's estimate misses
+# Hold the start cells of a later ECO, so that repair only sizes and moves new cells
+if {[llength $keep]} {
+  puts "ECO round $round: [hold_start_cells $keep] start cells held"
+}
+
+# Bring the ring clock to the clk tree again on the extracted wires, which the clock tree's estimate misses.
+# A later ECO keeps the start's ring clock.
 if {$round == 1} {
-  source [file join [file dirname [info script]] ring_clock.tcl]
-  match_ring_clock 5_4_eco 0
+  if {![llength $keep]} {
+    source [file join [file dirname [info script]] ring_clock.tcl]
+    match_ring_clock 5_4_eco 0
+  }
   repair_design_helper
   repair_timing_helper
 }
@@ -69,17 +70,11 @@ foreach {launch capture} {clk ring_clk ring_clk clk} {
 repair_timing -hold -hold_margin -0.01 -verbose
 use_functional_mode
 detailed_placement
+if {[llength $keep]} { release_start_cells }
 set after [net_signatures]
 
 # Reroute the touched nets
-set touched {}
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
-}
-foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+set touched [unroute_touched $before $after]
 puts "ECO: [llength $touched] nets touched"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 if {[llength $touched]} {
