@@ -139,7 +139,8 @@ $(FLOW_DIR)/results/final/ballarat_dpd.gds: $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/6_final.gds $@
 
 # Full sign-off of the final layout and the project's own scripts; it needs about 25 GB, so run nothing heavy
-# beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv. The 1.125 GHz grade then builds ECO 1 on its final
+# database and signs that off too.
 # The sign-off's exit status is passed through a file, because make's shell has no pipefail and tee would hide it.
 # The project's scripts still run after a failed sign-off, so that one run shows every failure.
 SIGNOFF_STATUS = $(BUILD_DIR)/signoff/full.status
@@ -161,6 +162,7 @@ signoff: final
 	$(MAKE) --no-print-directory port_reset || status=1; \
 	$(MAKE) --no-print-directory correlator || status=1; \
 	$(MAKE) --no-print-directory bench_k_all || status=1; \
+	if [ "$(GRADE)" = 1125 ]; then $(MAKE) --no-print-directory eco1_signoff || status=1; fi; \
 	exit $$status
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl

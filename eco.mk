@@ -52,3 +52,104 @@ eco_synth: $(ECO_SOURCE)/applied
 # Testbench runs of the patched copy
 eco_bench: $(ECO_SOURCE)/applied
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(ECO_DIR)/signoff/bench
+
+# Layout of ECO 1 on release 1.4's routed database of the 1.125 GHz grade
+
+ECO1_NETLIST = $(ECO_DIR)/synth/ballarat_dpd.v
+ECO1_FLOW_DIR = $(ECO_DIR)/flow
+ECO1_RESULTS = $(ECO1_FLOW_DIR)/results/asap7/ballarat_dpd/eco1
+ECO1_REPORTS = $(ECO1_FLOW_DIR)/reports/asap7/ballarat_dpd/eco1
+ECO1_LOGS = $(ECO1_FLOW_DIR)/logs/asap7/ballarat_dpd/eco1
+ECO1_FLOW = $(FLOW) WORK_HOME=$(CURDIR)/$(ECO1_FLOW_DIR) FLOW_VARIANT=eco1
+ECO1_FINAL = $(ECO1_FLOW_DIR)/results/final/ballarat_dpd.gds
+
+.PHONY: eco1 eco1_signoff
+
+eco1: $(ECO1_FINAL)
+
+# Synthesis of the patched copy, by the project's rule in a folder of its own, which the inner make defines
+ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
+$(ECO1_NETLIST): $(ECO_SOURCE)/applied $(ECO_DESIGN_DESCRIPTION) constraints/func.sdc $(GRADE_CONSTRAINTS)
+	$(MAKE) --no-print-directory synth DESIGN_DESCRIPTION=$(ECO_DESIGN_DESCRIPTION) SYNTH_DIR=$(ECO_DIR)/synth
+endif
+
+# Start from the released layout's final database
+$(ECO1_RESULTS)/eco1_0_start.odb: $(FLOW_DIR)/results/final/ballarat_dpd.gds
+	mkdir -p $(ECO1_RESULTS)
+	cp $(RESULTS)/6_final.odb $@
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_0_start.sdc
+
+# Registers whose next state the patch changes, and the cells that copy their cones
+ECO1_LIBERTY = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 \
+  SIMPLE_$(vt)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(ECO_DIR)/cones/patch.txt: $(ECO1_NETLIST) $(ECO1_RESULTS)/eco1_0_start.odb flow/eco1_cones.py
+	mkdir -p $(ECO_DIR)/cones
+	python3 flow/eco1_cones.py --start $(RESULTS)/6_final.v --patched $(ECO1_NETLIST) --liberty $(ECO1_LIBERTY) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --work $(ECO_DIR)/cones --patch $@ \
+	  --report $(ECO_DIR)/cones/report.txt --by-hand u_ring.ring_out_data
+
+# Copy the cones, clock and stitch the new registers, place them with the start cells locked, and route
+$(ECO1_RESULTS)/eco1_1_patch.odb: $(ECO1_RESULTS)/eco1_0_start.odb $(ECO_DIR)/cones/patch.txt flow/eco1_patch.tcl \
+  flow/eco1_read_mux.tcl flow/eco1_scan.tcl flow/eco_nets.tcl flow/netlist.tcl
+	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco1_patch.tcl RUN_LOG_NAME_STEM=eco1_1_patch DPD_ECO_PATCH=$(CURDIR)/$(ECO_DIR)/cones/patch.txt
+	test -f $@
+
+# Repair in the release's two rounds, with the start cells held, and report
+$(ECO1_RESULTS)/eco1_2_repair.odb: $(ECO1_RESULTS)/eco1_1_patch.odb $(ECO_INPUTS)
+	rm -f $(ECO1_RESULTS)/eco1_2_repair*
+	$(MAKE) --no-print-directory $(ECO1_RESULTS)/eco1_1_patch.def
+	$(call extract,eco1_1_patch,$(ECO1_RESULTS),$(ECO1_LOGS))
+	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco1_2_repair_1 DPD_ECO_ROUND=1 \
+	  DPD_ECO_START=eco1_1_patch DPD_ECO_RESULT=eco1_2_repair_1 DPD_ECO_KEEP=$(CURDIR)/$(ECO1_RESULTS)/eco1_start_cells.txt
+	$(MAKE) --no-print-directory $(ECO1_RESULTS)/eco1_2_repair_1.def
+	$(call extract,eco1_2_repair_1,$(ECO1_RESULTS),$(ECO1_LOGS))
+	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco1_2_repair_2 DPD_ECO_ROUND=2 \
+	  DPD_ECO_START=eco1_2_repair_1 DPD_ECO_RESULT=eco1_2_repair DPD_ECO_KEEP=$(CURDIR)/$(ECO1_RESULTS)/eco1_start_cells.txt
+	$(MAKE) --no-print-directory $(ECO1_RESULTS)/eco1_2_repair.def
+	$(call extract,eco1_2_repair,$(ECO1_RESULTS),$(ECO1_LOGS))
+	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=eco1_2_repair DPD_ECO_RESULT=eco1_2_repair
+	test -f $@
+
+# Final database, DEF and merged GDS, as the release's final stage makes them, once every register and endpoint
+# of the final netlist is proven equal to the patched netlist
+$(ECO1_FINAL): $(ECO1_RESULTS)/eco1_2_repair.odb
+	cp $(ECO1_RESULTS)/eco1_2_repair.odb $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(ECO1_RESULTS)/eco1_2_repair.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO1_RESULTS)/eco1_2_repair.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(ECO1_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory eco1_compare
+	mkdir -p $(ECO1_FLOW_DIR)/results/final
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FLOW_DIR)/results/final/ballarat_dpd.def
+	cp $(ECO1_RESULTS)/6_final.gds $@
+
+# Prove every register and endpoint of the ECO's netlist equal to the patched netlist
+# ECO1_COMPARE_NETLIST names another netlist, such as the bad input of tests/eco1.
+ECO1_COMPARE_NETLIST ?= $(ECO1_RESULTS)/6_final.v
+ECO1_COMPARE_DIR ?= $(ECO_DIR)/cones/check
+
+.PHONY: eco1_compare
+eco1_compare:
+	python3 flow/eco1_cones.py --check --start $(ECO1_COMPARE_NETLIST) --patched $(ECO1_NETLIST) --liberty $(ECO1_LIBERTY) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --work $(ECO1_COMPARE_DIR) --report $(ECO1_COMPARE_DIR)/report.txt
+
+$(ECO1_RESULTS)/%.def: $(ECO1_RESULTS)/%.odb flow/write_def.tcl
+	DPD_ODB=$< DPD_DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl
+
+# Sign-off of the ECO's layout, and the scan shift test through its chains
+# The exit status of the sign-off is passed through a file, as in the block's sign-off.
+ECO1_SIGNOFF_STATUS = $(ECO_DIR)/signoff/full.status
+
+eco1_signoff: eco1
+	mkdir -p $(ECO_DIR)/signoff
+	rm -f $(ECO1_SIGNOFF_STATUS)
+	status=0; \
+	{ signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff/full 2>&1; echo $$? > $(ECO1_SIGNOFF_STATUS); } \
+	  | tee $(ECO_DIR)/signoff/full.log; \
+	read signoff_status < $(ECO1_SIGNOFF_STATUS) || signoff_status=unknown; \
+	echo "eco1_signoff: the sign-off exited with $$signoff_status"; \
+	test "$$signoff_status" = 0 || status=1; \
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_REPORT=$(ECO1_REPORTS)/scan_chains.txt \
+	  SCAN_DIR=$(ECO_DIR)/checks/scan || status=1; \
+	exit $$status
