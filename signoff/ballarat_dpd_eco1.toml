@@ -94,3 +94,11 @@ reason = "the saturation flags that a readback copies beside readback_hold, held
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a scan chain passes from ring_clk to clk, added by the stitch after global placement"
+
+# The ECO's start is release 1.4's routed database of the 1.125 GHz grade, which make rebuilds from the frozen RTL and
+# scripts. The ECO adds cells beside the start cells and replaces, removes, resizes or moves none of them: the ring
+# read multiplexer is patched by hand around its cells, and the start cells are held in place and size while new cells
+# are placed and repaired. Fill cells are taken out and placed again around the new cells.
+[frozen]
+start = "build/flow/results/final/ballarat_dpd.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
