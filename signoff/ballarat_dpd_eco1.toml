@@ -102,3 +102,30 @@ reason = "the lockup latch where a scan chain passes from ring_clk to clk, added
 [frozen]
 start = "build/flow/results/final/ballarat_dpd.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ECO targets, from the trial round on the start database (run record ECO 1 trial round), each bounding what that
+# round changed with a margin for the repair rounds of the signed-off run
+# Added: 29 scan flip-flops, 68 gates of the patch's synthesis, 21 read multiplexer gates and 9 hold buffers were 127.
+[[goal]]
+figure = "cells_added"
+max = 140
+
+# Removed, resized and moved: none, since the read multiplexer is patched around its cells and every start cell is
+# held in place and size.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Rerouted: 245 nets of the patch (118 new, 52 with a new load, 53 scan, 12 scan_en, 10 clock leaves), 18 of the hold
+# repair and 12 neighbours that the router moved were 275.
+[[goal]]
+figure = "nets_rerouted"
+max = 300
