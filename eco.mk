@@ -65,7 +65,10 @@ ECO1_FINAL = $(ECO1_FLOW_DIR)/results/final/ballarat_dpd.gds
 
 .PHONY: eco1 eco1_signoff
 
-eco1: $(ECO1_FINAL)
+# Build the release layout first, through its stages, since its routed database has no rule of its own
+eco1:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory $(ECO1_FINAL)
 
 # Synthesis of the patched copy, by the project's rule in a folder of its own, which the inner make defines
 ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
