@@ -690,3 +690,93 @@ reading. Each row names the run that covers it, the release runs of commit
        builds, where they are unchanged.
      - The section Floorplan check of both lines files, and the bad inputs
        in ``tests/record_lines``.
+
+Review of ECO 1
+---------------
+
+ECO 1 adds the saturation status to the released 1.125 GHz layout
+(specification and interface, sections Saturation status). Its plan was read
+before the patch was written, from the requirements, the plan and the
+released specification, interface, RTL and configuration, by working cases
+through it. The plan was fixed before the specification of ``ID`` version 2
+was written. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - A flag decoded from the clamped value is wrong: after a DSP reset the
+       coefficients are zero, so an input of 0x8000_7FFF reaches ``y_out``
+       unchanged with no clamp, and a loaded coefficient of 8191 with a
+       rounded step of 0 stays 8191 with no clamp. The output's clamp
+       decision lies ahead of the east output register, where no load was
+       allowed.
+     - Each flag comes from the clamp decision itself. The range test of the
+       update's subtraction is registered beside the stepped coefficient,
+       and the final addition's saturation selects and valid bit are each
+       taken by one flip-flop beside the east output register. The
+       specification fixes each event's counting edge.
+     - The saturation test of the patched testbench (exact full-scale
+       samples and coefficients with no flag, every clamp of each sign,
+       clips of I and Q, an invalid sample that would clip), and the east
+       outputs' slack in the ECO's sign-off.
+   * - E2
+     - serious
+     - A second readback before firmware reads ``SATURATION`` overwrote the
+       first one's flags with zero. A ring reset sampled two ring edges
+       after the readback's command lets the DSP side copy and clear the
+       flags and then drops the fill, so the event is lost in both domains.
+     - Each fill is ORed into ``SATURATION``, which firmware clears by
+       writing 1, and a fill wins over a clear in the same cycle. The DSP
+       side sets the copy of its last readback back into the flags while it
+       sees the ring in reset, so a ring reset can report an event again but
+       never loses one.
+     - The saturation test: two readbacks before a read, a write of 1 one
+       ring edge before, at and after the fill, ring resets sampled 1 to 4
+       ring edges after the command, and a DSP reset before and after a
+       readback.
+   * - E3
+     - moderate
+     - Targets taken from synthesis alone cannot hold: the new flip-flops
+       split scan nets and join the ``scan_en`` tree and clock leaves, and
+       the router moves neighbouring wires, so nets rerouted exceed any
+       count of synthesis. The new read path changes the cones of several
+       ``ring_out_data`` bits, so copying them would replace read
+       multiplexer cells that the placement keep must name.
+     - The targets come from a recorded trial round on the start database,
+       each with its basis, and are held in the signed-off run. The read
+       multiplexer is patched by hand around its cells, so no start cell is
+       replaced, removed, resized or moved.
+     - The trial record ECO 1 trial round on the release 1.4 database, and
+       the ECO's ``frozen`` and ``goals`` checks.
+   * - E4
+     - moderate
+     - A holding flip-flop placed by the coefficient holding registers can
+       land on the capture unit's gated leaf, so a readback never clocks it.
+       Chain 0 alone holds the ``ring_clk`` cells, so the ring flip-flops
+       would lengthen it past the others.
+     - Each new flip-flop takes its clock from the nearest register on an
+       ungated leaf of its own clock, which the patch checks. The ring
+       flip-flops join chain 0's ring segment, and cells at the chain ends
+       move until the lengths are within one register.
+     - The scan shift test through every chain of the ECO layout, and the
+       saturation test's readbacks with the capture and correlator clock
+       gates shut.
+   * - E5
+     - minor
+     - The coefficient holding register has no spare bit, so the flags'
+       copy needs new holding and receiving flip-flops, which are crossing
+       paths that the configuration does not name, and the test mode's
+       ring-side receivers grow from 211 to 216.
+     - The copy and ``SATURATION`` are named in the ECO's configuration
+       under the readback's qualified scheme, and their test-mode hold is
+       repaired like the other receivers'.
+     - The ECO's ``crossings`` and ``exceptions`` checks and its scan timing
+       report.
