@@ -154,7 +154,9 @@ bench_one: $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv model/dp
 # package with K changed in the build folder. The runs and the clock period are those of the design description.
 BENCH_K_DIR ?= $(CHECKS_DIR)/bench_k
 BENCH_K_VALUES ?= 2 3 4
-BENCH_K_SOURCES = $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv model/dpd_model.sv tb/ballarat_dpd_tb.sv
+BENCH_K_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["files"]))' 2>/dev/null)
+BENCH_K_SOURCES = $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(BENCH_K_FILES)
+BENCH_K_PACKAGE = $(filter %/dpd_pkg.sv,$(DESIGN_FILES))
 BENCH_K_RUN_DIR = $(BENCH_K_DIR)/k$(K)
 BENCH_K_RUN_LIST = import json; design = json.load(open("$(DESIGN_DESCRIPTION)")); \
   period = design["clocks"][0]["period_ns"]; \
@@ -169,15 +171,16 @@ bench_k: $(BENCH_K_SOURCES) $(DESIGN_DESCRIPTION) scripts/report_figures.py scri
 	test -n "$(K)" || { echo "bench_k: give K, such as K=2"; exit 1; }
 	rm -rf $(BENCH_K_RUN_DIR)
 	mkdir -p $(BENCH_K_RUN_DIR)
-	sed -E 's/(localparam int K = )[0-9]+;/\1$(K);/' rtl/dpd_pkg.sv > $(BENCH_K_RUN_DIR)/dpd_pkg.sv
-	grep -q '^  localparam int K = $(K);' $(BENCH_K_RUN_DIR)/dpd_pkg.sv || { echo "bench_k: no K in rtl/dpd_pkg.sv"; exit 1; }
+	test -n "$(BENCH_K_FILES)" && test -n "$(BENCH_K_PACKAGE)" || { echo "bench_k: $(DESIGN_DESCRIPTION) names no bench files or package"; exit 1; }
+	sed -E 's/(localparam int K = )[0-9]+;/\1$(K);/' $(BENCH_K_PACKAGE) > $(BENCH_K_RUN_DIR)/dpd_pkg.sv
+	grep -q '^  localparam int K = $(K);' $(BENCH_K_RUN_DIR)/dpd_pkg.sv || { echo "bench_k: no K in $(BENCH_K_PACKAGE)"; exit 1; }
 	python3 -c '$(BENCH_K_RUN_LIST)' > $(BENCH_K_RUN_DIR)/runs.txt
 	@echo "bench at K = $(K): $$(wc -l < $(BENCH_K_RUN_DIR)/runs.txt) runs, package $(BENCH_K_RUN_DIR)/dpd_pkg.sv"
 	@status=0; \
 	while read -r name arguments; do \
 	  log=$(BENCH_K_RUN_DIR)/run.$$name.log; \
 	  $(SIMULATOR) sim $(SIM_OPTIONS) --top ballarat_dpd_tb \
-	    $(patsubst rtl/dpd_pkg.sv,$(BENCH_K_RUN_DIR)/dpd_pkg.sv,$(BENCH_K_SOURCES)) $$arguments > $$log 2>&1 < /dev/null; \
+	    $(patsubst $(BENCH_K_PACKAGE),$(BENCH_K_RUN_DIR)/dpd_pkg.sv,$(BENCH_K_SOURCES)) $$arguments > $$log 2>&1 < /dev/null; \
 	  code=$$?; \
 	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log; then \
 	    verdict=pass; \
