@@ -192,7 +192,7 @@ bench_k: $(BENCH_K_SOURCES) $(DESIGN_DESCRIPTION) scripts/report_figures.py scri
 	done < $(BENCH_K_RUN_DIR)/runs.txt; \
 	python3 scripts/listed_misses.py --pending tb/pending --key $(BENCH_K_PENDING_KEY) --verdicts $(BENCH_K_RUN_DIR)/verdicts.txt \
 	  --logs $(BENCH_K_RUN_DIR) || status=1; \
-	python3 scripts/report_figures.py --logs $(BENCH_K_RUN_DIR) --out $(BENCH_K_RUN_DIR)/figures.txt || status=1; \
+	python3 scripts/report_figures.py --design $(DESIGN_DESCRIPTION) --logs $(BENCH_K_RUN_DIR) --out $(BENCH_K_RUN_DIR)/figures.txt || status=1; \
 	listed=$$(grep -c ' FAIL$$' $(BENCH_K_RUN_DIR)/verdicts.txt); \
 	if [ $$status -ne 0 ]; then echo "BENCH AT K = $(K) FAIL, see $(BENCH_K_RUN_DIR)"; exit 1; \
 	elif [ $$listed -gt 0 ]; then echo "BENCH AT K = $(K) OPEN: $$listed failed runs stand in tb/pending"; \
