@@ -81,7 +81,7 @@ report_worst_paths:
 report_figures:
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/figures.txt
-	python3 scripts/report_figures.py --logs $(BENCH_LOGS) --out $(REPORTS_DIR)/figures.txt
+	python3 scripts/report_figures.py --design $(DESIGN_DESCRIPTION) --logs $(BENCH_LOGS) --out $(REPORTS_DIR)/figures.txt
 
 # Utilization and aspect ratio
 report_outline:
