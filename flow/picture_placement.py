@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--pixels", type=int, default=480)
+parser.add_argument("--mark-new-against", dest="start_def", help="mark the cells that this start DEF does not hold")
 args = parser.parse_args()
 
 # Find the kit's views
@@ -76,6 +77,29 @@ with open(args.def_file) as handle:
         if line.startswith("END PINS"):
             break
 
+# Find the cells that the start layout does not hold, for an ECO's picture
+def component_names(path):
+    names = set()
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                found = re.match(r"\s*- (\S+) ", line)
+                if found:
+                    names.add(found.group(1).replace("\\", ""))
+    if not names:
+        raise SystemExit(f"Picture: {path} holds no components")
+    return names
+
+new_cells = set()
+if args.start_def:
+    new_cells = component_names(args.def_file) - component_names(args.start_def)
+    print(f"Picture: {len(new_cells)} components that {args.start_def} does not hold")
+
 # Name each SRAM by its role
 roles = [
     (r"g_term\\?\[(\d+)\\?\]\.u_buffer", "term {0} align"),
@@ -109,7 +133,7 @@ picture = db.Layout()
 picture.dbu = layout.dbu
 sheet = picture.create_cell("picture")
 layer = {name: picture.layer(number, 0) for number, name in enumerate(
-    ("die", "cells", "keepouts", "blocks", "labels", "pins", "pin_labels"))}
+    ("die", "cells", "keepouts", "blocks", "labels", "pins", "pin_labels", "new"))}
 
 # Draw the standard cells and blocks as placed
 # The reader also places vias as instances, which carry no component name.
@@ -128,7 +152,14 @@ for instance in top.each_inst():
     else:
         counts["cells"] += 1
         sheet.shapes(layer["cells"]).insert(box)
+        if str(instance.property("instance")).replace("\\", "") in new_cells:
+            counts["new"] = counts.get("new", 0) + 1
+            sheet.shapes(layer["new"]).insert(db.DBox(box.center(), box.center()).enlarged(1.2, 1.2))
 print(f"Picture: {counts['cells']} standard cells, {counts['blocks']} blocks, {counts['physical']} physical cells left out")
+if args.start_def:
+    print(f"Picture: {counts.get('new', 0)} new standard cells marked")
+    if counts.get("new", 0) == 0:
+        raise SystemExit("Picture: no new cell was found in the layout")
 
 # Draw the keep-outs and the die
 keepout = layout.find_layer(db.LayerInfo("PLACEMENT_BLK"))
@@ -186,6 +217,7 @@ styles = [
     ("die", 0x000000, 0x000000, 1),
     ("pins", 0xd03020, 0xd03020, 0),
     ("pin_labels", 0x000000, 0x000000, 0),
+    ("new", 0x1f9e3a, 0x0b5e1f, 0),
 ]
 for name, fill, frame, pattern in styles:
     node = lay.LayerPropertiesNode()
