@@ -33,3 +33,20 @@ ballarat_dpd_1250,setup_slack_ns,0.021793
 ballarat_dpd_1250,synth_cells,53274
 ballarat_dpd_1250,timed_endpoints,37485
 ballarat_dpd_1250,wire_length_um,306876
+ballarat_dpd_eco1,bench_latency_cycles,8
+ballarat_dpd_eco1,bench_samples_per_cycle,1
+ballarat_dpd_eco1,cell_area_um2,7958.71
+ballarat_dpd_eco1,core_area_um2,23508.1
+ballarat_dpd_eco1,die_area_um2,24193.1
+ballarat_dpd_eco1,excepted_endpoints,944
+ballarat_dpd_eco1,exceptions,11
+ballarat_dpd_eco1,hold_slack_ns,0.012667
+ballarat_dpd_eco1,latency_spread_cycles,0
+ballarat_dpd_eco1,max_delays_ns,10.889
+ballarat_dpd_eco1,multicycles,3
+ballarat_dpd_eco1,period_ns,0.889
+ballarat_dpd_eco1,power_mw,73.8025
+ballarat_dpd_eco1,setup_slack_ns,0.026916
+ballarat_dpd_eco1,synth_cells,50481
+ballarat_dpd_eco1,timed_endpoints,37630
+ballarat_dpd_eco1,wire_length_um,322904
