@@ -123,6 +123,7 @@ module ring_pair_tb;
   int reset_first_edge;
   int reset_edges;
   logic [31:0] identity;
+  int id_version;
 
   // Node B model state
   logic [31:0] model_taps_low;
@@ -555,6 +556,9 @@ module ring_pair_tb;
     positions = 0;
     current_position = -1;
     identity = 'x;
+    if (!$value$plusargs("id_version=%d", id_version)) begin
+      id_version = 1;
+    end
     model_taps_low = 'x;
     model_taps_high = 'x;
     model_step = 'x;
@@ -569,7 +573,7 @@ module ring_pair_tb;
     ring_in_frame = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    $display("ring pair test: two nodes in series, all resets low");
+    $display("ring pair test: two nodes in series, ID version %0d expected, all resets low", id_version);
 
     // Release all resets
     #24;
@@ -584,8 +588,8 @@ module ring_pair_tb;
 
     // Identify both nodes
     read_register(0, ADDRESS_ID, 1'b0, '0, identity);
-    if (identity[31:8] !== 24'hBA11_01) begin
-      fail($sformatf("node A reads ID %08h", identity));
+    if (identity[31:8] !== {16'hBA11, 8'(id_version)}) begin
+      fail($sformatf("node A reads ID %08h, not version %0d", identity, id_version));
     end
     read_register(1, ADDRESS_ID, 1'b1, identity, reply);
 
