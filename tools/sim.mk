@@ -93,6 +93,7 @@ RING_PAIR_DIR ?= $(CHECKS_DIR)/ring_pair
 RING_PAIR_RTL ?= $(DESIGN_FILES)
 RING_PAIR_NETLIST ?= $(SYNTH_DIR)/ballarat_dpd.v
 RING_PAIR_BENCH = tests/ring_pair/ring_pair_tb.sv
+RING_PAIR_ID_VERSION ?= 1
 
 .PHONY: ring_pair ring_pair_rtl ring_pair_netlist
 ring_pair: ring_pair_rtl ring_pair_netlist
@@ -101,24 +102,29 @@ ring_pair_rtl: $(RING_PAIR_RTL) $(RING_PAIR_BENCH) tb/ICGx1_ASAP7_75t_L.sv tb/fa
 	mkdir -p $(RING_PAIR_DIR)
 	@echo "ring pair: RTL from $(dir $(firstword $(RING_PAIR_RTL)))"
 	@$(call sim_run,$(RING_PAIR_DIR)/rtl.log,RING PAIR PASS,--top ring_pair_tb $(RING_PAIR_RTL) \
-	  tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(RING_PAIR_BENCH) $(SIM_CLK_PERIOD))
+	  tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(RING_PAIR_BENCH) $(SIM_CLK_PERIOD) +id_version=$(RING_PAIR_ID_VERSION))
 
 ring_pair_netlist: $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH) tb/fakeram_256x64.sv $(SIM_CELL_DIR)/cells.f
 	mkdir -p $(RING_PAIR_DIR)
 	@echo "ring pair: $(RING_PAIR_NETLIST)"
 	@$(call sim_run,$(RING_PAIR_DIR)/netlist.log,RING PAIR PASS,--top ring_pair_tb -nospecify \
-	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH) $(SIM_CLK_PERIOD))
+	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH) $(SIM_CLK_PERIOD) \
+	  +id_version=$(RING_PAIR_ID_VERSION))
 
 # West and south valid registers against their pins through every DSP reset of the testbench's reset runs.
-# The probe reaches the registers by their RTL names, so it runs on the RTL alone.
+# The probe reaches the registers by their RTL names, so it runs on the RTL alone. The model and the testbench
+# are those of the design description, so that a patched copy runs with its own.
 PORT_RESET_DIR ?= $(CHECKS_DIR)/port_reset
-PORT_RESET_SOURCES = $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv model/dpd_model.sv \
-  tb/ballarat_dpd_tb.sv tests/port_reset/port_reset_probe.sv
+PORT_RESET_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["files"]))' 2>/dev/null)
+PORT_RESET_SOURCES = $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(PORT_RESET_BENCH_FILES) \
+  tests/port_reset/port_reset_probe.sv
 PORT_RESET_RUNS = seed=1 seed=2,ram_fill=ones seed=3,ram_fill=pattern
 
 .PHONY: port_reset
 port_reset: $(PORT_RESET_SOURCES)
+	test $(words $(PORT_RESET_BENCH_FILES)) -eq 2 || { echo "port reset probe: $(DESIGN_DESCRIPTION) names no model and testbench"; exit 1; }
 	mkdir -p $(PORT_RESET_DIR)
+	@echo "port reset probe: RTL from $(dir $(firstword $(DESIGN_FILES))), $(PORT_RESET_BENCH_FILES)"
 	@for run in $(PORT_RESET_RUNS); do \
 	  log=$(PORT_RESET_DIR)/resets_$$run.log; \
 	  echo "port reset probe: RTL, test=resets,$$run"; \
