@@ -140,8 +140,9 @@ eco1_compare:
 $(ECO1_RESULTS)/%.def: $(ECO1_RESULTS)/%.odb flow/write_def.tcl
 	DPD_ODB=$< DPD_DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl
 
-# Sign-off of the ECO's layout, and the scan shift test through its chains
-# The exit status of the sign-off is passed through a file, as in the block's sign-off.
+# Sign-off of the ECO's layout, then the project's scripts on it
+# The exit status of the sign-off is passed through a file, as in the block's sign-off, and the scripts still run
+# after a failed sign-off.
 ECO1_SIGNOFF_STATUS = $(ECO_DIR)/signoff/full.status
 
 eco1_signoff: eco1
@@ -153,6 +154,51 @@ eco1_signoff: eco1
 	read signoff_status < $(ECO1_SIGNOFF_STATUS) || signoff_status=unknown; \
 	echo "eco1_signoff: the sign-off exited with $$signoff_status"; \
 	test "$$signoff_status" = 0 || status=1; \
-	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_REPORT=$(ECO1_REPORTS)/scan_chains.txt \
-	  SCAN_DIR=$(ECO_DIR)/checks/scan || status=1; \
+	$(MAKE) --no-print-directory eco1_scripts || status=1; \
 	exit $$status
+
+# Project's scripts on the ECO
+# Each rule of the block runs with the patched sources, the patched synthesis, the final DEF and netlist, the chain
+# report and the sign-off run of the ECO, and writes under build/eco1. ECO1_SIGNOFF_OUT names another run of the
+# same layout, such as a trial with --only.
+# The floorplan check is not run, because it reads the placement stage's DEF and the ECO has no placement stage of
+# its own. The outline, pins and placement of the start are held by the sign-off's frozen check, and the final
+# utilization by the outline report.
+ECO1_SIGNOFF_OUT ?= $(ECO_DIR)/signoff/full
+ECO1_DEF = $(ECO1_FLOW_DIR)/results/final/ballarat_dpd.def
+
+# The specification's ID version of ECO 1
+ECO1_ID_VERSION = 2
+
+ECO1_SETTINGS = DESIGN_DESCRIPTION=$(ECO_DESIGN_DESCRIPTION) SYNTH_DIR=$(ECO_DIR)/synth REPORT_DEF=$(ECO1_DEF) \
+  SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) REPORTS_DIR=$(ECO_DIR)/reports CHECKS_DIR=$(ECO_DIR)/checks
+ECO1_CORRELATOR_RTL = $(addprefix $(ECO_SOURCE)/rtl/,dpd_pkg.sv dpd_clock_gate.sv dpd_correlator.sv)
+
+.PHONY: eco1_scripts eco1_handoff
+eco1_scripts: $(ECO_SOURCE)/applied
+	@failed=""; \
+	echo "eco1 scripts: reports, sign-off run $(ECO1_SIGNOFF_OUT)"; \
+	$(MAKE) --no-print-directory -k reports $(ECO1_SETTINGS) \
+	  OUTLINE_KEY=outline_$(basename $(notdir $(ECO_SIGNOFF_CONFIG))) || failed="$$failed reports"; \
+	echo "eco1 scripts: scan shift"; \
+	$(MAKE) --no-print-directory scan_shift $(ECO1_SETTINGS) SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v \
+	  SCAN_REPORT=$(ECO1_REPORTS)/scan_chains.txt || failed="$$failed scan_shift"; \
+	echo "eco1 scripts: four-state"; \
+	$(MAKE) --no-print-directory four_state $(ECO1_SETTINGS) || failed="$$failed four_state"; \
+	echo "eco1 scripts: ring pair, ID version $(ECO1_ID_VERSION)"; \
+	$(MAKE) --no-print-directory ring_pair $(ECO1_SETTINGS) RING_PAIR_ID_VERSION=$(ECO1_ID_VERSION) || failed="$$failed ring_pair"; \
+	echo "eco1 scripts: port reset"; \
+	$(MAKE) --no-print-directory port_reset $(ECO1_SETTINGS) || failed="$$failed port_reset"; \
+	echo "eco1 scripts: correlator"; \
+	$(MAKE) --no-print-directory correlator $(ECO1_SETTINGS) CORRELATOR_RTL="$(ECO1_CORRELATOR_RTL)" || failed="$$failed correlator"; \
+	if [ -n "$$failed" ]; then echo "eco1 scripts: failed:$$failed"; exit 1; fi; \
+	echo "eco1 scripts: every script passed"
+
+# Hand-off views of the ECO, by the block's rules and through the same gate, from the ECO's final database and its
+# sign-off run, into build/eco1/handoff
+ECO1_HANDOFF_SETTINGS = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_ODB=$(ECO1_RESULTS)/6_final.odb \
+  HANDOFF_FINAL=$(ECO1_FLOW_DIR)/results/final HANDOFF_DIFFERENCES=flow/handoff_differences_eco1.tsv \
+  SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) REPORT_DEF=$(ECO1_DEF)
+
+eco1_handoff:
+	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF_SETTINGS)

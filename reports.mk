@@ -84,10 +84,12 @@ report_figures:
 	python3 scripts/report_figures.py --design $(DESIGN_DESCRIPTION) --logs $(BENCH_LOGS) --out $(REPORTS_DIR)/figures.txt
 
 # Utilization and aspect ratio
+OUTLINE_KEY ?= outline_$(basename $(notdir $(SIGNOFF_CONFIG)))
+
 report_outline:
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/outline.txt
 	$(REPORT_ENV) REPORT_UTILIZATION=$(FLOORPLAN_UTILIZATION) REPORT_OUT=$(REPORTS_DIR)/outline.txt $(REPORT_TCL) scripts/report_outline.tcl \
 	  || test -f $(REPORTS_DIR)/outline.txt
 	python3 scripts/listed_checks.py --pending tb/pending --lines $(REPORTS_DIR)/outline.txt \
-	  --key outline_$(basename $(notdir $(SIGNOFF_CONFIG)))
+	  --key $(OUTLINE_KEY)
