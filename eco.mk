@@ -191,6 +191,8 @@ eco1_scripts: $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory port_reset $(ECO1_SETTINGS) || failed="$$failed port_reset"; \
 	echo "eco1 scripts: correlator"; \
 	$(MAKE) --no-print-directory correlator $(ECO1_SETTINGS) CORRELATOR_RTL="$(ECO1_CORRELATOR_RTL)" || failed="$$failed correlator"; \
+	echo "eco1 scripts: bench at K = 2, 3 and 4"; \
+	$(MAKE) --no-print-directory bench_k_all $(ECO1_SETTINGS) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) || failed="$$failed bench_k_all"; \
 	if [ -n "$$failed" ]; then echo "eco1 scripts: failed:$$failed"; exit 1; fi; \
 	echo "eco1 scripts: every script passed"
 
@@ -202,3 +204,8 @@ ECO1_HANDOFF_SETTINGS = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_ODB=$(ECO1_RESULT
 
 eco1_handoff:
 	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF_SETTINGS)
+
+# Placement picture of the ECO with its new cells marked against the start
+$(ECO_DIR)/eco1.png: $(ECO1_DEF) $(FLOW_DIR)/results/final/ballarat_dpd.def flow/picture_placement.py
+	$(or $(PYTHON_EXE),python3) flow/picture_placement.py --def $(ECO1_DEF) --mark-new-against $(FLOW_DIR)/results/final/ballarat_dpd.def \
+	  --out $@ --pixels 960
