@@ -559,6 +559,12 @@ holding flip-flops have no reset, like the coefficient holding registers, and
 the empty mark keeps their value out of the flags until a readback has
 written them.
 
+The five bits of ``SATURATION`` (at K = 4) join the ring-side receivers of
+the two exceptions from ``clk`` to ``ring_clk`` (section Timing exceptions),
+which cover 216 endpoints in ECO 1 builds rather than 211, so the sign-off
+counts 944 excepted endpoints rather than 934 (run record Release 1.5, ECO 1).
+The number of exceptions is unchanged.
+
 ``SATURATION`` changes only at ring edges out of ring reset. At edge r a bit is
 set when a fill at r sets it. It is cleared when a write to ``SATURATION``
 that takes effect at r (its data word taken at r - 1) has a 1 in that bit and
