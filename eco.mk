@@ -192,7 +192,7 @@ eco1_scripts: $(ECO_SOURCE)/applied
 	echo "eco1 scripts: correlator"; \
 	$(MAKE) --no-print-directory correlator $(ECO1_SETTINGS) CORRELATOR_RTL="$(ECO1_CORRELATOR_RTL)" || failed="$$failed correlator"; \
 	echo "eco1 scripts: bench at K = 2, 3 and 4"; \
-	$(MAKE) --no-print-directory bench_k_all $(ECO1_SETTINGS) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) || failed="$$failed bench_k_all"; \
+	$(MAKE) --no-print-directory bench_k_all $(ECO1_SETTINGS) BENCH_K_PENDING_KEY=$(basename $(notdir $(ECO_SIGNOFF_CONFIG))):bench || failed="$$failed bench_k_all"; \
 	if [ -n "$$failed" ]; then echo "eco1 scripts: failed:$$failed"; exit 1; fi; \
 	echo "eco1 scripts: every script passed"
 
