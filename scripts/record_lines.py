@@ -43,7 +43,7 @@ VARIANTS = {
 
 # Report lines by subject, each printed once and in the order of its report
 # A path starting with {signoff} lies in the sign-off run's folder. "within" takes the lines from the first match of
-# its start pattern up to the next match of its end pattern. A subject given as text is left out for that reason.
+# its start pattern up to the next match of its end pattern.
 def subjects(variant):
     eco = variant != "base"
     FLOW = f"flow/reports/asap7/ballarat_dpd/{variant}"
@@ -155,7 +155,7 @@ def subjects(variant):
             lines("reports/figures.txt", r"^test=\S+\s+\d+", minimum=12),
             lines("reports/figures.txt", r"^(PASS|FAIL)"),
         ]),
-        ("Bench at each term count", "make eco1_scripts does not run the bench at each K" if eco else [
+        ("Bench at each term count", [
             lines("checks/bench_k/figures.txt", r"^[234]\s+\d+/\d+\s", minimum=3),
             *[lines(f"checks/bench_k/k{k}/verdicts.txt", r"^\S+ (pass|FAIL)$", minimum=12) for k in (2, 3, 4)],
         ]),
@@ -448,8 +448,9 @@ def main():
                         help="leave out the subjects of the hand-off views, for a build that has none")
     args = parser.parse_args()
 
-    build = os.path.normpath(args.build)
-    signoff = os.path.relpath(args.signoff or os.path.join(build, "signoff/full"), build)
+    # Resolve links, since a build folder is often one and a relative path out of it would start from its target
+    build = os.path.realpath(args.build)
+    signoff = os.path.relpath(os.path.realpath(args.signoff or os.path.join(build, "signoff/full")), build)
     cache = {}
     missing = []
     output = []
@@ -467,10 +468,6 @@ def main():
     # Take each subject's lines
     for heading, expectations in subjects(args.variant):
         output += ["", f"== {heading}"]
-        if isinstance(expectations, str):
-            output.append(f"left out: {expectations}")
-            print(f"{heading}: left out, {expectations}", file=sys.stderr)
-            continue
         if args.without_handoff and any(
                 expectation[0] == "insertion" or (expectation[0] == "lines" and expectation[1].startswith("handoff/"))
                 for expectation in expectations):
