@@ -120,6 +120,40 @@ report, not a check of the sign-off, and stands in the project row
 ``outline_ballarat_dpd_1250`` (run record Area of the 1.25 GHz grade against
 the one utilization target).
 
+ECO 1 (release 1.5)
+-------------------
+
+Release 1.5 is ECO 1 on the 1.125 GHz grade: the saturation status, with
+``ID`` version 2 (interface specification, section Saturation status). It
+changes no port, pin, pin order or outline of the abstract, and moves no
+start cell, so the LEF and section Pins hold unchanged. ``make eco1_handoff``
+writes its views, with the same names as the grade's, into
+``build/eco1/handoff``, through the same gate, which ships only from SIGNOFF
+PASS, and reads each back. In the runs of release 1.5 (run record Release
+1.5, ECO 1) the ECO's sign-off gave SIGNOFF PASS with 29 checks passed, and
+with ``--release`` 30.
+
+===========================  ======================  ======================
+Figure                       Release 1.4, 1.125 GHz  Release 1.5, ECO 1
+===========================  ======================  ======================
+Timing model, ``clk`` SS     862.1 ps                862.1 ps
+Timing model, ``ring_clk``   971.0 ps                997.6 ps
+SS
+Timing model, FF             504.9 / 495.5 ps        504.9 / 513.6 ps
+(``clk`` / ``ring_clk``)
+East outputs, setup at SS    +80.8 ps                +80.4 ps
+``ring_out`` hold at FF      +51.1 ps                +51.0 ps
+===========================  ======================  ======================
+
+The read-back agrees with the ECO's sign-off within 0.5 ps but at two
+endpoints, which ``flow/handoff_differences_eco1.tsv`` lists: the setup of
+``y_out_data[9]`` and of ``scan_en`` at a scan cell, at FF, by 2.4 ps. The
+shipped constraints refer the port budgets to another ``clk`` register
+than the one the sign-off picks at FF, and their late clock arrivals differ
+by 2.38 ps. Take scan patterns from the release 1.5 netlist, because the new
+registers joined the chains and 63 registers changed chain at the chain
+ends. The 1.25 GHz grade has no ECO 1 and stays at release 1.4.
+
 Pins
 ----
 

@@ -1,6 +1,32 @@
 Ballarat-DPD release notes
 ==========================
 
+Release 1.5 (ECO 1, 1.125 GHz grade)
+------------------------------------
+
+Release 1.5 adds the saturation status to the released 1.125 GHz layout as
+ECO 1, an all-layer functional ECO. Its layout and sign-off were made by
+``make eco1_signoff`` from a clean checkout of commit 96aa3e5, and its
+project scripts and hand-off in the same checkout at commit c5e91ce, whose
+ECO inputs are unchanged (run record Release 1.5, ECO 1). The sign-off gave
+SIGNOFF PASS with and without ``--release``, ``frozen`` and ``goals``
+included. The 1.25 GHz grade stays at release 1.4, without the flags.
+
+- ``SATURATION`` at 0x0E (R/W1C) holds a sticky bit for each coefficient
+  that an update clamped at 14 bits and one for an output sample clipped at
+  16 bits, and ``ID`` reads version 2 (interface specification, section
+  Saturation status). Send a readback, read ``SATURATION`` with the
+  coefficients, and write back what you read to clear it.
+- Ports, pins, pin order, outline, latency and every other register and
+  command are those of release 1.4. No start cell was removed, resized or
+  moved: the ECO added 127 cells and rerouted 275 nets.
+- The ECO's build reads the released RTL, model and testbench, and
+  ``eco/saturation.patch`` changes a copy of them, so ``make`` still rebuilds
+  release 1.4 from the project's own sources.
+- The scan chains hold 7,311 registers, 914 in seven chains and 913 in one,
+  and 63 registers changed chain at the chain ends, so scan patterns must
+  come from the release 1.5 netlist.
+
 Release 1.4
 -----------
 

@@ -314,3 +314,21 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 7,940 and 8,276
      - `release 1.4 <2026-12-21-release-1.4.rst>`_
+   * - 2026-12-21 trial round of ECO 1 on the release 1.4 database (make eco1, sign-off --only frozen,slack)
+     - ECO layout with GDS; frozen and slack passed; 127 cells added, 275 nets rerouted
+     - +26.9
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 7,959
+     - `ECO 1 trial round <2026-12-21-eco1-trial.rst>`_
+   * - 2026-12-21 release 1.5, ECO 1 from a clean checkout of commit 96aa3e5: make eco1_signoff with --record, --release, make eco1_scripts and make eco1_handoff
+     - sign-off, every check: PASS with and without --release, frozen and goals included; hand-off of ECO 1
+     - +26.9
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 7,959
+     - `release 1.5, ECO 1 <2026-12-21-release-1.5-eco1.rst>`_
