@@ -7,8 +7,10 @@ its DSP clock, and adapts the coefficients from the observed DAC output. It
 is hardened as one flat ASAP7 macro with seven 256x64 SRAMs, and the chip places
 four copies, one per DAC port. It comes in two speed grades with the same RTL,
 ports, pins, SRAMs and outline: 1.125 GHz (`clk` at 889 ps) and 1.25 GHz (`clk`
-at 800 ps). The last release is 1.4 (commit 4f750c5), signed off in both
-grades (see the [release notes](doc/release-notes.rst)).
+at 800 ps). Release 1.4 (commit 4f750c5) is signed off in both grades, and
+release 1.5 adds ECO 1, the saturation status (`SATURATION` at 0x0E, `ID`
+version 2), to the 1.125 GHz grade's layout as an all-layer functional ECO,
+also signed off (see the [release notes](doc/release-notes.rst)).
 
 ![Placement of the 1.125 GHz grade, 195.6 by 123.7 um, with its SRAMs and pin groups](runs/ballarat_dpd.png)
 
@@ -69,6 +71,33 @@ worst paths, latency and throughput, the floorplan check and the outline (the
 1.25 GHz grade's utilization line held to its row). Both hand-offs passed
 their read-back.
 
+## ECO 1 (release 1.5)
+
+`make eco1_signoff` built ECO 1 from a clean checkout of commit 96aa3e5 on
+release 1.4's routed database, which `make` rebuilds from the released
+sources, and signed it off: SIGNOFF PASS with 29 checks passed, and with
+`--release` 30, `frozen` and the ECO's own goals included
+([record](runs/2026-12-21-release-1.5-eco1.rst), lines in
+[runs/2026-12-21-release-1.5-eco1-lines.txt](runs/2026-12-21-release-1.5-eco1-lines.txt)).
+The patch of the RTL, model and testbench is `eco/saturation.patch`, which
+make applies to a copy under `build/eco1`.
+
+| Target | Goal or specification | ECO 1 |
+|---|---|---|
+| Cells added | at most 140, from the trial round | 127 |
+| Cells removed, resized, moved | none | none |
+| Nets rerouted | at most 300, from the trial round | 275 |
+| Ports, pins, pin order, outline, placement | unchanged | unchanged (`frozen`) |
+| DSP clock, setup | 889 ps at SS | +26.9 ps, as release 1.4 |
+| Hold | met at FF | +12.7 ps in both modes, as release 1.4 |
+| East outputs | 65% of the period | +80.4 ps at SS (+80.8 in release 1.4) |
+| Cells, utilization, SLVT | 54 +- 2 points, at most 35% SLVT | 54,100 cells, 55.21% routed, 11.16% |
+| Bench | bit-exact, K = 2, 3 and 4 | every run passed, with the saturation test |
+
+The project's scripts passed on the ECO layout and its patched sources, and
+its hand-off passed the same gate and read-back. The 1.25 GHz grade stays at
+release 1.4, without the flags.
+
 ## What is closed and what is open
 
 Closed: every target of the specification for the 1.125 GHz grade, and every
@@ -99,7 +128,11 @@ Open, and stated in the documents:
   only the RTL probe (`make port_reset`) checks it.
 - The shipped constraints of the 1.125 GHz grade refer the port budgets to
   another register than the sign-off picks at each corner, up to 1.13 ps
-  apart, and the read-back lists those three differences.
+  apart (2.38 ps in ECO 1), and the read-back lists those differences.
+- ECO 1's mutant run has a fourth survivor in released logic: the
+  correlator's accumulator held out of the DSP reset. Release 1.4's runs set
+  the same mutant aside by rule. It needs a test that resets the DSP domain
+  in a live window and reads the coefficients back after the next window.
 
 ## Using it
 
@@ -122,14 +155,15 @@ cover both grades.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both grades in turn: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts |
+| `make ci` | the test command, for both grades in turn, then ECO 1's lock, design description and bench on its patched copy: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts |
 | `make synth` | synthesis into `build/synth` |
 | `make counts` | synthesis at K = 2, 3 and 4 into `runs/cell_counts.csv` |
 | `make place` | the layout flow through placement into `build/flow` |
 | `make final` | the flow to the routed, filled and merged GDS |
-| `make signoff` | rebuilds what is missing, runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the floorplan check and the bench at K = 2, 3 and 4 among them, and fails when the sign-off or any script fails |
+| `make signoff` | rebuilds what is missing, runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the floorplan check and the bench at K = 2, 3 and 4 among them, and, for the 1.125 GHz grade, ECO 1 with its own sign-off and scripts; it fails when a sign-off or any script fails |
 | `make bench_one RUN_FILE=F` | one run of the testbench on the RTL with the plusargs of file F |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back |
+| `make eco1_signoff` | ECO 1 on the 1.125 GHz grade's routed database, its sign-off and the project's scripts on it, into `build/eco1` (`make eco1` builds it alone, `make eco1_handoff` writes its views) |
 | `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
 
 `make signoff` rebuilds a grade from a clean checkout. In the release runs of
