@@ -164,15 +164,21 @@ Not run or not checked
   so only the outline report judged its utilization.
 - The ECO's mutants passed (29 of 30, and 17 of 20 in control logic), with
   no survivor in the new logic, but four survivors in released logic where
-  release 1.4 had three. The new one, mutant 94, holds the correlator's
+  release 1.4 had three. The fourth, mutant 94, holds the correlator's
   accumulator out of the DSP reset (``'!rst_n' stuck at 0`` in ``'!rst_n ||
-  clear'``, ``rtl/dpd_correlator.sv`` line 148). The release 1.4 runs set
-  the same mutant aside by rule, and the ECO's run, which reads the copy
-  under ``build/eco1``, drew it. It is not equivalent: the window after a DSP
-  reset starts from the accumulator's old value, since no clear follows the
-  reset. No run of the bench showed the difference, so a test that resets
-  the DSP domain in the middle of a live window, then completes a window and
-  reads the coefficients back, is still to be written. The mutant is listed, not waived.
+  clear'``, ``rtl/dpd_correlator.sv`` line 148). The release 1.4 runs set the
+  same mutant aside by rule, and the ECO's run, which reads the copy under
+  ``build/eco1``, drew it. It cannot show at the ports: a DSP reset sets
+  ``freeze`` (``rtl/dpd_cdc.sv``, the commit register), no sample accumulates
+  while ``freeze`` is set (``rtl/dpd_update.sv``), and only a commit clears
+  it, which clears the accumulators at the same edge. A trial step of the
+  saturation test that resets the DSP domain halfway through a live window,
+  checks the coefficients after a window's time and again after a commit and
+  an update passed on the patched RTL and on the mutant alike. On a copy whose
+  reset also left ``freeze`` clear it stopped with ``MISMATCH at 38524000 ps:
+  READBACK_0 03243cdc with the reset's settings, after a DSP reset in a live
+  window, expected 00000000``. That step is not in the released patch, and the
+  reasoning above is not a formal proof. The mutant stays listed.
 - As in release 1.4: the scan test simulates shift only, power, drop and SRAM
   timing are estimates, and there is one RC model.
 

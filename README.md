@@ -130,9 +130,10 @@ Open, and stated in the documents:
   another register than the sign-off picks at each corner, up to 1.13 ps
   apart (2.38 ps in ECO 1), and the read-back lists those differences.
 - ECO 1's mutant run has a fourth survivor in released logic: the
-  correlator's accumulator held out of the DSP reset. Release 1.4's runs set
-  the same mutant aside by rule. It needs a test that resets the DSP domain
-  in a live window and reads the coefficients back after the next window.
+  correlator's accumulator held out of the DSP reset, which release 1.4's
+  runs set aside by rule. A DSP reset also sets `freeze`, and only a commit,
+  which clears the accumulators, ends it, so the old value never reaches a
+  port. A trial test saw no difference, and no proof was made.
 
 ## Using it
 
