@@ -5,7 +5,7 @@ CHECK_THREADS ?= 4
 EQCHECK = eqcheck
 
 # Write the placed netlist
-PLACED_NETLIST = $(CHECKS_DIR)/netlist/ballarat_dpd_placed.v
+PLACED_NETLIST = $(CHECKS_DIR)/netlist/$(TOP)_placed.v
 
 $(PLACED_NETLIST): $(RESULTS)/3_place.odb tools/write_netlist.tcl
 	mkdir -p $(dir $@)
@@ -34,7 +34,7 @@ EQCHECK_LIB_LIST = $(subst $(eqcheck_empty) ,$(eqcheck_comma) ,$(strip $(EQCHECK
 # Build the reference without scan_out, which only layout drives
 $(EQCHECK_DIR)/in/ref.v: $(DESIGN_DESCRIPTION) $(DESIGN_FILES) tools/eqcheck.mk
 	mkdir -p $(dir $@)
-	$(SYNTHESIS) ref --top ballarat_dpd $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 	  --findings $(dir $@)ref.findings -o $@ $(DESIGN_FILES) > $(dir $@)ref.log 2>&1 \
 	  || (cat $(dir $@)ref.log; rm -f $@; exit 1)
 
@@ -46,7 +46,7 @@ equivalence: $(EQCHECK_DIR)/in/ref.v $(EQCHECK_NETLIST) tools/eqcheck_job.yaml t
 	test -d $(EQCHECK_STAGES) || { echo "equivalence: no synthesis stages in $(EQCHECK_STAGES)"; exit 1; }
 	cp -r $(EQCHECK_STAGES) $(EQCHECK_DIR)/in/stages
 	tclsh tools/eqcheck_candidate.tcl $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
-	sed -e 's|@LIBERTY@|$(EQCHECK_LIB_LIST)|' -e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@WALL_S@|$(EQCHECK_WALL_S)|' \
+	sed -e 's|@LIBERTY@|$(EQCHECK_LIB_LIST)|' -e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@WALL_S@|$(EQCHECK_WALL_S)|' -e 's|@TOP@|$(TOP)|' \
 	  tools/eqcheck_job.yaml > $(EQCHECK_DIR)/job.yaml
 	@echo "equivalence: $(EQCHECK_NETLIST) against the RTL in $(EQCHECK_DIR), at most $(EQCHECK_WALL_S) s"
 	@cd "$$(realpath $(EQCHECK_DIR))" && start=$$(date +%s) \
@@ -55,3 +55,9 @@ equivalence: $(EQCHECK_DIR)/in/ref.v $(EQCHECK_NETLIST) tools/eqcheck_job.yaml t
 	  && grep -E 'Verdict|difference|differ' eqcheck.out | tail -5 \
 	  && echo "equivalence: exit $$status after $$seconds s" | tee result.txt \
 	  && test $$status -eq 0
+
+# Equivalence of ECO 1's synthesized netlist and the patched RTL, in the patched copy's own folders
+.PHONY: eco_equivalence
+eco_equivalence: eco_source
+	$(MAKE) --no-print-directory equivalence DESIGN_DESCRIPTION=$(ECO_DESIGN_DESCRIPTION) SYNTH_DIR=$(ECO_DIR)/synth \
+	  EQCHECK_NETLIST=$(ECO_DIR)/synth/ballarat_dpd.v EQCHECK_DIR=$(ECO_DIR)/checks/eqcheck

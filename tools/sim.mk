@@ -39,7 +39,7 @@ sim_run = ( $(SIMULATOR) sim $(SIM_OPTIONS) $(3) 2>&1; echo $$? > $(1).status ) 
 FOUR_STATE_DIR ?= $(CHECKS_DIR)/four_state
 FOUR_STATE_RTL ?= $(DESIGN_FILES)
 FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/ballarat_dpd.v
-FOUR_STATE_BENCH = tests/four_state/four_state_tb.sv
+FOUR_STATE_BENCH ?= tests/four_state/four_state_tb.sv
 
 .PHONY: four_state four_state_rtl four_state_netlist
 four_state: four_state_rtl four_state_netlist
@@ -60,7 +60,7 @@ four_state_netlist: $(FOUR_STATE_NETLIST) $(FOUR_STATE_BENCH) tb/fakeram_256x64.
 SCAN_DIR ?= $(CHECKS_DIR)/scan
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_REPORT ?= $(FLOW_DIR)/reports/asap7/ballarat_dpd/base/scan_chains.txt
-SCAN_BENCH = tests/scan/scan_shift_tb.sv
+SCAN_BENCH ?= tests/scan/scan_shift_tb.sv
 
 # Clock lags of the runs
 # The tester drives clk and ring_clk in phase. At SS the clk tree arrives up to about 230 ps after the ring_clk
@@ -92,8 +92,12 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_BENCH) tb/fakeram_256x64.sv $(
 RING_PAIR_DIR ?= $(CHECKS_DIR)/ring_pair
 RING_PAIR_RTL ?= $(DESIGN_FILES)
 RING_PAIR_NETLIST ?= $(SYNTH_DIR)/ballarat_dpd.v
-RING_PAIR_BENCH = tests/ring_pair/ring_pair_tb.sv
+RING_PAIR_BENCH ?= tests/ring_pair/ring_pair_tb.sv
+
+# ID that node A must give: its version, and its term count where RING_PAIR_ID_TERMS is given
 RING_PAIR_ID_VERSION ?= 1
+RING_PAIR_ID_TERMS ?=
+RING_PAIR_ID = +id_version=$(RING_PAIR_ID_VERSION) $(if $(RING_PAIR_ID_TERMS),+id_terms=$(RING_PAIR_ID_TERMS))
 
 .PHONY: ring_pair ring_pair_rtl ring_pair_netlist
 ring_pair: ring_pair_rtl ring_pair_netlist
@@ -102,22 +106,23 @@ ring_pair_rtl: $(RING_PAIR_RTL) $(RING_PAIR_BENCH) tb/ICGx1_ASAP7_75t_L.sv tb/fa
 	mkdir -p $(RING_PAIR_DIR)
 	@echo "ring pair: RTL from $(dir $(firstword $(RING_PAIR_RTL)))"
 	@$(call sim_run,$(RING_PAIR_DIR)/rtl.log,RING PAIR PASS,--top ring_pair_tb $(RING_PAIR_RTL) \
-	  tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(RING_PAIR_BENCH) $(SIM_CLK_PERIOD) +id_version=$(RING_PAIR_ID_VERSION))
+	  tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(RING_PAIR_BENCH) $(SIM_CLK_PERIOD) $(RING_PAIR_ID))
 
 ring_pair_netlist: $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH) tb/fakeram_256x64.sv $(SIM_CELL_DIR)/cells.f
 	mkdir -p $(RING_PAIR_DIR)
 	@echo "ring pair: $(RING_PAIR_NETLIST)"
 	@$(call sim_run,$(RING_PAIR_DIR)/netlist.log,RING PAIR PASS,--top ring_pair_tb -nospecify \
 	  -f $(SIM_CELL_DIR)/cells.f tb/fakeram_256x64.sv $(RING_PAIR_NETLIST) $(RING_PAIR_BENCH) $(SIM_CLK_PERIOD) \
-	  +id_version=$(RING_PAIR_ID_VERSION))
+	  $(RING_PAIR_ID))
 
 # West and south valid registers against their pins through every DSP reset of the testbench's reset runs.
 # The probe reaches the registers by their RTL names, so it runs on the RTL alone. The model and the testbench
 # are those of the design description, so that a patched copy runs with its own.
 PORT_RESET_DIR ?= $(CHECKS_DIR)/port_reset
 PORT_RESET_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["files"]))' 2>/dev/null)
+PORT_RESET_PROBE ?= tests/port_reset/port_reset_probe.sv
 PORT_RESET_SOURCES = $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(PORT_RESET_BENCH_FILES) \
-  tests/port_reset/port_reset_probe.sv
+  $(PORT_RESET_PROBE)
 PORT_RESET_RUNS = seed=1 seed=2,ram_fill=ones seed=3,ram_fill=pattern
 
 .PHONY: port_reset
@@ -132,6 +137,52 @@ port_reset: $(PORT_RESET_SOURCES)
 	    $$(echo $$run | sed 's/^/+/; s/,/ +/g')) || exit 1; \
 	  grep -q '^BENCH PASS$$' $$log || { echo "port reset probe: the testbench failed, see $$log"; exit 1; }; \
 	done
+
+# Correlator accumulators held at zero from each DSP reset to their first product, by a check bound into every
+# correlator of the RTL, through every run of the design description's testbench. The check reaches the accumulators
+# by their RTL names, which the sign-off command's bench may not, so it runs here on the RTL alone, with the model and
+# testbench of the design description. ACCUMULATOR_RESET_CORRELATOR names another correlator source, such as the bad
+# input of tests/accumulator_reset.
+ACCUMULATOR_RESET_DIR ?= $(CHECKS_DIR)/accumulator_reset
+ACCUMULATOR_RESET_CHECK = tests/accumulator_reset/dpd_accumulator_reset.sv
+ACCUMULATOR_RESET_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["top"])' 2>/dev/null)
+ACCUMULATOR_RESET_CORRELATOR ?= $(filter %/dpd_correlator.sv,$(DESIGN_FILES))
+ACCUMULATOR_RESET_SOURCES = $(patsubst %/dpd_correlator.sv,$(ACCUMULATOR_RESET_CORRELATOR),$(DESIGN_FILES)) \
+  tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv $(BENCH_K_FILES) $(ACCUMULATOR_RESET_CHECK)
+
+# Sum the check's lines of one log: correlators, DSP resets, first products, edges held, failures
+accumulator_reset_sums = awk -F', ' '/^accumulator reset check: / { split($$2, r, " "); split($$3, p, " "); \
+  split($$4, e, " "); split($$5, f, " "); n++; if (r[1] > resets) resets = r[1]; products += p[1]; edges += e[1]; failures += f[1] } \
+  END { printf "%d %d %d %d %d\n", n, resets, products, edges, failures }'
+
+.PHONY: accumulator_reset
+accumulator_reset: $(ACCUMULATOR_RESET_SOURCES) $(DESIGN_DESCRIPTION)
+	test -n "$(BENCH_K_FILES)" && test -n "$(ACCUMULATOR_RESET_BENCH_TOP)" && test -n "$(ACCUMULATOR_RESET_CORRELATOR)" \
+	  || { echo "accumulator reset: $(DESIGN_DESCRIPTION) names no bench files, no bench top or no correlator"; exit 1; }
+	rm -rf $(ACCUMULATOR_RESET_DIR)
+	mkdir -p $(ACCUMULATOR_RESET_DIR)
+	python3 -c '$(BENCH_K_RUN_LIST)' > $(ACCUMULATOR_RESET_DIR)/runs.txt
+	@echo "accumulator reset: $$(wc -l < $(ACCUMULATOR_RESET_DIR)/runs.txt) runs, RTL from $(dir $(firstword $(DESIGN_FILES))), correlator $(ACCUMULATOR_RESET_CORRELATOR)"
+	@failed=0; products=0; \
+	while read -r name arguments; do \
+	  log=$(ACCUMULATOR_RESET_DIR)/run.$$name.log; \
+	  $(SIMULATOR) sim $(SIM_OPTIONS) --top $(ACCUMULATOR_RESET_BENCH_TOP) $(ACCUMULATOR_RESET_SOURCES) $$arguments > $$log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  set -- $$($(accumulator_reset_sums) $$log); \
+	  correlators=$$1; resets=$$2; firsts=$$3; edges=$$4; failures=$$5; \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log \
+	    && [ $$correlators -gt 0 ] && [ $$failures -eq 0 ]; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  products=$$((products + firsts)); \
+	  echo "accumulator reset, $$name: $$verdict, exit $$code, $$correlators correlators; DSP resets $$resets, first products after a reset $$firsts, correlator edges held at zero $$edges, failures $$failures"; \
+	  grep -m 1 'accumulator reset check at' $$log; \
+	done < $(ACCUMULATOR_RESET_DIR)/runs.txt; \
+	if [ $$failed -gt 0 ]; then echo "ACCUMULATOR RESET FAIL: $$failed runs failed, see $(ACCUMULATOR_RESET_DIR)"; exit 1; \
+	elif [ $$products -eq 0 ]; then echo "ACCUMULATOR RESET FAIL: no accumulator took a product after a DSP reset"; exit 1; \
+	else echo "ACCUMULATOR RESET PASS: every run, $$products first products after a DSP reset"; fi
 
 # Correlator accumulators driven to their 40-bit limits, on the RTL
 CORRELATOR_DIR ?= $(CHECKS_DIR)/correlator

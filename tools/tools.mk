@@ -13,14 +13,14 @@ DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 synth_constraints_read = if grep 'SDC-002' $(1); then echo "synthesis: constraints/func.sdc was not read cleanly, see $(1)"; rm -f $(2); exit 1; fi
 
 # Synthesize the RTL
-$(SYNTH_DIR)/ballarat_dpd.v: $(DESIGN_DESCRIPTION) $(DESIGN_FILES) constraints/func.sdc $(GRADE_CONSTRAINTS) tools/synth.tcl
+$(SYNTH_DIR)/$(TOP).v: $(DESIGN_DESCRIPTION) $(DESIGN_FILES) constraints/func.sdc $(GRADE_CONSTRAINTS) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl $(DESIGN_DESCRIPTION) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	$(call synth_constraints_read,$(SYNTH_DIR)/synth.log,$@)
 	grep '^Synthesis:' $(SYNTH_DIR)/synth.log
 
 # Trial syntheses at other K
-$(BUILD_DIR)/synth-k%/ballarat_dpd.v: $(DESIGN_DESCRIPTION) $(DESIGN_FILES) constraints/func.sdc $(GRADE_CONSTRAINTS) tools/synth.tcl
+$(BUILD_DIR)/synth-k%/$(TOP).v: $(DESIGN_DESCRIPTION) $(DESIGN_FILES) constraints/func.sdc $(GRADE_CONSTRAINTS) tools/synth.tcl
 	mkdir -p $(dir $@)
 	SYNTH_THREADS=$(LAYOUT_THREADS) $(SYNTHESIS) tools/synth.tcl $(DESIGN_DESCRIPTION) $(dir $@) $* > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
 	$(call synth_constraints_read,$(dir $@)synth.log,$@)
@@ -36,6 +36,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT) \
   NUM_CORES=$(LAYOUT_THREADS) \
   DPD_HOME=$(CURDIR) \
+  DPD_TOP=$(TOP) \
   DPD_NETLIST=$(CURDIR)/$(NETLIST) \
   DPD_CORE_SIZE=$(CURDIR)/$(FLOW_DIR)/core_size.mk \
   DONT_USE_CELLS='$(DONT_USE)' \
