@@ -68,6 +68,7 @@ ECO1_FINAL = $(ECO1_FLOW_DIR)/results/final/ballarat_dpd.gds
 # Build the release layout first, through its stages, since its routed database has no rule of its own
 eco1:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory check_release_def
 	$(MAKE) --no-print-directory $(ECO1_FINAL)
 
 # Synthesis of the patched copy, by the project's rule in a folder of its own, which the inner make defines
@@ -76,8 +77,9 @@ $(ECO1_NETLIST): $(ECO_SOURCE)/applied $(ECO_DESIGN_DESCRIPTION) constraints/fun
 	$(MAKE) --no-print-directory synth DESIGN_DESCRIPTION=$(ECO_DESIGN_DESCRIPTION) SYNTH_DIR=$(ECO_DIR)/synth
 endif
 
-# Start from the released layout's final database
+# Start from the released layout's final database, once it equals release 1.4's
 $(ECO1_RESULTS)/eco1_0_start.odb: $(FLOW_DIR)/results/final/ballarat_dpd.gds
+	$(MAKE) --no-print-directory check_release_def RELEASE_DEF=$(FLOW_DIR)/results/final/ballarat_dpd.def
 	mkdir -p $(ECO1_RESULTS)
 	cp $(RESULTS)/6_final.odb $@
 	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_0_start.sdc
@@ -189,8 +191,12 @@ eco1_scripts: $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory ring_pair $(ECO1_SETTINGS) RING_PAIR_ID_VERSION=$(ECO1_ID_VERSION) || failed="$$failed ring_pair"; \
 	echo "eco1 scripts: port reset"; \
 	$(MAKE) --no-print-directory port_reset $(ECO1_SETTINGS) || failed="$$failed port_reset"; \
+	echo "eco1 scripts: accumulator reset"; \
+	$(MAKE) --no-print-directory accumulator_reset $(ECO1_SETTINGS) || failed="$$failed accumulator_reset"; \
 	echo "eco1 scripts: correlator"; \
 	$(MAKE) --no-print-directory correlator $(ECO1_SETTINGS) CORRELATOR_RTL="$(ECO1_CORRELATOR_RTL)" || failed="$$failed correlator"; \
+	echo "eco1 scripts: samplers"; \
+	$(MAKE) --no-print-directory eco1_samplers || failed="$$failed eco1_samplers"; \
 	echo "eco1 scripts: bench at K = 2, 3 and 4"; \
 	$(MAKE) --no-print-directory bench_k_all $(ECO1_SETTINGS) BENCH_K_PENDING_KEY=$(basename $(notdir $(ECO_SIGNOFF_CONFIG))):bench || failed="$$failed bench_k_all"; \
 	if [ -n "$$failed" ]; then echo "eco1 scripts: failed:$$failed"; exit 1; fi; \
@@ -205,7 +211,17 @@ ECO1_HANDOFF_SETTINGS = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_ODB=$(ECO1_RESULT
 eco1_handoff:
 	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF_SETTINGS)
 
-# Placement picture of the ECO with its new cells marked against the start
+# New registers that sample start nets, with their drivers, the output register and the wire that the sampled nets
+# gained against the start
+ECO1_SAMPLERS = $(ECO_DIR)/reports/samplers.txt
+
+.PHONY: eco1_samplers
+eco1_samplers: $(ECO1_SAMPLERS)
+
+$(ECO1_SAMPLERS): $(ECO1_DEF) $(FLOW_DIR)/results/final/ballarat_dpd.def scripts/report_samplers.py
+	python3 scripts/report_samplers.py --start $(FLOW_DIR)/results/final/ballarat_dpd.def --eco $(ECO1_DEF) --out $@
+
+# Placement picture of the ECO with its new cells marked against the start, and the output register outlined
 $(ECO_DIR)/eco1.png: $(ECO1_DEF) $(FLOW_DIR)/results/final/ballarat_dpd.def flow/picture_placement.py
 	$(or $(PYTHON_EXE),python3) flow/picture_placement.py --def $(ECO1_DEF) --mark-new-against $(FLOW_DIR)/results/final/ballarat_dpd.def \
-	  --out $@ --pixels 960
+	  --mark-cells '^u_filter\.y_out_' --out $@ --pixels 960

@@ -126,10 +126,61 @@ proc remove_unloaded {nets} {
 remove_unloaded $old_nets
 puts "ECO 1: [llength $removed] gates without loads removed"
 
-# Place each new cell at the middle of the cells it connects to
+# Start cells behind a register's data pin, through new gates, and those gates
+# A cone that reaches another new register, or an undriven net, gives nothing.
+proc sampled_drivers {inst start_names} {
+  set drivers {}
+  set gates {}
+  set nets [list [[$inst findITerm D] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {$net eq "NULL" || [set driver [net_driver $net]] eq "NULL"} { return {} }
+    set source [$driver getInst]
+    if {[dict exists $start_names [$source getName]]} {
+      if {$source ni $drivers} { lappend drivers $source }
+    } elseif {[[$source getMaster] isSequential]} {
+      return {}
+    } elseif {$source ni $gates} {
+      lappend gates $source
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} { lappend nets [$iterm getNet] }
+      }
+    }
+  }
+  list $drivers $gates
+}
+
+# Place each new register that samples start nets, and the new gates in front of it, at the drivers of those nets,
+# so that each sampled net gains a short stub. The mean of its neighbours would pull it towards the flag logic that
+# it feeds.
+set start_names [dict create]
+foreach name $start_cells { dict set start_names $name 1 }
 set placed [dict create]
+set anchored [dict create]
+foreach inst [lrange $new_insts 0 [expr {[llength $registers] - 1}]] {
+  set found [sampled_drivers $inst $start_names]
+  if {![llength $found]} continue
+  lassign $found drivers gates
+  set xs [lmap driver $drivers { lindex [$driver getLocation] 0 }]
+  set ys [lmap driver $drivers { lindex [$driver getLocation] 1 }]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  foreach cell [list $inst {*}$gates] {
+    if {[dict exists $anchored $cell]} continue
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    dict set placed $cell 1
+    dict set anchored $cell 1
+  }
+  puts [format "ECO 1: [$inst getName] samples %d start nets through %d new gates, placed at their drivers (%.3f, %.3f)" \
+    [llength $drivers] [llength $gates] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# Place every other new cell at the middle of the cells it connects to
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_insts {
+    if {[dict exists $anchored $inst]} continue
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -155,10 +206,28 @@ foreach inst $new_insts {
   if {![dict exists $placed $inst]} { utl::error FLW 9107 "[$inst getName] connects to no placed cell" }
 }
 
+# Find the clock leaves of the registers that drive output ports, through buffers and inverters
+set output_leaves [dict create]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [set net [$port getNet]] eq "NULL"} continue
+  for {set depth 0} {$depth < 8 && [set driver [net_driver $net]] ne "NULL"} {incr depth} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      dict set output_leaves [[[$inst findITerm CLK] getNet] getName] 1
+      break
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+}
+puts "ECO 1: [dict size $output_leaves] clock leaves of output port registers kept free"
+
 # Clock each new register from the ungated leaf of its own clock nearest to it, and take scan_en from there
+# Leaves of the output port registers are left out, because a new sink on one delays the launch of its outputs
+# against their budget.
 foreach inst [lrange $new_insts 0 [expr {[llength $registers] - 1}]] {
   set clock [dict get $domain [$inst getName]]
-  set nearest [nearest_register $inst $clock]
+  set nearest [nearest_register $inst $clock $output_leaves]
   [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   puts "ECO 1: [$inst getName] on leaf [[[$nearest findITerm CLK] getNet] getName] of $clock beside [$nearest getName]"

@@ -32,15 +32,15 @@ proc scan_domain {inst} {
   expr {$clock eq "gated" ? "clk" : $clock}
 }
 
-# Nearest register of a clock on an ungated leaf
-proc nearest_register {inst clock} {
+# Nearest register of a clock on an ungated leaf, apart from the leaves named in a dict
+proc nearest_register {inst clock {avoid {}}} {
   lassign [$inst getLocation] x y
   set best ""
   set distance 0
   foreach other [[ord::get_db_block] getInsts] {
     if {$other eq $inst || ![string match SDF* [[$other getMaster] getName]]} continue
     set net [[$other findITerm CLK] getNet]
-    if {$net eq "NULL" || [leaf_clock $net] ne $clock} continue
+    if {$net eq "NULL" || [leaf_clock $net] ne $clock || [dict exists $avoid [$net getName]]} continue
     lassign [$other getLocation] other_x other_y
     set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$best eq "" || $length < $distance} {
