@@ -1,0 +1,1 @@
+s/if (!rst_n || clear) begin/if (clear) begin/
