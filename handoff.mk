@@ -9,10 +9,13 @@ HANDOFF_SUMMARY = $(HANDOFF_WORK)/readback_summary.txt
 HANDOFF_STA = sta -no_init -no_splash -exit
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 2
 
+# Every view carries the level's top module name, the macro's name in the chip
+export HANDOFF_TOP = $(TOP)
+
 HANDOFF_MODES = func shift
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/ballarat_dpd, .gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef $(HANDOFF_MODES:%=_%.sdc))
-HANDOFF_LOOPS = $(HANDOFF_DIR)/ballarat_dpd_accumulator_loops.txt
-HANDOFF_STATUS = $(HANDOFF_DIR)/ballarat_dpd_status.txt
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_LOOPS = $(HANDOFF_DIR)/$(TOP)_accumulator_loops.txt
+HANDOFF_STATUS = $(HANDOFF_DIR)/$(TOP)_status.txt
 HANDOFF_DIFFERENCES = flow/handoff_differences$(GRADE_SUFFIX).tsv
 
 # Run one session with its log, print its progress lines and stop at its failure
@@ -39,7 +42,7 @@ endif
 $(HANDOFF_DIR)/%: private LAYOUT_THREADS = 4
 
 # Merged GDS of the final layout, once the sign-off run has passed its checks
-$(HANDOFF_DIR)/ballarat_dpd.gds: $(HANDOFF_FINAL)/ballarat_dpd.gds | $(HANDOFF_RUN)
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_FINAL)/$(TOP).gds | $(HANDOFF_RUN)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -62,33 +65,34 @@ $(HANDOFF_RUN): handoff_signoff_run flow/handoff_signoff.tcl flow/handoff_check.
 	  HANDOFF_VARIABLES="$(foreach mode,$(HANDOFF_MODES),$(mode) {$(CONSTRAINT_VARIABLES_$(mode))})" tclsh flow/handoff_signoff.tcl)
 
 # Parasitics of one corner, those of the sign-off run
-$(HANDOFF_DIR)/ballarat_dpd_%.spef: $(HANDOFF_RUN) $(SIGNOFF_OUT)/parasitics/%.spef
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_RUN) $(SIGNOFF_OUT)/parasitics/%.spef
 	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@.new
 	mv $@.new $@
 
 # Timing model of one corner from its shipped parasitics, each corner in a session of its own
-$(HANDOFF_DIR)/ballarat_dpd_%.lib: $(HANDOFF_DIR)/ballarat_dpd_%.spef $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_WORK)/func_model.sdc \
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_FINAL)/$(TOP).gds $(HANDOFF_WORK)/func_model.sdc \
     flow/handoff_corner.tcl flow/handoff_libraries.tcl
 	@$(call handoff_session,corner_$*,HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_ODB) \
-	  HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$*.spef \
-	  HANDOFF_LIB=$(HANDOFF_DIR)/ballarat_dpd_$*.lib $(LAYOUT_TCL) flow/handoff_corner.tcl)
+	  HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_$*.lib $(LAYOUT_TCL) flow/handoff_corner.tcl)
 
 # Abstract and netlist
-$(HANDOFF_DIR)/ballarat_dpd.lef $(HANDOFF_DIR)/ballarat_dpd.v &: $(HANDOFF_FINAL)/ballarat_dpd.gds \
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_FINAL)/$(TOP).gds \
     flow/handoff_views.tcl flow/handoff_libraries.tcl | $(HANDOFF_RUN)
 	@$(call handoff_session,views,HANDOFF_ODB=$(HANDOFF_ODB) \
-	  HANDOFF_LEF=$(HANDOFF_DIR)/ballarat_dpd.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v $(LAYOUT_TCL) flow/handoff_views.tcl)
+	  HANDOFF_LEF=$(HANDOFF_DIR)/$(TOP).lef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v $(LAYOUT_TCL) flow/handoff_views.tcl)
 
 # Constraints of each mode as read against the slow corner's wires
-$(HANDOFF_DIR)/ballarat_dpd_%.sdc: constraints/%.sdc $(GRADE_CONSTRAINTS) $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_DIR)/ballarat_dpd_SS.spef \
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(GRADE_CONSTRAINTS) $(HANDOFF_FINAL)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_SS.spef \
     flow/handoff_constraints.tcl flow/handoff_libraries.tcl
-	@$(call handoff_session,constraints_$*,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_SS.spef \
+	@$(call handoff_session,constraints_$*,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef \
 	  HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< HANDOFF_OUT_SDC=$@ $(LAYOUT_TCL) flow/handoff_constraints.tcl)
 
 # Accumulator loop report from the layout and parasitics that the sign-off run read
 # A failed report stays in the work folder, so that the next run makes it again.
 $(HANDOFF_LOOPS): $(HANDOFF_RUN) $(REPORT_DEF) $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef \
-    constraints/func.sdc $(GRADE_CONSTRAINTS) scripts/report_accumulators.tcl scripts/report_common.tcl rtl/dpd_pkg.sv rtl/dpd_correlator.sv
+    constraints/func.sdc $(GRADE_CONSTRAINTS) scripts/report_accumulators.tcl scripts/report_common.tcl $(REPORT_RTL_DIR)/dpd_pkg.sv \
+    $(REPORT_RTL_DIR)/dpd_correlator.sv
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_WORK)/accumulators* $@
 	@( $(call accumulator_sessions,$(HANDOFF_WORK)/accumulators.txt,$(HANDOFF_WORK),REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
@@ -111,25 +115,25 @@ runs/ballarat_dpd$(GRADE_SUFFIX)_accumulator_loops.txt: $(HANDOFF_LOOPS)
 handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_RUN) flow/handoff_check.tcl flow/handoff_check_model.tcl \
     flow/handoff_check_netlist.tcl flow/handoff_check_lef.tcl flow/handoff_summary.tcl $(HANDOFF_DIFFERENCES)
 	@echo "== GDS against the final layout's"
-	cmp $(HANDOFF_FINAL)/ballarat_dpd.gds $(HANDOFF_DIR)/ballarat_dpd.gds
+	cmp $(HANDOFF_FINAL)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).gds
 	@echo "== parasitics against the sign-off run's"
-	cmp $(SIGNOFF_OUT)/parasitics/SS.spef $(HANDOFF_DIR)/ballarat_dpd_SS.spef
-	cmp $(SIGNOFF_OUT)/parasitics/FF.spef $(HANDOFF_DIR)/ballarat_dpd_FF.spef
+	cmp $(SIGNOFF_OUT)/parasitics/SS.spef $(HANDOFF_DIR)/$(TOP)_SS.spef
+	cmp $(SIGNOFF_OUT)/parasitics/FF.spef $(HANDOFF_DIR)/$(TOP)_FF.spef
 	rm -f $(HANDOFF_WORK)/figures_* $(HANDOFF_SUMMARY)
 	@failed=""; \
 	for corner in SS FF; do \
 	  echo "== timing model at $$corner"; \
 	  $(call handoff_check_session,check_model_$$corner,HANDOFF_CORNER=$$corner HANDOFF_WORK=$(HANDOFF_WORK) \
-	    HANDOFF_LIB=$(HANDOFF_DIR)/ballarat_dpd_$$corner.lib $(HANDOFF_STA) flow/handoff_check_model.tcl); \
+	    HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_$$corner.lib $(HANDOFF_STA) flow/handoff_check_model.tcl); \
 	  for mode in $(HANDOFF_MODES); do \
 	    echo "== netlist, parasitics and $$mode constraints at $$corner"; \
 	    $(call handoff_check_session,check_netlist_$${mode}_$$corner,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	      HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_DIR)/ballarat_dpd.v HANDOFF_SDC=$(HANDOFF_DIR)/ballarat_dpd_$$mode.sdc \
-	      HANDOFF_SPEF=$(HANDOFF_DIR)/ballarat_dpd_$$corner.spef $(HANDOFF_STA) flow/handoff_check_netlist.tcl); \
+	      HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_$$mode.sdc \
+	      HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef $(HANDOFF_STA) flow/handoff_check_netlist.tcl); \
 	  done; \
 	done; \
 	echo "== abstract and ports"; \
-	$(call handoff_check_session,check_lef,HANDOFF_LEF=$(HANDOFF_DIR)/ballarat_dpd.lef HANDOFF_DEF=$(HANDOFF_FINAL)/ballarat_dpd.def \
+	$(call handoff_check_session,check_lef,HANDOFF_LEF=$(HANDOFF_DIR)/$(TOP).lef HANDOFF_DEF=$(HANDOFF_FINAL)/$(TOP).def \
 	  HANDOFF_PORTS_NETLIST=$(HANDOFF_WORK)/ports_netlist_func_SS.txt \
 	  HANDOFF_PORTS_SS=$(HANDOFF_WORK)/ports_model_SS.txt HANDOFF_PORTS_FF=$(HANDOFF_WORK)/ports_model_FF.txt \
 	  HANDOFF_FIGURES_SS=$(HANDOFF_WORK)/figures_SS.txt HANDOFF_FIGURES_FF=$(HANDOFF_WORK)/figures_FF.txt \

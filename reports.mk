@@ -4,11 +4,14 @@ REPORTS_DIR = $(BUILD_DIR)/reports
 REPORT_TCL = openroad -exit -no_init -no_splash -threads 2
 
 # Final layout, and the sign-off run's parasitics and bench logs where that run exists
-REPORT_DEF ?= $(FLOW_DIR)/results/final/ballarat_dpd.def
+REPORT_DEF ?= $(FLOW_DIR)/results/final/$(TOP).def
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/full
 REPORT_SPEF_DIR ?= $(wildcard $(SIGNOFF_OUT)/parasitics)
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
-REPORT_ENV = REPORT_DEF=$(REPORT_DEF) REPORT_SDC=constraints/func.sdc REPORT_SPEF_DIR=$(REPORT_SPEF_DIR)
+
+# RTL whose sizes the reports expect, such as the accumulators of K correlators
+REPORT_RTL_DIR ?= rtl
+REPORT_ENV = REPORT_DEF=$(REPORT_DEF) REPORT_SDC=constraints/func.sdc REPORT_SPEF_DIR=$(REPORT_SPEF_DIR) REPORT_RTL_DIR=$(REPORT_RTL_DIR)
 
 .PHONY: reports report_vt report_port_clocks report_accumulators report_scan_timing report_worst_paths report_figures report_outline
 
@@ -75,7 +78,7 @@ report_scan_timing:
 report_worst_paths:
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/worst_paths.txt
-	python3 scripts/report_worst_paths.py --signoff $(SIGNOFF_OUT) --ports $(SYNTH_DIR)/ballarat_dpd.v --out $(REPORTS_DIR)/worst_paths.txt
+	python3 scripts/report_worst_paths.py --signoff $(SIGNOFF_OUT) --ports $(NETLIST) --out $(REPORTS_DIR)/worst_paths.txt
 
 # Latency and throughput printed by the bench
 report_figures:

@@ -1,8 +1,9 @@
 # Layout settings of Ballarat-DPD
 
 # Design and constraints
-export DESIGN_NAME = ballarat_dpd
-export DESIGN_NICKNAME = ballarat_dpd
+# The level's top module from the Makefile, ballarat_dpd or ballarat_dpd_k3, names the results folder too
+export DESIGN_NAME = $(or $(DPD_TOP),ballarat_dpd)
+export DESIGN_NICKNAME = $(DESIGN_NAME)
 export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(DPD_NETLIST)
 export SDC_FILE = $(DPD_HOME)/constraints/flow.sdc
@@ -38,7 +39,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PLACE_DENSITY = $(DPD_PLACE_DENSITY)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(DPD_HOME)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DPD_HOME)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DPD_HOME)/flow/place_repair.tcl
 
 # Clock tree and repair
@@ -63,11 +64,14 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(DPD_HOME)/flow/grt_reports.tcl
 
 # Extra stage dependencies
-DPD_RESULTS = $(WORK_HOME)/results/asap7/ballarat_dpd/base
+DPD_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/base
 $(DPD_RESULTS)/1_synth.odb: $(DPD_HOME)/flow/synth_checks.tcl $(DPD_HOME)/flow/checks.tcl
 $(DPD_RESULTS)/2_1_floorplan.odb: $(DPD_HOME)/flow/dont_use.tcl $(DPD_HOME)/flow/floorplan.tcl $(DPD_HOME)/flow/plan.tcl $(DPD_HOME)/flow/pins.tcl $(DPD_HOME)/flow/netlist.tcl $(DPD_CORE_SIZE)
 $(DPD_RESULTS)/2_4_floorplan_pdn.odb: $(DPD_HOME)/flow/check_supply.tcl
-$(DPD_RESULTS)/3_3_place_gp.odb: $(DPD_HOME)/flow/scan_stitch.tcl $(DPD_HOME)/flow/netlist.tcl
+$(DPD_RESULTS)/3_3_place_gp.odb: $(DPD_HOME)/flow/global_place.tcl $(DPD_HOME)/flow/scan_stitch.tcl $(DPD_HOME)/flow/netlist.tcl
+ifeq ($(DPD_SPARES),1)
+$(DPD_RESULTS)/3_3_place_gp.odb: $(DPD_HOME)/flow/spare_cells.tcl
+endif
 $(DPD_RESULTS)/3_5_place_dp.odb: $(DPD_HOME)/flow/place_repair.tcl $(DPD_HOME)/flow/timing_reports.tcl
 $(DPD_RESULTS)/4_1_cts.odb: $(DPD_HOME)/flow/cts_setup.tcl $(DPD_HOME)/flow/cts_repair.tcl $(DPD_HOME)/flow/sram_clocks.tcl $(DPD_HOME)/flow/ring_clock.tcl $(DPD_HOME)/flow/clock_queries.tcl $(DPD_HOME)/flow/scan_reorder.tcl
 $(DPD_RESULTS)/5_1_grt.odb: $(DPD_HOME)/flow/grt_reports.tcl $(DPD_HOME)/flow/timing_reports.tcl $(DPD_HOME)/flow/sram_clocks.tcl

@@ -9,9 +9,10 @@ set abstract [handoff_input HANDOFF_LEF]
 puts "Handoff check: reading $abstract"
 read_lef $abstract
 set tech [ord::get_db_tech]
-set master [[ord::get_db] findMaster ballarat_dpd]
+set top [handoff_setting HANDOFF_TOP]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-  handoff_stop "$abstract has no macro ballarat_dpd"
+  handoff_stop "$abstract has no macro $top"
 }
 set micron [$tech getDbUnitsPerMicron]
 

@@ -3,14 +3,15 @@
 source [file join [file dirname [info script]] handoff_check.tcl]
 set corner [handoff_setting HANDOFF_CORNER]
 set work [handoff_setting HANDOFF_WORK]
+set top [handoff_setting HANDOFF_TOP]
 
 # Model and its cell
 set model [handoff_input HANDOFF_LIB]
 puts "Handoff check: reading $model"
 read_liberty $model
-set cell [get_lib_cells -quiet ballarat_dpd_$corner/ballarat_dpd]
+set cell [get_lib_cells -quiet ${top}_$corner/$top]
 if {![llength $cell]} {
-  handoff_stop "$model has no cell ballarat_dpd in a library ballarat_dpd_$corner"
+  handoff_stop "$model has no cell $top in a library ${top}_$corner"
 }
 
 # Ports bit by bit, and the arcs that end at each
@@ -82,14 +83,14 @@ dict for {name shape} $widths {
   lappend declarations "  $direction $range$name;"
   lappend connections "    .$name\($name\)"
 }
-set top [file join $work top_$corner.v]
-set handle [open $top w]
+set small_top [file join $work top_$corner.v]
+set handle [open $small_top w]
 puts $handle "module handoff_top ([join [dict keys $widths] {, }]);"
 puts $handle [join $declarations \n]
-puts $handle "  ballarat_dpd block (\n[join $connections ,\n]\n  );"
+puts $handle "  $top block (\n[join $connections ,\n]\n  );"
 puts $handle "endmodule"
 close $handle
-read_verilog $top
+read_verilog $small_top
 link_design handoff_top
 
 # Clocks at the block's pins and the specified output load

@@ -4,13 +4,14 @@ source [file join [file dirname [info script]] handoff_check.tcl]
 set corner [handoff_setting HANDOFF_CORNER]
 set mode [handoff_setting HANDOFF_MODE]
 set work [handoff_setting HANDOFF_WORK]
+set top [handoff_setting HANDOFF_TOP]
 
 # Cell views of the corner and the netlist
 source [file join [file dirname [info script]] handoff_libraries.tcl]
 set netlist [handoff_input HANDOFF_NETLIST]
 puts "Handoff check: reading $netlist"
 read_verilog $netlist
-if {[catch {link_design ballarat_dpd} message] || ![llength [get_ports -quiet *]]} {
+if {[catch {link_design $top} message] || ![llength [get_ports -quiet *]]} {
   handoff_stop "the netlist does not link: $message"
 }
 puts "Handoff check: [llength [get_cells *]] instances, [llength [get_nets *]] nets"

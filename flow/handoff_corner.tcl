@@ -22,4 +22,4 @@ read_spef $::env(HANDOFF_SPEF)
 
 # Timing model
 puts "Handoff: writing the $corner model"
-write_timing_model -library_name ballarat_dpd_$corner -cell_name ballarat_dpd $::env(HANDOFF_LIB)
+write_timing_model -library_name $::env(HANDOFF_TOP)_$corner -cell_name $::env(HANDOFF_TOP) $::env(HANDOFF_LIB)

@@ -79,8 +79,8 @@ proc shown {value {format %+.1f}} {
 # Header
 lappend lines "Hand-off read-back against sign-off run [dict get $run run] (verdict [dict get $run verdict], report.json of [dict get $run report_date] UTC)" \
   "Layout: [dict get $run layout], sha256 [string range [dict get $run layout_sha256] 0 15], the one that the run read" \
-  "Parasitics: ballarat_dpd_SS.spef and ballarat_dpd_FF.spef, copies of the run's parasitics/SS.spef and FF.spef" \
-  "Read-back: ballarat_dpd.v with the shipped SPEF and each mode's shipped constraints, in OpenSTA, one session a mode and corner"
+  "Parasitics: $::env(HANDOFF_TOP)_SS.spef and $::env(HANDOFF_TOP)_FF.spef, copies of the run's parasitics/SS.spef and FF.spef" \
+  "Read-back: $::env(HANDOFF_TOP).v with the shipped SPEF and each mode's shipped constraints, in OpenSTA, one session a mode and corner"
 
 # Constraints that the run read, as checked before any view was written
 foreach mode $modes {

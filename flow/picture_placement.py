@@ -12,6 +12,8 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--pixels", type=int, default=480)
 parser.add_argument("--mark-new-against", dest="start_def", help="mark the cells that this start DEF does not hold")
+parser.add_argument("--mark-spares", action="store_true", help="mark the spare cells (spare_*)")
+parser.add_argument("--mark-cells", dest="cell_pattern", help="outline the cells whose names match this pattern")
 args = parser.parse_args()
 
 # Find the kit's views
@@ -99,6 +101,9 @@ new_cells = set()
 if args.start_def:
     new_cells = component_names(args.def_file) - component_names(args.start_def)
     print(f"Picture: {len(new_cells)} components that {args.start_def} does not hold")
+if args.mark_spares:
+    new_cells |= {name for name in component_names(args.def_file) if name.startswith("spare_")}
+    print(f"Picture: {len(new_cells)} components to mark, spare cells included")
 
 # Name each SRAM by its role
 roles = [
@@ -133,7 +138,7 @@ picture = db.Layout()
 picture.dbu = layout.dbu
 sheet = picture.create_cell("picture")
 layer = {name: picture.layer(number, 0) for number, name in enumerate(
-    ("die", "cells", "keepouts", "blocks", "labels", "pins", "pin_labels", "new"))}
+    ("die", "cells", "keepouts", "blocks", "labels", "pins", "pin_labels", "new", "marked"))}
 
 # Draw the standard cells and blocks as placed
 # The reader also places vias as instances, which carry no component name.
@@ -155,11 +160,18 @@ for instance in top.each_inst():
         if str(instance.property("instance")).replace("\\", "") in new_cells:
             counts["new"] = counts.get("new", 0) + 1
             sheet.shapes(layer["new"]).insert(db.DBox(box.center(), box.center()).enlarged(1.2, 1.2))
+        if args.cell_pattern and re.search(args.cell_pattern, str(instance.property("instance")).replace("\\", "")):
+            counts["marked"] = counts.get("marked", 0) + 1
+            sheet.shapes(layer["marked"]).insert(db.DBox(box.center(), box.center()).enlarged(0.8, 0.8))
 print(f"Picture: {counts['cells']} standard cells, {counts['blocks']} blocks, {counts['physical']} physical cells left out")
-if args.start_def:
+if args.start_def or args.mark_spares:
     print(f"Picture: {counts.get('new', 0)} new standard cells marked")
     if counts.get("new", 0) == 0:
         raise SystemExit("Picture: no new cell was found in the layout")
+if args.cell_pattern:
+    print(f"Picture: {counts.get('marked', 0)} cells matching {args.cell_pattern} outlined")
+    if counts.get("marked", 0) == 0:
+        raise SystemExit(f"Picture: no cell matches {args.cell_pattern}")
 
 # Draw the keep-outs and the die
 keepout = layout.find_layer(db.LayerInfo("PLACEMENT_BLK"))
@@ -218,6 +230,7 @@ styles = [
     ("pins", 0xd03020, 0xd03020, 0),
     ("pin_labels", 0x000000, 0x000000, 0),
     ("new", 0x1f9e3a, 0x0b5e1f, 0),
+    ("marked", 0xf08c00, 0x8a4b00, 0),
 ]
 for name, fill, frame, pattern in styles:
     node = lay.LayerPropertiesNode()

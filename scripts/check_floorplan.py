@@ -13,6 +13,8 @@ parser.add_argument("--core-size", required=True)
 parser.add_argument("--config", required=True)
 parser.add_argument("--utilization", type=float, default=0.54,
                     help="the grade's utilization target, as a share of the core (the specification's 0.54 by default)")
+parser.add_argument("--srams", type=int, default=7, help="the level's SRAM count: 7 in the block, 6 in the derivative K3")
+parser.add_argument("--spares", action="store_true", help="check the spare cells of a level that has them")
 args = parser.parse_args()
 
 UTILIZATION = args.utilization
@@ -151,6 +153,7 @@ def covers(outer, inner):
 
 
 roles = {name: role(name) for name in macros}
+check("SRAM count", len(macros) == args.srams, f"{len(macros)} SRAMs, {args.srams} expected")
 check("SRAM roles", None not in roles.values() and list(roles.values()).count("xbuffer") == 1 and "xmem" in roles.values() and "obsmem" in roles.values(),
       ", ".join(f"{name} as {label}" for name, label in sorted(roles.items())))
 for name, macro in sorted(macros.items()):
@@ -281,7 +284,9 @@ def trace(inst, pin):
     return None, latches
 
 
-registers = sorted(name for name, c in components.items() if c["master"].startswith("SDF"))
+# Count spare flip-flops apart, since they stay out of the chains
+registers = sorted(name for name, c in components.items() if c["master"].startswith("SDF") and not name.startswith("spare_"))
+spare_flops = sum(1 for name, c in components.items() if c["master"].startswith("SDF") and name.startswith("spare_"))
 successor = {}
 starts = {}
 lockups = {}
@@ -332,6 +337,7 @@ lengths = [len(chain) for chain in chains]
 stitched = sum(lengths)
 check("scan chains", not problems and stitched == len(registers) and max(lengths) - min(lengths) <= 1,
       f"{CHAINS} chains of {min(lengths)} to {max(lengths)} registers, {stitched} of {len(registers)} stitched"
+      + (f", {spare_flops} spare flip-flops apart" if spare_flops else "")
       + ("; " + "; ".join(problems[:5]) if problems else ""))
 
 # Check the routing layers
@@ -340,6 +346,14 @@ check("signal routing layers", low in LAYERS and high in LAYERS, f"{low} to {hig
 used_layers = signal_layers | {pin["layer"] for pin in pins.values() if pin["layer"]}
 check("no signal above M7", used_layers <= set(LAYERS), "pins and wires on " + ", ".join(sorted(used_layers)))
 check("nothing on M8 or M9", not (special_layers & {"M8", "M9"}), "supply on " + ", ".join(sorted(special_layers)))
+
+# Check the spare cells
+spares = sum(1 for name in components if name.startswith("spare_"))
+if args.spares:
+    import check_spares
+    check_spares.check_placed(args.def_file, check)
+elif spares:
+    check("spare cells", False, f"{spares} spare cells, but the spare check was not asked for (--spares)")
 
 print(f"{results.count(True)} passed, {results.count(False)} failed")
 sys.exit(0 if all(results) else 1)

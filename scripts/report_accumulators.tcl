@@ -10,7 +10,7 @@ set def [report_setting REPORT_DEF]
 lassign [dict get {SS {setup max} FF {hold min}} $corner] key side
 
 # Accumulator sizes from the RTL
-set rtl [file join [file dirname [file dirname [file normalize [info script]]]] rtl]
+set rtl [report_setting REPORT_RTL_DIR]
 proc rtl_text {name} {
   set path [file join $::rtl $name]
   if {![file readable $path]} {

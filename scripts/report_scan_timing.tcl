@@ -678,11 +678,18 @@ proc enable_timing {} {
   # SE pins of the scan cells and test pins of the clock gates, by their Liberty masters
   set expected [dict create]
   set counts [dict create scan 0 gate 0]
+  set spare_pins {}
   foreach master [dict keys $::cells] {
     set role [master_role $master]
     if {$role eq "none"} continue
     set pin_name [expr {$role eq "scan" ? "SE" : [lindex $role 1]}]
     foreach instance [get_cells -quiet -filter "ref_name == $master" *] {
+
+      # Spare flip-flops have SE tied low and join no chain until a fix uses them
+      if {$role eq "scan" && [string match spare_* [get_full_name $instance]]} {
+        lappend spare_pins {*}[get_full_name [get_pins -quiet -of_objects $instance -filter "lib_pin_name == SE"]]
+        continue
+      }
       dict incr counts [lindex $role 0]
       set pins [get_pins -quiet -of_objects $instance -filter "lib_pin_name == $pin_name"]
       if {[llength $pins] != 1} {
@@ -736,6 +743,16 @@ proc enable_timing {} {
   if {$count != $wanted} {
     report_fail "$::session: scan_en is timed at $count SE pins, not at the $wanted of [dict get $counts scan] scan cells\
 and [dict get $counts gate] clock gates"
+  }
+  if {[llength $spare_pins]} {
+    set reached {}
+    foreach name $spare_pins {
+      if {[dict exists $timed $name]} { lappend reached $name }
+    }
+    puts "$::session: [llength $spare_pins] spare flip-flops left out, SE tied low"
+    if {[llength $reached]} {
+      report_fail "$::session: scan_en reaches [llength $reached] spare flip-flops, such as [join [lrange [lsort $reached] 0 2] {, }]"
+    }
   }
   record enable_count $::corner [dict get $counts scan] [dict get $counts gate] $count
 

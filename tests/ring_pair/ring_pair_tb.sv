@@ -124,6 +124,7 @@ module ring_pair_tb;
   int reset_edges;
   logic [31:0] identity;
   int id_version;
+  int id_terms;
 
   // Node B model state
   logic [31:0] model_taps_low;
@@ -559,6 +560,9 @@ module ring_pair_tb;
     if (!$value$plusargs("id_version=%d", id_version)) begin
       id_version = 1;
     end
+    if (!$value$plusargs("id_terms=%d", id_terms)) begin
+      id_terms = -1;
+    end
     model_taps_low = 'x;
     model_taps_high = 'x;
     model_step = 'x;
@@ -573,7 +577,8 @@ module ring_pair_tb;
     ring_in_frame = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    $display("ring pair test: two nodes in series, ID version %0d expected, all resets low", id_version);
+    $display("ring pair test: two nodes in series, ID version %0d expected%s, all resets low", id_version,
+             (id_terms >= 0) ? $sformatf(" with %0d terms", id_terms) : "");
 
     // Release all resets
     #24;
@@ -590,6 +595,9 @@ module ring_pair_tb;
     read_register(0, ADDRESS_ID, 1'b0, '0, identity);
     if (identity[31:8] !== {16'hBA11, 8'(id_version)}) begin
       fail($sformatf("node A reads ID %08h, not version %0d", identity, id_version));
+    end
+    if (id_terms >= 0 && identity[7:0] !== 8'(id_terms)) begin
+      fail($sformatf("node A reads ID %08h, not %0d terms", identity, id_terms));
     end
     read_register(1, ADDRESS_ID, 1'b1, identity, reply);
 

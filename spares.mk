@@ -1,0 +1,24 @@
+# Spare cells
+
+.PHONY: check_spares spares_trial
+
+# Spares of a later stage against the placed design: STAGE is 4_cts, 5_route, 5_4_eco or 6_final
+# SPARE_DEF names another DEF of that stage, such as a bad input of tests/spares.
+STAGE ?= 4_cts
+SPARE_DEF ?= $(RESULTS)/$(STAGE).def
+
+check_spares: $(RESULTS)/3_place.def $(SPARE_DEF)
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/check_spares_$(STAGE).txt
+	python3 scripts/check_spares.py --placed $(RESULTS)/3_place.def --def $(SPARE_DEF) > $(REPORTS_DIR)/check_spares_$(STAGE).txt; \
+	  status=$$?; cat $(REPORTS_DIR)/check_spares_$(STAGE).txt; exit $$status
+
+# Trial on the block's own layout: the grade's flow with spare cells, in a build folder of its own, through the
+# clock tree. The block's own build and flow are left as they are.
+SPARE_TRIAL_DIR = $(BUILD_DIR)/spares_trial
+SPARE_TRIAL = $(MAKE) --no-print-directory BUILD_DIR=$(SPARE_TRIAL_DIR) NETLIST=$(NETLIST) DPD_SPARES=1
+
+spares_trial: $(NETLIST)
+	$(SPARE_TRIAL) check_floorplan
+	$(SPARE_TRIAL) cts
+	$(SPARE_TRIAL) check_spares STAGE=4_cts

@@ -1,0 +1,1 @@
+/^COMPONENTS /,/^END COMPONENTS/{/^    - spare_clk_14_/d}

@@ -1,0 +1,1 @@
+/^COMPONENTS /,/^END COMPONENTS/{/^    - spare_ring_/d}
