@@ -1,7 +1,8 @@
 # Continuous integration
 
 CI_DIR ?= $(BUILD_DIR)/ci
-CI_CORES ?= 8
+# Jobs of the sign-off's steps: every core of the machine but one, at most 14. Layout keeps its own pinned threads.
+CI_CORES := $(shell nproc | awk '{ n = $$1 - 1; print (n > 14) ? 14 : (n < 1 ? 1 : n) }')
 SIGNOFF_BENCH = lock,design,bench,coverage
 
 # Run one step, record its time, and stop at its failure
@@ -10,21 +11,49 @@ ci_step = echo "== $(1)"; start=$$(date +%s); $(2); status=$$?; seconds=$$(( $$(
   printf '%-16s %5d s  exit %d\n' $(1) $$seconds $$status >> $(CI_DIR)/times.txt; \
   echo "== $(1): exit $$status after $$seconds s"; test $$status -eq 0
 
-.PHONY: ci ci_grade ci_eco1
+.PHONY: ci ci_grade ci_eco1 ci_k3_bench ci_k3_flow ci_k3_steps
 
-# Run the steps for both speed grades, each in its own build folder
+# Run the steps for both speed grades, each in its own build folder, then ECO 1's and the derivative's
 ci:
 	@$(MAKE) --no-print-directory ci_grade GRADE=1125
 	@$(MAKE) --no-print-directory ci_grade GRADE=1250
 	@$(MAKE) --no-print-directory ci_eco1
-	@echo "ci: both grades and ECO 1 passed"
+	@$(MAKE) --no-print-directory ci_k3_bench
+	@$(MAKE) --no-print-directory ci_k3_flow
+	@echo "ci: both grades, ECO 1 and the derivative K3 passed"
 
-# ECO 1's patched copy: its lock, design description and bench
+# ECO 1's patched copy: bench, coverage and mutants on its configuration, the accumulator reset check, and
+# synthesis with equivalence to the patched RTL
+ci_eco1: CI_DIR = $(ECO_DIR)/ci
 ci_eco1:
-	rm -rf $(ECO_DIR)/ci
-	mkdir -p $(ECO_DIR)/ci
-	$(MAKE) --no-print-directory eco_source
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench --out $(ECO_DIR)/ci/bench
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	@$(call ci_step,eco_source,$(MAKE) --no-print-directory eco_source)
+	@$(call ci_step,eco_bench,signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_CORES) --only $(SIGNOFF_BENCH) --out $(CI_DIR)/bench)
+	@$(call ci_step,eco_mutants,signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_CORES) --only mutants --out $(CI_DIR)/mutants)
+	@$(call ci_step,eco_accumulator,$(MAKE) --no-print-directory accumulator_reset DESIGN_DESCRIPTION=$(ECO_DESIGN_DESCRIPTION) \
+	  CHECKS_DIR=$(ECO_DIR)/checks)
+	@$(call ci_step,eco_synthesis,$(MAKE) --no-print-directory eco_synth)
+	@$(call ci_step,eco_equivalence,$(MAKE) --no-print-directory eco_equivalence)
+	@echo "== step times"
+	@cat $(CI_DIR)/times.txt
+	@echo "ci, ECO 1: $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"
+
+# Derivative K3's patched copy at K = 3: its lock, design description, bench, coverage and mutants, and the
+# latency and throughput of its bench runs
+ci_k3_bench: CI_DIR = $(K3_DIR)/ci
+
+ci_k3_bench:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	@$(call ci_step,k3_source,$(MAKE) --no-print-directory k3_source)
+	@$(call ci_step,k3_bench,signoff run $(K3_SIGNOFF_CONFIG) -j $(CI_CORES) --only $(SIGNOFF_BENCH) --out $(CI_DIR)/bench)
+	@$(call ci_step,k3_mutants,signoff run $(K3_SIGNOFF_CONFIG) -j $(CI_CORES) --only mutants --out $(CI_DIR)/mutants)
+	@$(call ci_step,k3_accumulator,$(MAKE) --no-print-directory accumulator_reset $(K3_SETTINGS))
+	@$(call ci_step,k3_figures,$(MAKE) --no-print-directory report_figures $(K3_SETTINGS) BENCH_LOGS=$(CI_DIR)/bench/bench REPORTS_DIR=$(CI_DIR))
+	@echo "== step times"
+	@cat $(CI_DIR)/times.txt
+	@echo "ci, derivative K3: $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"
 
 # Steps of one grade
 ci_grade:
@@ -41,8 +70,28 @@ ci_grade:
 	@$(call ci_step,scan_shift,$(MAKE) --no-print-directory scan_shift)
 	@$(call ci_step,ring_pair,$(MAKE) --no-print-directory ring_pair)
 	@$(call ci_step,port_reset,$(MAKE) --no-print-directory port_reset)
+	@$(call ci_step,accumulator,$(MAKE) --no-print-directory accumulator_reset)
 	@$(call ci_step,correlator,$(MAKE) --no-print-directory correlator)
 	@$(call ci_step,bench_k,$(MAKE) --no-print-directory bench_k_all)
 	@echo "== step times"
 	@cat $(CI_DIR)/times.txt
 	@echo "ci, grade $(GRADE): $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"
+
+# Derivative K3: its sources, synthesis, placement, the floorplan check, equivalence of the placed netlist and the
+# early sign-off, in build/k3
+ci_k3_flow:
+	@$(MAKE) --no-print-directory ci_k3_steps LEVEL=ballarat_dpd_k3 CI_DIR=$(K3_DIR)/ci_flow
+
+# Steps of the derivative through placement
+ci_k3_steps:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	@$(call ci_step,sources,$(MAKE) --no-print-directory k3_source)
+	@$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
+	@$(call ci_step,placement,$(MAKE) --no-print-directory place)
+	@$(call ci_step,check_floorplan,$(MAKE) --no-print-directory check_floorplan)
+	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early)
+	@echo "== step times"
+	@cat $(CI_DIR)/times.txt
+	@echo "ci, level $(LEVEL): $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"
