@@ -308,3 +308,39 @@ Integration notes
   mission mode. In test, drive ``clk`` and ``ring_clk`` together in phase,
   and change ``scan_en`` at least one test period before you next compare
   ``scan_out``.
+
+Derivative K3
+-------------
+
+The derivative K3 is a macro of its own, ``ballarat_dpd_k3``, with three
+basis terms and the saturation status of ECO 1. Its ports, pins, clocks, ring
+protocol, commands, handshakes and latency are those of this document, and
+so is its register map at K = 3. A chip can carry the block and the
+derivative side by side, because every view of the derivative (GDS, LEF,
+Liberty models and netlist) carries its own name. Bind each instance to the
+views of its own macro.
+
+=====================  =================================  ====================================
+Item                   Block (ECO 1 builds)               Derivative K3
+=====================  =================================  ====================================
+Macro                  ``ballarat_dpd``                   ``ballarat_dpd_k3``
+``ID``                 0xBA11_0104 (0xBA11_0204)          0xBA11_0203, version 2 with K = 3
+``COEF_k``             0x10 to 0x13                       0x10 to 0x12
+``READBACK_k``         0x18 to 0x1B                       0x18 to 0x1A
+``LAGS``               [15:0]                             [11:0]
+``SATURATION``         none ([3:0] and [16])              [2:0] and [16]
+SRAMs                  7                                  6
+Outline                specification, section Outline     specification, section Outline of
+                                                          derivative K3
+Spare cells            none                               groups in each clock domain
+=====================  =================================  ====================================
+
+Read ``ID`` to tell the macros apart. In the derivative, 0x13 and 0x1B are
+unlisted addresses, which read zero and ignore writes, and ``LAGS`` [31:12]
+and ``SATURATION`` [15:3] and [31:17] read zero. Every rule of section
+Saturation status holds with K + 1 = 4 flags.
+
+The derivative's layout holds spare cells, named ``spare_*``, for later fixes
+in metal. No port or register reaches them, and they are in no scan chain, so
+they change nothing that you see at the pins or through the ring. The
+specification, section Spare cells of derivative K3, lists them.

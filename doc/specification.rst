@@ -290,6 +290,13 @@ the design as the requirements ask. The correlator's own test
 of 2\ :sup:`21` for 2\ :sup:`18` samples, and checks each limit in I and in Q,
 the hold at it, the way back inward and the restart after a clear.
 
+The reset value of every accumulator is zero in I and in Q. A DSP reset sets
+it at each edge in reset, and it stays zero until the first product after the
+reset is added, because the reset also sets freeze and only a commit, which
+clears the accumulators again, ends it. This reaches no port, so the
+accumulator reset check (``make accumulator_reset``) holds each accumulator of
+the RTL to it through every run of the testbench.
+
 Windows and coefficient updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -994,6 +1001,53 @@ utilization after routing is not met, and it stands in ``tb/pending`` as the
 project row ``outline_ballarat_dpd_1250``, with the figure that the row
 accepts, after the three attempts that the area record describes.
 
+Outline of derivative K3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative K3 (``ballarat_dpd_k3``) has a core of its own, derived by the
+rule above from its first synthesis at 889 ps (K = 3 with the saturation
+status of ECO 1) and fixed from then on, because its RTL is frozen from the
+start. Its spare cells are inserted in layout, after the netlist, so the
+derivation adds them to the netlist's cells. A grid of 7 by 4 points at most
+28 um apart over this core holds 24 ``clk`` groups of 14 cells, once the
+points that fall on the SRAMs and their channels are moved or dropped, and
+one ring group of 32 cells stands at the ring node. Both counts include the
+tie cells.
+
+=========================================  ==================
+Cells and registers of the netlist          40,606 and 6,164
+SRAMs (6 of 16.72 by 42.0 um)              4,213.4 um\ :sup:`2`
+Logic, registers at the scan cell's area   6,202.8 um\ :sup:`2`
+Spare cells (368)                          47.4 um\ :sup:`2`
+Taps (4,338)                               126.5 um\ :sup:`2`
+Sum over 0.54                              19,611 um\ :sup:`2`
+Core, 412 rows                             176.31 by 111.24 um
+Die, with a 1.08 um margin                 178.47 by 113.40 um
+=========================================  ==================
+
+The core is 1.585:1, and the die of 20,239 um\ :sup:`2` is 16.3% smaller
+than the block's. ``make LEVEL=ballarat_dpd_k3`` builds the derivative with
+this core, which ``flow/core_size.tcl`` keeps while it recomputes the
+figures from the current netlist. The south row holds two facing pairs with
+18 um channels, terms 0 and 1 in the west and term 2 with the x buffer in
+the east, so the x buffer stays eastmost by the error unit and the
+observation pins. The capture pair stands on the north edge east of the ring
+node, and the pins keep the block's edges and order. The derivative is held
+to the same 54 +- 2 points after placement and after routing. These figures
+come from the run record First placement of derivative K3.
+
+Released databases
+~~~~~~~~~~~~~~~~~~
+
+The final DEFs of release 1.4 are the databases that the chip integrates and
+that ECO 1 starts from, so every script that later work shares with the block
+must rebuild both grades' DEFs byte for byte. ``flow/released_defs.tsv``
+holds the sha256 of each from the release runs, and
+``make check_release_def`` compares a rebuilt final DEF with it and stops on a
+difference. That step is the proof that a shared script left the block as
+released. ``make signoff`` runs it on the grade's final DEF, and ECO 1 runs it
+on its start before anything else.
+
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
 
@@ -1066,3 +1120,107 @@ SRAM's typical-only timing view with its 10% derate, so they are estimates.
 The layout's own timing report after the ECO gives them as a class
 (``into_sram``), +460.8 ps at SS in the 1.125 GHz grade and +384.1 ps in the
 1.25 GHz grade, in the release 1.4 runs (``5_4_eco_setup_slow.rpt``).
+
+Derivative K3
+-------------
+
+The derivative K3 serves a lower-cost port of the headend that needs only
+three basis terms. It is the block at K = 3 with the saturation status of
+ECO 1 built in, hardened as a macro of its own in a smaller outline, with
+spare cells designed in so that later fixes can be made in metal only. Its
+RTL, model and testbench are the released ones with ECO 1's patch applied to
+a copy, K set to 3 and the top module renamed (``make k3_source``, into
+``build/k3/source``). The released ``rtl/``, ``model/``, ``tb/`` and ``eco/``
+stay as they are.
+
+Everything in this document holds for the derivative with K = 3, including
+section Saturation status, apart from what the table lists. Clocks, modes,
+ports, pin edges and pin order, port budgets, latency, formats, commands and
+the rules of the scan chains are those of the block.
+
+======================  =======================  =======================  ==========================
+Item                    Block, release 1.4       ECO 1, release 1.5       Derivative K3
+======================  =======================  =======================  ==========================
+Top module and macro    ``ballarat_dpd``         ``ballarat_dpd``         ``ballarat_dpd_k3``
+Terms K                 4                        4                        3
+``ID``                  0xBA11_0104              0xBA11_0204              0xBA11_0203
+``SATURATION`` bits     none                     [3:0] and [16]           [2:0] and [16]
+Sticky flags            none                     5                        4
+SRAMs                   7                        7                        6
+40-bit accumulators     8                        8                        6
+Outline                 section Outline          section Outline          section Outline of
+                                                                          derivative K3
+Spare cells             none                     none                     section Spare cells of
+                                                                          derivative K3
+======================  =======================  =======================  ==========================
+
+Every view of the derivative (GDS, LEF, Liberty models, netlist) carries the
+name ``ballarat_dpd_k3``, so a chip can carry the block and the derivative
+side by side and bind each instance to its own views.
+
+Memories and loops
+~~~~~~~~~~~~~~~~~~
+
+The six SRAMs are the three term buffers and the x buffer, which stand in the
+south row with the x buffer eastmost, and the two capture memories on the
+north edge. Their outline and places are derived in section Derived sizes and
+margins, Outline of derivative K3. The three correlators hold six
+accumulators, so the accumulator loop report covers 240 data pins (three
+correlators, I and Q, 40 bits each) rather than 320. The block's worst setup
+path runs from the lag registers into a basis term's partial products and
+does not depend on K, so the derivative's setup is closed on its own layout.
+
+Spare cells of derivative K3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare cells serve no function until a fix needs them. They stand in small
+groups over the standard-cell area, none over an SRAM or in an SRAM's pin
+channel, and each group is placed at its point and then fixed. The ``clk``
+groups stand on a regular grid, so that every point of the standard-cell area
+lies within about 20 um of one. The ring domain has a group of its own at the
+ring node (``u_ring``) on the north edge, sized for a ring-side change as
+large as ECO 1's (5 flip-flops and 21 gates). The number of groups and their
+area are derived in section Derived sizes and margins, Outline of derivative
+K3.
+
+============  =====  ==============================================================
+Domain        Vt     Cells of one group
+============  =====  ==============================================================
+``clk``       LVT    2 SDFHx1, 2 NAND2x1, 2 NOR2x1, INVx1, INVx2, BUFx2, XOR2x2,
+                     AOI22x1, OAI22x1, and TIELOx1 tie cells
+``ring_clk``  RVT    6 SDFHx1, 4 NAND2x1, 4 NOR2x1, 3 INVx1, 2 INVx2, 2 BUFx2,
+                     2 XOR2x2, 2 AOI22x1, 2 OAI22x1, and TIELOx1 tie cells
+============  =====  ==============================================================
+
+The flip-flops are the block's own scan cell, and each group is in the Vt of
+its domain. Every input of a spare cell is tied low through a tie cell of its
+group, and every output is open. A spare flip-flop takes its clock from an
+ungated leaf of its own clock (for the ring group, the ``ring_clk`` tree that
+is matched to ``clk``), so that a fix needs no new clock wiring, and its scan
+input and scan enable are tied low. Spare flip-flops are never stitched into
+the chains. Full scan covers every functional register, and a spare flip-flop
+joins a chain only when a fix puts it to use.
+
+Every spare cell is named ``spare_*``, with its domain and group in the name.
+The spares are inserted after the scan stitch at global placement, so that
+the stitch never sees them. The gates and tie cells are kept from every later
+stage, with no repair, resizing or removal. The flip-flops are not kept so,
+because the clock tree builder must connect them, and a check after the clock
+tree, the repair and the ECO stage shows each one with its master, place and
+clock leaf. The floorplan and scan check counts the spares as a group of their
+own, apart from the chains. The sign-off configuration lists nothing for the
+spares, because a cell that feeds nothing makes no output for the structure
+check and no compare point for equivalence, and an entry that matches nothing
+fails.
+
+Verification of derivative K3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is signed off on its own, with ``signoff/ballarat_dpd_k3.toml``
+and the block's limits with a cell ceiling of its own. Its bench is the
+testbench of the patched copy at K = 3, with the runs of ECO 1's bench, and
+the project's four-state, two-block ring, port reset and correlator tests run
+on its sources (``make k3_scripts_rtl``). The ring test expects ``ID`` version
+2 with 3 terms. The bench measured a latency of 8 cycles in every run and 1.0
+sample per cycle in the workload, and its coverage and mutant runs passed
+(run record Bench, coverage and mutants of derivative K3).
