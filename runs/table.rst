@@ -332,3 +332,84 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 7,959
      - `release 1.5, ECO 1 <2026-12-21-release-1.5-eco1.rst>`_
+   * - 2026-12-21 derivative K3, first bench on its patched copy at K = 3 (sign-off --only lock,design,bench,coverage and --only mutants), with ECO 1's mutants again for the comparison
+     - sources only: lock, design, bench, coverage and mutants passed; 29 of 30 and 18 of 20 mutants
+     - not synthesized
+     - not synthesized
+     - not synthesized
+     - n/a
+     - n/a
+     - n/a
+     - `derivative K3 bench <2026-12-21-k3-bench.rst>`_
+   * - 2026-12-21 ECO 1 faults, accumulator reset check and CI (sign-off --only faults and --only mutants, make accumulator_reset, make ci in a fresh clone of commit 35991ee)
+     - faults 7 of 7 caught; mutants unchanged, ECO mutant 94 a survivor; accumulator reset check passed on both grades and ECO 1, failed on the bad input; make ci passed in 1,253 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO 1 faults <2026-12-21-eco1-faults.rst>`_
+   * - 2026-12-21 spare cells on the 1.125 GHz grade (trial, make spares_trial and its flow to the final DEF, 4 threads)
+     - final DEF, early sign-off of the placed DEF
+     - +22.4
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 8,029 (58 of spares)
+     - `spare cells trial <2026-12-21-spares-trial.rst>`_
+   * - 2026-12-21 derivative K3, first placement and global route of commit 58f36ea: outline from its first synthesis, spare cells
+     - global route; placed 54.64%, 368 spare cells
+     - +19.2 placed, +14.6 at global route
+     - 0
+     - +5.5 (before the ECO stage)
+     - 0
+     - not routed
+     - 6,408 placed, 6,500 at global route
+     - `K3 first placement <2026-12-21-k3-placement.rst>`_
+   * - 2026-12-21 derivative K3, routing, ECO stage and GDS of the same run
+     - GDS (flow reports); routed 55.35%; spare checks passed at every stage
+     - +26.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,546
+     - `K3 routing <2026-12-21-k3-route.rst>`_
+   * - 2026-12-21 trial round of ECO 1 with the samplers at their drivers and off the output registers' clock leaves (make eco1, sign-off --only frozen,goals,slack and --only frozen,goals,placement,routing,bench)
+     - ECO layout with GDS; frozen, slack, placement, routing, bench and goals passed; 124 cells added, 285 nets rerouted
+     - +26.9
+     - 0
+     - +12.7
+     - not reported by the incremental route
+     - 0
+     - 7,959
+     - `ECO 1 samplers at their drivers <2026-12-21-eco1-samplers.rst>`_
+   * - 2026-12-21 saturation faults at K = 3 (sign-off --only faults on both configurations, --only lock,design,bench,coverage and --only mutants on both, make bench_k_all), after the second readback in the test of a readback at an update's apply edge
+     - faults 7 of 7 at K = 3 (6 of 7 before) and 7 of 7 at K = 4; bench, coverage and mutants unchanged; bench at K = 2, 3 and 4 passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `saturation faults at K = 3 <2026-12-21-k3-faults.rst>`_
+   * - 2026-12-21 release 1.6, first part: both grades rebuilt at commit 4e05b05 against release 1.4's hashes, and ECO 1 signed off again at commit 725db46 (make eco1_signoff SIGNOFF_ARGS="--record -j 7")
+     - both DEFs equal to release 1.4's; ECO 1 SIGNOFF PASS, 30 passed, every script passed; 124 cells added, 285 nets rerouted, faults 7 of 7
+     - +26.9
+     - 0
+     - +12.7
+     - not reported by the incremental route
+     - 0
+     - 7,958
+     - `release 1.6, first part <2026-12-21-release-1.6-first-part.rst>`_
+   * - 2026-12-21 derivative K3, make LEVEL=ballarat_dpd_k3 signoff SIGNOFF_ARGS="--record -j 7" in a clean checkout of commit e353a9a, then --release and make handoff on the same layout
+     - SIGNOFF PASS, 29 passed, and 30 with --release; every project script passed; hand-off passed; 55.35% routed
+     - +27.4
+     - 0
+     - +12.7
+     - not reported by the router
+     - 0
+     - 6,546
+     - `K3 sign-off <2026-12-21-k3-signoff.rst>`_
