@@ -780,3 +780,166 @@ was written. Each row names the test or run that covers it.
        repaired like the other receivers'.
      - The ECO's ``crossings`` and ``exceptions`` checks and its scan timing
        report.
+
+Review of releases 1.4 and 1.5
+------------------------------
+
+Release 1.4 (commit 4f750c5) and release 1.5, ECO 1, were read from commit
+57c1dcd to da574af without running a flow. Each row names the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F28
+     - serious
+     - Scripts of the released flow changed after release 1.4, and the ECO's
+       ``[frozen] start`` is whatever ``make`` rebuilds, so a later edit of a
+       shared script would change the start without any check failing.
+     - ``flow/released_defs.tsv`` holds both grades' sha256 of release 1.4's
+       final DEF with its run. ``make check_release_def`` stops on a
+       difference, ``make signoff`` runs it on the grade's final DEF and
+       ECO 1 runs it on its start before it starts. The specification
+       (section Released databases) states the rule.
+     - The bad inputs of ``tests/release_def``, and the clean rebuilds of
+       both grades at commit 4e05b05 and of the 1.125 GHz grade inside the
+       ECO 1 run of commit 725db46 (run record Release 1.6, first part).
+   * - F29
+     - serious
+     - No single run at one commit backs release 1.5: its sign-off ran at
+       96aa3e5 and its scripts and hand-off at c5e91ce.
+     - The next release runs ``make signoff`` and ``make GRADE=1250
+       signoff`` from one clean checkout of its release commit, covering
+       every level.
+     - Open until the release 1.6 runs.
+   * - F30
+     - moderate
+     - The README and release notes called the 1.25 GHz grade signed off
+       while its routed utilization is a listed miss.
+     - They say that the grade passes the sign-off command but is not signed
+       off at every target, with the utilization and its cause.
+     - README and release notes 1.4.
+   * - F31
+     - moderate
+     - The faulty copies that stopped the saturation test were made by hand
+       and dropped, so a later weakening of the test would pass.
+     - Seven ``[[fault]]`` entries (``tests/faults``), each one added line of
+       ``eco/saturation.patch`` changed and the patched copy rebuilt, in the
+       configurations of ECO 1 and of the derivative. The saturation test
+       now reads back a second time before the next update, because at K = 3
+       the next clamp hid a clamp lost at a readback's own edge.
+     - The ``faults`` check of both configurations, 7 of 7 (run records ECO 1
+       faults and Saturation faults at K = 3).
+   * - F32
+     - moderate
+     - The ECO placed each new cell at the mean of its neighbours, so two
+       output samplers sat 11.4 and 20.0 um from their drivers and the
+       coefficient range samplers up to 31.4 um.
+     - A new register that samples start nets alone is placed at their
+       drivers with the gates in front of it, and no new register joins a
+       clock leaf of an output port register. The goals were renewed from
+       the trial round (at most 135 cells added and 310 nets rerouted).
+     - The trial record ECO 1 samplers at their drivers, ``make
+       eco1_samplers``, and the ECO's signed-off run of commit 725db46.
+   * - F33
+     - moderate
+     - CI ran only the ECO's bench, so the patched RTL had no mutants,
+       coverage, synthesis or equivalence there.
+     - CI runs ECO 1's bench with coverage and mutants, its accumulator
+       check, its synthesis and the equivalence of that netlist with the
+       patched RTL, and the derivative's bench, mutants and flow through
+       placement.
+     - ``make ci``.
+   * - F34
+     - minor
+     - Mutant 94 (an accumulator held out of the DSP reset) survived ECO 1's
+       mutant run, and no test stated the accumulators' reset value.
+     - The specification gives the reset value. ``make accumulator_reset``
+       binds a check into every correlator that holds each accumulator at
+       zero from a DSP reset to its first product, in every level's scripts
+       and in CI. The sign-off's bench may not reach inside the design and
+       its mutant runs simulate a flattened netlist, so the check cannot be
+       part of the sign-off's bench, and the mutant stays a survivor there.
+     - ``make accumulator_reset`` on every level, and its bad input with
+       mutant 94's change (run record ECO 1 faults).
+   * - F35
+     - minor
+     - Each level's configuration repeated the shared entries, so an edit
+       in one file left the others stale.
+     - ``signoff/ballarat_dpd_common.toml`` holds the entries that every
+       level shares, and each configuration includes it beside its limits.
+     - ``signoff validate`` of every configuration, and the sign-off runs of
+       each level.
+
+Design review of derivative K3
+------------------------------
+
+The plan's section on the derivative was read with the requirements, the
+project's specification and its floorplan and scan scripts, before the
+derivative's sources were made. Each row names the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - Spares placed before the stitch are ``SDFHx1`` cells that the stitch
+       takes into the chains, or, if it skips them, the floorplan check
+       counts about 6,230 scan cells against about 6,160 stitched.
+     - Spares are inserted after the stitch (``flow/spare_cells.tcl`` from
+       the step after global placement) with scan input and enable tied
+       low, and the check counts them as a group of their own.
+     - ``make check_floorplan`` of the derivative (``6164 of 6164 stitched,
+       54 spare flip-flops apart``) and the bad input of ``tests/spares`` that
+       stitches a spare into chain 0; the derivative's sign-off of commit
+       e353a9a.
+   * - D2
+     - serious
+     - A spare flip-flop kept from every stage cannot be reached by the
+       clock tree builder, which stops.
+     - Only spare gates and tie cells are kept from later stages. Spare
+       flip-flops are fixed in place, and ``make check_spares`` after the
+       clock tree, routing, the ECO stage and the final report holds each to
+       its master, place and an ungated clock leaf.
+     - The four ``check_spares`` stages of the derivative's runs (``54 spare
+       flip-flops on 28 ungated leaf buffers of their own clocks``) and the
+       bad inputs of ``tests/spares``.
+   * - D3
+     - moderate
+     - An entry naming ``spare_*`` in the sign-off matches no output port and
+       fails the structure check, and cells that feed nothing make no
+       compare point for equivalence.
+     - The configuration lists nothing for the spares, and the project's
+       own check accounts for them.
+     - The derivative's sign-off of commit e353a9a: ``structure``, ``equiv``,
+       ``lvs`` and ``drc`` passed with the spares in place.
+   * - D4
+     - moderate
+     - With spare flip-flops on ``clk`` leaves only, a ring-side fix like
+       ECO 1's five ``ring_clk`` flip-flops and 21 gates needs new clock
+       wiring on both trees.
+     - A ring group in RVT at ``u_ring`` holds 6 flip-flops on ungated
+       leaves of the ``ring_clk`` tree and 21 gates.
+     - The spare check's count per domain (``ring_1 has 6 flip-flops and 21
+       gates, 0.1 um from the middle of u_ring``) and its bad input without
+       the ring group.
+   * - D5
+     - minor
+     - A chip with the block and the derivative would bind every instance to
+       one LEF and one Liberty cell of the same name.
+     - The derivative's top module and every view are named
+       ``ballarat_dpd_k3`` in the patched copy and the hand-off.
+     - The derivative's hand-off read-back of its views.

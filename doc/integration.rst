@@ -15,8 +15,10 @@ these constraints (section Checks), so each grade ships only from SIGNOFF
 PASS. The ports, the ring protocol and the register map are given in the
 interface document.
 
-Both grades are signed off in release 1.4, and their views were built from
-those sign-off runs. The figures here come from the release 1.4 runs of
+Both grades pass the sign-off command in release 1.4, and their views were
+built from those sign-off runs. The 1.25 GHz grade is not signed off at every
+target: its utilization after routing (56.56%) is a listed miss, because
+synthesis at 800 ps fills more of the shared core. The figures here come from the release 1.4 runs of
 commit 4f750c5 (run record Release 1.4 runs of commit 4f750c5,
 ``runs/2026-12-21-release-1.4.rst``), whose report lines are quoted in
 ``runs/2026-12-21-release-1.4-lines.txt`` (1.125 GHz) and
@@ -153,6 +155,37 @@ than the one the sign-off picks at FF, and their late clock arrivals differ
 by 2.38 ps. Take scan patterns from the release 1.5 netlist, because the new
 registers joined the chains and 63 registers changed chain at the chain
 ends. The 1.25 GHz grade has no ECO 1 and stays at release 1.4.
+
+Derivative K3
+-------------
+
+The derivative K3 is a macro of its own, ``ballarat_dpd_k3``: K = 3 with
+ECO 1's saturation status (``ID`` 0xBA11_0203), six SRAMs and a die of 178.47
+by 113.40 um (specification and interface, sections Derivative K3). Every
+view carries that name, so your chip can hold the block and the derivative
+side by side. ``make LEVEL=ballarat_dpd_k3 handoff`` writes its views into
+``build/k3/handoff`` through the same gate and read-back as the block's:
+``ballarat_dpd_k3.gds``, ``.lef``, ``.v``, ``_SS.lib`` and ``_FF.lib``,
+``_SS.spef`` and ``_FF.spef``, ``_func.sdc`` and ``_shift.sdc``, and
+``ballarat_dpd_k3_accumulator_loops.txt`` (240 of 240). The pins keep the
+block's edges and order, spread over the derivative's shorter edges, so
+take their places from its LEF rather than from section Pins.
+
+The derivative holds 368 spare cells named ``spare_*``: 24 ``clk`` groups of
+LVT cells (two scan flip-flops, NAND2, NOR2, two inverters, a buffer, XOR2,
+AOI22, OAI22 and two tie cells) on a grid that puts every point of the
+standard-cell area within 18.87 um of a group, and one RVT group of 6
+flip-flops and 21 gates at the ring node. Their inputs are tied low and their
+outputs are open. The spare flip-flops are on ungated leaves of their own
+clock and in no scan chain, so scan patterns see none of them until a fix
+uses one.
+
+In the derivative's sign-off and hand-off (run record Sign-off of derivative
+K3, commit e353a9a) every read-back figure lies within 0.5 ps of the
+sign-off's, and the timing models give minimum periods of 862.8 ps
+(``clk``) and 879.3 ps (``ring_clk``) at SS, and 505.3 ps and 451.2 ps at
+FF. The derivative is not yet released: release 1.6 signs off every level
+from one commit.
 
 Pins
 ----

@@ -30,9 +30,14 @@ included. The 1.25 GHz grade stays at release 1.4, without the flags.
 Release 1.4
 -----------
 
-Release 1.4 is commit 4f750c5, signed off in both grades: SIGNOFF PASS with
-and without ``--release``, from one clean checkout (run record Release 1.4
-runs of commit 4f750c5). Both grades' hand-off views come from those runs.
+Release 1.4 is commit 4f750c5. Both grades pass the sign-off command, with
+SIGNOFF PASS with and without ``--release``, from one clean checkout (run
+record Release 1.4 runs of commit 4f750c5). The 1.125 GHz grade is signed off.
+The 1.25 GHz grade is not signed off at every target, because its utilization
+after routing (56.56%) is a listed miss after three attempts: synthesis at
+800 ps gives about 300 um\ :sup:`2` more logic than at 889 ps, so its
+scan-swapped netlist already fills 54.91% of the shared core before the clock
+trees, repair and hold buffers add theirs. Both grades' hand-off views come from those runs.
 The RTL, pins, SRAM positions and outline are those of release 1.3. Commit
 2601b9d renews the hand-off read-back's list of differences from these runs
 and changes no view.

@@ -7,10 +7,16 @@ its DSP clock, and adapts the coefficients from the observed DAC output. It
 is hardened as one flat ASAP7 macro with seven 256x64 SRAMs, and the chip places
 four copies, one per DAC port. It comes in two speed grades with the same RTL,
 ports, pins, SRAMs and outline: 1.125 GHz (`clk` at 889 ps) and 1.25 GHz (`clk`
-at 800 ps). Release 1.4 (commit 4f750c5) is signed off in both grades, and
-release 1.5 adds ECO 1, the saturation status (`SATURATION` at 0x0E, `ID`
+at 800 ps). Release 1.4 (commit 4f750c5) is signed off in the 1.125 GHz
+grade. The 1.25 GHz grade passes the sign-off command but is not signed off at
+every target, because its utilization after routing (56.56%) is a listed miss
+after three attempts. Release 1.5 adds ECO 1, the saturation status (`SATURATION` at 0x0E, `ID`
 version 2), to the 1.125 GHz grade's layout as an all-layer functional ECO,
-also signed off (see the [release notes](doc/release-notes.rst)).
+also signed off (see the [release notes](doc/release-notes.rst)). The
+derivative K3 (`ballarat_dpd_k3`) is the block at K = 3 with ECO 1's
+saturation status and six SRAMs in an outline of its own, with spare cells
+for later fixes in metal only. It passes the sign-off but is not yet
+released.
 
 ![Placement of the 1.125 GHz grade, 195.6 by 123.7 um, with its SRAMs and pin groups](runs/ballarat_dpd.png)
 
@@ -55,9 +61,13 @@ that mean. The receivers between the clocks are timed with the chip's 20 ps
 between the two test clock pins added to their uncertainty, both ways, so
 their slack is the margin that remains beyond that budget.
 
-Both grades are signed off by the sign-off command. The 1.25 GHz grade's
-utilization after routing, 56.56%, is over the specification's 54 +- 2 points
-after three attempts ([record](runs/2026-12-20-area-1250.rst)). The sign-off
+Both grades pass the sign-off command, but only the 1.125 GHz grade is signed
+off at every target. The 1.25 GHz grade is not, because its utilization after
+routing, 56.56%, is over the specification's 54 +- 2 points after three
+attempts ([record](runs/2026-12-20-area-1250.rst)). The cause is that
+synthesis at 800 ps gives about 300 um2 more logic than at 889 ps, so that
+grade's scan-swapped netlist already fills 54.91% of the core that both grades
+share before the clock trees, repair and hold buffers add theirs. The sign-off
 command does not judge that target, so it stands in `tb/pending` as a project
 row with the exact line that the outline report gives, which `make
 report_outline` holds it to.
@@ -82,31 +92,91 @@ sources, and signed it off: SIGNOFF PASS with 29 checks passed, and with
 The patch of the RTL, model and testbench is `eco/saturation.patch`, which
 make applies to a copy under `build/eco1`.
 
-| Target | Goal or specification | ECO 1 |
-|---|---|---|
-| Cells added | at most 140, from the trial round | 127 |
-| Cells removed, resized, moved | none | none |
-| Nets rerouted | at most 300, from the trial round | 275 |
-| Ports, pins, pin order, outline, placement | unchanged | unchanged (`frozen`) |
-| DSP clock, setup | 889 ps at SS | +26.9 ps, as release 1.4 |
-| Hold | met at FF | +12.7 ps in both modes, as release 1.4 |
-| East outputs | 65% of the period | +80.4 ps at SS (+80.8 in release 1.4) |
-| Cells, utilization, SLVT | 54 +- 2 points, at most 35% SLVT | 54,100 cells, 55.21% routed, 11.16% |
-| Bench | bit-exact, K = 2, 3 and 4 | every run passed, with the saturation test |
+The ECO stage now places each new register that samples start nets at their
+drivers, and keeps new registers off the clock leaves of the output port
+registers. Signed off again from a clean checkout of commit 725db46 (`make
+eco1_signoff SIGNOFF_ARGS="--record -j 7"`), it gave SIGNOFF PASS with 30
+checks passed, the seven saturation faults included, and every project
+script passed ([record](runs/2026-12-21-release-1.6-first-part.rst),
+[samplers](runs/2026-12-21-eco1-samplers.rst)). That layout is not yet
+released, and its `--release` run has not been repeated.
+
+| Target | Goal or specification | Release 1.5 | Commit 725db46 |
+|---|---|---|---|
+| Cells added | at most 140, then 135, from the trial rounds | 127 | 124 |
+| Cells removed, resized, moved | none | none | none |
+| Nets rerouted | at most 300, then 310, from the trial rounds | 275 | 285 |
+| Ports, pins, pin order, outline, placement | unchanged | unchanged (`frozen`) | unchanged (`frozen`) |
+| DSP clock, setup | 889 ps at SS | +26.9 ps, as release 1.4 | +26.9 ps |
+| Hold | met at FF | +12.7 ps in both modes | +12.7 ps in both modes |
+| East outputs | 65% of the period | +80.4 ps at SS (+80.8 in release 1.4) | +80.3 ps at SS |
+| Output samplers from their drivers | beside them | up to 20.0 um | 0.3 to 2.2 um |
+| Cells, utilization, SLVT | 54 +- 2 points, at most 35% SLVT | 54,100 cells, 55.21% routed, 11.16% | 55.21% routed |
+| Bench | bit-exact, K = 2, 3 and 4 | every run passed, with the saturation test | every run passed, faults 7 of 7 |
 
 The project's scripts passed on the ECO layout and its patched sources, and
-its hand-off passed the same gate and read-back. The 1.25 GHz grade stays at
-release 1.4, without the flags.
+its hand-off passed the same gate and read-back in release 1.5. The ECO's
+configuration lists seven faults of the saturation status (`tests/faults`),
+each one line of `eco/saturation.patch` changed, and the bench stops every
+one. The 1.25 GHz grade stays at release 1.4, without the flags.
+
+## Derivative K3
+
+The derivative is a level of its own, `ballarat_dpd_k3`, whose top module
+and views carry that name. `make LEVEL=ballarat_dpd_k3` builds it into
+`build/k3` from a copy of the released sources with `eco/saturation.patch`
+applied and K set to 3 (`make k3_source`). Its outline was derived from its
+first synthesis by the block's rule and is fixed from then on
+(specification, section Outline of derivative K3). `make
+LEVEL=ballarat_dpd_k3 signoff SIGNOFF_ARGS="--record -j 7"` in a clean
+checkout of commit e353a9a gave SIGNOFF PASS with 29 checks passed, and every
+project script passed. On the same layout `--release` gave SIGNOFF PASS with
+30, and `make LEVEL=ballarat_dpd_k3 handoff` shipped every view as
+`ballarat_dpd_k3` and read it back within 0.5 ps of the sign-off
+([record](runs/2026-12-21-k3-signoff.rst)). The
+release of every level from one commit, release 1.6, is still to be run.
+
+| Target | Specification | Derivative K3, commit e353a9a |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks passed, the seven saturation faults included, and PASS with `--release` (30) |
+| DSP clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty | +27.4 ps at SS, a correlator's product (`g_corr[1].u_correlator.term_q[9]` to `qq_high[14]`) |
+| Hold | met at FF | +12.7 ps at FF in the functional and the test mode |
+| Test mode | 100 MHz on 8 chains, clock pins within 20 ps | +4.05 ns setup at SS; receivers between the clocks +15.0 ps at FF beyond the budget |
+| Port budgets and skew | as the block | east outputs +98.3 ps at SS; skew at the port registers 5.0 ps (`clk`, SS) |
+| Latency, throughput | at most 10 cycles, fixed; 1 sample per cycle | 8 cycles in every run; 1.0 |
+| Cells | about 42,000 (at most 84,000) | 40,606 at synthesis, 44,052 after layout with 368 spare cells |
+| Outline | near 1.6:1 at 54%, 54 +- 2 points | die 178.47 by 113.40 um (20,238 um2), core 1.585:1, 54.64% placed, 55.35% routed |
+| Spare cells | `clk` groups within about 20 um of every point; a ring group of at least 5 flip-flops and about 21 gates | 24 `clk` groups of 12 LVT cells and 2 ties, every point within 18.87 um; one RVT ring group of 6 flip-flops and 21 gates at `u_ring`; none in a chain |
+| Static IR drop | within 2.5% per rail | 0.50% VDD, 0.46% VSS at 61.6 mW (estimate) |
+| SLVT share | at most 35% | 13.19% |
+| Accumulator loops | closed, no exception | 240 of 240 |
+| DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts |
 
 ## What is closed and what is open
 
 Closed: every target of the specification for the 1.125 GHz grade, and every
 target of the 1.25 GHz grade but its utilization after routing, at SS and FF,
 in the functional and the test mode, signed off by the sign-off command with
-and without `--release`; the hand-off of both grades from those runs.
+and without `--release`; the hand-off of both grades from those runs. Both
+grades' final DEFs rebuild byte for byte as release 1.4 gave them, and `make
+check_release_def` proves it before every sign-off of a grade and before
+ECO 1 starts. ECO 1 with its samplers at their drivers and the derivative K3
+each passed the sign-off and every project script
+([ECO 1](runs/2026-12-21-release-1.6-first-part.rst),
+[K3](runs/2026-12-21-k3-signoff.rst)).
 
 Open, and stated in the documents:
 
+- Release 1.6, every level signed off from one commit, is not yet run. The
+  derivative's outline is not yet a locked goal, so its sign-off held only
+  the bench's latency and throughput among the goals.
+- The derivative's mutant run has three survivors: a bit of term 1's valid
+  flag copy, which only an AND of all three copies uses, the x buffer's SRAM
+  enable stuck high, as in the block, and a bit of the accumulator's lower
+  limit, which the correlator's own test catches.
+- Three of ECO 1's output samplers read their select through an inverter or
+  AO21 of the patch's synthesis, so their start nets gain a gate input rather
+  than one flip-flop input.
 - The 1.25 GHz grade's utilization after routing, 56.56%, is over 54 +- 2
   points. Synthesis at 800 ps leaves the layout about 256 um2 of the band,
   and the layout's clock trees, setup repair and hold buffers need more. The
@@ -129,11 +199,19 @@ Open, and stated in the documents:
 - The shipped constraints of the 1.125 GHz grade refer the port budgets to
   another register than the sign-off picks at each corner, up to 1.13 ps
   apart (2.38 ps in ECO 1), and the read-back lists those differences.
-- ECO 1's mutant run has a fourth survivor in released logic: the
-  correlator's accumulator held out of the DSP reset, which release 1.4's
-  runs set aside by rule. A DSP reset also sets `freeze`, and only a commit,
-  which clears the accumulators, ends it, so the old value never reaches a
-  port. A trial test saw no difference, and no proof was made.
+- ECO 1's mutant run has a fourth survivor in released logic, mutant 94:
+  the correlator's accumulator held out of the DSP reset. A DSP reset also
+  sets `freeze`, and only a commit, which clears the accumulators, ends it,
+  so the old value never reaches a port. The block's mutant runs set it
+  aside after the sign-off's own analysis, which runs out of time on the
+  patched copy.
+  `make accumulator_reset` binds a check into every correlator of the RTL
+  that holds each accumulator at zero from a DSP reset to its first product.
+  It passes every testbench run of both grades and of ECO 1, and stops a
+  copy with mutant 94's change at the first mid-traffic reset. The sign-off's
+  bench may not reach inside the design, and its mutant runs simulate a
+  flattened netlist, so the mutant stays a survivor there
+  ([record](runs/2026-12-21-eco1-faults.rst)).
 
 ## Using it
 
@@ -151,21 +229,26 @@ tools named in [tools/README.rst](tools/README.rst), where every tool-specific
 file lives.
 
 The targets below build the 1.125 GHz grade into `build`, and with `GRADE=1250`
-the 1.25 GHz grade into `build/grade1250`. `make ci` and `make outline_match`
-cover both grades.
+the 1.25 GHz grade into `build/grade1250`. With `LEVEL=ballarat_dpd_k3` they
+build the derivative K3 (`ballarat_dpd_k3`, K = 3 with ECO 1's saturation
+status, in its own outline) into `build/k3`. `make ci` covers both grades and
+the derivative, `make outline_match` both grades.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both grades in turn: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts; then ECO 1's lock, design description and bench on its patched copy |
+| `make ci` | the test command, for both grades in turn: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset, accumulator reset and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts; then, on ECO 1's patched copy, its bench, coverage and mutants, the accumulator reset check, synthesis and equivalence of its netlist; then the derivative K3's lock, design description, bench, coverage, mutants and bench figures on its patched copy at K = 3 (`make ci_k3_bench`), and its flow through placement with the floorplan check, equivalence of its placed netlist and the early sign-off (`make ci_k3_flow`) |
 | `make synth` | synthesis into `build/synth` |
 | `make counts` | synthesis at K = 2, 3 and 4 into `runs/cell_counts.csv` |
 | `make place` | the layout flow through placement into `build/flow` |
 | `make final` | the flow to the routed, filled and merged GDS |
-| `make signoff` | rebuilds what is missing, runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the floorplan check and the bench at K = 2, 3 and 4 among them, and, for the 1.125 GHz grade, ECO 1 with its own sign-off and scripts; it fails when a sign-off or any script fails |
+| `make signoff` | rebuilds what is missing, compares the grade's final DEF with release 1.4's (`make check_release_def`), runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the floorplan check and the bench at K = 2, 3 and 4 among them, and, for the 1.125 GHz grade, ECO 1 and then the derivative K3, each with its own sign-off and scripts; it fails when a sign-off or any script fails |
 | `make bench_one RUN_FILE=F` | one run of the testbench on the RTL with the plusargs of file F |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back |
-| `make eco1_signoff` | ECO 1 on the 1.125 GHz grade's routed database, its sign-off and the project's scripts on it, into `build/eco1` (`make eco1` builds it alone, `make eco1_handoff` writes its views) |
+| `make eco1_signoff` | ECO 1 on the 1.125 GHz grade's routed database, its sign-off and the project's scripts on it, into `build/eco1` (`make eco1` builds it alone, `make eco1_samplers` reports the new registers that sample start nets against their drivers, `make eco1_handoff` writes its views) |
+| `make k3_source`, `make k3_scripts` | the derivative K3's patched sources at K = 3 in `build/k3/source`, and the project's scripts on them (`make k3_scripts_rtl`), on its netlist (`make k3_scripts_netlist`) and on its layout and sign-off run (`make k3_scripts_layout`), into `build/k3` |
 | `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
+| `make check_spares STAGE=4_cts` | holds the spare cells of a later stage (`4_cts`, `5_route`, `5_4_eco` or `6_final`) to the placed design: masters, places, ties and ungated clock leaves; the placed design's own spare check runs in `make check_floorplan` with `DPD_SPARES=1` |
+| `make spares_trial` | the grade's flow with spare cells in `build/spares_trial`, through the clock tree, with both spare checks |
 
 `make signoff` rebuilds a grade from a clean checkout. In the release runs of
 commit 4f750c5 both grades ran side by side in one checkout and took 60 and 57
