@@ -184,6 +184,23 @@ accumulator_reset: $(ACCUMULATOR_RESET_SOURCES) $(DESIGN_DESCRIPTION)
 	elif [ $$products -eq 0 ]; then echo "ACCUMULATOR RESET FAIL: no accumulator took a product after a DSP reset"; exit 1; \
 	else echo "ACCUMULATOR RESET PASS: every run, $$products first products after a DSP reset"; fi
 
+# Alignment unit's outputs against the specification's offsets and fill rule, with gaps in the valid flags at odd
+# and even delays, on the RTL. Every term carries the same valid flag and the top takes only their AND, so a wrong
+# flag of one term reaches no port, and the test drives dpd_align alone. The package and SRAM wrapper are those of
+# the design description. ALIGN_VALID_ALIGN names another alignment source, such as the bad input of tests/align_valid.
+ALIGN_VALID_DIR ?= $(CHECKS_DIR)/align_valid
+ALIGN_VALID_BENCH = tests/align_valid/align_valid_tb.sv
+ALIGN_VALID_ALIGN ?= $(filter %/dpd_align.sv,$(DESIGN_FILES))
+ALIGN_VALID_RTL = $(filter %/dpd_pkg.sv %/dpd_sram_256x64.sv,$(DESIGN_FILES)) $(ALIGN_VALID_ALIGN)
+
+.PHONY: align_valid
+align_valid: $(ALIGN_VALID_RTL) $(ALIGN_VALID_BENCH) tb/fakeram_256x64.sv $(DESIGN_DESCRIPTION)
+	test $(words $(ALIGN_VALID_RTL)) -eq 3 || { echo "align valid: $(DESIGN_DESCRIPTION) gives no package, SRAM wrapper or alignment source"; exit 1; }
+	mkdir -p $(ALIGN_VALID_DIR)
+	@echo "align valid: package $(firstword $(ALIGN_VALID_RTL)), alignment $(ALIGN_VALID_ALIGN)"
+	@$(call sim_run,$(ALIGN_VALID_DIR)/rtl.log,ALIGN VALID PASS,--top align_valid_tb $(ALIGN_VALID_RTL) \
+	  tb/fakeram_256x64.sv $(ALIGN_VALID_BENCH))
+
 # Correlator accumulators driven to their 40-bit limits, on the RTL
 CORRELATOR_DIR ?= $(CHECKS_DIR)/correlator
 CORRELATOR_RTL ?= rtl/dpd_pkg.sv rtl/dpd_clock_gate.sv rtl/dpd_correlator.sv
