@@ -39,8 +39,8 @@ ci_eco1:
 	@cat $(CI_DIR)/times.txt
 	@echo "ci, ECO 1: $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"
 
-# Derivative K3's patched copy at K = 3: its lock, design description, bench, coverage and mutants, and the
-# latency and throughput of its bench runs
+# Derivative K3's patched copy at K = 3: its lock, design description, bench, coverage and mutants, the accumulator
+# reset check, the alignment unit's valid flags, and the latency and throughput of its bench runs
 ci_k3_bench: CI_DIR = $(K3_DIR)/ci
 
 ci_k3_bench:
@@ -50,6 +50,7 @@ ci_k3_bench:
 	@$(call ci_step,k3_bench,signoff run $(K3_SIGNOFF_CONFIG) -j $(CI_CORES) --only $(SIGNOFF_BENCH) --out $(CI_DIR)/bench)
 	@$(call ci_step,k3_mutants,signoff run $(K3_SIGNOFF_CONFIG) -j $(CI_CORES) --only mutants --out $(CI_DIR)/mutants)
 	@$(call ci_step,k3_accumulator,$(MAKE) --no-print-directory accumulator_reset $(K3_SETTINGS))
+	@$(call ci_step,k3_align_valid,$(MAKE) --no-print-directory align_valid $(K3_SETTINGS))
 	@$(call ci_step,k3_figures,$(MAKE) --no-print-directory report_figures $(K3_SETTINGS) BENCH_LOGS=$(CI_DIR)/bench/bench REPORTS_DIR=$(CI_DIR))
 	@echo "== step times"
 	@cat $(CI_DIR)/times.txt
@@ -71,6 +72,7 @@ ci_grade:
 	@$(call ci_step,ring_pair,$(MAKE) --no-print-directory ring_pair)
 	@$(call ci_step,port_reset,$(MAKE) --no-print-directory port_reset)
 	@$(call ci_step,accumulator,$(MAKE) --no-print-directory accumulator_reset)
+	@$(call ci_step,align_valid,$(MAKE) --no-print-directory align_valid)
 	@$(call ci_step,correlator,$(MAKE) --no-print-directory correlator)
 	@$(call ci_step,bench_k,$(MAKE) --no-print-directory bench_k_all)
 	@echo "== step times"

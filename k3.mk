@@ -94,6 +94,8 @@ k3_scripts_rtl: $(K3_SOURCE)/applied $(K3_TEST_COPIES)
 	  PORT_RESET_PROBE=$(K3_TESTS)/port_reset/port_reset_probe.sv || failed="$$failed port_reset"; \
 	echo "k3 scripts: accumulator reset"; \
 	$(MAKE) --no-print-directory accumulator_reset $(K3_SETTINGS) || failed="$$failed accumulator_reset"; \
+	echo "k3 scripts: alignment valid flags"; \
+	$(MAKE) --no-print-directory align_valid $(K3_SETTINGS) || failed="$$failed align_valid"; \
 	echo "k3 scripts: correlator"; \
 	$(MAKE) --no-print-directory correlator $(K3_SETTINGS) CORRELATOR_RTL="$(K3_CORRELATOR_RTL)" || failed="$$failed correlator"; \
 	echo "k3 scripts: bench at K = 3 in the simulator"; \
