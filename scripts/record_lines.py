@@ -7,7 +7,6 @@ import os
 import re
 import sys
 
-LOOPS = "handoff/ballarat_dpd_accumulator_loops.txt"
 READBACK = "handoff/work/readback_summary.txt"
 SCAN = "reports/scan_timing.txt"
 FLOORPLAN = "reports/check_floorplan.txt"
@@ -25,8 +24,8 @@ def item(check, name):
     return ("item", check, name)
 
 
-def insertion(corner, pin, arc):
-    return ("insertion", corner, pin, arc)
+def insertion(top, corner, pin, arc):
+    return ("insertion", top, corner, pin, arc)
 
 
 def items(check):
@@ -35,9 +34,15 @@ def items(check):
 
 # Flow folders and stage names of each variant
 # A variant's build folder holds its flow as a grade's does, such as build/eco1/flow for ECO 1.
+# The derivative K3 runs the block's flow under its own top module, with three terms: six correlator loops, six SRAMs,
+# and spare cells checked after each stage from the clock tree on.
 VARIANTS = {
-    "base": dict(stage="5_4_eco", rounds=("5_4_eco_1", "5_4_eco_2")),
-    "eco1": dict(stage="eco1_2_repair", rounds=("eco1_2_repair_1", "eco1_2_repair_2")),
+    "base": dict(stage="5_4_eco", rounds=("5_4_eco_1", "5_4_eco_2"), top="ballarat_dpd", eco=False, terms=4, srams=7,
+                 spare_stages=(), bench_k=(2, 3, 4), supply_shapes=19),
+    "eco1": dict(stage="eco1_2_repair", rounds=("eco1_2_repair_1", "eco1_2_repair_2"), top="ballarat_dpd", eco=True,
+                 terms=4, srams=7, spare_stages=(), bench_k=(2, 3, 4), supply_shapes=19),
+    "k3": dict(stage="5_4_eco", rounds=("5_4_eco_1", "5_4_eco_2"), top="ballarat_dpd_k3", eco=False, terms=3, srams=6,
+               spare_stages=("4_cts", "5_route", "5_4_eco", "6_final"), bench_k=(3,), supply_shapes=17),
 }
 
 
@@ -45,9 +50,15 @@ VARIANTS = {
 # A path starting with {signoff} lies in the sign-off run's folder. "within" takes the lines from the first match of
 # its start pattern up to the next match of its end pattern.
 def subjects(variant):
-    eco = variant != "base"
-    FLOW = f"flow/reports/asap7/ballarat_dpd/{variant}"
-    LOGS = f"flow/logs/asap7/ballarat_dpd/{variant}"
+    settings = VARIANTS[variant]
+    eco = settings["eco"]
+    top = settings["top"]
+    loops = 2 * settings["terms"]
+    srams = settings["srams"]
+    flow_variant = "base" if variant == "k3" else variant
+    FLOW = f"flow/reports/asap7/{top}/{flow_variant}"
+    LOGS = f"flow/logs/asap7/{top}/{flow_variant}"
+    LOOPS = f"handoff/{top}_accumulator_loops.txt"
     stage = VARIANTS[variant]["stage"]
     first_round, second_round = VARIANTS[variant]["rounds"]
     return [
@@ -110,6 +121,13 @@ def subjects(variant):
                 lines(FLOORPLAN, r"^\d+ passed, \d+ failed$"),
             ]),
         ]),
+        *([("Spare cells after each stage", [
+            lines("reports/check_floorplan.txt", r"^spare cells of ", minimum=0),
+            lines("reports/check_floorplan.txt", r"^(PASS|FAIL): (spare |spares |ring group|scan chains)", minimum=1),
+            *[lines(f"reports/check_spares_{spare_stage}.txt", r"^(spare cells of |(PASS|FAIL): |\d+ passed, \d+ failed$)",
+                    minimum=2)
+              for spare_stage in settings["spare_stages"]],
+        ])] if settings["spare_stages"] else []),
         ("SLVT share", [
             lines("reports/vt.txt", r"^(SLVT|LVT|RVT|total)\s+\d+", minimum=4),
             lines("reports/vt.txt", r"^(SLVT share|PASS|FAIL)", minimum=2),
@@ -135,7 +153,7 @@ def subjects(variant):
             figure("internal_power_mw"),
             figure("switching_power_mw"),
             figure("leakage_power_mw"),
-            lines("{signoff}/power/instances.tsv", r"^\S+\tfakeram_256x64\t", minimum=7),
+            lines("{signoff}/power/instances.tsv", r"^\S+\tfakeram_256x64\t", minimum=srams),
         ]),
         ("Static IR drop", [
             item("ir", "drop/VDD"),
@@ -156,8 +174,8 @@ def subjects(variant):
             lines("reports/figures.txt", r"^(PASS|FAIL)"),
         ]),
         ("Bench at each term count", [
-            lines("checks/bench_k/figures.txt", r"^[234]\s+\d+/\d+\s", minimum=3),
-            *[lines(f"checks/bench_k/k{k}/verdicts.txt", r"^\S+ (pass|FAIL)$", minimum=12) for k in (2, 3, 4)],
+            lines("checks/bench_k/figures.txt", r"^[234]\s+\d+/\d+\s", minimum=len(settings["bench_k"])),
+            *[lines(f"checks/bench_k/k{k}/verdicts.txt", r"^\S+ (pass|FAIL)$", minimum=12) for k in settings["bench_k"]],
         ]),
         ("Project simulations", [
             lines("checks/scan/scan_lag0.log", r"^SCAN SHIFT (PASS|FAIL)"),
@@ -172,13 +190,13 @@ def subjects(variant):
         ]),
         ("Accumulator loops on the sign-off's parasitics", [
             lines("reports/accumulators.txt", r"^Endpoints: "),
-            lines("reports/accumulators.txt", r"^g_corr\[\d\]\.u_correlator\s+[iq]\s+\d+", minimum=8),
+            lines("reports/accumulators.txt", r"^g_corr\[\d\]\.u_correlator\s+[iq]\s+\d+", minimum=loops),
             lines("reports/accumulators.txt", r"^total\s+\d+"),
             lines("reports/accumulators.txt", r"^(PASS|FAIL)"),
         ]),
         ("Accumulator loops of the hand-off", [
             lines(LOOPS, r"^Endpoints: "),
-            lines(LOOPS, r"^g_corr\[\d\]\.u_correlator\s+[iq]\s+\d+", minimum=8),
+            lines(LOOPS, r"^g_corr\[\d\]\.u_correlator\s+[iq]\s+\d+", minimum=loops),
             lines(LOOPS, r"^total\s+\d+"),
             lines(LOOPS, r"^(PASS|FAIL)"),
         ]),
@@ -232,22 +250,22 @@ def subjects(variant):
             lines(f"{LOGS}/{stage}.log", r"^ECO result: worst hold "),
         ]),
         ("SRAM clock leads and paths into the SRAMs", [
-            lines(f"{FLOW}/{stage}_sram_clocks.rpt", r"u_ram\s+from \S+\s+through \S+\s+\d+ registers, ahead by", minimum=7),
+            lines(f"{FLOW}/{stage}_sram_clocks.rpt", r"u_ram\s+from \S+\s+through \S+\s+\d+ registers, ahead by", minimum=srams),
             lines(f"{FLOW}/{stage}_setup_slow.rpt", r"^class\s+worst_ps"),
             lines(f"{FLOW}/{stage}_setup_slow.rpt", r"^into_sram\s+[-\d.]+\s"),
         ]),
         ("SRAM positions", [
-            lines("flow/results/final/ballarat_dpd.def", r"^\s+- u_\S+\.u_ram fakeram_256x64 \+ FIXED \(", minimum=7),
+            lines(f"flow/results/final/{top}.def", r"^\s+- u_\S+\.u_ram fakeram_256x64 \+ FIXED \(", minimum=srams),
         ]),
         ("Port budgets of the shipped constraints", [
-            lines("handoff/ballarat_dpd_func.sdc",
+            lines(f"handoff/{top}_func.sdc",
                   r"^set_(input|output)_delay .*\[get_ports \{(x_in_data|obs_in_data|y_out_data|ring_in_data|ring_out_data|scan_in)\[[01]\]\}\]$",
                   minimum=14),
-            lines("handoff/ballarat_dpd_shift.sdc", r"^set_input_delay .*\[get_ports \{scan_en\}\]$", minimum=2),
+            lines(f"handoff/{top}_shift.sdc", r"^set_input_delay .*\[get_ports \{scan_en\}\]$", minimum=2),
         ]),
         ("Hand-off status", [
-            lines("handoff/ballarat_dpd_status.txt", r"^Ballarat-DPD hand-off views from sign-off run "),
-            lines("handoff/ballarat_dpd_status.txt", r"^Signed off: "),
+            lines(f"handoff/{top}_status.txt", r"^Ballarat-DPD hand-off views from sign-off run "),
+            lines(f"handoff/{top}_status.txt", r"^Signed off: "),
             lines(READBACK, r"^Hand-off read-back against sign-off run "),
         ]),
         ("Hand-off read-back against the sign-off", [
@@ -263,15 +281,17 @@ def subjects(variant):
             lines(READBACK, r"^Timing models, minimum period"),
             lines("handoff/work/check_lef.log", r"^Handoff check: (clock_to_output_(early|late)_ps|minimum_period_(clk|ring_clk)_ps) ",
                   minimum=4),
-            *[insertion(corner, pin, arc) for corner in ("SS", "FF") for pin in ("clk", "ring_clk")
+            *[insertion(top, corner, pin, arc) for corner in ("SS", "FF") for pin in ("clk", "ring_clk")
               for arc in ("min_clock_tree_path", "max_clock_tree_path")],
         ]),
         ("Hand-off netlist and abstract", [
             lines("handoff/work/views.log", r"^Handoff: netlist leaves out \d+ of \d+ instances"),
             lines("handoff/work/check_netlist_func_SS.log", r"^Handoff check: \d+ instances, \d+ nets"),
             lines("handoff/work/check_lef.log", r"^Handoff check: (macro of|\d+ signal pins|supply pin|obstructions on)", minimum=5),
-            lines("handoff/ballarat_dpd.lef", r"^\s+(LAYER|RECT) ", within=(r"^  PIN VDD$", r"^  END VDD$"), minimum=19),
-            lines("handoff/ballarat_dpd.lef", r"^\s+(LAYER|RECT) ", within=(r"^  PIN VSS$", r"^  END VSS$"), minimum=19),
+            lines(f"handoff/{top}.lef", r"^\s+(LAYER|RECT) ", within=(r"^  PIN VDD$", r"^  END VDD$"),
+                  minimum=settings["supply_shapes"]),
+            lines(f"handoff/{top}.lef", r"^\s+(LAYER|RECT) ", within=(r"^  PIN VSS$", r"^  END VSS$"),
+                  minimum=settings["supply_shapes"]),
         ]),
     ]
 
@@ -382,8 +402,8 @@ def json_checks(build, signoff, cache):
     return path, found
 
 
-def lib_insertion(build, cache, corner, pin, arc):
-    path = f"handoff/ballarat_dpd_{corner}.lib"
+def lib_insertion(build, cache, top, corner, pin, arc):
+    path = f"handoff/{top}_{corner}.lib"
     text = read_lines(build, path, cache)
     first = next((n for n, line in enumerate(text) if line.strip() == f'pin("{pin}") {{'), None)
     if first is None:
@@ -430,7 +450,8 @@ def layout_hash(build, signoff, cache, variant):
     inputs = json.loads("\n".join(text)).get("inputs", {})
 
     # Take the variant's own DEF, since an ECO's run reads its start's final DEF too
-    ending = "flow/results/final/ballarat_dpd.def" if variant == "base" else f"{variant}/flow/results/final/ballarat_dpd.def"
+    top = VARIANTS[variant]["top"]
+    ending = f"{variant}/flow/results/final/{top}.def" if VARIANTS[variant]["eco"] else f"flow/results/final/{top}.def"
     for name, digest in inputs.items():
         if name.endswith(ending):
             return f"{name} sha256 {digest[:16]}"
@@ -441,7 +462,7 @@ def main():
     parser = argparse.ArgumentParser(description="Print the report lines behind the documents' figures for one build")
     parser.add_argument("build", help="build folder of one grade or ECO, such as build, build/grade1250 or build/eco1")
     parser.add_argument("--variant", choices=sorted(VARIANTS), default="base",
-                        help="flow variant of the build folder, eco1 for ECO 1 (default: base)")
+                        help="flow variant of the build folder, eco1 for ECO 1 or k3 for the derivative K3 (default: base)")
     parser.add_argument("--signoff", help="sign-off run folder (default: BUILD/signoff/full)")
     parser.add_argument("--out", help="file to write, only when every line is found")
     parser.add_argument("--without-handoff", action="store_true",
