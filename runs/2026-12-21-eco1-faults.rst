@@ -1,6 +1,13 @@
 ECO 1 faults, accumulator reset check and CI
 ============================================
 
+.. note::
+
+   The commits that this record names (such as 4e05b05, 725db46, e353a9a and
+   64c1660) were made in a working history that was not kept. Their content
+   stands in commits 51290f1 to c47eacc, and record Release 1.6 runs every
+   level again from a clean checkout of commit c47eacc.
+
 ECO 1's saturation test had been seen to stop ten faulty copies of the
 patched RTL, made by hand and then dropped, so a later edit that weakened the
 test would pass unnoticed. Mutant 94 of the ECO's mutant run, the

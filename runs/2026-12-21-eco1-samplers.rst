@@ -1,6 +1,13 @@
 ECO 1 samplers at their drivers
 ===============================
 
+.. note::
+
+   The commits that this record names (such as 4e05b05, 725db46, e353a9a and
+   64c1660) were made in a working history that was not kept. Their content
+   stands in commits 51290f1 to c47eacc, and record Release 1.6 runs every
+   level again from a clean checkout of commit c47eacc.
+
 ECO 1 takes the saturation selects of the final addition and its valid bit
 into five new flip-flops, ``u_filter.clipped_above[1:0]``,
 ``u_filter.clipped_below[1:0]`` and ``u_filter.clipped_valid``, which are

@@ -1,6 +1,13 @@
 Saturation faults at K = 3
 ==========================
 
+.. note::
+
+   The commits that this record names (such as 4e05b05, 725db46, e353a9a and
+   64c1660) were made in a working history that was not kept. Their content
+   stands in commits 51290f1 to c47eacc, and record Release 1.6 runs every
+   level again from a clean checkout of commit c47eacc.
+
 The derivative's sign-off lists the seven faults of ECO 1's saturation status,
 each rebuilt into its own patched copy at K = 3 by ``make k3_source``. Its
 faults check stopped six. The copy with ``coefficient_event_lost_at_readback``,

@@ -1,6 +1,13 @@
 First placement of derivative K3
 ================================
 
+.. note::
+
+   The commits that this record names (such as 4e05b05, 725db46, e353a9a and
+   64c1660) were made in a working history that was not kept. Their content
+   stands in commits 51290f1 to c47eacc, and record Release 1.6 runs every
+   level again from a clean checkout of commit c47eacc.
+
 The derivative K3 is the released block at K = 3 with the saturation status
 of ECO 1, as ``make k3_source`` copies it under ``build/k3/source``.
 ``make LEVEL=ballarat_dpd_k3 final`` synthesized it at 889 ps and took it

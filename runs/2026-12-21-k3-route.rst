@@ -1,6 +1,13 @@
 Routing, ECO and GDS of derivative K3
 =====================================
 
+.. note::
+
+   The commits that this record names (such as 4e05b05, 725db46, e353a9a and
+   64c1660) were made in a working history that was not kept. Their content
+   stands in commits 51290f1 to c47eacc, and record Release 1.6 runs every
+   level again from a clean checkout of commit c47eacc.
+
 The run of the record First placement of derivative K3 went on from global
 routing, which had no overflow and +14.6 ps of setup slack at SS, through
 detailed routing, the two rounds of the ECO stage on extracted wires and the

@@ -1,6 +1,13 @@
 Sign-off of derivative K3
 =========================
 
+.. note::
+
+   The commits that this record names (such as 4e05b05, 725db46, e353a9a and
+   64c1660) were made in a working history that was not kept. Their content
+   stands in commits 51290f1 to c47eacc, and record Release 1.6 runs every
+   level again from a clean checkout of commit c47eacc.
+
 The derivative K3 (``ballarat_dpd_k3``) was built and signed off from a clean
 checkout of commit e353a9a with the locked files beside it: ``make
 LEVEL=ballarat_dpd_k3 signoff SIGNOFF_ARGS="--record -j 7"``, layout at 8

@@ -1,6 +1,13 @@
 Release 1.6, first part
 =======================
 
+.. note::
+
+   The commits that this record names (such as 4e05b05, 725db46, e353a9a and
+   64c1660) were made in a working history that was not kept. Their content
+   stands in commits 51290f1 to c47eacc, and record Release 1.6 runs every
+   level again from a clean checkout of commit c47eacc.
+
 These runs pin release 1.4's databases, move the configuration entries that
 every level shares into one file, and sign ECO 1 off again after its stage
 placed the samplers at their drivers. The faults, the accumulator reset

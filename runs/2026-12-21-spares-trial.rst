@@ -1,6 +1,13 @@
 Spare cells on the block's layout (trial)
 =========================================
 
+.. note::
+
+   The commits that this record names (such as 4e05b05, 725db46, e353a9a and
+   64c1660) were made in a working history that was not kept. Their content
+   stands in commits 51290f1 to c47eacc, and record Release 1.6 runs every
+   level again from a clean checkout of commit c47eacc.
+
 Derivative K3 carries spare cells so that later fixes can be made in metal
 only. Before its own layout existed, the insertion and its checks were tried
 on the 1.125 GHz grade of the block: ``make spares_trial`` runs the grade's

@@ -341,7 +341,7 @@ Area is the standard-cell area without SRAMs.
      - n/a
      - n/a
      - `derivative K3 bench <2026-12-21-k3-bench.rst>`_
-   * - 2026-12-21 ECO 1 faults, accumulator reset check and CI (sign-off --only faults and --only mutants, make accumulator_reset, make ci in a fresh clone of commit 35991ee)
+   * - 2026-12-21 ECO 1 faults, accumulator reset check and CI (sign-off --only faults and --only mutants, make accumulator_reset, make ci in a fresh clone of commit 35991ee, a working commit not kept in the history)
      - faults 7 of 7 caught; mutants unchanged, ECO mutant 94 a survivor; accumulator reset check passed on both grades and ECO 1, failed on the bad input; make ci passed in 1,253 s
      - n/a
      - n/a
@@ -359,7 +359,7 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 8,029 (58 of spares)
      - `spare cells trial <2026-12-21-spares-trial.rst>`_
-   * - 2026-12-21 derivative K3, first placement and global route of commit 58f36ea: outline from its first synthesis, spare cells
+   * - 2026-12-21 derivative K3, first placement and global route of commit 58f36ea (a working commit not kept in the history): outline from its first synthesis, spare cells
      - global route; placed 54.64%, 368 spare cells
      - +19.2 placed, +14.6 at global route
      - 0
@@ -395,7 +395,7 @@ Area is the standard-cell area without SRAMs.
      - n/a
      - n/a
      - `saturation faults at K = 3 <2026-12-21-k3-faults.rst>`_
-   * - 2026-12-21 release 1.6, first part: both grades rebuilt at commit 4e05b05 against release 1.4's hashes, and ECO 1 signed off again at commit 725db46 (make eco1_signoff SIGNOFF_ARGS="--record -j 7")
+   * - 2026-12-21 release 1.6, first part: both grades rebuilt at commit 4e05b05 against release 1.4's hashes, and ECO 1 signed off again at commit 725db46, working commits not kept in the history (make eco1_signoff SIGNOFF_ARGS="--record -j 7")
      - both DEFs equal to release 1.4's; ECO 1 SIGNOFF PASS, 30 passed, every script passed; 124 cells added, 285 nets rerouted, faults 7 of 7
      - +26.9
      - 0
@@ -404,7 +404,7 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 7,958
      - `release 1.6, first part <2026-12-21-release-1.6-first-part.rst>`_
-   * - 2026-12-21 derivative K3, make LEVEL=ballarat_dpd_k3 signoff SIGNOFF_ARGS="--record -j 7" in a clean checkout of commit e353a9a, then --release and make handoff on the same layout
+   * - 2026-12-21 derivative K3, make LEVEL=ballarat_dpd_k3 signoff SIGNOFF_ARGS="--record -j 7" in a clean checkout of commit e353a9a, a working commit not kept in the history, then --release and make handoff on the same layout
      - SIGNOFF PASS, 29 passed, and 30 with --release; every project script passed; hand-off passed; 55.35% routed
      - +27.4
      - 0
@@ -413,3 +413,12 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 6,546
      - `K3 sign-off <2026-12-21-k3-signoff.rst>`_
+   * - 2026-12-21 release 1.6 from one clean checkout of commit c47eacc: make signoff SIGNOFF_ARGS="--record -j 7" (1.125 GHz grade, ECO 1, derivative K3) beside make GRADE=1250 signoff, then --release and make handoff on every level
+     - SIGNOFF PASS at every level with and without --release; every project script and hand-off passed; the grades' DEFs are release 1.4's, ECO 1's and K3's those of their earlier runs
+     - +26.9, +21.8, +26.9, +27.4
+     - 0
+     - +12.7
+     - not reported by the router
+     - 0
+     - 7,940, 8,276, 7,958, 6,546
+     - `release 1.6 <2026-12-21-release-1.6.rst>`_
