@@ -807,9 +807,9 @@ that covers it.
        difference, ``make signoff`` runs it on the grade's final DEF and
        ECO 1 runs it on its start before it starts. The specification
        (section Released databases) states the rule.
-     - The bad inputs of ``tests/release_def``, and the clean rebuilds of
-       both grades at commit 4e05b05 and of the 1.125 GHz grade inside the
-       ECO 1 run of commit 725db46 (run record Release 1.6, first part).
+     - The bad inputs of ``tests/release_def``, and the hash step's lines for
+       both grades in the release runs of commit c47eacc (run record
+       Release 1.6).
    * - F29
      - serious
      - No single run at one commit backs release 1.5: its sign-off ran at
@@ -817,7 +817,9 @@ that covers it.
      - The next release runs ``make signoff`` and ``make GRADE=1250
        signoff`` from one clean checkout of its release commit, covering
        every level.
-     - Open until the release 1.6 runs.
+     - The release 1.6 runs of commit c47eacc: every level signed off with
+       and without ``--release``, with every project script and hand-off,
+       from one clean checkout (run record Release 1.6).
    * - F30
      - moderate
      - The README and release notes called the 1.25 GHz grade signed off
@@ -846,7 +848,8 @@ that covers it.
        clock leaf of an output port register. The goals were renewed from
        the trial round (at most 135 cells added and 310 nets rerouted).
      - The trial record ECO 1 samplers at their drivers, ``make
-       eco1_samplers``, and the ECO's signed-off run of commit 725db46.
+       eco1_samplers``, and ECO 1's release run of commit c47eacc, whose
+       layout is the trial's byte for byte (run record Release 1.6).
    * - F33
      - moderate
      - CI ran only the ECO's bench, so the patched RTL had no mutants,
@@ -904,8 +907,8 @@ it.
        low, and the check counts them as a group of their own.
      - ``make check_floorplan`` of the derivative (``6164 of 6164 stitched,
        54 spare flip-flops apart``) and the bad input of ``tests/spares`` that
-       stitches a spare into chain 0; the derivative's sign-off of commit
-       e353a9a.
+       stitches a spare into chain 0; the derivative's release run of commit
+       c47eacc (run record Release 1.6).
    * - D2
      - serious
      - A spare flip-flop kept from every stage cannot be reached by the
@@ -914,9 +917,9 @@ it.
        flip-flops are fixed in place, and ``make check_spares`` after the
        clock tree, routing, the ECO stage and the final report holds each to
        its master, place and an ungated clock leaf.
-     - The four ``check_spares`` stages of the derivative's runs (``54 spare
-       flip-flops on 28 ungated leaf buffers of their own clocks``) and the
-       bad inputs of ``tests/spares``.
+     - The four ``check_spares`` stages of the derivative's release run of
+       commit c47eacc (``54 spare flip-flops on 28 ungated leaf buffers of
+       their own clocks``) and the bad inputs of ``tests/spares``.
    * - D3
      - moderate
      - An entry naming ``spare_*`` in the sign-off matches no output port and
@@ -924,8 +927,9 @@ it.
        compare point for equivalence.
      - The configuration lists nothing for the spares, and the project's
        own check accounts for them.
-     - The derivative's sign-off of commit e353a9a: ``structure``, ``equiv``,
-       ``lvs`` and ``drc`` passed with the spares in place.
+     - The derivative's release run of commit c47eacc: ``structure``,
+       ``equiv``, ``lvs`` and ``drc`` passed with the spares in place, with
+       and without ``--release``.
    * - D4
      - moderate
      - With spare flip-flops on ``clk`` leaves only, a ring-side fix like
@@ -933,13 +937,15 @@ it.
        wiring on both trees.
      - A ring group in RVT at ``u_ring`` holds 6 flip-flops on ungated
        leaves of the ``ring_clk`` tree and 21 gates.
-     - The spare check's count per domain (``ring_1 has 6 flip-flops and 21
-       gates, 0.1 um from the middle of u_ring``) and its bad input without
-       the ring group.
+     - The spare check's count per domain in the derivative's release run
+       of commit c47eacc (``ring_1 has 6 flip-flops and 21 gates, 0.1 um
+       from the middle of u_ring``) and its bad input without the ring
+       group.
    * - D5
      - minor
      - A chip with the block and the derivative would bind every instance to
        one LEF and one Liberty cell of the same name.
      - The derivative's top module and every view are named
        ``ballarat_dpd_k3`` in the patched copy and the hand-off.
-     - The derivative's hand-off read-back of its views.
+     - The derivative's hand-off in the release run of commit c47eacc, with
+       every view named ``ballarat_dpd_k3`` and read back.

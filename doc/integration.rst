@@ -122,8 +122,8 @@ report, not a check of the sign-off, and stands in the project row
 ``outline_ballarat_dpd_1250`` (run record Area of the 1.25 GHz grade against
 the one utilization target).
 
-ECO 1 (release 1.5)
--------------------
+ECO 1 (releases 1.5 and 1.6)
+----------------------------
 
 Release 1.5 is ECO 1 on the 1.125 GHz grade: the saturation status, with
 ``ID`` version 2 (interface specification, section Saturation status). It
@@ -156,6 +156,12 @@ by 2.38 ps. Take scan patterns from the release 1.5 netlist, because the new
 registers joined the chains and 63 registers changed chain at the chain
 ends. The 1.25 GHz grade has no ECO 1 and stays at release 1.4.
 
+Release 1.6 renews ECO 1's layout, with each output sampler placed at its
+driver (run record Release 1.6). Its timing models give 862.1 ps (``clk``)
+and 998.4 ps (``ring_clk``) at SS, and 504.9 ps and 514.3 ps at FF, and the
+east outputs keep +80.3 ps of setup at SS. Take ECO 1's views and scan
+patterns from release 1.6, because its layout differs from release 1.5's.
+
 Derivative K3
 -------------
 
@@ -180,12 +186,13 @@ outputs are open. The spare flip-flops are on ungated leaves of their own
 clock and in no scan chain, so scan patterns see none of them until a fix
 uses one.
 
-In the derivative's sign-off and hand-off (run record Sign-off of derivative
-K3, commit e353a9a) every read-back figure lies within 0.5 ps of the
-sign-off's, and the timing models give minimum periods of 862.8 ps
+The derivative is released in release 1.6 (commit c47eacc, run record
+Release 1.6). In its hand-off every read-back figure lies within 0.5 ps of
+the sign-off's, and the timing models give minimum periods of 862.8 ps
 (``clk``) and 879.3 ps (``ring_clk``) at SS, and 505.3 ps and 451.2 ps at
-FF. The derivative is not yet released: release 1.6 signs off every level
-from one commit.
+FF. Take its views from ``make LEVEL=ballarat_dpd_k3 handoff`` of that
+release, and the block's and ECO 1's from the same release: the grades'
+views are release 1.4's, and ECO 1's layout differs from release 1.5's.
 
 Pins
 ----

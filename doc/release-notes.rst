@@ -1,6 +1,45 @@
 Ballarat-DPD release notes
 ==========================
 
+Release 1.6
+-----------
+
+Release 1.6 is commit c47eacc. It releases every level from that one commit:
+both grades of the block, ECO 1 on the 1.125 GHz grade with its output
+samplers at their drivers, and the new derivative K3. One clean checkout of
+c47eacc, with the locked files beside it, ran ``make signoff
+SIGNOFF_ARGS="--record -j 7"`` (the 1.125 GHz grade, then ECO 1, then the
+derivative) and ``make GRADE=1250 signoff SIGNOFF_ARGS="--record -j 7"``
+side by side, then ``--release`` on each level and ``make handoff`` for each
+of the four (run record Release 1.6). Every level gave SIGNOFF PASS with and
+without ``--release``, every project script passed, and each hand-off passed
+its gate and read-back. The one project row is the 1.25 GHz grade's
+utilization after routing, 56.56%, as in release 1.4.
+
+- Both grades' final DEFs are release 1.4's byte for byte: ``make
+  check_release_def`` compares each with the sha256 in
+  ``flow/released_defs.tsv``, and ``make signoff`` and the ECO stage run it
+  before they go on. Their views are those of release 1.4.
+- The derivative K3 is a macro of its own, ``ballarat_dpd_k3``: K = 3 with
+  ECO 1's saturation status, ``ID`` 0xBA11_0203, six SRAMs, a die of 178.47
+  by 113.40 um, and 368 spare cells for later fixes in metal only
+  (specification and interface, sections Derivative K3; integration notes,
+  section Derivative K3). Its scan patterns and views come from its own
+  netlist and hand-off.
+- ECO 1 places each new register that samples a start net at that net's
+  driver: the five output samplers now sit 0.3 to 2.2 um from their drivers,
+  where release 1.5 had up to 20.0 um. The ECO adds 124 cells and reroutes
+  285 nets (127 and 275 in release 1.5). Its layout changed, so take ECO 1's
+  views, netlist and scan order from release 1.6.
+- ECO 1's and the derivative's configurations list seven faults of the
+  saturation status (``tests/faults``), and the bench stops each of them.
+- ``make accumulator_reset`` binds a check into every correlator that holds
+  its accumulator at zero from a DSP reset to its first product. It runs on
+  every level's RTL in the project's scripts and in CI.
+- The entries that every level shares stand in
+  ``signoff/ballarat_dpd_common.toml``, which each level's configuration
+  includes.
+
 Release 1.5 (ECO 1, 1.125 GHz grade)
 ------------------------------------
 

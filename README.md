@@ -15,8 +15,11 @@ version 2), to the 1.125 GHz grade's layout as an all-layer functional ECO,
 also signed off (see the [release notes](doc/release-notes.rst)). The
 derivative K3 (`ballarat_dpd_k3`) is the block at K = 3 with ECO 1's
 saturation status and six SRAMs in an outline of its own, with spare cells
-for later fixes in metal only. It passes the sign-off but is not yet
-released.
+for later fixes in metal only. Release 1.6 (commit c47eacc) releases every
+level from that one commit: both grades, byte for byte as release 1.4 gave
+them, ECO 1 with its output samplers at their drivers, and the derivative,
+each with SIGNOFF PASS with and without `--release`
+([record](runs/2026-12-21-release-1.6.rst)).
 
 ![Placement of the 1.125 GHz grade, 195.6 by 123.7 um, with its SRAMs and pin groups](runs/ballarat_dpd.png)
 
@@ -29,6 +32,12 @@ side by side in one clean checkout, then `signoff run ... --release` and
 Their report lines are quoted in
 [runs/2026-12-21-release-1.4-lines.txt](runs/2026-12-21-release-1.4-lines.txt) and
 [runs/2026-12-21-release-1.4-lines-1250.txt](runs/2026-12-21-release-1.4-lines-1250.txt).
+Release 1.6 ran both grades again from a clean checkout of commit c47eacc:
+their final DEFs are release 1.4's byte for byte, every figure below came out
+the same, and both gave SIGNOFF PASS with and without `--release`
+([record](runs/2026-12-21-release-1.6.rst), lines in
+[runs/2026-12-21-release-1.6-lines.txt](runs/2026-12-21-release-1.6-lines.txt) and
+[runs/2026-12-21-release-1.6-lines-1250.txt](runs/2026-12-21-release-1.6-lines-1250.txt)).
 The block is one flat level, so its sign-off timing is its flat timing. The
 test mode covers the shift and the capture of full scan at 10 ns in both
 grades.
@@ -81,7 +90,7 @@ worst paths, latency and throughput, the floorplan check and the outline (the
 1.25 GHz grade's utilization line held to its row). Both hand-offs passed
 their read-back.
 
-## ECO 1 (release 1.5)
+## ECO 1 (release 1.5, renewed in release 1.6)
 
 `make eco1_signoff` built ECO 1 from a clean checkout of commit 96aa3e5 on
 release 1.4's routed database, which `make` rebuilds from the released
@@ -94,14 +103,14 @@ make applies to a copy under `build/eco1`.
 
 The ECO stage now places each new register that samples start nets at their
 drivers, and keeps new registers off the clock leaves of the output port
-registers. Signed off again from a clean checkout of commit 725db46 (`make
-eco1_signoff SIGNOFF_ARGS="--record -j 7"`), it gave SIGNOFF PASS with 30
-checks passed, the seven saturation faults included, and every project
-script passed ([record](runs/2026-12-21-release-1.6-first-part.rst),
-[samplers](runs/2026-12-21-eco1-samplers.rst)). That layout is not yet
-released, and its `--release` run has not been repeated.
+registers. Release 1.6 signed that layout off from a clean checkout of commit
+c47eacc: SIGNOFF PASS with 30 checks passed, the seven saturation faults
+included, and with `--release` 31; every project script passed, and `make
+eco1_handoff` passed ([record](runs/2026-12-21-release-1.6.rst), lines in
+[runs/2026-12-21-release-1.6-lines-eco1.txt](runs/2026-12-21-release-1.6-lines-eco1.txt),
+[samplers](runs/2026-12-21-eco1-samplers.rst)).
 
-| Target | Goal or specification | Release 1.5 | Commit 725db46 |
+| Target | Goal or specification | Release 1.5 | Release 1.6 |
 |---|---|---|---|
 | Cells added | at most 140, then 135, from the trial rounds | 127 | 124 |
 | Cells removed, resized, moved | none | none | none |
@@ -127,16 +136,18 @@ and views carry that name. `make LEVEL=ballarat_dpd_k3` builds it into
 `build/k3` from a copy of the released sources with `eco/saturation.patch`
 applied and K set to 3 (`make k3_source`). Its outline was derived from its
 first synthesis by the block's rule and is fixed from then on
-(specification, section Outline of derivative K3). `make
-LEVEL=ballarat_dpd_k3 signoff SIGNOFF_ARGS="--record -j 7"` in a clean
-checkout of commit e353a9a gave SIGNOFF PASS with 29 checks passed, and every
+(specification, section Outline of derivative K3). Release 1.6 built and
+signed it off from a clean checkout of commit c47eacc, inside `make signoff
+SIGNOFF_ARGS="--record -j 7"`: SIGNOFF PASS with 29 checks passed, and every
 project script passed. On the same layout `--release` gave SIGNOFF PASS with
 30, and `make LEVEL=ballarat_dpd_k3 handoff` shipped every view as
 `ballarat_dpd_k3` and read it back within 0.5 ps of the sign-off
-([record](runs/2026-12-21-k3-signoff.rst)). The
-release of every level from one commit, release 1.6, is still to be run.
+([release record](runs/2026-12-21-release-1.6.rst), lines in
+[runs/2026-12-21-release-1.6-lines-k3.txt](runs/2026-12-21-release-1.6-lines-k3.txt);
+[derivative record](runs/2026-12-21-k3-signoff.rst) with the table against
+ECO 1, whose layout the release run made again byte for byte).
 
-| Target | Specification | Derivative K3, commit e353a9a |
+| Target | Specification | Derivative K3, release 1.6 |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks passed, the seven saturation faults included, and PASS with `--release` (30) |
 | DSP clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty | +27.4 ps at SS, a correlator's product (`g_corr[1].u_correlator.term_q[9]` to `qq_high[14]`) |
@@ -160,16 +171,20 @@ in the functional and the test mode, signed off by the sign-off command with
 and without `--release`; the hand-off of both grades from those runs. Both
 grades' final DEFs rebuild byte for byte as release 1.4 gave them, and `make
 check_release_def` proves it before every sign-off of a grade and before
-ECO 1 starts. ECO 1 with its samplers at their drivers and the derivative K3
-each passed the sign-off and every project script
-([ECO 1](runs/2026-12-21-release-1.6-first-part.rst),
-[K3](runs/2026-12-21-k3-signoff.rst)).
+ECO 1 starts. Release 1.6 (commit c47eacc) signed off every level from one
+clean checkout: both grades, ECO 1 with its samplers at their drivers, and
+the derivative K3, each with SIGNOFF PASS with and without `--release`, every
+project script passing and its hand-off passing its gate and read-back
+([record](runs/2026-12-21-release-1.6.rst)).
 
 Open, and stated in the documents:
 
-- Release 1.6, every level signed off from one commit, is not yet run. The
-  derivative's outline is not yet a locked goal, so its sign-off held only
-  the bench's latency and throughput among the goals.
+- The derivative's outline (die 178.470 by 113.400 um, 20,238.5 um2) is not
+  yet a locked goal, so its sign-off held only the bench's latency and
+  throughput among the goals.
+- The 1.25 GHz grade's hand-off compares its abstract with the 1.125 GHz
+  grade's, so `make handoff` must run before `make GRADE=1250 handoff`; run
+  the other way round, the latter stops at that comparison.
 - The derivative's mutant run has three survivors: a bit of term 1's valid
   flag copy, which only an AND of all three copies uses, the x buffer's SRAM
   enable stuck high, as in the block, and a bit of the accumulator's lower
