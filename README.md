@@ -269,7 +269,9 @@ the derivative, `make outline_match` both grades.
 | `make spares_trial` | the grade's flow with spare cells in `build/spares_trial`, through the clock tree, with both spare checks |
 
 `make signoff` rebuilds a grade from a clean checkout. In the release runs of
-commit 4f750c5 both grades ran side by side in one checkout and took 60 and 57
-minutes, the `--release` runs 23 and 25 minutes beside other work, and the
-hand-off 4 to 9 minutes (run record Release 1.4 runs of commit 4f750c5). `build/` may be a link to a larger
+commit c47eacc, `make signoff` (the 1.125 GHz grade, ECO 1 and the derivative)
+took 214 minutes and `make GRADE=1250 signoff` 51 minutes beside it, the
+`--release` runs 25 to 39 minutes, and the hand-offs 9 to 19 minutes (run
+record Release 1.6). Run `make handoff` before `make GRADE=1250 handoff`,
+which compares its abstract with the 1.125 GHz grade's. `build/` may be a link to a larger
 disk. Runs and their records are in `runs/`.
