@@ -11,16 +11,28 @@ ci_step = echo "== $(1)"; start=$$(date +%s); $(2); status=$$?; seconds=$$(( $$(
   printf '%-16s %5d s  exit %d\n' $(1) $$seconds $$status >> $(CI_DIR)/times.txt; \
   echo "== $(1): exit $$status after $$seconds s"; test $$status -eq 0
 
-.PHONY: ci ci_grade ci_eco1 ci_k3_bench ci_k3_flow ci_k3_steps
+.PHONY: ci ci_lanes ci_lane_block ci_lane_derivative ci_grade ci_eco1 ci_k3_bench ci_k3_flow ci_k3_steps
 
-# Run the steps for both speed grades, each in its own build folder, then ECO 1's and the derivative's
+# Half the cores for each of the two lanes that run side by side
+CI_LANE_CORES := $(shell echo $(CI_CORES) | awk '{ n = int($$1 / 2); print (n < 1) ? 1 : n }')
+
+# Run two lanes side by side, each step of a lane in turn and each lane's output whole when it ends: the
+# 1.125 GHz grade and ECO 1, and the 1.25 GHz grade and the derivative K3. Each level has its own build folder,
+# and both K3 steps stay in one lane because they share its patched copy.
 ci:
-	@$(MAKE) --no-print-directory ci_grade GRADE=1125
-	@$(MAKE) --no-print-directory ci_grade GRADE=1250
-	@$(MAKE) --no-print-directory ci_eco1
-	@$(MAKE) --no-print-directory ci_k3_bench
-	@$(MAKE) --no-print-directory ci_k3_flow
+	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci_lanes CI_CORES=$(CI_LANE_CORES)
 	@echo "ci: both grades, ECO 1 and the derivative K3 passed"
+
+ci_lanes: ci_lane_block ci_lane_derivative
+
+ci_lane_block:
+	@$(MAKE) --no-print-directory -j 1 ci_grade GRADE=1125
+	@$(MAKE) --no-print-directory -j 1 ci_eco1
+
+ci_lane_derivative:
+	@$(MAKE) --no-print-directory -j 1 ci_grade GRADE=1250
+	@$(MAKE) --no-print-directory -j 1 ci_k3_bench
+	@$(MAKE) --no-print-directory -j 1 ci_k3_flow
 
 # ECO 1's patched copy: bench, coverage and mutants on its configuration, the accumulator reset check, and
 # synthesis with equivalence to the patched RTL

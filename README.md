@@ -254,7 +254,7 @@ the derivative, `make outline_match` both grades.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both grades in turn: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset, accumulator reset, alignment valid flag and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts; then, on ECO 1's patched copy, its bench, coverage and mutants, the accumulator reset check, synthesis and equivalence of its netlist; then the derivative K3's lock, design description, bench, coverage, mutants, accumulator reset check, alignment valid flags and bench figures on its patched copy at K = 3 (`make ci_k3_bench`), and its flow through placement with the floorplan check, equivalence of its placed netlist and the early sign-off (`make ci_k3_flow`) |
+| `make ci` | the test command, in two lanes side by side with half the cores each (the 1.125 GHz grade and then ECO 1; the 1.25 GHz grade and then the derivative), each lane's output printed whole when it ends; for each grade: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset, accumulator reset, alignment valid flag and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts; then, on ECO 1's patched copy, its bench, coverage and mutants, the accumulator reset check, synthesis and equivalence of its netlist; then the derivative K3's lock, design description, bench, coverage, mutants, accumulator reset check, alignment valid flags and bench figures on its patched copy at K = 3 (`make ci_k3_bench`), and its flow through placement with the floorplan check, equivalence of its placed netlist and the early sign-off (`make ci_k3_flow`) |
 | `make synth` | synthesis into `build/synth` |
 | `make counts` | synthesis at K = 2, 3 and 4 into `runs/cell_counts.csv` |
 | `make place` | the layout flow through placement into `build/flow` |
