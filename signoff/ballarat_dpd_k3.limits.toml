@@ -1,6 +1,6 @@
 # Ballarat-DPD derivative K3 (three terms, six SRAMs): limits of the specification
 # A flat ASAP7 macro at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold also at FF.
-# The block's clocks, budgets, modes, layers, drop and goals, with a cell ceiling of its own. The outline joins them once it is fixed at the first placement.
+# The block's clocks, budgets, modes, layers, drop and goals, with a cell ceiling of its own and the outline derived from its first synthesis.
 
 kind = "block"
 kit = "asap7"
@@ -94,3 +94,9 @@ max = 10
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, derived from the first synthesis: die of 178.470 by 113.400 um (core 176.310 by 111.240 um, near 1.6:1 at 54%)
+[[goal]]
+figure = "die_area_um2"
+min = 20237.5
+max = 20239.5
