@@ -14,6 +14,7 @@ parser.add_argument("--pixels", type=int, default=480)
 parser.add_argument("--mark-new-against", dest="start_def", help="mark the cells that this start DEF does not hold")
 parser.add_argument("--mark-spares", action="store_true", help="mark the spare cells (spare_*)")
 parser.add_argument("--mark-cells", dest="cell_pattern", help="outline the cells whose names match this pattern")
+parser.add_argument("--mark-list", help="outline the cells named in the first column of this table, such as the port registers")
 args = parser.parse_args()
 
 # Find the kit's views
@@ -104,6 +105,11 @@ if args.start_def:
 if args.mark_spares:
     new_cells |= {name for name in component_names(args.def_file) if name.startswith("spare_")}
     print(f"Picture: {len(new_cells)} components to mark, spare cells included")
+listed = set()
+if args.mark_list:
+    listed = {line.split("\t")[0].strip() for line in open(args.mark_list) if line.strip() and not line.startswith("#")}
+    listed.discard("register")
+    print(f"Picture: {len(listed)} cells listed in {args.mark_list}")
 
 # Name each SRAM by its role
 roles = [
@@ -160,7 +166,8 @@ for instance in top.each_inst():
         if str(instance.property("instance")).replace("\\", "") in new_cells:
             counts["new"] = counts.get("new", 0) + 1
             sheet.shapes(layer["new"]).insert(db.DBox(box.center(), box.center()).enlarged(1.2, 1.2))
-        if args.cell_pattern and re.search(args.cell_pattern, str(instance.property("instance")).replace("\\", "")):
+        name = str(instance.property("instance")).replace("\\", "")
+        if (args.cell_pattern and re.search(args.cell_pattern, name)) or name in listed:
             counts["marked"] = counts.get("marked", 0) + 1
             sheet.shapes(layer["marked"]).insert(db.DBox(box.center(), box.center()).enlarged(0.8, 0.8))
 print(f"Picture: {counts['cells']} standard cells, {counts['blocks']} blocks, {counts['physical']} physical cells left out")
@@ -168,10 +175,10 @@ if args.start_def or args.mark_spares:
     print(f"Picture: {counts.get('new', 0)} new standard cells marked")
     if counts.get("new", 0) == 0:
         raise SystemExit("Picture: no new cell was found in the layout")
-if args.cell_pattern:
-    print(f"Picture: {counts.get('marked', 0)} cells matching {args.cell_pattern} outlined")
-    if counts.get("marked", 0) == 0:
-        raise SystemExit(f"Picture: no cell matches {args.cell_pattern}")
+if args.cell_pattern or listed:
+    print(f"Picture: {counts.get('marked', 0)} cells outlined" + (f", {len(listed)} listed in {args.mark_list}" if listed else ""))
+    if counts.get("marked", 0) == 0 or (listed and counts.get("marked", 0) < len(listed)):
+        raise SystemExit("Picture: a cell to outline was not found in the layout")
 
 # Draw the keep-outs and the die
 keepout = layout.find_layer(db.LayerInfo("PLACEMENT_BLK"))
