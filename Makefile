@@ -58,6 +58,11 @@ CORE_SPARES = NAND2x1_ASAP7_75t_L 48 NOR2x1_ASAP7_75t_L 48 INVx1_ASAP7_75t_L 24 
   XOR2x2_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_R 6 TIELOx1_ASAP7_75t_R 5
 SRAM_COUNT = 6
 
+# Fix every port register within the band of its own core edge before global placement (specification, section
+# Floorplan), and hold the placed design to it
+export DPD_PORT_BAND = 5.0
+PORT_BAND = $(DPD_PORT_BAND)
+
 # Insert the spare cells after the scan stitch, and hold them to the placed design after the clock tree, routing,
 # the ECO stage and the final report
 export DPD_SPARES = 1
@@ -235,7 +240,7 @@ check_floorplan: place
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/check_floorplan.txt
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --core-size $(FLOW_DIR)/core_size.mk --config flow/config.mk \
-	  --utilization $(FLOORPLAN_UTILIZATION) --srams $(SRAM_COUNT) $(if $(filter 1,$(DPD_SPARES)),--spares) > $(REPORTS_DIR)/check_floorplan.txt; \
+	  --utilization $(FLOORPLAN_UTILIZATION) --srams $(SRAM_COUNT) $(if $(filter 1,$(DPD_SPARES)),--spares) $(if $(PORT_BAND),--port-band $(PORT_BAND)) > $(REPORTS_DIR)/check_floorplan.txt; \
 	  status=$$?; cat $(REPORTS_DIR)/check_floorplan.txt; exit $$status
 
 clean_flow:

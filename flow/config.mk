@@ -37,6 +37,7 @@ export MACRO_ROWS_HALO_Y = 2
 # Placement and scan stitch
 # Placement density of the grade, from the Makefile
 export PLACE_DENSITY = $(DPD_PLACE_DENSITY)
+export PRE_GLOBAL_PLACE_TCL = $(DPD_HOME)/flow/port_band.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DPD_HOME)/flow/global_place.tcl
@@ -68,7 +69,7 @@ DPD_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/base
 $(DPD_RESULTS)/1_synth.odb: $(DPD_HOME)/flow/synth_checks.tcl $(DPD_HOME)/flow/checks.tcl
 $(DPD_RESULTS)/2_1_floorplan.odb: $(DPD_HOME)/flow/dont_use.tcl $(DPD_HOME)/flow/floorplan.tcl $(DPD_HOME)/flow/plan.tcl $(DPD_HOME)/flow/pins.tcl $(DPD_HOME)/flow/netlist.tcl $(DPD_CORE_SIZE)
 $(DPD_RESULTS)/2_4_floorplan_pdn.odb: $(DPD_HOME)/flow/check_supply.tcl
-$(DPD_RESULTS)/3_3_place_gp.odb: $(DPD_HOME)/flow/global_place.tcl $(DPD_HOME)/flow/scan_stitch.tcl $(DPD_HOME)/flow/netlist.tcl
+$(DPD_RESULTS)/3_3_place_gp.odb: $(DPD_HOME)/flow/port_band.tcl $(DPD_HOME)/flow/global_place.tcl $(DPD_HOME)/flow/scan_stitch.tcl $(DPD_HOME)/flow/netlist.tcl
 ifeq ($(DPD_SPARES),1)
 $(DPD_RESULTS)/3_3_place_gp.odb: $(DPD_HOME)/flow/spare_cells.tcl
 endif
