@@ -3,14 +3,19 @@
 .PHONY: check_spares spares_trial
 
 # Spares of a later stage against the placed design: STAGE is 4_cts, 5_route, 5_4_eco or 6_final
-# SPARE_DEF names another DEF of that stage, such as a bad input of tests/spares.
+# SPARE_DEF names another DEF of that stage, such as a bad input of tests/spares, and SPARE_PLACED another placed DEF.
+# SPARES_USED names a file of the spares that an ECO uses, one instance name to a line. Those may be connected
+# anew, and every other spare must still be connected as placed.
 STAGE ?= 4_cts
+SPARE_PLACED ?= $(RESULTS)/3_place.def
 SPARE_DEF ?= $(RESULTS)/$(STAGE).def
+SPARES_USED ?=
 
-check_spares: $(RESULTS)/3_place.def $(SPARE_DEF)
+check_spares: $(SPARE_PLACED) $(SPARE_DEF)
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/check_spares_$(STAGE).txt
-	python3 scripts/check_spares.py --placed $(RESULTS)/3_place.def --def $(SPARE_DEF) > $(REPORTS_DIR)/check_spares_$(STAGE).txt; \
+	python3 scripts/check_spares.py --placed $(SPARE_PLACED) --def $(SPARE_DEF) $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  > $(REPORTS_DIR)/check_spares_$(STAGE).txt; \
 	  status=$$?; cat $(REPORTS_DIR)/check_spares_$(STAGE).txt; exit $$status
 
 # Trial on the block's own layout: the grade's flow with spare cells, in a build folder of its own, through the
@@ -22,3 +27,4 @@ spares_trial: $(NETLIST)
 	$(SPARE_TRIAL) check_floorplan
 	$(SPARE_TRIAL) cts
 	$(SPARE_TRIAL) check_spares STAGE=4_cts
+

@@ -138,8 +138,45 @@ class Layout:
         return None, None
 
 
-def listed(problems):
+def listed_problems(problems):
     return f"{len(problems)} problem{'s' if len(problems) != 1 else ''}; " + "; ".join(problems[:5])
+
+
+def apart(listed):
+    return f", apart from {len(listed)} listed as used" if listed else ""
+
+
+def unlisted(problems, listed, used):
+    # Problems of spares that are not listed, each naming its spare when a list was given
+    return [text + (f", and {owner} is not listed as used" if used is not None else "")
+            for owner, text in problems if owner not in listed]
+
+
+def read_used(path):
+    # Instance names, any number to a line, with # comments
+    names = []
+    for line in open(path):
+        names += [unescape(word) for word in line.split("#", 1)[0].split()]
+    return names
+
+
+def used_check(spares, used, connected, unused, check):
+    problems = []
+    known = set(spares)
+    for index, name in enumerate(used):
+        if name in used[:index]:
+            problems.append(f"{name} is listed twice")
+        elif name not in known:
+            problems.append(f"{name} is listed as used but is not a spare cell")
+        elif name not in connected:
+            problems.append(f"{name} is listed as used but is {unused}")
+    if problems:
+        detail = listed_problems(problems)
+    elif used:
+        detail = f"{len(used)} listed, each a spare cell connected anew: " + ", ".join(used[:8]) + (", ..." if len(used) > 8 else "")
+    else:
+        detail = "none listed"
+    check("used spares", not problems, detail)
 
 
 def spare_groups(layout):
@@ -197,7 +234,7 @@ def area_spans(layout):
     return levels
 
 
-def placed_checks(layout, check):
+def placed_checks(layout, check, used=None):
     groups, strays = spare_groups(layout)
     spares = [name for names in groups.values() for name in names]
     components = layout.components
@@ -262,7 +299,7 @@ def placed_checks(layout, check):
             problems.append(f"{name} lies in a {'soft' if blocked[0]['soft'] else 'hard'} placement blockage")
     check("spare placement", spares and not problems,
           f"{len(spares)} spare cells fixed on their rows' sites, apart from other cells and outside the SRAM halos and channels"
-          if not problems else listed(problems))
+          if not problems else listed_problems(problems))
 
     # Check the reach of the clk groups over the standard-cell area, sampled every half um
     centres = [centre(group_box(layout, names)) for (domain, number), names in groups.items() if domain == "clk"]
@@ -281,14 +318,15 @@ def placed_checks(layout, check):
           + (f", farthest at ({layout.um(where[0]):.2f}, {layout.um(where[1]):.2f})" if where else ""))
 
     # Check the ties and open outputs
+    listed = set(used or ()) & set(spares)
     problems = []
-    tie_nets = set()
+    tie_nets = {}
     for name in spares:
         master = components[name]["master"]
         if TIE.match(master):
             net = layout.pin_net.get((name, "L"))
             if net:
-                tie_nets.add(net)
+                tie_nets[net] = name
     for name in spares:
         master = components[name]["master"]
         for pin in layout.signal_pins(name, "INPUT"):
@@ -296,19 +334,22 @@ def placed_checks(layout, check):
                 continue
             net = layout.pin_net.get((name, pin))
             if net not in tie_nets:
-                problems.append(f"{name}/{pin} is on {net or 'no net'}, not a spare tie net")
+                problems.append((name, f"{name}/{pin} is on {net or 'no net'}, not a spare tie net"))
         if not TIE.match(master):
             for pin in layout.signal_pins(name, "OUTPUT"):
                 net = layout.pin_net.get((name, pin))
                 if net and layout.loads.get(net):
-                    problems.append(f"{name}/{pin} feeds {layout.loads[net][0][0]}/{layout.loads[net][0][1]}")
-    for net in sorted(tie_nets):
+                    problems.append((name, f"{name}/{pin} feeds {layout.loads[net][0][0]}/{layout.loads[net][0][1]}"))
+    for net, tie in sorted(tie_nets.items()):
         outsiders = [load for load in layout.loads.get(net, []) if not load[0].startswith("spare_")]
         if outsiders:
-            problems.append(f"tie net {net} feeds {outsiders[0][0]}/{outsiders[0][1]}")
-    inputs = sum(len(layout.signal_pins(name, "INPUT")) - (1 if is_flop(components[name]["master"]) else 0) for name in spares)
+            problems.append((tie, f"tie net {net} feeds {outsiders[0][0]}/{outsiders[0][1]}"))
+    used_seen = {owner for owner, _ in problems if owner in listed}
+    problems = unlisted(problems, listed, used)
+    inputs = sum(len(layout.signal_pins(name, "INPUT")) - (1 if is_flop(components[name]["master"]) else 0)
+                 for name in spares if name not in listed)
     check("spare ties", spares and not problems,
-          f"{inputs} inputs on {len(tie_nets)} tie nets, every output open" if not problems else listed(problems))
+          f"{inputs} inputs on {len(tie_nets)} tie nets, every output open" + apart(listed) if not problems else listed_problems(problems))
 
     # Check that no spare flip-flop is in a scan chain
     problems = []
@@ -317,13 +358,19 @@ def placed_checks(layout, check):
         for pin in ("SI", "SE"):
             driver = layout.drivers.get(layout.pin_net.get((name, pin)))
             if not driver or driver[0] == "PIN" or not TIE.match(components[driver[0]]["master"]):
-                problems.append(f"{name}/{pin} is driven by {'/'.join(driver) if driver else 'nothing'}, not a tie cell")
+                problems.append((name, f"{name}/{pin} is driven by {'/'.join(driver) if driver else 'nothing'}, not a tie cell"))
         net = layout.pin_net.get((name, "QN"))
         if net and layout.loads.get(net):
-            problems.append(f"{name}/QN feeds {'/'.join(layout.loads[net][0])}")
+            problems.append((name, f"{name}/QN feeds {'/'.join(layout.loads[net][0])}"))
+    used_seen |= {owner for owner, _ in problems if owner in listed}
+    problems = unlisted(problems, listed, used)
+    listed_flops = listed & set(flops)
     check("spares outside the chains", flops and not problems,
-          f"{len(flops)} spare flip-flops with scan input and enable tied low and nothing on their outputs"
-          if not problems else listed(problems))
+          f"{len(flops) - len(listed_flops)} spare flip-flops with scan input and enable tied low and nothing on their outputs"
+          + apart(listed_flops)
+          if not problems else listed_problems(problems))
+    if used is not None:
+        used_check(spares, used, used_seen, "tied and open like an unused spare", check)
 
     # Check the clocks
     problems = []
@@ -333,7 +380,7 @@ def placed_checks(layout, check):
         if port != CLOCK[domain]:
             problems.append(f"{name}/CLK comes from {port or gate or 'nothing'}, not {CLOCK[domain]}")
     check("spare clocks", flops and not problems,
-          f"{len(flops)} spare flip-flops on their own clock, ungated" if not problems else listed(problems))
+          f"{len(flops)} spare flip-flops on their own clock, ungated" if not problems else listed_problems(problems))
 
     # Check the ring group by the ring node
     ring_cells = [box for name, c in components.items() if name.startswith("u_ring.") and (box := c["box"])]
@@ -361,7 +408,7 @@ def place(layout, component):
     return f"({layout.um(component['box'][0]):.3f}, {layout.um(component['box'][1]):.3f}) {component['orient']}"
 
 
-def stage_checks(layout, placed, check):
+def stage_checks(layout, placed, check, used=None):
     groups, strays = spare_groups(placed)
     spares = [name for names in groups.values() for name in names]
 
@@ -378,10 +425,22 @@ def stage_checks(layout, placed, check):
     added = sorted(name for name in layout.components if name.startswith("spare_") and name not in placed.components)
     problems += [f"{name} is new" for name in added]
     check("spares kept", spares and not problems,
-          f"{len(spares)} spare cells with their masters and places, fixed" if not problems else listed(problems))
+          f"{len(spares)} spare cells with their masters and places, fixed" if not problems else listed_problems(problems))
 
     # Check that the gates, ties and the flip-flops' data pins are connected as placed
+    # Pins of listed spares are left out of every net compared. On a net that a listed spare drives, such as a
+    # listed tie cell that now also ties a functional input, only the spare pins are compared.
+    listed = set(used or ()) & set(spares)
+
+    def pins(design, net, driven=True):
+        connections = design.nets.get(net, []) if net else []
+        driver = design.drivers.get(net)
+        spare_only = driven and driver is not None and driver[0] in listed
+        return sorted(pin for pin in connections if pin[0] not in listed and not (spare_only and not pin[0].startswith("spare_")))
+
     problems = []
+    connected = set()
+    reported = set()
     for name in spares:
         if name not in layout.components:
             continue
@@ -390,13 +449,23 @@ def stage_checks(layout, placed, check):
             if is_flop(master) and pin == "CLK":
                 continue
             net = placed.pin_net.get((name, pin))
-            before = sorted(placed.nets.get(net, [])) if net else []
             net_now = layout.pin_net.get((name, pin))
-            after = sorted(layout.nets.get(net_now, [])) if net_now else []
-            if (net, before) != (net_now, after):
-                problems.append(f"{name}/{pin} was on {net} with {len(before)} pins, now on {net_now} with {len(after)} pins")
+            if name in listed:
+                if net != net_now or pins(placed, net, False) != pins(layout, net_now, False):
+                    connected.add(name)
+            elif net != net_now:
+                problems.append(f"{name}/{pin} was on {net or 'no net'}, now on {net_now or 'no net'}"
+                                + (f", and {name} is not listed as used" if used is not None else ""))
+            elif net and net not in reported and pins(placed, net) != pins(layout, net):
+                reported.add(net)
+                before, after = set(pins(placed, net)), set(pins(layout, net))
+                changes = [f"{word} " + ", ".join("/".join(pin) for pin in sorted(group))
+                           for word, group in (("gained", after - before), ("lost", before - after)) if group]
+                problems.append(f"{net} " + " and ".join(changes))
     check("spare connections", spares and not problems,
-          "every tie net and open output as placed" if not problems else listed(problems))
+          "every tie net and open output as placed" + apart(listed) if not problems else listed_problems(problems))
+    if used is not None:
+        used_check(spares, used, connected, "connected as placed", check)
 
     # Check each flip-flop's clock leaf
     problems = []
@@ -414,18 +483,19 @@ def stage_checks(layout, placed, check):
             leaves.add(driver[0])
     check("spare clock leaves", flops and not problems,
           f"{len(flops)} spare flip-flops on {len(leaves)} ungated leaf buffers of their own clocks"
-          if not problems else listed(problems))
+          if not problems else listed_problems(problems))
 
 
-def check_placed(def_file, check):
+def check_placed(def_file, check, used=None):
     sizes, directions = read_lef()
-    placed_checks(Layout(def_file, sizes, directions), check)
+    placed_checks(Layout(def_file, sizes, directions), check, used)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the spare cells of a placed DEF, or of a later stage's DEF against the placed one.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--placed", help="the placed DEF, for a DEF after the clock tree, repair or the ECO stage")
+    parser.add_argument("--used", help="file of the spares that an ECO uses, instance names")
     args = parser.parse_args()
     results = []
 
@@ -433,14 +503,24 @@ def main():
         results.append(bool(passed))
         print(f"{'PASS' if passed else 'FAIL'}: {name}: {detail}", flush=True)
 
+    # Read the list first, so that a missing list stops before the DEFs are read
+    used = None
+    if args.used is not None:
+        try:
+            used = read_used(args.used)
+        except OSError as error:
+            print(f"FAIL: used spares: cannot read {args.used} ({error.strerror})")
+            sys.exit(1)
+        print(f"check_spares: {len(used)} names in the list of used spares {args.used}", flush=True)
+
     sizes, directions = read_lef()
     print(f"check_spares: reading {args.def_file}", flush=True)
     layout = Layout(args.def_file, sizes, directions)
     if args.placed:
         print(f"check_spares: reading {args.placed}", flush=True)
-        stage_checks(layout, Layout(args.placed, sizes, directions), check)
+        stage_checks(layout, Layout(args.placed, sizes, directions), check, used)
     else:
-        placed_checks(layout, check)
+        placed_checks(layout, check, used)
     print(f"{results.count(True)} passed, {results.count(False)} failed")
     sys.exit(0 if all(results) else 1)
 
