@@ -1,6 +1,6 @@
 # Spare cells
 
-.PHONY: check_spares spares_trial
+.PHONY: check_spares spares_trial test_spares
 
 # Spares of a later stage against the placed design: STAGE is 4_cts, 5_route, 5_4_eco or 6_final
 # SPARE_DEF names another DEF of that stage, such as a bad input of tests/spares, and SPARE_PLACED another placed DEF.
@@ -28,3 +28,9 @@ spares_trial: $(NETLIST)
 	$(SPARE_TRIAL) cts
 	$(SPARE_TRIAL) check_spares STAGE=4_cts
 
+# Bad inputs of tests/spares, cut at run time from the derivative's DEFs of every stage
+# SPARE_CASES_RESULTS names another results folder of the derivative, which is only read.
+SPARE_CASES_RESULTS ?= $(K3_RESULTS)
+
+test_spares:
+	python3 tests/spares/run_cases.py --results $(SPARE_CASES_RESULTS) --work $(K3_DIR)/spare_cases
