@@ -265,7 +265,8 @@ the derivative, `make outline_match` both grades.
 | `make eco1_signoff` | ECO 1 on the 1.125 GHz grade's routed database, its sign-off and the project's scripts on it, into `build/eco1` (`make eco1` builds it alone, `make eco1_samplers` reports the new registers that sample start nets against their drivers, `make eco1_handoff` writes its views) |
 | `make k3_source`, `make k3_scripts` | the derivative K3's patched sources at K = 3 in `build/k3/source`, and the project's scripts on them (`make k3_scripts_rtl`), on its netlist (`make k3_scripts_netlist`) and on its layout and sign-off run (`make k3_scripts_layout`), into `build/k3` |
 | `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
-| `make check_spares STAGE=4_cts` | holds the spare cells of a later stage (`4_cts`, `5_route`, `5_4_eco` or `6_final`) to the placed design: masters, places, ties and ungated clock leaves; the placed design's own spare check runs in `make check_floorplan` with `DPD_SPARES=1` |
+| `make check_spares STAGE=4_cts` | holds the spare cells of a later stage (`4_cts`, `5_route`, `5_4_eco` or `6_final`) to the placed design: masters, places, ties and ungated clock leaves; the placed design's own spare check runs in `make check_floorplan` with `DPD_SPARES=1`; `SPARES_USED=FILE` names the spares that an ECO connects, which alone may leave their ties |
+| `make test_spares` | the bad inputs of `tests/spares`, cut from the derivative's DEFs of each stage, each of which must stop the spare check with its own lines |
 | `make spares_trial` | the grade's flow with spare cells in `build/spares_trial`, through the clock tree, with both spare checks |
 
 `make signoff` rebuilds a grade from a clean checkout. In the release runs of
