@@ -13,9 +13,9 @@ BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 REPORT_RTL_DIR ?= rtl
 REPORT_ENV = REPORT_DEF=$(REPORT_DEF) REPORT_SDC=constraints/func.sdc REPORT_SPEF_DIR=$(REPORT_SPEF_DIR) REPORT_RTL_DIR=$(REPORT_RTL_DIR)
 
-.PHONY: reports report_vt report_port_clocks report_accumulators report_scan_timing report_worst_paths report_figures report_outline
+.PHONY: reports report_vt report_port_clocks report_port_paths report_accumulators report_scan_timing report_worst_paths report_figures report_outline
 
-reports: report_vt report_port_clocks report_accumulators report_scan_timing report_worst_paths report_figures report_outline
+reports: report_vt report_port_clocks report_port_paths report_accumulators report_scan_timing report_worst_paths report_figures report_outline
 
 # Share of SLVT cells
 report_vt:
@@ -34,6 +34,12 @@ report_port_clocks:
 	done; \
 	cat $(REPORTS_DIR)/port_clocks_SS.txt $(REPORTS_DIR)/port_clocks_TT.txt $(REPORTS_DIR)/port_clocks_FF.txt > $(REPORTS_DIR)/port_clocks.txt || status=1; \
 	exit $$status
+
+# Worst path of each port group at SS, with its cells and wire, and the worst path into the output register
+report_port_paths:
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/port_paths.txt
+	$(REPORT_ENV) REPORT_OUT=$(REPORTS_DIR)/port_paths.txt $(REPORT_TCL) scripts/report_port_paths.tcl
 
 # Accumulator loops, setup at SS and hold at FF, one session a corner
 # The session at FF takes the slack and the failures of the session at SS and writes the whole report, so its exit
