@@ -73,6 +73,9 @@ endif
 DESIGN_DESCRIPTION = design$(GRADE_SUFFIX).json
 SIGNOFF_CONFIG = signoff/ballarat_dpd$(GRADE_SUFFIX).toml
 
+# Key of the level in the released databases and in the pending list: its sign-off configuration's name
+LEVEL_KEY = ballarat_dpd$(GRADE_SUFFIX)
+
 # Period and port budgets of the grade, from the modes' vars of its sign-off configuration
 # The constraints read them from the environment, so every tool that make runs gets them.
 GRADE_CONSTRAINTS = $(BUILD_DIR)/constraints.mk
@@ -187,9 +190,10 @@ $(FLOW_DIR)/results/final/$(TOP).gds: $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/6_final.gds $@
 
 # Full sign-off of the final layout and the project's own scripts; it needs about 25 GB, so run nothing heavy
-# beside it. The block's final DEF is first compared with release 1.4's. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# The block's 1.125 GHz grade then builds ECO 1 on its final database and signs that off too, and then the derivative
-# K3. The derivative runs its own scripts (k3_scripts) on its own sources.
+# beside it. The level's final DEF is first compared with its released one. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv. The block's 1.125 GHz grade then builds ECO 1 on its final database, compares the ECO's final DEF
+# with its released one and signs it off too, and then the derivative K3. The derivative runs its own scripts
+# (k3_scripts) on its own sources.
 # The sign-off's exit status is passed through a file, because make's shell has no pipefail and tee would hide it.
 # The project's scripts still run after a failed sign-off, so that one run shows every failure.
 SIGNOFF_STATUS = $(BUILD_DIR)/signoff/full.status
@@ -198,7 +202,7 @@ signoff: final
 	mkdir -p $(BUILD_DIR)/signoff
 	rm -f $(SIGNOFF_STATUS)
 	status=0; \
-	if [ "$(LEVEL)" = ballarat_dpd ]; then $(MAKE) --no-print-directory check_release_def || status=1; fi; \
+	$(MAKE) --no-print-directory check_release_def || status=1; \
 	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full 2>&1; echo $$? > $(SIGNOFF_STATUS); } \
 	  | tee $(BUILD_DIR)/signoff/full.log; \
 	read signoff_status < $(SIGNOFF_STATUS) || signoff_status=unknown; \
@@ -215,6 +219,8 @@ signoff: final
 	  $(MAKE) --no-print-directory correlator || status=1; \
 	  $(MAKE) --no-print-directory bench_k_all || status=1; \
 	  if [ "$(GRADE)" = 1125 ]; then \
+	    $(MAKE) --no-print-directory eco1 || status=1; \
+	    $(MAKE) --no-print-directory check_release_def RELEASE_LEVEL=ballarat_dpd_eco1 RELEASE_DEF=$(ECO1_DEF) || status=1; \
 	    $(MAKE) --no-print-directory eco1_signoff || status=1; \
 	    $(MAKE) --no-print-directory signoff LEVEL=ballarat_dpd_k3 || status=1; \
 	  fi; \
@@ -223,13 +229,19 @@ signoff: final
 	fi; \
 	exit $$status
 
-# Compare the grade's rebuilt final DEF with release 1.4's recorded hash
-# RELEASE_DEF names another file, such as a bad input of tests/release_def.
+# Compare a level's rebuilt final DEF with the hash of its released one
+# Arguments: level key, DEF
+RELEASED_DEFS = flow/released_defs.tsv
+check_release_def = python3 scripts/check_release_def.py --table $(RELEASED_DEFS) --level $(1) --def $(2)
+
+# The grade's or the derivative's final DEF by default. RELEASE_LEVEL and RELEASE_DEF name another level and its
+# DEF, such as ECO 1's, or a bad input of tests/release_def.
+RELEASE_LEVEL ?= $(LEVEL_KEY)
 RELEASE_DEF ?= $(FLOW_DIR)/results/final/$(TOP).def
 
 .PHONY: check_release_def
 check_release_def:
-	python3 scripts/check_release_def.py --table flow/released_defs.tsv --grade $(GRADE) --def $(RELEASE_DEF)
+	$(call check_release_def,$(RELEASE_LEVEL),$(RELEASE_DEF))
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 	DPD_ODB=$< DPD_DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl

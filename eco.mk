@@ -63,12 +63,16 @@ ECO1_LOGS = $(ECO1_FLOW_DIR)/logs/asap7/ballarat_dpd/eco1
 ECO1_FLOW = $(FLOW) WORK_HOME=$(CURDIR)/$(ECO1_FLOW_DIR) FLOW_VARIANT=eco1
 ECO1_FINAL = $(ECO1_FLOW_DIR)/results/final/ballarat_dpd.gds
 
+# Level of the start and its final DEF, which must equal the released one before the ECO begins
+ECO1_START_LEVEL = ballarat_dpd
+ECO1_START_DEF = $(FLOW_DIR)/results/final/ballarat_dpd.def
+
 .PHONY: eco1 eco1_signoff
 
 # Build the release layout first, through its stages, since its routed database has no rule of its own
 eco1:
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory check_release_def
+	$(call check_release_def,$(ECO1_START_LEVEL),$(ECO1_START_DEF))
 	$(MAKE) --no-print-directory $(ECO1_FINAL)
 
 # Synthesis of the patched copy, by the project's rule in a folder of its own, which the inner make defines
@@ -77,9 +81,9 @@ $(ECO1_NETLIST): $(ECO_SOURCE)/applied $(ECO_DESIGN_DESCRIPTION) constraints/fun
 	$(MAKE) --no-print-directory synth DESIGN_DESCRIPTION=$(ECO_DESIGN_DESCRIPTION) SYNTH_DIR=$(ECO_DIR)/synth
 endif
 
-# Start from the released layout's final database, once it equals release 1.4's
+# Start from the released layout's final database, once its DEF equals the released one
 $(ECO1_RESULTS)/eco1_0_start.odb: $(FLOW_DIR)/results/final/ballarat_dpd.gds
-	$(MAKE) --no-print-directory check_release_def RELEASE_DEF=$(FLOW_DIR)/results/final/ballarat_dpd.def
+	$(call check_release_def,$(ECO1_START_LEVEL),$(ECO1_START_DEF))
 	mkdir -p $(ECO1_RESULTS)
 	cp $(RESULTS)/6_final.odb $@
 	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_0_start.sdc
