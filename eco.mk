@@ -208,7 +208,7 @@ eco1_scripts: $(ECO_SOURCE)/applied
 
 # Hand-off views of the ECO, by the block's rules and through the same gate, from the ECO's final database and its
 # sign-off run, into build/eco1/handoff
-ECO1_HANDOFF_SETTINGS = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_ODB=$(ECO1_RESULTS)/6_final.odb \
+ECO1_HANDOFF_SETTINGS = HANDOFF_LEVEL=ballarat_dpd_eco1 HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_ODB=$(ECO1_RESULTS)/6_final.odb \
   HANDOFF_FINAL=$(ECO1_FLOW_DIR)/results/final HANDOFF_DIFFERENCES=flow/handoff_differences_eco1.tsv \
   SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) REPORT_DEF=$(ECO1_DEF)
 

@@ -18,6 +18,10 @@ HANDOFF_LOOPS = $(HANDOFF_DIR)/$(TOP)_accumulator_loops.txt
 HANDOFF_STATUS = $(HANDOFF_DIR)/$(TOP)_status.txt
 HANDOFF_DIFFERENCES = flow/handoff_differences$(GRADE_SUFFIX).tsv
 
+# Level of the views, whose final DEF must be its released one, and the lists of its open items
+HANDOFF_LEVEL = $(LEVEL_KEY)
+HANDOFF_PENDING = $(strip tb/pending $(wildcard signoff/pending))
+
 # Run one session with its log, print its progress lines and stop at its failure
 # Arguments: log name, command
 handoff_session = mkdir -p $(HANDOFF_WORK); $(2) > $(HANDOFF_WORK)/$(1).log 2>&1; status=$$?; \
@@ -53,16 +57,21 @@ $(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc $(GRADE_CONSTRAINTS)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-# Sign-off run of the final layout, checked on every call and before any view is written
-# The record is rewritten only when the run, its layout or the constraints change, so that the views are made again
-# only then. A missing run, a verdict other than PASS, or a run of another layout or of other constraints stops the
-# hand-off, since the views would not be those that the sign-off judged. The constraints are the files of each mode
-# and the grade's vars, which the run must have set alike.
-$(HANDOFF_RUN): handoff_signoff_run flow/handoff_signoff.tcl flow/handoff_check.tcl
+# Released database and sign-off run of the final layout, checked on every call and before any view is written
+# A final DEF other than the level's released one stops the hand-off first. The record is rewritten only when the
+# run, its layout or the constraints change, so that the views are made again only then. A missing run, a verdict
+# other than PASS, or a run of another layout or of other constraints stops the hand-off, since the views would not be
+# those that the sign-off judged. The constraints are the files of each mode and the grade's vars, which the run must
+# have set alike. The status names the level's rows of the pending lists. It is removed first and written anew on
+# every call, so that a stopped hand-off leaves none behind.
+$(HANDOFF_RUN): handoff_signoff_run flow/handoff_signoff.tcl flow/handoff_check.tcl flow/handoff_status.tcl
+	rm -f $(HANDOFF_STATUS)
+	$(call check_release_def,$(HANDOFF_LEVEL),$(HANDOFF_FINAL)/$(TOP).def)
 	@$(call handoff_session,signoff,HANDOFF_SIGNOFF=$(SIGNOFF_OUT) HANDOFF_DEF=$(REPORT_DEF) HANDOFF_RECORD=$@ \
-	  HANDOFF_STATUS=$(HANDOFF_STATUS) \
 	  HANDOFF_CONSTRAINTS="$(HANDOFF_MODES:%=constraints/%.sdc)" \
 	  HANDOFF_VARIABLES="$(foreach mode,$(HANDOFF_MODES),$(mode) {$(CONSTRAINT_VARIABLES_$(mode))})" tclsh flow/handoff_signoff.tcl)
+	@$(call handoff_session,status,HANDOFF_LEVEL=$(HANDOFF_LEVEL) HANDOFF_RECORD=$@ HANDOFF_PENDING="$(HANDOFF_PENDING)" \
+	  HANDOFF_STATUS=$(HANDOFF_STATUS) tclsh flow/handoff_status.tcl)
 
 # Parasitics of one corner, those of the sign-off run
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_RUN) $(SIGNOFF_OUT)/parasitics/%.spef

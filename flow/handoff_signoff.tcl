@@ -118,12 +118,6 @@ foreach corner {SS FF} {
   puts "Handoff: shipping $spef"
 }
 
-# Write the status that ships with the views
-set handle [open [handoff_setting HANDOFF_STATUS] w]
-puts $handle "Ballarat-DPD hand-off views from sign-off run $run, verdict $verdict"
-puts $handle "Signed off: every check of the run passed or had nothing to judge."
-close $handle
-
 # Record the run, rewritten only when it changes, so that the views are made again only for another run
 set pairs [dict merge $pairs [dict create run $run verdict $verdict layout $layout layout_sha256 $hash \
   report_date [clock format [file mtime $path] -format %Y-%m-%dT%H:%M -gmt 1]]]
