@@ -1039,14 +1039,50 @@ come from the run record First placement of derivative K3.
 Released databases
 ~~~~~~~~~~~~~~~~~~
 
-The final DEFs of release 1.4 are the databases that the chip integrates and
-that ECO 1 starts from, so every script that later work shares with the block
-must rebuild both grades' DEFs byte for byte. ``flow/released_defs.tsv``
-holds the sha256 of each from the release runs, and
-``make check_release_def`` compares a rebuilt final DEF with it and stops on a
-difference. That step is the proof that a shared script left the block as
-released. ``make signoff`` runs it on the grade's final DEF, and ECO 1 runs it
-on its start before anything else.
+A released level's final DEF is the database that the chip integrates and
+that a later ECO starts from, so every script that later work shares with a
+released level must rebuild that DEF byte for byte. ``flow/released_defs.tsv``
+pins the final DEF of each level by its full sha256, with the run that made
+it and a status. Only a row with the status ``released`` can match. A
+``superseded`` row keeps the hash of a database that a later layout of the
+same level replaced, and a ``planned`` row holds the place of one that is
+not built yet. A level has one released row at most.
+
+``make check_release_def`` hashes a level's final DEF and stops when it
+differs from the level's released row, when it equals a superseded row, and
+when the level has no released row. The level is named by its sign-off
+configuration, and you can name another level and file with
+``RELEASE_LEVEL`` and ``RELEASE_DEF``. The check runs at three points:
+
+- ``make signoff`` runs it on the final DEF of every level that it builds,
+  before that level's sign-off: the grade, ECO 1 once its stage has run, and
+  the derivative.
+- An ECO runs it on its start before anything else. The level of the start
+  is a make variable of the ECO (``ECO1_START_LEVEL``, the 1.125 GHz grade),
+  so ECO 2 names the derivative there.
+- ``make handoff`` runs it on the DEF of the shipped layout before it reads
+  the sign-off run or writes any view.
+
+=====================  =======================================================  ===========================
+Level                  Final DEF that is checked                                Row in the table
+=====================  =======================================================  ===========================
+``ballarat_dpd``       ``build/flow/results/final/ballarat_dpd.def``            released, release 1.4
+                       (``RELEASE_DEF``, and ``ECO1_START_DEF`` for ECO 1)
+``ballarat_dpd_1250``  ``build/grade1250/flow/results/final/ballarat_dpd.def``  released, release 1.4
+                       (``RELEASE_DEF`` with ``GRADE=1250``)
+``ballarat_dpd_eco1``  ``build/eco1/flow/results/final/ballarat_dpd.def``       released, release 1.6
+                       (``ECO1_DEF``)
+``ballarat_dpd_k3``    ``build/k3/flow/results/final/ballarat_dpd_k3.def``      release 1.6 superseded, the
+                       (``RELEASE_DEF`` with ``LEVEL=ballarat_dpd_k3``, which   renewed layout planned
+                       equals ``K3_DEF``)
+=====================  =======================================================  ===========================
+
+The hand-off checks the same file, as the DEF beside the shipped GDS
+(``HANDOFF_FINAL``). The derivative's renewed layout replaces the layout of
+release 1.6, which ECO 2 must not start from. Until the renewed layout's row
+is released, the derivative's check fails, so the derivative's part of
+``make signoff`` fails, ``make LEVEL=ballarat_dpd_k3 handoff`` stops before
+any view, and ECO 2 cannot start.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
