@@ -35,7 +35,7 @@ ci_lane_derivative:
 	@$(MAKE) --no-print-directory -j 1 ci_k3_flow
 
 # ECO 1's patched copy: bench, coverage and mutants on its configuration, the accumulator reset check, and
-# synthesis with equivalence to the patched RTL
+# synthesis with equivalence to the patched RTL and the early sign-off of that netlist, since CI places no ECO
 ci_eco1: CI_DIR = $(ECO_DIR)/ci
 ci_eco1:
 	rm -rf $(CI_DIR)
@@ -47,6 +47,7 @@ ci_eco1:
 	  CHECKS_DIR=$(ECO_DIR)/checks)
 	@$(call ci_step,eco_synthesis,$(MAKE) --no-print-directory eco_synth)
 	@$(call ci_step,eco_equivalence,$(MAKE) --no-print-directory eco_equivalence)
+	@$(call ci_step,eco_early,signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_CORES) --early $(ECO1_NETLIST) --out $(CI_DIR)/early)
 	@echo "== step times"
 	@cat $(CI_DIR)/times.txt
 	@echo "ci, ECO 1: $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"
