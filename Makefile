@@ -43,8 +43,8 @@ GRADE_SUFFIX = _k3
 FLOORPLAN_UTILIZATION = 0.54
 export DPD_PLACE_DENSITY = 0.60
 
-# Period and port budgets of the 1.125 GHz grade, which the derivative keeps
-CONSTRAINTS_CONFIG = signoff/ballarat_dpd.toml
+# Period and port budgets from the derivative's own configuration, which keeps those of the 1.125 GHz grade
+CONSTRAINTS_CONFIG = signoff/ballarat_dpd_k3.toml
 
 # Sizes that the reports expect, from the patched copy at K = 3
 REPORT_RTL_DIR = build/k3/source/rtl
