@@ -49,13 +49,11 @@ CONSTRAINTS_CONFIG = signoff/ballarat_dpd_k3.toml
 # Sizes that the reports expect, from the patched copy at K = 3
 REPORT_RTL_DIR = build/k3/source/rtl
 
-# Core derived from the derivative's first synthesis, fixed from then on, and the spare cells that it counts: 24 clk
-# groups on the grid over that core and one ring group, with their tie cells
+# Core derived from the derivative's first synthesis, fixed from then on, and the command that counts the spare
+# cells on it: the clk groups of the grid over that core, less the points on the SRAMs, and one ring group, with
+# their tie cells
 CORE_FROZEN = 176.310 111.240
-CORE_SPARES = NAND2x1_ASAP7_75t_L 48 NOR2x1_ASAP7_75t_L 48 INVx1_ASAP7_75t_L 24 INVx2_ASAP7_75t_L 24 BUFx2_ASAP7_75t_L 24 \
-  XOR2x2_ASAP7_75t_L 24 AOI22x1_ASAP7_75t_L 24 OAI22x1_ASAP7_75t_L 24 SDFHx1_ASAP7_75t_L 48 TIELOx1_ASAP7_75t_L 48 \
-  NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 3 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 \
-  XOR2x2_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_R 6 TIELOx1_ASAP7_75t_R 5
+CORE_SPARE_COUNT = tclsh scripts/spare_count.tcl $(NETLIST) $(CORE_FROZEN)
 SRAM_COUNT = 6
 
 # Fix every port register within the band of its own core edge before global placement (specification, section
@@ -114,7 +112,7 @@ runs/cell_counts$(GRADE_SUFFIX).csv: $(BUILD_DIR)/synth-k2/$(TOP).v $(BUILD_DIR)
 # Core size from the netlist, within the level's frozen core
 $(FLOW_DIR)/core_size.mk: $(NETLIST) flow/core_size.tcl
 	mkdir -p $(FLOW_DIR)
-	tclsh flow/core_size.tcl $(NETLIST) $@ $(CORE_FROZEN) '$(CORE_SPARES)'
+	spares="$$($(or $(CORE_SPARE_COUNT),true))" && tclsh flow/core_size.tcl $(NETLIST) $@ $(CORE_FROZEN) "$$spares"
 
 # Netlist and constraints handed to the flow; a change sends it back to its first stage
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
