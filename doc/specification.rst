@@ -149,7 +149,7 @@ Register  Work in front of it
 5         c_k b_k(n) as partial products for every term
 6         carry-save sum over the K terms, 128 x(n) and the rounding constant
 7         final addition, half-to-even correction, saturation, zero when
-          invalid (east output register)
+          invalid (output register)
 ========  ==================================================================
 
 A setting that the logic in front of register k reads applies to sample n
@@ -515,7 +515,7 @@ An update that a load, a commit or a DSP reset drops counts no event, and a
 load never counts one.
 
 Sample n is saturated when v(n) is set and rhe(SI(n), 7) or rhe(SQ(n), 7)
-lies outside -32768 to 32767 (section Terms and correction). The east output
+lies outside -32768 to 32767 (section Terms and correction). The output
 register takes the sample at edge n + 8, and the event counts one edge later,
 at edge n + 9, the edge at which the next stage takes the sample from
 ``y_out``. An invalid sample never counts, whatever its terms hold, and a part
@@ -525,9 +525,9 @@ event.
 The counting edges follow from where the decisions are registered. The range
 test of the update's subtraction is registered beside the stepped
 coefficient, so flag k is set at the apply edge itself. The saturation
-selects of the final addition and the valid flag are each taken by one
-flip-flop beside the east output register at edge n + 8, and the output flag
-is set from those flip-flops at edge n + 9.
+selects of the final addition and the valid flag are registered at edge
+n + 8, beside their drivers, and the output flag is set from those registers
+at edge n + 9.
 
 An event whose counting edge falls in a DSP reset is dropped.
 
@@ -633,7 +633,7 @@ Floorplan
 ---------
 
 The forward path runs through the middle of the core from the west input
-register to the east output column. The alignment SRAMs stand in a row along
+register towards the east pins. The alignment SRAMs stand in a row along
 the south edge with the x buffer eastmost, next to the error unit in the
 south-east corner by the observation pins. The correlators sit above that
 row, and the update unit and coefficient registers between them and the
@@ -657,6 +657,76 @@ north    ``ring_in_*``, ``ring_clk``, ``ring_rst_n`` and ``scan_in`` in
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
 M5 straps over each SRAM joined to its M4 supply pins, and M7 straps that are
 the block's supply pins. M8 and M9 belong to the chip.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every data port has one register, with only buffers and inverters between
+it and the pin. Where these registers stand differs between the block and the
+derivative K3.
+
+In the block's released layouts, both grades of release 1.4 and ECO 1 on the
+1.125 GHz grade, the placer put the output register (``u_filter.y_out_data``
+and ``y_out_valid``) with the correction filter, west of the die's middle, and
+not in an east column. The block's layouts keep it there, because ECO 1 and
+the chip build on them. The floorplan check (``scripts/check_floorplan.py``)
+measures each port register from its own core edge and from its pin
+(Manhattan, from the register's centre), in um. Run on the final DEFs of the
+released layouts of both grades, it gives the following.
+
+=======  =========  ================  ================  ================  ================
+Edge     Registers  1.125 GHz grade                     1.25 GHz grade
+-------  ---------  ----------------------------------  ----------------------------------
+\        \          From the edge     From the pin      From the edge     From the pin
+=======  =========  ================  ================  ================  ================
+west     32         0.11 to 1.46      1.91 to 15.37     0.11 to 3.56      7.45 to 23.64
+east     33         120.85 to 142.40  137.67 to 175.88  37.42 to 90.77    42.70 to 110.48
+south    32         0.81 to 13.77     2.98 to 21.77     3.78 to 64.80     5.38 to 71.45
+north    33         3.78 to 10.80     6.37 to 20.08     0.54 to 31.05     2.48 to 34.66
+=======  =========  ================  ================  ================  ================
+
+The east budget therefore carries the output register's wire. In the
+1.125 GHz grade the worst east output path runs from
+``u_filter.y_out_data[9]`` through four buffers and inverters to
+``y_out_data[9]``, 113.9 um from pin to pin along the path, with +80.8 ps of
+slack at SS, and the worst path into the output register has +65.8 ps. Both
+figures come from the port path report (``make report_port_paths``) on the
+release 1.4 layout, rebuilt byte for byte, with the parasitics of its
+sign-off. The 1.25 GHz grade's east outputs have +77.4 ps at SS in the
+release 1.4 runs.
+
+The derivative's layout, which nothing built on yet, was renewed after
+release 1.6 with every port register in a band along its own edge, so that
+the wire of the correction sum lies inside the DSP clock's period, ahead of
+the output register, and not inside the east budget. Outline, pins, SRAM
+places, spare grid and RTL are those of release 1.6. Before global
+placement, ``flow/port_band.tcl`` finds each data port's register by query,
+through buffers and inverters from the pin, and fixes it at the free site
+nearest its pin within the band (``DPD_PORT_BAND``, 5.0 um, derived in
+section Port band of derivative K3). The registers stay fixed from then on,
+because without that the timing repair pulled the east registers up to 16 um
+back toward the filter. ``make check_floorplan`` holds every port register
+of the derivative within the band on the placed design, and the block sets
+no band. The check on the final DEFs gives the following.
+
+=======  =========  ================  ================  ================  ================
+Edge     Registers  Release 1.6                         Renewed layout
+-------  ---------  ----------------------------------  ----------------------------------
+\        \          From the edge     From the pin      From the edge     From the pin
+=======  =========  ================  ================  ================  ================
+west     32         0.11 to 6.64      3.67 to 33.02     0.11              1.83 to 1.96
+east     33         43.52 to 97.85    51.80 to 127.94   0.11              1.83 to 1.96
+south    32         2.97 to 32.13     6.37 to 38.50     0.00 to 0.54      1.18 to 1.74
+north    33         1.35 to 19.71     4.60 to 29.37     0.00 to 0.81      1.18 to 2.01
+=======  =========  ================  ================  ================  ================
+
+In the renewed layout the worst east output path runs from
+``u_filter.y_out_data[29]`` through three buffers and inverters, 0.7 um from
+pin to pin, with +166.9 ps at SS. The worst path into the output register
+has +64.0 ps and spans 138.7 um, since the correction sum now crosses the
+core inside the DSP clock's period. These figures come from the port path
+report on the parasitics of the renewed layout's sign-off (run record of the
+renewed layout, ``runs/2026-12-21-k3-port-band.rst``).
 
 Clocking and scan
 -----------------
@@ -1033,8 +1103,33 @@ figures from the current netlist. The south row holds two facing pairs with
 the east, so the x buffer stays eastmost by the error unit and the
 observation pins. The capture pair stands on the north edge east of the ring
 node, and the pins keep the block's edges and order. The derivative is held
-to the same 54 +- 2 points after placement and after routing. These figures
-come from the run record First placement of derivative K3.
+to the same 54 +- 2 points after placement and after routing.
+
+The figures are those that ``flow/core_size.tcl`` wrote into
+``build/k3/flow/core_size.mk`` in the release 1.6 run from a clean checkout
+of commit c47eacc (run record Release 1.6), from the derivative's netlist:
+
+.. code-block:: text
+
+   # cells 40606, registers 6164, logic 6202.8 um2 with scan registers, SRAMs 4213.4 um2, taps 4338 (126.5 um2)
+   # spare cells 368, 47.4 um2
+   # derived core 176.310 x 111.240 um, frozen core 176.310 x 111.240 um = 19612.7 um2, aspect 1.585, utilization 54.00%
+
+The renewed layout keeps this core and die.
+
+Port band of derivative K3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port register of the derivative is fixed within 5.0 um of its own core
+edge. A register at the west or east edge stands in a row beside its pin,
+with the row's end cap (0.108 um) between it and the edge, so its far side
+lies one register width (``SDFHx1``, 1.35 um) plus the end cap, 1.46 um, from
+the edge. At the north and south edges up to 33 registers of 1.35 um need
+44.6 um of row, while their pins span 19 um (33 at a pitch of 0.576 um), so
+they stack up to three rows (0.81 um) in from the edge. A band of 5.0 um
+leaves about 3.5 um beyond the deepest register for the end caps and taps
+of those rows, and keeps the wire from each register to
+its pin under about 5 um.
 
 Released databases
 ~~~~~~~~~~~~~~~~~~
@@ -1072,17 +1167,18 @@ Level                  Final DEF that is checked                                
                        (``RELEASE_DEF`` with ``GRADE=1250``)
 ``ballarat_dpd_eco1``  ``build/eco1/flow/results/final/ballarat_dpd.def``       released, release 1.6
                        (``ECO1_DEF``)
-``ballarat_dpd_k3``    ``build/k3/flow/results/final/ballarat_dpd_k3.def``      release 1.6 superseded, the
-                       (``RELEASE_DEF`` with ``LEVEL=ballarat_dpd_k3``, which   renewed layout planned
-                       equals ``K3_DEF``)
+``ballarat_dpd_k3``    ``build/k3/flow/results/final/ballarat_dpd_k3.def``      released, the renewed
+                       (``RELEASE_DEF`` with ``LEVEL=ballarat_dpd_k3``, which   layout (commit 74ca68e),
+                       equals ``K3_DEF``)                                       release 1.6 superseded
 =====================  =======================================================  ===========================
 
 The hand-off checks the same file, as the DEF beside the shipped GDS
-(``HANDOFF_FINAL``). The derivative's renewed layout replaces the layout of
-release 1.6, which ECO 2 must not start from. Until the renewed layout's row
-is released, the derivative's check fails, so the derivative's part of
-``make signoff`` fails, ``make LEVEL=ballarat_dpd_k3 handoff`` stops before
-any view, and ECO 2 cannot start.
+(``HANDOFF_FINAL``). The derivative's renewed layout, with its port
+registers at their edges, replaces the layout of release 1.6, which ECO 2
+must not start from. Its row is released with the hash of the final DEF of
+``make LEVEL=ballarat_dpd_k3 signoff`` at commit 74ca68e, and release 1.6's
+hash stays as the superseded row, so a rebuild that gives release 1.6's
+layout again stops the check with that row named.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
@@ -1099,8 +1195,11 @@ node.
 Port budgets
 ~~~~~~~~~~~~
 
-Every port is registered at its own edge with no logic between the pin and
-the register. Budgets count from the clock arrival at a reference register,
+Every data port is registered with no logic between the pin and the
+register. The block's output register stands with the filter, so the east
+budget inside the block also carries its wire to the pins, while the
+derivative's port registers stand at their edges (section Floorplan, Port
+registers). Budgets count from the clock arrival at a reference register,
 which the sign-off's constraint procedure (``at_mean_arrival``) picks in each
 timing session: of every rising-edge register of the clock, SRAMs and clock
 gates left out, the one whose arrival lies nearest the mean arrival of them
@@ -1188,11 +1287,27 @@ Outline                 section Outline          section Outline          sectio
                                                                           derivative K3
 Spare cells             none                     none                     section Spare cells of
                                                                           derivative K3
+Port registers          where the placer put     as the block             fixed within 5.0 um of
+                        them, the output                                  their own core edge
+                        register by the filter                            (renewed layout)
 ======================  =======================  =======================  ==========================
 
 Every view of the derivative (GDS, LEF, Liberty models, netlist) carries the
 name ``ballarat_dpd_k3``, so a chip can carry the block and the derivative
 side by side and bind each instance to its own views.
+
+Renewed layout
+~~~~~~~~~~~~~~
+
+The derivative's layout of release 1.6 placed its port registers as the
+block does, with the output register 43.5 to 97.9 um from the east core edge.
+Its layout was renewed before ECO 2 with every port register fixed in a band
+along its own edge before global placement (section Floorplan, Port
+registers, and section Port band of derivative K3). Outline, pins, SRAM
+places, spare grid and RTL are unchanged. The floorplan check holds each port
+register within the band, and the renewed layout's final DEF is the
+derivative's released database (section Released databases), from which
+ECO 2 starts.
 
 Memories and loops
 ~~~~~~~~~~~~~~~~~~
