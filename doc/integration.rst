@@ -16,9 +16,10 @@ PASS. The ports, the ring protocol and the register map are given in the
 interface document.
 
 Both grades pass the sign-off command in release 1.4, and their views were
-built from those sign-off runs. The 1.25 GHz grade is not signed off at every
-target: its utilization after routing (56.56%) is a listed miss, because
-synthesis at 800 ps fills more of the shared core. The figures here come from the release 1.4 runs of
+built from those sign-off runs. The 1.125 GHz grade is signed off. The
+1.25 GHz grade is not signed off at every target: its utilization after
+routing (56.56%) is a listed miss, because synthesis at 800 ps fills more of
+the shared core. The figures here come from the release 1.4 runs of
 commit 4f750c5 (run record Release 1.4 runs of commit 4f750c5,
 ``runs/2026-12-21-release-1.4.rst``), whose report lines are quoted in
 ``runs/2026-12-21-release-1.4-lines.txt`` (1.125 GHz) and
@@ -110,11 +111,20 @@ of both grades side by side.
 
 In the release 1.4 runs the sign-off gave SIGNOFF PASS in both grades, with
 28 checks passed, six not applicable and none failed, and again with
-``--release``, where the record check passes too. Each grade's ``ballarat_dpd_status.txt`` names its
-sign-off run and the verdict PASS. Any other verdict fails ``make signoff``
-and stops the hand-off (section Checks). Release 1.3 shipped the 1.25 GHz
-grade from a SIGNOFF OPEN run, marked as not signed off, and the hand-off no
-longer ships a grade from such a run.
+``--release``, where the record check passes too. Each grade's
+``ballarat_dpd_status.txt`` names its sign-off run and the verdict PASS. Any
+other verdict fails ``make signoff`` and stops the hand-off (section Checks).
+Release 1.3 shipped the 1.25 GHz grade from a SIGNOFF OPEN run, marked as not
+signed off, and the hand-off no longer ships a grade from such a run.
+
+The status file also names the level's rows of ``tb/pending``. A level with
+a row passes the sign-off command but is not signed off at every target, and
+its status file says so and quotes each row. Only a level with no row is
+called signed off. Today that leaves the 1.25 GHz grade, with its
+utilization row, the one level that is not signed off. The status files that
+shipped with release 1.4 and release 1.6 predate this rule and read "Signed
+off" for both grades, so take the 1.25 GHz grade's status from this section
+and from ``tb/pending``, not from those files.
 
 The 1.25 GHz grade's utilization after routing, 56.56%, is over the
 specification's 54 +- 2 points. It is a figure of the project's outline
@@ -162,6 +172,27 @@ and 998.4 ps (``ring_clk``) at SS, and 504.9 ps and 514.3 ps at FF, and the
 east outputs keep +80.3 ps of setup at SS. Take ECO 1's views and scan
 patterns from release 1.6, because its layout differs from release 1.5's.
 
+Each output sampler stands beside its driver, but three of the five sampled
+start nets gained a gate input rather than a flip-flop input. The patch's
+synthesis gave ``clipped_below[0]`` an AO21 and an inverter over three start
+nets, and ``clipped_below[1]`` and ``clipped_valid`` an inverter each,
+because the start holds only the complement of those selects and of
+``sum_valid``. The east outputs went from +80.8 to +80.3 ps of setup at SS.
+The patch stays as built. An inverter input (INVx1 ``A``, 0.599 fF at SS,
+LVT) loads its net about as much as a flip-flop's data pin (SDFHx1 ``D``,
+0.533 fF), so a sampler on the complement net would take only 0.066 fF off
+each of two sampled nets. ``clipped_below[0]`` is an AO21 of three nets and
+has no single start net or complement to take. The 0.5 ps moved with the
+mean clock arrival from which the port budgets count, which the ECO's new
+flip-flops shift, and not with the load of the sampled nets (run record ECO 1
+samplers at their drivers, section Before and after). ECO 1's patch and
+stage are therefore unchanged, and its final DEF stays the released one.
+
+ECO 1 is signed off in release 1.6. Its one row in ``tb/pending`` covers only CI's early
+sign-off of its synthesized netlist, in which the two ``scan_en`` to
+``scan_out`` multicycles have no path because the chains are stitched in
+layout. The full sign-off judges them.
+
 Derivative K3
 -------------
 
@@ -186,13 +217,29 @@ outputs are open. The spare flip-flops are on ungated leaves of their own
 clock and in no scan chain, so scan patterns see none of them until a fix
 uses one.
 
-The derivative is released in release 1.6 (commit c47eacc, run record
-Release 1.6). In its hand-off every read-back figure lies within 0.5 ps of
-the sign-off's, and the timing models give minimum periods of 862.8 ps
-(``clk``) and 879.3 ps (``ring_clk``) at SS, and 505.3 ps and 451.2 ps at
-FF. Take its views from ``make LEVEL=ballarat_dpd_k3 handoff`` of that
-release, and the block's and ECO 1's from the same release: the grades'
-views are release 1.4's, and ECO 1's layout differs from release 1.5's.
+The derivative was first released in release 1.6 (commit c47eacc, run
+record Release 1.6). In that hand-off every read-back figure lay within
+0.5 ps of the sign-off's, and the timing models gave minimum periods of
+862.8 ps (``clk``) and 879.3 ps (``ring_clk``) at SS, and 505.3 ps and
+451.2 ps at FF.
+
+Its layout has since been renewed with every port register fixed within
+5.0 um of its own core edge (specification, section Floorplan, Port
+registers), and the renewed layout is the derivative's released database.
+Outline, pins, SRAM places, spare grid and function are those of release
+1.6. The port paths are now short: each port register stands 0.00 to 0.81 um
+from its own core edge and 1.18 to 2.01 um from its pin, and the east outputs
+have +166.9 ps of setup at SS, where release 1.6 had +98.3 ps. Its sign-off,
+``make LEVEL=ballarat_dpd_k3 signoff`` at commit 74ca68e, gave SIGNOFF PASS
+with 30 checks passed (run record of the renewed layout,
+``runs/2026-12-21-k3-port-band.rst``).
+
+The hand-off of the derivative stops unless its final DEF is the renewed
+one, so ``make LEVEL=ballarat_dpd_k3 handoff`` can no longer ship release
+1.6's layout. Take the derivative's views from a hand-off of the renewed
+layout, and its scan order from that netlist, because the placement changed.
+Take the block's and ECO 1's views from release 1.6: the grades' views are
+release 1.4's, and ECO 1's layout differs from release 1.5's.
 
 Pins
 ----
@@ -374,6 +421,35 @@ arrival the same way, so the read-back shows less setup at the output and
 more at the scan enable. In the 1.25 GHz grade every read-back figure lies
 within 0.3 ps of the sign-off's, and ``flow/handoff_differences_1250.tsv``
 lists no difference.
+
+Port paths
+----------
+
+Every data port has one register, with only buffers and inverters between
+it and the pin. In the block's released layouts, both grades and ECO 1, the
+output register (``u_filter.y_out_data`` and ``y_out_valid``) stands with
+the correction filter, west of the die's middle, not at the east edge. Its
+33 registers lie 120.85 to 142.40 um from the east core edge in the
+1.125 GHz grade and 37.42 to 90.77 um in the 1.25 GHz grade, and the other
+edges' registers lie near their pins (specification, section Floorplan, Port
+registers). These layouts stay as released, because ECO 1 and your chip
+build on them.
+
+The east budget inside the block therefore carries the output register's
+wire. In the 1.125 GHz grade the worst east output path runs from
+``u_filter.y_out_data[9]`` through four buffers and inverters to
+``y_out_data[9]``, 113.9 um from pin to pin along the path, with +80.8 ps of
+setup at SS against the 578 ps outside (port path report, on the release 1.4
+layout with the parasitics of its sign-off). The 1.25 GHz grade's east
+outputs have +77.4 ps at SS, and ECO 1's +80.3 ps. The timing models' clock to
+output arcs include that wire and its buffers.
+
+The derivative's renewed layout has every port register fixed within 5.0 um
+of its own core edge, so its port paths are short. Its east outputs run
+0.7 um from pin to pin with +166.9 ps of setup at SS, and the wire of the
+correction sum now lies in front of the output register, inside the DSP
+clock's period, where the worst path into that register has +64.0 ps
+(section Derivative K3).
 
 Accumulator loops
 -----------------
@@ -819,6 +895,9 @@ Checks
 ``make handoff`` reads every view back, each in a session of its own, and
 fails at the end when any read-back failed. It checks the following:
 
+- The final DEF beside the GDS must equal the level's released database by
+  its sha256 (specification, section Released databases). Otherwise the
+  hand-off stops before it reads the sign-off run or writes any view.
 - The sign-off run must end in SIGNOFF PASS, in both grades, and its summary
   must name the final layout and each mode's constraints file by hashes equal
   to those of the files here, with the grade's period and port budgets as the
@@ -852,6 +931,10 @@ fails at the end when any read-back failed. It checks the following:
   (``flow/handoff_differences_1250.tsv`` for the 1.25 GHz grade) lists it at
   that endpoint with its cause and a bound that it stays within. A listed row
   that matches no difference fails too.
+- The status file (``flow/handoff_status.tcl``) reads every pending list and
+  names the level's rows. It stops when a list is missing or has a line that
+  is not a key and a reason. Rows of CI's early runs judge no full sign-off
+  and are left out.
 - In the 1.25 GHz grade, ``make outline_match`` compares its abstract with
   the 1.125 GHz grade's: the cell name, the outline, and every pin's name,
   direction, layer and shapes.
