@@ -17,9 +17,12 @@ derivative K3 (`ballarat_dpd_k3`) is the block at K = 3 with ECO 1's
 saturation status and six SRAMs in an outline of its own, with spare cells
 for later fixes in metal only. Release 1.6 (commit c47eacc) releases every
 level from that one commit: both grades, byte for byte as release 1.4 gave
-them, ECO 1 with its output samplers at their drivers, and the derivative,
-each with SIGNOFF PASS with and without `--release`
-([record](runs/2026-12-21-release-1.6.rst)).
+them, ECO 1 with its output samplers beside their drivers, and the
+derivative, each with SIGNOFF PASS with and without `--release`
+([record](runs/2026-12-21-release-1.6.rst)). In release 1.6 every level
+but the 1.25 GHz grade is signed off. The derivative's layout has since been
+renewed with every port register fixed at its own edge, and that layout is
+now its released database ([record](runs/2026-12-21-k3-port-band.rst)).
 
 ![Placement of the 1.125 GHz grade, 195.6 by 123.7 um, with its SRAMs and pin groups](runs/ballarat_dpd.png)
 
@@ -69,6 +72,15 @@ sign-off measures it, and the port budgets count from the register nearest
 that mean. The receivers between the clocks are timed with the chip's 20 ps
 between the two test clock pins added to their uncertainty, both ways, so
 their slack is the margin that remains beyond that budget.
+
+In both grades the output register stands with the correction filter,
+120.85 to 142.40 um (1.125 GHz) and 37.42 to 90.77 um (1.25 GHz) from the
+east core edge, so the east outputs' slack is what remains after that wire.
+In the 1.125 GHz grade the worst east path runs from the register through
+four buffers and inverters over 113.9 um to its pin, and the worst path into
+the output register has +65.8 ps (port path report on the release 1.4
+layout, specification, section Floorplan, Port registers). The block's
+layouts stay so, because ECO 1 and the chip build on them.
 
 Both grades pass the sign-off command, but only the 1.125 GHz grade is signed
 off at every target. The 1.25 GHz grade is not, because its utilization after
@@ -120,8 +132,26 @@ eco1_handoff` passed ([record](runs/2026-12-21-release-1.6.rst), lines in
 | Hold | met at FF | +12.7 ps in both modes | +12.7 ps in both modes |
 | East outputs | 65% of the period | +80.4 ps at SS (+80.8 in release 1.4) | +80.3 ps at SS |
 | Output samplers from their drivers | beside them | up to 20.0 um | 0.3 to 2.2 um |
+| Load on the five sampled nets | one flip-flop input each | two nets with a flip-flop input, three with a gate input | the same |
 | Cells, utilization, SLVT | 54 +- 2 points, at most 35% SLVT | 54,100 cells, 55.21% routed, 11.16% | 55.21% routed |
 | Bench | bit-exact, K = 2, 3 and 4 | every run passed, with the saturation test | every run passed, faults 7 of 7 |
+
+Two output samplers (`clipped_above[1:0]`) take their select net alone.
+The other three read theirs through gates that the patch's synthesis made:
+`clipped_below[0]` an AO21 and an inverter over three start nets, and
+`clipped_below[1]` and `clipped_valid` an inverter each, because the start
+holds only the complement of those selects and of `sum_valid`. Those start
+nets gained a gate input rather than a flip-flop input, and the east outputs
+went from +80.8 to +80.3 ps. The patch stays as it is. An inverter input
+(INVx1 `A`, 0.599 fF at SS, LVT) loads a net about as much as a flip-flop's
+data pin (SDFHx1 `D`, 0.533 fF), so a sampler on the complement net would
+take only 0.066 fF off each of two sampled nets, and `clipped_below[0]`, an
+AO21 of three nets, has no single start net or complement to take. The
+0.5 ps moved with the mean clock arrival from which the port budgets count,
+not with the load of the sampled nets
+([samplers](runs/2026-12-21-eco1-samplers.rst), section Before and after).
+ECO 1's patch and stage are therefore unchanged, and its final DEF stays
+pinned.
 
 The project's scripts passed on the ECO layout and its patched sources, and
 its hand-off passed the same gate and read-back in release 1.5. The ECO's
@@ -153,7 +183,7 @@ ECO 1, whose layout the release run made again byte for byte).
 | DSP clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty | +27.4 ps at SS, a correlator's product (`g_corr[1].u_correlator.term_q[9]` to `qq_high[14]`) |
 | Hold | met at FF | +12.7 ps at FF in the functional and the test mode |
 | Test mode | 100 MHz on 8 chains, clock pins within 20 ps | +4.05 ns setup at SS; receivers between the clocks +15.0 ps at FF beyond the budget |
-| Port budgets and skew | as the block | east outputs +98.3 ps at SS; skew at the port registers 5.0 ps (`clk`, SS) |
+| Port budgets and skew | as the block | east outputs +98.3 ps at SS; skew at the port registers 3.6 ps (`clk`, SS) |
 | Latency, throughput | at most 10 cycles, fixed; 1 sample per cycle | 8 cycles in every run; 1.0 |
 | Cells | about 42,000 (at most 84,000) | 40,606 at synthesis, 44,052 after layout with 368 spare cells |
 | Outline | near 1.6:1 at 54%, 54 +- 2 points | die 178.47 by 113.40 um (20,238 um2), core 1.585:1, 54.64% placed, 55.35% routed |
@@ -163,25 +193,69 @@ ECO 1, whose layout the release run made again byte for byte).
 | Accumulator loops | closed, no exception | 240 of 240 |
 | DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts |
 
+After release 1.6 the derivative's layout was renewed so that its port
+registers stand at their edges, with the wire of the correction sum inside
+the DSP clock's period rather than inside the east budget.
+`flow/port_band.tcl` finds each data port's register by query and fixes it
+at the free site nearest its pin, within 5.0 um of its own core edge, before
+global placement, and `make check_floorplan` holds every port register
+within that band (specification, section Floorplan, Port registers).
+Outline, pins, SRAM places, spare grid and RTL are those of release 1.6.
+`make LEVEL=ballarat_dpd_k3 signoff` at commit 74ca68e gave SIGNOFF PASS
+with 30 checks passed, the derivative's outline now among its locked goals
+(`goals` 5 of 5, die 20,238 um2). The final DEF of that run (sha256
+ee24228420afa6a1) is the derivative's released database in
+`flow/released_defs.tsv` ([record](runs/2026-12-21-k3-port-band.rst)), and
+release 1.6's layout stays there as a superseded row.
+
+| Figure | Derivative K3, release 1.6 | Renewed layout |
+|---|---|---|
+| Port registers from their own core edge | east 43.52 to 97.85 um, the other edges up to 32.13 um | 0.00 to 0.81 um at every edge |
+| East outputs, setup at SS | +98.3 ps | +166.9 ps, 0.7 um from pin to pin |
+| Worst path into the output register, setup at SS | not reported | +64.0 ps, 138.7 um from pin to pin |
+| DSP clock, setup at SS | +27.4 ps | +23.5 ps |
+| Hold at FF | +12.7 ps | +12.8 ps |
+| Skew at the port registers (`clk`, SS) | 3.6 ps | 6.9 ps |
+| Utilization after routing | 55.35% | 55.38% |
+
+The skew is the sign-off's, from the mean arrival over every `clk`
+register, and its clocks check passed at every corner in both layouts. The
+project's port clock report on the renewed layout gives 4.2 ps (`clk`) and
+2.6 ps (`ring_clk`) at SS from the earliest to the latest port register.
+
 ## What is closed and what is open
 
 Closed: every target of the specification for the 1.125 GHz grade, and every
 target of the 1.25 GHz grade but its utilization after routing, at SS and FF,
-in the functional and the test mode, signed off by the sign-off command with
-and without `--release`; the hand-off of both grades from those runs. Both
-grades' final DEFs rebuild byte for byte as release 1.4 gave them, and `make
-check_release_def` proves it before every sign-off of a grade and before
-ECO 1 starts. Release 1.6 (commit c47eacc) signed off every level from one
-clean checkout: both grades, ECO 1 with its samplers at their drivers, and
-the derivative K3, each with SIGNOFF PASS with and without `--release`, every
-project script passing and its hand-off passing its gate and read-back
-([record](runs/2026-12-21-release-1.6.rst)).
+in the functional and the test mode, with SIGNOFF PASS with and without
+`--release`; the hand-off of both grades from those runs. The 1.125 GHz
+grade is signed off, and the 1.25 GHz grade passes the sign-off command but
+is not signed off at every target. Every released level's final DEF is
+pinned by its sha256 in `flow/released_defs.tsv`, and `make
+check_release_def` proves it before every sign-off of a level, before an ECO
+starts and before a hand-off writes a view. Release 1.6 (commit c47eacc)
+passed the sign-off command at every level from one clean checkout: both
+grades, ECO 1 with its samplers beside their drivers, and the derivative K3,
+each with SIGNOFF PASS with and without `--release`, every project script
+passing and its hand-off passing its gate and read-back
+([record](runs/2026-12-21-release-1.6.rst)). The 1.125 GHz grade, ECO 1 and
+the derivative are signed off there, since `tb/pending` lists nothing for
+their sign-off. The hand-off's status file now names the level's rows of
+`tb/pending` and says "signed off" only for a level with none.
 
 Open, and stated in the documents:
 
-- The derivative's outline (die 178.470 by 113.400 um, 20,238.5 um2) is not
-  yet a locked goal, so its sign-off held only the bench's latency and
-  throughput among the goals.
+- The 1.25 GHz grade's utilization after routing, 56.56%, is its one listed
+  miss, so that grade passes the sign-off command but is not signed off at
+  every target.
+- The block's output register stands with the correction filter, over
+  120 um from the `y_out` pins in the 1.125 GHz grade, and the block's
+  released layouts keep it there because ECO 1 and the chip build on them.
+  Its east outputs keep +80.8 ps at SS (+80.3 ps in ECO 1), and any top-level
+  change of route, load or drop on that path comes out of that margin.
+- The derivative's renewed layout has its sign-off at commit 74ca68e, but no
+  hand-off of it has run yet, and no release run covers it with the other
+  levels from one commit.
 - The 1.25 GHz grade's hand-off compares its abstract with the 1.125 GHz
   grade's, so `make handoff` must run before `make GRADE=1250 handoff`; run
   the other way round, the latter stops at that comparison.
@@ -194,7 +268,12 @@ Open, and stated in the documents:
   shows (`tests/align_valid`).
 - Three of ECO 1's output samplers read their select through an inverter or
   AO21 of the patch's synthesis, so their start nets gain a gate input rather
-  than one flip-flop input.
+  than one flip-flop input. The patch stays, for the reasons given in section
+  ECO 1.
+- ECO 1's early sign-off in CI runs on its patched synthesized netlist, in
+  which the two `scan_en` to `scan_out` multicycles have no path, since the
+  chains are stitched in layout. One row of `tb/pending` covers that early
+  run alone.
 - The 1.25 GHz grade's utilization after routing, 56.56%, is over 54 +- 2
   points. Synthesis at 800 ps leaves the layout about 256 um2 of the band,
   and the layout's clock trees, setup repair and hold buffers need more. The
@@ -254,14 +333,14 @@ the derivative, `make outline_match` both grades.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side with half the cores each (the 1.125 GHz grade and then ECO 1; the 1.25 GHz grade and then the derivative), each lane's output printed whole when it ends; for each grade: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset, accumulator reset, alignment valid flag and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts; then, on ECO 1's patched copy, its bench, coverage and mutants, the accumulator reset check, synthesis and equivalence of its netlist; then the derivative K3's lock, design description, bench, coverage, mutants, accumulator reset check, alignment valid flags and bench figures on its patched copy at K = 3 (`make ci_k3_bench`), and its flow through placement with the floorplan check, equivalence of its placed netlist and the early sign-off (`make ci_k3_flow`) |
+| `make ci` | the test command, in two lanes side by side with half the cores each (the 1.125 GHz grade and then ECO 1; the 1.25 GHz grade and then the derivative), each lane's output printed whole when it ends; for each grade: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset, accumulator reset, alignment valid flag and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts; then, on ECO 1's patched copy, its bench, coverage and mutants, the accumulator reset check, synthesis and equivalence of its netlist, and the early sign-off of that netlist; then the derivative K3's lock, design description, bench, coverage, mutants, accumulator reset check, alignment valid flags and bench figures on its patched copy at K = 3 (`make ci_k3_bench`), and its flow through placement with the floorplan check, equivalence of its placed netlist and the early sign-off (`make ci_k3_flow`) |
 | `make synth` | synthesis into `build/synth` |
 | `make counts` | synthesis at K = 2, 3 and 4 into `runs/cell_counts.csv` |
 | `make place` | the layout flow through placement into `build/flow` |
 | `make final` | the flow to the routed, filled and merged GDS |
-| `make signoff` | rebuilds what is missing, compares the grade's final DEF with release 1.4's (`make check_release_def`), runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the floorplan check and the bench at K = 2, 3 and 4 among them, and, for the 1.125 GHz grade, ECO 1 and then the derivative K3, each with its own sign-off and scripts; it fails when a sign-off or any script fails |
+| `make signoff` | rebuilds what is missing, compares each level's final DEF with its released one (`make check_release_def`), runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the floorplan check and the bench at K = 2, 3 and 4 among them, and, for the 1.125 GHz grade, ECO 1 and then the derivative K3, each with its own sign-off and scripts; it fails when a sign-off or any script fails |
 | `make bench_one RUN_FILE=F` | one run of the testbench on the RTL with the plusargs of file F |
-| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back |
+| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back, once the final DEF equals the level's released one, with a status file that names the level's rows of `tb/pending` |
 | `make eco1_signoff` | ECO 1 on the 1.125 GHz grade's routed database, its sign-off and the project's scripts on it, into `build/eco1` (`make eco1` builds it alone, `make eco1_samplers` reports the new registers that sample start nets against their drivers, `make eco1_handoff` writes its views) |
 | `make k3_source`, `make k3_scripts` | the derivative K3's patched sources at K = 3 in `build/k3/source`, and the project's scripts on them (`make k3_scripts_rtl`), on its netlist (`make k3_scripts_netlist`) and on its layout and sign-off run (`make k3_scripts_layout`), into `build/k3` |
 | `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
