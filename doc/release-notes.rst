@@ -1,6 +1,50 @@
 Ballarat-DPD release notes
 ==========================
 
+Release 1.7 (not yet released)
+------------------------------
+
+The changes below are on the main branch. The derivative's renewed layout was
+signed off at commit 74ca68e with SIGNOFF PASS (run record of the renewed
+layout, ``runs/2026-12-21-k3-port-band.rst``). No release run of every level
+from one commit has been made yet, and no hand-off of the renewed layout.
+
+- The derivative K3 has a renewed layout with every port register fixed
+  within 5.0 um of its own core edge before global placement, and the
+  floorplan check holds them there (specification, sections Floorplan and
+  Port band of derivative K3). Its east outputs have +166.9 ps of setup at
+  SS, 0.7 um from pin to pin, where release 1.6 had +98.3 ps. Outline, pins,
+  SRAM places, spare grid and RTL are those of release 1.6, but the
+  placement is new, so views, netlist and scan order must come from the
+  renewed layout. Release 1.6's layout of the derivative is superseded.
+- The block's released layouts keep their output register with the
+  correction filter, over 120 um from the ``y_out`` pins in the 1.125 GHz
+  grade, because ECO 1 and the chip build on them. The specification and the
+  integration notes give its place and the east port path (+80.8 ps at SS
+  over 113.9 um in the 1.125 GHz grade).
+- ``flow/released_defs.tsv`` pins the full sha256 of every released level's
+  final DEF: both grades of release 1.4, ECO 1 of release 1.6 and the
+  derivative's renewed layout, with release 1.6's derivative as a superseded
+  row. ``make signoff`` checks every level that it builds, each ECO checks
+  its start, and ``make handoff`` stops unless the shipped DEF is the
+  released one.
+- The hand-off's status file names the level's rows of ``tb/pending``. A
+  level with a row passes the sign-off command but is not signed off at
+  every target, and only a level with none is called signed off. The status
+  files of releases 1.4 and 1.6 read "Signed off" for the 1.25 GHz grade too,
+  which is not signed off at every target.
+- CI runs the early sign-off on every level, ECO 1's on its patched
+  synthesized netlist. One row of ``tb/pending`` covers that early run,
+  where the two ``scan_en`` to ``scan_out`` multicycles have no path before
+  the chains are stitched.
+- The spare check stops on a bad input of each of its branches, cut from the
+  derivative's DEFs (``make test_spares``), and takes a list of the spares
+  that an ECO uses (``SPARES_USED``).
+- The derivative's synthesis and layout read the period and port budgets
+  from its own sign-off configuration, and its spare count comes from the
+  spare grid over its core rather than a typed number. Both leave its
+  ``core_size.mk`` as it was.
+
 Release 1.6
 -----------
 
@@ -14,7 +58,9 @@ side by side, then ``--release`` on each level and ``make handoff`` for each
 of the four (run record Release 1.6). Every level gave SIGNOFF PASS with and
 without ``--release``, every project script passed, and each hand-off passed
 its gate and read-back. The one project row is the 1.25 GHz grade's
-utilization after routing, 56.56%, as in release 1.4.
+utilization after routing, 56.56%, as in release 1.4. The 1.125 GHz grade,
+ECO 1 and the derivative are signed off. The 1.25 GHz grade passes the
+sign-off command but is not signed off at every target, because of that row.
 
 - Both grades' final DEFs are release 1.4's byte for byte: ``make
   check_release_def`` compares each with the sha256 in
@@ -31,6 +77,16 @@ utilization after routing, 56.56%, as in release 1.4.
   where release 1.5 had up to 20.0 um. The ECO adds 124 cells and reroutes
   285 nets (127 and 275 in release 1.5). Its layout changed, so take ECO 1's
   views, netlist and scan order from release 1.6.
+- Three of those samplers read their select through gates of the patch's
+  synthesis, because the start holds only the complement of those nets:
+  ``clipped_below[0]`` through an AO21 and an inverter over three start nets,
+  ``clipped_below[1]`` and ``clipped_valid`` through an inverter each. Those
+  start nets gained a gate input rather than a flip-flop input, and the east
+  outputs have +80.3 ps at SS, against +80.8 ps in release 1.4. The patch
+  stays. An inverter input (0.599 fF at SS) loads a net about as much as the
+  sampler's data pin (0.533 fF), ``clipped_below[0]`` has no single net to
+  take, and the 0.5 ps moved with the mean clock arrival from which the port
+  budgets count, not with the sampled nets' load (README, section ECO 1).
 - ECO 1's and the derivative's configurations list seven faults of the
   saturation status (``tests/faults``), and the bench stops each of them.
 - ``make accumulator_reset`` binds a check into every correlator that holds
