@@ -817,9 +817,12 @@ that covers it.
      - The next release runs ``make signoff`` and ``make GRADE=1250
        signoff`` from one clean checkout of its release commit, covering
        every level.
-     - The release 1.6 runs of commit c47eacc: every level signed off with
-       and without ``--release``, with every project script and hand-off,
-       from one clean checkout (run record Release 1.6).
+     - The release 1.6 runs of commit c47eacc: SIGNOFF PASS at every level
+       with and without ``--release``, with every project script and
+       hand-off, from one clean checkout (run record Release 1.6). The
+       1.125 GHz grade, ECO 1 and the derivative are signed off there, and
+       the 1.25 GHz grade passes the sign-off command with its utilization
+       listed (F37).
    * - F30
      - moderate
      - The README and release notes called the 1.25 GHz grade signed off
@@ -847,6 +850,10 @@ that covers it.
        drivers with the gates in front of it, and no new register joins a
        clock leaf of an output port register. The goals were renewed from
        the trial round (at most 135 cells added and 310 nets rerouted).
+       Three samplers read their select through gates of the patch's
+       synthesis, so three sampled nets gained a gate input rather than a
+       flip-flop input, and the east outputs went from +80.8 to +80.3 ps.
+       The patch stays, for the reason given under F39.
      - The trial record ECO 1 samplers at their drivers, ``make
        eco1_samplers``, and ECO 1's release run of commit c47eacc, whose
        layout is the trial's byte for byte (run record Release 1.6).
@@ -949,3 +956,124 @@ it.
        ``ballarat_dpd_k3`` in the patched copy and the hand-off.
      - The derivative's hand-off in the release run of commit c47eacc, with
        every view named ``ballarat_dpd_k3`` and read back.
+
+Review of release 1.6
+---------------------
+
+Release 1.6 (commit c47eacc) and the derivative K3 were read from commit
+da574af to 3cf038a without running a flow. Each row names the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F36
+     - serious
+     - ``flow/released_defs.tsv`` pinned the two grades only, by grade, and
+       ``make signoff`` checked only the block. A later edit of a shared
+       script would move ECO 1's or the derivative's database, and a
+       metal-only ECO started from the derivative would pass its frozen
+       check against masks that were never released. The derivative builds
+       at grade 1125, so a check by grade would compare it with the block.
+     - The table keys the full sha256 of every released level's final DEF by
+       level, with its run and a status (released, superseded, planned).
+       ``make signoff`` checks every level that it builds, each ECO checks
+       its start by level, and ``make handoff`` stops unless the shipped DEF
+       is the released one (specification, section Released databases).
+     - ``tests/release_def/run.sh``, a bad input for each level's key, a
+       superseded row and broken tables (``RELEASE DEF TESTS PASS: 12
+       cases``), and the check's hash line for each level in the next
+       release run.
+   * - F37
+     - moderate
+     - The README, a release record and the row of F29 said that release 1.6
+       signed off every level, and every hand-off wrote "Signed off" whatever
+       ``tb/pending`` listed, while the 1.25 GHz grade's routed utilization
+       (56.56%) is a listed miss.
+     - The documents say "passes the sign-off command" for a level with a
+       listed row and "signed off" only where none is listed. The hand-off's
+       status file (``flow/handoff_status.tcl``) names the level's rows and
+       says that such a level is not signed off at every target. The release
+       record stays as it was written.
+     - ``flow/handoff_status.tcl`` and the status file of each level's
+       hand-off in the next release run, and the README, release notes and
+       integration notes.
+   * - F38
+     - serious
+     - In every released layout the output register stands with the filter,
+       over 120 um west of the ``y_out`` pins in the 1.125 GHz grade, and no
+       script placed any port register. The east budget's 310 ps inside the
+       block carried that wire (+80.8 ps left), while the documents
+       described a short port path.
+     - The block's released layouts keep the output register, because ECO 1
+       and the chip build on them, and the specification and integration
+       notes give its place and the east port path. The derivative's layout
+       is renewed before ECO 2 with every port register fixed within 5.0 um
+       of its own core edge before global placement (``flow/port_band.tcl``),
+       and the floorplan check holds that band.
+     - ``make check_floorplan`` of the derivative with its band (130 of 130
+       port registers within 5.00 um), the band's bad input
+       (``tests/port_band``, one output register bit moved 20 um west, which
+       stops the check at 129 of 130), and the renewed layout's run record
+       against release 1.6 (``runs/2026-12-21-k3-port-band.rst``): east
+       outputs +166.9 ps at SS over 0.7 um, every port register 0.00 to
+       0.81 um from its own core edge.
+   * - F39
+     - moderate
+     - F32 was closed while three of ECO 1's sampled nets gained a gate input
+       (an AO21 and an inverter for ``clipped_below[0]``, an inverter each
+       for ``clipped_below[1]`` and ``clipped_valid``), against the plan's
+       one flip-flop input each. East slack moved from +80.8 to +80.3 ps.
+     - The documents say what was built and what it cost. The patch stays:
+       an inverter input (INVx1 ``A``, 0.599 fF at SS) loads a net about as
+       a sampler's data pin does (SDFHx1 ``D``, 0.533 fF), so taking the
+       complement net would save 0.066 fF on each of two nets,
+       ``clipped_below[0]`` has no single start net or complement, and the
+       0.5 ps moved with the mean clock arrival, not with the sampled nets'
+       load.
+     - The samplers' record (run record ECO 1 samplers at their drivers,
+       section Before and after), and ECO 1's patch, stage and released DEF
+       unchanged (``make check_release_def`` of ECO 1).
+   * - F40
+     - moderate
+     - ``ci.mk`` ran no early sign-off of ECO 1, and the README's CI times
+       and the last CI row of the run table had no record at a commit in
+       the history.
+     - CI runs ``--early`` on every level, ECO 1's on its patched
+       synthesized netlist (step ``eco_early``), with one ``tb/pending`` row
+       for the two ``scan_en`` to ``scan_out`` multicycles that have no path
+       before the chains are stitched.
+     - ``make ci``. The record of a two-lane ``make ci`` from a fresh clone,
+       with its step times, is not yet written.
+   * - F41
+     - moderate
+     - ``tests/spares`` had no bad input for spare connections after a stage,
+       placed spare clocks, the blockage branch of spare placement or the Vt
+       branch of spare count, and every case was cut from the block's trial.
+     - Every case is cut from the derivative's DEFs, with a new case for
+       each of the four branches and its stop line.
+     - ``make test_spares`` with ``tests/spares/cases.tsv``.
+
+Also raised in this review, and fixed:
+
+- The README gave the derivative's port skew as the latest less the earliest
+  arrival (5.0 ps). It now gives the sign-off's figure from the mean arrival,
+  as the README defines it, 3.6 ps in release 1.6.
+- The derivative's outline figures came from a commit that is not in the
+  history. The specification (section Outline of derivative K3) now names the
+  release 1.6 run from a clean checkout of commit c47eacc and quotes the
+  derived-core line that ``flow/core_size.tcl`` wrote there.
+- The derivative's synthesis and layout read their period and port budgets
+  from the block's configuration. They now read them from
+  ``signoff/ballarat_dpd_k3.toml``, with the same values.
+- The Makefile typed the derivative's spare count. ``scripts/spare_count.tcl``
+  now counts the groups from the spare grid over the frozen core, and gives
+  the same 24 ``clk`` groups, one ring group and 368 cells.
+- The comment of ``flow/released_defs.tsv`` said that two runs rebuilt the
+  1.25 GHz grade. It now names the runs that built or rebuilt each level.
