@@ -422,3 +422,12 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 7,940, 8,276, 7,958, 6,546
      - `release 1.6 <2026-12-21-release-1.6.rst>`_
+   * - 2026-12-21 derivative K3, renewed layout with every port register fixed within 5 um of its own core edge: make LEVEL=ballarat_dpd_k3 signoff at commit 74ca68e
+     - SIGNOFF PASS, 30 passed, goals 5 of 5 with the die area; final DEF ee24228420afa6a1, now the derivative's released row; port registers 0.00 to 0.81 um from their edges, east outputs +166.9 ps; 55.38% routed
+     - +23.5
+     - 0
+     - +12.8
+     - not reported by the router
+     - 0
+     - 6,554
+     - `K3 port band <2026-12-21-k3-port-band.rst>`_
