@@ -267,6 +267,7 @@ runs/ballarat_dpd$(GRADE_SUFFIX).png: $(FLOW_DIR)/results/final/$(TOP).def flow/
 include ci.mk
 include eco.mk
 include k3.mk
+include eco2.mk
 include spares.mk
 include reports.mk
 include handoff.mk
