@@ -262,9 +262,34 @@ A ring reset and a readback in flight          The ring reset clears ``SATURATIO
                                                flags again, so the next readback reports those
                                                events, some of them perhaps a second time. No
                                                event is lost.
+A clip and a window end                        A window that ends at T starts no update when a
+                                               clip set the held state before T. A clip that
+                                               counts at T or later leaves the update of that
+                                               window to apply at T + 4.
+A clip and a commit                            The commit wins. A clip that counts at or before
+                                               the commit's apply edge C is not held. From
+                                               C + 1 on, a clip is held when the committed
+                                               ``FREEZE`` [1] is 1.
+A clip and a coefficient load                  The load wins, as for a commit. From C + 1 on, a
+                                               clip is held again while ``clip_hold`` is active.
+A clip and a readback                          Order free. The readback neither sets nor ends the
+                                               held state, and copies the output flag as for
+                                               any clip.
+A clip and a capture or capture read           Order free. Neither touches the held state.
+A ``FREEZE`` [1] write and a command in        The write is dropped and sets ``refused``, as for
+flight                                         bit [0], and the command carries the old value.
+Clip hold and a DSP reset                      The reset clears the active ``clip_hold`` and the
+                                               held state, and sets freeze. ``FREEZE`` [1] is
+                                               kept, so your commit after the reset carries it
+                                               again.
+Clip hold and a ring reset                     The reset clears ``FREEZE`` [1] alone. The DSP
+                                               domain keeps the active ``clip_hold`` and the
+                                               held state, and a commit that it took before it
+                                               saw the reset carries the old bit.
 =============================================  ================================================
 
-The last five rows concern the saturation status of version 2 builds.
+The five rows after the first ten concern the saturation status of version 2
+builds, and the last eight the clip hold of version 3 builds.
 
 Handshake across the clock domains
 ----------------------------------
@@ -344,3 +369,49 @@ The derivative's layout holds spare cells, named ``spare_*``, for later fixes
 in metal. No port or register reaches them, and they are in no scan chain, so
 they change nothing that you see at the pins or through the ring. The
 specification, section Spare cells of derivative K3, lists them.
+
+Clip hold (ECO 2 builds, ID version 3)
+--------------------------------------
+
+A version 3 build of the derivative K3 stops the coefficient updates by
+itself at the first clipped output sample, so that a step that is too large
+for the signal does no more harm until you act. It reads 0xBA11_0303 in
+``ID`` and adds bit [1] to ``FREEZE``. It is still the macro
+``ballarat_dpd_k3``, with the derivative's LEF size, pins and pin order.
+Everything else in this document holds for version 3. A version 2 build
+reads zero in ``FREEZE`` [1] and ignores a write to it.
+
+=========  ================  ======  ====================================================
+Address    Name              Access  Fields
+=========  ================  ======  ====================================================
+0x00       ``ID``            R       [31:16] 0xBA11, [15:8] version 3, [7:0] K
+0x08       ``FREEZE``        RW      [0] freeze, [1] clip_hold
+=========  ================  ======  ====================================================
+
+``clip_hold`` is carried like ``freeze``. A commit takes it into the DSP
+domain, a write while ``busy`` is set is dropped and sets ``refused``, and a
+ring reset clears it, so ``FREEZE`` reads 1 after a ring reset. The DSP
+domain acts on the value that the last commit carried, its active
+``clip_hold``, which a DSP reset clears.
+
+While the active ``clip_hold`` is set, a valid output sample that clips (the
+event of ``SATURATION`` [16]) puts the DSP domain in a held state. While it
+is held, each window still ends and restarts, but no window end updates the
+coefficients. The held state ends at the apply edge of your next commit or
+coefficient load, and at a DSP reset. A readback does not end it, and no
+register shows it. A coefficient clamp never starts it. To use the clip hold:
+
+1. Write ``FREEZE`` with 2 (``clip_hold`` set, freeze clear) among the other
+   settings, and commit.
+2. Read back and read ``SATURATION`` as section Saturation status describes.
+   A set bit [16] means that an output sample clipped, and that the updates
+   have been held since the first such clip after your last commit or load.
+3. Correct the adaptation. Write a smaller ``STEP`` and commit, or write the
+   ``COEF_k`` that you kept from before the clip and load. Either ends the
+   hold at its apply edge (``RESULT_AT``). If the output still clips after
+   that, the next clip holds the updates again.
+4. To let the adaptation run whatever clips, write ``FREEZE`` with bit [1]
+   clear and commit. That ends the hold for good.
+
+The specification, section Clip hold, gives the edge at which each clip, window
+end, command and reset acts.

@@ -1375,3 +1375,174 @@ on its sources (``make k3_scripts_rtl``). The ring test expects ``ID`` version
 2 with 3 terms. The bench measured a latency of 8 cycles in every run and 1.0
 sample per cycle in the workload, and its coverage and mutant runs passed
 (run record Bench, coverage and mutants of derivative K3).
+
+Clip hold (ECO 2 builds, ID version 3)
+--------------------------------------
+
+A step that is too large for the signal can drive the coefficients until the
+corrected output clips, and by the time you read ``SATURATION`` several more
+updates can have made it worse. ECO 2 lets the hardware stop the coefficient
+updates at the first clipped output sample, until you have acted. It is built
+on the derivative K3 alone, in metal only, from the derivative's spare cells,
+and such a build reads 0xBA11_0303 in ``ID`` (version 3, K = 3). Its sources
+are the derivative's with ``eco/clip_hold.patch`` applied after
+``eco/saturation.patch`` (``make eco2_source``, into ``build/k3_eco2/source``).
+
+The ring register ``FREEZE`` gains bit [1], ``clip_hold`` (interface
+specification, section Clip hold). A commit carries it into the DSP domain
+with bit [0]. While the active ``clip_hold`` is clear, the block behaves
+exactly as a version 2 build, and firmware written for version 2 never sets
+the bit. Ports, latency, throughput, formats, the commands and the other
+registers are those of version 2.
+
+Held state
+~~~~~~~~~~
+
+Three values make the clip hold.
+
+====================  ========  ==========================  ==============================================
+Value                 Domain    Reset                       Changes
+====================  ========  ==========================  ==============================================
+``FREEZE`` [1]        ring      cleared by a ring reset     written like ``FREEZE`` [0]
+active ``clip_hold``  DSP       cleared by a DSP reset      takes ``FREEZE`` [1] at a commit's apply edge
+held state            DSP       cleared by a DSP reset      set by a clipped output sample while the
+                                                            active ``clip_hold`` is set; cleared at the
+                                                            apply edge of a commit or a coefficient load
+====================  ========  ==========================  ==============================================
+
+The held state is set at edge H = n + 9 when sample n is clipped, as section
+Saturation status defines it (v(n) set, and rhe(SI(n), 7) or rhe(SQ(n), 7)
+outside -32768 to 32767), and the active ``clip_hold`` is set after edge
+H - 1. H is the counting edge at which the same sample sets ECO 1's output
+flag. The flag and the held state share that event and nothing else. A
+readback clears the flag and leaves the held state, because you may read back
+for other reasons while the output still clips, and the set-back of a
+readback's copy after a ring reset (section Saturation status, Resets) does
+not set the held state. A coefficient clamp sets its own flag and never the
+held state.
+
+A commit or a coefficient load that applies at edge C clears the held state
+at C. These are the two ways to correct the adaptation: a smaller step, or
+coefficients that you restore. The clear wins over a clip that counts at C
+itself, and a clip that counts at C + 1 or later is judged by the active
+``clip_hold`` that a commit loaded at C. So a commit that clears
+``FREEZE`` [1] ends the hold for good, and a commit or load that leaves the
+output clipping is followed by a new hold at the next clip.
+
+Updates while held
+~~~~~~~~~~~~~~~~~~
+
+A window that ends at edge T starts its update only when the held state is
+clear after edge T - 1. Otherwise the window ends as usual: the hold registers
+take the totals at T, the accumulators clear and the sample count restarts,
+but no coefficient changes at T + 4. No window spans the hold, and the rules
+of freeze are unchanged. For a clip that sets the held state at edge H:
+
+==================  =========================================================================
+Window end          Outcome
+==================  =========================================================================
+T ≤ H               The update starts at T and applies at T + 4. This holds for a clip at T
+                    itself and for clips at T + 1 to T + 3, while the update is in its
+                    pipeline. A commit, a load or a DSP reset drops it as before.
+T > H               No update starts at T, unless a commit or load has cleared the held
+                    state at an edge from H + 1 to T - 1.
+==================  =========================================================================
+
+Apart from the update's start, the held state changes nothing: the forward
+path, the capture, the readback and the saturation flags run as in version 2.
+No register shows the held state. A set ``SATURATION`` [16] while
+``clip_hold`` is active tells you that the updates have been held since that
+clip, unless a commit or load followed it.
+
+Edges that meet
+~~~~~~~~~~~~~~~
+
+The table gives the held state after edge E for a clip that counts at edge H
+and each event at edge E. A clip at an edge in DSP reset counts no event
+(section Saturation status).
+
+=======================  ====================================================================
+Event at E               Held state after E
+=======================  ====================================================================
+window end (E = T)       Set when H ≤ T. The update of this window starts when H ≥ T.
+commit                   Clear for H ≤ E. From H = E + 1 on, set when the committed
+                         ``FREEZE`` [1] is 1.
+coefficient load         Clear for H ≤ E. From H = E + 1 on, set again when the active
+                         ``clip_hold`` is set.
+readback                 As without the readback, which neither sets nor clears it.
+capture, capture read    Unchanged.
+DSP reset (E in reset)   Clear, with the active ``clip_hold``.
+ring reset               Unchanged. The DSP domain keeps the active ``clip_hold``.
+=======================  ====================================================================
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * -
+     - DSP reset alone (``rst_n``, edges of ``clk``)
+     - Ring reset alone (``ring_rst_n``, edges of ``ring_clk``)
+   * - ``FREEZE`` [1]
+     - Kept, so the first commit after the reset carries it again.
+     - Cleared at ring edges t + 2 to E + 1, so ``FREEZE`` reads 1 (freeze set,
+       ``clip_hold`` clear) after the reset, as in version 2.
+   * - Active ``clip_hold``
+     - Cleared at edges t + 2 to E + 1.
+     - Kept. A clip after the reset sets the held state as before.
+   * - Held state
+     - Cleared at edges t + 2 to E + 1.
+     - Kept, and set and cleared as before.
+
+A DSP reset also sets freeze, and while freeze is set no sample counts and no
+window ends. Only a commit ends freeze, and at its apply edge it loads the
+active ``clip_hold`` and clears the held state. The reset values of the two
+DSP-side values therefore cannot show at the ports: freeze hides them. A
+design that kept them through a DSP reset would pass every test, so the
+bench does not test that. It tests a ring reset alone in mid-traffic instead,
+after which the active ``clip_hold`` must still hold the updates at the next
+clip, and which the ports show.
+
+Logic
+~~~~~
+
+The change is three flip-flops and a few gates, each next to the logic that it
+joins, so that it can be made from the derivative's spare cells in metal only.
+
+========================  ========  ==============================================================
+Flip-flop                 Clock     Inputs
+========================  ========  ==============================================================
+``u_ring.clip_hold``      ring_clk  the ring's write data bit [1], under the enable and reset of
+                                    ``FREEZE`` [0]; read into bit [1] of ``FREEZE``'s read data
+``u_cdc.clip_hold``       clk       ``u_ring.clip_hold`` at the commit pulse, beside the other
+                                    carried values; cleared by the DSP reset
+``u_update.held``         clk       the output flag's set term (``u_filter.clipped``) and the
+                                    active ``clip_hold``, cleared by the commit or load pulse and
+                                    the DSP reset
+========================  ========  ==============================================================
+
+One gate blocks the start of the update pipeline (``stage_valid[0]``) while
+``u_update.held`` is set, and the version change turns ``ID`` bit [8] from 0
+to 1. ``u_ring.clip_hold`` is a carried value under the qualified crossing
+scheme, with the same reason as the others (section Timing exceptions,
+Crossing scheme). The clock-to-clock exceptions of the constraints already
+cover its path, so the constraints are unchanged, and ``u_cdc.clip_hold``
+adds one receiver to each of the two exceptions from ``ring_clk`` to ``clk``.
+
+Verification of ECO 2
+~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 is signed off with ``signoff/ballarat_dpd_k3_eco2.toml`` and the
+derivative's limits. Its bench is the derivative's bench with both patches,
+whose runs ``test=lags`` and ``test=ring`` go on with the clip hold test
+(``+then=clip_hold``): ``ID`` and ``FREEZE`` [1], writes while busy, clipping
+that stops and clipping that goes on, readbacks, commits and loads that end
+the hold, a commit that clears ``clip_hold``, clamps, clips aimed from two
+edges before to two edges after a window end and from one edge before to one
+edge after the apply edge of a commit, a load and a readback, and each reset
+alone in mid-traffic with an access in the first cycle after it. The model
+predicts every output and register that the bench compares. The ten clip
+hold faults of the configuration (tests/faults/clip_hold) each fail the
+bench.
