@@ -61,3 +61,8 @@ equivalence: $(EQCHECK_DIR)/in/ref.v $(EQCHECK_NETLIST) tools/eqcheck_job.yaml t
 eco_equivalence: eco_source
 	$(MAKE) --no-print-directory equivalence DESIGN_DESCRIPTION=$(ECO_DESIGN_DESCRIPTION) SYNTH_DIR=$(ECO_DIR)/synth \
 	  EQCHECK_NETLIST=$(ECO_DIR)/synth/ballarat_dpd.v EQCHECK_DIR=$(ECO_DIR)/checks/eqcheck
+
+# Equivalence of ECO 2's synthesized netlist and its RTL with both patches, in the copy's own folders
+.PHONY: eco2_equivalence
+eco2_equivalence: eco2_source
+	$(MAKE) --no-print-directory equivalence $(ECO2_LEVEL) EQCHECK_NETLIST=$(ECO2_NETLIST) EQCHECK_DIR=$(ECO2_DIR)/checks/eqcheck
