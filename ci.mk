@@ -11,19 +11,22 @@ ci_step = echo "== $(1)"; start=$$(date +%s); $(2); status=$$?; seconds=$$(( $$(
   printf '%-16s %5d s  exit %d\n' $(1) $$seconds $$status >> $(CI_DIR)/times.txt; \
   echo "== $(1): exit $$status after $$seconds s"; test $$status -eq 0
 
-.PHONY: ci ci_lanes ci_lane_block ci_lane_derivative ci_grade ci_eco1 ci_k3_bench ci_k3_flow ci_k3_steps
+.PHONY: ci ci_lanes ci_lane_block ci_lane_derivative ci_lane_eco2 ci_grade ci_eco1 ci_k3_bench ci_k3_flow ci_k3_steps \
+  ci_eco2
 
-# Half the cores for each of the two lanes that run side by side
+# Half the cores for each of the two main lanes, and a quarter for ECO 2's lane beside them, whose steps take
+# about a third of a main lane's time
 CI_LANE_CORES := $(shell echo $(CI_CORES) | awk '{ n = int($$1 / 2); print (n < 1) ? 1 : n }')
+CI_ECO2_CORES := $(shell echo $(CI_CORES) | awk '{ n = int($$1 / 4); print (n < 1) ? 1 : n }')
 
-# Run two lanes side by side, each step of a lane in turn and each lane's output whole when it ends: the
-# 1.125 GHz grade and ECO 1, and the 1.25 GHz grade and the derivative K3. Each level has its own build folder,
-# and both K3 steps stay in one lane because they share its patched copy.
+# Run three lanes side by side, each step of a lane in turn and each lane's output whole when it ends: the
+# 1.125 GHz grade and ECO 1, the 1.25 GHz grade and the derivative K3, and ECO 2. Each level has its own build
+# folder, and both K3 steps stay in one lane because they share its patched copy. ECO 2 builds its own copy.
 ci:
-	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci_lanes CI_CORES=$(CI_LANE_CORES)
-	@echo "ci: both grades, ECO 1 and the derivative K3 passed"
+	@$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci_lanes CI_CORES=$(CI_LANE_CORES) CI_ECO2_CORES=$(CI_ECO2_CORES)
+	@echo "ci: both grades, ECO 1, the derivative K3 and ECO 2 passed"
 
-ci_lanes: ci_lane_block ci_lane_derivative
+ci_lanes: ci_lane_block ci_lane_derivative ci_lane_eco2
 
 ci_lane_block:
 	@$(MAKE) --no-print-directory -j 1 ci_grade GRADE=1125
@@ -33,6 +36,9 @@ ci_lane_derivative:
 	@$(MAKE) --no-print-directory -j 1 ci_grade GRADE=1250
 	@$(MAKE) --no-print-directory -j 1 ci_k3_bench
 	@$(MAKE) --no-print-directory -j 1 ci_k3_flow
+
+ci_lane_eco2:
+	@$(MAKE) --no-print-directory -j 1 ci_eco2 CI_CORES=$(CI_ECO2_CORES)
 
 # ECO 1's patched copy: bench, coverage and mutants on its configuration, the accumulator reset check, and
 # synthesis with equivalence to the patched RTL and the early sign-off of that netlist, since CI places no ECO
@@ -68,6 +74,25 @@ ci_k3_bench:
 	@echo "== step times"
 	@cat $(CI_DIR)/times.txt
 	@echo "ci, derivative K3: $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"
+
+# ECO 2's copy with both patches at K = 3: its lock, design description, bench, coverage and mutants, the
+# accumulator reset check, synthesis with equivalence to the patched RTL, and the early sign-off of that netlist.
+# The early run's exception check on a netlist without scan chains stands in tb/pending with its reason.
+ci_eco2: CI_DIR = $(ECO2_DIR)/ci
+
+ci_eco2:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	@$(call ci_step,eco2_source,$(MAKE) --no-print-directory eco2_source)
+	@$(call ci_step,eco2_bench,signoff run $(ECO2_SIGNOFF_CONFIG) -j $(CI_CORES) --only $(SIGNOFF_BENCH) --out $(CI_DIR)/bench)
+	@$(call ci_step,eco2_mutants,signoff run $(ECO2_SIGNOFF_CONFIG) -j $(CI_CORES) --only mutants --out $(CI_DIR)/mutants)
+	@$(call ci_step,eco2_accumulator,$(MAKE) --no-print-directory accumulator_reset $(ECO2_SETTINGS))
+	@$(call ci_step,eco2_synthesis,$(MAKE) --no-print-directory eco2_synth)
+	@$(call ci_step,eco2_equivalence,$(MAKE) --no-print-directory eco2_equivalence)
+	@$(call ci_step,eco2_early,signoff run $(ECO2_SIGNOFF_CONFIG) -j $(CI_CORES) --early $(ECO2_NETLIST) --out $(CI_DIR)/early)
+	@echo "== step times"
+	@cat $(CI_DIR)/times.txt
+	@echo "ci, ECO 2: $$(wc -l < $(CI_DIR)/times.txt) passed, 0 failed"
 
 # Steps of one grade
 ci_grade:

@@ -328,12 +328,14 @@ file lives.
 The targets below build the 1.125 GHz grade into `build`, and with `GRADE=1250`
 the 1.25 GHz grade into `build/grade1250`. With `LEVEL=ballarat_dpd_k3` they
 build the derivative K3 (`ballarat_dpd_k3`, K = 3 with ECO 1's saturation
-status, in its own outline) into `build/k3`. `make ci` covers both grades and
-the derivative, `make outline_match` both grades.
+status, in its own outline) into `build/k3`. ECO 2 (clip hold, `ID` version
+3) is the derivative with `eco/clip_hold.patch` applied after ECO 1's patch,
+built by the `eco2_*` targets into `build/k3_eco2`. `make ci` covers both
+grades, the derivative and ECO 2's sources, `make outline_match` both grades.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side with half the cores each (the 1.125 GHz grade and then ECO 1; the 1.25 GHz grade and then the derivative), each lane's output printed whole when it ends; for each grade: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset, accumulator reset, alignment valid flag and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts; then, on ECO 1's patched copy, its bench, coverage and mutants, the accumulator reset check, synthesis and equivalence of its netlist, and the early sign-off of that netlist; then the derivative K3's lock, design description, bench, coverage, mutants, accumulator reset check, alignment valid flags and bench figures on its patched copy at K = 3 (`make ci_k3_bench`), and its flow through placement with the floorplan check, equivalence of its placed netlist and the early sign-off (`make ci_k3_flow`) |
+| `make ci` | the test command, in three lanes side by side, two with half the cores each (the 1.125 GHz grade and then ECO 1; the 1.25 GHz grade and then the derivative) and ECO 2's with a quarter, each lane's output printed whole when it ends; for each grade: bench, coverage and mutants; synthesis and placement; the floorplan check; equivalence of the placed netlist; the early sign-off; the four-state, scan shift, two-block ring, port reset, accumulator reset, alignment valid flag and correlator simulations; the bench at K = 2, 3 and 4; each step of the sign-off fails with the sign-off's own exit status (SIGNOFF FAIL or ERROR), and the bench at each K passes a failed run only under its row in `tb/pending`, with the exact failing line that the row accepts; then, on ECO 1's patched copy, its bench, coverage and mutants, the accumulator reset check, synthesis and equivalence of its netlist, and the early sign-off of that netlist; then the derivative K3's lock, design description, bench, coverage, mutants, accumulator reset check, alignment valid flags and bench figures on its patched copy at K = 3 (`make ci_k3_bench`), and its flow through placement with the floorplan check, equivalence of its placed netlist and the early sign-off (`make ci_k3_flow`); and in ECO 2's lane its lock, design description, bench, coverage and mutants, the accumulator reset check, synthesis, equivalence of its netlist and the early sign-off of that netlist (`make ci_eco2`) |
 | `make synth` | synthesis into `build/synth` |
 | `make counts` | synthesis at K = 2, 3 and 4 into `runs/cell_counts.csv` |
 | `make place` | the layout flow through placement into `build/flow` |
@@ -343,6 +345,7 @@ the derivative, `make outline_match` both grades.
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back, once the final DEF equals the level's released one, with a status file that names the level's rows of `tb/pending` |
 | `make eco1_signoff` | ECO 1 on the 1.125 GHz grade's routed database, its sign-off and the project's scripts on it, into `build/eco1` (`make eco1` builds it alone, `make eco1_samplers` reports the new registers that sample start nets against their drivers, `make eco1_handoff` writes its views) |
 | `make k3_source`, `make k3_scripts` | the derivative K3's patched sources at K = 3 in `build/k3/source`, and the project's scripts on them (`make k3_scripts_rtl`), on its netlist (`make k3_scripts_netlist`) and on its layout and sign-off run (`make k3_scripts_layout`), into `build/k3` |
+| `make eco2_source`, `make eco2_scripts_rtl` | ECO 2's sources with both patches at K = 3 in `build/k3_eco2/source`, and the project's scripts on them (four-state, two-block ring with `ID` version 3, port reset, accumulator reset, alignment valid flags, correlator, the bench at K = 3); `make eco2_bench`, `make eco2_synth`, `make eco2_equivalence` and `make eco2_early` run its bench, synthesis, equivalence and early sign-off, and `make eco2_edit` then `make eco2_patch` renew `eco/clip_hold.patch` from an edited copy |
 | `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
 | `make check_spares STAGE=4_cts` | holds the spare cells of a later stage (`4_cts`, `5_route`, `5_4_eco` or `6_final`) to the placed design: masters, places, ties and ungated clock leaves; the placed design's own spare check runs in `make check_floorplan` with `DPD_SPARES=1`; `SPARES_USED=FILE` names the spares that an ECO connects, which alone may leave their ties |
 | `make test_spares` | the bad inputs of `tests/spares`, cut from the derivative's DEFs of each stage, each of which must stop the spare check with its own lines |
