@@ -256,6 +256,11 @@ Open, and stated in the documents:
 - The derivative's renewed layout has its sign-off at commit 74ca68e, but no
   hand-off of it has run yet, and no release run covers it with the other
   levels from one commit.
+- ECO 2 (clip hold) has its sources, bench, faults and synthesized netlist,
+  and no layout yet. Its early sign-off runs on that netlist, which has no
+  scan chains, so the test mode's two multicycle exceptions from `scan_en` to
+  `scan_out` match no path there; that item stands in `tb/pending` as a tool
+  row ([record](runs/2026-12-21-eco2-sources.rst)).
 - The 1.25 GHz grade's hand-off compares its abstract with the 1.125 GHz
   grade's, so `make handoff` must run before `make GRADE=1250 handoff`; run
   the other way round, the latter stops at that comparison.
