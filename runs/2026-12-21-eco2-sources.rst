@@ -6,8 +6,9 @@ its copy ``build/k3_eco2/source`` (``make eco2_source``), its design
 description ``design_k3_eco2.json`` and its sign-off configuration
 ``signoff/ballarat_dpd_k3_eco2.toml``. These runs judge the sources and the
 synthesized netlist. The metal-only layout of ECO 2 was not in the project
-yet, so nothing here judges a layout. The runs below were made at commit
-0ec82aa after ``build/k3_eco2`` was emptied, one after the other, on a
+yet, so nothing here judges a layout. The runs below were made at a working
+commit (6edff90, not kept in the history) whose ECO 2 sources, patches,
+configuration and make rules are those of commit 0ec82aa, after ``build/k3_eco2`` was emptied, one after the other, on a
 machine shared with other work (load average 6 to 13).
 
 The patch

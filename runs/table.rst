@@ -431,7 +431,7 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 6,554
      - `K3 port band <2026-12-21-k3-port-band.rst>`_
-   * - 2026-12-21 ECO 2 sources at commit 0ec82aa: sign-off --only lock,design,bench,faults, make eco2_scripts_rtl, make ci_eco2 (bench, coverage, mutants, accumulator reset, synthesis, equivalence, early sign-off of the synthesized netlist)
+   * - 2026-12-21 ECO 2 sources at a working commit not kept in the history, with the sources of commit 0ec82aa: sign-off --only lock,design,bench,faults, make eco2_scripts_rtl, make ci_eco2 (bench, coverage, mutants, accumulator reset, synthesis, equivalence, early sign-off of the synthesized netlist)
      - synthesis: bench, coverage and mutants passed, 17 of 17 faults caught, every script passed, netlist equivalent to the RTL; the early run's exception match open as a tool row; 40,549 cells and 6,167 registers against the derivative's 40,612 and 6,164
      - not timed (early run with ideal clocks)
      - not timed
