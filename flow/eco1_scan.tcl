@@ -124,9 +124,16 @@ proc scan_reconnect {iterm net} {
   if {$old ne "NULL"} { lappend ::scan_released_nets $old }
 }
 
-# Put a register between the two cells of a chain segment of its clock where it adds the least wire
-proc insert_scan_register {chains inst clock} {
-  set allowed [expr {$clock eq "ring_clk" ? {0} : {0 1 2 3 4 5 6 7}}]
+# Label of the ECO in the log lines of these procedures
+if {![info exists ::scan_label]} { set ::scan_label "ECO 1" }
+
+# Wire a chain's output gate to the net that fed the first cell moved away, through any hold buffers of that hop, or
+# else to the new last cell's output. A stage that can remove cells takes the second, and sweeps the buffers left
+# without loads; a stage in metal only takes the first, so that no start cell is left without a load.
+if {![info exists ::scan_keep_hops]} { set ::scan_keep_hops 0 }
+
+# Segment of its clock, in one of the allowed chains, where a register adds the least wire, as {chain index added}
+proc best_scan_segment {chains inst clock allowed} {
   lassign [$inst getLocation] x y
   set best ""
   foreach chain $allowed {
@@ -142,6 +149,14 @@ proc insert_scan_register {chains inst clock} {
       if {$best eq "" || $added < [lindex $best 2]} { set best [list $chain $index $added] }
     }
   }
+  return $best
+}
+
+# Put a register between the two cells of a chain segment of its clock where it adds the least wire
+# A ring_clk register can only join chain 0, the one with a ring_clk segment, unless the chains are named.
+proc insert_scan_register {chains inst clock {allowed {}}} {
+  if {![llength $allowed]} { set allowed [expr {$clock eq "ring_clk" ? {0} : {0 1 2 3 4 5 6 7}}] }
+  set best [best_scan_segment $chains $inst $clock $allowed]
   if {$best eq ""} { utl::error FLW 9113 "no chain segment of $clock for [$inst getName]" }
   lassign $best chain index added
   set entry [lindex $chains $chain]
@@ -153,7 +168,7 @@ proc insert_scan_register {chains inst clock} {
   dict set entry cells [linsert $cells $index+1 $inst]
   dict set entry domains [linsert [dict get $entry domains] $index+1 $clock]
   lset chains $chain $entry
-  puts [format "ECO 1: [$inst getName] in chain %d after [[lindex $cells $index] getName], %.1f um of scan wire added" \
+  puts [format "$::scan_label: [$inst getName] in chain %d after [[lindex $cells $index] getName], %.1f um of scan wire added" \
     $chain [expr {$added / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
   return $chains
 }
@@ -171,18 +186,20 @@ proc move_scan_cells {chains chain count} {
     set moved [lrange $cells end-[expr {$count - 1}] end]
     set kept [lrange $cells 0 end-$count]
     set last [lindex $kept end]
+    set gate_net [expr {$::scan_keep_hops ? [[[lindex $moved 0] findITerm SI] getNet] : [[$last findITerm QN] getNet]}]
     scan_reconnect [[lindex $moved 0] findITerm SI] $head_net
     scan_reconnect [[lindex $next_cells 0] findITerm SI] [[[lindex $moved end] findITerm QN] getNet]
-    scan_reconnect $gate_pin [[$last findITerm QN] getNet]
+    scan_reconnect $gate_pin $gate_net
     dict set this cells $kept
     dict set next cells [concat $moved $next_cells]
   } else {
     set moved [lrange $next_cells 0 [expr {-$count - 1}]]
     set kept [lrange $next_cells [expr {-$count}] end]
     set last [lindex $moved end]
+    set gate_net [expr {$::scan_keep_hops ? [[[lindex $kept 0] findITerm SI] getNet] : [[$last findITerm QN] getNet]}]
     scan_reconnect [[lindex $kept 0] findITerm SI] $head_net
     scan_reconnect [[lindex $moved 0] findITerm SI] [[[lindex $cells end] findITerm QN] getNet]
-    scan_reconnect $gate_pin [[$last findITerm QN] getNet]
+    scan_reconnect $gate_pin $gate_net
     dict set this cells [concat $cells $moved]
     dict set next cells $kept
   }
@@ -192,18 +209,16 @@ proc move_scan_cells {chains chain count} {
   }
   lset chains $chain $this
   lset chains $chain+1 $next
-  puts "ECO 1: [expr {abs($count)}] cells moved from chain [expr {$count > 0 ? $chain : $chain + 1}] to chain [expr {$count > 0 ? $chain + 1 : $chain}]"
+  puts "$::scan_label: [expr {abs($count)}] cells moved from chain [expr {$count > 0 ? $chain : $chain + 1}] to chain [expr {$count > 0 ? $chain + 1 : $chain}]"
   return $chains
 }
 
-# Bring the chain lengths within one register of each other, moving the fewest cells between neighbouring chains
-proc balance_scan_chains {chains} {
-  set lengths [lmap entry $chains { llength [dict get $entry cells] }]
+# Lengths that hold one register more or less and need the fewest moves between neighbouring chains, as
+# {targets moved}
+proc scan_balance_targets {lengths} {
   set total [tcl::mathop::+ {*}$lengths]
   set base [expr {$total / 8}]
   set longer [expr {$total % 8}]
-
-  # Choose which chains hold one more register
   set best ""
   for {set mask 0} {$mask < 256} {incr mask} {
     set targets {}
@@ -222,9 +237,15 @@ proc balance_scan_chains {chains} {
     }
     if {$best eq "" || $moved < [lindex $best 1]} { set best [list $targets $moved] }
   }
+  return $best
+}
+
+# Bring the chain lengths within one register of each other, moving the fewest cells between neighbouring chains
+proc balance_scan_chains {chains} {
+  set lengths [lmap entry $chains { llength [dict get $entry cells] }]
+  lassign [scan_balance_targets $lengths] targets
 
   # Pass the surplus along from chain 0 to chain 7
-  lassign $best targets
   for {set chain 0} {$chain < 7} {incr chain} {
     set surplus [expr {[llength [dict get [lindex $chains $chain] cells]] - [lindex $targets $chain]}]
     if {$surplus != 0} { set chains [move_scan_cells $chains $chain $surplus] }
