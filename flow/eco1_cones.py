@@ -294,6 +294,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--conflicts", type=int, default=20000, help="conflicts allowed to each SAT call of the sweep")
+    parser.add_argument("--rename", help="start registers to compare under the name of a patched one: instance and RTL name to a line")
+    parser.add_argument("--unloaded-apart", action="store_true",
+                        help="with --check, leave out start registers that the patched netlist lacks and whose outputs feed nothing")
     args = parser.parse_args()
 
     library = read_lef_outputs(args.lef)
@@ -310,6 +313,22 @@ def main():
         print(f"cones: reading the {label} netlist {getattr(args, label)}", flush=True)
         netlists[label] = Netlist(getattr(args, label), library)
     start, patched = netlists["start"], netlists["patched"]
+
+    # Give renamed start registers the names of their patched twins, found by the RTL name before the cell suffix
+    if args.rename:
+        for line in open(args.rename):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            instance, rtl_name = words
+            twins = [name for name in patched.cells if name.replace("\\", "").split("$", 1)[0] == rtl_name]
+            if instance not in start.cells or len(twins) != 1:
+                sys.exit(f"cones: {instance} of {args.start} and {len(twins)} registers {rtl_name} of {args.patched} cannot be paired")
+            start.cells[twins[0]] = start.cells.pop(instance)
+            for net, (name, pin) in list(start.driver.items()):
+                if name == instance:
+                    start.driver[net] = (twins[0], pin)
+            print(f"cones: {instance} is compared as {twins[0]}", flush=True)
 
     # Build one graph of both netlists, cut at registers, macros and ports, which keep their names
     names = []
@@ -359,6 +378,13 @@ def main():
                      if endpoint not in endpoints["start"]
                      or literal["start"][endpoints["start"][endpoint]] != literal["patched"][net])
     if args.check:
+        if args.unloaded_apart:
+            loaded = {net for name, (master, pins) in start.cells.items() for pin, net in pins.items()
+                      if start.driver.get(net, (None, None))[0] != name} | set(start.outputs)
+            unloaded = [name for name in gone_registers
+                        if not any(net in loaded for pin, net in start.cells[name][1].items() if start.driver.get(net, (None, None))[0] == name)]
+            gone_registers = [name for name in gone_registers if name not in unloaded]
+            print(f"cones: {len(unloaded)} start registers that the patched netlist lacks feed nothing and are left out", flush=True)
         lines = [f"new register {name}" for name in new_registers] + [f"missing register {name}" for name in gone_registers]
         lines += [f"differs {name}/{pin}" for name, pin in changed]
         with open(args.report, "w") as handle:
