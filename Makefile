@@ -271,3 +271,4 @@ include eco2.mk
 include spares.mk
 include reports.mk
 include handoff.mk
+include eco2_layout.mk
