@@ -4,8 +4,11 @@
 include = ["signoff/ballarat_dpd_k3_eco2.limits.toml", "signoff/ballarat_dpd_common.toml"]
 design = "design_k3_eco2.json"
 
+# The netlist that the sign-off compares is the layout's own, written by the flow's report step after the metal-only
+# stage, since its new registers are spare flip-flops with spare names. make eco2_compare proves every register and
+# endpoint of it equal to the synthesized netlist of the patched RTL.
 [files]
-synth = "build/k3_eco2/synth/ballarat_dpd_k3.v"
+synth = "build/k3_eco2/flow/results/final/ballarat_dpd_k3.v"
 def = "build/k3_eco2/flow/results/final/ballarat_dpd_k3.def"
 gds = "build/k3_eco2/flow/results/final/ballarat_dpd_k3.gds"
 
@@ -35,9 +38,40 @@ from = ["u_ring.clip_hold"]
 to = ["u_cdc.clip_hold"]
 reason = "a value that a command carries, held stable by the ring domain from its request toggle to the answer like u_ring.freeze, and taken by the DSP domain only when the synchronized toggle changes"
 
-# [frozen] table and ECO goals: to be added here by the metal-only layout stage of ECO 2
-# Its start is the renewed derivative's routed database, its keeps those of a change in metal only, and its goals
-# (cells unchanged, nets rerouted) come from the recorded trial round on that database.
+# Frozen table and ECO targets
+# The start is the renewed derivative's final DEF, which make rebuilds from the frozen sources and checks against its
+# pinned sha256 before the stage. The change is in metal and vias alone: every start cell, fill and tap keeps its
+# master and place, and the ports, pins, pin order, outline and clock tree stay as they are. No metal or via layer is
+# kept, since the router may move any wire.
+[frozen]
+start = "build/k3/flow/results/final/ballarat_dpd_k3.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# ECO targets, from the trial round on the start database (run record ECO 2 trial round in metal)
+# No cell is added, removed, resized or moved: the change uses 22 spare cells where they stand.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Rerouted: 22 new nets, 18 start nets that gained a spare's input or lost a pin to a new net, 20 scan hops (the feeds
+# of two new flip-flops and three nets for each of the six end cells moved between chains), 3 scan_en nets, 9 spare tie
+# nets that the used spares left and 1 neighbour that the router moved were 73. The bound leaves 7 more for neighbours
+# that a rerun of the router may move.
+[[goal]]
+figure = "nets_rerouted"
+max = 80
 
 # Faults of the saturation status
 # Each edits one added line of eco/saturation.patch and rebuilds the patched copy, so that the same fault serves
