@@ -15,6 +15,9 @@ parser.add_argument("--utilization", type=float, default=0.54,
                     help="the grade's utilization target, as a share of the core (the specification's 0.54 by default)")
 parser.add_argument("--srams", type=int, default=7, help="the level's SRAM count: 7 in the block, 6 in the derivative K3")
 parser.add_argument("--spares", action="store_true", help="check the spare cells of a level that has them")
+parser.add_argument("--routed", action="store_true",
+                    help="a routed DEF: leave its fill and decap cells out of the utilization")
+parser.add_argument("--spares-used", help="file of the spares that an ECO connects, which join the chains and leave their ties")
 parser.add_argument("--port-table", help="write every port register with its edge and distances to this table")
 parser.add_argument("--port-band", type=float, default=None,
                     help="hold every port register within this many um of its own core edge (the derivative's band)")
@@ -127,10 +130,14 @@ signal_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", "\n".join(section("NE
 
 # Check utilization and aspect
 core_width, core_height = core[2] - core[0], core[3] - core[1]
-used = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in components.values() if c["box"])
+FILL = re.compile(r"^(FILLER|DECAP)")
+used = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in components.values()
+           if c["box"] and not (args.routed and FILL.match(c["master"])))
 utilization = used / (core_width * core_height)
 check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-      f"{100 * utilization:.2f}% of the {core_width:.2f} x {core_height:.2f} um core, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points")
+      f"{100 * utilization:.2f}% of the {core_width:.2f} x {core_height:.2f} um core"
+      + (", fill and decap cells left out" if args.routed else "")
+      + f", target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points")
 check("aspect ratio", abs(core_width / core_height - ASPECT) <= ASPECT_TOLERANCE, f"{core_width / core_height:.3f}, target {ASPECT}")
 unplaced = [name for name, c in components.items() if not c["box"]]
 check("placed", not unplaced, f"{len(unplaced)} unplaced instances" + (f", such as {unplaced[0]}" if unplaced else ""))
@@ -287,9 +294,15 @@ def trace(inst, pin):
     return None, latches
 
 
-# Count spare flip-flops apart, since they stay out of the chains
-registers = sorted(name for name, c in components.items() if c["master"].startswith("SDF") and not name.startswith("spare_"))
-spare_flops = sum(1 for name, c in components.items() if c["master"].startswith("SDF") and name.startswith("spare_"))
+# Count spare flip-flops apart, since they stay out of the chains, unless an ECO has put them to use
+spares_used = []
+if args.spares_used:
+    import check_spares
+    spares_used = check_spares.read_used(args.spares_used)
+registers = sorted(name for name, c in components.items()
+                   if c["master"].startswith("SDF") and (not name.startswith("spare_") or name in spares_used))
+spare_flops = sum(1 for name, c in components.items()
+                  if c["master"].startswith("SDF") and name.startswith("spare_") and name not in spares_used)
 successor = {}
 starts = {}
 lockups = {}
@@ -429,7 +442,7 @@ check("nothing on M8 or M9", not (special_layers & {"M8", "M9"}), "supply on " +
 spares = sum(1 for name in components if name.startswith("spare_"))
 if args.spares:
     import check_spares
-    check_spares.check_placed(args.def_file, check)
+    check_spares.check_placed(args.def_file, check, spares_used if args.spares_used else None)
 elif spares:
     check("spare cells", False, f"{spares} spare cells, but the spare check was not asked for (--spares)")
 
