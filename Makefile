@@ -191,7 +191,7 @@ $(FLOW_DIR)/results/final/$(TOP).gds: $(RESULTS)/5_4_eco.odb
 # beside it. The level's final DEF is first compared with its released one. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv. The block's 1.125 GHz grade then builds ECO 1 on its final database, compares the ECO's final DEF
 # with its released one and signs it off too, and then the derivative K3. The derivative runs its own scripts
-# (k3_scripts) on its own sources.
+# (k3_scripts) on its own sources, and then builds ECO 2 in metal on its final database and signs that off.
 # The sign-off's exit status is passed through a file, because make's shell has no pipefail and tee would hide it.
 # The project's scripts still run after a failed sign-off, so that one run shows every failure.
 SIGNOFF_STATUS = $(BUILD_DIR)/signoff/full.status
@@ -224,6 +224,7 @@ signoff: final
 	  fi; \
 	else \
 	  $(MAKE) --no-print-directory k3_scripts || status=1; \
+	  $(MAKE) --no-print-directory eco2_signoff || status=1; \
 	fi; \
 	exit $$status
 

@@ -140,3 +140,86 @@ eco2_spares_unlisted:
 	grep -q "^FAIL: spare connections: .*$$left is not listed as used" $(ECO2_UNLISTED:.txt=.log) \
 	  || { echo "eco2 spares: the check did not stop on $$left"; exit 1; }; \
 	echo "eco2 spares: the check stops on $$left, used but not listed"
+
+# Floorplan, port band and scan check of the ECO's final DEF, with its used spares in the chains and out of the spare
+# ties, and the routed utilization with fill and decap left out
+.PHONY: eco2_floorplan
+eco2_floorplan:
+	mkdir -p $(ECO2_DIR)/reports
+	python3 scripts/check_floorplan.py --def $(ECO2_DEF) --core-size $(K3_FLOW_DIR)/core_size.mk --config flow/config.mk \
+	  --utilization 0.54 --srams 6 --spares --spares-used $(ECO2_USED_SPARES) --port-band $(DPD_PORT_BAND) --routed \
+	  > $(ECO2_DIR)/reports/check_floorplan.txt; \
+	  status=$$?; cat $(ECO2_DIR)/reports/check_floorplan.txt; exit $$status
+
+# Sign-off of ECO 2 and the project's scripts on it
+# The sign-off's exit status is passed through a file, as in the block's rule.
+ECO2_SIGNOFF_OUT ?= $(ECO2_DIR)/signoff/full
+ECO2_SIGNOFF_STATUS = $(ECO2_DIR)/signoff/full.status
+ECO2_LAYOUT_SETTINGS = $(ECO2_SETTINGS) REPORT_DEF=$(ECO2_DEF) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
+
+.PHONY: eco2_signoff eco2_scripts eco2_scripts_netlist eco2_scripts_layout eco2_handoff
+eco2_signoff: eco2
+	mkdir -p $(ECO2_DIR)/signoff
+	rm -f $(ECO2_SIGNOFF_STATUS)
+	status=0; \
+	{ signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) 2>&1; echo $$? > $(ECO2_SIGNOFF_STATUS); } \
+	  | tee $(ECO2_DIR)/signoff/full.log; \
+	read signoff_status < $(ECO2_SIGNOFF_STATUS) || signoff_status=unknown; \
+	echo "eco2_signoff: the sign-off exited with $$signoff_status"; \
+	test "$$signoff_status" = 0 || status=1; \
+	$(MAKE) --no-print-directory eco2_scripts || status=1; \
+	exit $$status
+
+# Every script, in three groups, each run whatever the one before gave
+eco2_scripts: $(ECO2_SOURCE)/applied $(K3_TEST_COPIES)
+	@failed=""; \
+	$(MAKE) --no-print-directory eco2_scripts_rtl || failed="$$failed sources"; \
+	$(MAKE) --no-print-directory eco2_scripts_netlist || failed="$$failed netlist"; \
+	$(MAKE) --no-print-directory eco2_scripts_layout || failed="$$failed layout"; \
+	if [ -n "$$failed" ]; then echo "eco2 scripts: failed:$$failed"; exit 1; fi; \
+	echo "eco2 scripts: every script passed"
+
+# Four-state and ring pair runs on the layout's own netlist, the one that the sign-off compares
+eco2_scripts_netlist: $(ECO2_SOURCE)/applied $(K3_TEST_COPIES)
+	@test -f $(ECO2_LAYOUT_NETLIST) || { echo "eco2 scripts on the netlist: $(ECO2_LAYOUT_NETLIST) is missing, run make eco2"; exit 1; }
+	@failed=""; \
+	echo "eco2 scripts: four-state, $(ECO2_LAYOUT_NETLIST)"; \
+	$(MAKE) --no-print-directory four_state_netlist $(ECO2_SETTINGS) FOUR_STATE_NETLIST=$(ECO2_LAYOUT_NETLIST) \
+	  FOUR_STATE_BENCH=$(K3_TESTS)/four_state/four_state_tb.sv || failed="$$failed four_state_netlist"; \
+	echo "eco2 scripts: ring pair, $(ECO2_LAYOUT_NETLIST), ID version $(ECO2_ID_VERSION)"; \
+	$(MAKE) --no-print-directory ring_pair_netlist $(ECO2_SETTINGS) RING_PAIR_NETLIST=$(ECO2_LAYOUT_NETLIST) \
+	  RING_PAIR_BENCH=$(K3_TESTS)/ring_pair/ring_pair_tb.sv \
+	  RING_PAIR_ID_VERSION=$(ECO2_ID_VERSION) RING_PAIR_ID_TERMS=$(K3_ID_TERMS) || failed="$$failed ring_pair_netlist"; \
+	if [ -n "$$failed" ]; then echo "eco2 scripts on the netlist: failed:$$failed"; exit 1; fi; \
+	echo "eco2 scripts on the netlist: every script passed"
+
+# Reports, bench figures, scan shift, floorplan and spare checks on the final layout and the sign-off run
+eco2_scripts_layout: $(ECO2_SOURCE)/applied $(K3_TEST_COPIES)
+	@test -f $(ECO2_DEF) || { echo "eco2 scripts on the layout: $(ECO2_DEF) is missing, run make eco2"; exit 1; }
+	@failed=""; \
+	echo "eco2 scripts: reports, sign-off run $(ECO2_SIGNOFF_OUT)"; \
+	$(MAKE) --no-print-directory -k reports $(ECO2_LAYOUT_SETTINGS) \
+	  OUTLINE_KEY=outline_$(basename $(notdir $(ECO2_SIGNOFF_CONFIG))) || failed="$$failed reports"; \
+	echo "eco2 scripts: scan shift"; \
+	$(MAKE) --no-print-directory eco2_scan_shift || failed="$$failed scan_shift"; \
+	echo "eco2 scripts: floorplan, port band and scan chains"; \
+	$(MAKE) --no-print-directory eco2_floorplan LEVEL=$(K3_TOP) || failed="$$failed floorplan"; \
+	echo "eco2 scripts: spare cells with the used list"; \
+	$(MAKE) --no-print-directory eco2_spares LEVEL=$(K3_TOP) || failed="$$failed spares"; \
+	echo "eco2 scripts: spare check on a list that leaves out a used spare"; \
+	$(MAKE) --no-print-directory eco2_spares_unlisted LEVEL=$(K3_TOP) || failed="$$failed spares_unlisted"; \
+	if [ -n "$$failed" ]; then echo "eco2 scripts on the layout: failed:$$failed"; exit 1; fi; \
+	echo "eco2 scripts on the layout: every script passed"
+
+# Hand-off views of the ECO under the derivative's macro name, from its final database and sign-off run
+ECO2_HANDOFF_SETTINGS = LEVEL=$(K3_TOP) HANDOFF_LEVEL=ballarat_dpd_k3_eco2 HANDOFF_DIR=$(ECO2_DIR)/handoff \
+  HANDOFF_ODB=$(ECO2_RESULTS)/6_final.odb HANDOFF_FINAL=$(ECO2_FINAL_DIR) HANDOFF_DIFFERENCES=flow/handoff_differences_k3_eco2.tsv \
+  SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) REPORT_DEF=$(ECO2_DEF)
+
+# The abstract must keep the derivative's size, pins and pin order, so it is compared with the derivative's own, which
+# make LEVEL=ballarat_dpd_k3 handoff writes first.
+eco2_handoff:
+	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_SETTINGS)
+	python3 scripts/compare_outlines.py $(K3_DIR)/handoff/$(K3_TOP).lef $(ECO2_DIR)/handoff/$(K3_TOP).lef \
+	  > $(ECO2_DIR)/handoff/work/outline_match_lef.txt; \
+	  status=$$?; cat $(ECO2_DIR)/handoff/work/outline_match_lef.txt; exit $$status
