@@ -117,6 +117,9 @@ def subjects(variant):
             figure("wire_length_um"),
             lines("reports/outline.txt", r"^(Die |standard |taps |srams |utilization |aspect ratio |PASS|FAIL)", minimum=7),
             *([] if eco else [
+                lines("flow/core_size.mk", r"^# derived core "),
+                lines(FLOORPLAN, r"^port registers, (west|east|south|north): ", minimum=4),
+                lines(FLOORPLAN, r"^(PASS|FAIL): port registers "),
                 lines(FLOORPLAN, r"^(PASS|FAIL): utilization: "),
                 lines(FLOORPLAN, r"^\d+ passed, \d+ failed$"),
             ]),
