@@ -52,18 +52,18 @@ ballarat_dpd_eco1,timed_endpoints,37630
 ballarat_dpd_eco1,wire_length_um,322871
 ballarat_dpd_k3,bench_latency_cycles,8
 ballarat_dpd_k3,bench_samples_per_cycle,1
-ballarat_dpd_k3,cell_area_um2,6546.36
+ballarat_dpd_k3,cell_area_um2,6554.07
 ballarat_dpd_k3,core_area_um2,19612.7
 ballarat_dpd_k3,die_area_um2,20238.5
 ballarat_dpd_k3,excepted_endpoints,822
 ballarat_dpd_k3,exceptions,11
-ballarat_dpd_k3,hold_slack_ns,0.01268
+ballarat_dpd_k3,hold_slack_ns,0.012828
 ballarat_dpd_k3,latency_spread_cycles,0
 ballarat_dpd_k3,max_delays_ns,10.889
 ballarat_dpd_k3,multicycles,3
 ballarat_dpd_k3,period_ns,0.889
-ballarat_dpd_k3,power_mw,61.5622
-ballarat_dpd_k3,setup_slack_ns,0.027353
+ballarat_dpd_k3,power_mw,61.6999
+ballarat_dpd_k3,setup_slack_ns,0.023463
 ballarat_dpd_k3,synth_cells,40606
 ballarat_dpd_k3,timed_endpoints,31770
-ballarat_dpd_k3,wire_length_um,251190
+ballarat_dpd_k3,wire_length_um,252070
