@@ -15,6 +15,7 @@ parser.add_argument("--mark-new-against", dest="start_def", help="mark the cells
 parser.add_argument("--mark-spares", action="store_true", help="mark the spare cells (spare_*)")
 parser.add_argument("--mark-cells", dest="cell_pattern", help="outline the cells whose names match this pattern")
 parser.add_argument("--mark-list", help="outline the cells named in the first column of this table, such as the port registers")
+parser.add_argument("--mark-nets", help="draw each net named in this file, one a line, as lines from its first pin to the others")
 args = parser.parse_args()
 
 # Find the kit's views
@@ -144,16 +145,18 @@ picture = db.Layout()
 picture.dbu = layout.dbu
 sheet = picture.create_cell("picture")
 layer = {name: picture.layer(number, 0) for number, name in enumerate(
-    ("die", "cells", "keepouts", "blocks", "labels", "pins", "pin_labels", "new", "marked"))}
+    ("die", "cells", "keepouts", "blocks", "labels", "pins", "pin_labels", "new", "marked", "nets"))}
 
 # Draw the standard cells and blocks as placed
 # The reader also places vias as instances, which carry no component name.
 counts = {"cells": 0, "blocks": 0, "physical": 0}
+centres = {}
 for instance in top.each_inst():
     if instance.property("instance") is None:
         continue
     master = instance.cell.name
     box = sizes[master].transformed(instance.dcplx_trans)
+    centres[str(instance.property("instance")).replace("\\", "")] = box.center()
     if master in physical:
         counts["physical"] += 1
     elif master in blocks:
@@ -179,6 +182,25 @@ if args.cell_pattern or listed:
     print(f"Picture: {counts.get('marked', 0)} cells outlined" + (f", {len(listed)} listed in {args.mark_list}" if listed else ""))
     if counts.get("marked", 0) == 0 or (listed and counts.get("marked", 0) < len(listed)):
         raise SystemExit("Picture: a cell to outline was not found in the layout")
+
+# Draw each listed net from its first pin to the others, as the DEF connects them
+if args.mark_nets:
+    wanted = {line.split()[0] for line in open(args.mark_nets) if line.strip() and not line.startswith("#")}
+    with open(args.def_file) as handle:
+        nets_text = handle.read().split("\nNETS ", 1)[1].split("\nEND NETS", 1)[0]
+    drawn = set()
+    for statement in nets_text.split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-" or words[1].replace("\\", "") not in wanted:
+            continue
+        points = [centres[inst.replace("\\", "")] for inst, pin in
+                  re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0]) if inst.replace("\\", "") in centres]
+        for point in points[1:]:
+            sheet.shapes(layer["nets"]).insert(db.DPath([points[0], point], 0.4))
+        drawn.add(words[1].replace("\\", ""))
+    print(f"Picture: {len(drawn)} of {len(wanted)} listed nets drawn")
+    if drawn != wanted:
+        raise SystemExit("Picture: a listed net was not found in the layout: " + ", ".join(sorted(wanted - drawn)[:5]))
 
 # Draw the keep-outs and the die
 keepout = layout.find_layer(db.LayerInfo("PLACEMENT_BLK"))
@@ -238,6 +260,7 @@ styles = [
     ("pin_labels", 0x000000, 0x000000, 0),
     ("new", 0x1f9e3a, 0x0b5e1f, 0),
     ("marked", 0xf08c00, 0x8a4b00, 0),
+    ("nets", 0xc8102e, 0xc8102e, 0),
 ]
 for name, fill, frame, pattern in styles:
     node = lay.LayerPropertiesNode()
