@@ -234,7 +234,7 @@ RELEASED_DEFS = flow/released_defs.tsv
 check_release_def = python3 scripts/check_release_def.py --table $(RELEASED_DEFS) --level $(1) --def $(2)
 
 # The grade's or the derivative's final DEF by default. RELEASE_LEVEL and RELEASE_DEF name another level and its
-# DEF, such as ECO 1's, or a bad input of tests/release_def.
+# DEF, such as ECO 1's, or a bad input of tests/cases/release_def.
 RELEASE_LEVEL ?= $(LEVEL_KEY)
 RELEASE_DEF ?= $(FLOW_DIR)/results/final/$(TOP).def
 

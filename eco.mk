@@ -134,7 +134,7 @@ $(ECO1_FINAL): $(ECO1_RESULTS)/eco1_2_repair.odb
 	cp $(ECO1_RESULTS)/6_final.gds $@
 
 # Prove every register and endpoint of the ECO's netlist equal to the patched netlist
-# ECO1_COMPARE_NETLIST names another netlist, such as the bad input of tests/eco1.
+# ECO1_COMPARE_NETLIST names another netlist, such as the bad input of tests/cases/eco1.
 ECO1_COMPARE_NETLIST ?= $(ECO1_RESULTS)/6_final.v
 ECO1_COMPARE_DIR ?= $(ECO_DIR)/cones/check
 

@@ -61,7 +61,7 @@ report_accumulators:
 # The sign-off run's own sequential views are read where it kept them, so that the clock gates pass the clock
 # in the shift mode as they do in that run. The shift mode is read at TT too, for the uncertainty between the
 # clocks alone. The session of the shift mode at FF takes the results of the others and writes the whole report,
-# so its exit status is the verdict. SCAN_SHIFT_SDC names the bad inputs of tests/scan in place of shift.sdc.
+# so its exit status is the verdict. SCAN_SHIFT_SDC names the bad inputs of tests/cases/scan in place of shift.sdc.
 REPORT_LIBERTY_DIR ?= $(wildcard $(SIGNOFF_OUT)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM)
 SCAN_ENV = $(REPORT_ENV) REPORT_SIGNOFF=$(REPORT_SIGNOFF) REPORT_LIBERTY_DIR=$(REPORT_LIBERTY_DIR)
 SCAN_SESSIONS = func_SS func_FF shift_SS shift_TT

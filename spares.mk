@@ -3,7 +3,7 @@
 .PHONY: check_spares spares_trial test_spares
 
 # Spares of a later stage against the placed design: STAGE is 4_cts, 5_route, 5_4_eco or 6_final
-# SPARE_DEF names another DEF of that stage, such as a bad input of tests/spares, and SPARE_PLACED another placed DEF.
+# SPARE_DEF names another DEF of that stage, such as a bad input of tests/cases/spares, and SPARE_PLACED another placed DEF.
 # SPARES_USED names a file of the spares that an ECO uses, one instance name to a line. Those may be connected
 # anew, and every other spare must still be connected as placed.
 STAGE ?= 4_cts
@@ -28,7 +28,7 @@ spares_trial: $(NETLIST)
 	$(SPARE_TRIAL) cts
 	$(SPARE_TRIAL) check_spares STAGE=4_cts
 
-# Bad inputs of tests/spares, cut at run time from the derivative's DEFs of every stage
+# Bad inputs of tests/cases/spares, cut at run time from the derivative's DEFs of every stage
 # SPARE_CASES_RESULTS names another results folder of the derivative, which is only read.
 SPARE_CASES_RESULTS ?= $(K3_RESULTS)
 

@@ -502,7 +502,8 @@ covers it, the release runs of commit 0b2b69d
      - ``make GRADE=1250 handoff``. Doctored reports stopped it: a verdict of
        PARTIAL, a check that failed with no pending row, a failed item without
        its pending reason, and the OPEN run without the grade's setting. The
-       inputs and stop lines are kept in ``tests/handoff_gate`` (cases
+       inputs are kept in ``tests/cases/handoff_gate`` and their stop lines
+       in ``tests/handoff_gate`` (cases
        ``partial``, ``check_failed``, ``no_accepts`` and ``match`` with
        ``HANDOFF_ACCEPT_OPEN=0``).
    * - R29
@@ -558,7 +559,7 @@ it says otherwise.
      - Both grades' sign-off (``slack``, shift mode at SS, TT and FF) and
        the scan timing report's receiver table, which fails when a
        receiver's worst path takes no uncertainty between the clocks (bad
-       input ``tests/scan/shift_without_pin_budget.sdc``). Trial record
+       input ``tests/cases/scan/shift_without_pin_budget.sdc``). Trial record
        Test clock budget between clk and ring_clk.
    * - R31
      - moderate
@@ -588,8 +589,9 @@ it says otherwise.
        failed item only when its text is that line. ``scripts/listed_checks.py``
        holds the sign-off's lock failure and the outline report to project
        rows in the same way.
-     - Bad inputs under ``tests/listed_misses``, ``tests/handoff_gate`` and
-       ``tests/listed_checks``, each with its command and stop line, among
+     - Bad inputs under ``tests/cases/listed_misses``,
+       ``tests/cases/handoff_gate`` and ``tests/cases/listed_checks``, each
+       with its command and stop line in its suite's README, among
        them a listed run with an apply-cycle mismatch added.
    * - R33
      - minor
@@ -601,11 +603,12 @@ it says otherwise.
      - Fixed for the runs of commit b1da30f. ``scripts/record_lines.py``
        quotes the report lines behind each figure into a generated file
        beside the record, and fails when a report or line is missing. Each
-       check said to be seen failing keeps its bad input under ``tests/``
-       with its stop line. The hand-off's figures (timing models, read-back)
-       stay those of release 1.3 until its release runs.
+       check said to be seen failing keeps its bad input under
+       ``tests/cases/`` and its stop line in its test's README. The
+       hand-off's figures (timing models, read-back) stay those of release
+       1.3 until its release runs.
      - ``runs/2026-12-20-release-1.4-lines.txt`` and ``-lines-1250.txt``,
-       and ``tests/record_lines``.
+       and the bad inputs of ``tests/cases/record_lines``.
 
 The testbench also ran ``ring_clk`` at exactly 4.000 ns, five periods of
 800 ps, so it could not judge the 1.25 GHz grade's command crossings (R26).
@@ -646,7 +649,7 @@ reading. Each row names the run that covers it, the release runs of commit
        gone, and the hand-off ships both grades only from SIGNOFF PASS.
      - Both grades' ``make signoff`` (``signoff: the sign-off exited with
        0``, SIGNOFF PASS), ``make ci`` of the release commit, and the
-       hand-off gate's bad inputs in ``tests/handoff_gate`` (OPEN, PARTIAL,
+       hand-off gate's bad inputs in ``tests/cases/handoff_gate`` (OPEN, PARTIAL,
        a failed check).
    * - R35
      - moderate
@@ -659,7 +662,7 @@ reading. Each row names the run that covers it, the release runs of commit
        between ``clk`` and ``ring_clk`` takes, and fails unless it is the
        specification's 27 ps and 8 ps plus the 20 ps budget (47 and 28 ps).
      - The scan timing report of both grades (12 rows of 47.0 and 28.0 ps),
-       and the bad input ``tests/scan/shift_pin_budget_10.sdc``, which stops
+       and the bad input ``tests/cases/scan/shift_pin_budget_10.sdc``, which stops
        it with ``the setup uncertainty from clk to ring_clk is 37.0 ps, not
        the specification's 47 ps``.
    * - R36
@@ -689,7 +692,7 @@ reading. Each row names the run that covers it, the release runs of commit
        utilization line. Both figures are now quoted from the release
        builds, where they are unchanged.
      - The section Floorplan check of both lines files, and the bad inputs
-       in ``tests/record_lines``.
+       in ``tests/cases/record_lines``.
 
 Review of ECO 1
 ---------------
@@ -807,7 +810,7 @@ that covers it.
        difference, ``make signoff`` runs it on the grade's final DEF and
        ECO 1 runs it on its start before it starts. The specification
        (section Released databases) states the rule.
-     - The bad inputs of ``tests/release_def``, and the hash step's lines for
+     - The bad inputs of ``tests/cases/release_def``, and the hash step's lines for
        both grades in the release runs of commit c47eacc (run record
        Release 1.6).
    * - F29
@@ -834,7 +837,7 @@ that covers it.
      - moderate
      - The faulty copies that stopped the saturation test were made by hand
        and dropped, so a later weakening of the test would pass.
-     - Seven ``[[fault]]`` entries (``tests/faults``), each one added line of
+     - Seven ``[[fault]]`` entries (``tests/cases/faults``), each one added line of
        ``eco/saturation.patch`` changed and the patched copy rebuilt, in the
        configurations of ECO 1 and of the derivative. The saturation test
        now reads back a second time before the next update, because at K = 3
@@ -913,7 +916,7 @@ it.
        the step after global placement) with scan input and enable tied
        low, and the check counts them as a group of their own.
      - ``make check_floorplan`` of the derivative (``6164 of 6164 stitched,
-       54 spare flip-flops apart``) and the bad input of ``tests/spares`` that
+       54 spare flip-flops apart``) and the bad input of ``tests/cases/spares`` that
        stitches a spare into chain 0; the derivative's release run of commit
        c47eacc (run record Release 1.6).
    * - D2
@@ -926,7 +929,7 @@ it.
        its master, place and an ungated clock leaf.
      - The four ``check_spares`` stages of the derivative's release run of
        commit c47eacc (``54 spare flip-flops on 28 ungated leaf buffers of
-       their own clocks``) and the bad inputs of ``tests/spares``.
+       their own clocks``) and the bad inputs of ``tests/cases/spares``.
    * - D3
      - moderate
      - An entry naming ``spare_*`` in the sign-off matches no output port and
@@ -1019,7 +1022,7 @@ that covers it.
        and the floorplan check holds that band.
      - ``make check_floorplan`` of the derivative with its band (130 of 130
        port registers within 5.00 um), the band's bad input
-       (``tests/port_band``, one output register bit moved 20 um west, which
+       (``tests/cases/port_band``, one output register bit moved 20 um west, which
        stops the check at 129 of 130), and the renewed layout's run record
        against release 1.6 (``runs/2026-12-21-k3-port-band.rst``): east
        outputs +166.9 ps at SS over 0.7 um, every port register 0.00 to
@@ -1058,7 +1061,7 @@ that covers it.
        branch of spare count, and every case was cut from the block's trial.
      - Every case is cut from the derivative's DEFs, with a new case for
        each of the four branches and its stop line.
-     - ``make test_spares`` with ``tests/spares/cases.tsv``.
+     - ``make test_spares`` with ``tests/cases/spares/cases.tsv``.
 
 Also raised in this review, and fixed:
 

@@ -1544,5 +1544,5 @@ edges before to two edges after a window end and from one edge before to one
 edge after the apply edge of a commit, a load and a readback, and each reset
 alone in mid-traffic with an access in the first cycle after it. The model
 predicts every output and register that the bench compares. The ten clip
-hold faults of the configuration (tests/faults/clip_hold) each fail the
+hold faults of the configuration (tests/cases/faults/clip_hold) each fail the
 bench.

@@ -68,36 +68,36 @@ max = 310
 # Each edits one added line of eco/saturation.patch and rebuilds the patched copy, so that the same fault serves
 # every level that is built from the patch.
 [[fault]]
-patch = "tests/faults/coefficient_flag_from_value.patch"
+patch = "tests/cases/faults/coefficient_flag_from_value.patch"
 build = "make eco_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/output_flag_from_value.patch"
+patch = "tests/cases/faults/output_flag_from_value.patch"
 build = "make eco_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clear_beats_fill.patch"
+patch = "tests/cases/faults/clear_beats_fill.patch"
 build = "make eco_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/no_set_back.patch"
+patch = "tests/cases/faults/no_set_back.patch"
 build = "make eco_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/output_flag_without_valid.patch"
+patch = "tests/cases/faults/output_flag_without_valid.patch"
 build = "make eco_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/output_event_lost_at_readback.patch"
+patch = "tests/cases/faults/output_event_lost_at_readback.patch"
 build = "make eco_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/coefficient_event_lost_at_readback.patch"
+patch = "tests/cases/faults/coefficient_event_lost_at_readback.patch"
 build = "make eco_source"
 fails = "bench"

@@ -77,88 +77,88 @@ max = 80
 # Each edits one added line of eco/saturation.patch and rebuilds the patched copy, so that the same fault serves
 # every level that is built from the patch.
 [[fault]]
-patch = "tests/faults/coefficient_flag_from_value.patch"
+patch = "tests/cases/faults/coefficient_flag_from_value.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/output_flag_from_value.patch"
+patch = "tests/cases/faults/output_flag_from_value.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clear_beats_fill.patch"
+patch = "tests/cases/faults/clear_beats_fill.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/no_set_back.patch"
+patch = "tests/cases/faults/no_set_back.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/output_flag_without_valid.patch"
+patch = "tests/cases/faults/output_flag_without_valid.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/output_event_lost_at_readback.patch"
+patch = "tests/cases/faults/output_event_lost_at_readback.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/coefficient_event_lost_at_readback.patch"
+patch = "tests/cases/faults/coefficient_event_lost_at_readback.patch"
 build = "make eco2_source"
 fails = "bench"
 
 # Faults of the clip hold
 # Each edits one added line of eco/clip_hold.patch and rebuilds the copy with both patches.
 [[fault]]
-patch = "tests/faults/clip_hold/hold_ignores_clip_hold.patch"
+patch = "tests/cases/faults/clip_hold/hold_ignores_clip_hold.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clip_hold/hold_on_clamp.patch"
+patch = "tests/cases/faults/clip_hold/hold_on_clamp.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clip_hold/held_one_edge_late.patch"
+patch = "tests/cases/faults/clip_hold/held_one_edge_late.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clip_hold/readback_ends_hold.patch"
+patch = "tests/cases/faults/clip_hold/readback_ends_hold.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clip_hold/commit_keeps_hold.patch"
+patch = "tests/cases/faults/clip_hold/commit_keeps_hold.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clip_hold/load_keeps_hold.patch"
+patch = "tests/cases/faults/clip_hold/load_keeps_hold.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clip_hold/commit_drops_bit.patch"
+patch = "tests/cases/faults/clip_hold/commit_drops_bit.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clip_hold/ring_reset_clears_copy.patch"
+patch = "tests/cases/faults/clip_hold/ring_reset_clears_copy.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clip_hold/write_taken_while_busy.patch"
+patch = "tests/cases/faults/clip_hold/write_taken_while_busy.patch"
 build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clip_hold/id_version_2.patch"
+patch = "tests/cases/faults/clip_hold/id_version_2.patch"
 build = "make eco2_source"
 fails = "bench"

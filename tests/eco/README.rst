@@ -1,9 +1,9 @@
 ECO patch
 =========
 
-These inputs show that ``make eco_source`` stops on a patch that does not
-apply exactly. Each changes ``ID`` in ``rtl/dpd_ring.sv``, as
-``eco/saturation.patch`` does. ``fuzz.patch`` has one context line that the
+The inputs in ``tests/cases/eco`` show that ``make eco_source`` stops on a
+patch that does not apply exactly. Each changes ``ID`` in ``rtl/dpd_ring.sv``,
+as ``eco/saturation.patch`` does. ``fuzz.patch`` has one context line that the
 released source lacks, so that plain ``patch -p1`` applies it with the report
 ``Hunk #1 succeeded at 50 with fuzz 1.``, and ``reject.patch`` removes a line
 that the released source lacks.
@@ -12,7 +12,7 @@ Run a case from the project's root, in a build folder of its own:
 
 .. code-block:: sh
 
-   make eco_source ECO_PATCH=tests/eco/CASE.patch ECO_DIR=build/eco1_CASE
+   make eco_source ECO_PATCH=tests/cases/eco/CASE.patch ECO_DIR=build/eco1_CASE
 
 Inputs that must fail
 ---------------------
@@ -22,6 +22,6 @@ Each exits with 2 after ``Hunk #1 FAILED at 50.`` on its stop line.
 ================  ====================================================================
 Input             Stop line
 ================  ====================================================================
-``fuzz.patch``    ``eco_source: tests/eco/fuzz.patch does not apply cleanly``
-``reject.patch``  ``eco_source: tests/eco/reject.patch does not apply cleanly``
+``fuzz.patch``    ``eco_source: tests/cases/eco/fuzz.patch does not apply cleanly``
+``reject.patch``  ``eco_source: tests/cases/eco/reject.patch does not apply cleanly``
 ================  ====================================================================

@@ -2,7 +2,7 @@
 # Released database check on its bad inputs
 
 cd "$(dirname "$0")/../.." || exit 1
-here=tests/release_def
+here=tests/cases/release_def
 work=build/tests/release_def
 
 # RELEASE_DEF_CHECK names another copy of the check, such as one that never stops

@@ -9,6 +9,7 @@ import sys
 from collections import OrderedDict
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "cases", "spares")
 CHECK = os.path.join(HERE, "..", "..", "scripts", "check_spares.py")
 PLACED = "3_place"
 
@@ -47,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the spare check on DEFs of the derivative edited by the cases' sed scripts.")
     parser.add_argument("--results", required=True, help="the derivative's results folder")
     parser.add_argument("--work", required=True, help="folder for the edited DEFs")
-    parser.add_argument("--cases", default=os.path.join(HERE, "cases.tsv"))
+    parser.add_argument("--cases", default=os.path.join(CASES, "cases.tsv"))
     args = parser.parse_args()
     cases = read_cases(args.cases)
     os.makedirs(args.work, exist_ok=True)
@@ -74,7 +75,7 @@ def main():
     for name, case in cases.items():
         source = os.path.join(args.results, case["stage"] + ".def")
         edited = os.path.join(args.work, name + ".def")
-        command = ["sed"] + [word for edit in case["edits"].split(",") for word in ("-f", os.path.join(HERE, edit))] + [source]
+        command = ["sed"] + [word for edit in case["edits"].split(",") for word in ("-f", os.path.join(CASES, edit))] + [source]
         with open(edited, "w") as handle:
             sed = subprocess.run(command, stdout=handle, stderr=subprocess.PIPE, text=True)
         if sed.returncode:
@@ -85,7 +86,7 @@ def main():
             print(f"spares test: FAIL: {name}: {case['edits']} changed nothing in {case['stage']}.def", flush=True)
             failed.append(name)
             continue
-        used = os.path.join(HERE, case["used"]) if case["used"] != "-" else None
+        used = os.path.join(CASES, case["used"]) if case["used"] != "-" else None
         status, summary, failures, output = run_check(args.results, edited, case["stage"], used)
         if case["lines"] == ["PASS"]:
             good = status == 0 and summary is not None and not failures

@@ -155,7 +155,7 @@ pinned.
 
 The project's scripts passed on the ECO layout and its patched sources, and
 its hand-off passed the same gate and read-back in release 1.5. The ECO's
-configuration lists seven faults of the saturation status (`tests/faults`),
+configuration lists seven faults of the saturation status (`tests/cases/faults`),
 each one line of `eco/saturation.patch` changed, and the bench stops every
 one. The 1.25 GHz grade stays at release 1.4, without the flags.
 
@@ -270,7 +270,7 @@ Open, and stated in the documents:
   limit, which the correlator's own test catches.
   `make align_valid` checks each term's aligned valid flag at the alignment
   unit's outputs and stops a copy with the valid flag's mutant, which no port
-  shows (`tests/align_valid`).
+  shows (`tests/align_valid`, with its input in `tests/cases/align_valid`).
 - Three of ECO 1's output samplers read their select through an inverter or
   AO21 of the patch's synthesis, so their start nets gain a gate input rather
   than one flip-flop input. The patch stays, for the reasons given in section
@@ -353,7 +353,7 @@ grades, the derivative and ECO 2's sources, `make outline_match` both grades.
 | `make eco2_source`, `make eco2_scripts_rtl` | ECO 2's sources with both patches at K = 3 in `build/k3_eco2/source`, and the project's scripts on them (four-state, two-block ring with `ID` version 3, port reset, accumulator reset, alignment valid flags, correlator, the bench at K = 3); `make eco2_bench`, `make eco2_synth`, `make eco2_equivalence` and `make eco2_early` run its bench, synthesis, equivalence and early sign-off, and `make eco2_edit` then `make eco2_patch` renew `eco/clip_hold.patch` from an edited copy |
 | `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
 | `make check_spares STAGE=4_cts` | holds the spare cells of a later stage (`4_cts`, `5_route`, `5_4_eco` or `6_final`) to the placed design: masters, places, ties and ungated clock leaves; the placed design's own spare check runs in `make check_floorplan` with `DPD_SPARES=1`; `SPARES_USED=FILE` names the spares that an ECO connects, which alone may leave their ties |
-| `make test_spares` | the bad inputs of `tests/spares`, cut from the derivative's DEFs of each stage, each of which must stop the spare check with its own lines |
+| `make test_spares` | the bad inputs of `tests/cases/spares`, cut from the derivative's DEFs of each stage, each of which must stop the spare check with its own lines |
 | `make spares_trial` | the grade's flow with spare cells in `build/spares_trial`, through the clock tree, with both spare checks |
 
 `make signoff` rebuilds a grade from a clean checkout. In the release runs of
@@ -365,3 +365,9 @@ which compares its abstract with the 1.125 GHz grade's. `make ci` took 1,087 s i
 fresh clone of commit 99ba139 with an empty home, on a 15-core machine that
 ran nothing else (1,621 s with its steps in one lane, at commit 022c39c). `build/` may be a link to a larger
 disk. Runs and their records are in `runs/`.
+
+A test's folder `tests/NAME` holds its testbench or script, where it has one,
+and a README.rst with its commands and stop lines. The inputs that it runs on
+(sed scripts, fault patches, plusarg and constraint files, trimmed reports and
+logs of the project's own runs) are in `tests/cases/NAME`. No input is taken
+from elsewhere, so there is no `tests/fixtures`.
