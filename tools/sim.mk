@@ -142,7 +142,7 @@ port_reset: $(PORT_RESET_SOURCES)
 # correlator of the RTL, through every run of the design description's testbench. The check reaches the accumulators
 # by their RTL names, which the sign-off command's bench may not, so it runs here on the RTL alone, with the model and
 # testbench of the design description. ACCUMULATOR_RESET_CORRELATOR names another correlator source, such as the bad
-# input of tests/accumulator_reset.
+# input of tests/cases/accumulator_reset.
 ACCUMULATOR_RESET_DIR ?= $(CHECKS_DIR)/accumulator_reset
 ACCUMULATOR_RESET_CHECK = tests/accumulator_reset/dpd_accumulator_reset.sv
 ACCUMULATOR_RESET_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["top"])' 2>/dev/null)
@@ -187,7 +187,7 @@ accumulator_reset: $(ACCUMULATOR_RESET_SOURCES) $(DESIGN_DESCRIPTION)
 # Alignment unit's outputs against the specification's offsets and fill rule, with gaps in the valid flags at odd
 # and even delays, on the RTL. Every term carries the same valid flag and the top takes only their AND, so a wrong
 # flag of one term reaches no port, and the test drives dpd_align alone. The package and SRAM wrapper are those of
-# the design description. ALIGN_VALID_ALIGN names another alignment source, such as the bad input of tests/align_valid.
+# the design description. ALIGN_VALID_ALIGN names another alignment source, such as the bad input of tests/cases/align_valid.
 ALIGN_VALID_DIR ?= $(CHECKS_DIR)/align_valid
 ALIGN_VALID_BENCH = tests/align_valid/align_valid_tb.sv
 ALIGN_VALID_ALIGN ?= $(filter %/dpd_align.sv,$(DESIGN_FILES))
@@ -218,7 +218,7 @@ BENCH_ONE_DIR ?= $(CHECKS_DIR)/bench_one
 
 .PHONY: bench_one
 bench_one: $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv model/dpd_model.sv tb/ballarat_dpd_tb.sv
-	test -f "$(RUN_FILE)" || { echo "bench_one: give a plusarg file, such as RUN_FILE=tests/ring_clock/locked_to_clk.f"; exit 1; }
+	test -f "$(RUN_FILE)" || { echo "bench_one: give a plusarg file, such as RUN_FILE=tests/cases/ring_clock/locked_to_clk.f"; exit 1; }
 	mkdir -p $(BENCH_ONE_DIR)
 	@$(call sim_run,$(BENCH_ONE_DIR)/$(basename $(notdir $(RUN_FILE))).log,BENCH PASS,--top ballarat_dpd_tb \
 	  $(DESIGN_FILES) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv model/dpd_model.sv tb/ballarat_dpd_tb.sv -f $(RUN_FILE))
