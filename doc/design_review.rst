@@ -1080,3 +1080,136 @@ Also raised in this review, and fixed:
   the same 24 ``clk`` groups, one ring group and 368 cells.
 - The comment of ``flow/released_defs.tsv`` said that two runs rebuilt the
   1.25 GHz grade. It now names the runs that built or rebuilt each level.
+
+Design review of ECO 2
+----------------------
+
+The plan's section on ECO 2 was read with the requirements, the interface
+and specification, the derivative's spare cells and records, ECO 1's stage
+and the sign-off's rules for frozen tables and crossings, before the patch
+was written. Version 2 firmware on a version 3 build, writes while busy, a
+commit or load inside the update pipeline's four cycles, a readback at a
+window end and the crossing bound showed no fault. Each row names the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - A readback released the hold by clearing ECO 1's output flag. With
+       one valid sample in about 1,000 clipping and N = 65,536, the flag is
+       set again before nearly every window end, so firmware that reads back
+       and then lowers the step by a commit stays held, since neither a
+       commit nor a load clears the flag. With rare clips, a routine
+       readback releases the hold before ``SATURATION`` is read, and the
+       next window end updates with the old step.
+     - A held state of its own, set by a clipped valid output sample while
+       the active ``clip_hold`` is set, and cleared only by a commit, a
+       coefficient load or a DSP reset. A readback leaves it
+       (specification, section Clip hold).
+     - The bench's clip hold test (runs ``test=lags`` and ``test=ring`` with
+       ``+then=clip_hold``), with clipping that stops and clipping that goes
+       on, and the faults ``readback_ends_hold``, ``commit_keeps_hold`` and
+       ``load_keeps_hold``, each of which fails the run
+       ``test=lags,then=clip_hold`` (run record Sources, bench, faults and
+       netlist of ECO 2, 17 of 17 faults caught; stop lines in
+       ``tests/faults/clip_hold/README.rst``).
+   * - H2
+     - serious
+     - The hash table and its check knew the two grades only, so a shared
+       script edited for ECO 2 could move the rebuilt derivative, and the
+       frozen check would then compare the ECO with a start that was never
+       released.
+     - The start's full sha256 is pinned by level in
+       ``flow/released_defs.tsv`` (the renewed derivative's released row,
+       ``ee242284...``). ``make eco2`` runs ``make check_release_def`` by
+       level on the start before the stage, and ``make signoff`` runs it on
+       the derivative before its sign-off and ECO 2's.
+     - The start check by level in ``make eco2`` of the sign-off run
+       (``check_release_def: ... ballarat_dpd_k3.def has sha256
+       ee24228420afa6a1..., equal to level ballarat_dpd_k3``; run record of
+       ECO 2's sign-off) and ``tests/release_def`` (``RELEASE DEF TESTS PASS: 12 cases``), whose
+       ``k3`` case stops on a DEF that differs from the released row and
+       whose ``superseded`` case stops on release 1.6's row.
+   * - H3
+     - moderate
+     - In the derivative chains 0 to 3 have 771 registers and chains 4 to 7
+       have 770, and only chain 0 has a ``ring_clk`` segment. The ring-side
+       flip-flop can only join chain 0, which would reach 772 while one of
+       chains 4 to 7 stays at 770.
+     - The DSP flip-flops go to the shortest chains, and end cells move by
+       metal, as in ECO 1, until the lengths are within one register. The
+       hops count in nets rerouted and in the test mode's hold.
+     - The project's scan check (``make eco2_floorplan``) and the scan shift
+       simulation through every chain, in phase and with ``clk`` 400 ps
+       late (``make eco2_scan_shift``), in the trial round (chains 771 and
+       770, ``scan shift: every run passed, clk lags 0 400 ps``; run record
+       ECO 2 trial round in metal), and both again in ``make
+       eco2_scripts`` of the sign-off run (run record of ECO 2's sign-off).
+   * - H4
+     - moderate
+     - A DSP reset sets freeze, with freeze set no window ends, and only a
+       commit ends freeze, loading the DSP-side copy at the same edge. A
+       copy that kept its value through a DSP reset would change nothing at
+       the ports, so a fault "a DSP reset leaves it set" would pass the
+       bench and fail the ``faults`` check.
+     - The specification states that freeze hides the reset values of the
+       active ``clip_hold`` and the held state (section Clip hold, Resets).
+       That fault is replaced by "a ring reset clears the DSP-side copy",
+       which the ports show.
+     - The specification's statement, and the fault
+       ``ring_reset_clears_copy``, which fails the bench at a clip after a
+       ring reset (run record Sources, bench, faults and netlist of ECO 2).
+   * - H5
+     - serious
+     - The derivative marks every spare gate, tie cell and tie net
+       dont-touch, and the layout tool refuses to connect or disconnect
+       pins on such cells and nets, so the stage would stop at its first
+       reconnection. The spare check then expected every tie input and
+       every spare flip-flop to stay apart.
+     - The stage clears the mark on exactly the cells and nets that it
+       uses and writes their list
+       (``eco2_used_spares.txt``), which the spare check takes.
+     - The spare check with the used list (``make eco2_spares``: ``22
+       listed as used``) and its bad input, a list without the last used
+       spare (``make eco2_spares_unlisted``), which stops with ``spare_clk_9_9
+       is not listed as used``, in the trial round (run record ECO 2 trial
+       round in metal), and both again in ``make eco2_scripts`` of the
+       sign-off run (run record of ECO 2's sign-off).
+   * - H6
+     - moderate
+     - Before their buffer repair the derivative's ``ring_clk`` to ``clk``
+       receivers lacked up to 21.4 ps of hold at FF in the test mode, and a
+       metal-only ECO can add no buffer, so the new copy's capture path
+       could miss hold with nothing to fix it.
+     - Spare buffers near the copy are kept for its hold, and the trial
+       round reports its hold in the test mode before the signed-off run.
+     - The copy's test-mode hold in the trial record: -0.3 ps at FF with no
+       buffer, +30.1 ps through two spare BUFx2, and the copy's scan hop
+       +9.3 ps without and +30.4 ps with one, the whole layout +12.7 ps
+       (run record ECO 2 trial round in metal, section Hold of the new
+       receivers), and the sign-off's ``shift`` mode with the project's
+       scan timing report in the sign-off run (run record of ECO 2's
+       sign-off).
+
+Also raised in this review, and fixed:
+
+- The ring group has only two-input gates, AOI22 and OAI22, while ECO 1's
+  read path used three- and four-input gates. The ring-side logic was
+  counted in the group's own types on the renewed netlist before the stage
+  relied on it, and those types build the whole ring side (run record ECO 2
+  trial round in metal, section The change in spare cells).
+- The specification gives the exact edges of the held state, a clip and a
+  commit at the same edge among them (section Clip hold, Edges that meet).
+- The clock-to-clock exceptions already cover the new crossing, so the
+  shared constraints are not edited. The early run of ECO 2's synthesized
+  netlist counted 806 excepted endpoints against the derivative's 804, one
+  receiver more under each of the two exceptions from ``ring_clk`` to
+  ``clk`` (run record Sources, bench, faults and netlist of ECO 2).
