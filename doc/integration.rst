@@ -238,8 +238,97 @@ The hand-off of the derivative stops unless its final DEF is the renewed
 one, so ``make LEVEL=ballarat_dpd_k3 handoff`` can no longer ship release
 1.6's layout. Take the derivative's views from a hand-off of the renewed
 layout, and its scan order from that netlist, because the placement changed.
+That hand-off passed on a rebuild of the same DEF at commit 1613ce9. Its
+timing models give minimum periods of 865.6 ps (``clk``) and 915.3 ps
+(``ring_clk``) at SS, and 513.2 ps and 461.9 ps at FF, and its two read-back
+differences of 0.7 ps at FF are listed with their cause in
+``flow/handoff_differences_k3.tsv`` (run record of the renewed layout).
 Take the block's and ECO 1's views from release 1.6: the grades' views are
 release 1.4's, and ECO 1's layout differs from release 1.5's.
+
+ECO 2 (clip hold, version 3)
+----------------------------
+
+ECO 2 adds the clip hold to the derivative's renewed layout in metal only
+(specification and interface, sections Clip hold). With ``FREEZE`` [1] set,
+a clipped output sample stops the coefficient updates until your firmware
+commits or loads. The change uses 22 of the derivative's spare cells where
+they stand and adds, removes, resizes and moves no cell, so the base layers
+of the renewed derivative are reused as they are. ``make eco2`` builds it
+on the derivative's final database, after checking that database against
+its released sha256, and ``make eco2_handoff`` writes its views into
+``build/k3_eco2/handoff`` through the same gate and read-back as the
+derivative's (run record of ECO 2's sign-off,
+``runs/2026-12-21-eco2-signoff.rst``).
+
+At the ports nothing changes but two register fields:
+
+============  ==========================  ==========================
+Register      Version 2 (derivative)      Version 3 (ECO 2)
+============  ==========================  ==========================
+``ID``        0xBA11_0203                 0xBA11_0303
+``FREEZE``    [0] freeze, [1] reads 0     [0] freeze, [1] clip_hold
+              and ignores writes
+============  ==========================  ==========================
+
+Ports, pins, latency, throughput, port budgets, the other registers and the
+commands are those of the derivative. The macro keeps the name
+``ballarat_dpd_k3`` and the derivative's LEF size, pins and pin order, so it
+drops into the place of the renewed derivative. ``make eco2_handoff`` names
+every view ``ballarat_dpd_k3`` and compares its abstract with the
+derivative's own (``scripts/compare_outlines.py``), so run ``make
+LEVEL=ballarat_dpd_k3 handoff`` first. The hand-off checks the final DEF
+by level before it writes a view, and ECO 2's DEF has no released row in
+``flow/released_defs.tsv`` yet, so its views ship only once a release pins
+it.
+
+The constraints are the derivative's, unedited. ``FREEZE`` [1] crosses into
+the DSP domain like the other carried settings, and the two exceptions from
+``ring_clk`` to ``clk`` already cover its receiver, which adds one endpoint
+under each.
+
+Firmware
+~~~~~~~~
+
+1. Read ``ID``. Use the clip hold only on a build that reads 0xBA11_0303.
+2. Write ``FREEZE`` with bit [1] set among the other settings, and commit as
+   usual. The commit arms the hold.
+3. Read back and read ``SATURATION`` as before. Bit [16] set with the hold
+   armed means that an output sample clipped and that the updates have
+   stopped since the first such clip after your last commit or load. A
+   readback does not end the hold.
+4. Lower ``STEP`` and commit, or write the coefficients that you kept and
+   load them. Either ends the hold at its apply edge. If the output still
+   clips, the next clip holds the updates again.
+5. Commit with ``FREEZE`` [1] clear to end the hold for good.
+
+Firmware written for version 2 never sets bit [1] and sees no change.
+
+What your chip must not assume
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The views of ECO 2 are not those of the renewed derivative, even though
+  the abstract is the same. The netlist, the GDS above the base layers, both
+  SPEF files and both timing models belong to the ECO's layout, so take them
+  all from ECO 2's hand-off and none from the derivative's.
+- Scan patterns of the derivative do not serve. The three new flip-flops
+  joined chains 0, 4 and 5, and six end cells moved to the next chain, so
+  the chain order must come from ECO 2's netlist. In the trial round chains
+  0 to 6 had 771 registers and chain 7 had 770 (run record ECO 2 trial round
+  in metal, section Scan).
+- No register shows the held state. ``SATURATION`` [16] is the only sign
+  that the updates have stopped.
+- A ring reset does not end the hold. It clears ``FREEZE`` [1] in the ring
+  domain alone, while the DSP domain keeps its active ``clip_hold`` and held
+  state. Your next commit then carries bit [1] clear, which ends the hold
+  for good, unless you write ``FREEZE`` again first.
+- A DSP reset clears the active ``clip_hold`` and the held state. The ring
+  domain keeps ``FREEZE`` [1], and the first commit after the reset arms the
+  hold again.
+- A coefficient clamp never starts the hold.
+- The ring group by ``u_ring`` keeps 5 spare flip-flops and 12 gates after
+  ECO 2, against 6 and 21 before, so a later ring-side fix has less to work
+  with.
 
 Pins
 ----
