@@ -1,13 +1,52 @@
 Ballarat-DPD release notes
 ==========================
 
-Release 1.7 (not yet released)
-------------------------------
+Release 1.7 (in progress)
+-------------------------
 
-The changes below are on the main branch. The derivative's renewed layout was
-signed off at commit 74ca68e with SIGNOFF PASS (run record of the renewed
-layout, ``runs/2026-12-21-k3-port-band.rst``). No release run of every level
-from one commit has been made yet, and no hand-off of the renewed layout.
+Release 1.7 is to release every level from one commit: both grades, ECO 1,
+the derivative's renewed layout and ECO 2. That run has not been made yet,
+so nothing below is released. The derivative's renewed layout was signed
+off at commit 74ca68e with SIGNOFF PASS, and on a rebuild of the same hash
+at commit 1613ce9 it passed with ``--release`` and its hand-off passed its
+gate and read-back (run record of the renewed layout,
+``runs/2026-12-21-k3-port-band.rst``). ECO 2's goals were set by its trial
+round in metal (run record ECO 2 trial round in metal), and its sign-off is
+recorded in ``runs/2026-12-21-eco2-signoff.rst``.
+
+- ECO 2 adds the clip hold to the derivative's renewed layout in metal only
+  (specification and interface, sections Clip hold). ``FREEZE`` [1]
+  (``clip_hold``) is carried by a commit like freeze. Once it is active, a
+  clipped output sample stops the coefficient updates until the next commit
+  or coefficient load, and a readback does not end the hold. ``ID`` reads
+  0xBA11_0303. Version 2 firmware never sets bit [1] and sees no change.
+- To use it, set ``FREEZE`` [1] with your usual commit. When ``SATURATION``
+  shows output clipping and the updates have stopped, lower the step by a
+  commit or restore the coefficients by a load, either of which ends the
+  hold. A commit that clears ``FREEZE`` [1] ends it for good.
+- The macro is still ``ballarat_dpd_k3``, with the renewed derivative's LEF
+  size, pins and pin order, and ``make eco2_handoff`` compares its abstract
+  with the derivative's. Its netlist, GDS, parasitics, timing models and
+  scan order are its own, so take every view from ECO 2's hand-off
+  (integration notes, section ECO 2).
+- ``make eco2`` builds it on the derivative's final database after checking
+  that database's sha256 by level. It uses 22 spare cells, 10 on the ring
+  side and 12 on the DSP side, three of them spare BUFx2 kept for the hold
+  of the DSP-side copy, and adds, removes, resizes and moves no cell. The
+  sign-off's frozen check holds the base layers, ports, pins, pin order,
+  outline and clock tree, and counts the nets rerouted against a goal of at
+  most 80, set from the trial round's 73 (run record ECO 2 trial round in
+  metal).
+- The three new flip-flops join the scan chains by metal, and six end cells
+  move to the next chain, so that the chains are again within one register
+  of each other.
+- ``make eco2_signoff`` runs ECO 2's sign-off and the project's scripts on
+  its sources, its layout netlist and its layout, and ``make signoff`` runs
+  it after the derivative. The spare check takes the list of used spares
+  and stops on a list that leaves one out (``make eco2_spares_unlisted``).
+- The configuration lists ten clip hold faults beside ECO 1's seven, and
+  the bench stops all 17 (run record Sources, bench, faults and netlist of
+  ECO 2).
 
 - The derivative K3 has a renewed layout with every port register fixed
   within 5.0 um of its own core edge before global placement, and the
