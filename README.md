@@ -23,8 +23,27 @@ derivative, each with SIGNOFF PASS with and without `--release`
 but the 1.25 GHz grade is signed off. The derivative's layout has since been
 renewed with every port register fixed at its own edge, and that layout is
 now its released database ([record](runs/2026-12-21-k3-port-band.rst)).
+ECO 2 adds a clip hold to that layout in metal only, from the derivative's
+spare cells. Once firmware sets `FREEZE` [1], a clipped output sample stops
+the coefficient updates until firmware commits or loads, and `ID` reads
+version 3 (0xBA11_0303). The macro keeps the name `ballarat_dpd_k3` with the
+derivative's size, pins and pin order. Release 1.7, which is to release
+every level from one commit, has not run yet.
 
 ![Placement of the 1.125 GHz grade, 195.6 by 123.7 um, with its SRAMs and pin groups](runs/ballarat_dpd.png)
+
+## Levels
+
+Each level is built by `make` from the frozen sources, and its final DEF is
+pinned by its sha256 in `flow/released_defs.tsv` once it is released.
+
+| Level | Macro | Contents | Built by, into | Released database |
+|---|---|---|---|---|
+| `ballarat_dpd` | `ballarat_dpd` | the block at K = 4, 1.125 GHz grade | `make`, `build` | release 1.4 (commit 4f750c5) |
+| `ballarat_dpd_1250` | `ballarat_dpd` | the same RTL, pins and outline, 1.25 GHz grade | `make GRADE=1250`, `build/grade1250` | release 1.4 (commit 4f750c5) |
+| `ballarat_dpd_eco1` | `ballarat_dpd` | ECO 1, the saturation status (`ID` version 2), on the 1.125 GHz grade in all layers | `make eco1`, `build/eco1` | release 1.6 (commit c47eacc) |
+| `ballarat_dpd_k3` | `ballarat_dpd_k3` | derivative K3: K = 3 with ECO 1's status, six SRAMs and spare cells, with its port registers at their edges | `make LEVEL=ballarat_dpd_k3`, `build/k3` | renewed layout (commit 74ca68e); release 1.6's is superseded |
+| `ballarat_dpd_k3_eco2` | `ballarat_dpd_k3` | ECO 2, the clip hold (`ID` version 3), on the renewed derivative in metal only | `make eco2`, `build/k3_eco2` | none yet |
 
 ## Targets and results
 
@@ -223,25 +242,80 @@ register, and its clocks check passed at every corner in both layouts. The
 project's port clock report on the renewed layout gives 4.2 ps (`clk`) and
 2.6 ps (`ring_clk`) at SS from the earliest to the latest port register.
 
+## ECO 2 (clip hold, metal only)
+
+ECO 2 is the renewed derivative with `eco/clip_hold.patch` applied after
+ECO 1's patch (specification and interface, sections Clip hold). Firmware
+arms it by setting `FREEZE` [1] with its usual commit. While it is armed, a
+clipped valid output sample stops the coefficient updates until the next
+commit or coefficient load, by which firmware lowers the step or restores
+the coefficients. A readback does not end the hold, and a commit that
+clears `FREEZE` [1] ends it for good. `ID` reads 0xBA11_0303, and version 2
+firmware, which never sets bit [1], sees no change.
+
+The renewed derivative's base layers are treated as fixed, as after a
+tape-out. `make eco2` rebuilds the derivative's final database, checks its
+DEF by level, which in the sign-off run gave `check_release_def: ...
+ballarat_dpd_k3.def has sha256 ee24228420afa6a1..., equal to level
+ballarat_dpd_k3`, and then connects 22 of its spare cells where they stand:
+
+| Side | Spare cells | Function |
+|---|---|---|
+| ring | 1 flip-flop and 9 gates of the ring group by `u_ring` (2 NAND2, 2 NOR2, 3 INV, 1 AOI22, 1 OAI22) | `FREEZE` [1] with its write and read, and `ID` bit [8] |
+| DSP | 2 flip-flops and 10 gates of `clk` groups 15, 16 and 9, three of the gates BUFx2 kept for the copy's hold | the DSP-side copy, the held state and the gate on the update's start |
+
+No cell is added, removed, resized or moved. The list of used spares,
+`build/k3_eco2/flow/results/asap7/ballarat_dpd_k3/eco2/eco2_used_spares.txt`,
+is what the spare check takes. The ring group keeps 5 flip-flops and 12
+gates for later fixes. The three new flip-flops join chains 0, 4 and 5 by
+metal, and six end cells move to the next chain, so that the chains are
+again within one register of each other.
+
+The trial round ran the stage on the start database and set the ECO's goals
+before any signed-off run ([trial record](runs/2026-12-21-eco2-trial.rst)).
+Its figures are those of the stage's own timing on the wires that OpenROAD
+extracts, not the sign-off's.
+
+| Figure | Goal or specification | Trial round |
+|---|---|---|
+| Cells added, removed, resized, moved | none | none |
+| Nets rerouted | at most 80, set from the trial | 73 |
+| Base layers, ports, pins, pin order, outline, clock tree | unchanged (`frozen`) | unchanged |
+| Chain lengths | within one register | 771 in chains 0 to 6, 770 in chain 7 |
+| Setup at SS, functional | 889 ps | +23.4 ps (start +23.4 ps), new DSP paths +416.0 ps |
+| Hold at FF, both modes | met at FF, 8 ps uncertainty | +12.7 ps (start +12.8 ps) |
+| DSP-side copy, hold at FF in the test mode | met | -0.3 ps without buffers, +30.1 ps through two spare BUFx2 |
+
+The sign-off of `signoff/ballarat_dpd_k3_eco2.toml` with its `frozen`
+table and goals, the project's scripts on the sources, the layout netlist
+and the layout, and the hand-off are recorded in
+[runs/2026-12-21-eco2-signoff.rst](runs/2026-12-21-eco2-signoff.rst). The
+sources, bench and faults are recorded in
+[runs/2026-12-21-eco2-sources.rst](runs/2026-12-21-eco2-sources.rst): every
+bench run passed at K = 3, the bench stops all 17 faults (ECO 1's seven and
+ten of the clip hold), and the synthesized netlist is equivalent to its RTL.
+
 ## What is closed and what is open
 
-Closed: every target of the specification for the 1.125 GHz grade, and every
-target of the 1.25 GHz grade but its utilization after routing, at SS and FF,
-in the functional and the test mode, with SIGNOFF PASS with and without
-`--release`; the hand-off of both grades from those runs. The 1.125 GHz
-grade is signed off, and the 1.25 GHz grade passes the sign-off command but
-is not signed off at every target. Every released level's final DEF is
-pinned by its sha256 in `flow/released_defs.tsv`, and `make
-check_release_def` proves it before every sign-off of a level, before an ECO
-starts and before a hand-off writes a view. Release 1.6 (commit c47eacc)
-passed the sign-off command at every level from one clean checkout: both
-grades, ECO 1 with its samplers beside their drivers, and the derivative K3,
-each with SIGNOFF PASS with and without `--release`, every project script
-passing and its hand-off passing its gate and read-back
-([record](runs/2026-12-21-release-1.6.rst)). The 1.125 GHz grade, ECO 1 and
-the derivative are signed off there, since `tb/pending` lists nothing for
-their sign-off. The hand-off's status file now names the level's rows of
-`tb/pending` and says "signed off" only for a level with none.
+| Level | Figures from | Closed | Open |
+|---|---|---|---|
+| 1.125 GHz grade | release 1.4, commit 4f750c5, whose final DEF release 1.6 rebuilt byte for byte at commit c47eacc | signed off: every target at SS and FF in both modes, SIGNOFF PASS with and without `--release`, the hand-off | the output register stands with the correction filter (east outputs +80.8 ps at SS) |
+| 1.25 GHz grade | release 1.4, commit 4f750c5, rebuilt the same way at c47eacc | passes the sign-off command, with SIGNOFF PASS with and without `--release`, and every target but one; the hand-off | not signed off at every target: its utilization after routing, 56.56%, is a listed miss in `tb/pending` |
+| ECO 1 | release 1.6, commit c47eacc | signed off: SIGNOFF PASS with 30 checks passed and 31 with `--release`, faults 7 of 7, the hand-off | three samplers read their select through gates; CI's early run of its netlist has a tool row |
+| Derivative K3 | renewed layout: its sign-off at commit 74ca68e, `--release` and hand-off on a rebuild of the same DEF at commit 1613ce9 | signed off: SIGNOFF PASS with 30 checks passed with and without `--release`, every project script, the hand-off | no run with the other levels from one commit |
+| ECO 2 | the sources runs, on the sources of commit 0ec82aa; the trial round in metal, whose record names no commit; the sign-off, in its own record | the bench with 17 of 17 faults, the project's scripts on the sources and equivalence of the patched synthesis; in the trial round `frozen`, 73 nets rerouted, the spare check and its bad input, the comparison of every endpoint with the patched synthesis and scan shift through every chain | not released: no row in `flow/released_defs.tsv`; its sign-off figures stand in [its record](runs/2026-12-21-eco2-signoff.rst) and are not yet in this README |
+
+Every released level's final DEF is pinned by its sha256 in
+`flow/released_defs.tsv`, and `make check_release_def` proves it before
+every sign-off of a level, before an ECO starts and before a hand-off writes
+a view. Release 1.6 (commit c47eacc) passed the sign-off command at every
+level that it held from one clean checkout, each with SIGNOFF PASS with and
+without `--release`, every project script passing and its hand-off passing
+its gate and read-back ([record](runs/2026-12-21-release-1.6.rst)). A level
+is called signed off only when `tb/pending` lists nothing for its sign-off,
+and the hand-off's status file names the level's rows and says so. Release
+1.7, which is to build and sign off every level, ECO 2 included, from one
+commit, has not run yet.
 
 Open, and stated in the documents:
 
@@ -253,14 +327,28 @@ Open, and stated in the documents:
   released layouts keep it there because ECO 1 and the chip build on them.
   Its east outputs keep +80.8 ps at SS (+80.3 ps in ECO 1), and any top-level
   change of route, load or drop on that path comes out of that margin.
-- The derivative's renewed layout has its sign-off at commit 74ca68e, but no
-  hand-off of it has run yet, and no release run covers it with the other
-  levels from one commit.
-- ECO 2 (clip hold) has its sources, bench, faults and synthesized netlist,
-  and no layout yet. Its early sign-off runs on that netlist, which has no
+- The derivative's renewed layout has its sign-off at commit 74ca68e and
+  its `--release` run and hand-off on a rebuild of the same DEF at commit
+  1613ce9, but no release run covers it with the other levels from one
+  commit. Its `ring_clk` timing model's minimum period at SS rose from 879.3
+  to 915.3 ps against release 1.6, far inside the 4 ns period, for a reason
+  not traced ([record](runs/2026-12-21-k3-port-band.rst)).
+- ECO 2's early sign-off in CI runs on its synthesized netlist, which has no
   scan chains, so the test mode's two multicycle exceptions from `scan_en` to
-  `scan_out` match no path there; that item stands in `tb/pending` as a tool
+  `scan_out` match no path there. That item stands in `tb/pending` as a tool
   row ([record](runs/2026-12-21-eco2-sources.rst)).
+- ECO 2 is not released. `flow/released_defs.tsv` has no row for
+  `ballarat_dpd_k3_eco2`, and `make eco2_handoff` checks the final DEF by
+  level before it writes a view, so as the rules stand its hand-off stops
+  there until a release pins that row.
+- The equivalence rule decides no routed netlist of the derivative. On
+  ECO 2's layout netlist `make eco2_layout_equivalence` ends NOT-EQUIVALENT
+  at the clock pin of a capture SRAM, which the layout drives from a copy of
+  the capture clock gate, and the derivative's own final netlist ends the
+  same way. The proof of ECO 2's netlist rests on `make eco2_compare`, which
+  proves every register and endpoint equal to the patched synthesis, and on
+  the equivalence of that synthesis with its RTL
+  ([trial record](runs/2026-12-21-eco2-trial.rst)).
 - The 1.25 GHz grade's hand-off compares its abstract with the 1.125 GHz
   grade's, so `make handoff` must run before `make GRADE=1250 handoff`; run
   the other way round, the latter stops at that comparison.
@@ -335,7 +423,8 @@ the 1.25 GHz grade into `build/grade1250`. With `LEVEL=ballarat_dpd_k3` they
 build the derivative K3 (`ballarat_dpd_k3`, K = 3 with ECO 1's saturation
 status, in its own outline) into `build/k3`. ECO 2 (clip hold, `ID` version
 3) is the derivative with `eco/clip_hold.patch` applied after ECO 1's patch,
-built by the `eco2_*` targets into `build/k3_eco2`. `make ci` covers both
+built by the `eco2_*` targets into `build/k3_eco2`, its layout in metal on
+the derivative's final database. `make ci` covers both
 grades, the derivative and ECO 2's sources, `make outline_match` both grades.
 
 | Command | What it does |
@@ -345,12 +434,16 @@ grades, the derivative and ECO 2's sources, `make outline_match` both grades.
 | `make counts` | synthesis at K = 2, 3 and 4 into `runs/cell_counts.csv` |
 | `make place` | the layout flow through placement into `build/flow` |
 | `make final` | the flow to the routed, filled and merged GDS |
-| `make signoff` | rebuilds what is missing, compares each level's final DEF with its released one (`make check_release_def`), runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the floorplan check and the bench at K = 2, 3 and 4 among them, and, for the 1.125 GHz grade, ECO 1 and then the derivative K3, each with its own sign-off and scripts; it fails when a sign-off or any script fails |
+| `make signoff` | rebuilds what is missing, compares each level's final DEF with its released one (`make check_release_def`), runs the full sign-off (its output in `build/signoff/full.log`) and the project's own scripts, the floorplan check and the bench at K = 2, 3 and 4 among them, and, for the 1.125 GHz grade, ECO 1, then the derivative K3 and then ECO 2, each with its own sign-off and scripts; it fails when a sign-off or any script fails |
 | `make bench_one RUN_FILE=F` | one run of the testbench on the RTL with the plusargs of file F |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC views and the accumulator loop report in `build/handoff`, each read back, once the final DEF equals the level's released one, with a status file that names the level's rows of `tb/pending` |
 | `make eco1_signoff` | ECO 1 on the 1.125 GHz grade's routed database, its sign-off and the project's scripts on it, into `build/eco1` (`make eco1` builds it alone, `make eco1_samplers` reports the new registers that sample start nets against their drivers, `make eco1_handoff` writes its views) |
 | `make k3_source`, `make k3_scripts` | the derivative K3's patched sources at K = 3 in `build/k3/source`, and the project's scripts on them (`make k3_scripts_rtl`), on its netlist (`make k3_scripts_netlist`) and on its layout and sign-off run (`make k3_scripts_layout`), into `build/k3` |
 | `make eco2_source`, `make eco2_scripts_rtl` | ECO 2's sources with both patches at K = 3 in `build/k3_eco2/source`, and the project's scripts on them (four-state, two-block ring with `ID` version 3, port reset, accumulator reset, alignment valid flags, correlator, the bench at K = 3); `make eco2_bench`, `make eco2_synth`, `make eco2_equivalence` and `make eco2_early` run its bench, synthesis, equivalence and early sign-off, and `make eco2_edit` then `make eco2_patch` renew `eco/clip_hold.patch` from an edited copy |
+| `make eco2` | ECO 2's layout into `build/k3_eco2/flow`: the derivative's final database, once its DEF passes the start check by level, then the metal-only stage on spare cells, the flow's report and GDS steps, the spare check with the list of used spares and the comparison of every register and endpoint with the patched synthesis (`make eco2_trial` runs the stage and times its new paths alone) |
+| `make eco2_signoff` | `make eco2`, the sign-off of `signoff/ballarat_dpd_k3_eco2.toml` (its output in `build/k3_eco2/signoff/full.log`) and `make eco2_scripts`; it fails when either fails |
+| `make eco2_scripts` | the project's scripts on ECO 2's sources (`make eco2_scripts_rtl`), on its layout netlist (four-state and two-block ring at `ID` version 3, `make eco2_scripts_netlist`) and on its layout and sign-off run (reports, scan shift, floorplan and port band, spares with the used list and its bad input `make eco2_spares_unlisted`, `make eco2_scripts_layout`) |
+| `make eco2_handoff` | ECO 2's views in `build/k3_eco2/handoff`, every one named `ballarat_dpd_k3`, through the hand-off's gate and read-back, and its abstract compared with the derivative's, so `make LEVEL=ballarat_dpd_k3 handoff` must run first |
 | `make outline_match` | compares the two grades' abstracts (or, with `OUTLINE_VIEW=def`, final layouts): die and every pin |
 | `make check_spares STAGE=4_cts` | holds the spare cells of a later stage (`4_cts`, `5_route`, `5_4_eco` or `6_final`) to the placed design: masters, places, ties and ungated clock leaves; the placed design's own spare check runs in `make check_floorplan` with `DPD_SPARES=1`; `SPARES_USED=FILE` names the spares that an ECO connects, which alone may leave their ties |
 | `make test_spares` | the bad inputs of `tests/cases/spares`, cut from the derivative's DEFs of each stage, each of which must stop the spare check with its own lines |
