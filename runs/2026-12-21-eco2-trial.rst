@@ -60,8 +60,8 @@ start              spare_clk_15_8   INVx2 LVT    (88.56, 70.61)    2.9       3.3
 copy scan delay    spare_clk_9_9    BUFx2 LVT    (116.02, 43.61)   22.4      29.4   hold of the copy's scan hop
 =================  ===============  ===========  ================  ========  =====  ============================================
 
-The ring side uses 1 flip-flop and 10 gates of the ring group (2 NAND2, 2
-NOR2, 3 INV, 1 AOI22, 2 OAI22), which keeps 5 flip-flops and 12 gates. The
+The ring side uses 1 flip-flop and 9 gates of the ring group (2 NAND2, 2
+NOR2, 3 INV, 1 AOI22, 1 OAI22), which keeps 5 flip-flops and 12 gates. The
 DSP side uses 2 flip-flops and 7 gates of ``clk`` groups 15 and 16, and three
 spare buffers for hold. Three start pins move onto new nets:
 ``u_ring.ring_out_data[1]/D``, ``u_ring.ring_out_data[8]/D`` and
