@@ -440,3 +440,12 @@ Area is the standard-cell area without SRAMs.
      - n/a
      - 9,871.3 at synthesis
      - `ECO 2 sources <2026-12-21-eco2-sources.rst>`_
+   * - 2026-12-21 CI in three lanes: make ci through .ci/run in a fresh clone of commit 9af1b70 with an empty home, on a shared machine
+     - placement of both grades and the derivative; sources, synthesis and early sign-off of ECO 1 and ECO 2
+     - not judged
+     - not judged
+     - not judged
+     - n/a
+     - n/a
+     - n/a
+     - `CI <2026-12-21-ci.rst>`_
