@@ -454,9 +454,11 @@ commit c47eacc, `make signoff` (the 1.125 GHz grade, ECO 1 and the derivative)
 took 214 minutes and `make GRADE=1250 signoff` 51 minutes beside it, the
 `--release` runs 25 to 39 minutes, and the hand-offs 9 to 19 minutes (run
 record Release 1.6). Run `make handoff` before `make GRADE=1250 handoff`,
-which compares its abstract with the 1.125 GHz grade's. `make ci` took 1,087 s in a
-fresh clone of commit 99ba139 with an empty home, on a 15-core machine that
-ran nothing else (1,621 s with its steps in one lane, at commit 022c39c). `build/` may be a link to a larger
+which compares its abstract with the 1.125 GHz grade's. `make ci` took
+1,520 s in three lanes in a fresh clone of commit 9af1b70 with an empty home,
+on a 15-core machine shared with other runs ([record](runs/2026-12-21-ci.rst));
+its two lanes took 1,087 s at commit 99ba139 on an idle machine, before ECO 2
+and the early sign-off of ECO 1 joined it. `build/` may be a link to a larger
 disk. Runs and their records are in `runs/`.
 
 A test's folder `tests/NAME` holds its testbench or script, where it has one,
