@@ -155,7 +155,7 @@ eco2_floorplan:
 # The sign-off's exit status is passed through a file, as in the block's rule.
 ECO2_SIGNOFF_OUT ?= $(ECO2_DIR)/signoff/full
 ECO2_SIGNOFF_STATUS = $(ECO2_DIR)/signoff/full.status
-ECO2_LAYOUT_SETTINGS = $(ECO2_SETTINGS) REPORT_DEF=$(ECO2_DEF) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
+ECO2_LAYOUT_SETTINGS = $(ECO2_SETTINGS) REPORT_DEF=$(ECO2_DEF) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) REPORT_SPARES_USED=$(ECO2_USED_SPARES)
 
 .PHONY: eco2_signoff eco2_scripts eco2_scripts_netlist eco2_scripts_layout eco2_handoff
 eco2_signoff: eco2

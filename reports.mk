@@ -63,7 +63,7 @@ report_accumulators:
 # clocks alone. The session of the shift mode at FF takes the results of the others and writes the whole report,
 # so its exit status is the verdict. SCAN_SHIFT_SDC names the bad inputs of tests/cases/scan in place of shift.sdc.
 REPORT_LIBERTY_DIR ?= $(wildcard $(SIGNOFF_OUT)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM)
-SCAN_ENV = $(REPORT_ENV) REPORT_SIGNOFF=$(REPORT_SIGNOFF) REPORT_LIBERTY_DIR=$(REPORT_LIBERTY_DIR)
+SCAN_ENV = $(REPORT_ENV) REPORT_SIGNOFF=$(REPORT_SIGNOFF) REPORT_LIBERTY_DIR=$(REPORT_LIBERTY_DIR) REPORT_SPARES_USED=$(REPORT_SPARES_USED)
 SCAN_SESSIONS = func_SS func_FF shift_SS shift_TT
 SCAN_SHIFT_SDC ?= constraints/shift.sdc
 

@@ -679,6 +679,19 @@ proc enable_timing {} {
   set expected [dict create]
   set counts [dict create scan 0 gate 0]
   set spare_pins {}
+
+  # Spares that an ECO put into the chains are scan cells like the others
+  set used_spares {}
+  if {[info exists ::env(REPORT_SPARES_USED)] && $::env(REPORT_SPARES_USED) ne ""} {
+    if {[catch {open $::env(REPORT_SPARES_USED)} handle]} {
+      report_stop "the list of used spares $::env(REPORT_SPARES_USED) cannot be read"
+    }
+    foreach line [split [read $handle] \n] {
+      foreach word [lindex [split $line #] 0] { lappend used_spares [string map {\\ {}} $word] }
+    }
+    close $handle
+    puts "$::session: [llength $used_spares] spares listed as used"
+  }
   foreach master [dict keys $::cells] {
     set role [master_role $master]
     if {$role eq "none"} continue
@@ -686,7 +699,7 @@ proc enable_timing {} {
     foreach instance [get_cells -quiet -filter "ref_name == $master" *] {
 
       # Spare flip-flops have SE tied low and join no chain until a fix uses them
-      if {$role eq "scan" && [string match spare_* [get_full_name $instance]]} {
+      if {$role eq "scan" && [string match spare_* [get_full_name $instance]] && [get_full_name $instance] ni $used_spares} {
         lappend spare_pins {*}[get_full_name [get_pins -quiet -of_objects $instance -filter "lib_pin_name == SE"]]
         continue
       }
