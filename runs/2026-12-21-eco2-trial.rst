@@ -6,7 +6,9 @@ derivative placed for such a fix. This trial round ran the stage
 (``flow/eco2_metal.tcl``, ``make eco2_trial``) on the start database, timed
 its new paths in both modes, and set the ECO's goals before any signed-off
 run. The stage then finished the flow variant ``eco2`` with the flow's report
-and GDS steps, and the checks below ran on that result.
+and GDS steps, and the checks below ran on that result. The trial ran in a
+working copy that was not kept in the history, whose stage, scripts and rules
+are those of commit fe8c0e1.
 
 The start is the renewed derivative's final database, rebuilt by ``make
 LEVEL=ballarat_dpd_k3 final`` at eight layout threads. Its final DEF has
