@@ -503,9 +503,8 @@ covers it, the release runs of commit 0b2b69d
        PARTIAL, a check that failed with no pending row, a failed item without
        its pending reason, and the OPEN run without the grade's setting. The
        inputs are kept in ``tests/cases/handoff_gate`` and their stop lines
-       in ``tests/handoff_gate`` (cases
-       ``partial``, ``check_failed``, ``no_accepts`` and ``match`` with
-       ``HANDOFF_ACCEPT_OPEN=0``).
+       in ``tests/handoff_gate`` (cases ``open``, ``partial`` and
+       ``check_failed``, with ``passed`` as the matching input).
    * - R29
      - minor
      - The grade's worst hold slack is +11.2 ps at FF in the test mode, at a
