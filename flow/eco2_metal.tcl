@@ -11,8 +11,10 @@ source [file join [file dirname [info script]] eco1_scan.tcl]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Flip-flops: role, domain, the start register that it stands beside, and its output net, named after the register
-# of the patched RTL so that the sign-off's crossing entries find it
+# Flip-flops: role, domain, the start register that it stands beside, and the register of the patched RTL that it
+# stands for
+# Name each output net REGISTER_n, because a spare flip-flop has only QN and the sign-off takes a net that bears a
+# register's own name for that register's value.
 set flops {
   ring_bit ring u_ring.freeze           u_ring.clip_hold
   copy     clk  u_cdc.freeze            u_cdc.clip_hold
@@ -130,7 +132,7 @@ proc start_net {source} {
 # Choose each flip-flop beside its register
 set choice [dict create]
 set report {}
-foreach {role domain beside output} $flops {
+foreach {role domain beside rtl_name} $flops {
   set point [centre [register $beside]]
   lassign [nearest_spare $domain SDFH $point] inst length
   dict set used [$inst getName] $role
@@ -195,7 +197,8 @@ proc source_net {source inst} {
 # Make the new nets: each flip-flop's output and data, and each gate's output
 set new_nets [dict create]
 set flop_data [dict create]
-foreach {role domain beside output} $flops {
+foreach {role domain beside rtl_name} $flops {
+  set output ${rtl_name}_n
   if {[$block findNet $output] ne "NULL"} { utl::error FLW 9206 "net $output is already in the start database" }
   dict set new_nets $role [odb::dbNet_create $block $output]
 }
@@ -219,7 +222,7 @@ foreach {role domain stem inputs drives} $gates {
     }
   }
 }
-foreach {role domain beside output} $flops {
+foreach {role domain beside rtl_name} $flops {
   lappend connections [list [dict get $choice $role] QN [dict get $new_nets $role]]
 }
 
@@ -252,7 +255,7 @@ foreach entry $connections {
 foreach line $moved { puts "ECO 2: $line" }
 
 # Take the used flip-flops' scan inputs off their tie nets, ahead of the stitch
-foreach {role domain beside output} $flops { [[dict get $choice $role] findITerm SI] disconnect }
+foreach {role domain beside rtl_name} $flops { [[dict get $choice $role] findITerm SI] disconnect }
 
 # Take the used flip-flops' scan enables from the nearest scan_en net, that of the nearest register outside the spares
 proc nearest_scan_enable {inst} {
@@ -266,7 +269,7 @@ proc nearest_scan_enable {inst} {
   }
   return $best
 }
-foreach {role domain beside output} $flops {
+foreach {role domain beside rtl_name} $flops {
   set inst [dict get $choice $role]
   lassign [nearest_scan_enable $inst] net length other
   [$inst findITerm SE] disconnect
@@ -438,7 +441,7 @@ dict for {name role} $used { puts $handle $name }
 close $handle
 set handle [open [file join $::env(RESULTS_DIR) eco2_registers.txt] w]
 puts $handle "# Used spare flip-flops and the registers of the patched RTL that they stand for, written by flow/eco2_metal.tcl"
-foreach {role domain beside output} $flops { puts $handle "[[dict get $choice $role] getName] $output" }
+foreach {role domain beside rtl_name} $flops { puts $handle "[[dict get $choice $role] getName] $rtl_name" }
 close $handle
 set handle [open [file join $::env(REPORTS_DIR) eco2_metal.txt] w]
 foreach entry $report {

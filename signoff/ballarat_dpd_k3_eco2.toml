@@ -32,10 +32,11 @@ to = ["u_cdc.saturation"]
 reason = "the saturation flags that a readback copies beside readback_hold, held stable by the DSP domain from its answer toggle to the next request like readback_hold, and merged into SATURATION by the ring domain only in the cycle in which the synchronized toggle fills READBACK_k"
 
 # Crossing of the clip hold bit, FREEZE [1], which a commit carries beside FREEZE [0]
+# The spare flip-flops go by their output nets, which carry the complements of u_ring.clip_hold and u_cdc.clip_hold.
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.clip_hold"]
-to = ["u_cdc.clip_hold"]
+from = ["u_ring.clip_hold_n"]
+to = ["u_cdc.clip_hold_n"]
 reason = "a value that a command carries, held stable by the ring domain from its request toggle to the answer like u_ring.freeze, and taken by the DSP domain only when the synchronized toggle changes"
 
 # Frozen table and ECO targets
