@@ -4,11 +4,10 @@
 include = ["signoff/ballarat_dpd_k3_eco2.limits.toml", "signoff/ballarat_dpd_common.toml"]
 design = "design_k3_eco2.json"
 
-# The netlist that the sign-off compares is the layout's own, written by the flow's report step after the metal-only
-# stage, since its new registers are spare flip-flops with spare names. make eco2_compare proves every register and
-# endpoint of it equal to the synthesized netlist of the patched RTL.
+# The synthesized netlist of the RTL with both patches, as after any functional change: equiv proves the layout's
+# netlist equal to it, register by register, each used spare flip-flop paired with its register.
 [files]
-synth = "build/k3_eco2/flow/results/final/ballarat_dpd_k3.v"
+synth = "build/k3_eco2/synth/ballarat_dpd_k3.v"
 def = "build/k3_eco2/flow/results/final/ballarat_dpd_k3.def"
 gds = "build/k3_eco2/flow/results/final/ballarat_dpd_k3.gds"
 
