@@ -66,3 +66,11 @@ eco_equivalence: eco_source
 .PHONY: eco2_equivalence
 eco2_equivalence: eco2_source
 	$(MAKE) --no-print-directory equivalence $(ECO2_LEVEL) EQCHECK_NETLIST=$(ECO2_NETLIST) EQCHECK_DIR=$(ECO2_DIR)/checks/eqcheck
+
+# Equivalence of the ECO's layout netlist and the RTL with both patches, hinted by the derivative's synthesis
+.PHONY: eco2_layout_equivalence
+eco2_layout_equivalence:
+	test -f $(ECO2_LAYOUT_NETLIST) || { echo "eco2_layout_equivalence: $(ECO2_LAYOUT_NETLIST) is missing, run make eco2"; exit 1; }
+	$(MAKE) --no-print-directory equivalence LEVEL=$(K3_TOP) DESIGN_DESCRIPTION=$(ECO2_DESIGN_DESCRIPTION) \
+	  SYNTH_DIR=$(K3_SYNTH_DIR) EQCHECK_NETLIST=$(ECO2_LAYOUT_NETLIST) EQCHECK_DIR=$(ECO2_DIR)/checks/eqcheck_layout \
+	  EQCHECK_STAGES=$(K3_SYNTH_DIR)/stages CHECKS_DIR=$(ECO2_DIR)/checks
