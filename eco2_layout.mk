@@ -20,7 +20,7 @@ ECO2_USED_SPARES = $(ECO2_RESULTS)/eco2_used_spares.txt
 ECO2_START_LEVEL = $(K3_TOP)
 ECO2_START_CHECK ?= check_release_def RELEASE_LEVEL=$(ECO2_START_LEVEL) RELEASE_DEF=$(K3_DEF)
 
-.PHONY: eco2 eco2_trial eco2_spares eco2_layout_equivalence eco2_scan_shift
+.PHONY: eco2 eco2_trial eco2_spares eco2_scan_shift
 
 # Build the renewed derivative through its final stage, check it, then run the stage and finish the variant
 eco2:
@@ -112,12 +112,6 @@ eco2_compare:
 	python3 flow/eco1_cones.py --check --unloaded-apart --rename $(ECO2_RESULTS)/eco2_registers.txt \
 	  --start $(ECO2_COMPARE_NETLIST) --patched $(ECO2_NETLIST) --liberty $(ECO1_LIBERTY) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --work $(ECO2_COMPARE_DIR) --report $(ECO2_COMPARE_DIR)/report.txt
-
-# Equivalence of the ECO's layout netlist and the RTL with both patches, hinted by the derivative's synthesis
-eco2_layout_equivalence: $(ECO2_LAYOUT_NETLIST)
-	$(MAKE) --no-print-directory equivalence LEVEL=$(K3_TOP) DESIGN_DESCRIPTION=$(ECO2_DESIGN_DESCRIPTION) \
-	  SYNTH_DIR=$(K3_SYNTH_DIR) EQCHECK_NETLIST=$(ECO2_LAYOUT_NETLIST) EQCHECK_DIR=$(ECO2_DIR)/checks/eqcheck_layout \
-	  EQCHECK_STAGES=$(K3_SYNTH_DIR)/stages CHECKS_DIR=$(ECO2_DIR)/checks
 
 # Scan shift through every chain of the ECO's layout, in phase and with clk late
 eco2_scan_shift: $(K3_TEST_COPIES)

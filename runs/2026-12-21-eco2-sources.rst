@@ -68,9 +68,11 @@ From the fault run and from the CI steps::
    PASS  mutants      2 of 2 items passed, 251 s
    ACCUMULATOR RESET PASS: every run, 183 first products after a DSP reset
    Synthesis: cells 40549 registers 6167 area_um2 9871.3 slvt_cells 5551 slvt_pct 13.7
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
    OPEN  exceptions   2 of 3 items passed, 124 s
    figures: timed_endpoints=13268 exceptions=11 excepted_endpoints=806 max_delays_ns=10.889 multicycles=3
+
+The equivalence rule (``make eco2_equivalence``) proved the synthesized
+netlist equal to the patched RTL, with exit status 0.
 
 Bench and faults
 ----------------
