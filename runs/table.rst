@@ -449,3 +449,21 @@ Area is the standard-cell area without SRAMs.
      - n/a
      - n/a
      - `CI <2026-12-21-ci.rst>`_
+   * - 2026-12-21 ECO 2 in metal, first sign-off: make eco2_signoff at commit fd9214e
+     - routed (metal-only change on the renewed derivative)
+     - +23.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,554
+     - `ECO 2 sign-off <2026-12-21-eco2-signoff.rst>`_
+   * - 2026-12-21 ECO 2 in metal, second sign-off with the renamed nets: make eco2_signoff at commit 02320a1
+     - routed; SIGNOFF FAIL on record alone (no row yet), 30 checks passed, rtl 7 of 7
+     - +23.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,554
+     - `ECO 2 sign-off <2026-12-21-eco2-signoff.rst>`_
