@@ -8,9 +8,9 @@ commit fd9214e, failed the ``rtl`` check, which compares the final netlist
 with the RTL, because the stage named each spare flip-flop's QN net after its
 register (run record ECO 2's rtl check and the spare flip-flops' output
 nets). The second run, at commit 02320a1, has the nets renamed and
-``files.synth`` set to the synthesis of the patched RTL. Both runs lack a row
-of ``runs/signoff.csv`` for the level, so their ``record`` check cannot pass
-before a ``--record`` run.
+``files.synth`` set to the synthesis of the patched RTL. Both runs lacked a row
+of ``runs/signoff.csv`` for the level, so their ``record`` check failed; a
+``--record`` run of the second layout then passed.
 
 Second run, at commit 02320a1, after the stage was built again with the
 renamed nets (final DEF sha256 38b8d5588f3a86ba):
@@ -39,7 +39,42 @@ netlist equal to the synthesis of the patched RTL, each used spare flip-flop
 paired with its register. The figures equal the first run's: 73 nets
 rerouted, setup +23.5 ps, hold +12.7 ps in both modes, 61.70 mW.
 
-RECORD_RUN
+The project's scripts all passed after the second run (``eco2 scripts:
+every script passed``):
+
+.. code-block:: text
+
+   FOUR-STATE PASS
+   RING PAIR PASS
+   PORT RESET PASS
+   ACCUMULATOR RESET PASS: every run, 183 first products after a DSP reset
+   ALIGN VALID PASS: K = 3, 6976 edges, 848 invalid elements through the high register
+   CORRELATOR PASS
+   BENCH AT K = 3 PASS
+   PASS: SLVT share 13.36% is within 35%
+   PASS: Scan timing, func FF, func SS, shift FF, shift SS, shift TT, 0 failed
+   scan shift: every run passed, clk lags 0 400 ps
+   PASS: utilization: 55.38% of the 176.31 x 111.24 um core, fill and decap cells left out, target 54 +- 2 points
+   PASS: port registers in their edge bands: 130 of 130 within 5.00 um of their own core edge
+   PASS: scan chains: 8 chains of 770 to 771 registers, 6167 of 6167 stitched, 51 spare flip-flops apart
+   PASS: used spares: 22 listed, each a spare cell connected anew: spare_ring_1_2, spare_clk_16_1, spare_clk_15_1, ...
+   PASS: spare connections: every tie net and open output as placed, apart from 22 listed as used
+   eco2 spares: the check stops on spare_clk_9_9, used but not listed
+
+Then ``signoff run signoff/ballarat_dpd_k3_eco2.toml --record -j 6 --out
+build/k3_eco2/signoff/record`` on the same layout wrote the level's figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1910 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       17 of 17 items passed, 443 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ballarat_dpd_k3_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+ECO 2 passes the sign-off command, and ``tb/pending`` lists nothing for its
+sign-off.
 
 .. image:: 2026-12-21-eco2-signoff.png
    :width: 100%
@@ -148,9 +183,10 @@ constraint was edited.
 Failed or unchecked
 -------------------
 
-- No ``--release`` run of ECO 2 and no hand-off yet. ECO 2's DEF is not
-  pinned in ``flow/released_defs.tsv``, and ``make eco2_handoff`` stops at
-  that check until it is.
+- No ``--release`` run of ECO 2 and no hand-off yet. ECO 2's DEF
+  (sha256 38b8d5588f3a86ba...) is not pinned in ``flow/released_defs.tsv``,
+  and ``make eco2_handoff`` stops at that check until it is. Release 1.7 is
+  to do both from one commit.
 - No lines file for this level yet: ``scripts/record_lines.py`` has no
   variant for ECO 2.
 - Mutants 24, 93 and 103 survive, as for the derivative.

@@ -67,3 +67,20 @@ ballarat_dpd_k3,setup_slack_ns,0.023463
 ballarat_dpd_k3,synth_cells,40606
 ballarat_dpd_k3,timed_endpoints,31770
 ballarat_dpd_k3,wire_length_um,252070
+ballarat_dpd_k3_eco2,bench_latency_cycles,8
+ballarat_dpd_k3_eco2,bench_samples_per_cycle,1
+ballarat_dpd_k3_eco2,cell_area_um2,6554.07
+ballarat_dpd_k3_eco2,core_area_um2,19612.7
+ballarat_dpd_k3_eco2,die_area_um2,20238.5
+ballarat_dpd_k3_eco2,excepted_endpoints,824
+ballarat_dpd_k3_eco2,exceptions,11
+ballarat_dpd_k3_eco2,hold_slack_ns,0.012702
+ballarat_dpd_k3_eco2,latency_spread_cycles,0
+ballarat_dpd_k3_eco2,max_delays_ns,10.889
+ballarat_dpd_k3_eco2,multicycles,3
+ballarat_dpd_k3_eco2,period_ns,0.889
+ballarat_dpd_k3_eco2,power_mw,61.7021
+ballarat_dpd_k3_eco2,setup_slack_ns,0.023463
+ballarat_dpd_k3_eco2,synth_cells,40543
+ballarat_dpd_k3_eco2,timed_endpoints,31785
+ballarat_dpd_k3_eco2,wire_length_um,252400

@@ -303,7 +303,7 @@ ten of the clip hold), and the synthesized netlist is equivalent to its RTL.
 | 1.25 GHz grade | release 1.4, commit 4f750c5, rebuilt the same way at c47eacc | passes the sign-off command, with SIGNOFF PASS with and without `--release`, and every target but one; the hand-off | not signed off at every target: its utilization after routing, 56.56%, is a listed miss in `tb/pending` |
 | ECO 1 | release 1.6, commit c47eacc | signed off: SIGNOFF PASS with 30 checks passed and 31 with `--release`, faults 7 of 7, the hand-off | three samplers read their select through gates; CI's early run of its netlist has a tool row |
 | Derivative K3 | renewed layout: its sign-off at commit 74ca68e, `--release` and hand-off on a rebuild of the same DEF at commit 1613ce9 | signed off: SIGNOFF PASS with 30 checks passed with and without `--release`, every project script, the hand-off | no run with the other levels from one commit |
-| ECO 2 | the sources runs, on the sources of commit 0ec82aa; the trial round in metal, on the stage of commit fe8c0e1; the sign-off runs at fd9214e and 02320a1 | the bench with 17 of 17 faults, the project's scripts on the sources and equivalence of the patched synthesis; in the trial round `frozen`, 73 nets rerouted, the spare check and its bad input, the comparison of every endpoint with the patched synthesis and scan shift through every chain | not yet signed off: its second sign-off at commit 02320a1 passed 30 checks, `rtl` and `equiv` among them, and failed only `record`, which has no row before a `--record` run; the first, at fd9214e, failed `rtl` because the stage named the new flip-flops' QN nets after their registers ([record](runs/2026-12-21-eco2-signoff.rst)); no `--release` run, no pinned DEF and no hand-off yet |
+| ECO 2 | the sources runs, on the sources of commit 0ec82aa; the trial round in metal, on the stage of commit fe8c0e1; the sign-off runs at fd9214e and 02320a1 | the bench with 17 of 17 faults, the project's scripts on the sources and equivalence of the patched synthesis; in the trial round `frozen`, 73 nets rerouted, the spare check and its bad input, the comparison of every endpoint with the patched synthesis and scan shift through every chain | SIGNOFF PASS with `--record` (30 passed) on the layout of commit 02320a1, whose plain run failed only `record` for want of a row, and every project script; the first sign-off, at fd9214e, failed `rtl` because the stage named the new flip-flops' QN nets after their registers ([record](runs/2026-12-21-eco2-signoff.rst)); no `--release` run, no pinned DEF and no hand-off yet |
 
 Every released level's final DEF is pinned by its sha256 in
 `flow/released_defs.tsv`, and `make check_release_def` proves it before
