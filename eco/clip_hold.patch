@@ -38,7 +38,7 @@
      // capture memories
      int capture_start;
      bit capture_done;
-@@ -339,6 +345,8 @@
+@@ -343,6 +349,8 @@
        cancelled_updates = 0;
        windows_ended = 0;
        count_at_restart = 0;
@@ -47,7 +47,7 @@
      endfunction
  
      // Count saturated outputs
-@@ -409,6 +417,8 @@
+@@ -413,6 +421,8 @@
        step = 0;
        window = 256;
        freeze = 1;
@@ -56,7 +56,7 @@
        for (int k = 0; k < K; k++) begin
          lag_a[k] = 0;
          lag_b[k] = 0;
-@@ -452,7 +462,8 @@
+@@ -455,7 +465,8 @@
        delay = command.delay;
        step = command.step;
        window = command.window + 1;
@@ -66,16 +66,16 @@
        for (int k = 0; k < K; k++) begin
          lag_a[k] = ufield(command.lags, 4 * k, 2);
          lag_b[k] = ufield(command.lags, 4 * k + 2, 2);
-@@ -498,6 +509,8 @@
+@@ -499,6 +510,8 @@
+       int element;
+       int index;
        int saturation_events;
-       int copy_before;
-       bit empty_before;
 +      bit held_before;
 +      bit clip_event;
  
        h = g & MASK;
        capture_read_early = 0;
-@@ -523,6 +536,10 @@
+@@ -528,6 +541,10 @@
        // An output clipped after the last edge counts at this one.
        saturation_events = output_clipped ? (1 << OUTPUT_SATURATED) : 0;
  
@@ -86,7 +86,7 @@
        // Read back the old coefficients
        for (int k = 0; k < K; k++) begin
          readback[k] = (ufield(coef_i[k], 0, 14) << 16) | ufield(coef_q[k], 0, 14);
-@@ -672,8 +689,12 @@
+@@ -677,8 +694,12 @@
          if (ends_window) begin
            count = 0;
            window_end = g;
@@ -100,7 +100,7 @@
          end else begin
            count++;
          end
-@@ -697,6 +718,14 @@
+@@ -702,6 +723,14 @@
          updates++;
        end
  
@@ -112,9 +112,9 @@
 +        held_sets++;
 +      end
 +
-       // A readback copies and clears the flags, and keeps this edge's events for the next one. While the ring
-       // is seen in reset, the copy from before this edge goes back into the flags. A DSP reset keeps the
-       // copy's bits and marks it empty.
+       // A readback copies and clears the flags, and keeps this edge's events for the next one. The first
+       // readback after a ring reset adds the store of every copy. The store and the copy keep their bits
+       // through a DSP reset.
 --- a/rtl/ballarat_dpd.sv
 +++ b/rtl/ballarat_dpd.sv
 @@ -56,6 +56,7 @@
@@ -141,7 +141,7 @@
    logic [63:0]          taps;
    logic [K*28-1:0]      load_coefficients;
    logic [K*28-1:0]      coefficients;
-@@ -131,6 +134,7 @@
+@@ -130,6 +133,7 @@
      .ring_window          (ring_window),
      .ring_lags            (ring_lags),
      .ring_freeze          (ring_freeze),
@@ -149,7 +149,7 @@
      .ring_taps            (ring_taps),
      .ring_capture_address (ring_capture_address),
      .ring_coefficients    (ring_coefficients),
-@@ -159,6 +163,7 @@
+@@ -158,6 +162,7 @@
      .window               (window),
      .lags                 (lags),
      .freeze               (freeze),
@@ -157,7 +157,7 @@
      .taps                 (taps),
      .load_coefficients    (load_coefficients),
      .coefficients         (coefficients),
-@@ -174,6 +179,7 @@
+@@ -172,6 +177,7 @@
    logic [K*2*TERM_W-1:0]  buffer_terms;
    logic [2*SAMPLE_W-1:0]  buffer_sample;
    logic                   buffer_valid;
@@ -165,8 +165,8 @@
  
    dpd_basis u_basis (
      .clk           (clk),
-@@ -200,7 +206,8 @@
-     .saturation_restore (saturation_restore[K]),
+@@ -197,7 +203,8 @@
+     .saturation_read    (saturation_read),
      .y_out_data         (y_out_data),
      .y_out_valid        (y_out_valid),
 -    .output_saturated   (saturation_flags[K])
@@ -175,10 +175,10 @@
    );
  
    // alignment buffers
-@@ -272,6 +279,8 @@
+@@ -268,6 +275,8 @@
+     .error_valid           (filtered_valid),
      .totals                (totals),
      .saturation_read       (saturation_read),
-     .saturation_restore    (saturation_restore[K-1:0]),
 +    .clipped               (output_clipped),
 +    .clip_hold             (clip_hold),
      .accumulate            (accumulate),
@@ -202,7 +202,7 @@
    output logic [63:0]           taps,
    output logic [K*28-1:0]       load_coefficients,
    input  logic [K*28-1:0]       coefficients,
-@@ -316,6 +318,15 @@
+@@ -325,6 +327,15 @@
      end
    end
  
@@ -220,8 +220,8 @@
  
 --- a/rtl/dpd_filter.sv
 +++ b/rtl/dpd_filter.sv
-@@ -13,7 +13,8 @@
-   input  logic                      saturation_restore,
+@@ -12,7 +12,8 @@
+   input  logic                      saturation_read,
    output logic [2*SAMPLE_W-1:0]     y_out_data,
    output logic                      y_out_valid,
 -  output logic                      output_saturated
@@ -230,7 +230,7 @@
  );
  
    localparam int HALF_W = TERM_W / 2;
-@@ -245,4 +246,7 @@
+@@ -244,4 +245,7 @@
      end
    end
  
@@ -284,16 +284,16 @@
      if (!rst_n) begin
 --- a/rtl/dpd_update.sv
 +++ b/rtl/dpd_update.sv
-@@ -16,6 +16,8 @@
+@@ -15,6 +15,8 @@
+   input  logic                      error_valid,
    input  logic [K*2*ACC_W-1:0]      totals,
    input  logic                      saturation_read,
-   input  logic [K-1:0]              saturation_restore,
 +  input  logic                      clipped,
 +  input  logic                      clip_hold,
    output logic                      accumulate,
    output logic                      clear,
    output logic [K*2*COEF_W-1:0]     coefficients,
-@@ -82,7 +84,21 @@
+@@ -81,7 +83,21 @@
      end
    end
  
@@ -316,7 +316,7 @@
    logic [STAGES-1:0] stage_valid;
    logic              apply;
  
-@@ -90,7 +106,7 @@
+@@ -89,7 +105,7 @@
      if (!rst_n) begin
        stage_valid <= '0;
      end else begin
@@ -356,7 +356,7 @@
      if (x_skip > 0) begin
        x_skip--;
        valid = 0;
-@@ -3200,10 +3208,10 @@
+@@ -3215,10 +3223,10 @@
      // ID and a clean start
      static task saturation_start();
        int value;
@@ -370,7 +370,7 @@
        end
        planned_x.delete();
        x_queue.delete();
-@@ -3771,6 +3779,322 @@
+@@ -3858,6 +3866,355 @@
        end
      endtask
  
@@ -634,6 +634,38 @@
 +      clip_hold_windows(2, 1, "after a ring reset while held");
 +    endtask
 +
++    // Held, a readback that fills SATURATION [16] and one more, then a ring reset: the updates stay held, and the
++    // first readback after the reset reports the clip
++    static task clip_hold_store();
++      int value;
++      int updates;
++      progress("clip hold: held, two readbacks, then a ring reset: the first readback after it reports the clip");
++      clip_hold_traffic(2, 8, 1);
++      clip_hold_load(1);
++      wait_updates(1);
++      readback();
++      clear_saturation();
++      clip_once(dsp_edge + 10);
++      wait_cycles(40);
++      readback();
++      readback();
++      ring_drain();
++      ring_reset(4.0 * ring_period_ns);
++      repeat (4) @(posedge ring_clk);
++      catch_up();
++      updates = model.updates;
++      wait_cycles(1200);
++      catch_up();
++      if (model.updates != updates) begin
++        fail($sformatf("%0d updates over 1200 cycles after a ring reset while held", model.updates - updates));
++      end
++      readback_saturation(value);
++      expect_saturation_bits(value, 1 << OUTPUT_FLAG, "from the first readback after a ring reset while held");
++      clip_hold_windows(2, 1, "after a ring reset while held, and a readback");
++      clear_saturation();
++      settle_saturation();
++    endtask
++
 +    // DSP reset alone
 +    static task clip_hold_dsp_reset();
 +      int status;
@@ -682,6 +714,7 @@
 +      clip_hold_window_edges();
 +      clip_hold_command_edges();
 +      clip_hold_ring_reset();
++      clip_hold_store();
 +      clip_hold_dsp_reset();
 +      $display("  clip hold: %0d held states set, %0d window ends held, %0d updates applied", model.held_sets,
 +               model.held_windows, model.updates);
@@ -693,14 +726,16 @@
    endclass
  
    // Run the test
-@@ -3815,12 +4139,15 @@
+@@ -3902,6 +4259,8 @@
        "ring": test_steps::test_ring();
        "gaps": test_steps::test_gaps();
        "saturation": test_steps::test_saturation();
 +      "clip_hold": test_steps::test_clip_hold();
-       default: fail({"unknown test ", test_name});
-     endcase
- 
++      "clip_hold_store": test_steps::clip_hold_store();
+       "saturation_store": begin
+         test_steps::saturation_start();
+         test_steps::saturation_store_cases();
+@@ -3912,6 +4271,8 @@
      // Run a second test in the same run
      if (then_name == "saturation") begin
        test_steps::test_saturation();

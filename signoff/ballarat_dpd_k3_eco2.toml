@@ -92,7 +92,12 @@ build = "make eco2_source"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/no_set_back.patch"
+patch = "tests/cases/faults/store_not_reported.patch"
+build = "make eco2_source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/store_cleared_by_dsp_reset.patch"
 build = "make eco2_source"
 fails = "bench"
 
