@@ -739,7 +739,8 @@ was written. Each row names the test or run that covers it.
        writing 1, and a fill wins over a clear in the same cycle. The DSP
        side sets the copy of its last readback back into the flags while it
        sees the ring in reset, so a ring reset can report an event again but
-       never loses one.
+       never loses one. The store of row S1 has since replaced this
+       set-back.
      - The saturation test: two readbacks before a read, a write of 1 one
        ring edge before, at and after the fill, ring resets sampled 1 to 4
        ring edges after the command, and a DSP reset before and after a
@@ -1212,3 +1213,41 @@ Also raised in this review, and fixed:
   netlist counted 806 excepted endpoints against the derivative's 804, one
   receiver more under each of the two exceptions from ``ring_clk`` to
   ``clk`` (run record Sources, bench, faults and netlist of ECO 2).
+
+Review of the saturation status after ring resets
+-------------------------------------------------
+
+The saturation status of ECO 1, the derivative and ECO 2 was read against
+the specification's promise that a ring reset never loses an event, with
+sequences of readbacks, DSP resets and ring resets that the bench had not
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Every flag set, two readbacks with ``SATURATION`` not read, then a
+       ring reset: the first readback after it read 0x1000F at K = 4
+       (0x10007 at K = 3, 0x10003 at K = 2), where the first readback's
+       events were never seen. A readback, a DSP reset and then a ring
+       reset lost them too. The set-back returned only the last copy to the
+       flags, and nothing after a DSP reset, while the ring reset cleared
+       every earlier fill. On ECO 2 the hold then went on with no sign.
+     - The DSP domain keeps a store, the OR of every readback's copy, kept
+       through a reset of either domain alone, and a mark set while it sees
+       the ring in reset. The first readback after that adds the store to
+       its copy. The set-back into the flags is gone, so nothing but a clip
+       sets the held state (specification, section Saturation status,
+       Resets).
+     - ``+test=saturation_store`` at K = 2, 3 and 4 and the same cases in
+       ``+test=saturation``, ``clip_hold_store`` in ``+test=clip_hold`` on
+       ECO 2, and the faults ``store_not_reported`` and
+       ``store_cleared_by_dsp_reset`` (run record Saturation status after
+       ring resets).

@@ -295,8 +295,8 @@ Firmware
    usual. The commit arms the hold.
 3. Read back and read ``SATURATION`` as before. Bit [16] set with the hold
    armed means that an output sample clipped and that the updates have
-   stopped since the first such clip after your last commit or load. A
-   readback does not end the hold.
+   stopped since the first such clip after the apply edge of your last
+   commit or load. A readback does not end the hold.
 4. Lower ``STEP`` and commit, or write the coefficients that you kept and
    load them. Either ends the hold at its apply edge. If the output still
    clips, the next clip holds the updates again.
@@ -322,6 +322,10 @@ What your chip must not assume
   domain alone, while the DSP domain keeps its active ``clip_hold`` and held
   state. Your next commit then carries bit [1] clear, which ends the hold
   for good, unless you write ``FREEZE`` again first.
+- After a ring reset the first readback reports again every event since
+  both domains were last in reset together, so ``SATURATION`` [16] can then
+  be set by a clip from before your last commit or load, with no hold in
+  place.
 - A DSP reset clears the active ``clip_hold`` and the held state. The ring
   domain keeps ``FREEZE`` [1], and the first commit after the reset arms the
   hold again.

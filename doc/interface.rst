@@ -117,11 +117,12 @@ Address    Name              Access  Fields
 0x18 + k   ``READBACK_k``    R       [29:16] cI_k, [13:0] cQ_k, for k < K
 =========  ================  ======  ====================================================
 
-Unused bits read zero. A write of ``DELAY`` below 16 stores 16, and a write
-of ``WINDOW`` below 255 stores 255. ``DELAY`` to ``CAPTURE_ADDR`` and the
-``COEF_k`` registers are the ring-side values that commands carry into the
-DSP domain. After a ring reset every register reads zero except ``ID``,
-``DELAY`` (16), ``WINDOW`` (255) and ``FREEZE`` (1).
+Unused bits read zero and ignore writes. A write whose ``DELAY`` field [8:0]
+is below 16 stores 16, one whose ``WINDOW`` field [15:0] is below 255 stores
+255, and a ``COMMAND`` write is judged by its code in [2:0]. ``DELAY`` to
+``CAPTURE_ADDR`` and the ``COEF_k`` registers are the ring-side values that
+commands carry into the DSP domain. After a ring reset every register reads
+zero except ``ID``, ``DELAY`` (16), ``WINDOW`` (255) and ``FREEZE`` (1).
 
 Commands
 ~~~~~~~~
@@ -156,9 +157,16 @@ a commit, load, readback or capture to the exact sample.
   ring domain in reset, without carrying it out;
 - a capture is asked for while a capture is running.
 
+A write is judged by ``busy`` and ``dsp_in_reset`` as they were after the edge
+that took its data word, so one that takes effect at the edge where ``busy``
+clears is still refused.
+
 ``dsp_in_reset`` shows the DSP reset as the ring domain sees it through its
-synchronizer, and ``dsp_reset`` is a sticky copy of it. A write of 1 to
+synchronizer, and ``dsp_reset`` is a sticky copy of it. ``dsp_reset`` takes
+the value of ``dsp_in_reset`` one ``ring_clk`` edge later whenever that is
+set, and otherwise holds until a write of 1 clears it. A write of 1 to
 ``refused`` or ``dsp_reset`` clears it, unless its cause is still present.
+``busy`` and ``dsp_in_reset`` ignore writes.
 
 Saturation status (ECO 1 builds, ID version 2)
 ----------------------------------------------
@@ -177,10 +185,9 @@ Address    Name              Access  Fields
                                      [16] output sample saturated (I or Q)
 =========  ================  ======  ====================================================
 
-Unused bits read zero and ignore writes. A write of 1 to bit [k] or [16]
-clears it, and a write of 0 leaves it. No command carries ``SATURATION``, so
-a write to it is taken while ``busy`` is set and never sets ``refused``. A ring
-reset clears it.
+A write of 1 to bit [k] or [16] clears it, and a write of 0 leaves it. No
+command carries ``SATURATION``, so a write to it is taken while ``busy`` is
+set and never sets ``refused``. A ring reset clears it.
 
 The DSP domain keeps one flag for each bit, which collects the events between
 two readbacks. Each readback (code 4) also copies these flags, clears them,
@@ -196,15 +203,16 @@ in which it fills ``READBACK_k``. To check the adaptation:
    readback. This clears exactly the bits that you have seen.
 
 Each event is reported by the first readback that applies after it, and its
-bit stays set in ``SATURATION`` until you clear it. An event at the
-readback's own apply edge (``RESULT_AT``) is therefore reported by the next
-readback, together with the coefficient that an update clamped there. If you
-send a second readback before you clear ``SATURATION``, its events are
-added to the bits. A DSP reset drops the events that no readback has taken
-yet. After a ring reset, the first readback reports again the events of the
-last readback before the reset, so a set bit can then be one that you have
-already seen. The specification, section Saturation status, gives the edge
-at which each event counts and the timing of each case.
+bit stays set in ``SATURATION`` until you clear it. An event at the readback's
+own apply edge (``RESULT_AT``) is therefore reported by the next readback,
+together with the coefficient that an update clamped there. If you send a
+second readback before you clear ``SATURATION``, its events are added to the
+bits. A DSP reset drops the events that no readback has taken yet. After a
+ring reset, the first readback reports again every event that a readback has
+taken since both domains were last in reset together, so a set bit can then be
+one that you have already seen and cleared. The specification, section
+Saturation status, gives the edge at which each event counts and the timing of
+each case.
 
 Where requests meet
 -------------------
@@ -257,11 +265,11 @@ A DSP reset and a readback in flight           A readback that took effect befor
                                                was. The reset clears the flags, so events that
                                                no readback has copied are dropped.
 A ring reset and a readback in flight          The ring reset clears ``SATURATION`` and can drop
-                                               the fill. A readback that the DSP domain took
-                                               before it saw the reset has its copy set in the
-                                               flags again, so the next readback reports those
-                                               events, some of them perhaps a second time. No
-                                               event is lost.
+                                               the fill. The DSP domain keeps the copy of every
+                                               readback, this one's included, and the first
+                                               readback after the reset reports them again,
+                                               some of them perhaps a second time. No event is
+                                               lost.
 A clip and a window end                        A window that ends at T starts no update when a
                                                clip set the held state before T. A clip that
                                                counts at T or later leaves the update of that
@@ -405,7 +413,9 @@ register shows it. A coefficient clamp never starts it. To use the clip hold:
    settings, and commit.
 2. Read back and read ``SATURATION`` as section Saturation status describes.
    A set bit [16] means that an output sample clipped, and that the updates
-   have been held since the first such clip after your last commit or load.
+   have been held since the first such clip after the apply edge of your last
+   commit or load. The first readback after a ring reset can set it again for
+   a clip that you have already seen.
 3. Correct the adaptation. Write a smaller ``STEP`` and commit, or write the
    ``COEF_k`` that you kept from before the clip and load. Either ends the
    hold at its apply edge (``RESULT_AT``). If the output still clips after

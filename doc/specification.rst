@@ -222,11 +222,12 @@ The SRAMs have no reset, so every element that left a buffer is forced to
 zero, with its valid flag low, unless it entered the buffer after the last
 restart. A restart is the end of a DSP reset (restart edge R = 0) or a
 configuration commit (R is the edge at which the commit takes effect). An
-element that leaves at edge t is forced to zero when t - Δ ≤ R. In sample
-terms, the aligned x of sample n and its terms are zero, with the flag low,
-when n + 5 ≤ R. R and Δ take their new values at the commit edge itself, so the
-element that leaves at edge C is already judged by them, and every element
-that leaves within Δ edges after a commit is forced to zero.
+element that leaves at edge t is forced to zero when t - Δ ≤ R. The rule
+counts edges since the restart, so the wrap of the DSP counter does not affect
+it. In sample terms, the aligned x of sample n and its terms are zero, with
+the flag low, when n + 5 ≤ R. R and Δ take their new values at the commit edge
+itself, so the element that leaves at edge C is already judged by them, and
+every element that leaves within Δ edges after a commit is forced to zero.
 
 Error and path filter
 ---------------------
@@ -353,9 +354,10 @@ ideal flip-flops, as a simulation does. In silicon a first synchronizer stage
 that resolves late adds one DSP period, so firmware must allow up to
 2 T\ :sub:`ring` + 5 T\ :sub:`clk` (12.445 ns). The bound holds while the DSP
 domain is out of reset, sees the ring domain out of reset and has finished the
-previous command. ``busy`` ensures the last, except after a ring reset that met
-a capture read still waiting for a capture. That read then holds the next
-command back until it ends.
+previous command. ``busy`` ensures the last, except after a ring reset that
+met a capture read still waiting for a capture. That read then holds the next
+command back until it ends, and the command then applies at the later of its
+own C and Cc + 519.
 
 ==================  ==================================================================
 Command             Effect at apply edge C
@@ -385,18 +387,28 @@ add edge, so a commit that sets freeze stops every add after C. It also
 cancels an update whose window ended at an edge T with T < C ≤ T + 4, so the
 loaded coefficients win.
 
+The DSP domain answers a commit, load, readback or capture at its apply edge
+C, and a capture read at C + 3, or at Cc + 517 when it waited for a capture
+that applied at Cc. It answers a command that it refuses at C - 1, or at the
+first edge in reset when a DSP reset takes hold at C or while a capture read
+is reading. The ring domain takes every answer at ring edge F, the third
+``ring_clk`` edge after the answering ``clk`` edge (one at the same instant
+does not count), where ``busy`` clears and the results fill.
+
 Capture
 -------
 
 A capture stores 512 consecutive aligned x values and observations, taken in
 the same cycles, in two SRAMs. Both memories then hold the same 512 input
-samples at the programmed delay, whatever D is. Word w of the aligned x
-memory holds the aligned x register after edge C + 2w in its low half and
-after edge C + 2w + 1 in its high half, and the observation memory holds the
-south register the same way. Each half is packed as I in bits [31:16] and Q
-in bits [15:0]. Each memory is written every other cycle. A capture clock
-gate is open only while a capture or a capture read is active. A capture
-that is asked for while one is running is refused.
+samples at the programmed delay, whatever D is. Word w of the aligned x memory
+holds the aligned x register after edge C + 2w in its low half and after edge
+C + 2w + 1 in its high half, and the observation memory holds the south
+register the same way. Each half is packed as I in bits [31:16] and Q in bits
+[15:0]. Each memory is written every other cycle. A capture clock gate is open
+only while a capture or a capture read is active. A capture that is asked for
+while one is running is refused. A capture read that applies at C + 1 to
+C + 513 waits for the capture, and a capture that applies at C + 514 or
+earlier is refused.
 
 Resets of one domain
 --------------------
@@ -471,7 +483,9 @@ in flight.
    * - Commands
      - A command takes effect only when the DSP domain is out of reset at its
        apply edge C and at C - 1. Otherwise, and for a command that crosses
-       while the domain is in reset, it is answered as refused.
+       while the domain is in reset, it is answered as refused. A capture read
+       is also refused when the reset takes hold at C + 1 to C + 3, or while
+       it waits for a capture.
      - A command that the DSP domain took before it saw the ring reset still
        takes effect at its apply edge, and its answer is lost, so
        ``RESULT_AT`` keeps its reset value. The DSP domain takes no command
@@ -535,36 +549,37 @@ Flags and readback
 ~~~~~~~~~~~~~~~~~~
 
 Each flag is set at the counting edge of its event and then holds until a
-readback or a DSP reset clears it. A readback (command code 4) that applies
-at edge C copies all K + 1 flags, as they were before C, into the DSP
-domain's copy and clears them at C, the edge at which it copies the
-coefficients. An event that counts at C itself is set after C and is left for
-the next readback. The copy of a readback at C therefore holds every event
-counted at edges C' to C - 1, where C' is the apply edge of the readback
-before it, or edge 1 after a DSP reset. Without a reset, each event is in the
-copy of exactly one readback.
+readback or a DSP reset clears it. A readback (command code 4) that applies at
+edge C copies all K + 1 flags, as they were before C, into the DSP domain's
+copy and clears them at C, the edge at which it copies the coefficients. An
+event that counts at C itself is set after C and is left for the next
+readback. The copy of a readback at C therefore holds every event counted at
+edges C' to C - 1, where C' is the apply edge of the readback before it, or
+edge 1 after a DSP reset. Without a reset, each event is in the copy of
+exactly one readback. The first readback after a ring reset also adds the
+store to its copy (section Resets below).
 
 The copy crosses to the ring domain with the coefficients, on the same
 handshake, and the DSP domain holds it stable until its next readback
 (interface specification, section Handshake across the clock domains). The
-ring domain takes the answer at ring edge F, the third ``ring_clk`` edge after
-``clk`` edge C, where a ring edge at the same instant as C does not count. At
-F the node fills ``READBACK_k`` and ``RESULT_AT``, clears ``busy``, and sets
-every bit of ``SATURATION`` whose flag the copy holds. Bits that the copy does
-not hold are left as they are. In simulation C lies between ring edges u + 2
-and u + 3 (section Commands from the ring), so F is ring edge u + 5, where u
-is the ring edge that took the data word of the ``COMMAND`` write. In silicon
-a first synchronizer stage that resolves late can move F one or two ring
-periods later, which ``busy`` shows.
+ring domain takes the answer at ring edge F (section Commands from the ring),
+the third ``ring_clk`` edge after ``clk`` edge C. At F the node fills
+``READBACK_k`` and ``RESULT_AT``, clears ``busy``, and sets every bit of
+``SATURATION`` whose flag the copy holds. Bits that the copy does not hold are
+left as they are. In simulation C lies between ring edges u + 2 and u + 3
+(section Commands from the ring), so F is ring edge u + 5, where u is the ring
+edge that took the data word of the ``COMMAND`` write. In silicon a first
+synchronizer stage that resolves late can move F one or two ring periods
+later, which ``busy`` shows.
 
 ``SATURATION`` takes the copy directly at F, so its K + 1 bits are further
 ring-side receivers between the clocks under the crossing scheme (section
-Timing exceptions). The DSP domain adds K + 1 flags, K + 1 holding
-flip-flops for the copy beside the coefficient holding registers, and one
-flip-flop that marks the copy empty, all on ungated leaves of ``clk``. The
-holding flip-flops have no reset, like the coefficient holding registers, and
-the empty mark keeps their value out of the flags until a readback has
-written them.
+Timing exceptions). The DSP domain adds K + 1 flags, K + 1 holding flip-flops
+for the copy beside the coefficient holding registers, and K + 1 flip-flops
+for the store and one for its mark (section Resets below), all on ungated
+leaves of ``clk``. The holding flip-flops have no reset, like the coefficient
+holding registers, and the ring domain takes them only in a readback's fill,
+after that readback has written them.
 
 The five bits of ``SATURATION`` (at K = 4) join the ring-side receivers of
 the two exceptions from ``clk`` to ``ring_clk`` (section Timing exceptions),
@@ -599,14 +614,16 @@ sample numbering).
      - Cleared at edges t + 2 to E + 1. Events that no readback copied before
        edge t + 2 are dropped, with those whose counting edge falls in the
        reset.
-     - Kept, and events go on counting. At ``clk`` edges S + 1 to S' (below)
-       every flag that the copy holds is set, unless the copy is empty.
+     - Kept, and events go on counting.
    * - Copy
-     - Empty from edge t + 2 until the next readback applies, so a later
-       ring reset returns nothing to the flags. Its holding flip-flops keep
-       their bits, as the coefficient holding registers do, because the ring
-       domain can still be taking them.
+     - Kept. Its holding flip-flops keep their bits, as the coefficient
+       holding registers do, because the ring domain can still be taking
+       them.
      - Kept.
+   * - Store and mark
+     - Kept.
+     - The store is kept. The mark is set at ``clk`` edges S + 1 to S'
+       (below).
    * - ``SATURATION``
      - Unchanged. A readback that took effect before the reset still fills it
        at F with the flags from before the reset. A readback that the reset
@@ -616,18 +633,34 @@ sample numbering).
        due at edge t + 2 or later is dropped with its answer, because the
        reset clears ``busy``.
 
+A ring reset clears ``SATURATION``, and with it every event that earlier fills
+put there, so the DSP domain keeps what the fills carried. Its store holds
+K + 1 bits, the OR of the copies of every readback since both domains were
+last in reset at the same ``clk`` edge. A readback that applies at C ORs its
+copy into the store at C. The store is cleared at each ``clk`` edge at which
+the DSP domain is in reset and also sees the ring domain in reset, as after
+power-up, and is kept through a reset of either domain alone.
+
 The DSP side sees the ring domain in reset at the ``clk`` edges S + 1 to S',
 where S is the second ``clk`` edge after ring edge t + 1 and S' the second
 after ring edge E + 1, because its two-flop synchronizer takes the ring's
 reset register, which changes at ring edges t + 1 and E + 1 (a ``clk`` edge at
-the same instant as the ring edge does not count). It takes no request at
-those edges, so a readback that it took before them applies at an edge
-C ≤ S + 1. That readback's copy is in the flags again after edge S + 1, or
-after S + 2 when C = S + 1, whether its fill was made before the ring reset
-cleared ``SATURATION`` or was dropped. The first readback after the ring reset
-then reports those events again, beside the new ones. A ring reset can thus
-report an event a second time, even one that firmware had read and cleared
-before the reset, and it never loses one.
+the same instant as the ring edge does not count). The mark is set at those
+edges, and a readback that applies at any other edge clears it. A readback
+that applies at C while the mark is set after edge C - 1 adds the store to its
+copy, so its fill sets again every bit that an earlier fill set.
+
+The DSP side takes no request at edges S + 1 to S', so a readback that it took
+before them applies at an edge C ≤ S + 1, and its copy is in the store,
+whether its fill was made before the ring reset cleared ``SATURATION`` or was
+dropped. So after any sequence of readbacks, DSP resets and ring resets, the
+first readback that applies after edge S' reports every event that a fill put
+into ``SATURATION``, or that a dropped fill carried, since the store was last
+cleared, beside the new ones. A ring reset can thus report an event a second
+time, even one that firmware had read and cleared before the reset, and it
+never loses one. Without a ring reset no event is reported twice. The store is
+only reported, never set into the flags, so it changes nothing else in the DSP
+domain.
 
 Floorplan
 ---------
@@ -1413,13 +1446,13 @@ held state            DSP       cleared by a DSP reset      set by a clipped out
 The held state is set at edge H = n + 9 when sample n is clipped, as section
 Saturation status defines it (v(n) set, and rhe(SI(n), 7) or rhe(SQ(n), 7)
 outside -32768 to 32767), and the active ``clip_hold`` is set after edge
-H - 1. H is the counting edge at which the same sample sets ECO 1's output
-flag. The flag and the held state share that event and nothing else. A
-readback clears the flag and leaves the held state, because you may read back
-for other reasons while the output still clips, and the set-back of a
-readback's copy after a ring reset (section Saturation status, Resets) does
-not set the held state. A coefficient clamp sets its own flag and never the
-held state.
+H - 1. H is the counting edge at which the same sample sets ECO 1's output flag.
+The flag and the held state share that event and nothing else. A readback
+clears the flag and leaves the held state, because you may read back for other
+reasons while the output still clips, and the store that the first readback
+after a ring reset adds to its copy (section Saturation status, Resets) goes
+into that copy alone and never sets the held state. A coefficient clamp sets
+its own flag and never the held state.
 
 A commit or a coefficient load that applies at edge C clears the held state
 at C. These are the two ways to correct the adaptation: a smaller step, or
@@ -1452,7 +1485,7 @@ Apart from the update's start, the held state changes nothing: the forward
 path, the capture, the readback and the saturation flags run as in version 2.
 No register shows the held state. A set ``SATURATION`` [16] while
 ``clip_hold`` is active tells you that the updates have been held since that
-clip, unless a commit or load followed it.
+clip, unless a commit or load applied at or after that clip's counting edge.
 
 Edges that meet
 ~~~~~~~~~~~~~~~
