@@ -36,13 +36,16 @@ reason = "the saturation flags that a readback copies beside readback_hold, held
 start = "build/flow/results/final/ballarat_dpd.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# ECO targets, from the trial round with the samplers at their drivers (run record ECO 1 samplers at their drivers),
-# each bounding what that round changed with a margin for the repair rounds of the signed-off run
-# Added: 29 scan flip-flops, 68 gates of the patch's synthesis, 21 read multiplexer gates and 6 hold buffers on scan
-# hops were 124. Three rounds of the stage inserted 6 to 9 hold buffers.
+# ECO targets. The first ones came from the trial round with the samplers at their drivers (run record ECO 1
+# samplers at their drivers): 124 cells added and 285 nets rerouted, held as at most 135 and 310. The saturation
+# store after ring resets changed the patch, and its layout, which is the signed-off one, set the targets below with
+# the same margin of about 9% (run record Saturation status after ring resets).
+# Added: 34 scan flip-flops, 75 gates of the patch's synthesis, 21 read multiplexer gates and 25 hold buffers are
+# 155. Of the hold buffers, 7 came in the functional round on scan hops of the new flip-flops, and 18 in the
+# test-mode round on one coefficient load path from ring_clk to clk that was 0.4 ps short of the 12 ps margin.
 [[goal]]
 figure = "cells_added"
-max = 135
+max = 169
 
 # Removed, resized and moved: none, since the read multiplexer is patched around its cells and every start cell is
 # held in place and size.
@@ -58,11 +61,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Rerouted: 124 new nets (118 of the patch, 6 of the hold buffers), 139 start nets with changed pins (75 with a new
-# load, 32 scan hops, 18 scan_en nets, 14 clock leaves) and 22 neighbours that the router moved were 285.
+# Rerouted: 155 new nets (of the patch, the read multiplexer and the hold buffers), 155 start nets with changed pins
+# (12 of them clock leaves) and 38 neighbours that the router moved are 348.
 [[goal]]
 figure = "nets_rerouted"
-max = 310
+max = 380
 
 # Faults of the saturation status
 # Each edits one added line of eco/saturation.patch and rebuilds the patched copy, so that the same fault serves

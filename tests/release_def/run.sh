@@ -52,10 +52,10 @@ run_case grade_1250 1 \
   "check_release_def: $here/outline.def has sha256 179d39a01ee6a731890428d00a0aa6ac3124cef94eacadc8ae26a1ee29191c74, not 679a3546594bebe2da3f53bea6db0bb4cd26b0fdffc29917325e6f335bade2e5 of release 1.4, make GRADE=1250 signoff at 4f750c5: level ballarat_dpd_1250's released database was not rebuilt byte for byte" \
   --table $table --level ballarat_dpd_1250 --def $here/outline.def
 run_case eco1 1 \
-  "check_release_def: $here/outline.def has sha256 179d39a01ee6a731890428d00a0aa6ac3124cef94eacadc8ae26a1ee29191c74, not 9f08980bd7a533de4c9fadcc5fcc8a02101807f97b1d42dd0648d5f1d3efd552 of release 1.6, make signoff at c47eacc: level ballarat_dpd_eco1's released database was not rebuilt byte for byte" \
+  "check_release_def: $here/outline.def has sha256 179d39a01ee6a731890428d00a0aa6ac3124cef94eacadc8ae26a1ee29191c74, not 177a46757cd939a51b3fd5150090f80d6bb781dee8b5b5d88d56cc18fead2e92 of saturation store after ring resets, make eco1 at 486d4cf: level ballarat_dpd_eco1's released database was not rebuilt byte for byte" \
   --table $table --level ballarat_dpd_eco1 --def $here/outline.def
 run_case k3 1 \
-  "check_release_def: $here/outline_k3.def has sha256 29df84a29d24685ffaf54eb30e38fc1ca6921ce80b62ef55ea4a7ed80503bdb9, not ee24228420afa6a11180d9f0f4e32b2b296fc8f6d193ee3d8df92ccf5bc7123f of renewed layout with the port registers at their edges, make LEVEL=ballarat_dpd_k3 signoff at 74ca68e: level ballarat_dpd_k3's released database was not rebuilt byte for byte" \
+  "check_release_def: $here/outline_k3.def has sha256 29df84a29d24685ffaf54eb30e38fc1ca6921ce80b62ef55ea4a7ed80503bdb9, not 5865600d39411e680b5e53d76d386f8782b9fcec434362ad8b010b8bc178eeb5 of saturation store after ring resets, make LEVEL=ballarat_dpd_k3 final at 486d4cf: level ballarat_dpd_k3's released database was not rebuilt byte for byte" \
   --table $table --level ballarat_dpd_k3 --def $here/outline_k3.def
 
 # A superseded row that the DEF matches, beside a released one, and the released one itself
@@ -76,13 +76,13 @@ run_case no_def 1 \
 
 # Broken tables
 run_case short_hash 1 \
-  "check_release_def: $work/short.tsv line 9: '7e5f0e94a2f24b9115291e7b40a6711c05a56a0da227f937d4a1b9d2e74a3e7' is not a full sha256 in lower case" \
+  "check_release_def: $work/short.tsv line 11: '7e5f0e94a2f24b9115291e7b40a6711c05a56a0da227f937d4a1b9d2e74a3e7' is not a full sha256 in lower case" \
   --table $work/short.tsv --level ballarat_dpd_1250 --def $here/outline.def
 run_case unknown_status 1 \
-  "check_release_def: $work/status.tsv line 12: status 'retired' is not one of released, superseded, planned" \
+  "check_release_def: $work/status.tsv line 13: status 'retired' is not one of released, superseded, planned" \
   --table $work/status.tsv --level ballarat_dpd --def $here/outline.def
 run_case two_released 1 \
-  "check_release_def: $work/twice.tsv gives level ballarat_dpd_eco1 2 released rows, on lines 11, 12, and one at most may be released" \
+  "check_release_def: $work/twice.tsv gives level ballarat_dpd_eco1 2 released rows, on lines 17, 18, and one at most may be released" \
   --table $work/twice.tsv --level ballarat_dpd_eco1 --def $here/outline.def
 run_case grade_columns 1 \
   "check_release_def: $work/columns.tsv does not begin with the columns level, status, sha256, run" \
