@@ -26,8 +26,7 @@ set flops {
 # between the two clocks with 20 ps more hold uncertainty. In the trial round it missed hold at FF by 0.3 ps without
 # them, and met it with 11.2 ps through one, under the ECO's margin of 12 ps.
 # A source is net:ROLE (a start net that flow/eco2_nets.py found by its function), pin:REGISTER/PIN (the start net on
-# that pin), complement:REGISTER/PIN (the input of the inverter that drives that pin), flop:ROLE (a new flip-flop's
-# output) or new:ROLE (a new gate's output). The output drives flop:ROLE's data pin or takes over start pins.
+# that pin), flop:ROLE (a new flip-flop's output) or new:ROLE (a new gate's output). The output drives flop:ROLE's data pin or takes over start pins.
 set gates {
   ring_select      ring AOI22 {A1 flop:ring_bit A2 net:freeze_write_n B1 net:in_data_1_n B2 net:freeze_write} {}
   ring_select_n    ring INV   {A new:ring_select} {}
@@ -37,7 +36,8 @@ set gates {
   freeze_read_n    ring INV   {A new:freeze_read} {}
   read_1_before_n  ring INV   {A pin:u_ring.ring_out_data[1]/D} {}
   read_1           ring OAI22 {A1 new:read_1_before_n A2 new:read_1_before_n B1 new:freeze_read_n B2 flop:ring_bit} {pin:u_ring.ring_out_data[1]/D}
-  read_8           ring NAND2 {A complement:u_ring.ring_out_data[8]/D B net:id_read_n} {pin:u_ring.ring_out_data[8]/D}
+  read_8_before_n  ring INV   {A pin:u_ring.ring_out_data[8]/D} {}
+  read_8           ring NAND2 {A new:read_8_before_n B net:id_read_n} {pin:u_ring.ring_out_data[8]/D}
   copy_next        clk  OAI22 {A1 net:commit_hold A2 flop:copy B1 net:commit_take B2 new:copy_delay_2} {flop:copy}
   copy_delay_2     clk  BUF   {A new:copy_delay_1} {}
   copy_delay_1     clk  BUF   {A flop:ring_bit} {}
@@ -115,15 +115,9 @@ proc start_net {source} {
   lassign [split $source :] kind what
   switch $kind {
     net { return [lindex [dict get $::found $what] 0] }
-    pin - complement {
+    pin {
       lassign [split $what /] name pin
-      set net [[[register $name] findITerm $pin] getNet]
-      if {$kind eq "pin"} { return $net }
-      set driver [net_driver $net]
-      if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} {
-        utl::error FLW 9204 "$what is not driven by an inverter, so its complement is not in the start database"
-      }
-      return [[[$driver getInst] findITerm A] getNet]
+      return [[[register $name] findITerm $pin] getNet]
     }
   }
   return NULL
@@ -188,7 +182,7 @@ proc source_net {source inst} {
       }
       return [lindex $best 0]
     }
-    pin - complement { return [start_net $source] }
+    pin { return [start_net $source] }
     flop - new { return [dict get $::new_nets $what] }
   }
   utl::error FLW 9205 "unknown source $source"
