@@ -185,10 +185,20 @@ each of two sampled nets. ``clipped_below[0]`` is an AO21 of three nets and
 has no single start net or complement to take. The 0.5 ps moved with the
 mean clock arrival from which the port budgets count, which the ECO's new
 flip-flops shift, and not with the load of the sampled nets (run record ECO 1
-samplers at their drivers, section Before and after). ECO 1's patch and
-stage are therefore unchanged, and its final DEF stays the released one.
+samplers at their drivers, section Before and after). The samplers and the
+stage therefore stay as they are.
 
-ECO 1 is signed off in release 1.6. Its one row in ``tb/pending`` covers only CI's early
+The saturation store after ring resets changed ECO 1's patch (interface,
+section Saturation status), and ECO 1 was laid out again by the same stage on
+the same database (run record Saturation status after ring resets). Its
+hand-off passed the gate and read-back: the timing models give 862.1 ps
+(``clk``) and 998.3 ps (``ring_clk``) at SS, and 504.9 ps and 513.9 ps at FF,
+and the east outputs have +80.5 ps of setup at SS. The two listed read-back
+differences at FF are now 2.8 ps, since the reference registers of the port
+budgets moved with the new cells. Take ECO 1's views, netlist and scan
+patterns from this hand-off.
+
+ECO 1 is signed off in release 1.6 and again with the saturation store. Its one row in ``tb/pending`` covers only CI's early
 sign-off of its synthesized netlist, in which the two ``scan_en`` to
 ``scan_out`` multicycles have no path because the chains are stitched in
 layout. The full sign-off judges them.
@@ -252,7 +262,7 @@ ECO 2 (clip hold, version 3)
 ECO 2 adds the clip hold to the derivative's renewed layout in metal only
 (specification and interface, sections Clip hold). With ``FREEZE`` [1] set,
 a clipped output sample stops the coefficient updates until your firmware
-commits or loads. The change uses 22 of the derivative's spare cells where
+commits or loads. The change uses 23 of the derivative's spare cells where
 they stand and adds, removes, resizes and moves no cell, so the base layers
 of the renewed derivative are reused as they are. ``make eco2`` builds it
 on the derivative's final database, after checking that database against
@@ -312,10 +322,9 @@ What your chip must not assume
   SPEF files and both timing models belong to the ECO's layout, so take them
   all from ECO 2's hand-off and none from the derivative's.
 - Scan patterns of the derivative do not serve. The three new flip-flops
-  joined chains 0, 4 and 5, and six end cells moved to the next chain, so
-  the chain order must come from ECO 2's netlist. In the trial round chains
-  0 to 6 had 771 registers and chain 7 had 770 (run record ECO 2 trial round
-  in metal, section Scan).
+  join chains 0, 3 and 4, which then have 772 registers against 771 in the
+  others, so the chain order must come from ECO 2's netlist (run record
+  Saturation status after ring resets, section ECO 2).
 - No register shows the held state. ``SATURATION`` [16] is the only sign
   that the updates have stopped.
 - A ring reset does not end the hold. It clears ``FREEZE`` [1] in the ring
@@ -330,7 +339,7 @@ What your chip must not assume
   domain keeps ``FREEZE`` [1], and the first commit after the reset arms the
   hold again.
 - A coefficient clamp never starts the hold.
-- The ring group by ``u_ring`` keeps 5 spare flip-flops and 12 gates after
+- The ring group by ``u_ring`` keeps 5 spare flip-flops and 11 gates after
   ECO 2, against 6 and 21 before, so a later ring-side fix has less to work
   with.
 

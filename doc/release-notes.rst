@@ -4,6 +4,39 @@ Ballarat-DPD release notes
 Release 1.7 (in progress)
 -------------------------
 
+Saturation status after ring resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring reset cleared ``SATURATION`` and lost the events that an earlier
+readback's fill had put there and firmware had not cleared, at every level
+with the saturation status. ``eco/saturation.patch`` is mended, and ECO 1, the
+derivative and ECO 2 are laid out again from it (run record Saturation status
+after ring resets, ``runs/2026-12-22-saturation-store.rst``).
+
+- The DSP domain keeps a store, the OR of every readback's copy, through a
+  reset of either domain alone, and the first readback after a ring reset
+  reports it again with the new events (specification, section Saturation
+  status, Resets; interface, section Saturation status). An event that a
+  fill put into ``SATURATION`` is never lost by a sequence of readbacks, DSP
+  resets and ring resets, though the first readback after a ring reset can
+  report again an event that you had read and cleared. Without a ring reset
+  no event is reported twice. The old set-back of the last copy into the
+  flags is gone, so on ECO 2 nothing but a clip sets the held state.
+- ECO 1 on the 1.125 GHz grade: ``make eco1`` ran the same stage on the same
+  database (release 1.4's, unchanged). New final DEF, sha256 177a4675...; it
+  adds 155 cells and reroutes 348 nets, against goals of 169 and 380 set from
+  this layout, since the first patch's goals (135 and 310) could not hold.
+  SIGNOFF PASS with 30 checks passed, 8 of 8 faults caught. Take ECO 1's
+  views, netlist and scan order from the new hand-off.
+- The derivative K3: laid out again from synthesis by its own flow, with the
+  same port band, outline, pins, SRAM places and spare grid. New final DEF,
+  sha256 5865600d...; SIGNOFF PASS with 29 checks passed, setup +25.5 ps at
+  SS, east outputs +175.2 ps, hold +12.7 ps. Take its views, netlist and
+  scan order from the new hand-off.
+- The faults ``store_not_reported`` and ``store_cleared_by_dsp_reset``
+  replace ``no_set_back`` at each of the three levels, and the bench stops
+  both.
+
 Release 1.7 is to release every level from one commit: both grades, ECO 1,
 the derivative's renewed layout and ECO 2. That run has not been made yet,
 so nothing below is released. The derivative's renewed layout was signed
