@@ -230,3 +230,111 @@ Mutant survivors                    listed                  24, 93, 103         
 
 The derivative's final placement with its 368 spare cells marked
 (``flow/picture_placement.py --mark-spares``).
+
+ECO 2
+-----
+
+ECO 2's stage first stopped on the new derivative, before it took any
+spare:
+
+.. code-block:: text
+
+   [ERROR FLW-9204] u_ring.ring_out_data[8]/D is not driven by an inverter, so its complement is not in the start database
+
+The new synthesis drives that register's data pin from another gate, so the
+stage's gate list now takes the complement of ``ID`` bit [8] from a spare
+inverter of the ring group, as it does for bit [1] (commit 4bb3756). With
+that, ``make eco2`` checked the derivative's DEF by level, used 23 spares and
+routed 56 nets anew:
+
+.. code-block:: text
+
+   ECO 2: chain lengths before 771 771 771 771 771 771 771 771
+   ECO 2: spare_ring_1_2 in chain 0 after u_ring.capture_address\[4\]$_SDFFE_PP0P_, 0.0 um of scan wire added
+   ECO 2: spare_clk_16_1 in chain 4 after g_corr\[2\].u_correlator.iq_high\[14\]$_DFF_P_, 9.7 um of scan wire added
+   ECO 2: spare_clk_15_2 in chain 3 after u_update.hold\[200\]$_DFFE_PP_, 0.5 um of scan wire added
+   ECO 2: every start cell kept its master, place and orientation
+   ECO 2: 280.7 um of wire added over the nets routed anew
+   ECO 2: 23 spares used, 56 nets routed anew
+   PASS: used spares: 23 listed, each a spare cell connected anew: spare_ring_1_2, spare_clk_16_1, spare_clk_15_2, ...
+   worst functional setup at slow: 353.8 ps through spare_clk_15_4/Y, from u_cdc.commit$_SDFF_PP0_/QN to u_update.stage_valid[0]$_SDFF_PP0_/D; 0 points untimed
+   worst functional hold at fast: 17.0 ps through spare_clk_15_2/SI, from u_update.hold[200]$_DFFE_PP_/QN to spare_clk_15_2/SI; 2 points untimed
+   worst test hold at fast: 17.0 ps through spare_clk_15_2/SI, from u_update.hold[200]$_DFFE_PP_/QN to spare_clk_15_2/SI; 0 points untimed
+
+Its sign-off ran inside the derivative's ``make LEVEL=ballarat_dpd_k3 signoff
+SIGNOFF_ARGS="--record -j 7"`` at commit 4bb3756:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 114 s
+   PASS  crossings    12 of 12 items passed, 178 s
+   PASS  equiv        6 of 6 items passed, 518 s
+   PASS  gatesim      24 of 24 items passed, 603 s
+   PASS  rtl          7 of 7 items passed, 854 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       18 of 18 items passed, 200 s
+   figures: bench_latency_cycles=8 bench_samples_per_cycle=1 synth_cells=40695 die_area_um2=20238 core_area_um2=19613 cell_area_um2=6547.3 wire_length_um=2.5009e+05 power_mw=61.329 period_ns=0.889 setup_slack_ns=0.025512 hold_slack_ns=0.012671 timed_endpoints=31805 exceptions=11 excepted_endpoints=824 max_delays_ns=10.889 multicycles=3 latency_spread_cycles=0
+   SIGNOFF PASS ballarat_dpd_k3_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+==========================================  ======================  ==============================  ==============================
+Figure                                      Goal or specification   On the renewed derivative       On the derivative with the
+                                                                    (commit 02320a1)                saturation store
+==========================================  ======================  ==============================  ==============================
+Cells added, removed, resized, moved        none                    none                            none
+Spares used, ring and ``clk``               —                       22: 10 and 12                   23: 11 and 12
+Ring group left                             —                       5 flip-flops, 12 gates          5 flip-flops, 11 gates
+Nets rerouted                               at most 80              73                              56
+Base layers, ports, pins, order, outline,   unchanged               unchanged                       unchanged
+clock tree
+Chains                                      within one register     771 (0 to 6), 770 (7)           772 (0, 3, 4), 771 (others)
+New paths, setup at SS (stage's timing)     889 ps                  +416.0 ps (trial round)         +353.8 ps
+New paths, hold at FF (stage's timing)      met                     +30.1 ps, scan hop +30.4 ps     +17.0 ps, a scan hop
+Setup at SS, functional                     889 ps                  +23.5 ps                        +25.5 ps
+Hold at FF, both modes                      met                     +12.7 ps                        +12.7 ps
+Power (estimate)                            —                       61.70 mW                        61.33 mW
+Static drop, VDD and VSS                    within 2.5%             0.52%, 0.52%                    0.71%, 0.51%
+Faults                                      every one caught        17 of 17                        18 of 18
+==========================================  ======================  ==============================  ==============================
+
+.. image:: 2026-12-22-eco2-store.png
+   :width: 100%
+
+ECO 2's final placement with the 23 used spares outlined in orange and the
+42 nets that join their data and output pins drawn in red, each from its
+first pin in the DEF to its other pins (``flow/picture_placement.py
+--mark-list --mark-nets``; the nets list was made from the final DEF's nets
+on the used spares, leaving out their scan enable and clock pins).
+
+Project scripts
+---------------
+
+Every project script passed after each sign-off: ``eco1 scripts: every
+script passed`` (reports, scan shift, four-state, ring pair at ``ID``
+version 2, port reset, accumulator reset, correlator, samplers, the bench at
+K = 2, 3 and 4), the derivative's ``k3 scripts: every script passed`` and
+ECO 2's ``eco2 scripts: every script passed``. Lines from them:
+
+.. code-block:: text
+
+   PASS: utilization 55.22% (standard cells, taps and SRAMs over the core), target 54 +- 2 points     (ECO 1)
+   PASS: SLVT share 11.15% is within 35%                                                              (ECO 1)
+   SCAN SHIFT PASS: 8 chains, clk 0 ps behind ring_clk                                                (ECO 1)
+   ACCUMULATOR RESET PASS: every run, 252 first products after a DSP reset                            (ECO 1)
+   BENCH AT EVERY K PASS: 2 3 4                                                                       (ECO 1)
+   PASS: utilization: 55.35% of the 176.31 x 111.24 um core, fill and decap cells left out, target 54 +- 2 points   (derivative)
+   PASS: port registers in their edge bands: 130 of 130 within 5.00 um of their own core edge        (derivative and ECO 2)
+   PASS: SLVT share 12.30% is within 35%                                                              (derivative and ECO 2)
+   PASS: scan chains: 8 chains of 771 to 771 registers, 6168 of 6168 stitched, 54 spare flip-flops apart   (derivative)
+   PASS: scan chains: 8 chains of 771 to 772 registers, 6171 of 6171 stitched, 51 spare flip-flops apart   (ECO 2)
+   PASS: used spares: 23 listed, each a spare cell connected anew: spare_ring_1_2, spare_clk_16_1, spare_clk_15_2, ...   (ECO 2)
+   eco2 spares: the check stops on spare_clk_15_9, used but not listed                               (ECO 2's bad input, as it must)
+
+``tool:`` rows
+--------------
+
+The two ``tool:`` rows of ``tb/pending`` were tried again with the sign-off
+command of this machine (1.6d), on the new synthesized netlists of ECO 1 and
+ECO 2 (``signoff run ... --early``). Both still fail as their rows say, ``2
+of 11 exceptions match no path in any mode: set_multicycle_path at
+constraints/shift.sdc:81, set_multicycle_path at constraints/shift.sdc:82``,
+so both rows stay.

@@ -35,7 +35,7 @@ ballarat_dpd_1250,timed_endpoints,37485
 ballarat_dpd_1250,wire_length_um,306876
 ballarat_dpd_eco1,bench_latency_cycles,8
 ballarat_dpd_eco1,bench_samples_per_cycle,1
-ballarat_dpd_eco1,cell_area_um2,7958.49
+ballarat_dpd_eco1,cell_area_um2,7962.5
 ballarat_dpd_eco1,core_area_um2,23508.1
 ballarat_dpd_eco1,die_area_um2,24193.1
 ballarat_dpd_eco1,excepted_endpoints,944
@@ -45,42 +45,42 @@ ballarat_dpd_eco1,latency_spread_cycles,0
 ballarat_dpd_eco1,max_delays_ns,10.889
 ballarat_dpd_eco1,multicycles,3
 ballarat_dpd_eco1,period_ns,0.889
-ballarat_dpd_eco1,power_mw,73.8021
-ballarat_dpd_eco1,setup_slack_ns,0.026942
-ballarat_dpd_eco1,synth_cells,50481
-ballarat_dpd_eco1,timed_endpoints,37630
-ballarat_dpd_eco1,wire_length_um,322871
+ballarat_dpd_eco1,power_mw,73.8121
+ballarat_dpd_eco1,setup_slack_ns,0.026919
+ballarat_dpd_eco1,synth_cells,50288
+ballarat_dpd_eco1,timed_endpoints,37655
+ballarat_dpd_eco1,wire_length_um,322685
 ballarat_dpd_k3,bench_latency_cycles,8
 ballarat_dpd_k3,bench_samples_per_cycle,1
-ballarat_dpd_k3,cell_area_um2,6554.07
+ballarat_dpd_k3,cell_area_um2,6547.29
 ballarat_dpd_k3,core_area_um2,19612.7
 ballarat_dpd_k3,die_area_um2,20238.5
 ballarat_dpd_k3,excepted_endpoints,822
 ballarat_dpd_k3,exceptions,11
-ballarat_dpd_k3,hold_slack_ns,0.012828
+ballarat_dpd_k3,hold_slack_ns,0.012671
 ballarat_dpd_k3,latency_spread_cycles,0
 ballarat_dpd_k3,max_delays_ns,10.889
 ballarat_dpd_k3,multicycles,3
 ballarat_dpd_k3,period_ns,0.889
-ballarat_dpd_k3,power_mw,61.6999
-ballarat_dpd_k3,setup_slack_ns,0.023463
-ballarat_dpd_k3,synth_cells,40606
-ballarat_dpd_k3,timed_endpoints,31770
-ballarat_dpd_k3,wire_length_um,252070
+ballarat_dpd_k3,power_mw,61.3275
+ballarat_dpd_k3,setup_slack_ns,0.025512
+ballarat_dpd_k3,synth_cells,40504
+ballarat_dpd_k3,timed_endpoints,31790
+ballarat_dpd_k3,wire_length_um,249811
 ballarat_dpd_k3_eco2,bench_latency_cycles,8
 ballarat_dpd_k3_eco2,bench_samples_per_cycle,1
-ballarat_dpd_k3_eco2,cell_area_um2,6554.07
+ballarat_dpd_k3_eco2,cell_area_um2,6547.29
 ballarat_dpd_k3_eco2,core_area_um2,19612.7
 ballarat_dpd_k3_eco2,die_area_um2,20238.5
 ballarat_dpd_k3_eco2,excepted_endpoints,824
 ballarat_dpd_k3_eco2,exceptions,11
-ballarat_dpd_k3_eco2,hold_slack_ns,0.012702
+ballarat_dpd_k3_eco2,hold_slack_ns,0.012671
 ballarat_dpd_k3_eco2,latency_spread_cycles,0
 ballarat_dpd_k3_eco2,max_delays_ns,10.889
 ballarat_dpd_k3_eco2,multicycles,3
 ballarat_dpd_k3_eco2,period_ns,0.889
-ballarat_dpd_k3_eco2,power_mw,61.7021
-ballarat_dpd_k3_eco2,setup_slack_ns,0.023463
-ballarat_dpd_k3_eco2,synth_cells,40543
-ballarat_dpd_k3_eco2,timed_endpoints,31785
-ballarat_dpd_k3_eco2,wire_length_um,252400
+ballarat_dpd_k3_eco2,power_mw,61.3289
+ballarat_dpd_k3_eco2,setup_slack_ns,0.025512
+ballarat_dpd_k3_eco2,synth_cells,40695
+ballarat_dpd_k3_eco2,timed_endpoints,31805
+ballarat_dpd_k3_eco2,wire_length_um,250091

@@ -27,8 +27,13 @@ ECO 2 adds a clip hold to that layout in metal only, from the derivative's
 spare cells. Once firmware sets `FREEZE` [1], a clipped output sample stops
 the coefficient updates until firmware commits or loads, and `ID` reads
 version 3 (0xBA11_0303). The macro keeps the name `ballarat_dpd_k3` with the
-derivative's size, pins and pin order. Release 1.7, which is to release
-every level from one commit, has not run yet.
+derivative's size, pins and pin order. A ring reset used to lose the
+saturation events that an earlier readback had reported and firmware had not
+cleared. ECO 1's patch now keeps a store that the first readback after a
+ring reset reports again, and ECO 1, the derivative and ECO 2 were laid out
+again with it and signed off ([record](runs/2026-12-22-saturation-store.rst)).
+Release 1.7, which is to release every level from one commit, has not run
+yet.
 
 ![Placement of the 1.125 GHz grade, 195.6 by 123.7 um, with its SRAMs and pin groups](runs/ballarat_dpd.png)
 
@@ -41,9 +46,9 @@ pinned by its sha256 in `flow/released_defs.tsv` once it is released.
 |---|---|---|---|---|
 | `ballarat_dpd` | `ballarat_dpd` | the block at K = 4, 1.125 GHz grade | `make`, `build` | release 1.4 (commit 4f750c5) |
 | `ballarat_dpd_1250` | `ballarat_dpd` | the same RTL, pins and outline, 1.25 GHz grade | `make GRADE=1250`, `build/grade1250` | release 1.4 (commit 4f750c5) |
-| `ballarat_dpd_eco1` | `ballarat_dpd` | ECO 1, the saturation status (`ID` version 2), on the 1.125 GHz grade in all layers | `make eco1`, `build/eco1` | release 1.6 (commit c47eacc) |
-| `ballarat_dpd_k3` | `ballarat_dpd_k3` | derivative K3: K = 3 with ECO 1's status, six SRAMs and spare cells, with its port registers at their edges | `make LEVEL=ballarat_dpd_k3`, `build/k3` | renewed layout (commit 74ca68e); release 1.6's is superseded |
-| `ballarat_dpd_k3_eco2` | `ballarat_dpd_k3` | ECO 2, the clip hold (`ID` version 3), on the renewed derivative in metal only | `make eco2`, `build/k3_eco2` | none yet |
+| `ballarat_dpd_eco1` | `ballarat_dpd` | ECO 1, the saturation status (`ID` version 2) with the store after ring resets, on the 1.125 GHz grade in all layers | `make eco1`, `build/eco1` | layout with the saturation store (built at commit 486d4cf); release 1.6's is superseded |
+| `ballarat_dpd_k3` | `ballarat_dpd_k3` | derivative K3: K = 3 with ECO 1's status, six SRAMs and spare cells, with its port registers at their edges | `make LEVEL=ballarat_dpd_k3`, `build/k3` | layout with the saturation store (built at commit 486d4cf); the renewed layout's (74ca68e) and release 1.6's are superseded |
+| `ballarat_dpd_k3_eco2` | `ballarat_dpd_k3` | ECO 2, the clip hold (`ID` version 3), on the derivative in metal only | `make eco2`, `build/k3_eco2` | none yet |
 
 ## Targets and results
 
@@ -325,18 +330,24 @@ before any signed-off run ([trial record](runs/2026-12-21-eco2-trial.rst)).
 Its figures are those of the stage's own timing on the wires that OpenROAD
 extracts, not the sign-off's.
 
-| Figure | Goal or specification | Trial round |
-|---|---|---|
-| Cells added, removed, resized, moved | none | none |
-| Nets rerouted | at most 80, set from the trial | 73 |
-| Base layers, ports, pins, pin order, outline, clock tree | unchanged (`frozen`) | unchanged |
-| Chain lengths | within one register | 771 in chains 0 to 6, 770 in chain 7 |
-| Setup at SS, functional | 889 ps | +23.4 ps (start +23.4 ps), new DSP paths +416.0 ps |
-| Hold at FF, both modes | met at FF, 8 ps uncertainty | +12.7 ps (start +12.8 ps) |
-| DSP-side copy, hold at FF in the test mode | met | -0.3 ps without buffers, +30.1 ps through two spare BUFx2 |
+| Figure | Goal or specification | Trial round, renewed derivative | Sign-off, derivative with the saturation store |
+|---|---|---|---|
+| Cells added, removed, resized, moved | none | none | none |
+| Nets rerouted | at most 80, set from the trial | 73 | 56 |
+| Base layers, ports, pins, pin order, outline, clock tree | unchanged (`frozen`) | unchanged | unchanged |
+| Chain lengths | within one register | 771 in chains 0 to 6, 770 in chain 7 | 772 in chains 0, 3 and 4, 771 in the others |
+| Setup at SS, functional | 889 ps | +23.4 ps (start +23.4 ps), new DSP paths +416.0 ps | +25.5 ps (start +25.5 ps), new paths +353.8 ps |
+| Hold at FF, both modes | met at FF, 8 ps uncertainty | +12.7 ps (start +12.8 ps) | +12.7 ps (start +12.7 ps), new paths +17.0 ps |
+| DSP-side copy, hold at FF in the test mode | met | -0.3 ps without buffers, +30.1 ps through two spare BUFx2 | at least +17.0 ps (the new paths' worst), through the same two spare BUFx2 |
+| Faults | every one caught | 17 of 17 | 18 of 18 |
 
-The sign-off of `signoff/ballarat_dpd_k3_eco2.toml` with its `frozen`
-table and goals, the project's scripts on the sources, the layout netlist
+On the derivative with the saturation store, ECO 2's sign-off ran inside
+`make LEVEL=ballarat_dpd_k3 signoff SIGNOFF_ARGS="--record -j 7"` at commit
+4bb3756: SIGNOFF PASS with 30 checks passed, `frozen` 6 of 6 and goals 10 of
+10 ([record](runs/2026-12-22-saturation-store.rst)). The new paths' figures
+in the last column are the stage's own timing, and the layout's are the
+sign-off's. On the renewed derivative, the sign-off of
+`signoff/ballarat_dpd_k3_eco2.toml` with its `frozen` table and goals, the project's scripts on the sources, the layout netlist
 and the layout, and the hand-off are recorded in
 [runs/2026-12-21-eco2-signoff.rst](runs/2026-12-21-eco2-signoff.rst). The
 sources, bench and faults are recorded in
