@@ -235,7 +235,8 @@ record Release 1.6). In that hand-off every read-back figure lay within
 
 Its layout has since been renewed with every port register fixed within
 5.0 um of its own core edge (specification, section Floorplan, Port
-registers), and the renewed layout is the derivative's released database.
+registers), and the renewed layout was the derivative's released database
+until the layout with the saturation store below.
 Outline, pins, SRAM places, spare grid and function are those of release
 1.6. The port paths are now short: each port register stands 0.00 to 0.81 um
 from its own core edge and 1.18 to 2.01 um from its pin, and the east outputs
@@ -244,32 +245,40 @@ have +166.9 ps of setup at SS, where release 1.6 had +98.3 ps. Its sign-off,
 with 30 checks passed (run record of the renewed layout,
 ``runs/2026-12-21-k3-port-band.rst``).
 
-The hand-off of the derivative stops unless its final DEF is the renewed
-one, so ``make LEVEL=ballarat_dpd_k3 handoff`` can no longer ship release
-1.6's layout. Take the derivative's views from a hand-off of the renewed
-layout, and its scan order from that netlist, because the placement changed.
-That hand-off passed on a rebuild of the same DEF at commit 1613ce9. Its
-timing models give minimum periods of 865.6 ps (``clk``) and 915.3 ps
-(``ring_clk``) at SS, and 513.2 ps and 461.9 ps at FF, and its two read-back
-differences of 0.7 ps at FF are listed with their cause in
-``flow/handoff_differences_k3.tsv`` (run record of the renewed layout).
-Take the block's and ECO 1's views from release 1.6: the grades' views are
-release 1.4's, and ECO 1's layout differs from release 1.5's.
+The renewed layout's hand-off passed on a rebuild of the same DEF at commit
+1613ce9. Its timing models gave minimum periods of 865.6 ps (``clk``) and
+915.3 ps (``ring_clk``) at SS, and 513.2 ps and 461.9 ps at FF, with two
+read-back differences of 0.7 ps at FF (run record of the renewed layout).
+
+The saturation store after ring resets then changed the derivative's RTL,
+and its flow laid it out again from synthesis with the same port band,
+outline, pins, SRAM places and spare grid (run record Saturation status
+after ring resets). That layout is now the derivative's released database.
+Its hand-off passed the gate and read-back: the timing models give minimum
+periods of 864.9 ps (``clk``) and 939.4 ps (``ring_clk``) at SS, and
+506.4 ps and 493.7 ps at FF, the east outputs have +175.2 ps of setup at SS,
+and the two listed read-back differences at FF are 1.0 ps, with the
+reference registers of that layout in ``flow/handoff_differences_k3.tsv``.
+The hand-off stops unless the final DEF is that layout's, so it can no
+longer ship the renewed layout or release 1.6's. Take the derivative's views
+from this hand-off, and its scan order from its netlist, because the
+placement changed. Take the grades' views from release 1.4, and ECO 1's from its hand-off with
+the saturation store (section ECO 1).
 
 ECO 2 (clip hold, version 3)
 ----------------------------
 
-ECO 2 adds the clip hold to the derivative's renewed layout in metal only
+ECO 2 adds the clip hold to the derivative in metal only
 (specification and interface, sections Clip hold). With ``FREEZE`` [1] set,
 a clipped output sample stops the coefficient updates until your firmware
 commits or loads. The change uses 23 of the derivative's spare cells where
 they stand and adds, removes, resizes and moves no cell, so the base layers
-of the renewed derivative are reused as they are. ``make eco2`` builds it
+of the derivative are reused as they are. ``make eco2`` builds it
 on the derivative's final database, after checking that database against
 its released sha256, and ``make eco2_handoff`` writes its views into
 ``build/k3_eco2/handoff`` through the same gate and read-back as the
-derivative's (run record of ECO 2's sign-off,
-``runs/2026-12-21-eco2-signoff.rst``).
+derivative's (run record Saturation status after ring resets, section
+ECO 2).
 
 At the ports nothing changes but two register fields:
 
@@ -284,7 +293,7 @@ Register      Version 2 (derivative)      Version 3 (ECO 2)
 Ports, pins, latency, throughput, port budgets, the other registers and the
 commands are those of the derivative. The macro keeps the name
 ``ballarat_dpd_k3`` and the derivative's LEF size, pins and pin order, so it
-drops into the place of the renewed derivative. ``make eco2_handoff`` names
+drops into the place of the derivative. ``make eco2_handoff`` names
 every view ``ballarat_dpd_k3`` and compares its abstract with the
 derivative's own (``scripts/compare_outlines.py``), so run ``make
 LEVEL=ballarat_dpd_k3 handoff`` first. The hand-off checks the final DEF
@@ -317,7 +326,7 @@ Firmware written for version 2 never sets bit [1] and sees no change.
 What your chip must not assume
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The views of ECO 2 are not those of the renewed derivative, even though
+- The views of ECO 2 are not those of the derivative, even though
   the abstract is the same. The netlist, the GDS above the base layers, both
   SPEF files and both timing models belong to the ECO's layout, so take them
   all from ECO 2's hand-off and none from the derivative's.
@@ -546,12 +555,12 @@ layout with the parasitics of its sign-off). The 1.25 GHz grade's east
 outputs have +77.4 ps at SS, and ECO 1's +80.3 ps. The timing models' clock to
 output arcs include that wire and its buffers.
 
-The derivative's renewed layout has every port register fixed within 5.0 um
-of its own core edge, so its port paths are short. Its east outputs run
-0.7 um from pin to pin with +166.9 ps of setup at SS, and the wire of the
-correction sum now lies in front of the output register, inside the DSP
-clock's period, where the worst path into that register has +64.0 ps
-(section Derivative K3).
+The derivative's layouts since the renewed one have every port register
+fixed within 5.0 um of its own core edge, so their port paths are short.
+The east outputs of the layout with the saturation store have +175.2 ps of
+setup at SS (+166.9 ps in the renewed layout, 0.7 um from pin to pin there),
+and the wire of the correction sum lies in front of the output register,
+inside the DSP clock's period (section Derivative K3).
 
 Accumulator loops
 -----------------

@@ -4,6 +4,9 @@ Ballarat-DPD release notes
 Release 1.7 (in progress)
 -------------------------
 
+Release 1.7 is to release every level from one commit: both grades, ECO 1,
+the derivative and ECO 2. That run has not been made yet.
+
 Saturation status after ring resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -26,28 +29,37 @@ after ring resets, ``runs/2026-12-22-saturation-store.rst``).
   database (release 1.4's, unchanged). New final DEF, sha256 177a4675...; it
   adds 155 cells and reroutes 348 nets, against goals of 169 and 380 set from
   this layout, since the first patch's goals (135 and 310) could not hold.
-  SIGNOFF PASS with 30 checks passed, 8 of 8 faults caught. Take ECO 1's
-  views, netlist and scan order from the new hand-off.
+  SIGNOFF PASS with 30 checks passed and with ``--release`` 31, 8 of 8
+  faults caught, and its hand-off passed its gate and read-back. Take ECO
+  1's views, netlist and scan order from the new hand-off.
 - The derivative K3: laid out again from synthesis by its own flow, with the
   same port band, outline, pins, SRAM places and spare grid. New final DEF,
   sha256 5865600d...; SIGNOFF PASS with 29 checks passed, setup +25.5 ps at
   SS, east outputs +175.2 ps, hold +12.7 ps. Take its views, netlist and
   scan order from the new hand-off.
+- ECO 2 on the new derivative: the stage takes ``ID`` bit [8]'s complement
+  from a spare inverter, since the new netlist has no inverter before that
+  register, and uses 23 spares (11 on the ring side, 12 on the DSP side),
+  routes 56 nets anew against the goal of 80, and leaves the ring group 5
+  flip-flops and 11 gates. The new flip-flops join chains 0, 3 and 4. SIGNOFF
+  PASS with 30 checks passed, ``frozen`` 6 of 6, 18 of 18 faults. ECO 2 is
+  still not released, and has no pinned DEF or hand-off.
 - The faults ``store_not_reported`` and ``store_cleared_by_dsp_reset``
   replace ``no_set_back`` at each of the three levels, and the bench stops
   both.
 
-Release 1.7 is to release every level from one commit: both grades, ECO 1,
-the derivative's renewed layout and ECO 2. That run has not been made yet,
-so nothing below is released. The derivative's renewed layout was signed
-off at commit 74ca68e with SIGNOFF PASS, and on a rebuild of the same hash
+Clip hold and the derivative's renewed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's renewed layout, now superseded by the layout with the
+saturation store, was signed off at commit 74ca68e with SIGNOFF PASS, and on a rebuild of the same hash
 at commit 1613ce9 it passed with ``--release`` and its hand-off passed its
 gate and read-back (run record of the renewed layout,
 ``runs/2026-12-21-k3-port-band.rst``). ECO 2's goals were set by its trial
 round in metal (run record ECO 2 trial round in metal), and its sign-off is
 recorded in ``runs/2026-12-21-eco2-signoff.rst``.
 
-- ECO 2 adds the clip hold to the derivative's renewed layout in metal only
+- ECO 2 adds the clip hold to the derivative in metal only
   (specification and interface, sections Clip hold). ``FREEZE`` [1]
   (``clip_hold``) is carried by a commit like freeze. Once it is active, a
   clipped output sample stops the coefficient updates until the next commit
@@ -63,22 +75,22 @@ recorded in ``runs/2026-12-21-eco2-signoff.rst``.
   scan order are its own, so take every view from ECO 2's hand-off
   (integration notes, section ECO 2).
 - ``make eco2`` builds it on the derivative's final database after checking
-  that database's sha256 by level. It uses 22 spare cells, 10 on the ring
-  side and 12 on the DSP side, three of them spare BUFx2 kept for the hold
-  of the DSP-side copy, and adds, removes, resizes and moves no cell. The
-  sign-off's frozen check holds the base layers, ports, pins, pin order,
-  outline and clock tree, and counts the nets rerouted against a goal of at
-  most 80, set from the trial round's 73 (run record ECO 2 trial round in
-  metal).
+  that database's sha256 by level. On the renewed layout it used 22 spare
+  cells, 10 on the ring side and 12 on the DSP side, three of them spare
+  BUFx2 kept for the hold of the DSP-side copy, and adds, removes, resizes
+  and moves no cell. The sign-off's frozen check holds the base layers,
+  ports, pins, pin order, outline and clock tree, and counts the nets
+  rerouted against a goal of at most 80, set from the trial round's 73 (run
+  record ECO 2 trial round in metal).
 - The three new flip-flops join the scan chains by metal, and six end cells
   move to the next chain, so that the chains are again within one register
   of each other.
 - ``make eco2_signoff`` runs ECO 2's sign-off and the project's scripts on
   its sources, its layout netlist and its layout, and ``make signoff`` runs
-  it after the derivative. The spare check takes the list of used spares
-  and stops on a list that leaves one out (``make eco2_spares_unlisted``).
-- The configuration lists ten clip hold faults beside ECO 1's seven, and
-  the bench stops all 17 (run record Sources, bench, faults and netlist of
+  it after the derivative. The spare check takes the list of used spares and
+  stops on a list that leaves one out (``make eco2_spares_unlisted``).
+- The configuration lists ten clip hold faults beside ECO 1's seven, and the
+  bench stops all 17 (run record Sources, bench, faults and netlist of
   ECO 2).
 
 - The derivative K3 has a renewed layout with every port register fixed

@@ -338,3 +338,72 @@ ECO 2 (``signoff run ... --early``). Both still fail as their rows say, ``2
 of 11 exceptions match no path in any mode: set_multicycle_path at
 constraints/shift.sdc:81, set_multicycle_path at constraints/shift.sdc:82``,
 so both rows stay.
+
+Release runs and hand-offs
+--------------------------
+
+Each ``--release`` run had its own ``--out``, one at a time, after the
+``--record`` runs:
+
+.. code-block:: text
+
+   signoff run signoff/ballarat_dpd_eco1.toml --release -j 7 --out build/eco1/signoff/release
+   PASS  faults       8 of 8 items passed, 161 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ballarat_dpd_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+   signoff run signoff/ballarat_dpd_k3.toml --release -j 7 --out build/k3/signoff/release
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ballarat_dpd_k3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each took about 20 minutes. ECO 2 had no ``--release`` run: it has never been
+released, and its pinned DEF and hand-off belong to release 1.7.
+
+Both hand-offs first stopped at the read-back summary, on two differences at
+FF each, the output and ``scan_en`` setup that the shipped constraints refer
+to another ``clk`` register than the sign-off picks at FF. The listed rows
+named the endpoints and registers of the layouts before, so they no longer
+matched:
+
+.. code-block:: text
+
+   FAIL: setup func at FF, +2.8 ps at y_out_data[9], over the 2.5 ps that line 3 of flow/handoff_differences_eco1.tsv allows
+   FAIL: setup shift at FF, -2.8 ps at u_align.sample_high[13]$_DFFE_PP_/SE, over the 2.5 ps that line 4 of flow/handoff_differences_eco1.tsv allows
+   FAIL: setup func at FF, +1.0 ps at y_out_data[20], where line 3 of flow/handoff_differences_k3.tsv lists y_out_data[29]
+   FAIL: setup shift at FF, -1.0 ps at g_corr[0].u_correlator.accumulator_q[27]$_SDFF_PP0_/SE, where line 4 of flow/handoff_differences_k3.tsv lists g_corr[0].u_correlator.ii_low[6]$_DFF_P_/SE
+
+The shipped constraints' reference register is ``u_align.g_term[2].address[3]``
+in ECO 1 and ``u_align.g_term[2].holding[2]`` in the derivative, and the
+sign-off's at FF ``u_filter.ii_low[1][19]`` and
+``u_update.g_coefficient[0].g_part[0].second_rounded[1]`` (the
+``-reference_pin`` of the hand-off's SDC and of the sign-off's
+``timing/func/FF/effective.sdc``). With the rows renewed to these registers
+and endpoints, at 3.0 and 1.5 ps, both passed:
+
+.. code-block:: text
+
+   Ballarat-DPD hand-off views of ballarat_dpd_eco1 from sign-off run build/eco1/signoff/full, verdict PASS
+   Signed off: every check of the run passed or had nothing to judge, and tb/pending lists nothing for ballarat_dpd_eco1.
+   Timing models, minimum period in ps: clk 862.1 at SS, ring_clk 998.3 at SS, clk 504.9 at FF, ring_clk 513.9 at FF
+
+   Ballarat-DPD hand-off views of ballarat_dpd_k3 from sign-off run build/k3/signoff/full, verdict PASS
+   Signed off: every check of the run passed or had nothing to judge, and tb/pending lists nothing for ballarat_dpd_k3.
+   Timing models, minimum period in ps: clk 864.9 at SS, ring_clk 939.4 at SS, clk 506.4 at FF, ring_clk 493.7 at FF
+
+ECO 1's first hand-off took 28 minutes beside the derivative's scripts and
+its second 4; the derivative's took 5 and 4 minutes. Every other read-back
+figure was within 0.5 ps of the sign-off's.
+
+Left open
+---------
+
+- No run covers these levels with the other levels from one commit; that
+  is release 1.7.
+- ECO 1's goals come from the layout that meets them (see ECO 1 above).
+- The scan test still simulates shift only; power, drop and SRAM timing are
+  estimates with one RC model; the mutant survivors are those of the
+  layouts before.
+- The cases of this record use every flag set at once. A bench case with
+  only some flags set before the ring reset, and with firmware clearing some
+  of them first, was not written; the follower's replay checks every
+  ``SATURATION`` read of the other tests exactly.

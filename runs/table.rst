@@ -467,3 +467,39 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 6,554
      - `ECO 2 sign-off <2026-12-21-eco2-signoff.rst>`_
+   * - 2026-12-22 ECO 1 with the saturation store: make eco1 at 486d4cf, make eco1_signoff SIGNOFF_ARGS="--record -j 7" at 4bb3756
+     - routed; SIGNOFF PASS, 30 checks passed, faults 8 of 8, goals 10 of 10
+     - +26.9
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 7,962
+     - `Saturation status after ring resets <2026-12-22-saturation-store.rst>`_
+   * - 2026-12-22 derivative K3 with the saturation store: make LEVEL=ballarat_dpd_k3 final at 486d4cf, its signoff with --record at 4bb3756
+     - routed; SIGNOFF PASS, 29 checks passed, faults 8 of 8
+     - +25.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,547
+     - `Saturation status after ring resets <2026-12-22-saturation-store.rst>`_
+   * - 2026-12-22 ECO 2 in metal on that derivative, first stage run at c355e0a
+     - stopped in the stage (FLW-9204: no inverter before ring_out_data[8])
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Saturation status after ring resets <2026-12-22-saturation-store.rst>`_
+   * - 2026-12-22 ECO 2 in metal on that derivative: make eco2 at 4bb3756, eco2_signoff with --record inside the derivative's signoff
+     - routed; SIGNOFF PASS, 30 checks passed, frozen 6 of 6, 56 nets rerouted, faults 18 of 18
+     - +25.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,547
+     - `Saturation status after ring resets <2026-12-22-saturation-store.rst>`_
