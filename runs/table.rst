@@ -503,3 +503,21 @@ Area is the standard-cell area without SRAMs.
      - 0
      - 6,547
      - `Saturation status after ring resets <2026-12-22-saturation-store.rst>`_
+   * - 2026-12-22 ECO 1 with the saturation store: signoff run --release, then make eco1_handoff (passed once its listed read-back differences named the new reference registers)
+     - SIGNOFF PASS with --release, 31 checks passed; hand-off passed
+     - +26.9
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 7,962
+     - `Saturation status after ring resets <2026-12-22-saturation-store.rst>`_
+   * - 2026-12-22 derivative K3 with the saturation store: signoff run --release, then make LEVEL=ballarat_dpd_k3 handoff (passed the same way)
+     - SIGNOFF PASS with --release, 30 checks passed; hand-off passed
+     - +25.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,547
+     - `Saturation status after ring resets <2026-12-22-saturation-store.rst>`_

@@ -40,7 +40,10 @@ yet.
 ## Levels
 
 Each level is built by `make` from the frozen sources, and its final DEF is
-pinned by its sha256 in `flow/released_defs.tsv` once it is released.
+pinned by its sha256 in `flow/released_defs.tsv` once it is released. The
+superseded layouts of ECO 1 and the derivative, from before the saturation
+store, and ECO 2's layout on the renewed derivative are built by the sources
+and scripts of commit b18d644, which no later build or CI runs.
 
 | Level | Macro | Contents | Built by, into | Released database |
 |---|---|---|---|---|
@@ -185,7 +188,9 @@ on the same database: `make eco1` at commit 486d4cf, final DEF sha256
 177a46757cd939a5, now ECO 1's released row in `flow/released_defs.tsv`, with
 release 1.6's kept as superseded. `make eco1_signoff SIGNOFF_ARGS="--record
 -j 7"` at commit 4bb3756 gave SIGNOFF PASS with 30 checks passed and 8 of 8
-faults caught ([record](runs/2026-12-22-saturation-store.rst)).
+faults caught, and every project script passed; `--release` then gave
+SIGNOFF PASS with 31, and `make eco1_handoff` passed its gate and read-back
+([record](runs/2026-12-22-saturation-store.rst)).
 
 | Figure | Goal or specification | Release 1.6 | Saturation store |
 |---|---|---|---|
@@ -279,7 +284,9 @@ derivative's RTL, so its flow laid it out again from synthesis at commit
 spare grid. Its final DEF (sha256 5865600d39411e68) is now the derivative's
 released row, and the renewed layout's is kept as superseded. `make
 LEVEL=ballarat_dpd_k3 signoff SIGNOFF_ARGS="--record -j 7"` at commit
-4bb3756 gave SIGNOFF PASS with 29 checks passed and 8 of 8 faults caught
+4bb3756 gave SIGNOFF PASS with 29 checks passed and 8 of 8 faults caught,
+and every project script passed; `--release` then gave SIGNOFF PASS with
+30, and `make LEVEL=ballarat_dpd_k3 handoff` passed its gate and read-back
 ([record](runs/2026-12-22-saturation-store.rst)).
 
 | Figure | Renewed layout | Saturation store |
