@@ -394,6 +394,18 @@ ECO 1's first hand-off took 28 minutes beside the derivative's scripts and
 its second 4; the derivative's took 5 and 4 minutes. Every other read-back
 figure was within 0.5 ps of the sign-off's.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 544c12f, beside the locked files, with
+only ``PATH``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``PDK_ROOT`` kept and an empty
+home, on this 15-core machine with nothing else running, ended with exit 0
+after 782 s. Its lanes ended with ``ci, grade 1125: 15 passed, 0 failed``,
+``ci, ECO 1: 7 passed, 0 failed``, ``ci, grade 1250: 15 passed, 0 failed``,
+``ci, derivative K3: 6 passed, 0 failed``, ``ci, level ballarat_dpd_k3: 6
+passed, 0 failed`` and ``ci, ECO 2: 7 passed, 0 failed``. The commits after
+544c12f change only the README, the runs table and this record.
+
 Left open
 ---------
 

@@ -534,7 +534,10 @@ which compares its abstract with the 1.125 GHz grade's. `make ci` took
 1,520 s in three lanes in a fresh clone of commit 9af1b70 with an empty home,
 on a 15-core machine shared with other runs ([record](runs/2026-12-21-ci.rst));
 its two lanes took 1,087 s at commit 99ba139 on an idle machine, before ECO 2
-and the early sign-off of ECO 1 joined it. `build/` may be a link to a larger
+and the early sign-off of ECO 1 joined it. At commit 544c12f, with the saturation store,
+`.ci/run` took 782 s from a fresh clone with an empty home on the same
+machine with nothing else running
+([record](runs/2026-12-22-saturation-store.rst), section CI). `build/` may be a link to a larger
 disk. Runs and their records are in `runs/`.
 
 A test's folder `tests/NAME` holds its testbench or script, where it has one,
