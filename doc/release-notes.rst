@@ -34,9 +34,10 @@ after ring resets, ``runs/2026-12-22-saturation-store.rst``).
   1's views, netlist and scan order from the new hand-off.
 - The derivative K3: laid out again from synthesis by its own flow, with the
   same port band, outline, pins, SRAM places and spare grid. New final DEF,
-  sha256 5865600d...; SIGNOFF PASS with 29 checks passed, setup +25.5 ps at
-  SS, east outputs +175.2 ps, hold +12.7 ps. Take its views, netlist and
-  scan order from the new hand-off.
+  sha256 5865600d...; SIGNOFF PASS with 29 checks passed and with
+  ``--release`` 30, setup +25.5 ps at SS, east outputs +175.2 ps, hold
+  +12.7 ps, and its hand-off passed its gate and read-back. Take its views,
+  netlist and scan order from the new hand-off.
 - ECO 2 on the new derivative: the stage takes ``ID`` bit [8]'s complement
   from a spare inverter, since the new netlist has no inverter before that
   register, and uses 23 spares (11 on the ring side, 12 on the DSP side),
