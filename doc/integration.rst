@@ -790,7 +790,8 @@ Each copy has two active-low asynchronous reset inputs, ``rst_n`` for the DSP
 domain on ``clk`` and ``ring_rst_n`` for the ring node on ``ring_clk``, and
 each passes through a two-flop synchronizer inside the block. Hold each low for
 at least 12 ns, three ``ring_clk`` periods, so that the other domain sees it.
-You can apply either alone while the other domain runs.
+At power-up, hold both low together for at least 12 ns while both clocks run.
+After that you can apply either alone while the other domain runs.
 
 A DSP reset takes hold at the second ``clk`` edge after the one that first
 samples ``rst_n`` low, and lasts up to the edge after the one that first

@@ -35,7 +35,8 @@ Port                Dir  Width  Clock         Use
 Every input is registered at its own edge of the block, and every output comes
 straight from a register. A transfer on ``x_in`` or ``obs_in`` is a cycle with
 its valid high. There is no back-pressure. Both resets must stay low for at
-least 12 ns.
+least 12 ns. At power-up, hold both low together for at least 12 ns while
+both clocks run, so that the saturation store starts empty.
 
 Register ring
 -------------

@@ -481,11 +481,11 @@ in flight.
        due). The first word is taken at edge E + 2, and only a word with its
        frame bit high is taken as a header.
    * - Commands
-     - A command takes effect only when the DSP domain is out of reset at its
-       apply edge C and at C - 1. Otherwise, and for a command that crosses
-       while the domain is in reset, it is answered as refused. A capture read
-       is also refused when the reset takes hold at C + 1 to C + 3, or while
-       it waits for a capture.
+     - A command takes effect when the DSP domain is out of reset at its apply
+       edge C and at C - 1, even if its request crossed while the domain was
+       in reset. Otherwise it is answered as refused. A capture read is also
+       refused when the reset takes hold at C + 1 to C + 3, or while it waits
+       for a capture.
      - A command that the DSP domain took before it saw the ring reset still
        takes effect at its apply edge, and its answer is lost, so
        ``RESULT_AT`` keeps its reset value. The DSP domain takes no command
@@ -638,8 +638,9 @@ put there, so the DSP domain keeps what the fills carried. Its store holds
 K + 1 bits, the OR of the copies of every readback since both domains were
 last in reset at the same ``clk`` edge. A readback that applies at C ORs its
 copy into the store at C. The store is cleared at each ``clk`` edge at which
-the DSP domain is in reset and also sees the ring domain in reset, as after
-power-up, and is kept through a reset of either domain alone.
+the DSP domain is in reset and also sees the ring domain in reset, as at
+power-up, where both resets must be low together (interface, section Ports),
+and is kept through a reset of either domain alone.
 
 The DSP side sees the ring domain in reset at the ``clk`` edges S + 1 to S',
 where S is the second ``clk`` edge after ring edge t + 1 and S' the second
